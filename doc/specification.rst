@@ -61,7 +61,7 @@ Calibration engine        orc_cal       u_cal     clk, VDD_CAL   site histograms
 The boundary estimate follows from the partition's 197 boundary signals, which are 74 clamped
 outputs, 121 held inputs, the partition reset and the partition clock (section 7.2). Kit cells and
 macros are instantiated only inside the wrappers orc_sram_512x64, orc_sram_256x64, orc_sram_256x32,
-orc_sram_512x32, orc_clock_gate, orc_sync, orc_reset_sync and orc_clamp.
+orc_sram_512x32, orc_clock_gate, orc_sync, orc_reset_sync, orc_clamp and orc_test_mux.
 
 FIT_LANES is a parameter of orc_cal (1 to 4) whose value is set in orc_pkg and is not overridden at
 the instance. It is chosen after the first synthesis to bring the total of both levels nearest to
@@ -573,7 +573,10 @@ The rules below hold for all signals that cross the boundary.
 * The partition reset is held only in test mode, where it is rst_n through one more orc_clamp
   instance on the hold enable. In function it comes from the partition reset synchronizer (section
   4.1), which is low three cycles after pmu_cal_iso rises or pmu_cal_rst_n falls and so whenever
-  the partition is off.
+  the partition is off. The choice between the two is orc_test_mux, a kit multiplexer
+  (sg13g2_mux2_1) with test_mode on its select, so that a held test_mode of 0 blocks rst_n
+  structurally: a select built from gates may carry a redundant term that joins both inputs, and
+  then rst_n would reach the partition's reset pin past the synchronizer in function.
 * The partition clock comes from orc_clock_gate with pass as its enable and the held scan_en as its
   test enable, so it stops whenever the clamps are active, in test mode as well.
 * The clamps and holds are kept from optimization and stand in the band along the partition's north

@@ -16,6 +16,7 @@ rtl/orc_clock_gate.sv
 rtl/orc_sync.sv
 rtl/orc_reset_sync.sv
 rtl/orc_clamp.sv
+rtl/orc_test_mux.sv
 
 // Pixel front end
 rtl/orc_frontend_weights.sv

@@ -163,7 +163,12 @@ module orc_cal_iso (
   );
 
   // Partition reset and ready
-  assign cal_rst_n = test_mode ? rst_test : rst_released;
+  orc_test_mux u_rst_mux (
+    .func_in   (rst_released),
+    .test_in   (rst_test),
+    .test_mode (test_mode),
+    .y         (cal_rst_n)
+  );
   assign cal_ready = pass & cal_rst_n;
 
   // ---------------------------------------------------------------------------
