@@ -32,6 +32,11 @@ ISO_SCOPE = "u_iso."
 
 MISSES_SHOWN = 40
 
+# Antenna diodes that the layout puts beside the partition's pins. They have
+# one input and no output, so they pass no value; they are counted apart
+# from the loads that the rules below judge.
+ANTENNA_CELLS = ("sg13g2_antennanp",)
+
 
 def enable_function(values):
     iso = values["pmu_cal_iso"]
@@ -391,6 +396,12 @@ class Netlist:
     def cell(self, instance):
         return self.cells.get(self.master(instance))
 
+    def is_antenna(self, instance):
+        """An antenna diode: a listed master whose Liberty cell has no output."""
+        cell = self.cell(instance)
+        return (self.master(instance) in ANTENNA_CELLS and cell is not None
+                and "output" not in cell.directions.values())
+
 
 # -----------------------------------------------------------------------------
 # Cones
@@ -633,6 +644,7 @@ class Report:
     def __init__(self):
         self.misses = []
         self.counts = {}
+        self.diodes = 0
 
     def miss(self, text):
         self.misses.append(text)
@@ -732,6 +744,9 @@ def check_outputs(report, netlist, outputs, intent_pairs):
             continue
         loads = [load for load in netlist.loads.get(net, [])
                  if not (load[0] == "cell" and load[1] == PARTITION)]
+        diodes = [load for load in loads if load[0] == "cell" and netlist.is_antenna(load[1])]
+        loads = [load for load in loads if load not in diodes]
+        report.diodes += len(diodes)
         good = True
         if len(loads) != 1:
             shown = ", ".join(f"{load[1]}/{load[2]}" if load[2] else f"port {load[1]}" for load in loads)
@@ -992,6 +1007,7 @@ def main():
     print(f"{'item':<18} {'checked':>8} {'good':>6}")
     for item, (total, good) in report.counts.items():
         print(f"{item:<18} {total:>8} {good:>6}")
+    print(f"note: {report.diodes} antenna diodes on partition outputs, loads without an output, not judged as clamps")
     for text in report.misses[:MISSES_SHOWN]:
         print(f"miss: {text}")
     if len(report.misses) > MISSES_SHOWN:

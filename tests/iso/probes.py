@@ -77,6 +77,7 @@ def main():
 
     # Every load of every partition output
     probes = []
+    diodes = 0
     for port, direction in ports.items():
         if direction != "output":
             continue
@@ -86,6 +87,8 @@ def main():
         for load in netlist.loads.get(net, []):
             if load[0] == "port":
                 probes.append((port_reference(load[1]), port, f"port {load[1]}"))
+            elif load[1] != partition and netlist.is_antenna(load[1]):
+                diodes += 1
             elif load[1] != partition:
                 pin = output_pin(netlist, load[1])
                 if pin is None:
@@ -95,6 +98,7 @@ def main():
     if not probes:
         print(f"probes: no load of {partition} found in {arguments.netlist}")
         return 1
+    print(f"probes: {len(probes)} loads of {partition}'s outputs; {diodes} antenna diodes, which have no output, left out")
 
     stitched = [chain_stitched(netlist, chain) for chain in range(ALWAYS_ON_CHAINS)]
     registers = sum(1 for name in netlist.instances if netlist.cell(name) is not None
