@@ -258,6 +258,14 @@ $(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/
 .PHONY: eco-top
 eco-top: $(TOP)/eco/final.gds
 
+# The README's picture: the routed top beside the routed partition, made from
+# the two levels' layout pictures by ImageMagick
+.PHONY: doc-picture
+doc-picture: doc/images/orc_routed.png
+doc/images/orc_routed.png: $(TOP)/final.png $(CAL)/final.png
+	convert $(TOP)/final.png -resize x695 \( $(CAL)/final.png -resize 480x \) \
+	    -background white -gravity north +append -colors 64 -strip $@
+
 # ---- Hand-off and sign-off --------------------------------------------------
 
 # Flat timing of both routed levels, and the IR figure at 1.25 times the

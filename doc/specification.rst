@@ -983,29 +983,33 @@ A refit of 41,021 cycles with one lane takes about 40 cycles per site.
 11.3 Synthesis results
 ----------------------
 
-The RTL is frozen at commit 03e4f0d. The outline that 52% flat utilization gives at that point is
-1673.28 x 2509.92 um, a die area of 4,199,799 um2.
+The RTL is frozen at commit b65a24f. The outline that 52% flat utilization gives is 1673.28 x
+2509.92 um, a die area of 4,199,799 um2; the synthesized cells of that commit fill 52.3% of it
+(check-floorplan). The freeze was first declared at commit 03e4f0d; commit b65a24f then replaced the
+gate-built test-mode select of the partition reset with a kept multiplexer cell, because the
+crossing check of the top found rst_n reaching the partition's reset pin in functional mode
+(section 7.2).
 
 Both levels were synthesized at the slow corner with every register kept as written, as the
 register-by-register equivalence check needs. The cell counts of each unit are given below at
-FIT_LANES = 1 against the estimates of section 1.2. The hold repair of section 10.2 is added as 1.5
-cells per SRAM input pin.
+FIT_LANES = 1 against the estimates of section 1.2, from the synthesis of commit b65a24f. The hold
+repair of section 10.2 is added as 1.5 cells per SRAM input pin.
 
 ========================================  ======  =========  =======  =======  ========
 Unit                                      Cells   SRAM pins  Hold     Total    Estimate
 ========================================  ======  =========  =======  =======  ========
-Pixel front end (u_fe)                    10,553  560        840      11,393   10,000
-Threshold compare (u_cmp)                 3,465   353        530      3,995    3,000
-Repair planner (u_plan)                   6,911   0          0        6,911    5,000
-Move and loss-log writer (u_mlw)          3,585   76         114      3,699    2,000
-APB register file (u_apb)                 1,455   0          0        1,455    2,000
-Boundary, reset synchronizers, top glue   364     0          0        364
+Pixel front end (u_fe)                    10,596  560        840      11,436   10,000
+Threshold compare (u_cmp)                 3,469   353        530      3,999    3,000
+Repair planner (u_plan)                   6,934   0          0        6,934    5,000
+Move and loss-log writer (u_mlw)          3,580   76         114      3,694    2,000
+APB register file (u_apb)                 1,449   0          0        1,449    2,000
+Boundary, reset synchronizers, top glue   353     0          0        353
 Calibration engine, one lane (u_cal)      8,890   560        840      9,730    8,000
-Total                                     35,223  1,549      2,324    37,547   30,000
+Total                                     35,271  1,549      2,324    37,595   30,000
 ========================================  ======  =========  =======  =======  ========
 
-The top level thus holds 27,817 cells with its hold allowance against its ceiling of 44,000, and
-the partition 9,730 against 16,000 (section 10.3). The partition boundary alone (u_iso) is 235 cells
+The top level thus holds 27,865 cells with its hold allowance against its ceiling of 44,000, and
+the partition 9,730 against 16,000 (section 10.3). The partition boundary alone (u_iso) is 241 cells
 against its estimate of about 200.
 
 The partition was synthesized with one to four lanes, which gives the totals below. The count of the
@@ -1014,10 +1018,10 @@ partition excludes its four SRAMs.
 ==========  ================  ==================  =====================  ==============
 FIT_LANES   Partition cells   Partition and hold  Total of both levels   Over 30,000
 ==========  ================  ==================  =====================  ==============
-1           8,890             9,730               37,547                 7,547
-2           14,187            15,027              42,844                 12,844
-3           19,945            20,785              48,602                 18,602
-4           25,333            26,173              53,990                 23,990
+1           8,890             9,730               37,595                 7,595
+2           14,187            15,027              42,892                 12,892
+3           19,945            20,785              48,650                 18,650
+4           25,333            26,173              54,038                 24,038
 ==========  ================  ==================  =====================  ==============
 
 FIT_LANES is therefore 1, the value nearest to 30,000 cells. A lane holds about 5,100 cells, because
