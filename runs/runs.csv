@@ -9,3 +9,6 @@ route-1,ae790dd,orc_cal,finish,0.777,0.000,0.082,,0,202262,11334,flow figures; s
 route-1,ae790dd,orc_top,clock tree,0.272,0.000,0.100,,not routed,661278,37389,flow figures
 route-1,ae790dd,orc_top,global route,0.406,0.000,0.100,0,not routed,666335,37770,flow figures
 route-1,ae790dd,orc_top,finish,0.271,0.000,0.074,,0,666520,37793,flow figures; sign-off slack +0.098 setup +0.056 hold
+route-2,b65a24f,orc_top,clock tree,0.315,0.000,0.100,,not routed,654969,37200,flow figures; partition reset chosen by a kept multiplexer
+route-2,b65a24f,orc_top,global route,0.433,0.000,0.100,0,not routed,663221,38176,flow figures; overflow cleared by the incremental reroute
+route-2,b65a24f,orc_top,finish,0.258,0.000,0.085,,0,663524,38191,flow figures; ECO stage changed nothing

@@ -17,3 +17,23 @@ orc_cal,setup_slack_ns,0.46359
 orc_cal,synth_cells,8890
 orc_cal,timed_endpoints,14775
 orc_cal,wire_length_um,791095
+orc_top,bench_fit_lanes,1
+orc_top,bench_frame_cycles,2048
+orc_top,bench_frames_end_ns,1.83669e+06
+orc_top,bench_frames_start_ns,1.35584e+06
+orc_top,bench_move_latency_cycles,10
+orc_top,bench_refit_cycles,41021
+orc_top,cell_area_um2,663524
+orc_top,core_area_um2,2.587e+06
+orc_top,die_area_um2,4.1998e+06
+orc_top,excepted_endpoints,4852
+orc_top,exceptions,9
+orc_top,fit_cycles_per_site,40.0596
+orc_top,hold_slack_ns,0.057305
+orc_top,max_delays_ns,48.695
+orc_top,period_ns,8.695
+orc_top,power_mw,22.9968
+orc_top,setup_slack_ns,0.037643
+orc_top,synth_cells,26381
+orc_top,timed_endpoints,54715
+orc_top,wire_length_um,2.50194e+06

@@ -103,6 +103,23 @@ from   = ["rst_n", "presetn"]
 modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers and the tester drives both resets directly"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_cal.scan_in"]
+modes  = ["func_cal", "func_iso", "capture"]
+reason = "the tester drives scan_in only in shift; in the other modes scan_en is held at 0, so the partition's scan flops take their functional inputs and the held scan inputs reach no register's output"
+
+# Structure -------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_move_tdata[21]", "m_move_tdata[22]", "m_move_tdata[23]", "m_move_tdata[26]",
+          "m_move_tdata[27]", "m_move_tdata[28]", "m_move_tdata[29]", "m_move_tdata[30]",
+          "m_move_tdata[31]", "m_move_tdata[59]", "m_move_tdata[60]", "m_move_tdata[61]",
+          "m_move_tdata[62]"]
+reason = "bits 21 to 23, 26 to 31 and 59 to 62 are 0 in both the move word and the status word (interface specification, section 3.1, Words)"
+
 # Scan ------------------------------------------------------------------------
 
 [[inserted]]
