@@ -222,3 +222,7 @@ UPF          supplies, power domains and power states                        bot
 
 The timing and IR reports cover both power states, and the isolation simulation on the final
 netlist powers the partition down and up with its outputs forced unknown while it is down.
+
+The GDS holds filler cells but no metal or active fill, and its density was not checked. Fill and
+the density rules are left to chip integration, where the density windows span the neighbouring
+blocks.

@@ -11,62 +11,67 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Not signed off.** The calibration partition `orc_cal` gives SIGNOFF PASS in a whole run of the
-sign-off command (commit e2cbc14 layout, recorded in `runs/signoff.csv`). The top level is routed
-to GDS and passes slack in every mode and corner, but its whole run still has open items, listed
-in `signoff/pending`.
+**Signed off at both levels.** The sign-off command gives SIGNOFF PASS in a whole run of each
+level, on the layout that `make signoff` builds from commit b65a24f: the partition `orc_cal` with
+28 checks passed and the top `orc_top` with 30, in every mode and corner. Both runs are recorded
+in `runs/signoff.csv` and described in run route-2. `signoff/pending` has no open row.
 
-RTL freeze: the RTL is frozen at commit 03e4f0d. The die is 1673.28 x 2509.92 um
-(die_area_um2 = 4,199,799), from the 52% flat utilization of the first synthesis.
+RTL freeze: the RTL is frozen at commit b65a24f. The die is 1673.28 x 2509.92 um
+(die_area_um2 = 4,199,799), from 52% flat utilization; the synthesized cells of b65a24f fill
+52.3% of it. Synthesis gives 26,381 cells at the top and 8,890 in the partition (37,595 in all
+with the hold allowance of the specification, section 11.3).
 
 ## Targets and results
 
-The routed figures come from run route-1 and the sign-off command's runs on it; the placed ones
-from run place-2 (both in `runs/runs.csv`). The bench and
-mutation figures come from the sign-off command's runs on the RTL of commits f2e442b to 739b907,
-and `make ci` repeats them at every landing. Slack is at the slow corner with OCV
-derates and uncertainty, after global placement with ideal clocks, so it is an estimate of what
-routing will give.
+The layout figures come from run route-2 (`runs/runs.csv`, `runs/route-2.rst`): the top rebuilt
+from commit b65a24f, the partition as routed in run route-1, and the whole sign-off runs on
+both with the configuration of commit e5ff46c. The project's own checks ran on the final netlists of that run. The bench, coverage and
+mutation figures are the sign-off command's, from the same runs, and `make ci` repeats them at
+every landing.
 
 | Target | Bound | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, orc_top, every mode and corner | slack >= 0 | +0.098 ns | sign-off `slack`, run route-1 | met |
-| Core clock, setup, orc_cal, every mode and corner | slack >= 0 | +0.541 ns | sign-off `slack`, run route-1 | met |
-| Hold, slow and fast | slack >= 0 | +0.056 ns top, +0.079 ns partition | sign-off `slack`, run route-1 | met |
-| Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/orc_cal.toml --record` | met |
-| Whole sign-off, orc_top | SIGNOFF PASS | open items: structure, crossings, lvs, drc | `make signoff` | open |
+| Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/orc_cal.toml --record`, route-2 | met |
+| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `signoff run signoff/orc_top.toml --record`, route-2 | met |
+| Setup, every mode and corner | slack >= 0 | +0.038 ns top, +0.464 ns partition | sign-off `slack` | met |
+| Hold, every mode and corner | slack >= 0 | +0.057 ns top, +0.080 ns partition | sign-off `slack` | met |
+| Flat timing of both levels, both SPEFs | slack >= 0 | +0.038 ns setup, +0.053 ns hold | `make flat-timing` | met |
+| Static IR drop at workload power | 1.2% top, 0.4% partition | 0.226% VSS, 0.176% VDD, 0.096% VDD_CAL; partition 0.023% | sign-off `ir` | met |
+| Static IR drop at 1.25 x workload power | 1.5% top, 0.5% partition, 2% summed | 1.331% VSS and 0.745% VDD_CAL summed, 0.912% VDD, estimate | `make ir-scaled` | met, estimate |
+| Power at the workload, typical corner | recorded | 23.0 mW top with the partition's 9.06 mW | sign-off `power` | recorded |
+| DRC, LVS, antenna | clean | 0 markers of 862 rules, LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna` | met |
 | Frame period | <= 2,048 cycles | 2,048 | bench, workload run | met |
 | Move latency, last row | <= 12 cycles | 10 | bench, workload and latency runs | met |
 | Fit cycles per site and lane | <= 44 | 40.06 (refit_cycles 41,021, FIT_LANES 1) | bench, workload run | met |
-| Starting utilization, flat | 52% | 52.3% as synthesized, 59.0% placed | `make check-floorplan` | met |
+| Starting utilization, flat | 52% | 52.3% as synthesized, 58.9% placed | `make check-floorplan` | met |
 | Outline | rectangle 1.5:1, long edge west | core 1653.12 x 2479.68 um | `flow/lib/outline.tcl` | met |
-| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 39,822 / 10,444 placed instances | run place-2 | estimate, see note |
-| Planned size | about 30,000 cells | 37,547 at synthesis with hold allowance | synthesis of FIT_LANES 1 | over by 25% |
-| Static IR drop at 1.25 x workload power | 2% (1.5% top, 0.5% partition) | 1.228% VSS, 0.742% VDD_CAL, 0.905% VDD, estimate | `make ir-scaled` on run route-1 | estimate |
-| Isolation simulation on the final netlist | no unknown past a clamp | passes on the placed netlist | `make iso-sim` | open: not yet repeated on the final netlist |
+| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 25,372 / 8,567, buffers and ties aside | sign-off `size` | met |
+| Planned size | about 30,000 cells | 37,595 at synthesis with hold allowance | synthesis of FIT_LANES 1 | over by 25% |
+| Clamps, holds, reset and clock of the partition | as the UPF and specification, section 7.2 | 74 outputs clamped, 121 inputs held, reset and clock gate as specified | `make check-clamps` on the final netlist | met |
+| Isolation simulation on the final netlist | no unknown past a clamp | pass, 74 probes, 12 always-on chains shifted with the rail down | `make iso-sim` on the final netlist | met |
+| Scan shift through every chain | 16 chains | 16 of 16 pass on the final netlists | `make scan-sim` | met |
+| Control outputs known after reset | no unknown | pass on RTL and final netlists | `make reset-sim` | met |
 | Testbench on RTL | eight runs pass | 8 of 8 | sign-off `bench` | met |
-| Coverage, orc_top | 90% of lines and branches | 99.6% lines, 98.3% branches | sign-off `coverage` | met |
-| Mutants, orc_top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` | met |
-| Mutants, orc_cal | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` | met |
+| Coverage, orc_top | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off `coverage` | met |
+| Coverage, orc_cal | 90% of lines and branches | 99.6% lines, 98.6% branches | sign-off `coverage` | met |
+| Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | sign-off `mutants` | met |
+| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30, 19 of 20 | sign-off `mutants` | met |
 
-The placed instance counts include well taps, the scan enable buffer tree (1,083 buffers at the
-top) and placement repair, and the SRAM hold repair is not yet in them. The synthesized counts
-per unit are given in the specification's results section.
+The IR figure at 1.25 times power is an estimate at the typical corner in which the logic takes
+activity propagated from the registers, not simulated. It puts the partition at 49.4 mW where
+the sign-off command's simulated workload gives 9.06 mW, so its drops are pessimistic. Metal
+density was not checked, because fill is left to chip integration (integration notes, section 9).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model, the RTL at full size, the testbench,
-constraints by mode, synthesis and equivalence of the synthesized and placed netlists, the
-floorplan of both levels with pins, power grid and scan chains, placement of both levels within
-5% of the period, the UPF, the clamp check, the scan shift simulation of all sixteen chains and the four-state reset and isolation simulations on
-the placed netlist.
+Closed: the specification (`doc/`), the reference model, the RTL (frozen at b65a24f), the
+testbench, constraints by mode, UPF, synthesis and equivalence, floorplan, scan, clock trees,
+routing, ECO and GDS of both levels, and the whole sign-off of both levels with every project
+check on the final netlists.
 
-Also closed: clock trees, routing, GDS and ECO stages of both levels (`make signoff`), and the
-partition's whole sign-off. Open, each with its row in `signoff/pending`: the top's constant
-outputs and scan-input crossings still to be listed with reasons, the top's reset scheme at the
-partition's reset pin and the owed-acknowledge flag, the top's LVS of the partition as a macro,
-the top's DRC and record, and the project's flat timing, IR and isolation checks repeated on the
-final netlists by `make signoff`.
+Open: the design is 25% over the planned 30,000 cells (specification, section 11.3); the
+planner, move writer and fit lane are over their estimates. The top's setup margin at sign-off
+is 38 ps. The known weaknesses of the tests are listed below.
 
 ## Known weaknesses of the tests
 
