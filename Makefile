@@ -258,6 +258,16 @@ $(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/
 .PHONY: eco-top
 eco-top: $(TOP)/eco/final.gds
 
+# Hand-off views of the routed top, one corner a session
+$(TOP)/handoff.stamp: flow/orc_top/handoff.tcl $(TOP_ROUTED)
+	$(stamp)
+$(TOP)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(TOP)/eco/final.odb
+	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) CORNER=$*,_$*)
+$(TOP)/handoff/orc_top.lef: $(TOP)/handoff/orc_top_slow.lib
+
+.PHONY: handoff
+handoff: $(TOP)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(TOP)/handoff/orc_top_$(corner).lib)
+
 # The README's picture: the routed top beside the routed partition, made from
 # the two levels' layout pictures by ImageMagick
 .PHONY: doc-picture
@@ -288,7 +298,7 @@ FINAL_TOP      := $(TOP)/eco/final.v
 FINAL_CAL      := $(CAL)/eco/final.v
 
 .PHONY: signoff
-signoff: eco-cal route-cal eco-top route-top
+signoff: eco-cal route-cal eco-top route-top handoff
 	@status=0; \
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -203,8 +203,10 @@ and are not checked for hold.
 9 Hand-off views
 =============================
 
-The views below are built by the project's Makefile from a clean checkout. Timing views and
-parasitics cover the slow corner (1.08 V, 125 C) and the fast corner.
+The views below are built by the project's Makefile from a clean checkout, the layout views by
+``make signoff`` and the top's abstract and timing models by ``make handoff``. The timing models
+are written in the functional mode with the partition on, one corner a session, without the port
+drivers of the block's own constraints.
 
 ===========  ==============================================================  ===================
 View         Contents                                                        Covers
@@ -212,9 +214,11 @@ View         Contents                                                        Cov
 GDS          orc_top with orc_cal and all macros merged, Metal1 to           both levels
              TopMetal1
 LEF          abstract of orc_top with pins, obstructions and supply pins     orc_top
-Liberty      timing model of orc_top at its ports                            slow and fast
+Liberty      timing model of orc_top at its ports                            slow, typical and
+                                                                             fast
 Netlist      final Verilog netlist of both levels, scan stitched             both levels
-SPEF         parasitics of both levels                                       slow and fast
+SPEF         parasitics of both levels, from the kit's nominal extraction    both levels
+             rules
 SDC          constraints of orc_top                                          func_cal, func_iso,
                                                                              shift, capture
 UPF          supplies, power domains and power states                        both levels

@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# handoff.tcl
+# Abstract and timing view of the routed top
+# -----------------------------------------------------------------------------
+
+source flow/orc_top/setup.tcl
+source flow/lib/libraries.tcl
+read_db $build/eco/final.odb
+
+# The chip's timing model is the functional mode with the partition on. It
+# is written without the port drivers, which the chip's own cells replace.
+# The top's SDC sources its interface files from its own folder, so each is
+# copied beside it.
+set ::SIGNOFF_MODE func_cal
+set views $build/handoff
+set undriven $views/sdc_$corner
+file mkdir $undriven
+foreach source [glob [file dirname $sdc]/orc_top*.sdc] {
+    set sdc_file [open $source]
+    set text     [read $sdc_file]
+    close $sdc_file
+    regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    set sdc_file [open $undriven/[file tail $source] w]
+    puts -nonewline $sdc_file $text
+    close $sdc_file
+}
+set sdc_view $undriven/[file tail $sdc]
+
+set ::clock_tree_built 1
+read_constraints $sdc_view
+set_propagated_clock [all_clocks]
+
+read_spef $build/eco/final.spef
+
+write_timing_model -library_name orc_top $views/orc_top_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/orc_top.lef
+}

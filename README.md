@@ -96,8 +96,10 @@ which `.ci/run` calls on a clean clone. It synthesizes both levels, places the p
 then the top with the partition's views, checks the floorplan and scan targets, runs the clamp
 check, the scan shift simulation and the four-state simulations, runs the early sign-off of both levels, proves the placed
 netlists equal to the RTL, and runs the sign-off command's `lock`, `design`, `bench` and
-`mutants` and `coverage` checks at both levels. `make signoff` rebuilds both levels to GDS and
-runs the whole sign-off and the project's checks on the final netlists. `tests/run_bench.sh` runs the bench alone and
+`mutants` and `coverage` checks at both levels. `make signoff` rebuilds both levels to GDS,
+writes the top's hand-off LEF and Liberty (`make handoff`), and runs the whole sign-off and the
+project's checks on the final netlists, and `make doc-picture` redraws the picture above from the
+layouts with ImageMagick. `tests/run_bench.sh` runs the bench alone and
 `python3 model/test_orc_model.py` tests the reference model.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off
