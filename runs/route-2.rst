@@ -62,6 +62,11 @@ The project's checks on the final netlists, ``make signoff``'s list:
    flat-timing      worst setup +0.0376 ns (slow), hold +0.0530 ns (fast)          FLAT TIMING PASS
    ir-scaled        summed at 1.25 x: VSS 1.331%, VDD_CAL 0.745%; VDD 0.912%       IR PASS
 
+A stricter variant of the kit's antenna deck, derived from it at run time so that a small diode
+earns no credit, was run once by hand on the top's GDS and found no marker. It is not part of
+``make signoff``. The flat timing script was also seen to fail on this layout with the core
+period 50 ps shorter (setup -0.012 ns at the slow corner).
+
 The table below compares the top's sign-off figures of the two routed runs.
 
 =========  ==========  ==========  ===========  ===========================================

@@ -73,6 +73,21 @@ Open: the design is 25% over the planned 30,000 cells (specification, section 11
 planner, move writer and fit lane are over their estimates. The top's setup margin at sign-off
 is 38 ps. The known weaknesses of the tests are listed below.
 
+## Project checks
+
+Besides the sign-off command, the project judges the points below with its own scripts. Each was
+seen to fail on the bad input in the last column.
+
+| Check | Make target | Judges | Seen to fail on |
+|---|---|---|---|
+| Floorplan | `check-floorplan` | utilization, pin sides, keep-outs, macro orientation, routing layers, no TopMetal2, taps, scan chain lengths | a placed top with one weight bank flipped to FS |
+| Clamps | `check-clamps` | one clamp per partition output, one hold per input, clamp and hold enables, partition clock and reset, against the UPF | a hold-enable flop made a scan flop; an antenna diode swapped for a buffer |
+| Isolation | `iso-sim` | no unknown past a clamp with the rail down and during power-up, always-on chains shifted with the rail down | a clamp removed, swapped or inverted; an antenna diode swapped for a buffer |
+| Scan shift | `scan-sim` | all 16 chains traced and shifted at 40 ns | a chain broken, two flops swapped, a scan enable tied off |
+| Reset | `reset-sim` | no control output unknown after reset, RTL and netlists | a clamp removed, swapped or inverted |
+| Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast | constraints with the core period 50 ps shorter (setup -0.012 ns) |
+| IR at 1.25 x power | `ir-scaled` | static drop on VDD, VDD_CAL and VSS of both levels | a missing input or a broken grid |
+
 ## Known weaknesses of the tests
 
 - Five mutants survive the bench and are judged unobservable at the ports: the clamp enable of a
