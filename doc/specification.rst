@@ -538,8 +538,8 @@ CAL_OFF    on    off      0 V   func_iso
 -------------
 
 All isolation logic is made once in orc_cal_iso (u_iso) in the always-on domain. Its partition-on
-flag (on_flag) is a flop in clk, cleared by the core reset, whose input is pmu_cal_ack and not
-pmu_cal_iso. The output clamps pass partition signals while the signal pass is high::
+flag (on_flag) is a flop in clk, cleared by the synchronized core reset, whose input is
+pmu_cal_ack & ~pmu_cal_iso. The output clamps pass partition signals while the signal pass is high::
 
     pass = ~pmu_cal_iso                                      in test mode
     pass = ~pmu_cal_iso & on_flag & pmu_cal_rst_n            otherwise
@@ -550,7 +550,8 @@ the clamps, so the partition's scan outputs pass during shift, and a scan load c
 clamp while the tester holds pmu_cal_iso high.
 
 The input holds pass always-on signals into the partition while their own enable, pass_late, is
-high. pass_late is a flop in clk that takes pass in every cycle and is cleared by the core reset.
+high. pass_late is a flop in clk that takes pass in every cycle and is cleared by the synchronized
+core reset.
 The holds therefore close and open one cycle after the clamps, which keeps the late arrival of the
 power controls off the long paths into the partition. VDD_CAL is still up in that cycle, because
 the power controller switches it off only some cycles after isolation (integration notes, section
@@ -924,7 +925,9 @@ power           The six power-up orders of pmu_cal_ack, pmu_cal_rst_n and pmu_ca
                 Isolation, and pmu_cal_rst_n falling first, in mid-refit, with every threshold
                 checked to be the old or the new one. Isolation in each cycle of a histogram read,
                 the bins read as zero after each clear, and 255 one-beat frames that take
-                HIST_FRAMES to its limit.
+                HIST_FRAMES to its limit. Releases of the partition by each power control in
+                turn, each followed by a frame 506 to 511 cycles later, whose first sampled
+                frame must come at the same delay for all three controls.
 review          The failing cases of the design review that the model can reproduce: the planner
                 row of R3 and rows with a contested spare, reservoir fills and no spare, a dropped
                 move (R7), histogramming in every frame with every bin compared (R1), RES_COLS of 0

@@ -42,6 +42,8 @@ module orc_tb;
   localparam int OP_ISO_SWEEP      = 8'h22;
   localparam int OP_TEST_RESET     = 8'h23;
   localparam int OP_REFIT_CUT      = 8'h24;
+  localparam int OP_CAL_RELEASE    = 8'h25;
+  localparam int OP_RELEASE_CHECK  = 8'h26;
   localparam int OP_STALL          = 8'h30;
   localparam int OP_PIX_STALL_SEEN = 8'h31;
   localparam int OP_FIGURES        = 8'h32;
@@ -70,6 +72,7 @@ module orc_tb;
   localparam logic [15:0] REG_COMMAND       = 16'h001C;
   localparam logic [15:0] REG_STATUS        = 16'h0020;
   localparam logic [15:0] REG_REFIT_CYCLES  = 16'h003C;
+  localparam logic [15:0] REG_HIST_FRAMES   = 16'h0040;
   localparam logic [15:0] BASE_THRESHOLDS   = 16'h1000;
   localparam logic [15:0] BASE_TARGETS      = 16'h1800;
   localparam logic [15:0] BASE_LOSS_LOG     = 16'h2800;
@@ -1180,6 +1183,72 @@ module orc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Partition reset release
+  // ---------------------------------------------------------------------------
+
+  // Every power control releases the partition reset three cycles after it
+  // changes, and the clamps and holds are open by then. A frame offered a set
+  // number of cycles after the pin therefore meets the end of the same clear
+  // whichever pin it was, so the first sampled offset must match for all three.
+  string release_names  [3] = '{"pmu_cal_ack", "pmu_cal_rst_n", "pmu_cal_iso"};
+  int    release_sampled[3] = '{-1, -1, -1};
+  int    release_missed [3] = '{-1, -1, -1};
+  bit    release_open       = 1'b0;
+  int    release_pin        = 0;
+  int    release_cycles     = 0;
+
+  task automatic release_outcome();
+    logic [31:0] rdata;
+
+    if (!release_open) return;
+    release_open = 1'b0;
+    apb_read(REG_HIST_FRAMES, rdata);
+    if (rdata > 32'h1) begin
+      fail($sformatf("HIST_FRAMES is %0d after one frame since the release", rdata));
+    end else if (rdata[0]) begin
+      if (release_sampled[release_pin] < 0 || release_cycles < release_sampled[release_pin]) begin
+        release_sampled[release_pin] = release_cycles;
+      end
+    end else if (release_cycles > release_missed[release_pin]) begin
+      release_missed[release_pin] = release_cycles;
+    end
+  endtask
+
+  // The next frame's first beat follows the pin by exactly the given cycles,
+  // so this must be the frame's last operation.
+  task automatic cal_release(input int pin, input int cycles);
+    release_outcome();
+    pmu_pin(pin, 1'(pin == PIN_ISO));
+    repeat (16) @(posedge clk);
+    pmu_pin(pin, 1'(pin != PIN_ISO));
+    repeat (cycles) @(posedge clk);
+    release_open   = 1'b1;
+    release_pin    = pin;
+    release_cycles = cycles;
+  endtask
+
+  task automatic release_check();
+    release_outcome();
+    for (int pin = 0; pin < 3; pin++) begin
+      if (release_sampled[pin] < 0 || release_missed[pin] < 0
+          || release_missed[pin] > release_sampled[pin]) begin
+        fail({$sformatf("releases by %s did not span the end of the clear ", release_names[pin]),
+              $sformatf("(missed up to %0d, sampled from %0d)", release_missed[pin],
+                        release_sampled[pin])});
+      end
+    end
+    $display("first frame sampled %0d cycles after a release by pmu_cal_iso",
+             release_sampled[PIN_ISO]);
+    for (int pin = 0; pin < 3; pin++) begin
+      if (release_sampled[pin] != release_sampled[PIN_ISO]) begin
+        fail({$sformatf("first frame sampled %0d cycles after a release by %s, %0d by ",
+                        release_sampled[pin], release_names[pin], release_sampled[PIN_ISO]),
+              "pmu_cal_iso, so the partition reset does not follow each pin by three cycles"});
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Move stream back-pressure
   // ---------------------------------------------------------------------------
 
@@ -1287,6 +1356,8 @@ module orc_tb;
       OP_APB_SWEEP:      apb_reset_sweep(int'(a), b[15:0], c, argument);
       OP_ISO_SWEEP:      iso_sweep(a[15:0], b);
       OP_REFIT_CUT:      refit_cut(int'(a));
+      OP_CAL_RELEASE:    cal_release(int'(a), int'(b));
+      OP_RELEASE_CHECK:  release_check();
       OP_STALL: begin
         stall_on = a[0];
         if (!a[0]) begin

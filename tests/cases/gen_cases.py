@@ -57,6 +57,8 @@ OP_APB_SWEEP      = 0x21
 OP_ISO_SWEEP      = 0x22
 OP_TEST_RESET     = 0x23
 OP_REFIT_CUT      = 0x24
+OP_CAL_RELEASE    = 0x25
+OP_RELEASE_CHECK  = 0x26
 OP_STALL          = 0x30
 OP_PIX_STALL_SEEN = 0x31
 OP_FIGURES        = 0x32
@@ -1203,6 +1205,10 @@ ORDERS = ((0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0))
 CUT_FIRST   = 70
 CUT_OFFSETS = 45
 
+# First beats offered this many core cycles after a power control releases the
+# partition, around the end of the clear that the release starts.
+RELEASE_CYCLES = range(506, 512)
+
 
 def run_power(per_pixel, lanes):
     case = Case('power', per_pixel, 707, 0x1, lanes)
@@ -1382,6 +1388,22 @@ def run_power(per_pixel, lanes):
                      | om.STATUS_CAL_ON, om.STATUS_REFIT_ABORTED | om.STATUS_CAL_ON)
     case.model.refit_aborted = True
     case.model.refit_done = False
+
+    # Partition released by each power control in turn, with a two-beat frame
+    # at a set cycle after it. The testbench reads HIST_FRAMES after each one
+    # and judges the outcome itself, so the model leaves these frames unsampled.
+    case.model.set_cal_ready(False)
+    for pin in (PIN_ISO, PIN_RST_N, PIN_ACK):
+        for cycles in RELEASE_CYCLES:
+            case.before()
+            case.op(OP_CAL_RELEASE, pin, cycles)
+            case.frame(bases, seed=cycles, break_at=(0, 1), break_kind='tlast')
+    case.before()
+    case.op(OP_RELEASE_CHECK)
+    case.model.set_cal_ready(True)
+    case.write(om.REG_COMMAND, om.COMMAND_HIST_CLEAR)
+    case.poll(om.REG_STATUS, 0, om.STATUS_HIST_CLEARING, 400)
+    case.read(om.REG_HIST_FRAMES)
 
     # Power down in the reverse order
     case.op(OP_PMU_DOWN)
