@@ -67,6 +67,11 @@ earns no credit, was run once by hand on the top's GDS and found no marker. It i
 ``make signoff``. The flat timing script was also seen to fail on this layout with the core
 period 50 ps shorter (setup -0.012 ns at the slow corner).
 
+The new multiplexer brought a surviving mutant (its select inverted), which commit 2acba6d's
+power run now catches. Both whole runs were repeated on the tree of that commit, with the same
+figures, SIGNOFF PASS at both levels, and 28 of 30 mutants caught at the top (18 of 20 in
+control).
+
 The table below compares the top's sign-off figures of the two routed runs.
 
 =========  ==========  ==========  ===========  ===========================================

@@ -25,7 +25,8 @@ with the hold allowance of the specification, section 11.3).
 
 The layout figures come from run route-2 (`runs/runs.csv`, `runs/route-2.rst`): the top rebuilt
 from commit b65a24f, the partition as routed in run route-1, and the whole sign-off runs on
-both with the configuration of commit e5ff46c. The project's own checks ran on the final netlists of that run. The bench, coverage and
+both, last repeated on the tree of commit 2acba6d, whose bench adds the release check, with
+the same figures. The project's own checks ran on the final netlists of that run. The bench, coverage and
 mutation figures are the sign-off command's, from the same runs, and `make ci` repeats them at
 every landing.
 
@@ -54,8 +55,8 @@ every landing.
 | Testbench on RTL | eight runs pass | 8 of 8 | sign-off `bench` | met |
 | Coverage, orc_top | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off `coverage` | met |
 | Coverage, orc_cal | 90% of lines and branches | 99.6% lines, 98.6% branches | sign-off `coverage` | met |
-| Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | sign-off `mutants` | met |
-| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30, 19 of 20 | sign-off `mutants` | met |
+| Mutants, orc_top | 85% of all, 70% in control | 28 of 30 (93%), 18 of 20 (90%) | sign-off `mutants` | met |
+| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30 (100%), 19 of 20 (95%) | sign-off `mutants` | met |
 
 The IR figure at 1.25 times power is an estimate at the typical corner in which the logic takes
 activity propagated from the registers, not simulated. It puts the partition at 49.4 mW where
@@ -100,6 +101,14 @@ seen to fail on the bad input in the last column.
   interface specification allows longer while a queued row writes its losses; no run reaches that
   case, so the bench's limit is stricter than the specification there.
 - No run reaches the 16-bit frame-number wrap or the saturation of FRAMING_ERRORS and LOSS_COUNT.
+- The bench sees the partition reset only through the ports. The power run checks that each power
+  control releases it after the same delay, by the first frame that the histograms sample after
+  each release, but not the absolute delay, since the specification gives no latency from a
+  frame's first beat to the decision to sample it. The fall of the partition reset is not
+  checked, because the clamps close and the partition clock stops in the cycle the control
+  changes, so the ports cannot show it.
+- The clamp check and the isolation probes count antenna diodes (sg13g2_antennanp, no output) on
+  the partition's outputs apart from the loads they judge.
 
 ## Building and testing
 
