@@ -72,6 +72,11 @@ power run now catches. Both whole runs were repeated on the tree of that commit,
 figures, SIGNOFF PASS at both levels, and 28 of 30 mutants caught at the top (18 of 20 in
 control).
 
+Finally ``make signoff`` ran on a clean clone of commit d910a4e, from synthesis to both whole
+sign-off runs and the project's checks, in 81 minutes with four layout threads and eight sign-off
+jobs. It gave the same top DEF bit for bit, SIGNOFF PASS at both levels with the recorded figures
+(``record`` 20 of 20 and 22 of 22), and every project check passing, with exit status 0.
+
 The table below compares the top's sign-off figures of the two routed runs.
 
 =========  ==========  ==========  ===========  ===========================================

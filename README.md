@@ -26,7 +26,8 @@ with the hold allowance of the specification, section 11.3).
 The layout figures come from run route-2 (`runs/runs.csv`, `runs/route-2.rst`): the top rebuilt
 from commit b65a24f, the partition as routed in run route-1, and the whole sign-off runs on
 both, last repeated on the tree of commit 2acba6d, whose bench adds the release check, with
-the same figures. The project's own checks ran on the final netlists of that run. The bench, coverage and
+the same figures. `make signoff` on a clean clone of commit d910a4e rebuilt both levels to the
+same layout and repeated every figure below in 81 minutes. The project's own checks ran on the final netlists of that run. The bench, coverage and
 mutation figures are the sign-off command's, from the same runs, and `make ci` repeats them at
 every landing.
 
