@@ -97,3 +97,9 @@ max = 12
 figure = "fit_cycles_per_site"
 value = "bench_refit_cycles * bench_fit_lanes / 1024"
 max = 44
+
+# Outline at RTL freeze: 52% starting utilization, flat, gives 1,673.28 x 2,509.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 4158000
+max = 4242000
