@@ -46,7 +46,9 @@ define picture
 	    || { tail -20 $(@:.png=.log); exit 1; }
 endef
 
-FLOW_LIB       := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl flow/lib/correlate.tcl, \
+                      $(wildcard flow/lib/*.tcl)) \
+                  scripts/flat_parasitics.tcl
 
 # ---- Calibration partition --------------------------------------------------
 
@@ -195,14 +197,14 @@ $(CAL)/5_route.odb: $(CAL)/route.stamp $(CAL)/4_clock.odb
 $(CAL)/final.odb: $(CAL)/finish.stamp $(CAL)/5_route.odb
 	$(call stage,orc_cal,finish)
 # The files written beside a database count as remade with it.
-$(CAL)/final.def $(CAL)/final.v $(CAL)/final.spef: $(CAL)/final.odb ;
+$(CAL)/final.def $(CAL)/final.v $(foreach corner,$(CORNERS),$(CAL)/final_$(corner).spef): $(CAL)/final.odb ;
 
 $(CAL)/final.gds: $(CAL)/final.def scripts/merge_gds.py
 	$(call merge_gds)
 $(CAL)/final.png: $(CAL)/final.def flow/lib/picture.tcl
 	$(call picture)
 
-$(CAL)/abstract/orc_cal_%.lib: $(CAL)/abstract.stamp $(CAL)/final.odb $(CAL)/final.spef
+$(CAL)/abstract/orc_cal_%.lib: $(CAL)/abstract.stamp $(CAL)/final.odb $(CAL)/final_%.spef
 	$(call stage,orc_cal,abstract,STAGE=flow/lib/abstract.tcl CORNER=$*,_$*)
 $(CAL)/abstract/orc_cal.lef: $(CAL)/abstract/orc_cal_slow.lib
 
@@ -212,7 +214,7 @@ route-cal: $(CAL)/final.gds $(CAL)/final.png $(CAL_ABSTRACT)
 # The routed ECO of the partition, on its final database
 $(CAL)/eco/final.odb: $(CAL)/eco.stamp $(CAL)/final.odb
 	$(call stage,orc_cal,eco)
-$(CAL)/eco/final.def: $(CAL)/eco/final.odb ;
+$(CAL)/eco/final.def $(CAL)/eco/final.v $(foreach corner,$(CORNERS),$(CAL)/eco/final_$(corner).spef): $(CAL)/eco/final.odb ;
 $(CAL)/eco/final.gds: $(CAL)/eco/final.def scripts/merge_gds.py
 	$(call merge_gds)
 
@@ -239,7 +241,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp $(TOP)/4_clock.odb
 	$(call stage,orc_top,route,$(ROUTED_VIEWS))
 $(TOP)/final.odb: $(TOP)/finish.stamp $(TOP)/5_route.odb
 	$(call stage,orc_top,finish,$(ROUTED_VIEWS))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+$(TOP)/final.def $(TOP)/final.v $(foreach corner,$(CORNERS),$(TOP)/final_$(corner).spef): $(TOP)/final.odb ;
 
 $(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/final.gds
 	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/final.gds)
@@ -251,7 +253,7 @@ route-top: $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/eco/final.odb: $(TOP)/eco.stamp $(TOP)/final.odb
 	$(call stage,orc_top,eco,$(ROUTED_VIEWS))
-$(TOP)/eco/final.def: $(TOP)/eco/final.odb ;
+$(TOP)/eco/final.def $(TOP)/eco/final.v $(foreach corner,$(CORNERS),$(TOP)/eco/final_$(corner).spef): $(TOP)/eco/final.odb ;
 $(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/final.gds
 	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/final.gds)
 
@@ -281,15 +283,24 @@ doc/images/orc_routed.png: $(TOP)/final.png $(CAL)/final.png
 # Flat timing of both routed levels, and the IR figure at 1.25 times the
 # workload's power
 .PHONY: flat-timing ir-scaled
-flat-timing: $(TOP)/eco/final.def $(CAL)/eco/final.def $(CAL)/abstract/orc_cal.lef
+flat-timing: $(TOP)/eco/final.def $(CAL)/eco/final.def $(CAL_ABSTRACT)
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP)/eco/final.v --cal-netlist $(CAL)/eco/final.v \
 	    --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def --cal-lef $(CAL)/abstract/orc_cal.lef \
-	    --out $(BUILD)/flat_timing --threads $(THREADS)
+	    --cal-views $(CAL)/abstract --out $(BUILD)/flat_timing --threads $(THREADS)
 ir-scaled: $(TOP)/eco/final.def $(CAL)/eco/final.def $(CAL_ABSTRACT)
 	$(PYTHON) scripts/ir_scaled.py --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def \
 	    --top-netlist $(TOP)/eco/final.v --cal-netlist $(CAL)/eco/final.v \
 	    --cal-lef $(CAL)/abstract/orc_cal.lef --cal-lib $(CAL)/abstract/orc_cal_typ.lib \
 	    --out $(BUILD)/ir_scaled --threads $(THREADS)
+
+# The flow's slack on sign-off's worst setup and hold ends of each level's
+# main mode, after a sign-off run of the level
+.PHONY: correlation
+correlation: $(TOP)/eco/final.odb $(CAL)/eco/final.odb
+	$(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_cal --mode func --build $(CAL) \
+	    --signoff $(BUILD)/signoff/orc_cal --out $(BUILD)/correlation/orc_cal --stage-view
+	CAL_VIEWS=$(CAL)/abstract $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top --mode func_cal \
+	    --build $(TOP) --signoff $(BUILD)/signoff/orc_top --out $(BUILD)/correlation/orc_top --stage-view
 
 # Every level from a clean checkout to GDS, ECOs included, then the sign-off
 # command at each level and the project's own checks on the final netlists.

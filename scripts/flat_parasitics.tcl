@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # flat_parasitics.tcl
-# Slow and fast corner SPEF of one routed level
+# Sign-off's corner SPEFs of one routed level
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -38,4 +38,7 @@ write_spef $out/slow.spef
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out/fast.spef
 
-puts "flat_parasitics: wrote $out/slow.spef and $out/fast.spef"
+adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+write_spef $out/typ.spef
+
+puts "flat_parasitics: wrote $out/slow.spef, $out/fast.spef and $out/typ.spef"

@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_view
 set_propagated_clock [all_clocks]
 
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 
 write_timing_model -library_name orc_cal $abstract/orc_cal_$corner.lib
 if {$corner eq "slow"} {

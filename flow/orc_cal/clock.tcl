@@ -6,12 +6,14 @@
 source flow/orc_cal/setup.tcl
 set timing_corners {slow fast}
 source flow/lib/libraries.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
 read_db $build/3_place.odb
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -8,6 +8,7 @@ set timing_corners {slow fast}
 source flow/lib/libraries.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
+source flow/lib/parasitics.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -35,7 +36,8 @@ write_verilog $build/final.v
 
 # ---- Extracted timing -------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef  $build/final.spef
+read_signoff_parasitics $build/parasitics/final
+foreach name {slow typ fast} {
+    file copy -force $build/parasitics/final/$name.spef $build/final_$name.spef
+}
 report_stage finish

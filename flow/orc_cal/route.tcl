@@ -7,11 +7,13 @@ source flow/orc_cal/setup.tcl
 set timing_corners {slow fast}
 source flow/lib/libraries.tcl
 source flow/lib/stage_reports.tcl
+source flow/lib/parasitics.tcl
 read_db $build/4_clock.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -41,7 +43,7 @@ require_no_overflow $congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -70,16 +72,13 @@ puts "route: [detailed_route_num_drvs] violations left"
 # ---- Repair on extracted wires ----------------------------------------------
 
 # Slew and hold read differently on the extracted wires than on the global
-# routes, so one round repairs on them and routes again only the nets that
-# it touched. Sign-off times the slow corner at maximum RC, so setup keeps
-# 0.25 ns in hand, as at the top.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef  $build/5_route.spef
+# routes, so one round repairs on sign-off's parasitics and routes again
+# only the nets that it touched.
+read_signoff_parasitics $build/parasitics/route
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal -setup_margin 0.25
-repair_timing -hold
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1

@@ -36,3 +36,7 @@ set metal5_pitch       30.24
 set place_density       0.60
 set signal_layers       Metal2-Metal5
 set scan_chains         4
+
+# Repair on extracted wires. Hold keeps the 0.080 ns that the worst hold
+# end had at sign-off in run route-1.
+set hold_margin         0.085

@@ -5,6 +5,7 @@
 
 source flow/orc_cal/setup.tcl
 source flow/lib/libraries.tcl
+source flow/lib/parasitics.tcl
 read_db $build/3_place.odb
 
 # The timing model counts an input's driving cell into every arc from it, and
@@ -21,6 +22,7 @@ close $sdc_file
 read_constraints $sdc_view
 
 source $platform/setRC.tcl
+corner_estimates
 estimate_parasitics -placement
 
 write_timing_model -library_name orc_cal $build/views/orc_cal_$corner.lib

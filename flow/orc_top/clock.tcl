@@ -6,12 +6,14 @@
 source flow/orc_top/setup.tcl
 set timing_corners {slow fast}
 source flow/lib/libraries.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
 read_db $build/3_place.odb
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -35,7 +37,7 @@ read_constraints $sdc
 # ---- Repair -----------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement

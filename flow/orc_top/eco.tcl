@@ -8,11 +8,13 @@ set timing_corners {slow fast}
 source flow/lib/libraries.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
+source flow/lib/parasitics.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -21,17 +23,16 @@ file mkdir $eco
 
 # ---- Repair -----------------------------------------------------------------
 
-# The repairs see the extracted wires. Detailed placement moves only the
-# cells that must make room for new or larger ones, and only the nets that
-# the repairs touch are routed again. Setup keeps 0.25 ns in hand for the
-# maximum RC of sign-off, as in routing. Hold gets no margin here: on these
-# wires a margin of 0.1 ns took 1,658 hold buffers for 18 ends under it.
-read_spef $build/final.spef
+# The repairs see sign-off's parasitics of the finished layout, each corner
+# its own. Detailed placement moves only the cells that must make room for
+# new or larger ones, and only the nets that the repairs touch are routed
+# again.
+read_corner_spefs $build/final_%s.spef
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal -setup_margin 0.25
-repair_timing -hold
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -53,7 +54,8 @@ write_verilog $eco/final.v
 
 # ---- Extracted timing -------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/final.spef
-read_spef  $eco/final.spef
+read_signoff_parasitics $eco/parasitics
+foreach name {slow typ fast} {
+    file copy -force $eco/parasitics/$name.spef $eco/final_$name.spef
+}
 report_stage eco

@@ -5,11 +5,13 @@
 
 source flow/orc_top/setup.tcl
 source flow/lib/libraries.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 read_db $build/2_pdn.odb
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -35,8 +37,11 @@ foreach inst [insts_matching {^u_iso[./].*[./]u_cell$} sg13g2_and2_1] {
     }
 }
 
+# The weights cross from the bank column to the multipliers west of it,
+# about 1 mm, and placement left such nets on one weak driver (0.96 ns in
+# one stage at sign-off in run route-2), so long wires get repeaters here.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/place_legality.rpt

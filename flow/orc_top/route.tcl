@@ -8,11 +8,13 @@ set timing_corners {slow fast}
 source flow/lib/libraries.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
+source flow/lib/parasitics.tcl
 read_db $build/4_clock.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 
 source $platform/setRC.tcl
+corner_estimates
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -75,7 +77,7 @@ require_no_overflow $congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -105,17 +107,13 @@ puts "route: [detailed_route_num_drvs] violations left"
 # ---- Repair on extracted wires ----------------------------------------------
 
 # A net that crossed the weight banks left its slew 40% over the limit once
-# routed, though the global routes had it within. The round repairs on the
-# extracted wires and routes again only the nets that it touched. Sign-off
-# times the slow corner at maximum RC, which cost a path to the weight
-# banks 0.22 ns against these wires, so setup keeps 0.25 ns in hand.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef  $build/5_route.spef
+# routed, though the global routes had it within. The round repairs on
+# sign-off's parasitics and routes again only the nets that it touched.
+read_signoff_parasitics $build/parasitics/route
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal -setup_margin 0.25
-repair_timing -hold
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1

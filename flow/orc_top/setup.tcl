@@ -35,8 +35,13 @@ set top_strap_width     6.00
 
 # Placement
 set place_density       0.60
+set max_wire_length   500
 set signal_layers       Metal2-TopMetal1
 set scan_chains        12
+
+# Repair on extracted wires. Hold keeps the 0.057 ns that the worst hold
+# end had at sign-off in run route-2.
+set hold_margin         0.06
 
 # The hold enable of the partition inputs must keep its value through a scan
 # load with the rail down
