@@ -6,6 +6,8 @@
 
 import argparse
 import concurrent.futures
+import csv
+import math
 import os
 import re
 import shutil
@@ -28,6 +30,10 @@ ISOLATED_MODES = ("func_iso",)
 
 # A SPEF line that names a pin or net the netlist lacks
 SPEF_MISMATCH = re.compile(r"^Warning \d+: .*\.spef line \d+, .*(not connected|not found)", re.M)
+
+# The partition's clock pin, and the instance that holds its clock gate
+CAL_CLOCK = "u_cal/clk"
+CAL_GATE = "u_iso."
 
 
 class Failure(Exception):
@@ -74,6 +80,14 @@ def snapshot(args, out):
         target = inputs / f"{level}{Path(source).suffix}"
         shutil.copyfile(need(ROOT / source, f"{level} {kind}"), target)
         copied[(level, kind)] = target
+    views = args.cal_views or (str(Path(args.cal_lef).parent) if args.cal_lef else None)
+    if views is None:
+        raise Failure("the partition's timing views are needed, by --cal-views or beside --cal-lef")
+    (inputs / "abstract").mkdir(exist_ok=True)
+    for corner in CORNERS:
+        shutil.copyfile(need(ROOT / views / f"orc_cal_{corner}.lib", "partition timing view"),
+                        inputs / "abstract" / f"orc_cal_{corner}.lib")
+    copied[("orc_cal", "views")] = inputs / "abstract"
     return copied
 
 
@@ -173,7 +187,7 @@ def loaded_unannotated(report, netlists):
 # Timing sessions
 # -----------------------------------------------------------------------------
 
-def time_one(mode, corner, netlists, connections, spefs, args, out):
+def time_one(mode, corner, netlists, connections, spefs, views, args, out):
     reports = out / mode / corner
     if reports.exists():
         shutil.rmtree(reports)
@@ -181,10 +195,25 @@ def time_one(mode, corner, netlists, connections, spefs, args, out):
     env = dict(os.environ, SIGNOFF_MODE=mode, CORNER=corner, THREADS="1", REPORT_DIR=str(reports),
                TOP_NETLIST=str(netlists["orc_top"]), CAL_NETLIST=str(netlists["orc_cal"]),
                TOP_SPEF=str(spefs["orc_top"][corner]), CAL_SPEF=str(spefs["orc_cal"][corner]),
-               FLAT_SDC=args.sdc, SIGNOFF_HOME=signoff_home())
+               CAL_VIEWS=str(views), FLAT_SDC=args.sdc, SIGNOFF_HOME=signoff_home())
     log = reports / "sta.log"
     status = run(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"], log, env)
-    return judge(mode, corner, reports, log, status, connections)
+    result = judge(mode, corner, reports, log, status, connections)
+
+    # The top alone with the partition's timing view, as its layout and
+    # sign-off time it
+    abstract_log = reports / "abstract.log"
+    abstract_status = run(["sta", "-no_init", "-exit", "scripts/abstract_clock.tcl"], abstract_log, env)
+    if abstract_status != 0 or f"abstract_clock: {mode} {corner} reported" not in abstract_log.read_text():
+        result["faults"].append(f"abstract view session ended early, see {abstract_log.name}")
+        return result
+    try:
+        result["clocks"] = clock_trees(mode, reports, views / f"orc_cal_{corner}.lib")
+    except Unreadable as problem:
+        result["faults"].append(f"clock figures: {problem}")
+    else:
+        result["faults"].extend(result["clocks"]["faults"])
+    return result
 
 
 # Each warning of check_setup with the objects listed under it
@@ -258,6 +287,176 @@ def judge(mode, corner, reports, log, status, connections):
 
 
 # -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+class Unreadable(Exception):
+    pass
+
+
+def clock_rows(path, kinds):
+    """Rows of a tab-separated clock report, by kind"""
+    if not path.is_file():
+        raise Unreadable(f"{path.name} missing")
+    lines = path.read_text().splitlines()
+    if not lines:
+        raise Unreadable(f"{path.name} empty")
+    if lines[0].split("\t") != ["kind", "clock_or_cell", "pin", "rise", "fall", "slew"]:
+        raise Unreadable(f"{path.name} has an unknown header")
+    rows = {kind: [] for kind in kinds}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if fields[0] not in rows or len(fields) not in (3, 6):
+            raise Unreadable(f"{path.name} line {number} unparsed: {line}")
+        row = dict(zip(("kind", "tag", "pin", "rise", "fall", "slew"), fields))
+        for name in ("rise", "fall", "slew"):
+            if name in row:
+                try:
+                    row[name] = float(row[name])
+                except ValueError:
+                    raise Unreadable(f"{path.name} line {number} unparsed: {line}") from None
+        rows[fields[0]].append(row)
+    return rows
+
+
+def spread(values):
+    if not values:
+        return None
+    return {"sinks": len(values), "min": min(values), "mean": sum(values) / len(values),
+            "max": max(values), "skew": max(values) - min(values)}
+
+
+def liberty_groups(text, head):
+    """Bodies of the groups that open with head, braces matched"""
+    bodies = []
+    for match in re.finditer(head, text):
+        depth, start = 0, text.index("{", match.start())
+        for position in range(start, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[position], 0)
+            if depth == 0:
+                bodies.append(text[start + 1:position])
+                break
+    return bodies
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").replace("\\", "").split(",") if value.strip()]
+
+
+# The rising-edge insertion delay of the partition's clock pin that the
+# abstract view gives, earliest and latest sink, at the pin's slew. Between
+# and beyond its points the table is taken as linear, as the timer does.
+def clock_tree_paths(library, slew):
+    text = library.read_text()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{([^}]*)\}", text):
+        index = re.search(r"index_1\s*\(([^)]*)\)", match.group(2))
+        if index:
+            templates[match.group(1)] = numbers(index.group(1))
+    pins = liberty_groups(text, r'pin\(\s*"?clk"?\s*\)\s*\{')
+    if len(pins) != 1:
+        raise Unreadable(f"{library.name} has {len(pins)} clk pins")
+    found = {}
+    for timing in liberty_groups(pins[0], r"timing\(\s*\)\s*\{"):
+        kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", timing)
+        if not kind or kind.group(1) not in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        table = re.search(r"cell_rise\((\w+)\)\s*\{(.*?)\}", timing, re.S)
+        if not table:
+            raise Unreadable(f"{library.name}: {kind.group(1)} has no cell_rise table")
+        index = re.search(r"index_1\s*\(([^)]*)\)", table.group(2))
+        points = numbers(index.group(1)) if index else templates.get(table.group(1))
+        values = numbers(re.search(r"values\s*\(([^)]*)\)", table.group(2)).group(1))
+        if not points or len(points) != len(values) or len(points) < 2:
+            raise Unreadable(f"{library.name}: {kind.group(1)} table unreadable")
+        segment = max(0, min(len(points) - 2, sum(point <= slew for point in points) - 1))
+        low, high = points[segment], points[segment + 1]
+        found[kind.group(1)] = values[segment] + (values[segment + 1] - values[segment]) * (slew - low) / (high - low)
+    if len(found) != 2:
+        raise Unreadable(f"{library.name} lacks a clock tree path of clk")
+    return found["min_clock_tree_path"], found["max_clock_tree_path"]
+
+
+def clock_trees(mode, reports, library):
+    rows = clock_rows(reports / "clock_trees.rpt", ("sink", "unclocked", "entry", "branch", "root"))
+    view = clock_rows(reports / "abstract_clock.rpt", ("pin",))
+    found = {"faults": [], "trees": {}, "partition": None}
+    faults = found["faults"]
+    isolated = mode in ISOLATED_MODES
+
+    # A register of a clock's domain that the clock does not reach counts as
+    # unclocked. Every other sink takes its rising edge from the port's
+    # rising edge, so its rising arrival is its insertion delay.
+    sinks = [row for row in rows["sink"] if math.isfinite(row["rise"]) and math.isfinite(row["fall"])]
+    unclocked = [row["pin"] for row in rows["unclocked"]]
+    unclocked += [row["pin"] for row in rows["sink"] if not math.isfinite(row["rise"] + row["fall"])]
+    falling = [row["pin"] for row in sinks if row["rise"] > row["fall"]]
+    if falling:
+        faults.append(f"{len(falling)} sinks take their rising edge from the port's falling edge, "
+                      f"the first: {falling[0]}")
+    inside = [pin for pin in unclocked if pin.startswith("u_cal/")]
+    outside = [pin for pin in unclocked if not pin.startswith("u_cal/")]
+    if outside:
+        faults.append(f"{len(outside)} registers of the top have no clock, the first: {outside[0]}")
+    if inside and not isolated:
+        faults.append(f"{len(inside)} registers of the partition have no clock, the first: {inside[0]}")
+
+    top = [row["rise"] for row in sinks if row["tag"] == "clk" and not row["pin"].startswith("u_cal/")]
+    cal = [row["rise"] for row in sinks if row["tag"] == "clk" and row["pin"].startswith("u_cal/")]
+    apb = [row["rise"] for row in sinks if row["tag"] == "pclk"]
+    found["trees"]["clk top"] = spread(top)
+    found["trees"]["pclk"] = spread(apb)
+    for name in ("clk top", "pclk"):
+        if found["trees"][name] is None:
+            faults.append(f"the tree {name} has no sink")
+
+    # Gated branch: the port, one clock gate of u_iso, the partition's pin
+    if not rows["root"] or rows["root"][-1]["pin"] != "clk":
+        faults.append(f"the branch from {CAL_CLOCK} does not reach the clk port")
+    gates = [row for row in rows["branch"] if row["pin"].startswith(CAL_GATE) and "lgcp" in row["tag"]]
+    if len(gates) != 1:
+        faults.append(f"the branch to {CAL_CLOCK} passes {len(gates)} clock gates of {CAL_GATE.rstrip('.')}, not one")
+
+    entries = [row["rise"] for row in rows["entry"]]
+    if not entries:
+        faults.append(f"{CAL_CLOCK} drives no cell inside the partition")
+        return found
+    if isolated:
+        if cal or any(math.isfinite(value) for value in entries):
+            faults.append(f"the partition is clocked while isolated ({len(cal)} sinks)")
+        if not inside:
+            faults.append("no partition register is left unclocked while isolated")
+        return found
+    if not cal:
+        faults.append("the partition's tree has no sink")
+        return found
+    if not all(math.isfinite(value) for value in entries):
+        raise Unreadable(f"{CAL_CLOCK} has no arrival")
+    pin = sum(entries) / len(entries)
+    found["trees"]["clk branch"] = spread(entries)
+    found["trees"]["clk partition"] = spread([value - pin for value in cal])
+    found["trees"]["clk branch+partition"] = spread(cal)
+
+    # The same pin in the top's abstract view, and the view's own latency
+    if len(view["pin"]) != 1 or not math.isfinite(view["pin"][0]["rise"]):
+        raise Unreadable(f"the abstract view gives {CAL_CLOCK} no arrival")
+    assumed_pin, slew = view["pin"][0]["rise"], view["pin"][0]["slew"]
+    earliest, latest = clock_tree_paths(library, slew)
+    inner, whole, top = (found["trees"][name] for name in ("clk partition", "clk branch+partition", "clk top"))
+    found["partition"] = {
+        "pin_flat": pin, "pin_view": assumed_pin, "slew": slew,
+        "balanced": top["mean"] - assumed_pin if top else None,
+        "view_min": earliest, "view_max": latest,
+        "inner_min": inner["min"], "inner_mean": inner["mean"], "inner_max": inner["max"],
+        "assumed_min": assumed_pin + earliest, "assumed_max": assumed_pin + latest,
+        "real_min": whole["min"], "real_mean": whole["mean"], "real_max": whole["max"],
+        "difference_min": whole["min"] - (assumed_pin + earliest),
+        "difference_max": whole["max"] - (assumed_pin + latest),
+    }
+    return found
+
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -292,6 +491,79 @@ def crossings(results):
     return "\n".join(lines)
 
 
+# Trees in the order of the table, and how each is named there
+TREES = (("clk top", "clk", "top's own tree"),
+         ("clk branch", "clk", "gated branch to u_cal/clk"),
+         ("clk partition", "clk", "partition from u_cal/clk"),
+         ("clk branch+partition", "clk", "partition from the port"),
+         ("pclk", "pclk", "top's own tree"))
+
+COMPARISON = ("pin_view", "pin_flat", "slew", "balanced", "view_min", "view_max",
+              "inner_min", "inner_mean", "inner_max", "assumed_min", "assumed_max",
+              "real_min", "real_mean", "real_max", "difference_min", "difference_max")
+
+
+def tree_table(results):
+    lines = [f"{'mode':<9} {'corner':<6} {'clock':<5} {'tree':<26} {'sinks':>5} "
+             f"{'min':>8} {'mean':>8} {'max':>8} {'skew':>8}"]
+    for result in results:
+        trees = result.get("clocks", {}).get("trees", {})
+        for key, clock, name in TREES:
+            figures = trees.get(key)
+            start = f"{result['mode']:<9} {result['corner']:<6} {clock:<5} {name:<26}"
+            if figures is None:
+                state = "off" if result["mode"] in ISOLATED_MODES and "clocks" in result else "-"
+                lines.append(f"{start} {state:>5}")
+                continue
+            lines.append(f"{start} {figures['sinks']:>5} {number(figures['min'])} {number(figures['mean'])} "
+                         f"{number(figures['max'])} {number(figures['skew'])}")
+    return "\n".join(lines)
+
+
+def partition_table(results):
+    lines = [f"{'':<16} {'partition clock pin':>26}   {'inside the partition':>53}   "
+             f"{'from the clk port':>62}",
+             f"{'mode':<9} {'corner':<6} {'view':>8} {'flat':>8} {'slew':>8}   {'balanced':>8} {'view min':>8} {'max':>8} "
+             f"{'flat min':>8} {'mean':>8} {'max':>8}   {'view min':>8} {'max':>8} {'flat min':>8} "
+             f"{'mean':>8} {'max':>8} {'diff min':>8} {'max':>8}"]
+    for result in results:
+        figures = result.get("clocks", {}).get("partition")
+        start = f"{result['mode']:<9} {result['corner']:<6}"
+        if figures is None:
+            lines.append(f"{start} {'off' if result['mode'] in ISOLATED_MODES else '-':>8}")
+            continue
+        values = [number(figures[name]) for name in COMPARISON]
+        lines.append(f"{start} {' '.join(values[:3])}   {' '.join(values[3:9])}   {' '.join(values[9:])}")
+    return "\n".join(lines)
+
+
+def write_tables(results, out):
+    with open(out / "clock_trees.csv", "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(["mode", "corner", "clock", "tree", "sinks", "min_ns", "mean_ns", "max_ns", "skew_ns"])
+        for result in results:
+            trees = result.get("clocks", {}).get("trees", {})
+            for key, clock, name in TREES:
+                figures = trees.get(key)
+                if figures is None:
+                    writer.writerow([result["mode"], result["corner"], clock, name,
+                                     "off" if result["mode"] in ISOLATED_MODES else "", "", "", "", ""])
+                    continue
+                writer.writerow([result["mode"], result["corner"], clock, name, figures["sinks"]]
+                                + [f"{figures[field]:.4f}" for field in ("min", "mean", "max", "skew")])
+    with open(out / "partition_clock.csv", "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(["mode", "corner"] + [f"{name}_ns" for name in COMPARISON])
+        for result in results:
+            figures = result.get("clocks", {}).get("partition")
+            if figures is None:
+                writer.writerow([result["mode"], result["corner"]]
+                                + ["off" if result["mode"] in ISOLATED_MODES else ""] * len(COMPARISON))
+                continue
+            writer.writerow([result["mode"], result["corner"]]
+                            + ["" if figures[name] is None else f"{figures[name]:.4f}" for name in COMPARISON])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of both levels in every mode and corner")
     parser.add_argument("--top-netlist", required=True)
@@ -301,6 +573,8 @@ def main():
     parser.add_argument("--cal-lef", help="partition abstract that the top was routed with")
     parser.add_argument("--top-spef", help="top SPEF by corner, {corner} or {kit_corner} standing for its name")
     parser.add_argument("--cal-spef", help="partition SPEF by corner, named as for --top-spef")
+    parser.add_argument("--cal-views", help="folder of the partition's timing views that the top was timed "
+                                            "with; default that of --cal-lef")
     parser.add_argument("--sdc", default="constraints/orc_top.sdc")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--out", default="build/flat_timing")
@@ -315,8 +589,9 @@ def main():
         netlists = {level: copied[(level, "netlist")] for level in LEVELS}
         connections = {level: Netlist(path) for level, path in netlists.items()}
         spefs = parasitics(args, copied, out, args.threads)
+        views = copied[("orc_cal", "views")]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-            jobs = [pool.submit(time_one, mode, corner, netlists, connections, spefs, args, out)
+            jobs = [pool.submit(time_one, mode, corner, netlists, connections, spefs, views, args, out)
                     for mode in args.modes for corner in CORNERS]
             results = [job.result() for job in jobs]
     except Failure as failure:
@@ -324,9 +599,17 @@ def main():
         print("FLAT TIMING FAIL")
         return 1
 
+    write_tables(results, out)
     report = (f"Worst slack in ns, flat over both levels. In and out are the paths through the\n"
               f"partition's input and output pins.\n\n{table(results)}\n\n"
-              f"Worst path through the partition's pins, by its endpoint\n\n{crossings(results)}")
+              f"Worst path through the partition's pins, by its endpoint\n\n{crossings(results)}\n\n"
+              f"Clock insertion delay in ns from the clk or pclk port, behind the SDC's driving cell,\n"
+              f"to the register and SRAM clock pins, rising edge, without on-chip derates\n\n"
+              f"{tree_table(results)}\n\n"
+              f"Partition clock latency in ns. The view is the top timed with the partition's\n"
+              f"abstract (pin arrival, then the clock tree path tables at the pin's slew), flat\n"
+              f"is both netlists with both SPEFs, and diff is flat less view. Balanced is the\n"
+              f"top's own mean arrival less the pin's arrival in the view.\n\n{partition_table(results)}")
     failed = any(result["faults"] for result in results)
     verdict = "FLAT TIMING FAIL" if failed else "FLAT TIMING PASS"
     (out / "summary.txt").write_text(f"{report}\n{verdict}\n")

@@ -87,4 +87,69 @@ foreach {side check} {max setup min hold} {
     }
 }
 
+# ---- Clock trees ------------------------------------------------------------
+
+# Insertion delays are read without the SDC's on-chip derates, so that they
+# compare with the partition's timing view, which holds none.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+
+set tree_file [open $reports/clock_trees.rpt w]
+puts $tree_file [join {kind clock_or_cell pin rise fall slew} "\t"]
+
+# Register and SRAM clock pins by clock, then those that no clock reaches
+set clocked [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        puts $tree_file [join [list sink [get_name $clock] [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
+            [get_property $pin slew_max_rise]] "\t"]
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        puts $tree_file [join [list unclocked - [get_full_name $pin]] "\t"]
+    }
+}
+
+# The partition's clock pin is hierarchical and has no arrival of its own, so
+# it is read at the cells that it drives inside, one short wire further on.
+set cal_clock [get_pins -quiet u_cal/clk]
+if {$cal_clock ne ""} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_cal/clk] -filter "direction == input"] {
+        if {[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] eq ""} {
+            continue
+        }
+        puts $tree_file [join [list entry - [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
+            [get_property $pin slew_max_rise]] "\t"]
+    }
+}
+
+# Cells of the gated branch, from the partition's clock pin back to its port.
+# A cell with several inputs is followed through the one that carries a clock.
+set net [expr {$cal_clock eq "" ? "" : [get_nets -quiet -of_objects $cal_clock]}]
+for {set depth 0} {$net ne "" && $depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        break
+    }
+    set cell [get_cells -of_objects $driver]
+    puts $tree_file [join [list branch [get_property $cell ref_name] [get_full_name $driver] \
+        [get_property $driver arrival_max_rise] [get_property $driver arrival_max_fall] \
+        [get_property $driver slew_max_rise]] "\t"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set net ""
+    foreach input $inputs {
+        if {[llength $inputs] == 1 || [get_property $input clocks] ne ""} {
+            set net [get_nets -quiet -of_objects $input]
+        }
+    }
+}
+foreach port [get_ports -quiet -of_objects $net] {
+    puts $tree_file [join [list root - [get_full_name $port]] "\t"]
+}
+close $tree_file
+
 puts "flat_timing: $::env(SIGNOFF_MODE) $corner reported in $reports"
