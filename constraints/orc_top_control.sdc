@@ -62,10 +62,16 @@ if {$timing_mode ne "shift"} {
 }
 
 # The tester drives scan_in only in shift. In the other sign-off modes scan_en
-# is held at 0, so every flop takes D and scan_in reaches no flop's output;
-# the timer keeps the scan data arcs of the mux flops all the same, and the
-# 10 ns budget exceeds the core period, so their setup paths are cut there.
-# Hold stays checked, so the chains' first flops keep a constraint.
+# is held at 0, so every flop takes D and scan_in reaches no flop's output.
+# Proof: sign-off's equiv check proves the next state of every register of
+# the final netlist equal to the synthesized netlist's, with scan_en held at
+# 0 and test_mode free. There scan_in reaches no register, and scan_in[15:12]
+# only the partition's scan_in pins through their holds. The partition's own
+# equiv check proves the same inside it against its synthesized netlist,
+# which reads scan_in nowhere. The timer keeps the scan data arcs of the
+# mux flops all the same, and the 10 ns budget exceeds the core period, so
+# their setup paths are cut there. Hold stays checked, so the chains' first
+# flops keep a constraint.
 if {$timing_mode in {func_cal func_iso capture}} {
     set_false_path -setup -from [get_ports scan_in*]
 }
