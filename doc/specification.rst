@@ -40,23 +40,26 @@ Partition  orc_cal  u_cal     VDD_CAL, VSS  histogram update, fit lanes, thresho
 1.2 Units
 ---------
 
-The units are listed below with the cell estimates that sized the plan. Measured counts are
-recorded in section 11.3.
+The units are listed below with the planned size of each. The first estimates sized the plan
+before any RTL existed. After the first synthesis the plan was corrected to the synthesized counts
+at FIT_LANES = 1, with the hold repair allowance of section 10.2 added, and section 11.3 gives
+each unit's difference from its first estimate and its cause.
 
-========================  ============  ========  =============  ==================================  =========
-Unit                      Module        Instance  Domain         Memories                            Estimate
-========================  ============  ========  =============  ==================================  =========
-Pixel front end           orc_frontend  u_fe      clk, VDD       weight map                          10,000
-Threshold compare         orc_compare   u_cmp     clk, VDD       threshold table, target masks,      3,000
+========================  ============  ========  =============  ==================================  ========  =======
+Unit                      Module        Instance  Domain         Memories                            First     Planned
+========================  ============  ========  =============  ==================================  ========  =======
+Pixel front end           orc_frontend  u_fe      clk, VDD       weight map                          10,000    11,436
+Threshold compare         orc_compare   u_cmp     clk, VDD       threshold table, target masks,      3,000     3,999
                                                                  occupancy images
-Repair planner            orc_planner   u_plan    clk, VDD       none                                5,000
-Move and loss-log writer  orc_movelog   u_mlw     clk, VDD       loss log                            2,000
-APB register file         orc_apb       u_apb     pclk and clk,  none                                2,000
+Repair planner            orc_planner   u_plan    clk, VDD       none                                5,000     6,934
+Move and loss-log writer  orc_movelog   u_mlw     clk, VDD       loss log                            2,000     3,694
+APB register file         orc_apb       u_apb     pclk and clk,  none                                2,000     1,449
                                                   VDD
-Partition boundary        orc_cal_iso   u_iso     clk, VDD       none (clamps, input holds, clock    about 200
-                                                                 gate, partition reset)
-Calibration engine        orc_cal       u_cal     clk, VDD_CAL   site histograms                     8,000
-========================  ============  ========  =============  ==================================  =========
+Partition boundary and    orc_cal_iso   u_iso     clk, VDD       none (clamps, input holds, clock    about     353
+top glue                                                         gate, partition reset)              200
+Calibration engine        orc_cal       u_cal     clk, VDD_CAL   site histograms                     8,000     9,730
+Total                                                                                                30,000    37,595
+========================  ============  ========  =============  ==================================  ========  =======
 
 The boundary estimate follows from the partition's 197 boundary signals, which are 74 clamped
 outputs, 121 held inputs, the partition reset and the partition clock (section 7.2). Kit cells and
@@ -995,21 +998,46 @@ crossing check of the top found rst_n reaching the partition's reset pin in func
 
 Both levels were synthesized at the slow corner with every register kept as written, as the
 register-by-register equivalence check needs. The cell counts of each unit are given below at
-FIT_LANES = 1 against the estimates of section 1.2, from the synthesis of commit b65a24f. The hold
-repair of section 10.2 is added as 1.5 cells per SRAM input pin.
+FIT_LANES = 1, from the synthesis of commit b65a24f. The hold repair of section 10.2 is added as 1.5
+cells per SRAM input pin, and the sum is the planned size of section 1.2.
 
-========================================  ======  =========  =======  =======  ========
-Unit                                      Cells   SRAM pins  Hold     Total    Estimate
-========================================  ======  =========  =======  =======  ========
-Pixel front end (u_fe)                    10,596  560        840      11,436   10,000
-Threshold compare (u_cmp)                 3,469   353        530      3,999    3,000
-Repair planner (u_plan)                   6,934   0          0        6,934    5,000
-Move and loss-log writer (u_mlw)          3,580   76         114      3,694    2,000
-APB register file (u_apb)                 1,449   0          0        1,449    2,000
-Boundary, reset synchronizers, top glue   353     0          0        353
-Calibration engine, one lane (u_cal)      8,890   560        840      9,730    8,000
-Total                                     35,271  1,549      2,324    37,595   30,000
-========================================  ======  =========  =======  =======  ========
+========================================  ======  =========  =======  =======  ========  ==========
+Unit                                      Cells   SRAM pins  Hold     Planned  First     Difference
+========================================  ======  =========  =======  =======  ========  ==========
+Pixel front end (u_fe)                    10,596  560        840      11,436   10,000    +1,436
+Threshold compare (u_cmp)                 3,469   353        530      3,999    3,000     +999
+Repair planner (u_plan)                   6,934   0          0        6,934    5,000     +1,934
+Move and loss-log writer (u_mlw)          3,580   76         114      3,694    2,000     +1,694
+APB register file (u_apb)                 1,449   0          0        1,449    2,000     -551
+Boundary, reset synchronizers, top glue   353     0          0        353      200       +153
+Calibration engine, one lane (u_cal)      8,890   560        840      9,730    8,000     +1,730
+Total                                     35,271  1,549      2,324    37,595   30,000    +7,595
+========================================  ======  =========  =======  =======  ========  ==========
+
+The causes of the differences are given below. The hold allowance, 2,324 cells in all, was not
+part of the first estimates, which were made before the SRAM hold figures were known.
+
+========================  =====================================================================
+Unit                      Cause
+========================  =====================================================================
+Pixel front end           Hold allowance of the four weight banks. The logic is 6% over its
+                          estimate, because the 64 weight products and their sums are built from
+                          half adders and gates, since the PDK has no full-adder cell.
+Threshold compare         Hold allowance of three SRAMs. The logic is 16% over, with 1,194
+                          registers, among them the read and write registers beside each SRAM
+                          and the prefetched threshold, target and image rows.
+Repair planner            All 31 distance rounds are unrolled in logic, each with its own take
+                          and distance decision for the 32 sites, so that a row is planned every
+                          cycle, and its two stages register 994 bits of row records.
+Move and loss-log writer  The queue of planned rows that absorbs back-pressure on the move stream
+                          holds 1,067 registers, which the first estimate did not foresee.
+APB register file         Below its estimate, with 292 registers.
+Boundary and glue         The 197 boundary signals of section 7.2, the reset synchronizers and
+                          the wiring of the top.
+Calibration engine        Hold allowance of the four histogram banks. A fit lane is about 5,100
+                          cells, because the PDK has no full-adder cell and each lane forms two
+                          products for every split, two square roots and a division.
+========================  =====================================================================
 
 The top level thus holds 27,865 cells with its hold allowance against its ceiling of 44,000, and
 the partition 9,730 against 16,000 (section 10.3). The partition boundary alone (u_iso) is 241 cells
