@@ -6,12 +6,16 @@
 include = "signoff/orc_cal.limits.toml"
 design  = "designs/orc_cal.json"
 
+# The build folder; a trial layout may be judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 # Files -----------------------------------------------------------------------
 
 [files]
-synth = "build/orc_cal/synth.v"
-def   = "build/orc_cal/eco/final.def"
-gds   = "build/orc_cal/eco/final.gds"
+synth = "$build/orc_cal/synth.v"
+def   = "$build/orc_cal/eco/final.def"
+gds   = "$build/orc_cal/eco/final.gds"
 
 # Modes -----------------------------------------------------------------------
 
@@ -65,6 +69,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Power -----------------------------------------------------------------------
+
+# Power is taken over the sustained frames of the workload run, with
+# histogramming and a refit running, as the bench marks them.
+[power]
+workload = "test=workload"
+from_ns  = "frames_start_ns"
+to_ns    = "frames_end_ns"
 
 # Scan ------------------------------------------------------------------------
 

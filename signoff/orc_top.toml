@@ -6,17 +6,19 @@
 include = "signoff/orc_top.limits.toml"
 design  = "designs/orc_top.json"
 
-# The partition's views; an early run may point them at a view of its
-# synthesized netlist with -D cal_views=FOLDER.
+# The build folder, and the partition's views; a trial layout may be judged
+# with -D build=FOLDER, and an early run may point the views at a view of
+# its synthesized netlist with -D cal_views=FOLDER.
 [vars]
-cal_views = "build/orc_cal/abstract"
+build     = "build"
+cal_views = "$build/orc_cal/abstract"
 
 # Files -----------------------------------------------------------------------
 
 [files]
-synth = "build/orc_top/synth.v"
-def   = "build/orc_top/eco/final.def"
-gds   = "build/orc_top/eco/final.gds"
+synth = "$build/orc_top/synth.v"
+def   = "$build/orc_top/eco/final.def"
+gds   = "$build/orc_top/eco/final.gds"
 
 # Modes -----------------------------------------------------------------------
 
@@ -53,15 +55,20 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "orc_cal"
 lef  = "$cal_views/orc_cal.lef"
-gds  = "build/orc_cal/eco/final.gds"
+gds  = "$build/orc_cal/eco/final.gds"
 lib  = { slow = "$cal_views/orc_cal_slow.lib", typical = "$cal_views/orc_cal_typ.lib", fast = "$cal_views/orc_cal_fast.lib" }
 
-# Supply taps -----------------------------------------------------------------
+# Power and supply taps -------------------------------------------------------
 
-# The chip's TopMetal2 straps drop to the block at x = (2k+1)W/20 on its
-# horizontal centre line, VDD for even k and VSS for odd k, and VDD_CAL at
-# x = (2k+1)W/8 on the partition's centre line (W = 1,673.28 um, H = 2,509.92 um).
+# Power is taken over the sustained frames of the workload run, with
+# histogramming and a refit running, as the bench marks them. The chip's
+# TopMetal2 straps drop to the block at x = (2k+1)W/20 on its horizontal
+# centre line, VDD for even k and VSS for odd k, and VDD_CAL at x = (2k+1)W/8
+# on the partition's centre line (W = 1,673.28 um, H = 2,509.92 um).
 [power]
+workload        = "test=workload"
+from_ns         = "frames_start_ns"
+to_ns           = "frames_end_ns"
 sources.VDD     = [["TopMetal1",   83.66, 1254.96], ["TopMetal1",  418.32, 1254.96], ["TopMetal1",  752.98, 1254.96],
                    ["TopMetal1", 1087.63, 1254.96], ["TopMetal1", 1422.29, 1254.96]]
 sources.VSS     = [["TopMetal1",  250.99, 1254.96], ["TopMetal1",  585.65, 1254.96], ["TopMetal1",  920.30, 1254.96],
