@@ -69,7 +69,9 @@
       "+test=apb",
       "+test=resets",
       "+test=power",
-      "+test=review"
+      "+test=review",
+      "+test=frames_iso",
+      "+test=counters"
     ],
     "instance": "dut.u_cal"
   },

@@ -117,7 +117,9 @@
       "+test=apb",
       "+test=resets",
       "+test=power",
-      "+test=review"
+      "+test=review",
+      "+test=frames_iso",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

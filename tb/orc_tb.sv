@@ -48,6 +48,10 @@ module orc_tb;
   localparam int OP_PIX_STALL_SEEN = 8'h31;
   localparam int OP_FIGURES        = 8'h32;
   localparam int OP_LATENCY_CHECK  = 8'h33;
+  localparam int OP_STARVE_CHECK   = 8'h34;
+  localparam int OP_MOVE_READY     = 8'h35;
+  localparam int OP_BURST          = 8'h36;
+  localparam int OP_ISO_FIGURES    = 8'h37;
 
   localparam int TABLE_WEIGHTS     = 0;
   localparam int TABLE_THRESHOLDS  = 1;
@@ -85,6 +89,14 @@ module orc_tb;
 
   localparam int          FRAME_CYCLES_MAX  = 2048;
   localparam int          MOVE_LATENCY_MAX  = 12;
+
+  // s_pix_tready may stay low with no move waiting only while a queued row
+  // writes its losses to the log, one entry per cycle (Millinery-ORC Interface
+  // Specification, section 2.2, Flow control). A row holds at most 32 losses
+  // (Millinery-ORC Specification, section 5.1, Throughput), so such a stretch
+  // lasts 32 cycles at most. The example of section 2.2, a row of 32 losses
+  // ahead of three frame ends, reaches 29 of them.
+  localparam int          READY_LOW_MAX     = 32;
   localparam real         RESET_NS          = 80.0;
   localparam real         PCLK_PERIOD       = 20.0;
   localparam real         PCLK_PHASE        = 7.389;
@@ -492,10 +504,19 @@ module orc_tb;
   int          core_up_cycles   = 0;
   int          core_down_edges  = 0;
   int          starve_cycles    = 0;
+  int          starve_longest   = 0;
   int          pix_stall_cycles = 0;
   bit          hold_valid       = 1'b0;
   logic [63:0] hold_data        = '0;
   logic        hold_last        = 1'b0;
+  int          burst_left       = 0;
+  logic [15:0] burst_frame      = '0;
+  bit          burst_no_ref     = 1'b0;
+
+  // A frame that breaks at its first beat sends its status word alone
+  function automatic logic [63:0] burst_status(input logic [15:0] frame, input bit no_ref);
+    return {1'b1, 45'h0, no_ref, 1'b1, frame};
+  endfunction
 
   function automatic string move_text(input logic [63:0] word);
     if (word[63]) begin
@@ -555,9 +576,17 @@ module orc_tb;
       end
     end
 
-    // Expected words
+    // Expected words, the status words of a burst of one-beat frames first
     if (core_live && m_move_tvalid === 1'b1 && m_move_tready === 1'b1) begin
-      if (stream_head >= stream_count) begin
+      if (burst_left > 0) begin
+        if (m_move_tdata !== burst_status(burst_frame, burst_no_ref)
+            || m_move_tlast !== 1'b1) begin
+          fail($sformatf("burst word is %s, expected %s", move_text(m_move_tdata),
+                         move_text(burst_status(burst_frame, burst_no_ref))));
+        end
+        burst_frame++;
+        burst_left--;
+      end else if (stream_head >= stream_count) begin
         fail($sformatf("unexpected word: %s", move_text(m_move_tdata)));
       end else begin
         if (m_move_tdata !== stream_words[1 + stream_head]) begin
@@ -589,12 +618,14 @@ module orc_tb;
       fail("s_pix_tready still low 16 cycles after the core reset");
     end
 
-    // The pixel stream may stall only behind waiting moves
+    // The pixel stream may stall only behind waiting moves or queued losses
     if (core_live && core_up_cycles > 32) begin
       if (s_pix_tready !== 1'b1 && m_move_tvalid !== 1'b1) begin
         starve_cycles++;
-        if (starve_cycles == 9) begin
-          fail("s_pix_tready low for 9 cycles with no move waiting");
+        if (starve_cycles > starve_longest) starve_longest = starve_cycles;
+        if (starve_cycles == READY_LOW_MAX + 1) begin
+          fail($sformatf("s_pix_tready low for %0d cycles with no move waiting",
+                         READY_LOW_MAX + 1));
         end
       end else begin
         starve_cycles = 0;
@@ -646,6 +677,30 @@ module orc_tb;
     end
   endtask
 
+  // Frames that break at their first beat, one a cycle, each answered by its
+  // status word alone. They run the frame number and FRAMING_ERRORS far faster
+  // than whole frames could.
+  task automatic send_burst(input int count, input logic [15:0] first, input bit no_ref);
+    int waited;
+
+    burst_frame  = first;
+    burst_no_ref = no_ref;
+    burst_left   = count;
+    for (int beat = 0; beat < count; beat++) begin
+      put_beat({8{16'(beat)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    end
+    idle_cycle();
+    waited = 0;
+    while (burst_left > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STREAM_WAIT_LIMIT) begin
+        fail($sformatf("%0d status words of the burst never came", burst_left));
+        $finish;
+      end
+    end
+  endtask
+
   // A core reset loses every word of the frames in flight.
   function automatic void flush_in_flight();
     int frame;
@@ -662,11 +717,13 @@ module orc_tb;
   // APB master
   // ---------------------------------------------------------------------------
 
-  bit  apb_busy   = 1'b0;
-  bit  apb_now    = 1'b0;
-  real apb_end    = -1.0;
-  int  apb_setups = 0;
-  int  apb_edges  = 0;
+  bit  apb_busy       = 1'b0;
+  bit  apb_now        = 1'b0;
+  real apb_end        = -1.0;
+  real refit_setup_ns = -1.0;
+  real refit_acked_ns = -1.0;
+  int  apb_setups     = 0;
+  int  apb_edges      = 0;
 
   task automatic apb_transfer(input bit write, input logic [15:0] address,
                               input logic [31:0] wdata, output logic [31:0] rdata,
@@ -693,6 +750,10 @@ module orc_tb;
     pwdata  = wdata;
     apb_setups++;
     apb_edges = 1;
+    if (write && address == REG_COMMAND && (wdata & COMMAND_REFIT) != 0) begin
+      refit_setup_ns = $realtime;
+      refit_acked_ns = -1.0;
+    end
     @(posedge pclk);
 
     // Access phase, abandoned when the APB reset asserts
@@ -708,6 +769,9 @@ module orc_tb;
           rdata     = prdata;
           error     = pslverr;
           completed = 1'b1;
+          if (write && address == REG_COMMAND && (wdata & COMMAND_REFIT) != 0 && !error) begin
+            refit_acked_ns = $realtime;
+          end
           break;
         end
         waited++;
@@ -1280,20 +1344,19 @@ module orc_tb;
   // Figures
   // ---------------------------------------------------------------------------
 
-  task automatic report_latency();
+  task automatic report_latency(input string label);
     if (latency_measured != latency_expected || latency_measured == 0) begin
       fail($sformatf("move latency measured on %0d of %0d frames", latency_measured,
                      latency_expected));
     end
-    $display("FIGURE move_latency_cycles %0d", latency_worst);
+    $display("%s %0d", label, latency_worst);
     if (latency_worst > MOVE_LATENCY_MAX) begin
       fail($sformatf("move latency %0d cycles is over %0d", latency_worst, MOVE_LATENCY_MAX));
     end
   endtask
 
-  task automatic report_figures();
-    logic [31:0] rdata;
-    int          frame_cycles;
+  task automatic report_rate(input string label);
+    int frame_cycles;
 
     if (rate_frames < 2) begin
       fail("fewer than two frames timed for throughput");
@@ -1301,17 +1364,57 @@ module orc_tb;
     end else begin
       frame_cycles = int'((rate_last - rate_first + (rate_frames - 1) / 2) / (rate_frames - 1));
     end
-    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("%s %0d", label, frame_cycles);
     if (frame_cycles > FRAME_CYCLES_MAX) begin
       fail($sformatf("frame_cycles %0d is over %0d", frame_cycles, FRAME_CYCLES_MAX));
     end
-    report_latency();
-    $display("FIGURE frames_start_ns %0d", longint'(rate_start_ns));
-    $display("FIGURE frames_end_ns %0d", longint'(rate_end_ns));
-    apb_read(REG_REFIT_CYCLES, rdata);
-    $display("FIGURE refit_cycles %0d", rdata[19:0]);
-    apb_read(REG_CAPABILITY, rdata);
-    $display("FIGURE fit_lanes %0d", rdata[2:0]);
+  endtask
+
+  // The refit starts in a core cycle between the setup phase of its command
+  // and the acknowledge, and REFIT_CYCLES later it writes its last threshold.
+  // The window from the acknowledge to the setup phase plus REFIT_CYCLES thus
+  // lies inside the refit, and it must lie inside the back-to-back frames too.
+  task automatic report_figures();
+    logic [31:0] refit_cycles;
+    logic [31:0] lanes;
+    real         window_start;
+    real         window_end;
+
+    report_rate("FIGURE frame_cycles");
+    report_latency("FIGURE move_latency_cycles");
+    apb_read(REG_REFIT_CYCLES, refit_cycles);
+    apb_read(REG_CAPABILITY, lanes);
+    window_start = $ceil(refit_acked_ns);
+    window_end   = $floor(refit_setup_ns + real'(refit_cycles[19:0]) * period_ns);
+    if (refit_setup_ns < 0.0 || refit_acked_ns < 0.0 || refit_cycles[19:0] == 0) begin
+      fail("no refit was started and completed for the sustained window");
+    end else if (window_start < rate_start_ns || window_end > rate_end_ns
+                 || window_end <= window_start) begin
+      fail($sformatf("refit from %0.0f to %0.0f ns, frames from %0.0f to %0.0f ns", window_start,
+                     window_end, rate_start_ns, rate_end_ns));
+    end
+    $display("FIGURE frames_start_ns %0d", longint'(window_start));
+    $display("FIGURE frames_end_ns %0d", longint'(window_end));
+    $display("FIGURE refit_cycles %0d", refit_cycles[19:0]);
+    $display("FIGURE fit_lanes %0d", lanes[2:0]);
+  endtask
+
+  // The partition-off run marks its frames alone, from the first beat to the last
+  task automatic report_iso_figures();
+    report_rate("frame period in cycles, partition off:");
+    report_latency("move latency in cycles, partition off:");
+    $display("FIGURE iso_start_ns %0d", longint'($ceil(rate_start_ns)));
+    $display("FIGURE iso_end_ns %0d", longint'($floor(rate_end_ns)));
+  endtask
+
+  task automatic starve_check(input int reached);
+    $display("longest stretch of s_pix_tready low with no move waiting: %0d cycles (limit %0d)",
+             starve_longest, READY_LOW_MAX);
+    if (starve_longest < reached) begin
+      fail($sformatf("s_pix_tready low with no move waiting for %0d cycles, expected %0d",
+                     starve_longest, reached));
+    end
+    starve_longest = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1371,7 +1474,15 @@ module orc_tb;
         $display("pixel stream stalled for %0d cycles", pix_stall_cycles);
       end
       OP_FIGURES:        report_figures();
-      OP_LATENCY_CHECK:  report_latency();
+      OP_LATENCY_CHECK:  report_latency("FIGURE move_latency_cycles");
+      OP_ISO_FIGURES:    report_iso_figures();
+      OP_STARVE_CHECK:   starve_check(int'(a));
+      OP_MOVE_READY: begin
+        @(posedge clk);
+        #(SKEW);
+        m_move_tready = a[0];
+      end
+      OP_BURST:          send_burst(int'(a), b[15:0], c[0]);
       default:           fail($sformatf("unknown script operation %02h", code));
     endcase
   endtask

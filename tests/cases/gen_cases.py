@@ -63,6 +63,10 @@ OP_STALL          = 0x30
 OP_PIX_STALL_SEEN = 0x31
 OP_FIGURES        = 0x32
 OP_LATENCY_CHECK  = 0x33
+OP_STARVE_CHECK   = 0x34
+OP_MOVE_READY     = 0x35
+OP_BURST          = 0x36
+OP_ISO_FIGURES    = 0x37
 
 TABLE_WEIGHTS     = 0
 TABLE_THRESHOLDS  = 1
@@ -334,6 +338,20 @@ class Case:
         self.model.core_reset()
         self.model.set_cal_ready(False)
         self.loss_valid = [False] * om.LOSS_LOG_ENTRIES
+
+    # Frames that break at their first beat. Rendering each would take far too
+    # long, so the frame number and FRAMING_ERRORS advance here, as the
+    # interface specification gives for such frames.
+    def burst(self, count):
+        model = self.model
+        if model.hist_en and model.cal_ready:
+            raise SystemExit(f'{self.name}: a burst would be sampled')
+        first = (model.frame_number + 1) & 0xFFFF if model.frame_started else 0
+        model.frame_started = True
+        model.frame_number = (first + count - 1) & 0xFFFF
+        model.framing_errors = min(model.framing_errors + count, 0xFFFF)
+        model.unfilled_last = 0
+        self.op(OP_BURST, count, first, int(not model.ref_valid))
 
     def fitted(self):
         values = list(self.model.thresholds)
@@ -656,6 +674,90 @@ def run_workload(per_pixel, lanes):
 
 
 # -----------------------------------------------------------------------------
+# frames_iso: sustained frames with the partition clamped and VDD_CAL off
+# -----------------------------------------------------------------------------
+
+ISO_FRAMES = 8
+
+
+def run_frames_iso(per_pixel, lanes):
+    case = Case('frames_iso', per_pixel, 909, 0xF, lanes)
+    rng = case.rng
+    case.watchdog_us = 3000
+
+    case.before()
+    case.load_weights(0xF)
+    case.load_thresholds(random_thresholds(rng))
+    case.load_targets(target_masks(rng), 3)
+    case.write(om.REG_COUNT_SHIFT, 10)
+
+    # The partition is powered up once, then down in the order of the power
+    # sequence, and stays isolated, in reset and unacknowledged
+    power_up_and_wait(case, False, control(0, 2))
+    case.write(om.REG_CONTROL, control(0, 2))
+    case.op(OP_REQ_CHECK, 0, 0)
+    case.poll(om.REG_STATUS, 0, om.STATUS_CAL_ON, 400)
+    case.model.set_cal_ready(False)
+    case.idle(64)
+    case.read(om.REG_STATUS)
+    case.read(om.REG_HIST_FRAMES)
+
+    levels = Levels(occupied=[(21500, 60000)], empty=[(300, 3600)])
+    occupancy = random_occupancy(rng, 0.55)
+    for _ in range(ISO_FRAMES):
+        while not om.plan_row(occupancy[SITES - 1], case.targets[0][SITES - 1], 2)['moves']:
+            occupancy[SITES - 1] = random_mask(rng, 0.55)
+        result = occupancy_frame(case, occupancy, levels, flags=FLAG_LATENCY | FLAG_THROUGHPUT)
+        occupancy = next_occupancy(case, result['occupancy'], 0, 2, 0.06, 0.10)
+
+    case.before()
+    case.op(OP_ISO_FIGURES)
+    case.op(OP_REQ_CHECK, 0, 0)
+    case.read(om.REG_STATUS)
+    case.read(om.REG_HIST_FRAMES)
+    case.read(hist_address(1, 40, 0))
+    case.write(om.REG_COMMAND, om.COMMAND_REFIT_START)
+    for address in (om.REG_FRAME_COUNT, om.REG_LOSS_COUNT, om.REG_LOSS_POINTER,
+                    om.REG_UNFILLED, om.REG_REF_SLOT):
+        case.read(address)
+    case.loss_check()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# counters: frame-number wrap and FRAMING_ERRORS at its limit
+# -----------------------------------------------------------------------------
+
+def run_counters(per_pixel, lanes):
+    case = Case('counters', per_pixel, 1010, 0x1, lanes)
+    case.watchdog_us = 1500
+
+    # No table is loaded, because no frame of this run completes a site row
+    case.thresholds = list(case.model.thresholds)
+    case.targets = [list(rows) for rows in case.model.targets]
+    dark = [0] * (SITES * SITES)
+
+    # Frame numbers up to the wrap, with FRAMING_ERRORS one short of its limit
+    case.before()
+    case.read(om.REG_FRAME_COUNT)
+    case.burst(0xFFFE)
+    case.read(om.REG_FRAME_COUNT)
+    case.read(om.REG_FRAMING_ERRORS)
+    case.burst(3)
+    case.read(om.REG_FRAME_COUNT)
+    case.read(om.REG_FRAMING_ERRORS)
+
+    # A frame broken in its sixth beat follows frame 0 and finds the count at its limit
+    case.frame(dark, seed=1, break_at=(0, 5), break_kind='tlast')
+    case.before()
+    for address in (om.REG_FRAME_COUNT, om.REG_FRAMING_ERRORS, om.REG_STATUS, om.REG_UNFILLED):
+        case.read(address)
+    case.write(om.REG_COMMAND, om.COMMAND_STATS_CLEAR)
+    case.read(om.REG_FRAMING_ERRORS)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # latency: a single hole in the last site row
 # -----------------------------------------------------------------------------
 
@@ -810,6 +912,12 @@ def run_framing(per_pixel, lanes):
 # backpressure: long stalls of the move stream
 # -----------------------------------------------------------------------------
 
+# Longest stretches of s_pix_tready low with no move waiting that the two
+# queued-loss cases must reach
+STARVE_STALLED     = 32
+STARVE_EMPTY_QUEUE = 29
+
+
 def run_backpressure(per_pixel, lanes):
     case = Case('backpressure', per_pixel, 404, 0x1, lanes)
     rng = case.rng
@@ -842,7 +950,56 @@ def run_backpressure(per_pixel, lanes):
                     om.REG_UNFILLED):
         case.read(address)
     case.loss_check()
+    case.op(OP_STARVE_CHECK, 0)
+    queued_losses(case, levels, occupancy)
     return case
+
+
+# Rows that lose every atom and plan no move, each followed by frame ends of
+# frames broken at their first beats, so that the queue stays at its hold level
+# while the row writes its 32 losses.
+def queued_losses(case, levels, occupancy):
+    rng = case.rng
+    dark = [0] * (SITES * SITES)
+    target = case.targets[case.model.target_sel]
+
+    # Row 0 waits behind a stalled move stream while row 1 and three frame
+    # ends queue behind it. Its first move waits in the output register, so it
+    # needs a second one to stay queued. Once row 0 leaves, row 1 writes its
+    # losses with nothing to send.
+    occupancy = list(occupancy)
+    occupancy[1] = MASK32
+    occupancy_frame(case, occupancy, levels, idle=20)
+    while len(om.plan_row(occupancy[0], target[0], case.model.res_cols)['moves']) < 2:
+        occupancy[0] = random_mask(rng, 0.5)
+    occupancy[1] = 0
+    case.during(8)
+    case.op(OP_MOVE_READY, 0)
+    occupancy_frame(case, occupancy, levels, idle=200, break_at=(8, 0), break_kind='tuser')
+    for _ in range(2):
+        case.frame(dark, break_at=(0, 1), break_kind='tuser')
+    occupancy[0] = MASK32
+    case.during(0)
+    case.idle(60)
+    case.op(OP_MOVE_READY, 1)
+    occupancy_frame(case, occupancy, levels)
+    case.before()
+    case.op(OP_STARVE_CHECK, STARVE_STALLED)
+
+    # The case of the interface specification: a row of 32 losses and no moves
+    # reaches an empty queue, and three frame ends follow it in consecutive cycles.
+    occupancy[0] = 0
+    occupancy_frame(case, occupancy, levels, idle=200, break_at=(4, 0), break_kind='tuser')
+    for _ in range(2):
+        case.frame(dark, break_at=(0, 1), break_kind='tuser')
+    occupancy_frame(case, next_occupancy(case, occupancy, case.model.target_sel,
+                                         case.model.res_cols, 0.25, 0.35), levels)
+    case.before()
+    case.op(OP_STARVE_CHECK, STARVE_EMPTY_QUEUE)
+    for address in (om.REG_FRAMING_ERRORS, om.REG_FRAME_COUNT, om.REG_LOSS_COUNT,
+                    om.REG_LOSS_POINTER, om.REG_UNFILLED):
+        case.read(address)
+    case.loss_check()
 
 
 # -----------------------------------------------------------------------------
@@ -1537,7 +1694,7 @@ def run_review(per_pixel, lanes):
 # -----------------------------------------------------------------------------
 
 RUNS = (run_workload, run_latency, run_framing, run_backpressure, run_apb, run_resets,
-        run_power, run_review)
+        run_power, run_review, run_frames_iso, run_counters)
 
 
 def main():
