@@ -6,28 +6,39 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Static drop is linear in the load currents, so the drop at 1.25 times the
-# power is 1.25 times the drop found at the workload's own power. Power and
-# drop are taken at the typical corner, whose supply the limits refer to.
+# Every instance takes the power that the sign-off power run gave it, times
+# SCALE. Drop is linear in the load currents, so the drop at the workload's
+# own power is the solved drop divided by SCALE.
 SCALE = 1.25
 SUPPLY_VOLTS = 1.2
 
-# Limits at 1.25 times the workload's power, in percent of the supply
-#        level      nets                     limit
-LIMITS = {"orc_top": (("VDD", "VSS", "VDD_CAL"), 1.5),
-          "orc_cal": (("VDD_CAL", "VSS"),        0.5)}
+# Budgets at 1.25 times the workload's power, in percent of the supply. The
+# levels' drops add on the shared nets.
+LEVEL_LIMITS = {"orc_top": 1.5, "orc_cal": 0.5}
 SUM_LIMIT = 2.0
-SHARED_NETS = ("VDD_CAL", "VSS")
 GROUND = "VSS"
+
+#           state  level      nets
+LEVEL_NETS = {"on":  {"orc_top": ("VDD", "VSS", "VDD_CAL"), "orc_cal": ("VDD_CAL", "VSS")},
+              "off": {"orc_top": ("VDD", "VSS")}}
+UNPOWERED = {"on": (), "off": ("VDD_CAL",)}
+
+# Sign-off mode of each level's power run in each state
+POWER_MODES = {"on": {"orc_top": "func_cal", "orc_cal": "func"}, "off": {"orc_top": "func_iso"}}
+
+PARTITION = "u_cal"
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # The chip's TopMetal2 drops onto a 6 um TopMetal1 strap at each tap, and
 # the top's TopMetal1 straps cross the partition's 2 um Metal5 pins.
@@ -37,7 +48,14 @@ CROSSING_SIZE = 2.0
 MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
           "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "orc_cal")
 BENCH_SCOPE = "workload_window/bench/dut"
-UNIFORM_ACTIVITY = 0.1
+
+# The kit's SRAM Liberty gives one energy per access and pin state, with no
+# slew or load index. The power analysis weights each state by the product
+# of its enables' probabilities, which undercounts an access whose enables
+# rise together.
+ESTIMATES = ["power at the typical corner only (typ_1p20V_25C)",
+             "SRAM power from the kit's scalar per-access energies, an abstract model",
+             "SRAM access states weighted as if their enables were independent, which undercounts accesses"]
 
 # The bench's own top with a SAIF window around its sustained frames
 WINDOW_TOP = """\
@@ -74,6 +92,99 @@ def run(command, log, env=None):
         status = subprocess.run(command, cwd=ROOT, env=env, stdout=output, stderr=subprocess.STDOUT,
                                 stdin=subprocess.DEVNULL)
     return status.returncode
+
+
+# -----------------------------------------------------------------------------
+# Sign-off power runs
+# -----------------------------------------------------------------------------
+
+def shown(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def power_run(table, level, state):
+    """The run, mode, corner and window of the power run that wrote a table"""
+    report = ROOT / table.parent.parent / "report.json"
+    if not report.is_file():
+        raise Failure(f"{shown(table)} has no report.json of its power run two folders up")
+    check = json.loads(report.read_text()).get("checks", {}).get("power")
+    if not isinstance(check, dict) or check.get("status") != "pass":
+        raise Failure(f"the power check of {shown(report)} did not pass")
+    total = next((item["text"] for item in check.get("items", []) if item.get("name") == "total"), "")
+    found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", total)
+    if found is None:
+        raise Failure(f"{shown(report)} names no run, mode and corner for its power")
+    run_name, mode, corner = found.groups()
+    if mode != POWER_MODES[state][level]:
+        raise Failure(f"{shown(table)} is from mode {mode}, where {level} with the partition {state} "
+                      f"needs {POWER_MODES[state][level]}")
+    window = None
+    for note in check.get("notes", []):
+        counted = re.search(r"activity is counted from (\S+) to (\S+) ns", note)
+        if counted:
+            window = (float(counted.group(1)), float(counted.group(2)))
+    if window is None:
+        raise Failure(f"the power run of {shown(report)} has no workload window, so it is not the sustained frames")
+    figures = check.get("figures", {})
+    parts = [figures.get(f"{kind}_power_mw", {}).get("value") for kind in ("internal", "switching", "leakage")]
+    if None in parts:
+        raise Failure(f"{shown(report)} lacks the internal, switching or leakage power")
+    return {"report": shown(report),
+            "run": run_name, "mode": mode, "corner": corner,
+            "window_ns": [window[0], window[1]], "cells_mw": sum(parts)}
+
+
+def power_table(table, label):
+    """Total power in watts of each instance, from a sign-off instances.tsv"""
+    lines = table.read_text().splitlines()
+    if not lines or lines[0].split("\t") != POWER_COLUMNS:
+        raise Failure(f"{label} does not start with the columns {' '.join(POWER_COLUMNS)}")
+    powers = {}
+    negative = 0
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(POWER_COLUMNS):
+            raise Failure(f"{label} line {number} has {len(fields)} fields, not {len(POWER_COLUMNS)}")
+        try:
+            internal, switching, leakage, total = (float(value) for value in fields[2:])
+        except ValueError:
+            raise Failure(f"{label} line {number} holds a power that is not a number: {line.strip()}")
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+            raise Failure(f"{label} line {number} holds a power that is not finite")
+        if abs(internal + switching + leakage - total) > 1e-6 * max(abs(total), 1e-9):
+            raise Failure(f"{label} line {number}: the parts do not add up to the total")
+        if re.search(r"[\s{}\\]", fields[0]):
+            raise Failure(f"{label} line {number} names an instance that the grid analysis cannot take: {fields[0]}")
+        if fields[0] in powers:
+            raise Failure(f"{label} line {number} repeats the instance {fields[0]}")
+        # A negative total comes from negative internal energy in the cell
+        # tables and would feed current back into the grid, so it counts as 0.
+        if total < 0:
+            negative += 1
+            total = 0.0
+        powers[fields[0]] = (fields[1], total)
+    if not powers:
+        raise Failure(f"{label} holds no instance")
+    return powers, negative
+
+
+def level_powers(table, label, run_info):
+    powers, negative = power_table(table, label)
+    cells = sum(watts for _, watts in powers.values())
+    # The table must hold the whole run: its rows add up to the run's figure.
+    if abs(1000 * cells - run_info["cells_mw"]) > 0.005 * run_info["cells_mw"] + 1e-6:
+        raise Failure(f"{label} adds up to {1000 * cells:.4f} mW, where its run gives "
+                      f"{run_info['cells_mw']:.4f} mW")
+    run_info["negative_rows"] = negative
+    return powers
+
+
+def write_powers(path, powers, scale):
+    with open(path, "w") as output:
+        for name, (_, watts) in powers.items():
+            output.write(f"{{{name}}} {scale * watts:.9e}\n")
+    return scale * sum(watts for _, watts in powers.values())
 
 
 # -----------------------------------------------------------------------------
@@ -244,21 +355,15 @@ def def_box(text):
     return units, die
 
 
-# The chip's taps on the top: VDD and VSS alternate at x = (2k+1)W/20 on the
-# outline's centre line, VDD_CAL at x = (2k+1)W/8 on the partition's.
-def top_taps(top_def, cal_def, instance):
-    text = top_def.read_text()
-    units, (_, _, width, height) = def_box(text)
-    placed = re.search(rf"^\s*- {instance} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
-    if placed is None:
-        raise Failure(f"{instance} is not placed in {top_def}")
-    _, (_, _, _, cal_height) = def_box(cal_def.read_text())
-    centre = int(placed.group(2)) / units + cal_height / 2
-    taps = {"VDD": [], "VSS": [], "VDD_CAL": []}
-    for k in range(10):
-        taps["VDD" if k % 2 == 0 else "VSS"].append(((2 * k + 1) * width / 20, height / 2))
-    for k in range(4):
-        taps["VDD_CAL"].append(((2 * k + 1) * width / 8, centre))
+# The top is fed at the chip's taps, which the sign-off configuration lists.
+def top_taps(config, nets):
+    sources = tomllib.loads(config.read_text()).get("power", {}).get("sources", {})
+    taps = {}
+    for net in nets:
+        points = sources.get(net, [])
+        if not points or any(len(point) != 3 or point[0] != "TopMetal1" for point in points):
+            raise Failure(f"{config} gives no TopMetal1 taps for {net} under [power] sources")
+        taps[net] = [(float(x), float(y)) for _, x, y in points]
     return taps
 
 
@@ -276,7 +381,7 @@ def partition_feeds(top_def, cal_def, instance):
             if layers.split()[0] == "Metal5" and layers.split()[2] == "TopMetal1"]
     special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
     feeds = {}
-    for net in SHARED_NETS:
+    for net in LEVEL_NETS["on"]["orc_cal"]:
         body = re.search(rf"^\s*- {net} .*?;\s*$", special, re.M | re.S)
         if body is None:
             raise Failure(f"{top_def} has no special net {net}")
@@ -301,16 +406,15 @@ def write_sources(folder, points, size):
 # Analysis
 # -----------------------------------------------------------------------------
 
-def analyse(level, args, out, activity, sources, layer, block_power):
-    folder = out / level
+def analyse(level, nets, args, folder, sources, layer, power_file=None, activity=None, block_power=""):
     top = level == "orc_top"
     env = dict(os.environ,
                LEVEL=level, LEVEL_DEF=str(args.top_def if top else args.cal_def),
                BLOCK_LEFS=str(args.cal_lef) if top else "", BLOCK_VIEWS=str(args.cal_lib) if top else "",
                LEVEL_SDC=f"constraints/{level}.sdc", SIGNOFF_MODE="func_cal" if top else "func",
-               ACTIVITY=str(activity), SOURCE_DIR=str(sources), SOURCE_LAYER=layer,
-               NETS=" ".join(LIMITS[level][0]), SUPPLY_VOLTS=str(SUPPLY_VOLTS), BLOCK_POWER=block_power,
-               IR_DIR=str(folder), THREADS=str(args.threads))
+               POWER_FILE=str(power_file or ""), ACTIVITY=str(activity or ""), BLOCK_POWER=block_power,
+               SOURCE_DIR=str(sources), SOURCE_LAYER=layer, NETS=" ".join(nets),
+               SUPPLY_VOLTS=str(SUPPLY_VOLTS), IR_DIR=str(folder), THREADS=str(args.threads))
     env.setdefault("SIGNOFF_HOME", str(Path(shutil.which("signoff") or "/").resolve().parent.parent))
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "ir.log"
@@ -324,109 +428,237 @@ def analyse(level, args, out, activity, sources, layer, block_power):
     if missing:
         raise Failure(f"{len(missing)} objects of the activity or constraints are not in {level}, "
                       f"the first: {missing[0]} (see {log})")
-    power = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", (folder / "power.rpt").read_text(), re.M)
-    if power is None:
-        raise Failure(f"no total power in {folder / 'power.rpt'}")
     drops = {}
-    for net in LIMITS[level][0]:
-        report = re.search(rf"Net\s*:\s*{net}\b.*?Worstcase IR drop\s*:\s*(\S+)\s*V", text, re.S)
+    solved = {}
+    for net in nets:
+        report = re.search(rf"Net\s*:\s*{net}\b.*?Total power\s*:\s*(\S+)\s*W.*?Worstcase IR drop\s*:\s*(\S+)\s*V",
+                           text, re.S)
         if report is None:
             raise Failure(f"no IR report for {net} in {log}")
-        drops[net] = float(report.group(1))
-    return float(power.group(1)), drops
+        solved[net] = float(report.group(1))
+        drops[net] = float(report.group(2))
+    return drops, solved, text
+
+
+# The analysis prints each net's power to three digits. The ground net
+# carries every instance, and the supply nets share them.
+def instance_power_used(text, level, expected, solved, log):
+    found = re.search(r"^ir: instance power (\S+) W", text, re.M)
+    if found is None or abs(float(found.group(1)) - expected) > 1e-6 * expected + 1e-12:
+        raise Failure(f"{level} did not take the instance powers it was given (see {log})")
+    supplies = sum(watts for net, watts in solved.items() if net != GROUND)
+    for net, watts in ((GROUND, solved[GROUND]), ("the supply nets", supplies)):
+        if abs(watts - expected) > 0.01 * expected + 1e-12:
+            raise Failure(f"{level}: the analysis of {net} took {watts:.3g} W of the {expected:.6g} W given (see {log})")
+
+
+def judge(drops_by_level):
+    """Rows of level and net with the drop at 1x and at SCALE, and the verdicts"""
+    rows = []
+    for level, drops in drops_by_level.items():
+        for net, volts in drops.items():
+            rows.append({"level": level, "net": net, "scaled_v": volts, "limit_scaled_pct": LEVEL_LIMITS[level]})
+    for net in sorted({row["net"] for row in rows}, key=lambda net: ("VDD", "VDD_CAL", "VSS").index(net)):
+        volts = sum(row["scaled_v"] for row in rows if row["net"] == net and row["level"] != "sum")
+        rows.append({"level": "sum", "net": net, "scaled_v": volts, "limit_scaled_pct": SUM_LIMIT})
+    for row in rows:
+        row["drop_mv_1x"] = 1000 * row["scaled_v"] / SCALE
+        row["drop_pct_1x"] = 100 * row["scaled_v"] / SCALE / SUPPLY_VOLTS
+        row["limit_pct_1x"] = row["limit_scaled_pct"] / SCALE
+        row["drop_mv_scaled"] = 1000 * row["scaled_v"]
+        row["drop_pct_scaled"] = 100 * row["scaled_v"] / SUPPLY_VOLTS
+        row["verdict"] = "miss" if row["drop_pct_scaled"] > row["limit_scaled_pct"] else "pass"
+        del row["scaled_v"]
+    return rows
+
+
+def cross_check(args, out, taps_folder, feeds_folder):
+    """Drop with activity propagated from the registers of the bench's frames"""
+    kit_lefs = [Path(os.environ["PDK_ROOT"]) / f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{macro}.lef"
+                for macro in MACROS[:-1]]
+    outputs = output_pins(kit_lefs + [args.cal_lef])
+    saif, start, end = workload_saif(out / "workload", args.threads)
+    nets = saif_nets(saif)
+    activities = {}
+    for level, netlist, scope in (("orc_top", args.top_netlist, BENCH_SCOPE),
+                                  ("orc_cal", args.cal_netlist, f"{BENCH_SCOPE}/{PARTITION}")):
+        activities[level] = out / f"{level}_activity.tcl"
+        activity_file(level, netlist, scope, nets, end - start, outputs, activities[level])
+    result = {"window_ns": [start, end]}
+    cal_drops, _, _ = analyse("orc_cal", LEVEL_NETS["on"]["orc_cal"], args, out / "orc_cal",
+                              feeds_folder, "Metal5", activity=activities["orc_cal"])
+    cal_power = power_report(out / "orc_cal" / "power.rpt")
+    top_drops, _, _ = analyse("orc_top", LEVEL_NETS["on"]["orc_top"], args, out / "orc_top",
+                              taps_folder, "TopMetal1", activity=activities["orc_top"],
+                              block_power=f"{PARTITION} {cal_power}")
+    top_power = power_report(out / "orc_top" / "power.rpt")
+    result["power_mw"] = {"orc_top": 1000 * top_power, "orc_cal": 1000 * cal_power}
+    # This run solves at the workload's own power, so its drops are scaled up.
+    result["rows"] = judge({"orc_top": {net: SCALE * volts for net, volts in top_drops.items()},
+                            "orc_cal": {net: SCALE * volts for net, volts in cal_drops.items()}})
+    return result
+
+
+def power_report(path):
+    power = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", Path(path).read_text(), re.M)
+    if power is None:
+        raise Failure(f"no total power in {path}")
+    return float(power.group(1))
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+def report_lines(result):
+    state = result["state"]
+    lines = [f"Static IR drop with the partition {state}, typical corner, in percent of {SUPPLY_VOLTS} V"
+             f"{' (estimate)' if result['estimates'] else ''}", ""]
+    lines.append(f"{'level':<8} {'net':<8} {'mV 1x':>7} {'% 1x':>7} {'limit':>6}   "
+                 f"{'mV 1.25x':>8} {'% 1.25x':>8} {'limit':>6}   result")
+    for row in result["rows"]:
+        lines.append(f"{row['level']:<8} {row['net']:<8} {row['drop_mv_1x']:7.2f} {row['drop_pct_1x']:7.3f} "
+                     f"{row['limit_pct_1x']:6.2f}   {row['drop_mv_scaled']:8.2f} {row['drop_pct_scaled']:8.3f} "
+                     f"{row['limit_scaled_pct']:6.2f}   {'MISS' if row['verdict'] == 'miss' else 'pass'}")
+    for net in result["unpowered"]:
+        lines.append(f"{'all':<8} {net:<8} unpowered, not analysed")
+    lines.append("")
+    for level, power in result["power_mw"].items():
+        lines.append(f"power {level:<8} {power['1x']:8.3f} mW at 1x, {power['scaled']:8.3f} mW at 1.25x "
+                     f"({power['note']})")
+    for level, run_info in result["power_runs"].items():
+        lines.append(f"run   {level:<8} {run_info['run']}, mode {run_info['mode']}, corner {run_info['corner']}, "
+                     f"{run_info['window_ns'][0]:.0f} to {run_info['window_ns'][1]:.0f} ns, {run_info['report']}")
+    if "cross_check" in result:
+        check = result["cross_check"]
+        lines += ["", "Cross-check with activity propagated from the registers (not judged)"]
+        lines.append(f"power orc_top {check['power_mw']['orc_top']:.3f} mW, orc_cal {check['power_mw']['orc_cal']:.3f} mW "
+                     f"at 1x, frames {check['window_ns'][0]} to {check['window_ns'][1]} ns")
+        for row in check["rows"]:
+            lines.append(f"{row['level']:<8} {row['net']:<8} {row['drop_pct_scaled']:7.3f} % at 1.25x")
+    lines += [f"note: {note}" for note in result["notes"]]
+    lines += [f"estimate: {reason}" for reason in result["estimates"]]
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of both levels at 1.25 times workload power")
+    parser.add_argument("--state", choices=("on", "off"), default="on", help="partition on or off")
     parser.add_argument("--top-def", required=True)
-    parser.add_argument("--cal-def", required=True)
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--cal-netlist", required=True)
+    parser.add_argument("--cal-def")
     parser.add_argument("--cal-lef", required=True, help="partition abstract that the top was routed with")
     parser.add_argument("--cal-lib", required=True, help="partition timing view at the typical corner")
-    parser.add_argument("--activity", choices=("workload", "uniform"), default="workload")
+    parser.add_argument("--top-power", required=True, help="instances.tsv of the top's sign-off power run")
+    parser.add_argument("--cal-power", help="instances.tsv of the partition's sign-off power run")
+    parser.add_argument("--config", default="signoff/orc_top.toml", help="sign-off configuration with the taps")
+    parser.add_argument("--cross-check", action="store_true",
+                        help="also solve with activity propagated from the registers")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--cal-netlist")
     parser.add_argument("--out", default="build/ir_scaled")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    notes = []
-    estimates = []
+    for stale in ("summary.txt", "summary.json"):
+        (out / stale).unlink(missing_ok=True)
+    state = args.state
+    result = {"state": state, "scale": SCALE, "supply_v": SUPPLY_VOLTS, "notes": [],
+              "estimates": list(ESTIMATES), "unpowered": list(UNPOWERED[state]), "power_runs": {}, "power_mw": {}}
     try:
+        if state == "on" and not (args.cal_power and args.cal_def):
+            raise Failure("the partition on needs --cal-power and --cal-def")
+        if args.cross_check and (state != "on" or not args.top_netlist or not args.cal_netlist):
+            raise Failure("the cross-check runs with the partition on and needs --top-netlist and --cal-netlist")
+
         # The routed databases may be rebuilt while this runs, so the inputs
         # are copied first and every step reads the copies.
         inputs = out / "inputs"
         inputs.mkdir(exist_ok=True)
-        for name in ("top_def", "cal_def", "top_netlist", "cal_netlist", "cal_lef", "cal_lib"):
+        originals = {}
+        names = ["top_def", "cal_lef", "cal_lib", "top_power", "config"]
+        names += ["cal_def", "cal_power"] if state == "on" else []
+        names += ["top_netlist", "cal_netlist"] if args.cross_check else []
+        for name in names:
             source = need(ROOT / getattr(args, name), name.replace("_", " "))
+            if name.endswith("_power"):
+                level = "orc_top" if name == "top_power" else "orc_cal"
+                result["power_runs"][level] = power_run(source, level, state)
             copy = inputs / f"{name}{source.suffix}"
             shutil.copyfile(source, copy)
+            originals[name] = getattr(args, name)
             setattr(args, name, copy)
 
-        # Activity
-        kit_lefs = [Path(os.environ["PDK_ROOT"]) / f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{macro}.lef"
-                    for macro in MACROS[:-1]]
-        outputs = output_pins(kit_lefs + [args.cal_lef])
-        activities = {}
-        if args.activity == "workload":
-            saif, start, end = workload_saif(out / "workload", args.threads)
-            nets = saif_nets(saif)
-            for level, netlist, scope in (("orc_top", args.top_netlist, BENCH_SCOPE),
-                                          ("orc_cal", args.cal_netlist, f"{BENCH_SCOPE}/u_cal")):
-                activities[level] = out / f"{level}_activity.tcl"
-                matched, registers = activity_file(level, netlist, scope, nets, end - start, outputs,
-                                                   activities[level])
-                notes.append(f"{level}: {matched} of {registers} registers take the workload's activity "
-                             f"from {start} to {end} ns")
-                if registers == 0 or matched < registers:
-                    estimates.append(f"{level}: {registers - matched} registers without the workload's activity")
-            estimates.append("logic between the registers takes activity propagated by the power analysis, "
-                             "not simulated")
+        # Instance power
+        powers = {}
+        top_powers = level_powers(args.top_power, originals["top_power"], result["power_runs"]["orc_top"])
+        if PARTITION not in top_powers:
+            raise Failure(f"{args.top_power} has no row for the partition {PARTITION}")
+        if top_powers[PARTITION][1] != 0.0:
+            raise Failure(f"{args.top_power} gives {PARTITION} {top_powers[PARTITION][1]} W, where the "
+                          f"partition's power is expected from its own run")
+        if state == "on":
+            cal_powers = level_powers(args.cal_power, originals["cal_power"], result["power_runs"]["orc_cal"])
+            cal_watts = sum(watts for _, watts in cal_powers.values())
+            powers["orc_cal"] = cal_powers
         else:
-            for level in LIMITS:
-                activities[level] = out / f"{level}_activity.tcl"
-                activities[level].write_text(f"set_power_activity -global -activity {UNIFORM_ACTIVITY}\n")
-            estimates.append(f"uniform activity of {UNIFORM_ACTIVITY} a clock period, not the workload's")
+            cal_watts = 0.0
+            result["notes"].append(f"{PARTITION} takes 0 W, since an unpowered partition draws no current")
+        top_powers[PARTITION] = ("orc_cal", cal_watts)
+        powers["orc_top"] = top_powers
+        for level, run_info in result["power_runs"].items():
+            if run_info["negative_rows"]:
+                result["notes"].append(f"{level}: {run_info['negative_rows']} instances with a negative total "
+                                       f"power take 0 W")
+        power_files = {}
+        for level, table in sorted(powers.items(), key=lambda item: item[0] != "orc_top"):
+            power_files[level] = out / level / "instances.power"
+            power_files[level].parent.mkdir(parents=True, exist_ok=True)
+            scaled = write_powers(power_files[level], table, SCALE)
+            cells = scaled - (SCALE * cal_watts if level == "orc_top" else 0.0)
+            note = (f"with the partition's {1000 * cal_watts:.3f} mW on {PARTITION}" if level == "orc_top"
+                    else "own cells and SRAMs")
+            result["power_mw"][level] = {"1x": 1000 * scaled / SCALE, "scaled": 1000 * scaled,
+                                         "cells_1x": 1000 * cells / SCALE, "note": note}
 
         # Feed points
-        taps = top_taps(args.top_def, args.cal_def, "u_cal")
+        taps = top_taps(args.config, LEVEL_NETS[state]["orc_top"])
         write_sources(out / "orc_top" / "sources", taps, TAP_SIZE)
-        write_sources(out / "orc_cal" / "sources", partition_feeds(args.top_def, args.cal_def, "u_cal"), CROSSING_SIZE)
+        if state == "on":
+            write_sources(out / "orc_cal" / "sources", partition_feeds(args.top_def, args.cal_def, PARTITION),
+                          CROSSING_SIZE)
 
-        cal_power, cal_drops = analyse("orc_cal", args, out, activities["orc_cal"], out / "orc_cal" / "sources",
-                                       "Metal5", "")
-        top_power, top_drops = analyse("orc_top", args, out, activities["orc_top"], out / "orc_top" / "sources",
-                                       "TopMetal1", f"u_cal {cal_power}")
+        # Drop
+        drops_by_level = {}
+        for level, layer in (("orc_top", "TopMetal1"), ("orc_cal", "Metal5")):
+            if level not in powers:
+                continue
+            drops, solved, text = analyse(level, LEVEL_NETS[state][level], args, out / level,
+                                          out / level / "sources", layer, power_file=power_files[level])
+            expected = result["power_mw"][level]["scaled"] / 1000
+            instance_power_used(text, level, expected, solved, out / level / "ir.log")
+            drops_by_level[level] = drops
+        result["rows"] = judge(drops_by_level)
+
+        if args.cross_check:
+            result["cross_check"] = cross_check(args, out / "cross_check", out / "orc_top" / "sources",
+                                                out / "orc_cal" / "sources")
+            result["estimates"].append("cross-check: logic between the registers takes propagated activity")
     except Failure as failure:
+        result["verdict"] = "fail"
+        result["error"] = str(failure)
+        (out / "summary.json").write_text(json.dumps(result, indent=2) + "\n")
+        (out / "summary.txt").write_text(f"ir: {failure}\nIR FAIL\n")
         print(f"ir: {failure}")
         print("IR FAIL")
         return 1
 
-    lines = [f"Static IR drop at {SCALE} times the workload's power, typical corner, "
-             f"in percent of {SUPPLY_VOLTS} V{' (estimate)' if estimates else ''}", ""]
-    lines.append(f"{'level':<8} {'net':<8} {'at power':>9} {'at 1.25':>9} {'mV':>7} {'limit':>6}   result")
-    failed = False
-    scaled = {}
-    for level, drops in (("orc_top", top_drops), ("orc_cal", cal_drops)):
-        for net, volts in drops.items():
-            percent = 100 * volts / SUPPLY_VOLTS
-            scaled[(level, net)] = SCALE * percent
-            miss = scaled[(level, net)] > LIMITS[level][1]
-            failed |= miss
-            lines.append(f"{level:<8} {net:<8} {percent:9.3f} {SCALE * percent:9.3f} {1000 * SCALE * volts:7.2f} "
-                         f"{LIMITS[level][1]:6.2f}   {'MISS' if miss else 'pass'}")
-    for net in SHARED_NETS:
-        total = scaled[("orc_top", net)] + scaled[("orc_cal", net)]
-        miss = total > SUM_LIMIT
-        failed |= miss
-        lines.append(f"{'sum':<8} {net:<8} {total / SCALE:9.3f} {total:9.3f} {10 * SUPPLY_VOLTS * total:7.2f} "
-                     f"{SUM_LIMIT:6.2f}   {'MISS' if miss else 'pass'}")
-    lines += ["", f"workload power: orc_top {1000 * top_power:.3f} mW without the partition, "
-                  f"orc_cal {1000 * cal_power:.3f} mW"]
-    lines += [f"note: {note}" for note in notes]
-    lines += [f"estimate: {reason}" for reason in estimates]
+    failed = any(row["verdict"] == "miss" for row in result["rows"])
+    result["verdict"] = "miss" if failed else "pass"
+    lines = report_lines(result)
     verdict = "IR FAIL" if failed else "IR PASS"
+    (out / "summary.json").write_text(json.dumps(result, indent=2) + "\n")
     (out / "summary.txt").write_text("\n".join(lines) + f"\n{verdict}\n")
     print("\n".join(lines))
     print(verdict)

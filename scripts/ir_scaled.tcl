@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # ir_scaled.tcl
-# Workload power and static IR drop of one level
+# Static IR drop of one level from given powers
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,9 +24,6 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
 }
 read_def $::env(LEVEL_DEF)
 
-# ---- Power ------------------------------------------------------------------
-
-# Power is taken at the typical corner, as sign-off's power check does.
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach sram {512x64 256x64 256x32 512x32} {
     read_liberty $sram_ref/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_typ_1p20V_25C.lib
@@ -34,21 +31,58 @@ foreach sram {512x64 256x64 256x32 512x32} {
 foreach view [split [string trim $::env(BLOCK_VIEWS)]] {
     read_liberty $view
 }
-read_sdc $::env(LEVEL_SDC)
 
-# Switching power needs the wires' capacitance. The layer resistances stay
-# the technology LEF's, which the grid analysis reads when no set_layer_rc
-# has replaced them.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# ---- Instance power ---------------------------------------------------------
 
-source $::env(ACTIVITY)
-report_power -digits 6 > $out/power.rpt
+set block [ord::get_db_block]
 
-# A hardened block's Liberty view carries no power, so its own workload
-# power is put on its instance.
-foreach {instance watts} $::env(BLOCK_POWER) {
-    set_pdnsim_inst_power -inst $instance -power $watts
+# Each line holds an instance name, unescaped, and its power in watts.
+if {[info exists ::env(POWER_FILE)] && $::env(POWER_FILE) ne ""} {
+    set file [open $::env(POWER_FILE)]
+    set powers [dict create]
+    while {[gets $file line] >= 0} {
+        dict set powers [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+
+    # Every placed instance takes its own row, and every row must find its
+    # instance, so that a netlist and a power run of different layouts fail.
+    set missing {}
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set key [regsub -all {\\(.)} $name {\1}]
+        if {![dict exists $powers $key]} {
+            lappend missing $key
+            continue
+        }
+        set watts [dict get $powers $key]
+        set_pdnsim_inst_power -inst $name -power $watts
+        set total [expr {$total + $watts}]
+        dict unset powers $key
+    }
+    if {[llength $missing] > 0} {
+        error "ir: [llength $missing] instances of the layout have no power, the first: [lindex $missing 0]"
+    }
+    if {[dict size $powers] > 0} {
+        error "ir: [dict size $powers] powers name no instance of the layout, the first: [lindex [dict keys $powers] 0]"
+    }
+    puts [format "ir: instance power %.9g W over %d instances" $total [llength [$block getInsts]]]
+}
+
+# ---- Propagated activity ----------------------------------------------------
+
+# Kept for the cross-check only: activity from the registers, propagated
+# through the logic by the power analysis.
+if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
+    read_sdc $::env(LEVEL_SDC)
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    source $::env(ACTIVITY)
+    report_power -digits 6 > $out/power.rpt
+    foreach {instance watts} $::env(BLOCK_POWER) {
+        set_pdnsim_inst_power -inst $instance -power $watts
+    }
 }
 
 # ---- Sources ----------------------------------------------------------------
@@ -88,7 +122,7 @@ foreach net $nets {
 # ---- Drop -------------------------------------------------------------------
 
 foreach net $nets {
-    set volts [expr {[[[ord::get_db_block] findNet $net] getSigType] eq "GROUND" ? 0.0 : $supply}]
+    set volts [expr {[[$block findNet $net] getSigType] eq "GROUND" ? 0.0 : $supply}]
     set_pdnsim_net_voltage -net $net -voltage $volts
 }
 
