@@ -7,12 +7,13 @@ source flow/orc_top/setup.tcl
 source flow/lib/libraries.tcl
 read_db $build/eco/final.odb
 
-# The chip's timing model is the functional mode with the partition on. It
-# is written without the port drivers, which the chip's own cells replace.
+# The chip's timing model is func_cal, which leaves pmu_cal_iso free, so the
+# arcs through the clamp enable and those of the open clamps are both in it.
+# It is written without the port drivers, which the chip's own cells replace.
 # The top's SDC sources its interface files from its own folder, so each is
 # copied beside it.
 set ::SIGNOFF_MODE func_cal
-set views $build/handoff
+set views $::env(VIEWS_DIR)
 set undriven $views/sdc_$corner
 file mkdir $undriven
 foreach source [glob [file dirname $sdc]/orc_top*.sdc] {
@@ -30,7 +31,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_view
 set_propagated_clock [all_clocks]
 
-read_spef $build/eco/final.spef
+read_spef $::env(SPEF)
 
 write_timing_model -library_name orc_top $views/orc_top_$corner.lib
 if {$corner eq "slow"} {
