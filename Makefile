@@ -129,7 +129,7 @@ check-floorplan: $(TOP)/3_place.def $(CAL)/3_place.def $(CAL_VIEWS)
 # ---- Power intent and four-state simulations ---------------------------------
 
 # Each takes the netlist to judge, by default the latest placed one.
-.PHONY: check-clamps iso-sim reset-sim scan-sim
+.PHONY: check-clamps iso-sim reset-sim scan-sim iddq-sim
 check-clamps: $(TOP)/3_place.v
 	$(PYTHON) scripts/check_clamps.py $(or $(NETLIST),$<) --upf upf/orc_top.upf
 iso-sim: $(TOP)/3_place.v
@@ -139,6 +139,8 @@ scan-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 reset-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/reset4/run.sh rtl
 	tests/reset4/run.sh netlist $(or $(NETLIST),$<) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
+iddq-sim: $(TOP)/3_place.v $(CAL)/3_place.v
+	tests/iddq/run.sh $(or $(NETLIST),$(TOP)/3_place.v) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
 
 # ---- Landing checks ---------------------------------------------------------
 
@@ -260,16 +262,6 @@ $(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/
 .PHONY: eco-top
 eco-top: $(TOP)/eco/final.gds
 
-# Hand-off views of the routed top, one corner a session
-$(TOP)/handoff.stamp: flow/orc_top/handoff.tcl $(TOP_ROUTED)
-	$(stamp)
-$(TOP)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(TOP)/eco/final.odb
-	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) CORNER=$*,_$*)
-$(TOP)/handoff/orc_top.lef: $(TOP)/handoff/orc_top_slow.lib
-
-.PHONY: handoff
-handoff: $(TOP)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(TOP)/handoff/orc_top_$(corner).lib)
-
 # The README's picture: the routed top beside the routed partition, made from
 # the two levels' layout pictures by ImageMagick
 .PHONY: doc-picture
@@ -278,47 +270,134 @@ doc/images/orc_routed.png: $(TOP)/final.png $(CAL)/final.png
 	convert $(TOP)/final.png -resize x695 \( $(CAL)/final.png -resize 480x \) \
 	    -background white -gravity north +append -colors 64 -strip $@
 
-# ---- Hand-off and sign-off --------------------------------------------------
+# ---- Sign-off and project checks -------------------------------------------
 
-# Flat timing of both routed levels, and the IR figure at 1.25 times the
-# workload's power
-.PHONY: flat-timing ir-scaled
+# The sign-off command writes each level's run to its own default folder.
+SIGNOFF_OUT    := build/signoff
+SIGNOFF_FLAGS  ?=
+signoff_run     = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# Flat timing of both routed levels, with the clock trees of both
+.PHONY: flat-timing ir-scaled ir-iso correlation
 flat-timing: $(TOP)/eco/final.def $(CAL)/eco/final.def $(CAL_ABSTRACT)
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP)/eco/final.v --cal-netlist $(CAL)/eco/final.v \
 	    --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def --cal-lef $(CAL)/abstract/orc_cal.lef \
 	    --cal-views $(CAL)/abstract --out $(BUILD)/flat_timing --threads $(THREADS)
+
+# Static IR drop at 1.25 times the sustained workload's power. The power of
+# each instance comes from the whole sign-off run of its level, and that of
+# the partition-off state from a power run of its own.
+IR_POWER_TOP   := $(SIGNOFF_OUT)/orc_top/power/instances.tsv
+IR_POWER_CAL   := $(SIGNOFF_OUT)/orc_cal/power/instances.tsv
+IR_VIEWS       := --cal-lef $(CAL)/abstract/orc_cal.lef --cal-lib $(CAL)/abstract/orc_cal_typ.lib
+
 ir-scaled: $(TOP)/eco/final.def $(CAL)/eco/final.def $(CAL_ABSTRACT)
-	$(PYTHON) scripts/ir_scaled.py --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def \
-	    --top-netlist $(TOP)/eco/final.v --cal-netlist $(CAL)/eco/final.v \
-	    --cal-lef $(CAL)/abstract/orc_cal.lef --cal-lib $(CAL)/abstract/orc_cal_typ.lib \
+	$(PYTHON) scripts/ir_scaled.py --state on --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def \
+	    $(IR_VIEWS) --top-power $(IR_POWER_TOP) --cal-power $(IR_POWER_CAL) --config signoff/orc_top.toml \
 	    --out $(BUILD)/ir_scaled --threads $(THREADS)
+ir-iso: $(TOP)/eco/final.def $(CAL_ABSTRACT)
+	@status=0; \
+	signoff run signoff/orc_top_iso.toml --only power,ir -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
+	    --out $(BUILD)/ir_iso/signoff || status=1; \
+	$(PYTHON) scripts/ir_scaled.py --state off --top-def $(TOP)/eco/final.def $(IR_VIEWS) \
+	    --top-power $(BUILD)/ir_iso/signoff/power/instances.tsv --config signoff/orc_top_iso.toml \
+	    --out $(BUILD)/ir_iso --threads $(THREADS) || status=1; \
+	exit $$status
 
 # The flow's slack on sign-off's worst setup and hold ends of each level's
 # main mode, after a sign-off run of the level
-.PHONY: correlation
 correlation: $(TOP)/eco/final.odb $(CAL)/eco/final.odb
 	$(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_cal --mode func --build $(CAL) \
-	    --signoff $(BUILD)/signoff/orc_cal --out $(BUILD)/correlation/orc_cal --stage-view
+	    --signoff $(SIGNOFF_OUT)/orc_cal --out $(BUILD)/correlation/orc_cal --stage-view
 	CAL_VIEWS=$(CAL)/abstract $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top --mode func_cal \
-	    --build $(TOP) --signoff $(BUILD)/signoff/orc_top --out $(BUILD)/correlation/orc_top --stage-view
+	    --build $(TOP) --signoff $(SIGNOFF_OUT)/orc_top --out $(BUILD)/correlation/orc_top --stage-view
+
+# ---- Hand-off ---------------------------------------------------------------
+
+# Views of the routed top, one corner a session, each on the eco stage's SPEF
+# of its corner
+$(TOP)/handoff.stamp: flow/orc_top/handoff.tcl $(TOP_ROUTED)
+	$(stamp)
+$(TOP)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(TOP)/eco/final.odb $(TOP)/eco/final_%.spef
+	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) CORNER=$* VIEWS_DIR=$(TOP)/handoff SPEF=$(TOP)/eco/final_$*.spef,_$*)
+$(TOP)/handoff/orc_top.lef: $(TOP)/handoff/orc_top_slow.lib
+
+HANDOFF_VIEWS  := $(TOP)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(TOP)/handoff/orc_top_$(corner).lib)
+
+# Timing reports of each routed level, one mode and corner a session. The
+# stem is MODE/CORNER.
+TIMING         := $(BUILD)/handoff_timing
+TIMING_CORNERS := slow fast
+MODES_orc_top  := func_cal func_iso shift capture
+MODES_orc_cal  := func shift capture
+timing_reports  = $(foreach mode,$(MODES_$(1)),$(foreach corner,$(TIMING_CORNERS),$(TIMING)/$(1)/$(mode)/$(corner)/summary.rpt))
+
+$(TIMING)/orc_top/%/summary.rpt: flow/lib/handoff_timing.tcl $(TOP_ROUTED) $(TOP)/eco/final.odb \
+                                 $(TOP)/eco/final_slow.spef $(TOP)/eco/final_fast.spef
+	$(call stage,orc_top,handoff_timing,$(ROUTED_VIEWS) STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_top SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(TOP)/eco/final_$(*F).spef REPORT_DIR=$(@D),_$(*D)_$(*F))
+$(TIMING)/orc_cal/%/summary.rpt: flow/lib/handoff_timing.tcl $(CAL_SETUP) $(CAL)/eco/final.odb \
+                                 $(CAL)/eco/final_slow.spef $(CAL)/eco/final_fast.spef
+	$(call stage,orc_cal,handoff_timing,STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_cal SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(CAL)/eco/final_$(*F).spef REPORT_DIR=$(@D),_$(*D)_$(*F))
+
+# The isolation simulation of the final netlist keeps a folder of its own,
+# since make ci writes build/iso from the placed one.
+ISO_FINAL      := $(BUILD)/iso_final
+$(ISO_FINAL)/orc_iso_tb.log: $(TOP)/eco/final.odb $(wildcard tests/iso/*)
+	OUT=$(ISO_FINAL) tests/iso/run.sh $(TOP)/eco/final.v
+
+$(TOP)/reports/scan_chains.rpt: $(TOP)/3_place.odb ;
+$(CAL)/reports/scan_chains.rpt: $(CAL)/3_place.odb ;
+
+# The folder of GDS, views, netlists, SPEF, SDC, UPF and reports, with its
+# manifest. Flat timing and both IR states are taken as they were last run.
+HANDOFF        := $(BUILD)/handoff
+
+.PHONY: handoff readback
+handoff: $(HANDOFF_VIEWS) $(call timing_reports,orc_top) $(call timing_reports,orc_cal) \
+         $(ISO_FINAL)/orc_iso_tb.log $(TOP)/reports/scan_chains.rpt $(CAL)/reports/scan_chains.rpt \
+         $(TOP)/eco/final.gds $(CAL)/eco/final.gds scripts/handoff.py
+	$(PYTHON) scripts/handoff.py --top-eco $(TOP)/eco --cal-eco $(CAL)/eco \
+	    --top-spef '$(TOP)/eco/final_{corner}.spef' --cal-spef '$(CAL)/eco/final_{corner}.spef' \
+	    --views $(TOP)/handoff --timing $(TIMING) --flat-timing $(BUILD)/flat_timing \
+	    --ir $(BUILD)/ir_scaled --ir-off $(BUILD)/ir_iso --iso $(ISO_FINAL) \
+	    --top-chains $(TOP)/reports/scan_chains.rpt --cal-chains $(CAL)/reports/scan_chains.rpt \
+	    --out $(HANDOFF)
+
+# Read-back of the top's views: its LEF placed in an empty die, and its
+# Liberty timed in a wrapper against the routed top, one corner a session
+readback: $(HANDOFF_VIEWS)
+	PNR="$(PNR_RUN)" BLOCK=$(TOP) CAL_VIEWS=$(CAL)/abstract \
+	    tests/readback/run.sh $(TOP)/handoff/orc_top.lef $(TOP)/handoff $(BUILD)/readback
+
+# ---- Release ----------------------------------------------------------------
 
 # Every level from a clean checkout to GDS, ECOs included, then the sign-off
-# command at each level and the project's own checks on the final netlists.
-# A failure of one check does not stop the others; make fails at the end.
+# command at each level, the project's own checks on the final netlists and
+# the hand-off folder. A failure of one check does not stop the others; make
+# fails at the end. make release runs the sign-off command with its release
+# bars.
 FINAL_TOP      := $(TOP)/eco/final.v
 FINAL_CAL      := $(CAL)/eco/final.v
 
-.PHONY: signoff
-signoff: eco-cal route-cal eco-top route-top handoff
+.PHONY: signoff release
+signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	@status=0; \
-	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(call signoff_run,orc_cal) || status=1; \
+	$(call signoff_run,orc_top) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clamps NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) iso-sim NETLIST=$(FINAL_TOP) || status=1; \
 	TOP_CHAIN_REPORT=$(TOP)/reports/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt \
 	    $(MAKE) scan-sim NETLIST=$(FINAL_TOP) CAL_NETLIST=$(FINAL_CAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(FINAL_TOP) CAL_NETLIST=$(FINAL_CAL) || status=1; \
+	$(MAKE) iddq-sim NETLIST=$(FINAL_TOP) CAL_NETLIST=$(FINAL_CAL) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) ir-scaled || status=1; \
+	$(MAKE) ir-iso || status=1; \
+	$(MAKE) correlation || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) readback || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
