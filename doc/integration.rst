@@ -92,12 +92,45 @@ ports VDD_CAL down is seen only in the registers: STATUS.CAL_ON, HIST_FRAMES, ST
 STATUS.HIST_CLEARING read 0, partition requests end with PSLVERR, and scan_out[15:12] read 0. The
 streams are not affected.
 
-Production test measures IDDQ on each rail after a scan load with the clocks stopped. For the
-measurement with VDD_CAL down the tester holds test_mode high and pmu_cal_iso high throughout. In
-test mode pmu_cal_iso alone controls the clamps, and the input holds follow it through a flop kept
-off the chains, so no scan load can open either, and no always-on node floats. The clock must run
-for at least one cycle with pmu_cal_iso high before the clocks are stopped. Chains 0 to 11 load as usual. With VDD_CAL up and pmu_cal_iso low the partition's
-chains 12 to 15 load as well.
+Production test measures IDDQ on each rail after a scan load with the clocks stopped, once with
+VDD_CAL up and once with it down. The tester holds test_mode high for the whole test, so each
+synchronized reset follows its port and pmu_cal_iso alone controls the clamps. The input holds
+follow pmu_cal_iso through a flop kept off the chains, so no scan load can open the clamps or the
+holds while pmu_cal_iso is high. The clock must run for at least one cycle with pmu_cal_iso high
+before the clocks are stopped. The two measurements take the steps below. Inputs that are not
+named hold the pattern's values and do not change from step 5 on.
+
+====  ===========================================  ===========================================
+Step  VDD_CAL up                                   VDD_CAL down
+====  ===========================================  ===========================================
+1     VDD and VDD_CAL on. test_mode 1, scan_en 0,  VDD on and VDD_CAL off. test_mode 1,
+      pmu_cal_iso 1, pmu_cal_ack 0,                scan_en 0, pmu_cal_iso 1, pmu_cal_ack 0,
+      pmu_cal_rst_n 0, rst_n 0 and presetn 0.      pmu_cal_rst_n 0, rst_n 0 and presetn 0.
+                                                   The power controls keep these values for
+                                                   the whole test, as after step Dn 3 of
+                                                   section 2.
+2     clk and pclk run at 40 ns, rising together,  The same.
+      for at least four cycles.
+3     pmu_cal_ack rises, then pmu_cal_rst_n rises  No change.
+      and pmu_cal_iso falls, one clk cycle apart.
+4     rst_n and presetn rise, then four cycles.    The same.
+5     scan_en 1. Chains 0 to 15 are loaded         scan_en 1. Chains 0 to 11 are loaded
+      through scan_in[15:0] with as many shifts    through scan_in[11:0] with as many shifts
+      as the longest chain has flops.              as the longest chain has flops, and
+                                                   scan_in[15:12] is held low.
+6     clk and pclk stop low after the last shift.  The same.
+7     scan_en 0, with no capture clock.            The same.
+8     IDDQ is measured on VDD and on VDD_CAL       IDDQ is measured on VDD. scan_out[15:12]
+      once the supply transient has settled.       read 0.
+9     scan_en 1 and the clocks restart to unload   The same, with chains 0 to 11.
+      the chains.
+====  ===========================================  ===========================================
+
+VSS is shared by both domains, so its current is the sum of both rails and is not measured on its
+own. Both states are simulated on the final netlists by ``make iddq-sim``, which shows that after
+step 7 no net of the always-on domain is unknown, the partition's outputs included while VDD_CAL is
+up, that no input pin of the top level is left open, and that with VDD_CAL down every input of the
+partition is low. The chain lengths are given in the scan chain table of the hand-off folder.
 
 
 =============================
@@ -198,35 +231,73 @@ All         every port                                      both    10 ns    10 
 Paths from rst_n and presetn, and between clk and pclk, are bounded to one core period (8.695 ns)
 and are not checked for hold.
 
+The chip's timing of the block's Liberty view must keep three points in mind.
+
+* The view's clock-to-output delays are nominal, while its setup and hold figures include the
+  block's on-chip variation. The chip applies the same derates, 0.95 early and 1.05 late, to the
+  view's arcs, as it does to its own cells.
+* The view gives rst_n and presetn recovery and removal arcs against clk and pclk, taken with the
+  clock latency inside the block. A chip constraint that bounds these ports with set_max_delay
+  -ignore_clock_latency leaves out that latency (about 1.7 ns for rst_n and 0.2 ns for presetn at
+  the slow corner) and must add it.
+* The block's sign-off carries the worst slew of a gate's output into every path through it,
+  which the view does not. On the paths from pmu_cal_iso and pmu_cal_rst_n and to scan_out[15:12]
+  the view reads up to 41 ps less delay at the slow corner than the block's sign-off, so these
+  ports keep that much margin at the chip.
+
 
 =============================
 9 Hand-off views
 =============================
 
-The views below are built by the project's Makefile from a clean checkout, the layout views by
-``make signoff`` and the top's abstract and timing models by ``make handoff``. The timing models
-are written in the functional mode with the partition on, one corner a session, without the port
-drivers of the block's own constraints.
+``make handoff`` builds the folder ``build/handoff`` from the final databases of both levels, after
+the ECOs, and ``make signoff`` builds it last. The top's abstract and timing models are written in
+func_cal, where pmu_cal_iso is free, so the arcs through the clamp enable and through the open
+clamps are both in them. They are written one corner a session, without the port drivers of the
+block's own constraints. The constraints in the folder are those that the timer read in each mode
+and corner, with the port budgets resolved against that corner's mean clock arrival. MANIFEST.tsv
+lists every file with its size, SHA-256, the commit it was built from (marked dirty if the work
+tree had changes) and the make target that made it.
 
-===========  ==============================================================  ===================
-View         Contents                                                        Covers
-===========  ==============================================================  ===================
-GDS          orc_top with orc_cal and all macros merged, Metal1 to           both levels
-             TopMetal1
-LEF          abstract of orc_top with pins, obstructions and supply pins     orc_top
-Liberty      timing model of orc_top at its ports                            slow, typical and
-                                                                             fast
-Netlist      final Verilog netlist of both levels, scan stitched             both levels
-SPEF         parasitics of both levels, from the kit's nominal extraction    both levels
-             rules
-SDC          constraints of orc_top                                          func_cal, func_iso,
-                                                                             shift, capture
-UPF          supplies, power domains and power states                        both levels
-===========  ==============================================================  ===================
+The folder holds the files below.
 
-The timing and IR reports cover both power states, and the isolation simulation on the final
-netlist powers the partition down and up with its outputs forced unknown while it is down.
+=========================  ================================================  =====================
+Path                       Contents                                          Covers
+=========================  ================================================  =====================
+gds/orc_top.gds            orc_top with orc_cal and all macros merged,       both levels
+                           Metal1 to TopMetal1
+gds/orc_cal.gds            the partition alone                               orc_cal
+lef/orc_top.lef            abstract with pins, obstructions and supply pins  orc_top
+lib/                       timing model at the ports, func_cal               slow, typical, fast
+netlist/                   final netlists of both levels, scan stitched,     both levels
+                           and orc_top_flat.v with both modules in one file
+spef/                      parasitics as sign-off extracts them, slow at     slow, typical, fast
+                           maximum RC (capacitance x1.12), fast at minimum
+                           (x0.88)
+sdc/                       constraints as the timer read them, one file a    every mode, slow and
+                           mode and corner, and the block's own SDC files    fast
+                           in sdc/source
+upf/                       supplies, power domains and power states          both levels
+timing/LEVEL/MODE/CORNER   summary, worst endpoint of each path group,       every mode, slow and
+                           violators, worst setup and hold paths,            fast
+                           electrical checks, annotation
+timing/flat/               flat timing of both levels, with the clock        every top mode
+                           trees of both
+ir/on/, ir/off/            static IR drop at 1.25 times the sustained        partition on and off
+                           workload's power
+iso/                       isolation simulation log and probe list           final netlist
+scan/                      chain table (chain, clock, length, first and      16 chains
+                           last flop, scan ports) and the layout's reports
+summary.txt                timing table, verdicts, checks, step times        both levels
+=========================  ================================================  =====================
+
+func_cal is the partition-on state and func_iso the partition-off state of the timing reports. The
+source constraints take the port budgets from the mean clock arrival with a helper of the block's
+sign-off tools; the constraints as read carry the resolved reference pins, so the chip needs only
+those. ``make readback`` places the LEF alone in an empty die and times each corner's Liberty in a
+wrapper against the routed top's own port timing.
 
 The GDS holds filler cells but no metal or active fill, and its density was not checked. Fill and
 the density rules are left to chip integration, where the density windows span the neighbouring
-blocks.
+blocks. The chip must also keep its TopMetal2 straps over the block to the PDK's rule TM2.bR
+(section 1).

@@ -82,7 +82,9 @@ fills under back-pressure on the move stream, or when a frame breaks so early th
 closely follows the previous one (specification, section 5.1). A queued row leaves the queue once
 its moves have been sent and its losses written to the loss log, one entry per cycle, so the queue
 can also stay full while m_move_tvalid is low: a row of 32 losses and no moves followed by three
-frame ends in consecutive cycles holds s_pix_tready low for 29 cycles.
+frame ends in consecutive cycles holds s_pix_tready low for 30 cycles, 29 of them with
+m_move_tvalid low. With no move word waiting, s_pix_tready stays low for at most 32 cycles, the time
+that a row takes to write its 32 losses.
 
 s_pix_tready does not depend on s_pix_tvalid, and beats outside a frame are taken at full rate. The
 source may leave any number of cycles between beats.
