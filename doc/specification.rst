@@ -897,10 +897,12 @@ specification in every cycle. The runs are listed below.
 Run             Content
 ==============  ====================================================================================
 workload        Back-to-back frames with histogramming in every frame, over histograms whose bins 0
-                and 15 start at 255, and a refit that starts in the fifth frame and runs through
-                the later ones. The loss log, the thresholds and every bin are compared with the
-                model. Prints the four figures of section 11.2 and gives the activity for power and
-                IR drop.
+                and 15 start at 255, and a refit that starts in the fifth frame and runs through the
+                later ones. The loss log, the thresholds and every bin are compared with the model.
+                Prints the four figures of section 11.2, and frames_start_ns and frames_end_ns,
+                which bracket the refit from the acknowledge of its command to its last write-back
+                and must lie inside the back-to-back frames. That window gives the activity for
+                power and IR drop.
 latency         A single hole in the last site row, filled in turn from the own reservoir, a spare
                 at distance 1, a spare at distance 27 and the far reservoir, with counts equal to
                 their thresholds and one below them. Prints move_latency_cycles.
@@ -913,7 +915,12 @@ framing         Broken frames of each kind (s_pix_tlast wrong within a row, at a
 backpressure    m_move_tready low for 200 to 1,499 cycles at a time with short open spells, so that
                 the move queue fills and holds the pixel stream, over frames with many moves and
                 losses and a change of TARGET_SEL and RES_COLS between frames. Checks that the pixel
-                stream stalled, the words held stable while stalled and the loss log.
+                stream stalled, the words held stable while stalled and the loss log. Then two rows
+                that lose all 32 atoms and plan no move, each queued ahead of three frame ends of
+                frames broken at their first beat. The first waits behind a row whose moves are held
+                by a stalled move stream and holds s_pix_tready low with no move waiting for 32
+                cycles, the bound of the interface specification, section 2.2. The second reaches an
+                empty queue, as in that section's example, and holds it low for 29.
 apb             Register map, reset values and field limits, unmapped addresses, writes to
                 read-only registers, every memory window while idle and during a frame, commands
                 refused while the partition is off, the lock of the reference frame's mask and of
@@ -936,11 +943,22 @@ review          The failing cases of the design review that the model can reprod
                 move (R7), histogramming in every frame with every bin compared (R1), RES_COLS of 0
                 and 4 with TARGET_SEL changed between frames, the fit case of R4 written over APB,
                 fitted thresholds that saturate, and a clear and a refit in one write.
+frames_iso      Eight back-to-back frames with moves and losses while the partition is clamped and
+                VDD_CAL is off. The partition is powered up once and then down in the order of the
+                power sequence, and pmu_cal_iso stays high with pmu_cal_rst_n and pmu_cal_ack low.
+                Checks every word, the loss log, pmu_cal_req low and the refusal of histogram
+                accesses and of REFIT_START. Prints iso_start_ns and iso_end_ns around the frames,
+                which give the activity for power and IR drop with the partition off.
+counters        65,537 frames that break at their first beat, one a cycle, and a frame broken in its
+                sixth beat. Checks every status word across the wrap of the frame number from 65,535
+                to 0, FRAME_COUNT, FRAMING_ERRORS one short of its limit of 65,535 and held there,
+                and STATS_CLEAR.
 ==============  ====================================================================================
 
 Sign-off repeats every run on the synthesized and the final netlists from random start states. No
-run reaches the wrap of the frame number from 65,535 to 0, the saturation of FRAMING_ERRORS and
-LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575.
+run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575. A site row
+of 64 beats writes at most 32 loss entries, so LOSS_COUNT needs at least 131,070 cycles of frames to
+saturate, more than the time that the bench's runs are given.
 
 The project's own checks below cover what the bench cannot see.
 
