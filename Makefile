@@ -177,8 +177,8 @@ define merge_gds
 	    || { tail -20 $(@:.gds=_gds.log); exit 1; }
 endef
 
-# Partition. Its timing views are written from the routed block, one corner
-# a session, as the placed ones are.
+# Partition. Its timing views are written from the block after its ECO, one
+# corner a session, as the placed ones are.
 CAL_ABSTRACT   := $(CAL)/abstract/orc_cal.lef $(foreach corner,$(CORNERS),$(CAL)/abstract/orc_cal_$(corner).lib)
 
 $(CAL)/clock.stamp: flow/orc_cal/clock.tcl $(CAL_SETUP)
@@ -206,7 +206,7 @@ $(CAL)/final.gds: $(CAL)/final.def scripts/merge_gds.py
 $(CAL)/final.png: $(CAL)/final.def flow/lib/picture.tcl
 	$(call picture)
 
-$(CAL)/abstract/orc_cal_%.lib: $(CAL)/abstract.stamp $(CAL)/final.odb $(CAL)/final_%.spef
+$(CAL)/abstract/orc_cal_%.lib: $(CAL)/abstract.stamp $(CAL)/eco/final.odb $(CAL)/eco/final_%.spef
 	$(call stage,orc_cal,abstract,STAGE=flow/lib/abstract.tcl CORNER=$*,_$*)
 $(CAL)/abstract/orc_cal.lef: $(CAL)/abstract/orc_cal_slow.lib
 
@@ -245,8 +245,8 @@ $(TOP)/final.odb: $(TOP)/finish.stamp $(TOP)/5_route.odb
 	$(call stage,orc_top,finish,$(ROUTED_VIEWS))
 $(TOP)/final.def $(TOP)/final.v $(foreach corner,$(CORNERS),$(TOP)/final_$(corner).spef): $(TOP)/final.odb ;
 
-$(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/final.gds
-	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/final.gds)
+$(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
+	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/eco/final.gds)
 $(TOP)/final.png: $(TOP)/final.def flow/lib/picture.tcl $(CAL)/abstract/orc_cal.lef
 	$(call picture,$(CAL)/abstract/orc_cal.lef)
 
@@ -256,8 +256,8 @@ route-top: $(TOP)/final.gds $(TOP)/final.png
 $(TOP)/eco/final.odb: $(TOP)/eco.stamp $(TOP)/final.odb
 	$(call stage,orc_top,eco,$(ROUTED_VIEWS))
 $(TOP)/eco/final.def $(TOP)/eco/final.v $(foreach corner,$(CORNERS),$(TOP)/eco/final_$(corner).spef): $(TOP)/eco/final.odb ;
-$(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/final.gds
-	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/final.gds)
+$(TOP)/eco/final.gds: $(TOP)/eco/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
+	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/eco/final.gds)
 
 .PHONY: eco-top
 eco-top: $(TOP)/eco/final.gds

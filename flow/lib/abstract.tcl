@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
 # abstract.tcl
-# Abstract and timing view of the routed partition
+# Abstract and timing view of the partition after its ECO
 # -----------------------------------------------------------------------------
 
 source flow/orc_cal/setup.tcl
 source flow/lib/libraries.tcl
-read_db $build/final.odb
+read_db $build/eco/final.odb
 
 # The timing model counts an input's driving cell into every arc from it,
 # and the top adds its own drivers, so the view is written without them.
@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_view
 set_propagated_clock [all_clocks]
 
-read_spef $build/final_$corner.spef
+read_spef $build/eco/final_$corner.spef
 
 write_timing_model -library_name orc_cal $abstract/orc_cal_$corner.lib
 if {$corner eq "slow"} {
