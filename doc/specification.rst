@@ -335,6 +335,35 @@ clamped. Capture is timed at the functional periods, so the same netlist serves 
 at-speed patterns. pmu_cal_iso is left free in func_cal, so that its paths through the clamp enable
 are timed against its 4.4 ns budget.
 
+The core clock reaches the always-on registers and SRAMs through one tree. The partition's branch
+leaves that tree at the clock gate of u_iso, which drives the partition's clock pin, and the
+partition's own tree continues from that pin. The top's tree is built with the partition's clock
+pin as a sink whose insertion delay comes from the clock tree path tables of the partition's
+timing view, which is written from the partition's database after its ECO on sign-off's
+parasitics of each corner. The insertion delays below were measured by flat timing of both final
+netlists with both levels' sign-off parasitics, from the clock edge at the port to the register
+and SRAM clock pins, without on-chip derates (run route-5). They are the same in func_cal, shift
+and capture. In func_iso the gate holds the partition's clock off, and the other trees are
+unchanged. All times are in ns.
+
+=====================================  =====  =====================  =====  =====================  =====
+Tree                                   Sinks  Slow min, mean, max    Skew   Fast min, mean, max    Skew
+=====================================  =====  =====================  =====  =====================  =====
+clk, always-on registers and SRAMs     5,742  2.136, 2.271, 2.425    0.289  0.844, 0.943, 0.985    0.141
+clk, port to the partition's pin       1      1.053                         0.449
+clk, partition pin to its sinks        1,719  0.989, 1.130, 1.254    0.265  0.456, 0.510, 0.568    0.112
+clk, port to the partition's sinks     1,719  2.042, 2.183, 2.307    0.265  0.905, 0.959, 1.017    0.112
+pclk                                   95     0.395, 0.399, 0.401    0.006  0.164, 0.166, 0.168    0.004
+=====================================  =====  =====================  =====  =====================  =====
+
+The partition's timing view gives 0.990 to 1.255 ns from its clock pin to its registers at the slow
+corner and 0.457 to 0.569 ns at the fast corner, and flat timing finds the partition's registers
+within 1 ps of what the top's timing assumed at either corner. On average the partition's
+registers clock 0.087 ns before the top's own at the slow corner and 0.016 ns after them at the
+fast corner. The
+smallest slack of a path across the partition's boundary in flat timing is 0.462 ns (hold, fast
+corner).
+
 
 ==========
 4 Resets

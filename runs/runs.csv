@@ -12,3 +12,15 @@ route-1,ae790dd,orc_top,finish,0.271,0.000,0.074,,0,666520,37793,flow figures; s
 route-2,b65a24f,orc_top,clock tree,0.315,0.000,0.100,,not routed,654969,37200,flow figures; partition reset chosen by a kept multiplexer
 route-2,b65a24f,orc_top,global route,0.433,0.000,0.100,0,not routed,663221,38176,flow figures; overflow cleared by the incremental reroute
 route-2,b65a24f,orc_top,finish,0.258,0.000,0.085,,0,663524,38191,flow figures; ECO stage changed nothing
+route-3,e27d304,orc_cal,global route,0.372,0.000,0.088,0,not routed,205403,11740,flow figures on sign-off's corner parasitics; correlation margin 0.01 ns
+route-3,e27d304,orc_cal,eco,0.922,0.000,0.122,,0,206869,11896,flow figures; sign-off slack +0.922 setup +0.124 hold
+route-3,e27d304,orc_top,global route,0.234,0.000,0.100,0,not routed,694975,40928,flow figures; wires over 500 um get repeaters at placement
+route-3,e27d304,orc_top,eco,0.341,0.000,0.110,,0,700090,41625,flow figures; sign-off slack +0.314 setup +0.102 hold; flow up to 0.061 ns optimistic behind pmu_cal_iso
+route-4,e27d304,orc_cal,eco,0.938,0.000,0.124,,0,206874,11965,flow figures; correlation margin 0.07 ns; sign-off slack +0.939 setup +0.129 hold
+route-4,e27d304,orc_top,global route,0.296,0.000,0.100,0,not routed,694959,41061,flow figures
+route-4,e27d304,orc_top,eco,0.390,0.000,0.089,,0,699350,41662,flow figures; sign-off slack +0.362 setup +0.089 hold; LVS: merged partition GDS older than its ECO
+route-5,1856d76,orc_cal,global route,0.584,0.000,0.095,0,not routed,205365,11799,flow figures
+route-5,1856d76,orc_cal,eco,0.938,0.000,0.124,,0,206874,11965,flow figures; whole sign-off PASS +0.939 setup +0.129 hold
+route-5,1856d76,orc_top,clock tree,0.223,0.000,0.100,,not routed,687855,40420,flow figures; partition views from its ECO database
+route-5,1856d76,orc_top,global route,0.185,0.000,0.100,0,not routed,698386,40979,flow figures
+route-5,1856d76,orc_top,eco,0.252,0.000,0.094,,0,703044,41606,flow figures; whole sign-off PASS +0.224 setup +0.094 hold
