@@ -11,11 +11,12 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Signed off at both levels.** The sign-off command gives SIGNOFF PASS in a whole run of each
-level, on the layout that `make signoff` builds from commit 8521123 (run route-5): the partition
+**Release 1.0 is commit 8521123.** `make release` on a clean clone of that commit rebuilt both
+levels and gave SIGNOFF PASS with the sign-off command's release bars at both levels, the partition
 `orc_cal` with 28 checks passed and the top `orc_top` with 30, in every mode and corner, and every
-project check passes on the final netlists. The runs are recorded in `runs/signoff.csv`.
-`signoff/pending` has no open row.
+project check, the hand-off folder and its read-back passed (`runs/release-1.0.rst`, 51 minutes).
+Its layouts are identical to those of run route-5, whose figures are recorded in
+`runs/signoff.csv`. `signoff/pending` has no open row.
 
 RTL freeze: the RTL is frozen at commit b65a24f. The die is 1673.28 x 2509.92 um
 (die_area_um2 = 4,199,799, within the specification's outline goal of 4,158,000 to 4,242,000
