@@ -37,6 +37,7 @@
       "rtl/orc_reset_sync.sv",
       "rtl/orc_clamp.sv",
       "rtl/orc_test_mux.sv",
+      "rtl/orc_revision.sv",
       "rtl/orc_frontend_weights.sv",
       "rtl/orc_frontend_sums.sv",
       "rtl/orc_frontend_accum.sv",

@@ -12,6 +12,7 @@
     "rtl/orc_reset_sync.sv",
     "rtl/orc_clamp.sv",
     "rtl/orc_test_mux.sv",
+    "rtl/orc_revision.sv",
     "rtl/orc_frontend_weights.sv",
     "rtl/orc_frontend_sums.sv",
     "rtl/orc_frontend_accum.sv",
@@ -77,6 +78,7 @@
       "rtl/orc_reset_sync.sv",
       "rtl/orc_clamp.sv",
       "rtl/orc_test_mux.sv",
+      "rtl/orc_revision.sv",
       "rtl/orc_frontend_weights.sv",
       "rtl/orc_frontend_sums.sv",
       "rtl/orc_frontend_accum.sv",

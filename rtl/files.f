@@ -17,6 +17,7 @@ rtl/orc_sync.sv
 rtl/orc_reset_sync.sv
 rtl/orc_clamp.sv
 rtl/orc_test_mux.sv
+rtl/orc_revision.sv
 
 // Pixel front end
 rtl/orc_frontend_weights.sv

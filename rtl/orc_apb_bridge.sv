@@ -44,6 +44,7 @@ module orc_apb_bridge (
   logic        start;
   logic        local_hit;
   logic [31:0] local_rdata;
+  logic [7:0]  revision;
 
   // Crossing synchronizers
   orc_sync u_ack_sync (
@@ -86,6 +87,14 @@ module orc_apb_bridge (
 
   assign start = psel & (~penable | fresh);
 
+  // Revision
+  // ID[7:0] comes from tie cells that a metal change can rewire. The low
+  // byte of ID_VALUE is the revision of the released base layers, which the
+  // netlist check holds the cells to.
+  orc_revision u_revision (
+    .revision (revision)
+  );
+
   // Local registers
   assign local_hit = (paddr[15:2] == ADDR_ID[15:2]) | (paddr[15:2] == ADDR_CAPABILITY[15:2]);
 
@@ -93,7 +102,7 @@ module orc_apb_bridge (
     local_rdata = '0;
     if (!xfer_write) begin
       if (xfer_addr[15:2] == ADDR_ID[15:2]) begin
-        local_rdata = ID_VALUE;
+        local_rdata = {ID_VALUE[31:8], revision};
       end else begin
         local_rdata[2:0] = 3'(FIT_LANES);
       end
