@@ -52,6 +52,13 @@ if {[llength $placed_cells]} {
     set_dont_touch $placed_cells
 }
 
+# Both tie cells of each revision bit stay, the idle one with its output
+# open, so that a metal change can move the bit to the other.
+set revision_ties [get_cells -quiet -hierarchical {*u_bit*_high *u_bit*_low}]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # Synthesis -------------------------------------------------------------------
 
 # No constraints are read, so the module is built for area alone.
