@@ -367,7 +367,10 @@ def main():
     released = root / "released"
     if released.exists():
         shutil.rmtree(released)
-    base_list = source_files(git_show(arguments.base, arguments.source_list.as_posix()))
+    base_text = git_show(arguments.base, arguments.source_list.as_posix())
+    (released / arguments.source_list).parent.mkdir(parents=True, exist_ok=True)
+    (released / arguments.source_list).write_text(base_text)
+    base_list = source_files(base_text)
     base_sources = []
     for name in base_list:
         path = released / name
@@ -377,7 +380,8 @@ def main():
     base_units = units_of(base_list, lambda name: (released / name).read_text())
 
     # A test case is a patch on the released sources, which stands in for the
-    # working tree, so that it keeps its meaning while the RTL changes.
+    # working tree, so that it keeps its meaning while the RTL changes. It
+    # may add a module, with its line in the patched source list.
     if arguments.patch:
         patched = root / "patched"
         if patched.exists():
@@ -385,7 +389,7 @@ def main():
         shutil.copytree(released, patched)
         if run(["patch", "-p1", "-d", str(patched), "-i", str(arguments.patch.resolve())], root / "patch.log") != 0:
             sys.exit(f"eqcheck_release: {arguments.patch} does not apply to {arguments.base} (patch.log)")
-        new_list = base_list
+        new_list = source_files((patched / arguments.source_list).read_text())
         new_sources = [str(patched / name) for name in new_list]
         new_units = units_of(new_list, lambda name: (patched / name).read_text())
         listed = {}
@@ -439,9 +443,11 @@ def main():
     for module in sorted(set(listed) - set(changed)):
         print(f"eqcheck_release: {module} is listed open but has not changed")
 
-    # A bad input passes its check only where each proof found a difference
+    # A bad input passes its check only where each proof found a difference.
+    # A new module has no proof of its own, only the one of its parent.
     if arguments.expect == "difference":
-        if not rows or any(row[2] != "1" for row in rows):
+        proved = [row for row in rows if row[1] != "NEW"]
+        if not proved or any(row[2] != "1" for row in proved):
             print("eqcheck_release: expected a difference (exit 1) in every changed module")
             sys.exit(1)
         print("eqcheck_release: every changed module differs, as expected")

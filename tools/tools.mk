@@ -101,7 +101,7 @@ equiv-netlist-%: build/%/synth.v
 
 # Equivalence against the release ---------------------------------------------
 
-# Every module whose text differs from the release is proved against the
+# Every module whose text differs from Release 1.0 is proved against the
 # released RTL, with each new clock gate read as the load enable it replaces.
 # Modules that change behaviour on purpose stand in tools/equiv_release_open.txt
 # with their reason and are reported open. In the proofs of the modules that
@@ -125,6 +125,29 @@ equiv-release-cases:
 	    --folder build/equiv_release_cases/loss_gate
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_dropped_clear.patch --expect difference \
 	    --folder build/equiv_release_cases/dropped_clear
+
+# Release 1.2 changes the RTL of Release 1.1 only in the revision field,
+# whose bits now come from tie cells. orc_apb_bridge is proved against its
+# 1.1 text with the new orc_revision inside it, its cells read by their
+# Liberty functions as the constants they give. No module is open.
+RELEASE_1_1    ?= eb051f0
+EQUIV_RELEASE_1_1 = $(PYTHON) tools/eqcheck_release.py --base $(RELEASE_1_1) --open tools/equiv_release_1.1_open.txt \
+                  --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --synth $(SYNTH) --equiv $(EQUIV) \
+                  --wall $(EQUIV_WALL) --threads $(TOOL_THREADS)
+
+.PHONY: equiv-release-1.1 equiv-release-1.1-cases
+equiv-release-1.1:
+	mkdir -p build/equiv_release_1.1
+	$(EQUIV_RELEASE_1_1) --folder build/equiv_release_1.1
+
+# The revision field is added to the 1.1 RTL once as released, reading 0x01,
+# and once with bit 3 drawn to its high cell, which the check must find.
+equiv-release-1.1-cases:
+	mkdir -p build/equiv_release_1.1_cases/revision build/equiv_release_1.1_cases/revision_bit3
+	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision.patch --expect pass \
+	    --folder build/equiv_release_1.1_cases/revision
+	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision_bit3.patch --expect difference \
+	    --folder build/equiv_release_1.1_cases/revision_bit3
 
 # Layout and simulation -------------------------------------------------------
 
