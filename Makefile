@@ -142,11 +142,36 @@ reset-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 iddq-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/iddq/run.sh $(or $(NETLIST),$(TOP)/3_place.v) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
 
+# ---- Revision field ---------------------------------------------------------
+
+# The sixteen tie cells of the revision field and the read logic they feed,
+# by default in the synthesized top. The case takes bit 0's read logic off
+# its tie cell onto a tie of its own outside the wrapper, as a constant
+# merged by synthesis would be, and must fail at that bit.
+REVISION_CASE  := $(BUILD)/check_revision
+
+.PHONY: check-revision check-revision-cases
+check-revision: $(TOP)/synth.v
+	$(PYTHON) scripts/check_revision.py $(or $(NETLIST),$<)
+
+check-revision-cases: $(TOP)/synth.v tests/cases/check_revision_constant.sed
+	@mkdir -p $(REVISION_CASE)
+	sed -E -f tests/cases/check_revision_constant.sed $< > $(REVISION_CASE)/constant.v
+	@status=0; $(PYTHON) scripts/check_revision.py $(REVISION_CASE)/constant.v \
+	    > $(REVISION_CASE)/constant.log 2>&1 || status=$$?; \
+	cat $(REVISION_CASE)/constant.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL bit 0: 0 cells of its pair' $(REVISION_CASE)/constant.log; then \
+	    echo "check-revision-cases: bit 0 fed by a constant is found, as expected"; \
+	else \
+	    echo "check-revision-cases: expected a failure at bit 0 (exit $$status)"; exit 1; \
+	fi
+
 # ---- Landing checks ---------------------------------------------------------
 
 # Sign-off's early checks of constraints and taps on each placed level, the
-# proof of each placed netlist against the RTL, and of each module changed
-# since the release against the released RTL.
+# proof of each placed netlist against the RTL, of each module changed since
+# Release 1.0 and since Release 1.1 against its released RTL, and the
+# revision field's tie cells in the synthesized top.
 .PHONY: early early-orc_cal early-orc_top equiv-placed ci
 early: early-orc_cal early-orc_top
 early-orc_cal: $(CAL)/3_place.def
@@ -159,7 +184,7 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 	$(MAKE) equiv-netlist-orc_top NETLIST=$(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan check-clamps iso-sim scan-sim reset-sim early equiv-placed \
-    equiv-release equiv-release-cases
+    equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
@@ -396,6 +421,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	$(call signoff_run,orc_top) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clamps NETLIST=$(FINAL_TOP) || status=1; \
+	$(MAKE) check-revision NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) iso-sim NETLIST=$(FINAL_TOP) || status=1; \
 	TOP_CHAIN_REPORT=$(TOP)/reports/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt \
 	    $(MAKE) scan-sim NETLIST=$(FINAL_TOP) CAL_NETLIST=$(FINAL_CAL) || status=1; \
