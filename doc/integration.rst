@@ -306,3 +306,24 @@ The GDS holds filler cells but no metal or active fill, and its density was not 
 the density rules are left to chip integration, where the density windows span the neighbouring
 blocks. The chip must also keep its TopMetal2 straps over the block to the PDK's rule TM2.bR
 (section 1).
+
+
+=============================
+10 Revisions
+=============================
+
+ID[7:0] is the field REVISION, which identifies the metal of the block (interface specification,
+section 4.5). From Release 1.2 on, each bit of it is drawn to one tie cell of a pair in the base
+layers, so a metal-only change can step it. In the earlier releases the whole ID was a constant of
+the read logic, and no revision could be set in metal. The revision of each released base is given
+below.
+
+=======  =======  ========  ==========  =====================================================
+Release  Commit   REVISION  ID          Revision set by
+=======  =======  ========  ==========  =====================================================
+1.0      8521123  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
+1.1      eb051f0  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
+1.2               0x01      0x4F524301  tie cell pairs, alterable in metal
+=======  =======  ========  ==========  =====================================================
+
+Every metal-only change made on a base gets its own row here, with the revision that it reads.

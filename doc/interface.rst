@@ -211,7 +211,7 @@ are not listed are unmapped.
 ======  ==============  ======  ============  =====================================================
 Offset  Name            Access  Reset         Contents
 ======  ==============  ======  ============  =====================================================
-0x0000  ID              RO      0x4F524301    block identifier
+0x0000  ID              RO      0x4F524301    block identifier and revision
 0x0004  CAPABILITY      RO      FIT_LANES     build parameters
 0x0010  CONTROL         RW      0x00000020    target, reservoirs, sampling, power request
 0x0014  COUNT_SHIFT     RW      0x00000008    count scale
@@ -241,7 +241,9 @@ The fields of each register are given below.
 ==============  ==============  =====  ======  ==========  ===============================================
 Field           Register        Bits   Access  Reset       Meaning
 ==============  ==============  =====  ======  ==========  ===============================================
-ID              ID              31:0   RO      0x4F524301  identifier of Millinery-ORC
+BLOCK_ID        ID              31:8   RO      0x4F5243    identifier of Millinery-ORC
+REVISION        ID              7:0    RO      0x01        revision of the block's metal, set by tie
+                                                           cells (section 4.5)
 FIT_LANES       CAPABILITY      2:0    RO                  number of fit lanes (1 to 4)
 TARGET_SEL      CONTROL         3:0    RW      0           target mask of the frames that start next
 RES_COLS        CONTROL         6:4    RW      2           reservoir columns of the frames that start
@@ -300,6 +302,29 @@ cleared. REFIT_DONE and REFIT_ABORTED stay set until the next REFIT_START or cor
 
 HIST_CLEAR sets STATUS.HIST_CLEARING for the 512 cycles of the clear and sets HIST_FRAMES to 0.
 STATS_CLEAR clears FRAMING_ERRORS, LOSS_COUNT, LOSS_POINTER and WRAPPED.
+
+4.5 Revision
+------------
+
+REVISION tells apart blocks that share their base layers and differ in metal. It reads 0x01 on the
+base layers of Release 1.2, so ID reads 0x4F524301 as in earlier releases. The integration notes,
+section 10, give the revision of each released base. REVISION does not depend on any reset or
+clock.
+
+Each bit of REVISION has a pair of tie cells of its own, one high and one low, which are placed
+side by side next to the APB read logic in the pclk domain. The bit's net is drawn to exactly one
+cell of its pair, and the other cell stays in the base layers with its output open. A metal change
+alters a bit by rewiring its one short net from one cell of the pair to the other, so the revision
+is stepped without a change to the base layers. The cells are listed below, bit 0 first.
+
+==========  ======================================================  ============
+Cell        Instances                                               Kit cell
+==========  ======================================================  ============
+High        u_apb.u_bridge.u_revision.u_bit0_high to u_bit7_high    sg13g2_tiehi
+Low         u_apb.u_bridge.u_revision.u_bit0_low to u_bit7_low      sg13g2_tielo
+==========  ======================================================  ============
+
+At REVISION 0x01 the net of bit 0 is on its high cell and those of bits 1 to 7 on their low cells.
 
 
 =======================
