@@ -155,6 +155,8 @@ seen to fail on the bad input in the last column.
 | IR at 1.25 x power | `ir-scaled`, `ir-iso` | static drop on VDD, VDD_CAL and VSS of both levels with the partition on, and on VDD and VSS with it off, from the sign-off power runs | a power table with an unparsable row, one without a filler cell's row, a session with Liberty read before the powers are set |
 | Power breakdown | `power-report` | power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
 | Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables | a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
+| Changed modules against 1.1 | `equiv-release-1.1`, `equiv-release-1.1-cases` | every RTL module changed since eb051f0 against its released text, a new module inside the changed one that holds it | the revision wrapper added to the 1.1 RTL with bit 3 on its high tie cell |
+| Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair; the Release 1.1 netlist |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, Liberty arcs through pmu_cal_iso, merged GDS holding the partition's, chains against the reports | a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied, an IR input left from an earlier run |
 | Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin |
@@ -213,8 +215,10 @@ which `.ci/run` calls on a clean clone. It synthesizes both levels, places the p
 then the top with the partition's views, checks the floorplan and scan targets, runs the clamp
 check, the scan shift simulation and the four-state simulations, runs the early sign-off of both
 levels, proves the placed netlists equal to the RTL and every module changed since Release 1.0
-equal to its released text (`make equiv-release`, `make equiv-release-cases`), and runs the
-sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels.
+or Release 1.1 equal to its released text (`make equiv-release`, `make equiv-release-1.1` and
+their `-cases` targets), checks the revision field's tie cells in the synthesized top (`make
+check-revision`, `make check-revision-cases`), and runs the sign-off command's `lock`, `design`,
+`bench`, `mutants` and `coverage` checks at both levels.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, runs the whole sign-off of each level
 and the project's checks on the final netlists, compares the flow's slack with sign-off's
