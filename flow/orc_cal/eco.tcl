@@ -31,7 +31,7 @@ read_corner_spefs $build/final_%s.spef
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -setup -skip_buffer_removal {*}$::routed_setup_options -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -43,7 +43,7 @@ require_no_overflow $congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -setup -skip_buffer_removal {*}$::routed_setup_options -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -77,7 +77,7 @@ puts "route: [detailed_route_num_drvs] violations left"
 read_signoff_parasitics $build/parasitics/route
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -setup -skip_buffer_removal {*}$::routed_setup_options -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
