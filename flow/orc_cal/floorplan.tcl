@@ -6,6 +6,7 @@
 source flow/orc_cal/setup.tcl
 source flow/lib/libraries.tcl
 source flow/lib/netlist.tcl
+source flow/lib/spares.tcl
 read_constraints $sdc
 
 # ---- Kept cells -------------------------------------------------------------
@@ -51,6 +52,12 @@ check_macros $build/reports/floorplan_macros.rpt
 
 # Rows stop a halo short of each macro
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ---- Spare cells ------------------------------------------------------------
+
+# The function cells are placed around the spare groups' boxes, and the
+# spares go into them once the scan chains are stitched.
+spare_reserve $spare_centres
 
 # ---- Pins -------------------------------------------------------------------
 

@@ -8,6 +8,7 @@ source flow/lib/libraries.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 source flow/lib/fanout.tcl
+source flow/lib/spares.tcl
 read_db $build/2_pdn.odb
 read_constraints $sdc
 
@@ -22,6 +23,10 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 
 scan_stitch clk $scan_chains $build/reports/scan_chains.rpt
 global_placement -incremental -density $place_density
+
+# Spares go in now: the chains leave them out, and the scan enable tree, the
+# reset repair and the clock tree that follow count them as loads.
+spare_insert $spare_centres clk scan_en
 
 # The scan enable reaches every scan flop, and repair alone left it as
 # chains of small buffers (run route-5), so it gets a tree by place first.
@@ -42,6 +47,7 @@ check_placement -verbose -report_file_name $build/reports/place_legality.rpt
 check_macros $build/reports/place_macros.rpt
 
 global_connect
+spare_write_map $build/reports/spare_map.tsv
 check_supplies {VDD_CAL VSS} $build/reports/place_supplies.rpt
 
 # ---- Timing -----------------------------------------------------------------

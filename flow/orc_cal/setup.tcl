@@ -32,6 +32,24 @@ set strap_width         2.00
 set metal4_pitch       50.40
 set metal5_pitch       30.24
 
+# Spare groups. Every row site lies within 300 um of a group's centre: the
+# logic area west of the SRAM column (x 4.80 to 853.44, y 3.78 to 903.42) in
+# 3 columns of 282.88 um and 3 rows of 299.88 um, worst 291 um, and two
+# groups in each of the two channels that run on to the east edge (x 853.44
+# to 1,648.32, 198.72 um either side of each). Centres in microns:
+set spare_reach       300
+set spare_centres     {}
+foreach y {153.72 453.60 753.48} {
+    foreach x {146.24 429.12 712.00} {
+        lappend spare_centres [list $x $y]
+    }
+}
+foreach y {224.91 674.73} {
+    foreach x {1052.16 1449.60} {
+        lappend spare_centres [list $x $y]
+    }
+}
+
 # Placement
 set place_density       0.60
 set signal_layers       Metal2-Metal5

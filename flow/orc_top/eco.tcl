@@ -9,6 +9,7 @@ source flow/lib/libraries.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/spares.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -48,6 +49,7 @@ drt::check_drc -output_file $build/reports/eco_drc.rpt
 puts "eco: [marker_count $build/reports/eco_drc.rpt] routing violations"
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
+spare_write_map $eco/spare_map.tsv
 write_db      $eco/final.odb
 write_def     $eco/final.def
 write_verilog $eco/final.v

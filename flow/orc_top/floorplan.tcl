@@ -6,6 +6,7 @@
 source flow/orc_top/setup.tcl
 source flow/lib/libraries.tcl
 source flow/lib/netlist.tcl
+source flow/lib/spares.tcl
 read_constraints $sdc
 
 # ---- Kept cells -------------------------------------------------------------
@@ -87,6 +88,12 @@ guide_region clamp_band \
     [list $core_margin_x [expr {$partition_top + $halo_y}] \
           [expr {$log_x - $halo_x}] [expr {$partition_top + $clamp_band}]] \
     [insts_matching {^u_iso[./].*[./]u_cell$} sg13g2_and2_1]
+
+# ---- Spare cells ------------------------------------------------------------
+
+# The function cells are placed around the spare groups' boxes, and the
+# spares go into them once the scan chains are stitched.
+spare_reserve $spare_centres
 
 # ---- Pins -------------------------------------------------------------------
 

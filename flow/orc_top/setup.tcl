@@ -33,6 +33,26 @@ set strap_width         2.00
 set metal5_pitch       30.24
 set top_strap_width     6.00
 
+# Spare groups. Every row site lies within 300 um of a group's centre: the
+# logic area west of the SRAM column (x 10.08 to 868.32, y 929.88 to
+# 2,494.80) in 3 columns of 286.08 um and 6 rows of 260.82 um, worst 273 um;
+# two groups in each of the five strips that run on to the east edge
+# (x 868.32 to 1,663.20, 198.72 um either side of each), and one in the
+# pocket above the occupancy images. Centres in microns:
+set spare_reach       300
+set spare_centres     {}
+foreach y {1060.29 1321.11 1581.93 1842.75 2103.57 2364.39} {
+    foreach x {153.12 439.20 725.28} {
+        lappend spare_centres [list $x $y]
+    }
+}
+foreach y {945.00 1324.89 1718.01 2182.95 2457.00} {
+    foreach x {1067.04 1464.48} {
+        lappend spare_centres [list $x $y]
+    }
+}
+lappend spare_centres {1454.88 1126.44}
+
 # Placement
 set place_density       0.80
 set max_wire_length   500
