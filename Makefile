@@ -117,14 +117,25 @@ KIT_LEFS       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                   $(foreach sram,512x64 256x64 256x32 512x32, \
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
 
-.PHONY: check-floorplan
+TOP_SPARES     ?= $(TOP)/reports/spare_map.tsv
+CAL_SPARES     ?= $(CAL)/reports/spare_map.tsv
+
+.PHONY: check-floorplan check-spares-final
 check-floorplan: $(TOP)/3_place.def $(CAL)/3_place.def $(CAL_VIEWS)
 	$(PYTHON) scripts/pins_west.py --check
 	$(PYTHON) scripts/check_floorplan.py \
 	    --top-def $(TOP)/3_place.def --top-guide $(TOP)/3_place.guide \
 	    --cal-def $(CAL)/3_place.def --cal-guide $(CAL)/3_place.guide \
 	    --netlist $(TOP)/synth.v $(CAL)/synth.v \
+	    --top-spares $(TOP_SPARES) --cal-spares $(CAL_SPARES) \
 	    --lef $(KIT_LEFS) $(CAL)/views/orc_cal.lef
+
+# The spares of the final layouts after the ECO stage, with their clock trees
+check-spares-final:
+	$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
+	    --top-def $(TOP)/eco/final.def --cal-def $(CAL)/eco/final.def \
+	    --top-spares $(TOP)/eco/spare_map.tsv --cal-spares $(CAL)/eco/spare_map.tsv \
+	    --lef $(KIT_LEFS) $(CAL)/abstract/orc_cal.lef
 
 # ---- Power intent and four-state simulations ---------------------------------
 
@@ -419,7 +430,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	@status=0; \
 	$(call signoff_run,orc_cal) || status=1; \
 	$(call signoff_run,orc_top) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) -k check-floorplan check-spares-final || status=1; \
 	$(MAKE) check-clamps NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) check-revision NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) iso-sim NETLIST=$(FINAL_TOP) || status=1; \

@@ -23,6 +23,36 @@ CHAIN_SPREAD = 0.10
 # Net fan-out that the scan enable tree may reach at any stage
 SCAN_ENABLE_FANOUT = 16
 
+# Spare groups of each level, the reach of a group (Manhattan, cell centre
+# to group centre), the kit's fanout limit that spare ties and the networks
+# feeding spares keep to, and the mix of every group: cell, count and the
+# pins that join networks, every other input being tied low
+SPARE_GROUPS = {"orc_top": 29, "orc_cal": 13}
+SPARE_REACH = 300.0
+SPARE_FANOUT = 8
+SPARE_MIX = {
+    "flop":  ("sg13g2_sdfrbpq_1", 2, ("CLK", "RESET_B", "SCE")),
+    "gate":  ("sg13g2_slgcp_1",   1, ("CLK", "GATE")),
+    "nand":  ("sg13g2_nand2_1",   4, ()),
+    "nor":   ("sg13g2_nor2_1",    4, ()),
+    "aoi":   ("sg13g2_a21oi_1",   2, ()),
+    "oai":   ("sg13g2_o21ai_1",   2, ()),
+    "mux":   ("sg13g2_mux2_1",    2, ()),
+    "xor":   ("sg13g2_xor2_1",    1, ()),
+    "inv":   ("sg13g2_inv_1",     4, ()),
+    "buf":   ("sg13g2_buf_4",     2, ()),
+    "diode": ("sg13g2_antennanp", 2, ()),
+    "tielo": ("sg13g2_tielo",     7, ()),
+}
+SPARE = re.compile(rf"^spare_g(\d\d)_({'|'.join(SPARE_MIX)})(\d+)$")
+SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
+SPARE_TIE_NET = re.compile(r"^spare_g(\d\d)_low\d+$")
+SPARE_MAP_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "tied", "networks"]
+REVISION_TIE = re.compile(r"u_revision.*u_bit.*_(high|low)$")
+REVISION_TIES = 16
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+
 # DEF orientations of the turns the flow uses
 R0, MX = "N", "FS"
 
@@ -109,9 +139,11 @@ def read_def(path):
         body = found.group(2)
         net = re.search(r"\+\s+NET\s+(\S+)", body)
         use = re.search(r"\+\s+USE\s+(\w+)", body)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", body)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
         placed = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body)
         entry = {"net": unescape(net.group(1)) if net else None, "use": use.group(1) if use else "SIGNAL",
+                 "direction": direction.group(1) if direction else None,
                  "layers": {layer[0] for layer in layers}, "shapes": []}
         if placed:
             px, py = int(placed.group(1)), int(placed.group(2))
@@ -449,7 +481,7 @@ def check_layers(faults, design, guides, level, top_layer, partition=None):
           f"grid on {', '.join(sorted(design['special_layers'] & set(LAYERS), key=LAYERS.index))}")
 
 
-def check_scan(faults, design, lef, level, enable="scan_en"):
+def check_scan(faults, design, lef, level, spare_flops, enable="scan_en"):
     components = design["components"]
     wiring = Connectivity(design, lef)
     loads, driver, pin_net, ports = wiring.loads, wiring.driver, wiring.pin_net, wiring.ports
@@ -499,7 +531,14 @@ def check_scan(faults, design, lef, level, enable="scan_en"):
         stitched |= set(members)
         chains.append((chain, clocks.pop() if len(clocks) == 1 else None, len(members)))
     unstitched = flops - stitched
-    faults.check(not unstitched, f"{level}: {len(unstitched)} scan flops are on no chain")
+
+    # Spare flops stay off the chains: exactly those of the spare map
+    exempt = {name for name in unstitched if SPARE_FLOP.match(name) and name in spare_flops}
+    faults.check(len(exempt) == len(spare_flops),
+                 f"{level}: {len(exempt)} spare flops are off the chains, the spare map holds {len(spare_flops)}")
+    unstitched -= exempt
+    faults.check(not unstitched, f"{level}: {len(unstitched)} scan flops are on no chain, "
+                                 f"such as {', '.join(sorted(unstitched)[:3])}")
 
     # Chains of one clock form a group, balanced within the spread
     for clock in sorted({clock for _, clock, _ in chains if clock}):
@@ -519,8 +558,8 @@ def check_scan(faults, design, lef, level, enable="scan_en"):
                 queue.append(pin_net.get((inst, "X" if BUFFER.match(components[inst]["master"]) else "Y")))
     faults.check(widest <= SCAN_ENABLE_FANOUT, f"{level}: a {enable} net drives {widest} pins")
     summary = ", ".join(f"{chain}:{clock}:{length}" for chain, clock, length in chains)
-    print(f"scan: {level}, {len(flops)} scan flops, chains {summary}; {enable} tree of {tree} buffers, "
-          f"widest net {widest}")
+    print(f"scan: {level}, {len(flops)} scan flops, chains {summary}; {len(exempt)} spare flops off the chains; "
+          f"{enable} tree of {tree} buffers, widest net {widest}")
     return chains
 
 
@@ -547,34 +586,273 @@ def check_partition_chains(faults, top, lef):
                      f"orc_top: the partition's scan_out[{chain}] does not reach scan_out[{12 + chain}] through a clamp")
 
 
+# ---- Spares -----------------------------------------------------------------
+
+def read_spare_map(path, faults, level):
+    """Rows of a spare map by instance, with their tied and network pins."""
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    if not faults.check(lines and lines[0].split("\t") == SPARE_MAP_COLUMNS,
+                        f"{level}: {path} does not start with the header {' '.join(SPARE_MAP_COLUMNS)}"):
+        return rows
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(SPARE_MAP_COLUMNS):
+                raise ValueError(f"{len(fields)} fields")
+            instance, cell, group, x, y, tied, networks = fields
+            pins = [dict(pair.split("=", 1) for pair in ([] if column == "-" else column.split(" ")))
+                    for column in (tied, networks)]
+            if not faults.check(instance not in rows, f"{level}: the spare map lists {instance} twice"):
+                continue
+            rows[instance] = {"cell": cell, "group": int(group), "x": float(x), "y": float(y),
+                              "tied": pins[0], "networks": pins[1]}
+        except ValueError as error:
+            faults.check(False, f"{level}: line {number} of {path} is not read ({error})")
+    return rows
+
+
+def spare_areas(design, lef, spares):
+    standard = [part for part in cells(design, lef, "cell").values() if not FILL.match(part["master"])]
+    total = sum(lef[part["master"]]["width"] * lef[part["master"]]["height"] for part in standard)
+    spare = sum(lef[design["components"][name]["master"]]["width"] * lef[design["components"][name]["master"]]["height"]
+                for name in spares)
+    return len(standard), total, spare
+
+
+def check_spares(faults, design, lef, spare_map, level, clock_tree):
+    components = design["components"]
+    wiring = Connectivity(design, lef)
+    input_ports = {entries[0]["net"] for entries in design["pins"].values() if entries[0]["direction"] == "INPUT"}
+
+    def source(net):
+        """Driver of a net: a cell output, an input port, or None."""
+        if net in wiring.driver:
+            return wiring.driver[net]
+        return ("PIN", net) if net in input_ports else None
+
+    def root(net):
+        """Source behind buffers and inverters, with the polarity on the way."""
+        inverted = False
+        for _ in range(64):
+            found = source(net)
+            if found is None or found[0] == "PIN":
+                return found, inverted
+            master = wiring.master(found[0])
+            if BUFFER.match(master) or INVERTER.match(master):
+                net, inverted = wiring.pin_net.get((found[0], "A")), inverted ^ bool(INVERTER.match(master))
+            else:
+                return found, inverted
+        return None, inverted
+
+    def is_tie(found):
+        return found is not None and found[0] != "PIN" and TIE.match(wiring.master(found[0]))
+
+    def inputs(name):
+        pins = lef[components[name]["master"]]["pins"]
+        return [pin for pin, view in pins.items() if view["direction"] == "INPUT" and view["use"] == "SIGNAL"]
+
+    # Spares of the DEF by the name pattern
+    spares = {}
+    for name, part in components.items():
+        found = SPARE.match(name)
+        if found:
+            spares[name] = (int(found.group(1)), found.group(2), int(found.group(3)))
+    copies = sorted(name for name in components if name.startswith("spare_") and name not in spares)
+    faults.check(not copies, f"{level}: {len(copies)} cells are named after spares outside the pattern "
+                             f"(copies made by a repair), such as {', '.join(copies[:3])}")
+    faults.check(all(components[name]["status"] == "FIXED" for name in spares),
+                 f"{level}: {sum(components[name]['status'] != 'FIXED' for name in spares)} spares are not FIXED")
+
+    # Groups and their mix
+    groups = {}
+    for name, (group, kind, index) in spares.items():
+        groups.setdefault(group, []).append(name)
+    faults.check(sorted(groups) == list(range(SPARE_GROUPS[level])),
+                 f"{level}: {len(groups)} spare groups, the specification places {SPARE_GROUPS[level]}")
+    for group, names in sorted(groups.items()):
+        for kind, (cell, count, _) in SPARE_MIX.items():
+            members = [name for name in names if spares[name][1] == kind]
+            masters = {components[name]["master"] for name in members}
+            indices = sorted(spares[name][2] for name in members)
+            faults.check(indices == list(range(count)) and masters <= {cell},
+                         f"{level}: group {group:02d} holds {len(members)} {kind} cells of {sorted(masters)}, "
+                         f"the mix {count} of {cell}")
+
+    # Map against the DEF
+    for name in sorted(set(spare_map) - set(spares)):
+        faults.check(False, f"{level}: the spare map lists {name}, which the DEF lacks")
+    for name in sorted(set(spares) - set(spare_map)):
+        faults.check(False, f"{level}: the DEF holds {name}, which the spare map lacks")
+    for name in sorted(set(spares) & set(spare_map)):
+        row, part = spare_map[name], components[name]
+        box = outline(part, lef)
+        faults.check(row["cell"] == part["master"], f"{level}: the spare map gives {name} as {row['cell']}")
+        faults.check(row["group"] == spares[name][0], f"{level}: the spare map puts {name} in group {row['group']}")
+        faults.check(abs(row["x"] - (box[0] + box[2]) / 2) < 0.005 and abs(row["y"] - (box[1] + box[3]) / 2) < 0.005,
+                     f"{level}: the spare map places {name} at ({row['x']}, {row['y']})")
+        pins = {pin: wiring.pin_net[(name, pin)] for pin in lef[part["master"]]["pins"] if (name, pin) in wiring.pin_net}
+        tied = {pin: net for pin, net in pins.items() if SPARE_TIE_NET.match(net)}
+        networks = {pin: net for pin, net in pins.items() if not SPARE_TIE_NET.match(net)}
+        faults.check(row["tied"] == tied and row["networks"] == networks,
+                     f"{level}: the spare map joins {name} as {row['tied'] | row['networks']}, the DEF as {pins}")
+
+    # No floating spare input: each input pin on a net with a driver
+    checked, floating = 0, []
+    for name in spares:
+        for pin in inputs(name):
+            checked += 1
+            if source(wiring.pin_net.get((name, pin))) is None:
+                floating.append(f"{name}/{pin}")
+    faults.check(not floating, f"{level}: {len(floating)} spare inputs float, such as {', '.join(floating[:3])}")
+
+    # Ties: pins that join no network sit on a tie of their own group,
+    # which drives at most the kit's fanout
+    ties = [name for name in spares if spares[name][1] == "tielo"]
+    widest_tie, astray = 0, []
+    for tie in ties:
+        loads = wiring.loads.get(wiring.pin_net.get((tie, "L_LO")), [])
+        widest_tie = max(widest_tie, len(loads))
+        faults.check(len(loads) <= SPARE_FANOUT, f"{level}: {tie} drives {len(loads)} pins, over {SPARE_FANOUT}")
+        astray += [f"{inst}/{pin}" for inst, pin in loads if spares.get(inst, (None,))[0] != spares[tie][0]]
+    faults.check(not astray, f"{level}: spare ties drive {len(astray)} pins outside their group, "
+                             f"such as {', '.join(astray[:3])}")
+    untied = []
+    for name, (group, kind, _) in spares.items():
+        for pin in set(inputs(name)) - set(SPARE_MIX[kind][2]):
+            found = source(wiring.pin_net.get((name, pin)))
+            if found is None or spares.get(found[0], (None, None))[:2] != (group, "tielo"):
+                untied.append(f"{name}/{pin}")
+    faults.check(not untied, f"{level}: {len(untied)} spare inputs are not held by a tie of their group, "
+                             f"such as {', '.join(untied[:3])}")
+
+    # Networks: reset and scan enable of each flop, clock of each gate
+    function_resets = {root(wiring.pin_net.get((name, "RESET_B")))[0] for name, part in components.items()
+                       if SCAN_FLOP.match(part["master"]) and name not in spares}
+    widest = {"RESET_B": 0, "SCE": 0, "CLK": 0}
+    for name, (group, kind, _) in sorted(spares.items()):
+        if kind not in ("flop", "gate"):
+            continue
+        gate = f"spare_g{group:02d}_gate0"
+        for pin in SPARE_MIX[kind][2]:
+            net = wiring.pin_net.get((name, pin))
+            found = source(net)
+            if kind == "flop" and pin == "CLK":
+                faults.check(found == (gate, "GCLK"), f"{level}: {name}/CLK is not clocked by {gate}")
+                continue
+            if kind == "gate" and pin == "GATE":
+                faults.check(net is not None and net == wiring.pin_net.get((f"spare_g{group:02d}_flop0", "Q")),
+                             f"{level}: {name}/GATE is not on the Q of spare_g{group:02d}_flop0")
+                continue
+            loads = len(wiring.loads.get(net, [])) + sum(1 for port in wiring.ports.get(net, []) if net not in input_ports)
+            widest[pin] = max(widest[pin], loads)
+            driven = "nothing" if found is None else found[1] if found[0] == "PIN" else found[0]
+            if not faults.check(found is not None and not SPARE_TIE_NET.match(net or "") and not is_tie(found),
+                                f"{level}: {name}/{pin} is on {net}, driven by {driven}, not by a network"):
+                continue
+            start, inverted = root(net)
+            if pin == "RESET_B":
+                faults.check(start in function_resets and not is_tie(start),
+                             f"{level}: {name}/RESET_B reaches {start}, which resets no function flop")
+            elif pin == "SCE":
+                faults.check(start == ("PIN", "scan_en") and not inverted,
+                             f"{level}: {name}/SCE does not reach scan_en through buffers")
+            else:
+                faults.check(start == ("PIN", "clk") and not inverted,
+                             f"{level}: {name}/CLK does not reach clk through buffers")
+            if pin == "CLK" and not clock_tree:
+                faults.check(found == ("PIN", "clk"), f"{level}: {name}/CLK is not on the clock port's net")
+                continue
+            faults.check(loads <= SPARE_FANOUT, f"{level}: {name}/{pin} is on {net} of {loads} loads, "
+                                                f"over {SPARE_FANOUT}")
+
+    # Reach of the groups from every function cell
+    centres = {}
+    for group, names in groups.items():
+        boxes = [outline(components[name], lef) for name in names]
+        centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    worst, farthest, counted = 0.0, None, 0
+    for name, part in cells(design, lef, "cell").items():
+        if name in spares or FILL.match(part["master"]) or part["status"] is None or not centres:
+            continue
+        box = outline(part, lef)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - gx) + abs(y - gy) for gx, gy in centres.values())
+        counted += 1
+        if distance > worst:
+            worst, farthest = distance, name
+    faults.check(centres and worst <= SPARE_REACH,
+                 f"{level}: {farthest} lies {worst:.1f} um from the nearest spare group, over {SPARE_REACH:.0f} um")
+
+    # Figures
+    placed, area_total, area_spare = spare_areas(design, lef, spares)
+    revision = sum(1 for name in components if REVISION_TIE.search(name))
+    faults.check(revision in (0, REVISION_TIES), f"{level}: {revision} revision ties, not {REVISION_TIES}")
+    share = 100 * area_spare / area_total if area_total else 0.0
+    clock_note = "" if clock_tree else " (clock port's net, before the clock tree)"
+    print(f"spares: {level}, {len(groups)} groups, {len(spares)} spare cells, {area_spare:,.0f} um2 "
+          f"of {area_total:,.0f} um2 standard-cell area ({share:.2f}%); {len(spare_map)} in the spare map")
+    print(f"spares: {level}, {checked} spare inputs, {len(floating)} floating; ties drive at most {widest_tie} pins")
+    print(f"spares: {level}, worst distance {worst:.1f} um ({farthest}) over {counted} placed cells "
+          f"less spares and fill")
+    print(f"spares: {level}, network figures, most loads on a net: RESET_B {widest['RESET_B']}, "
+          f"SCE {widest['SCE']}, gate CLK {widest['CLK']}{clock_note}")
+    print(f"spares: {level}, {placed} placed cells less fill, {placed - len(spares) - revision} function cells "
+          f"(less {len(spares)} spares and {revision} revision ties)")
+
+
 # ---- Main -------------------------------------------------------------------
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--cal-def", required=True)
-    parser.add_argument("--top-guide", required=True)
-    parser.add_argument("--cal-guide", required=True)
-    parser.add_argument("--netlist", nargs=2, required=True, help="synthesized netlists of both levels")
+    parser.add_argument("--top-guide")
+    parser.add_argument("--cal-guide")
+    parser.add_argument("--netlist", nargs=2, help="synthesized netlists of both levels")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pins", default="flow/pins_west.csv")
-    return parser.parse_args()
+    parser.add_argument("--top-spares", required=True, help="spare map of the top level")
+    parser.add_argument("--cal-spares", required=True, help="spare map of the partition")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="judge the spares and the chains' exemption alone")
+    parser.add_argument("--clock-tree", action="store_true",
+                        help="the DEFs have their clock trees, so a spare gate's clock net is a tree leaf")
+    arguments = parser.parse_args()
+    if not arguments.spares_only and None in (arguments.top_guide, arguments.cal_guide, arguments.netlist):
+        parser.error("--top-guide, --cal-guide and --netlist are needed unless --spares-only")
+    return arguments
+
+
+def check_spare_part(faults, top, cal, lef, arguments):
+    """Spares, and the chains that leave exactly the spare map's flops off."""
+    for level, design, path in (("orc_top", top, arguments.top_spares), ("orc_cal", cal, arguments.cal_spares)):
+        spare_map = read_spare_map(path, faults, level)
+        check_spares(faults, design, lef, spare_map, level, arguments.clock_tree)
+        check_scan(faults, design, lef, level, {name for name in spare_map if SPARE_FLOP.match(name)})
 
 
 def main():
     arguments = parse_arguments()
-    for path in [arguments.top_def, arguments.cal_def, arguments.top_guide, arguments.cal_guide,
-                 arguments.pins, *arguments.netlist, *arguments.lef]:
+    paths = [arguments.top_def, arguments.cal_def, arguments.top_spares, arguments.cal_spares, *arguments.lef]
+    if not arguments.spares_only:
+        paths += [arguments.top_guide, arguments.cal_guide, arguments.pins, *arguments.netlist]
+    for path in paths:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: {path} is missing")
 
     lef = read_lef(arguments.lef)
     top, cal = read_def(arguments.top_def), read_def(arguments.cal_def)
+    faults = Faults()
+    if arguments.spares_only:
+        check_spare_part(faults, top, cal, lef, arguments)
+        finish(faults)
+
     limits = {level: tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())["routing"]
               for level in ("orc_top", "orc_cal")}
     settings = {level: read_settings(f"flow/{level}/setup.tcl") | read_settings("flow/lib/outline.tcl")
                 for level in ("orc_top", "orc_cal")}
-    faults = Faults()
 
     check_utilization(faults, top, cal, lef, arguments.netlist)
     check_keepouts(faults, top, lef, settings["orc_top"], "orc_top")
@@ -596,10 +874,12 @@ def main():
     check_layers(faults, top, arguments.top_guide, "orc_top", limits["orc_top"]["top_layer"], partition_box)
     check_layers(faults, cal, arguments.cal_guide, "orc_cal", limits["orc_cal"]["top_layer"])
 
-    check_scan(faults, top, lef, "orc_top")
-    check_scan(faults, cal, lef, "orc_cal")
+    check_spare_part(faults, top, cal, lef, arguments)
     check_partition_chains(faults, top, lef)
+    finish(faults)
 
+
+def finish(faults):
     for item in faults.items:
         print(f"FAIL {item}")
     print(f"check_floorplan: {'FAIL' if faults.items else 'PASS'}, {len(faults.items)} faults")
