@@ -156,7 +156,10 @@ def read_def(path):
     nets = {}
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
     for found in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1) if section else "", re.M | re.S):
-        connections = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2))]
+        # Connections come before the first option; a routed DEF's wiring
+        # follows with points of the same form
+        listed = re.split(r"\s\+\s", found.group(2), maxsplit=1)[0]
+        connections = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", listed)]
         nets[unescape(found.group(1))] = connections
 
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
@@ -726,10 +729,12 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
     faults.check(not untied, f"{level}: {len(untied)} spare inputs are not held by a tie of their group, "
                              f"such as {', '.join(untied[:3])}")
 
-    # Networks: reset and scan enable of each flop, clock of each gate
+    # Networks: reset and scan enable of each flop, clock of each gate.
+    # Faults are gathered by pin and kind, with the first pins named.
     function_resets = {root(wiring.pin_net.get((name, "RESET_B")))[0] for name, part in components.items()
                        if SCAN_FLOP.match(part["master"]) and name not in spares}
     widest = {"RESET_B": 0, "SCE": 0, "CLK": 0}
+    problems = {}
     for name, (group, kind, _) in sorted(spares.items()):
         if kind not in ("flop", "gate"):
             continue
@@ -738,33 +743,34 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
             net = wiring.pin_net.get((name, pin))
             found = source(net)
             if kind == "flop" and pin == "CLK":
-                faults.check(found == (gate, "GCLK"), f"{level}: {name}/CLK is not clocked by {gate}")
+                if found != (gate, "GCLK"):
+                    problems.setdefault("flop CLK not on its group's gate", []).append(name)
                 continue
             if kind == "gate" and pin == "GATE":
-                faults.check(net is not None and net == wiring.pin_net.get((f"spare_g{group:02d}_flop0", "Q")),
-                             f"{level}: {name}/GATE is not on the Q of spare_g{group:02d}_flop0")
+                if net is None or net != wiring.pin_net.get((f"spare_g{group:02d}_flop0", "Q")):
+                    problems.setdefault("GATE not on its group's flop0 Q", []).append(name)
                 continue
             loads = len(wiring.loads.get(net, [])) + sum(1 for port in wiring.ports.get(net, []) if net not in input_ports)
             widest[pin] = max(widest[pin], loads)
-            driven = "nothing" if found is None else found[1] if found[0] == "PIN" else found[0]
-            if not faults.check(found is not None and not SPARE_TIE_NET.match(net or "") and not is_tie(found),
-                                f"{level}: {name}/{pin} is on {net}, driven by {driven}, not by a network"):
+            if found is None or SPARE_TIE_NET.match(net or "") or is_tie(found):
+                driven = "nothing" if found is None else found[1] if found[0] == "PIN" else found[0]
+                problems.setdefault(f"{pin} not driven by a network", []).append(f"{name} ({net} from {driven})")
                 continue
             start, inverted = root(net)
-            if pin == "RESET_B":
-                faults.check(start in function_resets and not is_tie(start),
-                             f"{level}: {name}/RESET_B reaches {start}, which resets no function flop")
-            elif pin == "SCE":
-                faults.check(start == ("PIN", "scan_en") and not inverted,
-                             f"{level}: {name}/SCE does not reach scan_en through buffers")
-            else:
-                faults.check(start == ("PIN", "clk") and not inverted,
-                             f"{level}: {name}/CLK does not reach clk through buffers")
+            if pin == "RESET_B" and (start not in function_resets or is_tie(start)):
+                problems.setdefault("RESET_B on no function flop's reset", []).append(name)
+            elif pin == "SCE" and (start != ("PIN", "scan_en") or inverted):
+                problems.setdefault("SCE not reaching scan_en through buffers", []).append(name)
+            elif pin == "CLK" and (start != ("PIN", "clk") or inverted):
+                problems.setdefault("CLK not reaching clk through buffers", []).append(name)
             if pin == "CLK" and not clock_tree:
-                faults.check(found == ("PIN", "clk"), f"{level}: {name}/CLK is not on the clock port's net")
+                if found != ("PIN", "clk"):
+                    problems.setdefault("CLK not on the clock port's net before the clock tree", []).append(name)
                 continue
-            faults.check(loads <= SPARE_FANOUT, f"{level}: {name}/{pin} is on {net} of {loads} loads, "
-                                                f"over {SPARE_FANOUT}")
+            if loads > SPARE_FANOUT:
+                problems.setdefault(f"{pin} on a net over {SPARE_FANOUT} loads", []).append(f"{name} ({net}, {loads})")
+    for text, names in problems.items():
+        faults.check(False, f"{level}: {len(names)} spares with {text}, such as {', '.join(names[:3])}")
 
     # Reach of the groups from every function cell
     centres = {}
