@@ -26,6 +26,10 @@ HOLD_DATA_PIN = check_clamps.CLAMP_DATA_PIN
 # The hold enable stays a plain flop, so that a scan load cannot open the holds
 PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*",), "orc_cal": ()}
 
+# Spare flops are on no chain: exactly those of the level's spare map
+SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
+SPARE_MAP_HEADER = ["instance", "cell", "group", "x_um", "y_um", "tied", "networks"]
+
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_")
 MISSES_SHOWN = 20
 
@@ -125,9 +129,10 @@ def is_flop(cell):
 # -----------------------------------------------------------------------------
 
 class Level:
-    def __init__(self, name, path, cells, boxes):
+    def __init__(self, name, path, cells, boxes, spare_flops):
         self.name = name
         self.path = path
+        self.spare_flops = spare_flops
         self.netlist = check_clamps.Netlist(path, name, cells, boxes)
         self.gate_enables = {}
         self.flops = {instance for instance in self.netlist.instances if is_flop(self.netlist.cell(instance))}
@@ -198,9 +203,20 @@ class Level:
     def kept_plain(self, instance):
         return any(fnmatch.fnmatchcase(instance, pattern) for pattern in PLAIN_FLOPS[self.name])
 
+    def spares_off(self):
+        return {instance for instance in self.flops
+                if instance not in self.on_chain and SPARE_FLOP.match(instance) and instance in self.spare_flops}
+
+    def spare_fault(self):
+        exempt = len(self.spares_off())
+        if exempt == len(self.spare_flops):
+            return ""
+        return f"{self.name}: {exempt} spare flops off the chains, the spare map holds {len(self.spare_flops)}"
+
     def off_chain(self):
+        spares = self.spares_off()
         return sorted(instance for instance in self.flops
-                      if instance not in self.on_chain and not self.kept_plain(instance))
+                      if instance not in self.on_chain and not self.kept_plain(instance) and instance not in spares)
 
     def plain_on_chain(self, chains, offset):
         for instance, chain in self.on_chain.items():
@@ -223,6 +239,13 @@ def read_report(path):
         chain, clock, flops, first, last = fields
         rows[int(chain)] = (clock, int(flops), first.replace("\\", ""), last.replace("\\", ""))
     return rows
+
+
+def read_spare_flops(path):
+    lines = Path(path).read_text().splitlines() if path and Path(path).is_file() else []
+    if not lines or lines[0].split("\t") != SPARE_MAP_HEADER:
+        return None
+    return {line.split("\t")[0] for line in lines[1:] if SPARE_FLOP.match(line.split("\t")[0])}
 
 
 # -----------------------------------------------------------------------------
@@ -332,7 +355,7 @@ def sv_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def write_package(path, chains, sources, off_chain):
+def write_package(path, chains, sources, off_chain, spares, spare_fault):
     def table(kind, name, values):
         return f"  localparam {kind} {name} [{CHAINS}] = '{{{', '.join(values)}}};"
 
@@ -351,6 +374,8 @@ def write_package(path, chains, sources, off_chain):
                                             for chain in chains]),
         "",
         f"  localparam int OFF_CHAIN_FLOPS = {len(off_chain)};",
+        f"  localparam int SPARE_FLOPS     = {spares};",
+        f"  localparam string SPARE_FAULT  = {sv_string(spare_fault)};",
         "",
         "endpackage",
     ]
@@ -364,7 +389,16 @@ def main():
     parser.add_argument("output", help="SystemVerilog package to write")
     parser.add_argument("--top-report", help="chain report of the top level's layout")
     parser.add_argument("--partition-report", help="chain report of the partition's layout")
+    parser.add_argument("--top-spares", required=True, help="spare map of the top level")
+    parser.add_argument("--partition-spares", required=True, help="spare map of the partition")
     arguments = parser.parse_args()
+
+    spare_flops = {}
+    for level, path in (("orc_top", arguments.top_spares), ("orc_cal", arguments.partition_spares)):
+        spare_flops[level] = read_spare_flops(path)
+        if spare_flops[level] is None:
+            print(f"chains: {path} is no spare map of {level}")
+            return 1
 
     # Cell views
     cells = {}
@@ -380,8 +414,8 @@ def main():
     boxes = {"orc_cal": {re.sub(r"\[\d+\]$", "", port): direction for port, direction in ports.items()}}
 
     # Netlists
-    top = Level("orc_top", arguments.top, cells, boxes)
-    partition = Level("orc_cal", arguments.partition, cells, {})
+    top = Level("orc_top", arguments.top, cells, boxes, spare_flops["orc_top"])
+    partition = Level("orc_cal", arguments.partition, cells, {}, spare_flops["orc_cal"])
 
     # Chains
     chains = [Chain(index) for index in range(CHAINS)]
@@ -406,9 +440,15 @@ def main():
           f"{len(top.flops) + len(partition.flops)} flops in both netlists, {len(off_chain)} off every chain")
     for name in off_chain[:MISSES_SHOWN]:
         print(f"  off every chain: {name}")
+    spares = len(top.spares_off()) + len(partition.spares_off())
+    spare_faults = [fault for fault in (top.spare_fault(), partition.spare_fault()) if fault]
+    print(f"{spares} spare flops off the chains by the spare maps "
+          f"({len(top.spare_flops)} at the top, {len(partition.spare_flops)} in the partition)")
+    for fault in spare_faults:
+        print(f"  fault: {fault}")
 
     write_package(arguments.output, chains, [Path(arguments.top).name, Path(arguments.partition).name],
-                  off_chain)
+                  off_chain, spares, "; ".join(spare_faults))
     return 0
 
 

@@ -190,12 +190,15 @@ module orc_scan_tb;
                note == "" ? "" : "  ", note);
     end
     $display("");
-    $display("%0d shift cycles of %0.0f ns; %0d flops off every chain", total, 2 * SHIFT_HALF, OFF_CHAIN_FLOPS);
+    $display("%0d shift cycles of %0.0f ns; %0d flops off every chain, %0d spare flops off by the spare maps",
+             total, 2 * SHIFT_HALF, OFF_CHAIN_FLOPS, SPARE_FLOPS);
+    if (SPARE_FAULT != "") $display("spare flops: %s", SPARE_FAULT);
 
-    if (failed == 0 && OFF_CHAIN_FLOPS == 0) begin
+    if (failed == 0 && OFF_CHAIN_FLOPS == 0 && SPARE_FAULT == "") begin
       $display("SCAN PASS");
     end else begin
-      $display("SCAN FAIL: %0d of %0d chains failed, %0d flops off every chain", failed, CHAINS, OFF_CHAIN_FLOPS);
+      $display("SCAN FAIL: %0d of %0d chains failed, %0d flops off every chain%s", failed, CHAINS, OFF_CHAIN_FLOPS,
+               SPARE_FAULT == "" ? "" : ", spare flops differ from the spare maps");
     end
     $finish;
   end

@@ -13,6 +13,9 @@
 #   TOP_CHAIN_REPORT  chain report of the top level, by default
 #                     reports/scan_chains.rpt beside TOP_NETLIST
 #   CAL_CHAIN_REPORT  the same for the partition
+#   TOP_SPARE_MAP     spare map of the top level, by default spare_map.tsv
+#                     beside TOP_NETLIST, else reports/spare_map.tsv beside it
+#   CAL_SPARE_MAP     the same for the partition
 #   OUT               output folder, default build/scansim
 
 set -uo pipefail
@@ -26,15 +29,29 @@ fail() {
     exit 1
 }
 
+spare_map() {
+    local folder
+    folder=$(dirname "$1")
+    if [ -f "$folder/spare_map.tsv" ]; then
+        echo "$folder/spare_map.tsv"
+    else
+        echo "$folder/reports/spare_map.tsv"
+    fi
+}
+
 [ $# -eq 2 ] || fail "usage: tests/scan/run.sh TOP_NETLIST CAL_NETLIST"
 top=$1
 cal=$2
 out=${OUT:-build/scansim}
 top_report=${TOP_CHAIN_REPORT:-$(dirname "$top")/reports/scan_chains.rpt}
 cal_report=${CAL_CHAIN_REPORT:-$(dirname "$cal")/reports/scan_chains.rpt}
+top_spares=${TOP_SPARE_MAP:-$(spare_map "$top")}
+cal_spares=${CAL_SPARE_MAP:-$(spare_map "$cal")}
 
 [ -f "$top" ] || fail "no netlist $top"
 [ -f "$cal" ] || fail "no netlist $cal"
+[ -f "$top_spares" ] || fail "no spare map $top_spares"
+[ -f "$cal_spares" ] || fail "no spare map $cal_spares"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT must point at the process kits"
 [ -n "${SIM_GATES:-}" ] || fail "SIM_GATES must name the simulator command (see tools/)"
 read -r -a simulator <<< "$SIM_GATES"
@@ -44,9 +61,10 @@ started=$SECONDS
 
 # Chains traced through both netlists
 python3 tests/scan/chains.py "$top" "$cal" "$out/orc_scan_chains.sv" \
-    --top-report "$top_report" --partition-report "$cal_report" > "$out/chains.log" 2>&1
+    --top-report "$top_report" --partition-report "$cal_report" \
+    --top-spares "$top_spares" --partition-spares "$cal_spares" > "$out/chains.log" 2>&1
 status=$?
-grep -E "fault|off every chain" "$out/chains.log" | awk "!seen[\$0]++" | head -40
+grep -E "fault|off every chain|off the chains" "$out/chains.log" | awk "!seen[\$0]++" | head -40
 [ "$status" -eq 0 ] || { tail -20 "$out/chains.log"; fail "no chains traced from $top and $cal"; }
 
 # Sources: kit models read in place, both netlists, the chains
