@@ -142,6 +142,42 @@ module orc_iddq_tb;
     foreach (nets.open_input_name[i]) $display("open input pin: %s", nets.open_input_name[i]);
     row("input pins connected", verdict(nets.OPEN_INPUTS == 0),
         $sformatf("%0d pins of the top level's cells, %0d open", nets.INPUT_PINS, nets.OPEN_INPUTS));
+    if (!RAIL_DOWN) begin
+      foreach (nets.partition_open_name[i]) $display("open input pin: u_cal/%s", nets.partition_open_name[i]);
+      row("partition input pins connected", verdict(nets.PARTITION_OPEN == 0),
+          $sformatf("%0d pins of the partition's cells, %0d open", nets.PARTITION_PINS, nets.PARTITION_OPEN));
+    end
+  endtask
+
+  // Spare inputs, read at each cell's own pin, so that a pin left open reads
+  // Z even where its net is known. The partition's spares are judged with
+  // the rail up only.
+  task automatic check_spares(input string state);
+    int unknown  = 0;
+    int floating = 0;
+
+    for (int i = 0; i < nets.TOP_SPARE_PINS; i++) begin
+      if ($isunknown(nets.top_spare_pin[i])) begin
+        unknown++;
+        if (nets.top_spare_pin[i] === 1'bz) floating++;
+        $display("unknown spare input, %s: %s = %b", state, nets.top_spare_pin_name[i], nets.top_spare_pin[i]);
+      end
+    end
+    row($sformatf("top spare inputs, %s", state), verdict(unknown == 0),
+        $sformatf("%0d pins checked, %0d unknown (%0d Z)", nets.TOP_SPARE_PINS, unknown, floating));
+    if (RAIL_DOWN) return;
+
+    unknown  = 0;
+    floating = 0;
+    for (int i = 0; i < nets.CAL_SPARE_PINS; i++) begin
+      if ($isunknown(nets.cal_spare_pin[i])) begin
+        unknown++;
+        if (nets.cal_spare_pin[i] === 1'bz) floating++;
+        $display("unknown spare input, %s: %s = %b", state, nets.cal_spare_pin_name[i], nets.cal_spare_pin[i]);
+      end
+    end
+    row($sformatf("partition spare inputs, %s", state), verdict(unknown == 0),
+        $sformatf("%0d pins checked, %0d unknown (%0d Z)", nets.CAL_SPARE_PINS, unknown, floating));
   endtask
 
   // A rail-down run whose partition outputs are known proves nothing
@@ -157,11 +193,14 @@ module orc_iddq_tb;
         $sformatf("read %b", scan_out[15:12]));
   endtask
 
-  // Nets that change while the clocks are stopped
+  // Nets that change while the clocks are stopped, the partition's with the
+  // rail up
   task automatic check_quiescent();
     int changed = 0;
+    int inner   = 0;
 
-    nets.snapshot = nets.always_on;
+    nets.snapshot           = nets.always_on;
+    nets.partition_snapshot = nets.partition_net;
     #(MEASURE);
     for (int i = 0; i < nets.ALWAYS_ON_NETS; i++) begin
       if (RAIL_DOWN && nets.from_partition[i]) continue;
@@ -175,6 +214,19 @@ module orc_iddq_tb;
     end
     row("always-on nets steady", verdict(changed == 0),
         $sformatf("%0d changed over %0.0f ns with the clocks stopped", changed, MEASURE));
+    if (RAIL_DOWN) return;
+
+    for (int i = 0; i < nets.PARTITION_NETS; i++) begin
+      if (nets.partition_net[i] !== nets.partition_snapshot[i]) begin
+        inner++;
+        if (inner <= NAMES_SHOWN) begin
+          $display("net changed while measuring: u_cal/%s %b to %b", nets.partition_name[i],
+                   nets.partition_snapshot[i], nets.partition_net[i]);
+        end
+      end
+    end
+    row("partition nets steady", verdict(inner == 0),
+        $sformatf("%0d changed over %0.0f ns with the clocks stopped", inner, MEASURE));
   endtask
 
   // Inputs of the unpowered partition must be low, or they feed its rail
@@ -193,22 +245,28 @@ module orc_iddq_tb;
         $sformatf("%0d of %0d pins not low", high, nets.PARTITION_INPUTS));
   endtask
 
-  // The partition's own nets, reported with the rail up
-  task automatic report_partition();
+  // The partition's own nets, spares included. With the rail down the
+  // partition is unpowered and its nets are not judged.
+  task automatic check_partition(input string state);
     int unknown  = 0;
     int floating = 0;
 
+    if (RAIL_DOWN) begin
+      row($sformatf("partition nets, %s", state), "info", "not judged, VDD_CAL down");
+      return;
+    end
     for (int i = 0; i < nets.PARTITION_NETS; i++) begin
       if ($isunknown(nets.partition_net[i])) begin
         unknown++;
         if (nets.partition_net[i] === 1'bz) floating++;
         if (unknown <= NAMES_SHOWN) begin
-          $display("unknown net in the partition: %s = %b", nets.partition_name[i], nets.partition_net[i]);
+          $display("unknown net in the partition, %s: %s = %b", state, nets.partition_name[i],
+                   nets.partition_net[i]);
         end
       end
     end
-    row("partition nets, scan_en 0", "info",
-        $sformatf("%0d nets, %0d unknown (%0d Z)", nets.PARTITION_NETS, unknown, floating));
+    row($sformatf("partition nets, %s", state), verdict(unknown == 0),
+        $sformatf("%0d nets checked, %0d unknown (%0d Z)", nets.PARTITION_NETS, unknown, floating));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -339,16 +397,18 @@ module orc_iddq_tb;
       stop_clocks();
       #(SETTLE);
       check_always_on("scan_en 1");
+      check_partition("scan_en 1");
+      check_spares("scan_en 1");
       scan_en = 1'b0;
       #(SETTLE);
       check_always_on("scan_en 0");
+      check_partition("scan_en 0");
+      check_spares("scan_en 0");
       check_quiescent();
       check_open_inputs();
       if (RAIL_DOWN) begin
         check_floating();
         check_partition_inputs();
-      end else begin
-        report_partition();
       end
       unload();
     end else begin

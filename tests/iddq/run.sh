@@ -14,6 +14,9 @@
 #                     reports/scan_chains.rpt beside TOP_NETLIST or one
 #                     folder above it
 #   CAL_CHAIN_REPORT  the same for the partition
+#   TOP_SPARE_MAP     spare map of the top level, by default spare_map.tsv
+#                     beside TOP_NETLIST, else reports/spare_map.tsv beside it
+#   CAL_SPARE_MAP     the same for the partition
 #   SEED              seed of the patterns, default 1
 #   OUT               output folder, default build/iddq
 
@@ -38,6 +41,16 @@ chain_report() {
     fi
 }
 
+spare_map() {
+    local folder
+    folder=$(dirname "$1")
+    if [ -f "$folder/spare_map.tsv" ]; then
+        echo "$folder/spare_map.tsv"
+    else
+        echo "$folder/reports/spare_map.tsv"
+    fi
+}
+
 [ $# -eq 2 ] || fail "usage: tests/iddq/run.sh TOP_NETLIST CAL_NETLIST"
 top=$1
 cal=$2
@@ -45,11 +58,15 @@ out=${OUT:-build/iddq}
 seed=${SEED:-1}
 top_report=${TOP_CHAIN_REPORT:-$(chain_report "$top")}
 cal_report=${CAL_CHAIN_REPORT:-$(chain_report "$cal")}
+top_spares=${TOP_SPARE_MAP:-$(spare_map "$top")}
+cal_spares=${CAL_SPARE_MAP:-$(spare_map "$cal")}
 
 [ -f "$top" ] || fail "no netlist $top"
 [ -f "$cal" ] || fail "no netlist $cal"
 [ -f "$top_report" ] || fail "no chain report $top_report"
 [ -f "$cal_report" ] || fail "no chain report $cal_report"
+[ -f "$top_spares" ] || fail "no spare map $top_spares"
+[ -f "$cal_spares" ] || fail "no spare map $cal_spares"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT must point at the process kits"
 [ -n "${SIM_GATES:-}" ] || fail "SIM_GATES must name the simulator command (see tools/)"
 read -r -a simulator <<< "$SIM_GATES"
@@ -59,13 +76,15 @@ started=$SECONDS
 
 # Chains traced through both netlists
 python3 tests/scan/chains.py "$top" "$cal" "$out/orc_scan_chains.sv" \
-    --top-report "$top_report" --partition-report "$cal_report" > "$out/chains.log" 2>&1
+    --top-report "$top_report" --partition-report "$cal_report" \
+    --top-spares "$top_spares" --partition-spares "$cal_spares" > "$out/chains.log" 2>&1
 status=$?
 grep -E "fault|off every chain" "$out/chains.log" | awk "!seen[\$0]++" | head -20
 [ "$status" -eq 0 ] || { tail -20 "$out/chains.log"; fail "no chains traced from $top and $cal"; }
 
 # Nets of both netlists
-python3 tests/iddq/nets.py "$top" "$cal" "$out/orc_iddq_nets.sv" || fail "no net lists from $top and $cal"
+python3 tests/iddq/nets.py "$top" "$cal" "$out/orc_iddq_nets.sv" \
+    --top-spares "$top_spares" --partition-spares "$cal_spares" || fail "no net lists from $top and $cal"
 
 # Sources: kit models read in place, the top netlist, the partition, the
 # generated lists. With the rail down the partition is the isolation test's
@@ -108,7 +127,7 @@ for rail in up down; do
     echo ""
     echo "VDD_CAL $rail, seed $seed"
     sed -n '/^part  /,/^IDDQ /p' "$log"
-    grep -m 20 -E '^(unknown net, |net changed|partition input not|open input pin|chain [0-9]+: )' "$log"
+    grep -m 20 -E '^(unknown (net|spare input)|net changed|partition input not|open input pin|chain [0-9]+: )' "$log"
     verdict=$(grep -E '^IDDQ (PASS|FAIL)' "$log" | tail -1)
     if [ -z "$verdict" ]; then
         tail -20 "$log"
