@@ -130,6 +130,11 @@ check-floorplan: $(TOP)/3_place.def $(CAL)/3_place.def $(CAL_VIEWS)
 	    --top-spares $(TOP_SPARES) --cal-spares $(CAL_SPARES) \
 	    --lef $(KIT_LEFS) $(CAL)/views/orc_cal.lef
 
+# Each spare check run on bad copies of the placed levels, which it must fail
+.PHONY: spare-cases
+spare-cases: $(TOP)/3_place.def $(CAL)/3_place.def $(TOP)/3_place.v $(CAL)/3_place.v $(CAL_VIEWS)
+	LEFS="$(KIT_LEFS) $(CAL)/views/orc_cal.lef" OUT=$(BUILD)/spare_cases tests/spares/run.sh $(TOP) $(CAL)
+
 # The spares of the final layouts after the ECO stage, with their clock trees
 check-spares-final:
 	$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
@@ -194,7 +199,7 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 	$(MAKE) equiv-netlist-orc_cal NETLIST=$(CAL)/3_place.v
 	$(MAKE) equiv-netlist-orc_top NETLIST=$(TOP)/3_place.v
 
-ci: place-cal place-top check-floorplan check-clamps iso-sim scan-sim reset-sim early equiv-placed \
+ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
     equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage

@@ -697,8 +697,10 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
         pins = {pin: wiring.pin_net[(name, pin)] for pin in lef[part["master"]]["pins"] if (name, pin) in wiring.pin_net}
         tied = {pin: net for pin, net in pins.items() if SPARE_TIE_NET.match(net)}
         networks = {pin: net for pin, net in pins.items() if not SPARE_TIE_NET.match(net)}
+        listed = " ".join(f"{pin}={net}" for pin, net in sorted((row["tied"] | row["networks"]).items()))
+        joined = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
         faults.check(row["tied"] == tied and row["networks"] == networks,
-                     f"{level}: the spare map joins {name} as {row['tied'] | row['networks']}, the DEF as {pins}")
+                     f"{level}: the spare map joins {name} as {listed}, the DEF as {joined}")
 
     # No floating spare input: each input pin on a net with a driver
     checked, floating = 0, []
