@@ -733,9 +733,13 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
 
     # Networks: reset and scan enable of each flop, clock of each gate.
     # Faults are gathered by pin and kind, with the first pins named.
-    function_resets = {root(wiring.pin_net.get((name, "RESET_B")))[0] for name, part in components.items()
-                       if SCAN_FLOP.match(part["master"]) and name not in spares}
+    function_resets = {}
+    for name, part in components.items():
+        if SCAN_FLOP.match(part["master"]) and name not in spares:
+            start = root(wiring.pin_net.get((name, "RESET_B")))[0]
+            function_resets[start] = function_resets.get(start, 0) + 1
     widest = {"RESET_B": 0, "SCE": 0, "CLK": 0}
+    spare_resets = set()
     problems = {}
     for name, (group, kind, _) in sorted(spares.items()):
         if kind not in ("flop", "gate"):
@@ -759,6 +763,8 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
                 problems.setdefault(f"{pin} not driven by a network", []).append(f"{name} ({net} from {driven})")
                 continue
             start, inverted = root(net)
+            if pin == "RESET_B":
+                spare_resets.add(start)
             if pin == "RESET_B" and (start not in function_resets or is_tie(start)):
                 problems.setdefault("RESET_B on no function flop's reset", []).append(name)
             elif pin == "SCE" and (start != ("PIN", "scan_en") or inverted):
@@ -804,8 +810,10 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
     print(f"spares: {level}, {checked} spare inputs, {len(floating)} floating; ties drive at most {widest_tie} pins")
     print(f"spares: {level}, worst distance {worst:.1f} um ({farthest}) over {counted} placed cells "
           f"less spares and fill")
+    resets = ", ".join(f"{start[1] if start[0] == 'PIN' else start[0]} ({function_resets.get(start, 0)} function flops)"
+                       for start in sorted(spare_resets, key=str) if start) or "none"
     print(f"spares: {level}, network figures, most loads on a net: RESET_B {widest['RESET_B']}, "
-          f"SCE {widest['SCE']}, gate CLK {widest['CLK']}{clock_note}")
+          f"SCE {widest['SCE']}, gate CLK {widest['CLK']}{clock_note}; spare resets from {resets}")
     print(f"spares: {level}, {placed} placed cells less fill, {placed - len(spares) - revision} function cells "
           f"(less {len(spares)} spares and {revision} revision ties)")
 
