@@ -9,7 +9,6 @@ import re
 import sys
 from pathlib import Path
 
-SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 
 # The group taken out, the pin left open and the pin moved onto a full tie
