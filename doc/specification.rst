@@ -876,6 +876,200 @@ Partition                                     partition cells and 4 macros, over
 The figures leave out the hold repair of section 10.2, about 2,300 delay cells or 0.04 mm2, which
 adds about one point to the flat figure.
 
+9.7 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a later change of function can be made
+in metal alone (section 12). The spares stand in groups. Each group holds the cells below, all of
+kinds that the design already uses, together with the tie cells that hold their inputs. At the
+top the core clock is clk and the core reset is the synchronized rst_n, and inside the partition
+they are the partition's own clock and reset.
+
+======  =================  ======  ===========  ====================================================
+Kind    Cell               Count   Tied low     Pins on other nets
+======  =================  ======  ===========  ====================================================
+flop    sg13g2_sdfrbpq_1   2       D, SCD       CLK from the group's gate, RESET_B from the core
+                                                reset tree, SCE from the scan enable tree
+gate    sg13g2_slgcp_1     1       GATE, SCE    CLK from the core clock tree, GCLK to the CLK of the
+                                                group's two flops
+nand    sg13g2_nand2_1     4       A, B
+nor     sg13g2_nor2_1      4       A, B
+aoi     sg13g2_a21oi_1     2       A1, A2, B1
+oai     sg13g2_o21ai_1     2       A1, A2, B1
+mux     sg13g2_mux2_1      2       A0, A1, S
+xor     sg13g2_xor2_1      1       A, B
+inv     sg13g2_inv_1       4       A
+buf     sg13g2_buf_4       2       A
+diode   sg13g2_antennanp   2       A
+tielo   sg13g2_tielo       7
+======  =================  ======  ===========  ====================================================
+
+The flops are the scan flop with asynchronous reset that the design's registers use, and the gate
+is the cell that orc_clock_gate maps to. The diode's only pin, A, is declared an input in the kit's
+LEF, so it is tied low like every other spare input. The checks for open inputs then need no
+exception for it, and a diode held at VSS passes only junction leakage. A group holds 26 spares
+and 7 tie cells, 33 cells of 415.50 um2 in all, and its 50 tied inputs share the tie cells, 8 on
+each of six and 2 on the seventh.
+
+Every cell of a group is named spare_gNN_KINDk, where NN is the group's number in two digits from
+00, KIND is the kind given above and k counts from 0 within the kind (spare_g00_flop0). The tie nets
+are spare_gNN_lowk, and the net from the gate's GCLK to the flops is spare_gNN_clock. The checks
+and the scan exemptions of section 8 find the spares by the pattern below::
+
+    ^spare_g(\d\d)_(flop|gate|nand|nor|aoi|oai|mux|xor|inv|buf|diode|tielo)(\d+)$
+
+Every function cell must lie within 300 um of a group's centre, measured Manhattan from the cell's
+centre, and a group's centre is the centre of the bounding box of its cells. A group at the centre
+of a rectangle of rows w wide and h high reaches its corners at w/2 + h/2. The rows of each level
+form a west block beside the macro column and strips in the macro channels and bands, which run
+to the east edge. The rows and the planned groups are given below, with the reach of each region,
+the largest distance from its rows to the nearest planned centre. Coordinates are those of the
+level's own outline.
+
+=========  ========================  ==============  ==============  ======  ==================================  ========
+Level      Rows                      x (um)          y (um)          Groups  Planned centres (x, y in um)        Reach
+=========  ========================  ==============  ==============  ======  ==================================  ========
+Top        west block, beside the    10 to 868       930 to 2,495    18      x = 153, 439 and 725, each at y =   273.4 um
+           macro column                                                      1,060, 1,321, 1,582, 1,843, 2,104
+                                                                             and 2,365
+Top        band above the partition  10 to 1,663     930 to 960      2       (1,067, 945), (1,464, 945)          213.8 um
+Top        channel of u_tgt and      10 to 1,663     1,296 to 1,353  2       (1,067, 1,325), (1,464, 1,325)      227.3 um
+           u_thr
+Top        channel of u_wt3 and      10 to 1,663     1,690 to 1,746  2       (1,067, 1,718), (1,464, 1,718)      226.8 um
+           u_wt2
+Top        channel of u_wt1 and      10 to 1,663     2,155 to 2,211  2       (1,067, 2,183), (1,464, 2,183)      226.8 um
+           u_wt0
+Top        band along the north      10 to 1,663     2,419 to 2,495  2       (1,067, 2,457), (1,464, 2,457)      236.8 um
+           edge
+Top        pocket above u_occ        1,247 to 1,663  1,096 to 1,157  1       (1,455, 1,127)                      238.5 um
+Partition  west block, beside the    5 to 853        4 to 903        9       x = 146, 429 and 712, each at y =   291.2 um
+           macro column                                                      154, 454 and 753
+Partition  channel of u_hist0 and    5 to 1,648      204 to 246      2       (1,052, 225), (1,449, 225)          219.8 um
+           u_hist1
+Partition  channel of u_hist2 and    5 to 1,648      654 to 696      2       (1,052, 675), (1,449, 675)          219.8 um
+           u_hist3
+=========  ========================  ==============  ==============  ======  ==================================  ========
+
+The west block of the top is 858 x 1,565 um. Three columns of groups, 286 um apart, leave 143 um
+to either side of a column, so rows of groups may be at most 2 x (300 - 143) = 314 um apart. Five
+rows, 313 um apart, would reach 299.5 um and leave nothing for the snapping of the group boxes to
+rows and sites, so the block takes six rows, 260.8 um apart, which reach 273.4 um. Two columns
+would need ten rows and four columns five, so three columns of six groups are the fewest with a
+margin. The partition's west block, 848 x 899 um, takes three columns of three groups, 282.7 um
+and 299.7 um apart, which reach 291.2 um. The west part of every strip lies inside its level's
+west block and is reached from the groups there. The east part, 795 um long, is too long for one
+group (397.5 um to each end), so each strip takes two groups at the quarter points of its east
+part. The pocket above u_occ, 416 x 61 um, is out of reach of the strips' groups and takes one
+group of its own.
+
+The totals follow from the mix and the cell sizes of the kit's LEF. The share of each level's
+standard-cell area and the largest distance as placed are those of the release run of Release
+1.2. The spares of both levels, 17,451 um2, add about 0.4 points to the flat utilization of
+section 9.6.
+
+============================================  ==============  ==============
+Figure                                        Top             Partition
+============================================  ==============  ==============
+Groups                                        29              13
+Spare and tie cells                           957             429
+Spare flops                                   58              26
+Cell area                                     12,049 um2      5,401 um2
+Share of the level's standard-cell area       @@FIG@@         @@FIG@@
+Largest distance to a group, planned          273.4 um        291.2 um
+Largest distance to a group, as placed        @@FIG@@         @@FIG@@
+============================================  ==============  ==============
+
+The floorplan stage reserves each group's box, three rows high and about 42 um wide on the row
+and site grid around its planned centre, with a placement blockage. The function placement
+therefore works around the boxes and never sees a spare, and the boxes stand in the same places
+in every run. The place stage stitches the scan chains first, then removes the blockages and
+inserts the groups in their boxes as FIXED cells, before it builds the scan enable tree and the
+reset buffer tree and before the clock tree is built. These trees therefore count the spare
+flops' SCE and RESET_B pins and the spare gates' CLK pins among their loads, at most 8 on a net.
+The spares, their tie cells and the tie nets are dont_touch, which keeps them from the repair that
+gives each tied input its own tie cell and from any pass that removes cells whose outputs drive
+nothing.
+
+No spare input floats. Spare outputs stay unconnected, except the gate's GCLK, which clocks the
+group's two flops through spare_gNN_clock. The gate is held closed by its tied GATE and SCE, so the
+spare flops are never clocked and keep the value that the level's reset gives them. The top's
+spares stand in its always-on region on VDD and VSS, and the partition's stand in the partition on
+VDD_CAL and VSS. With VDD_CAL down the partition's spares lose their supply together with the tie
+cells that hold them, and no always-on net reaches them.
+
+The flow writes a spare map of each level, a tab-separated file with a header line and a line for
+every spare and tie cell, in the columns below. The place stage writes it with its reports, and the
+ECO stage writes the final map, which the hand-off folder carries for each level.
+
+==========  ====================================================================================
+Column      Content
+==========  ====================================================================================
+instance    instance name, by the pattern above
+cell        kit cell
+group       group number NN
+x_um        x of the cell's centre in um, in the level's coordinates
+y_um        y of the cell's centre in um
+tied        PIN=NET for each pin on a tie net of the group, separated by spaces, and L_LO=NET
+            for a tie cell
+networks    PIN=NET for each pin on another net (a flop's CLK, RESET_B and SCE, a gate's CLK and
+            GCLK), separated by spaces, or ``-`` where there is none
+==========  ====================================================================================
+
+The floorplan check judges at both levels the group count and each group's mix, the largest
+distance from a function cell to a group's centre, that no spare input floats, the load count of
+each tie net, and the spares' place on the networks: each flop's CLK on its group's
+spare_gNN_clock, its RESET_B and SCE on nets of the reset and scan enable trees with at most 8
+loads, and each gate's CLK on the core clock net. The IDDQ state check covers the spares of both
+levels.
+
+9.8 A spare flop taken into use
+-------------------------------
+
+A spare flop can join the function by a change of metal alone, and no net passes 8 loads, because
+each network that it needs already reaches it in the base. Its clock comes through the group's
+spare gate, whose CLK pin has been a sink of the core clock tree since the base was built. Its
+RESET_B and SCE pins are loads that the reset and scan enable trees counted when they were built.
+The steps below take spare_g00_flop0 of the top into use as a register of the core clock. Its tie
+is the group's tie net that the spare map gives for the pin, and the predecessor is the flop of a
+clk chain (chains 0 to 10) nearest to the group.
+
+====  ==========  ========================  ======================  ==================================
+Step  Network     Pin                       Base                    After the change
+====  ==========  ========================  ======================  ==================================
+1     Clock       spare_g00_gate0/GATE      its tie                 Y of a spare inverter of group 00,
+                                                                    whose A is tied low, or the
+                                                                    function's load enable
+2     Reset       spare_g00_flop0/RESET_B   core reset tree         unchanged
+3     Scan        spare_g00_flop0/SCE       scan enable tree        unchanged
+4     Scan        spare_g00_flop0/SCD       its tie                 Q of the predecessor, the chain
+                                                                    flop before it
+5     Scan        SCD of the successor      Q of the predecessor    spare_g00_flop0/Q
+6     Data        spare_g00_flop0/D         its tie                 the function's next-state net
+7     Output      spare_g00_flop0/Q         unconnected             the function's loads and the SCD
+                                                                    of the successor
+====  ==========  ========================  ======================  ==================================
+
+With GATE high the spare gate passes every edge of the core clock to spare_g00_clock, in every mode
+including shift. The clock tree gains no load, since the gate's CLK pin was always one of its sinks
+and spare_g00_clock already drives the CLK of both flops. The group's other flop is clocked as well
+and keeps loading 0 from its tied inputs. A load enable can be built with a spare mux in front of D
+while GATE is high, which leaves the other flop free. Where GATE takes a function enable instead,
+the gate must still open in shift, so its SCE moves to the scan enable net of the group's other
+flop, whose SCE the change ties low in its place. The scan enable tree then keeps its load count,
+and the other flop is given up.
+
+RESET_B stays on the core reset tree, so the flop is cleared with the core reset of its level and
+follows rst_n in test mode like every other flop. SCE stays on the scan enable tree. Steps 4 and 5
+put the flop between the predecessor and its successor, so the predecessor's Q keeps its load
+count and the chain grows by one flop. The chain stays within the balance of section 8, the chain
+lengths that the change reports grow by one, and the scan shift simulation is run again on the
+changed netlist. The flop leaves the spare map, so the scan checks no longer exempt it. A
+function net that already has 8 loads feeds D through a spare buffer.
+
+The flop's D path, its clock through the spare gate, which arrives one gate delay after the gate's
+CLK pin, and the new scan paths of steps 4 and 5 in shift are timed by the change's own sign-off
+(section 12.4) in every mode and corner. A hold miss on these paths is repaired with spare buffers.
+
 
 ============
 10 Budgets
@@ -1038,7 +1232,8 @@ isolation simulation (``tests/iso``)      A four-state run of a netlist that pow
 reset simulation (``tests/reset4``)       A four-state run in which no control output is unknown
                                           after reset, on the RTL and on the netlists.
 ``scripts/check_floorplan.py``            Utilization, keep-outs, pin sides, macro orientations,
-                                          scan chains and routing layers of the placed levels.
+                                          scan chains, routing layers and the spare groups
+                                          (section 9.7) of the placed levels.
 ========================================  ==========================================================
 
 11.2 Bench figures
@@ -1161,4 +1356,5 @@ Worst hold slack, each mode     not negative         see the README's results ta
 Static IR drop, each level      section 10.1         see the README's results table
 Power, both levels              section 10.5         see the README's results table
 orc_top cells as placed         section 10.5         see the README's results table
+Spare groups and their reach    section 9.7          see the README's results table
 ==============================  ===================  ======================================
