@@ -669,9 +669,7 @@ bank's load condition. A gate in front of a bank with an asynchronous reset also
 reset is asserted. Each SRAM wrapper clocks its read register only in the cycle after a read,
 because the macro holds its output between reads. In
 test mode each synchronized reset is bypassed to its port. The SRAMs are black boxes for scan.
-Every flop is on a chain except u_iso.pass_late, the enable of the partition's input holds, which
-stays a plain flop so that a scan load cannot open the holds (section 7.2). The chains are listed
-below.
+The chains are listed below.
 
 ========  =========  ===========  ===============================  ===========================
 Chains    Domain     Clock        Ports                            Contents
@@ -688,6 +686,24 @@ clocked by one clock and does not end on the first stage of a synchronizer. The 
 enter through the input holds and leave through the clamps, so they shift only while pmu_cal_iso
 is low. With VDD_CAL down and pmu_cal_iso high, chains 0 to 11 shift normally and scan_out[15:12]
 read 0.
+
+Every flop is on a chain except those below.
+
+================  ======  ============================================================================
+Flops             Level   Reason
+================  ======  ============================================================================
+u_iso.pass_late   top     Enable of the partition's input holds, kept a plain flop so that a scan load
+                          cannot open the holds (section 7.2).
+spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
+                          SCD is tied low and their clock comes through the group's spare gate, whose
+                          GATE and test enable are tied low, so they take no part in test until a
+                          metal-only change puts one on a chain (section 9.8).
+================  ======  ============================================================================
+
+The floorplan check's chain count and the scan shift simulation find every scan flop that is on no
+chain. Each exempts, by the spare pattern of section 9.7, exactly the flops that the level's spare
+map lists, and counts them against the map. Any other flop off a chain fails either check, so a
+function flop left off a chain still fails.
 
 
 ==============
