@@ -1143,12 +1143,21 @@ one. Each data and control input is driven by its input hold (sg13g2_and2_1), an
 drives one clamp.
 
 
-10.5 Power
-----------
+10.5 Power and cells
+--------------------
 
-The block's power over the sustained frames of the bench's workload run, at the typical corner,
-is at most 37.4 mW for both levels together, 10% below Release 1.0. The top level holds at most
-36,000 cells after layout, counted as placed by sign-off.
+The block's power over the sustained frames of the bench's workload run, at the typical corner, is
+at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW. The spares of section 9.7
+add their leakage and the clock pins of the spare gates only, because every spare gate is held
+closed and no spare output drives a net.
+
+The top level holds at most 36,000 function cells after layout. Function cells are the cells
+placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
+cells of the revision field (section 12.2). Spares and revision ties are base-layer cells kept for
+later metal-only changes and do no work in the function, so they are not counted against a bound
+on the function's size. The cells as placed, spares and revision ties included, are reported
+beside the function cells. A spare that a metal-only change takes into use leaves the spare map
+and counts as a function cell from then on.
 
 
 =============================
@@ -1371,6 +1380,7 @@ Worst setup slack, each mode    not negative         see the README's results ta
 Worst hold slack, each mode     not negative         see the README's results table
 Static IR drop, each level      section 10.1         see the README's results table
 Power, both levels              section 10.5         see the README's results table
-orc_top cells as placed         section 10.5         see the README's results table
+orc_top function cells          section 10.5         see the README's results table
+orc_top cells as placed         recorded             see the README's results table
 Spare groups and their reach    section 9.7          see the README's results table
 ==============================  ===================  ======================================
