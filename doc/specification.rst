@@ -1384,3 +1384,90 @@ orc_top function cells          section 10.5         see the README's results ta
 orc_top cells as placed         recorded             see the README's results table
 Spare groups and their reach    section 9.7          see the README's results table
 ==============================  ===================  ======================================
+
+
+========================
+12 Metal-only changes
+========================
+
+Release 1.2 is a base that can be changed in metal alone. A metal-only change keeps every cell of
+the base in its place and changes only the wiring between cells, using the spares of section 9.7 and
+the tie pairs of the revision field. No such change has been made yet, and the base reads REVISION
+0x01.
+
+12.1 Layers
+-----------
+
+The layers that a change may alter are given below. The cells' own Metal1 shapes, the power grid and
+the pins stay as they are.
+
+====================  ===========  ==================================================================
+Layers                Change       Content
+====================  ===========  ==================================================================
+Metal1 to TopMetal1   may change   signal wiring between cell pins, with the vias Via1 to TopVia1
+Base layers           never        wells, implants, active area, poly and contacts, which form the
+                                   cells
+TopMetal2             never        the chip's straps, with TopVia2
+====================  ===========  ==================================================================
+
+12.2 Spares and revision
+------------------------
+
+A change is written as RTL first (section 12.5), and its netlist is proved equal to that RTL. Each
+gate that it adds is taken from a free spare of the same kind in a group within reach of the logic
+it joins, and a register is a spare flop taken into use as section 9.8 shows. Logic that no spare
+kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and inverter spares. A
+spare's inputs move from its tie nets to the function's nets, and its output gets a new net. A net
+that would pass 8 loads is split with a spare buffer. A function cell that the change takes out of
+use stays in place with its output unconnected. The change writes its own spare map without the
+spares it has used, and these count as function cells from then on (section 10.5). Spare flops
+belong to the core clock and core reset of their level, so a change that needs a register of pclk or
+of the APB reset has no spare flop for it.
+
+Each bit of REVISION, ID[7:0] (interface specification, section 4.3), is driven by one tie cell of
+its own pair, one tie-high and one tie-low, which stand side by side next to the pclk-side read
+logic in a wrapper that synthesis and layout keep. The other tie of the pair drives nothing. Every
+released change steps REVISION by one from the revision of the base it is made on, so that software
+can tell which change a die carries. A step moves the net of each bit that changes from one tie of
+its pair to the other, which rewires one short net. Release 1.2's base reads 0x01, with bit 0 on its
+tie-high and bits 7 to 1 on their tie-lows. A first change then steps to 0x02 by moving bit 0 to its
+tie-low and bit 1 to its tie-high, and ID reads 0x4F524302. The integration notes give the revision
+of each released base.
+
+12.3 Antennas
+-------------
+
+The new wires of a change can break an antenna rule, for example a net of about 250 um from a spare
+to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna deck
+in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby group,
+whose A moves from its tie net to the net at the input that it protects, or by a change of layer
+that takes the long run of the net up to a higher metal close to that input. The flow's own antenna
+repair inserts diode cells, which is a change of the base layers, and is not used.
+
+12.4 Sign-off configuration
+---------------------------
+
+A change carries its own sign-off configuration for each level that it alters. It includes that
+level's limits unchanged and names the change's netlists and layout. Its [frozen] table compares the
+change's layout with the release, as given below, so that sign-off fails on any change of a cell, a
+pin or the outline.
+
+========  ======================================================================
+Key       Value
+========  ======================================================================
+start     the level's routed DEF of Release 1.2, as written by its ECO stage
+keep      base_layers, pins and outline
+========  ======================================================================
+
+The change's own targets, for the figures that it moves (such as its function cells and power),
+stand in the configuration beside the unchanged limits.
+
+12.5 Sources, model and bench
+-----------------------------
+
+The change's edits of the RTL, the reference model and the bench are a patch in eco/ that make
+applies to a copy of the sources in the build folder. The change's netlist proof, bench runs and
+sign-off run from that copy, and the change itself is a script on the release's routed database.
+The released sources and the locked bench stay as they are, so the lock still holds and make
+still rebuilds Release 1.2. A revision step, for example, changes the ID that the bench expects
+from 0x4F524301 to 0x4F524302 only in that copy.
