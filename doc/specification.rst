@@ -695,15 +695,14 @@ Flops             Level   Reason
 u_iso.pass_late   top     Enable of the partition's input holds, kept a plain flop so that a scan load
                           cannot open the holds (section 7.2).
 spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
-                          SCD is tied low and their clock comes through the group's spare gate, whose
-                          GATE and test enable are tied low, so they take no part in test until a
-                          metal-only change puts one on a chain (section 9.8).
+                          SCD is tied low and the group's spare gate, closed after reset, does not
+                          clock them, so they take no part in test until a metal-only change puts one
+                          on a chain (section 9.8).
 ================  ======  ============================================================================
 
-The floorplan check's chain count and the scan shift simulation find every scan flop that is on no
-chain. Each exempts, by the spare pattern of section 9.7, exactly the flops that the level's spare
-map lists, and counts them against the map. Any other flop off a chain fails either check, so a
-function flop left off a chain still fails.
+The floorplan check's chain count and the scan shift simulation exempt, by the spare pattern of
+section 9.7, exactly the flops that the level's spare map lists, and count them against the map.
+Any other flop off a chain, a function flop included, fails either check.
 
 
 ==============
@@ -896,18 +895,18 @@ adds about one point to the flat figure.
 ---------------
 
 Both levels carry spare cells in their base layers, so that a later change of function can be made
-in metal alone (section 12). The spares stand in groups. Each group holds the cells below, all of
-kinds that the design already uses, together with the tie cells that hold their inputs. At the
-top the core clock is clk and the core reset is the synchronized rst_n, and inside the partition
-they are the partition's own clock and reset.
+in metal alone (section 12). The spares stand in groups. Every group holds the cells below, all of
+kinds that the design already uses, and the tie cells that hold their unused inputs low. At the top
+the core clock is clk and the core reset is the synchronized rst_n. In the partition they are the
+partition's clock and reset.
 
-======  =================  ======  ===========  ====================================================
-Kind    Cell               Count   Tied low     Pins on other nets
-======  =================  ======  ===========  ====================================================
-flop    sg13g2_sdfrbpq_1   2       D, SCD       CLK from the group's gate, RESET_B from the core
-                                                reset tree, SCE from the scan enable tree
-gate    sg13g2_slgcp_1     1       GATE, SCE    CLK from the core clock tree, GCLK to the CLK of the
-                                                group's two flops
+======  =================  ======  ==========  ========================================================
+Kind    Cell               Count   Tied low    Pins on other nets
+======  =================  ======  ==========  ========================================================
+flop    sg13g2_sdfrbpq_1   2       D, SCD      CLK on spare_gNN_clock, RESET_B on the core reset, SCE on
+                                               the scan enable tree, and flop0's Q on spare_gNN_closed
+gate    sg13g2_slgcp_1     1       SCE         CLK on the core clock tree, GATE on spare_gNN_closed,
+                                               GCLK on spare_gNN_clock
 nand    sg13g2_nand2_1     4       A, B
 nor     sg13g2_nor2_1      4       A, B
 aoi     sg13g2_a21oi_1     2       A1, A2, B1
@@ -918,70 +917,78 @@ inv     sg13g2_inv_1       4       A
 buf     sg13g2_buf_4       2       A
 diode   sg13g2_antennanp   2       A
 tielo   sg13g2_tielo       7
-======  =================  ======  ===========  ====================================================
+======  =================  ======  ==========  ========================================================
 
-The flops are the scan flop with asynchronous reset that the design's registers use, and the gate
-is the cell that orc_clock_gate maps to. The diode's only pin, A, is declared an input in the kit's
-LEF, so it is tied low like every other spare input. The checks for open inputs then need no
-exception for it, and a diode held at VSS passes only junction leakage. A group holds 26 spares
-and 7 tie cells, 33 cells of 415.50 um2 in all, and its 50 tied inputs share the tie cells, 8 on
-each of six and 2 on the seventh.
+The flops are the scan flop with asynchronous reset that the design's registers use, and the gate is
+the cell that orc_clock_gate maps to. The kit's LEF declares the diode's only pin an input. It is
+tied low like every other spare input, and the checks for open inputs need no exception for it. A
+group holds 26 spares and 7 tie cells, 33 cells of 415.50 um2. Its 49 tied pins share the tie cells,
+8 on each of six and 1 on the seventh.
+
+The gate's GATE is on spare_gNN_closed, the Q of the group's flop0. The core reset clears flop0 and
+its tied D keeps it at 0, so the gate is closed after reset and the flops are not clocked. Since SCD
+is tied low as well, the first clock edge through a gate left open at power-up also clears flop0. A
+tie on GATE is not used, because the timer propagates the constant through the gate, leaves both
+flops unclocked and reports their pins as unconstrained, which the flow's constraint check and
+sign-off's constrained check fail. The flops' RESET_B is on the net that resets the most flops among
+the nets that no tie cell drives. This is the level's core reset, since synthesis ties RESET_B high
+on flops without a reset and those nets are passed over.
 
 Every cell of a group is named spare_gNN_KINDk, where NN is the group's number in two digits from
-00, KIND is the kind given above and k counts from 0 within the kind (spare_g00_flop0). The tie nets
-are spare_gNN_lowk, and the net from the gate's GCLK to the flops is spare_gNN_clock. The checks
-and the scan exemptions of section 8 find the spares by the pattern below::
+00, KIND is the kind given above and k counts from 0 within the kind (spare_g00_flop0). The group's
+nets are spare_gNN_lowk (ties), spare_gNN_clock (GCLK to the flops) and spare_gNN_closed (flop0's Q
+to GATE). The checks and the scan exemptions of section 8 find the spares by the pattern below::
 
     ^spare_g(\d\d)_(flop|gate|nand|nor|aoi|oai|mux|xor|inv|buf|diode|tielo)(\d+)$
 
 Every function cell must lie within 300 um of a group's centre, measured Manhattan from the cell's
 centre, and a group's centre is the centre of the bounding box of its cells. A group at the centre
-of a rectangle of rows w wide and h high reaches its corners at w/2 + h/2. The rows of each level
-form a west block beside the macro column and strips in the macro channels and bands, which run
-to the east edge. The rows and the planned groups are given below, with the reach of each region,
-the largest distance from its rows to the nearest planned centre. Coordinates are those of the
-level's own outline.
+of a rectangle of rows w wide and h high reaches its corners at (w + h) / 2. The rows of each level
+form a west block beside the macro column and strips in the macro channels and bands, which run on
+to the east edge.
 
-=========  ========================  ==============  ==============  ======  ==================================  ========
-Level      Rows                      x (um)          y (um)          Groups  Planned centres (x, y in um)        Reach
-=========  ========================  ==============  ==============  ======  ==================================  ========
-Top        west block, beside the    10 to 868       930 to 2,495    18      x = 153, 439 and 725, each at y =   273.4 um
-           macro column                                                      1,060, 1,321, 1,582, 1,843, 2,104
-                                                                             and 2,365
-Top        band above the partition  10 to 1,663     930 to 960      2       (1,067, 945), (1,464, 945)          213.8 um
-Top        channel of u_tgt and      10 to 1,663     1,296 to 1,353  2       (1,067, 1,325), (1,464, 1,325)      227.3 um
+The top's west block, 858.24 x 1,564.92 um, is divided into three columns of six rectangles, 286.08
+x 260.82 um, which reach 273.45 um. Three columns allow rectangles up to 313.92 um high, but five
+rows of them would reach 299.53 um and leave nothing for the snapping of the boxes to rows and
+sites. Two or four columns would need 20 groups. The partition's west block, 848.64 x 899.64 um,
+takes three columns of three, 282.88 x 299.88 um, which reach 291.38 um. The west part of every
+strip lies inside its level's west block. The east part, 794.88 um long, is too long for one group
+(397.44 um to each end) and takes two at its quarter points, 198.72 um from each end. The pocket
+above u_occ takes one group at its centre.
+
+The regions are given below with their rows, their centres and their reach, the largest distance
+from the rows to the nearest centre, in um in the level's own coordinates. A strip's rows are
+those of its east part.
+
+=========  ======================  ====================  ====================  ======================  ====================  ======
+Level      Region                  Rows, x               Rows, y               Centres, x              Centres, y            Reach
+=========  ======================  ====================  ====================  ======================  ====================  ======
+Top        west block              10.08 to 868.32       929.88 to 2,494.80    153.12, 439.20, 725.28  1,060.29, 1,321.11,   273.45
+                                                                                                       1,581.93, 1,842.75,
+                                                                                                       2,103.57, 2,364.39
+Top        band above the          868.32 to 1,663.20    929.88 to 960.12      1,067.04, 1,464.48      945.00                213.84
+           partition
+Top        channel of u_tgt and    868.32 to 1,663.20    1,296.54 to 1,353.24  1,067.04, 1,464.48      1,324.89              227.07
            u_thr
-Top        channel of u_wt3 and      10 to 1,663     1,690 to 1,746  2       (1,067, 1,718), (1,464, 1,718)      226.8 um
+Top        channel of u_wt3 and    868.32 to 1,663.20    1,689.66 to 1,746.36  1,067.04, 1,464.48      1,718.01              227.07
            u_wt2
-Top        channel of u_wt1 and      10 to 1,663     2,155 to 2,211  2       (1,067, 2,183), (1,464, 2,183)      226.8 um
+Top        channel of u_wt1 and    868.32 to 1,663.20    2,154.60 to 2,211.30  1,067.04, 1,464.48      2,182.95              227.07
            u_wt0
-Top        band along the north      10 to 1,663     2,419 to 2,495  2       (1,067, 2,457), (1,464, 2,457)      236.8 um
+Top        band along the north    868.32 to 1,663.20    2,419.20 to 2,494.80  1,067.04, 1,464.48      2,457.00              236.52
            edge
-Top        pocket above u_occ        1,247 to 1,663  1,096 to 1,157  1       (1,455, 1,127)                      238.5 um
-Partition  west block, beside the    5 to 853        4 to 903        9       x = 146, 429 and 712, each at y =   291.2 um
-           macro column                                                      154, 454 and 753
-Partition  channel of u_hist0 and    5 to 1,648      204 to 246      2       (1,052, 225), (1,449, 225)          219.8 um
+Top        pocket above u_occ      1,246.56 to 1,663.20  1,096.20 to 1,156.68  1,454.88                1,126.44              238.56
+Partition  west block              4.80 to 853.44        3.78 to 903.42        146.24, 429.12, 712.00  153.72, 453.60,       291.38
+                                                                                                       753.48
+Partition  channel of u_hist0 and  853.44 to 1,648.32    204.12 to 245.70      1,052.16, 1,449.60      224.91                219.51
            u_hist1
-Partition  channel of u_hist2 and    5 to 1,648      654 to 696      2       (1,052, 675), (1,449, 675)          219.8 um
+Partition  channel of u_hist2 and  853.44 to 1,648.32    653.94 to 695.52      1,052.16, 1,449.60      674.73                219.51
            u_hist3
-=========  ========================  ==============  ==============  ======  ==================================  ========
+=========  ======================  ====================  ====================  ======================  ====================  ======
 
-The west block of the top is 858 x 1,565 um. Three columns of groups, 286 um apart, leave 143 um
-to either side of a column, so rows of groups may be at most 2 x (300 - 143) = 314 um apart. Five
-rows, 313 um apart, would reach 299.5 um and leave nothing for the snapping of the group boxes to
-rows and sites, so the block takes six rows, 260.8 um apart, which reach 273.4 um. Two columns
-would need ten rows and four columns five, so three columns of six groups are the fewest with a
-margin. The partition's west block, 848 x 899 um, takes three columns of three groups, 282.7 um
-and 299.7 um apart, which reach 291.2 um. The west part of every strip lies inside its level's
-west block and is reached from the groups there. The east part, 795 um long, is too long for one
-group (397.5 um to each end), so each strip takes two groups at the quarter points of its east
-part. The pocket above u_occ, 416 x 61 um, is out of reach of the strips' groups and takes one
-group of its own.
-
-The totals follow from the mix and the cell sizes of the kit's LEF. The share of each level's
-standard-cell area and the largest distance as placed are those of the release run of Release
-1.2. The spares of both levels, 17,451 um2, add about 0.4 points to the flat utilization of
-section 9.6.
+The totals of each level are given below. They follow from the mix and the cell sizes of the kit's
+LEF, and the share of the level's standard-cell area and the largest distance as placed are those
+of the release run of Release 1.2. The spares of both levels, 17,451 um2, add about 0.4 points to
+the flat utilization of section 9.6.
 
 ============================================  ==============  ==============
 Figure                                        Top             Partition
@@ -991,27 +998,26 @@ Spare and tie cells                           957             429
 Spare flops                                   58              26
 Cell area                                     12,049 um2      5,401 um2
 Share of the level's standard-cell area       @@FIG@@         @@FIG@@
-Largest distance to a group, planned          273.4 um        291.2 um
+Largest distance to a group, planned          273.45 um       291.38 um
 Largest distance to a group, as placed        @@FIG@@         @@FIG@@
 ============================================  ==============  ==============
 
-The floorplan stage reserves each group's box, three rows high and about 42 um wide on the row
-and site grid around its planned centre, with a placement blockage. The function placement
-therefore works around the boxes and never sees a spare, and the boxes stand in the same places
-in every run. The place stage stitches the scan chains first, then removes the blockages and
-inserts the groups in their boxes as FIXED cells, before it builds the scan enable tree and the
-reset buffer tree and before the clock tree is built. These trees therefore count the spare
-flops' SCE and RESET_B pins and the spare gates' CLK pins among their loads, at most 8 on a net.
-The spares, their tie cells and the tie nets are dont_touch, which keeps them from the repair that
-gives each tied input its own tie cell and from any pass that removes cells whose outputs drive
-nothing.
+The floorplan stage reserves each group's box, three rows (11.34 um) high and 38.40 um wide on the
+row and site grid around its centre, with a placement blockage. The function placement works around
+the boxes, which stand in the same places in every run. The place stage stitches the scan chains,
+then removes the blockages and inserts the groups in their boxes as fixed cells. The scan enable
+tree, the reset repair and the clock tree come after, and count the flops' SCE and RESET_B and the
+gates' CLK among their loads, at most 8 on a net. The logic spares, diodes, tie cells and tie nets
+are dont_touch, which keeps them from the repair that gives each tied input its own tie cell and
+from any pass that removes cells whose outputs drive nothing. The spare flops and gates are not,
+because the clock tree, the scan enable tree and the reset repair must reconnect their CLK, SCE and
+RESET_B, and the database refuses to reconnect a pin of a dont_touch cell. Their survival is checked
+by the floorplan check's counts on the final layout.
 
-No spare input floats. Spare outputs stay unconnected, except the gate's GCLK, which clocks the
-group's two flops through spare_gNN_clock. The gate is held closed by its tied GATE and SCE, so the
-spare flops are never clocked and keep the value that the level's reset gives them. The top's
-spares stand in its always-on region on VDD and VSS, and the partition's stand in the partition on
-VDD_CAL and VSS. With VDD_CAL down the partition's spares lose their supply together with the tie
-cells that hold them, and no always-on net reaches them.
+No spare input floats. Spare outputs stay unconnected, except the gate's GCLK and flop0's Q, which
+stay inside the group. The top's spares stand in its always-on region on VDD and VSS, and the
+partition's stand in the partition on VDD_CAL and VSS. With VDD_CAL down the partition's spares
+lose their supply together with the tie cells that hold them, and no always-on net reaches them.
 
 The flow writes a spare map of each level, a tab-separated file with a header line and a line for
 every spare and tie cell, in the columns below. The place stage writes it with its reports, and the
@@ -1027,60 +1033,55 @@ x_um        x of the cell's centre in um, in the level's coordinates
 y_um        y of the cell's centre in um
 tied        PIN=NET for each pin on a tie net of the group, separated by spaces, and L_LO=NET
             for a tie cell
-networks    PIN=NET for each pin on another net (a flop's CLK, RESET_B and SCE, a gate's CLK and
-            GCLK), separated by spaces, or ``-`` where there is none
+networks    PIN=NET for each pin on another net (a flop's CLK, RESET_B and SCE and flop0's Q, a
+            gate's CLK, GATE and GCLK), separated by spaces, or ``-`` where there is none
 ==========  ====================================================================================
 
 The floorplan check judges at both levels the group count and each group's mix, the largest
 distance from a function cell to a group's centre, that no spare input floats, the load count of
-each tie net, and the spares' place on the networks: each flop's CLK on its group's
-spare_gNN_clock, its RESET_B and SCE on nets of the reset and scan enable trees with at most 8
-loads, and each gate's CLK on the core clock net. The IDDQ state check covers the spares of both
-levels.
+each tie net, and the spares' place on the networks. Each flop's CLK must be on its group's
+spare_gNN_clock and each gate's GATE on its flop0's Q. The flops' RESET_B must be on a net that
+resets function flops, their SCE on the scan enable tree and the gates' CLK on the core clock tree,
+each on a net of at most 8 loads. The IDDQ state check covers the spares of both levels.
 
 9.8 A spare flop taken into use
 -------------------------------
 
-A spare flop can join the function by a change of metal alone, and no net passes 8 loads, because
-each network that it needs already reaches it in the base. Its clock comes through the group's
-spare gate, whose CLK pin has been a sink of the core clock tree since the base was built. Its
-RESET_B and SCE pins are loads that the reset and scan enable trees counted when they were built.
-The steps below take spare_g00_flop0 of the top into use as a register of the core clock. Its tie
-is the group's tie net that the spare map gives for the pin, and the predecessor is the flop of a
-clk chain (chains 0 to 10) nearest to the group.
+A spare flop joins the function by a change of metal alone, and no net passes 8 loads, because
+every network that it needs already reaches it in the base. The gate's CLK has been a sink of the
+core clock tree since the base was built, and RESET_B and SCE are loads that the reset and scan
+enable trees counted. The steps below take spare_g00_flop0 of the top into use as a register of the
+core clock. A pin's tie is the group's tie net that the spare map gives for it, and the
+predecessor is the flop of a clk chain (chains 0 to 10) nearest to the group.
 
 ====  ==========  ========================  ======================  ==================================
 Step  Network     Pin                       Base                    After the change
 ====  ==========  ========================  ======================  ==================================
-1     Clock       spare_g00_gate0/GATE      its tie                 Y of a spare inverter of group 00,
-                                                                    whose A is tied low, or the
-                                                                    function's load enable
+1     Clock       spare_g00_gate0/GATE      spare_g00_closed        Y of spare_g00_inv0, whose A stays
+                                                                    on its tie
 2     Reset       spare_g00_flop0/RESET_B   core reset tree         unchanged
 3     Scan        spare_g00_flop0/SCE       scan enable tree        unchanged
-4     Scan        spare_g00_flop0/SCD       its tie                 Q of the predecessor, the chain
-                                                                    flop before it
+4     Scan        spare_g00_flop0/SCD       its tie                 Q of the predecessor
 5     Scan        SCD of the successor      Q of the predecessor    spare_g00_flop0/Q
 6     Data        spare_g00_flop0/D         its tie                 the function's next-state net
-7     Output      spare_g00_flop0/Q         unconnected             the function's loads and the SCD
+7     Output      spare_g00_flop0/Q         spare_g00_closed        the function's loads and the SCD
                                                                     of the successor
 ====  ==========  ========================  ======================  ==================================
 
-With GATE high the spare gate passes every edge of the core clock to spare_g00_clock, in every mode
-including shift. The clock tree gains no load, since the gate's CLK pin was always one of its sinks
-and spare_g00_clock already drives the CLK of both flops. The group's other flop is clocked as well
-and keeps loading 0 from its tied inputs. A load enable can be built with a spare mux in front of D
-while GATE is high, which leaves the other flop free. Where GATE takes a function enable instead,
-the gate must still open in shift, so its SCE moves to the scan enable net of the group's other
-flop, whose SCE the change ties low in its place. The scan enable tree then keeps its load count,
-and the other flop is given up.
+Step 1 opens the gate by moving GATE from spare_g00_closed to a constant 1, as here, or to a
+function enable, and flop0's Q is then free for the function. The clock tree gains no load, since
+the gate's CLK was always one of its sinks and spare_g00_clock already drives the CLK of both
+flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
+gate's SCE stays tied low, so in shift the spare flops are shifted only while GATE is high. A change
+that puts a spare flop on a chain must therefore keep its gate open in shift too, with GATE on a
+constant 1 and any load enable built by a spare mux in front of D.
 
 RESET_B stays on the core reset tree, so the flop is cleared with the core reset of its level and
-follows rst_n in test mode like every other flop. SCE stays on the scan enable tree. Steps 4 and 5
-put the flop between the predecessor and its successor, so the predecessor's Q keeps its load
-count and the chain grows by one flop. The chain stays within the balance of section 8, the chain
-lengths that the change reports grow by one, and the scan shift simulation is run again on the
-changed netlist. The flop leaves the spare map, so the scan checks no longer exempt it. A
-function net that already has 8 loads feeds D through a spare buffer.
+follows rst_n in test mode like every other flop. Steps 4 and 5 put the flop between the predecessor
+and its successor, so the predecessor's Q keeps its load count and the chain grows by one flop,
+within the balance of section 8. The scan shift simulation is run again on the changed netlist. The
+flop leaves the spare map and is no longer exempt from the scan checks. A function net that already
+has 8 loads feeds D through a spare buffer.
 
 The flop's D path, its clock through the spare gate, which arrives one gate delay after the gate's
 CLK pin, and the new scan paths of steps 4 and 5 in shift are timed by the change's own sign-off
@@ -1148,8 +1149,8 @@ drives one clamp.
 
 The block's power over the sustained frames of the bench's workload run, at the typical corner, is
 at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW. The spares of section 9.7
-add their leakage and the clock pins of the spare gates only, because every spare gate is held
-closed and no spare output drives a net.
+add their leakage and the clock pins of the spare gates only, because every spare gate is closed
+after reset and no spare output drives a net outside its group.
 
 The top level holds at most 36,000 function cells after layout. Function cells are the cells
 placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
@@ -1425,14 +1426,14 @@ belong to the core clock and core reset of their level, so a change that needs a
 of the APB reset has no spare flop for it.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.3), is driven by one tie cell of
-its own pair, one tie-high and one tie-low, which stand side by side next to the pclk-side read
-logic in a wrapper that synthesis and layout keep. The other tie of the pair drives nothing. Every
-released change steps REVISION by one from the revision of the base it is made on, so that software
-can tell which change a die carries. A step moves the net of each bit that changes from one tie of
-its pair to the other, which rewires one short net. Release 1.2's base reads 0x01, with bit 0 on its
-tie-high and bits 7 to 1 on their tie-lows. A first change then steps to 0x02 by moving bit 0 to its
-tie-low and bit 1 to its tie-high, and ID reads 0x4F524302. The integration notes give the revision
-of each released base.
+its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
+tie of the pair drives nothing. The place stage puts each pair side by side, fixed and dont_touch,
+in the row nearest the middle of the bit's loads in the pclk-side read logic, so a metal change
+moves the bit by rewiring one short net. Every released change steps REVISION by one from the
+revision of the base it is made on, so that software can tell which change a die carries. Release
+1.2's base reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. A first change
+steps to 0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID then reads
+0x4F524302. The integration notes give the revision of each released base.
 
 12.3 Antennas
 -------------
