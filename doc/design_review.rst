@@ -215,34 +215,40 @@ check or run that covers each.
 No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
 ====  ======================  ========  ======================================  ====================================  ============================
 C1    A spare input is left   high      A spare NAND whose tie cell was         Every spare input is on a tie net of  floorplan check, which finds
-      floating, at either               removed, or whose pin the insertion     its group with at most 8 loads, and   no floating spare input at
-      level                             stage missed, floats between the rails  spares, ties and tie nets are FIXED   either level, and the IDDQ
-                                        and draws current in IDDQ test. The     and dont_touch. The IDDQ state check  state check
-                                        IDDQ state check of Release 1.1 reads   covers the spares of both levels      (``make iddq-sim``)
-                                        top-level cells only, so a floating     (specification, section 9.7).
-                                        input inside the partition is not
-                                        seen.
-C2    Shared spare ties are   high      The repair that gives each tied input   Spares, their ties and the tie nets   floorplan check's counts of
+      floating, at either               removed, or whose pin the insertion     its group, at most 8 loads each, or   no floating spare input at
+      level                             stage missed, floats between the rails  on a network. Spares and ties are     either level, and the IDDQ
+                                        and draws current in IDDQ test. The     fixed, and the logic spares, ties     state check
+                                        IDDQ state check of Release 1.1 reads   and tie nets are dont_touch. The      (``make iddq-sim``)
+                                        top-level cells only, so a floating     IDDQ state check covers the spares
+                                        input inside the partition is not       of both levels (specification,
+                                        seen.                                   section 9.7).
+C2    Shared spare ties are   high      The repair that gives each tied input   The logic spares, ties and tie nets   floorplan check's counts of
       split or spares                   its own tie cell, as it did for the     are dont_touch, so the repairs keep   groups, of each group's mix
-      removed by a repair               SRAM ties in run route-5, turns the 7   them (specification, section 9.7).    and of the loads of each tie
-                                        ties of a group into 50, about 1,250                                          net
-                                        more cells at the top. A pass that
-                                        removes cells whose outputs drive
+      removed by a repair               SRAM ties in run route-5, turns the 7   them. The spare flops and gates are   and of the loads of each tie
+                                        ties of a group into 49, about 1,200    not, because the trees and the reset  net, on the final layout
+                                        more cells at the top. A pass that      repair reconnect their pins
+                                        removes cells whose outputs drive       (specification, section 9.7).
                                         nothing takes the spares out.
 C3    A spare flop cannot     high      The scan enable tree fills its nets to  The spare flops' RESET_B and SCE are  the specification's worked
       reach its clock, reset            exactly 8 loads. A spare flop whose     loads of the reset and scan enable    example (section 9.8) and
       or scan enable without            SCE is joined to the tree by a metal    trees, which count them when they     the floorplan check's
       a ninth load                      change is a ninth load, and no buffer   are built, and their clock comes      network figures
-                                        can be added without a change of the    through the group's closed spare
-                                        base layers. Clock and reset meet the   gate, whose CLK is a sink of the
-                                        same limit.                             clock tree. A change only moves pins
-                                                                                off tie nets (specification, section
+                                        can be added without a change of the    through the group's spare gate,
+                                        base layers. Clock and reset meet the   whose CLK is a sink of the clock
+                                        same limit.                             tree. A change moves GATE off
+                                                                                spare_gNN_closed and pins off tie
+                                                                                nets, and a spare flop on a chain
+                                                                                keeps its gate open in shift with no
+                                                                                ninth load (specification, section
                                                                                 9.8).
-C4    Flops are off the       high      The spare flops are scan flops on no    The exemption matches the spare       the scan checks' exemption,
-      chains                            chain, which the floorplan check's      pattern and counts exactly the flops  with a function flop left
-                                        chain count and the scan shift          of the spare map, and the scan        off a chain seen to fail
+C4    Spare flops are         high      A spare gate with GATE tied low leaves  GATE is on the Q of the group's       the flow's constraint check
+      unclocked or off the              both flops unclocked, and the timer     flop0, which reset clears, so the     and sign-off's constrained
+      chains                            reports their pins as unconstrained.    flops are clocked through a closed    check, and the scan checks'
+                                        The spare flops are scan flops on no    gate. The exemption matches the       exemption, with a function
+                                        chain, which the floorplan check's      spare pattern and counts exactly the  flop left off a chain seen
+                                        chain count and the scan shift          flops of the spare map, and the scan  to fail
                                         simulation reject. An exemption wide    section lists the flops off chains
-                                        enough to pass them would also pass a   (specification, section 8).
+                                        enough to pass them would also pass a   (specification, sections 8 and 9.7).
                                         function flop left off a chain.
 C5    A metal-only change     medium    A new net of about 250 um from a spare  Two antenna diodes in every group. A  the spare diodes, whose
       cannot repair an                  to its load, or a spare joined to a     change runs check_antennas and the    count in every group the
@@ -261,8 +267,8 @@ C7    The spares move         high      The 957 spare and tie cells and the 16  
                                         cells can shift the function            section 10.5). The group boxes are    placed cells with the spares
                                         placement, whose count moved by up to   reserved at the floorplan, so
                                         2,300 cells between near-identical      placement works around them, and
-                                        runs (run route-6). The spare gates     every spare gate is held closed.
-                                        add clock pins to the trees.
+                                        runs (run route-6). The spare gates     every spare gate is closed after
+                                        add clock pins to the trees.            reset.
 C8    A revision step fails   medium    Stepping REVISION to 0x02 makes ID      A change carries its RTL, model and   the change's own sign-off
       the locked bench                  read 0x4F524302, while the locked       bench edits as a patch in eco/ that   configuration
                                         bench and its cases expect 0x4F524301.  make applies to a copy, and the       (specification, section
