@@ -93,12 +93,23 @@ write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 # slack there (run route-6), so the top takes it; the partition meets with
 # margin at medium.
 set effort [expr {$level eq "orc_top" ? "high" : "medium"}]
-synthesize -effort $effort -stages $out_dir/stages
+
+# A build given SYNTH_LIKE, the choices file of an earlier build, makes its
+# operators as that build did wherever they are the same. The revision
+# field's sixteen tie cells alone drew the top's cells anew, 298 more and
+# 202 of them in the planner, and the layout without spares then had 35,552
+# cells against the release's 35,221 (run route-11).
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $effort -stages $out_dir/stages {*}$like
 
 # Results ---------------------------------------------------------------------
 
 write_netlist -flat -paths $netlist
 report_results                  > $out_dir/results.rpt
+report_choices                  > $out_dir/choices.txt
 report_cell_usage               > $out_dir/cells_by_module.rpt
 report_estimate -path_count 4   > $out_dir/estimate.rpt
 report_self_check               > $out_dir/self_check.rpt

@@ -43,6 +43,23 @@ build/%/synth.v: $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_SOURCES) constraints/%.sdc
 
 build/orc_top/synth.v: $(wildcard constraints/orc_top_*.sdc)
 
+# The top is built like the synthesis of the last release, so that a small
+# change of the text leaves the cells of the units that it does not touch as
+# they were. The release's sources are synthesized again by the current
+# script for the choices file.
+SYNTH_BASE     := eb051f0
+BASE_SYNTH     := build/synth_base/orc_top
+
+$(BASE_SYNTH)/choices.txt: $(SYNTH_SCRIPT)
+	rm -rf $(BASE_SYNTH) && mkdir -p $(BASE_SYNTH)/src
+	git archive $(SYNTH_BASE) rtl constraints | tar -x -C $(BASE_SYNTH)/src
+	cd $(BASE_SYNTH)/src && SYNTH_LIKE= $(SYNTH) $(abspath $(SYNTH_SCRIPT)) orc_top $(abspath $(BASE_SYNTH)) \
+	    $(abspath $(BASE_SYNTH))/synth.v > $(abspath $(BASE_SYNTH))/synth.log 2>&1 \
+	    || { tail -20 $(abspath $(BASE_SYNTH))/synth.log; exit 1; }
+
+build/orc_top/synth.v: $(BASE_SYNTH)/choices.txt
+build/orc_top/synth.v: export SYNTH_LIKE = $(abspath $(BASE_SYNTH))/choices.txt
+
 .PHONY: synth synth-orc_cal synth-orc_top
 synth: synth-orc_cal synth-orc_top
 synth-orc_cal: build/orc_cal/synth.v
