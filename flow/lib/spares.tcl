@@ -116,8 +116,9 @@ proc spare_box {x y} {
 
 # ---- Floorplan --------------------------------------------------------------
 
-# Each group's box is held free of function cells by a placement blockage
-# until the spares go in after scan stitching.
+# Each group's box is held free of function cells by a placement blockage,
+# so that the function is placed around fixed places, until the spares go
+# in after the placement repairs.
 proc spare_reserve {centres} {
     set block [ord::get_db_block]
     foreach centre $centres {
@@ -129,32 +130,107 @@ proc spare_reserve {centres} {
 
 # ---- Insertion --------------------------------------------------------------
 
-# The net that resets the most flops. Flops without a reset have theirs
-# tied high, and those tie nets are passed over.
-proc spare_reset_net {} {
-    set count [dict create]
+# The net at the root of a tree of buffers and inverters that ends on net,
+# and whether the net carries the root's value inverted
+proc spare_root {net} {
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    list $net $inverted
+}
+
+# Nets that drive pin of the function's flops, by the root of their tree:
+# a dict from each root's name to its nets. Nets that a tie drives, which
+# hold the resets of flops without one, are left out, and so are nets that
+# carry the root inverted.
+proc spare_pin_trees {pin} {
+    set trees [dict create]
+    set seen  [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        set iterm [$inst findITerm RESET_B]
+        if {[string match spare_* [$inst getName]]} continue
+        set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
-        if {![dict exists $count [$net getName]]} {
-            set tied 0
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-                    set tied 1
-                }
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lassign [spare_root $net] root inverted
+        if {$inverted} continue
+        set tied 0
+        foreach other [$root getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
             }
-            if {$tied} continue
         }
-        dict incr count [$net getName]
-    }
-    set best ""
-    dict for {name loads} $count {
-        if {$best eq "" || $loads > [dict get $count $best]} {
-            set best $name
+        if {!$tied} {
+            dict lappend trees [$root getName] $net
         }
     }
-    [ord::get_db_block] findNet $best
+    return $trees
+}
+
+# Leaves of a tree: {net x y loads} each, placed at the net's driver
+proc spare_leaves {nets} {
+    set leaves {}
+    foreach net $nets {
+        set driver ""
+        set loads  0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq ""} {
+            set bterm [lindex [$net getBTerms] 0]
+            set box   [$bterm getBBox]
+        } else {
+            set box [$driver getBBox]
+        }
+        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                  [expr {([$box yMin] + [$box yMax]) / 2}] $loads]
+    }
+    return $leaves
+}
+
+# Joins iterm to the nearest leaf that drives fewer than fanout pins, and
+# counts it there. The leaves are kept in the named variable.
+proc spare_join_leaf {leaves_name iterm fanout} {
+    upvar $leaves_name leaves
+    set box [[$iterm getInst] getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y loads
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$loads < $fanout && ($best < 0 || $distance < $nearest)} {
+            set best    $index
+            set nearest $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "spares: no leaf has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [lindex $leaves $best] net leaf_x leaf_y loads
+    $iterm connect $net
+    lset leaves $best 3 [expr {$loads + 1}]
 }
 
 proc spare_net {name} {
@@ -167,23 +243,37 @@ proc spare_net {name} {
 }
 
 # Spare groups at the given centres (microns), in the boxes that the
-# floorplan reserved. The flops are clocked by the group's gate, whose clock
-# pin is a sink of the clock tree. The gate's enable is the first flop's
-# output, which reset clears and its tied input keeps at 0, so the gate
-# stays closed until a metal change opens it. A tie on the enable would
-# leave both flops unclocked, which the timer reports as unconstrained.
-# The flops' reset and scan enable are loads of the level's reset and scan
-# enable nets, which the repairs then buffer with them counted.
+# floorplan reserved. The flops are clocked by the group's gate. The gate's
+# enable is the first flop's output, which reset clears and its tied input
+# keeps at 0, so the gate stays closed until a metal change opens it. A tie
+# on the enable would leave both flops unclocked, which the timer reports as
+# unconstrained (run route-8). The flops' reset and scan enable are loads of
+# the level's core reset net and scan enable net, which the repairs then
+# buffer with them counted. The gate's clock pin joins the clock port's net,
+# and the clock stage moves it to a leaf of the built tree.
 proc spare_insert {centres clock_port enable_port} {
     global spare_rows spare_network_pins spare_tie_fanout
     set block  [ord::get_db_block]
     set db     [ord::get_db]
-    set networks [dict create \
+
+    # The core reset is the net that resets the most flops
+    set reset ""
+    dict for {root nets} [spare_pin_trees RESET_B] {
+        set count 0
+        foreach leaf [spare_leaves $nets] {
+            incr count [lindex $leaf 3]
+        }
+        if {$reset eq "" || $count > $most} {
+            set reset $root
+            set most  $count
+        }
+    }
+    set targets [dict create \
         tree   [[$block findBTerm $clock_port] getNet] \
         enable [[$block findBTerm $enable_port] getNet] \
-        reset  [spare_reset_net]]
-    puts "spares: clock [[dict get $networks tree] getName],\
-          scan enable [[dict get $networks enable] getName], reset [[dict get $networks reset] getName]"
+        reset  [$block findNet $reset]]
+    puts "spares: clock [[dict get $targets tree] getName],\
+          scan enable [[dict get $targets enable] getName], reset $reset"
 
     # The reserved boxes are given back
     set boxes [lmap centre $centres { lindex [spare_box {*}$centre] 0 }]
@@ -229,9 +319,9 @@ proc spare_insert {centres clock_port enable_port} {
 
         # The gate's output clocks the group's flops, and the first flop's
         # output holds the gate closed
-        dict set networks local   [spare_net [format "spare_g%02d_clock" $group]]
-        dict set networks closing [spare_net [format "spare_g%02d_closed" $group]]
-        [[lindex $cells 0] findITerm Q] connect [dict get $networks closing]
+        dict set targets local   [spare_net [format "spare_g%02d_clock" $group]]
+        dict set targets closing [spare_net [format "spare_g%02d_closed" $group]]
+        [[lindex $cells 0] findITerm Q] connect [dict get $targets closing]
 
         # Tied pins, counted off onto the ties in order
         set tied {}
@@ -243,7 +333,7 @@ proc spare_insert {centres clock_port enable_port} {
                 set pin [[$iterm getMTerm] getName]
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 if {[dict exists $joined $pin]} {
-                    $iterm connect [dict get $networks [dict get $joined $pin]]
+                    $iterm connect [dict get $targets [dict get $joined $pin]]
                 } elseif {[$iterm isInputSignal]} {
                     lappend tied $iterm
                 }
@@ -274,6 +364,39 @@ proc spare_insert {centres clock_port enable_port} {
         incr group
     }
     puts "spares: $group groups inserted"
+}
+
+# ---- Clock tree -------------------------------------------------------------
+
+# The spare gates come off the clock while the tree is built, so that it is
+# balanced for the function's registers alone. As tree sinks they drew it
+# out to the far groups and spread the registers' arrivals from 484 to 725
+# ps (runs route-10 and route-11).
+proc spare_gates_detach {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_g\d+_gate\d+$} [$inst getName]]} {
+            [$inst findITerm CLK] disconnect
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Each gate then joins the nearest leaf of the built tree that drives fewer
+# than fanout pins, so that the leaf's count holds it.
+proc spare_gates_attach {gates leaf_pattern fanout} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match $leaf_pattern [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    set leaves [spare_leaves $nets]
+    foreach gate $gates {
+        spare_join_leaf leaves [$gate findITerm CLK] $fanout
+    }
+    puts "spares: [llength $gates] spare gates on the leaves of $leaf_pattern"
 }
 
 # ---- Map --------------------------------------------------------------------

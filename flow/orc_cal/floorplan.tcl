@@ -55,8 +55,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ---- Spare cells ------------------------------------------------------------
 
-# The function cells are placed around the spare groups' boxes, and the
-# spares go into them once the scan chains are stitched.
+# The function is placed around the spare groups' boxes
 spare_reserve $spare_centres
 
 # ---- Pins -------------------------------------------------------------------

@@ -24,8 +24,9 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 scan_stitch clk $scan_chains $build/reports/scan_chains.rpt
 global_placement -incremental -density $place_density
 
-# Spares go in now: the chains leave them out, and the scan enable tree, the
-# reset repair and the clock tree that follow count them as loads.
+# The spares go into their boxes once the chains are stitched without them,
+# and the scan enable tree, the reset repair and the clock tree that follow
+# count them as loads.
 spare_insert $spare_centres clk scan_en
 
 # The scan enable reaches every scan flop, and repair alone left it as
@@ -42,6 +43,7 @@ repair_timing -setup
 # margin goes back to power before the clock tree, keeping 0.3 ns for its
 # skew.
 repair_timing -recover_power 100 -setup_margin 0.30
+
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/place_legality.rpt
 check_macros $build/reports/place_macros.rpt

@@ -9,6 +9,7 @@ source flow/lib/libraries.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 source flow/lib/fanout.tcl
+source flow/lib/spares.tcl
 source flow/lib/stage_reports.tcl
 read_db $build/3_place.odb
 read_constraints $sdc
@@ -32,8 +33,12 @@ buffer_ports
 # view gives, and the core clock's tree is balanced against it. Buffers
 # alone, 800 um apart, and leaves from buf_2 take 4 to 5 levels and a sixth
 # of the clock power off the tree of inverters at 400 um.
+set spare_gates [spare_gates_detach]
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 800 {*}$::clock_tree_limits \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2
+
+# Spare gates on the leaves of the built tree
+spare_gates_attach $spare_gates clknet_leaf_*_clk 8
 
 # ---- Leaf sizes -------------------------------------------------------------
 

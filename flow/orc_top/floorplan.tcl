@@ -20,6 +20,12 @@ foreach master {sg13g2_and2_1 sg13g2_slgcp_1} {
     }
 }
 
+# Both tie cells of each revision bit stay, the idle one with its output
+# open, for a metal change to move the bit to.
+foreach inst [insts_matching {[./]u_revision[./]u_bit\d+_(high|low)$}] {
+    $inst setDoNotTouch 1
+}
+
 # ---- Outline ----------------------------------------------------------------
 
 initialize_floorplan -site CoreSite \
@@ -91,8 +97,7 @@ guide_region clamp_band \
 
 # ---- Spare cells ------------------------------------------------------------
 
-# The function cells are placed around the spare groups' boxes, and the
-# spares go into them once the scan chains are stitched.
+# The function is placed around the spare groups' boxes
 spare_reserve $spare_centres
 
 # ---- Pins -------------------------------------------------------------------
