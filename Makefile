@@ -9,7 +9,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 BUILD          ?= build
-THREADS        ?= 4
+# Layouts repeat exactly at one thread count, and the recorded ones ran at 8
+THREADS        := 8
 SIGNOFF_JOBS   ?= 8
 CORNERS        := slow typ fast
 export THREADS

@@ -85,6 +85,8 @@ def gather(args):
         for kind in ("gds", "v", "def"):
             found["eco"][(level, kind)] = inputs.file(Path(eco_folders[level]) / f"final.{kind}",
                                                       f"{level} final {kind}")
+        found["eco"][(level, "spares")] = inputs.file(Path(eco_folders[level]) / "spare_map.tsv",
+                                                      f"{level} spare map")
         for corner in CORNERS:
             found["spef"][(level, corner)] = inputs.file(spef_patterns[level].format(corner=corner),
                                                          f"{level} SPEF at {corner}")
@@ -320,6 +322,7 @@ def assemble(args, found, folder):
     for level in LEVELS:
         folder.add(found["eco"][(level, "gds")], f"gds/{level}.gds", ECO_TARGETS[level])
         folder.add(found["eco"][(level, "v")], f"netlist/{level}.v", ECO_TARGETS[level])
+        folder.add(found["eco"][(level, "spares")], f"spares/{level}_spare_map.tsv", ECO_TARGETS[level])
     flat = Path(found["eco"][("orc_cal", "v")]).read_text() + "\n" + Path(found["eco"][("orc_top", "v")]).read_text()
     folder.write("netlist/orc_top_flat.v", flat, "handoff")
 
