@@ -293,6 +293,9 @@ ir/on/, ir/off/            static IR drop at 1.25 times the sustained        par
 iso/                       isolation simulation log and probe list           final netlist
 scan/                      chain table (chain, clock, length, first and      16 chains
                            last flop, scan ports) and the layout's reports
+spares/                    spare map of each level: every spare and tie      both levels
+                           cell with its group, place, tie nets and network
+                           nets (specification, section 9.7)
 summary.txt                timing table, verdicts, checks, step times        both levels
 =========================  ================================================  =====================
 

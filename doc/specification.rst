@@ -64,7 +64,7 @@ Total                                                                           
 The boundary estimate follows from the partition's 197 boundary signals, which are 74 clamped
 outputs, 121 held inputs, the partition reset and the partition clock (section 7.2). Kit cells and
 macros are instantiated only inside the wrappers orc_sram_512x64, orc_sram_256x64, orc_sram_256x32,
-orc_sram_512x32, orc_clock_gate, orc_sync, orc_reset_sync, orc_clamp and orc_test_mux.
+orc_sram_512x32, orc_clock_gate, orc_sync, orc_reset_sync, orc_clamp, orc_test_mux and orc_revision.
 
 FIT_LANES is a parameter of orc_cal (1 to 4) whose value is set in orc_pkg and is not overridden at
 the instance. It is chosen after the first synthesis to bring the total of both levels nearest to
@@ -1006,8 +1006,12 @@ The floorplan stage reserves each group's box, three rows (11.34 um) high and 38
 row and site grid around its centre, with a placement blockage. The function placement works around
 the boxes, which stand in the same places in every run. The place stage stitches the scan chains,
 then removes the blockages and inserts the groups in their boxes as fixed cells. The scan enable
-tree, the reset repair and the clock tree come after, and count the flops' SCE and RESET_B and the
-gates' CLK among their loads, at most 8 on a net. The logic spares, diodes, tie cells and tie nets
+tree and the reset repair come after, and count the flops' SCE and RESET_B among their loads, at
+most 8 on a net. The clock stage takes the gates' CLK off the clock while it builds the tree, so
+that the tree is balanced for the function's registers alone, and then joins each to the nearest
+leaf of the built tree that drives fewer than 8 pins. As tree sinks, the gates had drawn the top's
+tree out to the groups in the SRAM channels, with the registers' arrivals 725 ps apart against 484
+ps without spares (runs route-10 and route-11). The logic spares, diodes, tie cells and tie nets
 are dont_touch, which keeps them from the repair that gives each tied input its own tie cell and
 from any pass that removes cells whose outputs drive nothing. The spare flops and gates are not,
 because the clock tree, the scan enable tree and the reset repair must reconnect their CLK, SCE and
@@ -1048,9 +1052,9 @@ each on a net of at most 8 loads. The IDDQ state check covers the spares of both
 -------------------------------
 
 A spare flop joins the function by a change of metal alone, and no net passes 8 loads, because
-every network that it needs already reaches it in the base. The gate's CLK has been a sink of the
-core clock tree since the base was built, and RESET_B and SCE are loads that the reset and scan
-enable trees counted. The steps below take spare_g00_flop0 of the top into use as a register of the
+every network that it needs already reaches it in the base. The gate's CLK is on a leaf of the
+core clock tree, and RESET_B and SCE are loads of the reset and scan enable trees, each net
+counted with them at 8 loads or fewer. The steps below take spare_g00_flop0 of the top into use as a register of the
 core clock. A pin's tie is the group's tie net that the spare map gives for it, and the
 predecessor is the flop of a clk chain (chains 0 to 10) nearest to the group.
 
@@ -1070,8 +1074,7 @@ Step  Network     Pin                       Base                    After the ch
 
 Step 1 opens the gate by moving GATE from spare_g00_closed to a constant 1, as here, or to a
 function enable, and flop0's Q is then free for the function. The clock tree gains no load, since
-the gate's CLK was always one of its sinks and spare_g00_clock already drives the CLK of both
-flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
+the gate's CLK is already on its leaf and spare_g00_clock already drives the CLK of both flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
 gate's SCE stays tied low, so in shift the spare flops are shifted only while GATE is high. A change
 that puts a spare flop on a chain must therefore keep its gate open in shift too, with GATE on a
 constant 1 and any load enable built by a spare mux in front of D.
@@ -1299,8 +1302,12 @@ gates in front of the register banks that load less than every cycle (section 8)
 module is proved equal to its Release 1.0 text with the gates read as load enables, except the
 SRAM wrappers, whose read registers now hold between reads (``make equiv-release``). Synthesis of
 that commit gives 24,798 cells at the top, built at high effort, and 8,457 in the partition, against
-26,390 and 8,894 for the Release 1.0 RTL with the same tools. The table below keeps the counts of
-commit b65a24f, on which the planned size rests.
+26,390 and 8,894 for the Release 1.0 RTL with the same tools. Release 1.2 adds the revision
+field's tie cells (section 12.2). Synthesized afresh, that small change drew the whole top anew,
+25,096 cells with 202 more in the planner, which it does not touch. The top is therefore built
+like the synthesis of Release 1.1, whose operators it keeps where they are the same, and has
+24,630 cells. The partition's netlist is unchanged. The table below keeps the counts of commit
+b65a24f, on which the planned size rests.
 
 Both levels were synthesized at the slow corner with every register kept as written, as the
 register-by-register equivalence check needs. The cell counts of each unit are given below at
@@ -1425,7 +1432,7 @@ spares it has used, and these count as function cells from then on (section 10.5
 belong to the core clock and core reset of their level, so a change that needs a register of pclk or
 of the APB reset has no spare flop for it.
 
-Each bit of REVISION, ID[7:0] (interface specification, section 4.3), is driven by one tie cell of
+Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
 tie of the pair drives nothing. The place stage puts each pair side by side, fixed and dont_touch,
 in the row nearest the middle of the bit's loads in the pclk-side read logic, so a metal change
