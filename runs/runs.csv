@@ -35,3 +35,19 @@ route-6,dcb5524,orc_top,finish,0.341,0.000,0.102,,not checked,,35425,trial 8: as
 route-6,dcb5524,orc_top,finish,0.238,0.000,0.103,,not checked,,35580,trial 9: as 7 with setup repair without buffers alone
 route-7,c71e446,orc_cal,eco,0.631,0.000,0.106,,0,203590,11705,flow figures; whole sign-off PASS +0.631 setup +0.105 hold; 12.16 mW
 route-7,c71e446,orc_top,eco,0.229,0.000,0.110,,0,638710,35221,flow figures; whole sign-off PASS +0.228 setup +0.110 hold; 32.35 mW with the partition
+route-8,544fa40,orc_cal,global route,-0.413,-1.110,0.340,0,not routed,,11927,first spare stage (working tree); a gate rebuilt by setup repair legalized across the SRAM pair
+route-8,544fa40,orc_top,eco,0.325,0.000,0.105,,not checked,654846,36570,spare resets on tie nets; 35613 function cells; Release 1.1 netlists
+route-9,544fa40,orc_cal,eco,0.310,0.000,0.120,,not checked,210365,12146,resets and routed-repair hook fixed (working tree)
+route-9,544fa40,orc_top,eco,0.404,0.000,0.104,,not checked,654583,36711,35754 function cells; Release 1.1 netlists
+route-10,57f274a,orc_top,eco,0.167,0.000,0.113,,not checked,661518,37792,revision RTL synthesized afresh; spare gates as tree sinks; 36819 function cells; 33.12 mW
+route-11,57f274a,orc_cal,eco,0.631,0.000,0.106,,not checked,203590,11705,no spares (control)
+route-11,57f274a,orc_top,eco,0.178,0.000,0.113,,not checked,638939,35568,no spares (control); 35552 function cells; 32.53 mW
+route-12,60e4c63,orc_cal,eco,0.544,0.000,0.128,,not checked,211936,12299,spare gates on the built tree's leaves
+route-12,60e4c63,orc_top,eco,0.171,0.000,0.112,,not checked,656813,37076,36103 function cells; 33.24 mW
+route-13,60e4c63,orc_cal,global route,,,,1,not routed,,,spares after the placement repairs without reserved boxes
+route-13,60e4c63,orc_top,eco,0.179,0.000,0.112,,not checked,661080,37858,on route-12's partition; 36885 function cells
+route-14,60e4c63,orc_top,global route,-0.280,-0.280,0.281,0,not routed,,,spares on leaves with room; u_cal/scan_en required 1.1 ns earlier
+route-15,60e4c63,orc_top,global route,-0.236,-0.236,0.293,0,not routed,,,route-14 with the global-route setup repair aimed at zero
+route-15,60e4c63,orc_cal,global route,-0.237,-0.574,0.280,0,not routed,,,route-12's insertion with the global-route setup repair aimed at zero
+route-16,92b8a91,orc_cal,eco,0.549,0.000,0.124,,not checked,210538,12257,flow figures
+route-16,92b8a91,orc_top,eco,0.192,0.000,0.112,,not checked,657519,36939,top synthesized like Release 1.1; 35966 function cells; 32.72 mW
