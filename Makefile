@@ -183,6 +183,18 @@ check-revision-cases: $(TOP)/synth.v tests/cases/check_revision_constant.sed
 	    echo "check-revision-cases: expected a failure at bit 0 (exit $$status)"; exit 1; \
 	fi
 
+# ---- Mutation proofs --------------------------------------------------------
+
+# Mutant 13 of the sign-off draw, a lane's claim with its first two terms
+# stuck at 1, proved to leave the partition's outputs unchanged at one fit
+# lane. The case patches the same claim with its third term stuck at 1,
+# which the proof must refute.
+.PHONY: mutant-13-proof mutant-13-proof-cases
+mutant-13-proof:
+	tests/mutant13/run.sh tests/cases/mutant13_claim.patch proved
+mutant-13-proof-cases:
+	tests/mutant13/run.sh tests/cases/mutant13_observable.patch refuted
+
 # ---- Landing checks ---------------------------------------------------------
 
 # Sign-off's early checks of constraints and taps on each placed level, the
@@ -201,7 +213,8 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 	$(MAKE) equiv-netlist-orc_top NETLIST=$(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
-    equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases
+    equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
+    mutant-13-proof
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
