@@ -350,11 +350,11 @@ module fit_claim_miter (
 `ifdef REACH
 
   // ---------------------------------------------------------------------------
-  // A fitted site under the same assumptions
+  // A site through the released lane
   // ---------------------------------------------------------------------------
 
-  // Fails once the released lane hands a site to the divider, which shows
-  // that the assumptions leave a refit its way.
+  // Fails once the released lane offers a site to the divider, so the
+  // assumptions are not vacuous.
   always_comb begin
     assert (!sums_valid[0]);
   end
