@@ -384,11 +384,26 @@ proc spare_gates_detach {} {
 }
 
 # Each gate then joins the nearest leaf of the built tree that drives fewer
-# than fanout pins, so that the leaf's count holds it.
+# than fanout pins, so that the leaf's count holds it. A leaf here drives
+# flops and no buffer. The tree clocks a leaf of clock gates alone early,
+# for the SRAMs behind them, and a spare gate on such a leaf clocked its
+# flops 0.6 ns ahead of the partition's port registers (run route-17).
 proc spare_gates_attach {gates leaf_pattern fanout} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[string match $leaf_pattern [$net getName]]} {
+        if {![string match $leaf_pattern [$net getName]]} continue
+        set sinks 0
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set inner 1
+            } elseif {[string match sg13g2_*dfrb* $master]} {
+                set sinks 1
+            }
+        }
+        if {$sinks && !$inner} {
             lappend nets $net
         }
     }

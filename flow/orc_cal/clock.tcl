@@ -9,7 +9,6 @@ source flow/lib/libraries.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/supplies.tcl
 source flow/lib/stage_reports.tcl
-source flow/lib/spares.tcl
 read_db $build/3_place.odb
 read_constraints $sdc
 
@@ -27,16 +26,17 @@ buffer_ports
 
 # ---- Clock tree -------------------------------------------------------------
 
+# The spare gates stay sinks of the tree here. The spare flops take their
+# reset from the rst_n port, so sign-off holds their clock to the port
+# registers' mean arrival, and a gate put on a leaf after the tree was built
+# clocked them 0.6 ns early (run route-17).
+#
 # The kit's fanout limit of 8 holds on clock nets too. A tree of buffers
 # alone, 800 um apart, has 5 to 6 levels here where inverters at 400 um took
 # 10 to 12, for the same latency. Leaves start from buf_2, which drives 8
 # register pins, and the tree draws a third less than one with buf_8 leaves.
-set spare_gates [spare_gates_detach]
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 800 {*}$::clock_tree_limits \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_2
-
-# Spare gates on the leaves of the built tree
-spare_gates_attach $spare_gates clknet_leaf_*_clk 8
 
 # ---- Leaf sizes -------------------------------------------------------------
 
