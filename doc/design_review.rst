@@ -234,7 +234,7 @@ C3    A spare flop cannot     high      The scan enable tree fills its nets to  
       or scan enable without            SCE is joined to the tree by a metal    trees, which count them when they     the floorplan check's
       a ninth load                      change is a ninth load, and no buffer   are built, and their clock comes      network figures
                                         can be added without a change of the    through the group's spare gate,
-                                        base layers. Clock and reset meet the   whose CLK is on a leaf of the clock
+                                        base layers. Clock and reset meet the   whose CLK is a load of the clock
                                         same limit.                             tree. A change moves GATE off
                                                                                 spare_gNN_closed and pins off tie
                                                                                 nets, and a spare flop on a chain

@@ -1007,11 +1007,14 @@ row and site grid around its centre, with a placement blockage. The function pla
 the boxes, which stand in the same places in every run. The place stage stitches the scan chains,
 then removes the blockages and inserts the groups in their boxes as fixed cells. The scan enable
 tree and the reset repair come after, and count the flops' SCE and RESET_B among their loads, at
-most 8 on a net. The clock stage takes the gates' CLK off the clock while it builds the tree, so
-that the tree is balanced for the function's registers alone, and then joins each to the nearest
-leaf of the built tree that drives fewer than 8 pins. As tree sinks, the gates had drawn the top's
-tree out to the groups in the SRAM channels, with the registers' arrivals 725 ps apart against 484
-ps without spares (runs route-10 and route-11). The logic spares, diodes, tie cells and tie nets
+most 8 on a net. At the top, the clock stage takes the gates' CLK off the clock while it builds
+the tree, so that the tree is balanced for the function's registers alone, and then joins each to
+the nearest leaf of the built tree that drives flops, no buffer and fewer than 8 pins. As tree
+sinks, the gates had drawn the top's tree out to the groups in the SRAM channels, with the
+registers' arrivals 725 ps apart against 484 ps without spares (runs route-10 and route-11). In the
+partition the gates stay sinks of the tree. Its spare flops take their reset from the rst_n port,
+so sign-off holds their clock within 0.5 ns of the port registers' mean arrival, which a gate joined
+after the tree missed by 0.10 ns (run route-17). The logic spares, diodes, tie cells and tie nets
 are dont_touch, which keeps them from the repair that gives each tied input its own tie cell and
 from any pass that removes cells whose outputs drive nothing. The spare flops and gates are not,
 because the clock tree, the scan enable tree and the reset repair must reconnect their CLK, SCE and
@@ -1052,9 +1055,9 @@ each on a net of at most 8 loads. The IDDQ state check covers the spares of both
 -------------------------------
 
 A spare flop joins the function by a change of metal alone, and no net passes 8 loads, because
-every network that it needs already reaches it in the base. The gate's CLK is on a leaf of the
-core clock tree, and RESET_B and SCE are loads of the reset and scan enable trees, each net
-counted with them at 8 loads or fewer. The steps below take spare_g00_flop0 of the top into use as a register of the
+every network that it needs already reaches it in the base. The gate's CLK is a load of the core
+clock tree, and RESET_B and SCE are loads of the reset and scan enable trees, each net counted with
+them at 8 loads or fewer. The steps below take spare_g00_flop0 of the top into use as a register of the
 core clock. A pin's tie is the group's tie net that the spare map gives for it, and the
 predecessor is the flop of a clk chain (chains 0 to 10) nearest to the group.
 
@@ -1074,7 +1077,8 @@ Step  Network     Pin                       Base                    After the ch
 
 Step 1 opens the gate by moving GATE from spare_g00_closed to a constant 1, as here, or to a
 function enable, and flop0's Q is then free for the function. The clock tree gains no load, since
-the gate's CLK is already on its leaf and spare_g00_clock already drives the CLK of both flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
+the gate's CLK is already one of its loads and spare_g00_clock already drives the CLK of both
+flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
 gate's SCE stays tied low, so in shift the spare flops are shifted only while GATE is high. A change
 that puts a spare flop on a chain must therefore keep its gate open in shift too, with GATE on a
 constant 1 and any load enable built by a spare mux in front of D.

@@ -51,3 +51,7 @@ route-15,60e4c63,orc_top,global route,-0.236,-0.236,0.293,0,not routed,,,route-1
 route-15,60e4c63,orc_cal,global route,-0.237,-0.574,0.280,0,not routed,,,route-12's insertion with the global-route setup repair aimed at zero
 route-16,92b8a91,orc_cal,eco,0.549,0.000,0.124,,not checked,210538,12257,flow figures
 route-16,92b8a91,orc_top,eco,0.192,0.000,0.112,,not checked,657519,36939,top synthesized like Release 1.1; 35966 function cells; 32.72 mW
+route-17,92b8a91,orc_cal,sign-off,0.549,0.000,0.124,,0,210538,12257,make signoff --record; clocks failed: spare_g02_flop0 0.60 ns from the port registers' mean (0.5 allowed); run stopped
+route-17,92b8a91,orc_top,sign-off,,,,,0,657519,36939,every sign-off check passed before the run was stopped
+route-18,fd4ad27,orc_cal,eco,0.610,0.000,0.129,,not checked,209743,12024,partition's spare gates as tree sinks; clocks and power checks pass; 12.46 mW
+route-18,fd4ad27,orc_top,eco,0.351,0.000,0.114,,not checked,655419,36778,spare gates on flop leaves; 35805 function cells; 32.91 mW with the partition
