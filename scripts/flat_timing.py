@@ -162,12 +162,15 @@ class Netlist:
             self.uses[net.lstrip("\\")] = self.uses.get(net.lstrip("\\"), 0) + 1
 
     def unloaded(self, instance, pin):
+        if instance in self.pins and pin not in self.pins[instance]:
+            return True
         net = self.pins.get(instance, {}).get(pin)
         return net is not None and self.uses.get(net, 0) == 1
 
 
 # A driver that the annotation report lists counts only when its net has a
-# load. Buffers left without one have no wire to annotate.
+# load. Buffers left without one, and the open outputs of spare cells, which
+# the netlist leaves out, have no wire to annotate.
 def loaded_unannotated(report, netlists):
     found = []
     for line in report.splitlines():

@@ -200,7 +200,12 @@ def merged_gds(top, partition):
     return shapes[top][1]
 
 
-def scan_table(top_netlist, cal_netlist, reports):
+def scan_table(top_netlist, cal_netlist, reports, spare_maps):
+    spares = {}
+    for level, path in spare_maps.items():
+        spares[level] = chains.read_spare_flops(path)
+        if spares[level] is None:
+            raise Failure(f"scan chains: {level} spare map {path} unreadable")
     cells = {}
     for path in chains.check_clamps.default_liberty():
         if not Path(path).is_file():
@@ -208,8 +213,8 @@ def scan_table(top_netlist, cal_netlist, reports):
         chains.check_clamps.read_liberty(path, cells)
     ports = chains.check_clamps.partition_ports(ROOT / "rtl" / "orc_cal.sv")
     boxes = {"orc_cal": {re.sub(r"\[\d+\]$", "", port): direction for port, direction in ports.items()}}
-    top = chains.Level("orc_top", top_netlist, cells, boxes)
-    partition = chains.Level("orc_cal", cal_netlist, cells, {})
+    top = chains.Level("orc_top", top_netlist, cells, boxes, spares["orc_top"])
+    partition = chains.Level("orc_cal", cal_netlist, cells, {}, spares["orc_cal"])
 
     found = [chains.Chain(index) for index in range(chains.CHAINS)]
     chains.trace_top(top, found)
@@ -424,7 +429,7 @@ def main():
                               found["eco"][("orc_cal", "gds")])
         checks.append(("merged GDS", f"orc_cal inside orc_top equals the partition's GDS ({instances} instances)"))
         table = steps.run("scan chains", scan_table, found["eco"][("orc_top", "v")], found["eco"][("orc_cal", "v")],
-                          found["chains"])
+                          found["chains"], {level: found["eco"][(level, "spares")] for level in LEVELS})
         checks.append(("scan chains", "16 chains traced through the final netlists agree with both reports"))
 
         figures = {key: timing_figures(path) for key, path in found["timing"].items()}

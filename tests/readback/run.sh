@@ -121,8 +121,14 @@ for corner in $corners; do
         verdict=1
         continue
     fi
-    grep -q "^Found 0 unannotated drivers" "$block_log" && grep -q "^Found 0 partially unannotated drivers" "$block_log" \
-        || { echo "$corner: the SPEF leaves drivers unannotated, see $block_log"; verdict=1; continue; }
+    unannotated=$(sed -n 's/^Found \([0-9]*\) unannotated drivers.*/\1/p' "$block_log")
+    open_outputs=$(sed -n 's/^readback: \([0-9]*\) open outputs$/\1/p' "$block_log")
+    if [ -z "$unannotated" ] || [ -z "$open_outputs" ] || [ "$unannotated" != "$open_outputs" ] \
+        || ! grep -q "^Found 0 partially unannotated drivers" "$block_log"; then
+        echo "$corner: the SPEF leaves drivers unannotated (${unannotated:-?} against ${open_outputs:-?} open outputs), see $block_log"
+        verdict=1
+        continue
+    fi
 
     wrapper_log=$tables/wrapper.log
     SIDE=wrapper LIB_DIR=$lib_dir PORT_TABLE=$tables/wrapper.tsv STAGE=tests/readback/timing.tcl \

@@ -51,6 +51,21 @@ unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
 if {$side eq "block"} {
     read_spef $::env(SPEF)
     report_parasitic_annotation
+
+    # The spare cells leave their outputs open and the idle revision ties
+    # drive nets without loads, and the report counts those drivers as
+    # unannotated.
+    set open 0
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            incr open
+        } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                  && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            incr open
+        }
+    }
+    puts "readback: $open open outputs"
 }
 
 # ---- Port figures -----------------------------------------------------------
