@@ -55,3 +55,5 @@ route-17,92b8a91,orc_cal,sign-off,0.549,0.000,0.124,,0,210538,12257,make signoff
 route-17,92b8a91,orc_top,sign-off,,,,,0,657519,36939,every sign-off check passed before the run was stopped
 route-18,fd4ad27,orc_cal,eco,0.610,0.000,0.129,,not checked,209743,12024,partition's spare gates as tree sinks; clocks and power checks pass; 12.46 mW
 route-18,fd4ad27,orc_top,eco,0.351,0.000,0.114,,not checked,655419,36778,spare gates on flop leaves; 35805 function cells; 32.91 mW with the partition
+route-19,fd4ad27,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,make signoff --record; SIGNOFF PASS; 12.46 mW
+route-19,fd4ad27,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,gatesim 16 of 20 (random starts; also on the RTL of 1.0 and 1.1); 35805 function cells; 32.91 mW

@@ -7,18 +7,18 @@ orc_cal,bench_iso_end_ns,1.08963e+06
 orc_cal,bench_iso_start_ns,947164
 orc_cal,bench_move_latency_cycles,10
 orc_cal,bench_refit_cycles,41021
-orc_cal,cell_area_um2,203590
+orc_cal,cell_area_um2,209743
 orc_cal,core_area_um2,1.47858e+06
 orc_cal,die_area_um2,1.49971e+06
 orc_cal,excepted_endpoints,0
 orc_cal,exceptions,1
-orc_cal,hold_slack_ns,0.105478
+orc_cal,hold_slack_ns,0.128929
 orc_cal,period_ns,8.695
-orc_cal,power_mw,12.1606
-orc_cal,setup_slack_ns,0.630973
+orc_cal,power_mw,12.4615
+orc_cal,setup_slack_ns,0.610641
 orc_cal,synth_cells,8456
-orc_cal,timed_endpoints,14841
-orc_cal,wire_length_um,778804
+orc_cal,timed_endpoints,14958
+orc_cal,wire_length_um,781580
 orc_top,bench_fit_lanes,1
 orc_top,bench_frame_cycles,2048
 orc_top,bench_frames_end_ns,1.78638e+06
@@ -27,17 +27,17 @@ orc_top,bench_iso_end_ns,1.08963e+06
 orc_top,bench_iso_start_ns,947164
 orc_top,bench_move_latency_cycles,10
 orc_top,bench_refit_cycles,41021
-orc_top,cell_area_um2,638709
+orc_top,cell_area_um2,655419
 orc_top,core_area_um2,2.587e+06
 orc_top,die_area_um2,4.1998e+06
-orc_top,excepted_endpoints,4640
+orc_top,excepted_endpoints,4868
 orc_top,exceptions,9
 orc_top,fit_cycles_per_site,40.0596
-orc_top,hold_slack_ns,0.110336
+orc_top,hold_slack_ns,0.113658
 orc_top,max_delays_ns,48.695
 orc_top,period_ns,8.695
-orc_top,power_mw,32.3526
-orc_top,setup_slack_ns,0.228338
-orc_top,synth_cells,24789
-orc_top,timed_endpoints,54911
-orc_top,wire_length_um,2.30443e+06
+orc_top,power_mw,32.9113
+orc_top,setup_slack_ns,0.221936
+orc_top,synth_cells,24621
+orc_top,timed_endpoints,55261
+orc_top,wire_length_um,2.34997e+06
