@@ -185,10 +185,10 @@ check-revision-cases: $(TOP)/synth.v tests/cases/check_revision_constant.sed
 
 # ---- Mutation proofs --------------------------------------------------------
 
-# Mutant 13 of the sign-off draw, a lane's claim with its first two terms
-# stuck at 1, proved to leave the partition's outputs unchanged at one fit
-# lane. The case patches the same claim with its third term stuck at 1,
-# which the proof must refute.
+# Mutant 13 of Release 1.1's sign-off draw (14 in this one), a lane's claim
+# with its first two terms stuck at 1, proved to leave the partition's
+# outputs unchanged at one fit lane. The case patches the same claim with its
+# third term stuck at 1, which the proof must refute.
 .PHONY: mutant-13-proof mutant-13-proof-cases
 mutant-13-proof:
 	tests/mutant13/run.sh tests/cases/mutant13_claim.patch proved

@@ -987,7 +987,7 @@ Partition  channel of u_hist2 and  853.44 to 1,648.32    653.94 to 695.52      1
 
 The totals of each level are given below. They follow from the mix and the cell sizes of the kit's
 LEF, and the share of the level's standard-cell area and the largest distance as placed are those
-of the release run of Release 1.2. The spares of both levels, 17,451 um2, add about 0.4 points to
+of the final layout of run route-19. The spares of both levels, 17,451 um2, add about 0.4 points to
 the flat utilization of section 9.6.
 
 ============================================  ==============  ==============
@@ -997,9 +997,9 @@ Groups                                        29              13
 Spare and tie cells                           957             429
 Spare flops                                   58              26
 Cell area                                     12,049 um2      5,401 um2
-Share of the level's standard-cell area       @@FIG@@         @@FIG@@
+Share of the level's standard-cell area       1.84%           2.58%
 Largest distance to a group, planned          273.45 um       291.38 um
-Largest distance to a group, as placed        @@FIG@@         @@FIG@@
+Largest distance to a group, as placed        271.3 um        287.6 um
 ============================================  ==============  ==============
 
 The floorplan stage reserves each group's box, three rows (11.34 um) high and 38.40 um wide on the

@@ -11,130 +11,146 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Release 1.1 is commit eb051f0.** It recovers power at the sustained workload from Release 1.0
-(commit 8521123): 32.35 mW against 41.60 mW over the sustained frames at the typical corner, with
-35,221 top cells as placed against 41,606. `make release` on a clean clone of eb051f0 rebuilt both
-levels and gave SIGNOFF PASS with the sign-off command's release bars at both levels, the partition
-`orc_cal` with 28 checks passed and the top `orc_top` with 30, in every mode and corner, and every
-project check, the hand-off folder and its read-back passed in 46 minutes, with layouts identical
-to those of run route-7 (`runs/release-1.1.rst`). CI passed on a clean clone of eb051f0.
+**Release 1.1 (commit eb051f0) is the latest declared release.** The work of Release 1.2, spare
+cells in the base layers of both levels and a revision field that a metal change can step, has
+landed, but Release 1.2 is not declared, because the top is not signed off. Run route-19 (`make
+signoff SIGNOFF_FLAGS=--record` on commit fd4ad27, `runs/route-19.rst`) gave SIGNOFF PASS for the
+partition `orc_cal` with 28 checks. The top `orc_top` passed 29 of its 30 checks and stays open on
+the gate-level runs of the bench from random start states (16 of 20), which `signoff/pending`
+lists. That failure is in the RTL too, and in the RTL of Releases 1.0 and 1.1: from a random start
+the partition's write-back valid flag keeps its start value until the partition's clock first runs,
+one cycle after the clamps open, and the compare unit takes it as a threshold write. Releases 1.0
+and 1.1 passed the sign-off command's three random starts by the chance of their draws. The fix,
+the write-back's valid gated by the partition reset at the top, is a change of function, which
+the Release 1.2 order excludes (section "What is closed and what is open").
 
-## What changed from Release 1.0, and why
+## What changed from Release 1.1, and why
 
-The sign-off power table of Release 1.0, broken down by `make power-report` in
-`runs/power-1.0.rst`, showed the clock network (tree, gates and register clock pins) taking 23.1
-of 41.6 mW. Of the top's 5,829 flops, 1,991 were clocked every cycle at about 4.5 uW each while
-most of them rarely changed, and the trees were built of inverters 10 to 17 levels deep. The
-setup repair after placement had added about 8,000 buffers and the scan enable was buffered as
-chains of buf_1 up to 23 deep. The changes follow from that table.
+A block handed to chip integration for tapeout keeps spare cells in its base layers for
+metal-only changes, and a revision field that a metal change can alter. Release 1.1 had neither,
+so every later fix would have needed new base layers. The changes are listed below.
 
 | Change | Where | Why |
 |---|---|---|
-| Clock gates on the register banks that load less than every cycle, with the load condition as enable and scan_en as test enable; SRAM read registers clocked only after a read | RTL, commits dcb5524 and 2aacfcb | clock pins of quiet flops |
-| Every changed module proved equal to its 1.0 RTL, with the gates read as enables | `make equiv-release` | no load term lost under a gate |
-| Clock trees of buffers 800 um apart, leaves from buf_2 sized to their loads, skew limit 0.2 ns | `flow/*/clock.tcl`, `tools/pnr_hooks.tcl` | tree power and depth |
-| Scan enable tree by place at both levels, SRAM tie cells shared at the top | `flow/lib/fanout.tcl` | cells |
-| Setup repair first without buffers, then with; recovery of slack above 0.3 ns; placement density 0.80 | `flow/orc_top/place.tcl` | repair buffers and cells (run route-6) |
-| Top synthesized at high effort | `tools/synth.tcl` | repair buffers (run route-6) |
-| The scaled IR solve reads no Liberty when powers are given | `scripts/ir_scaled.tcl` | it counted every cell's power twice |
+| 29 spare groups at the top and 13 in the partition, each with 2 scan flops, a clock gate, 4 NAND2, 4 NOR2, 2 AOI21, 2 OAI21, 2 MUX2, an XOR2, 4 inverters, 2 buf_4, 2 antenna diodes and 7 shared tie cells, every row site within 300 um of a group | `flow/lib/spares.tcl`, `flow/*/setup.tcl`, specification section 9.7 | metal-only changes |
+| Spare boxes reserved at the floorplan, spares inserted after scan stitching and before the scan enable tree and the reset repair, which count them | `flow/*/floorplan.tcl`, `flow/*/place.tcl` | fixed places that placement works around; a spare flop joins by metal with no ninth load |
+| The spare gate's enable on its first flop's output, cleared by reset | `flow/lib/spares.tcl` | a tied enable left the flops unclocked and unconstrained (run route-8) |
+| The top's spare gates put on leaves of the built clock tree; the partition's stay tree sinks | `flow/*/clock.tcl` | as sinks they spread the top's arrivals to 725 ps (run route-10); on an early leaf the partition's spare flops missed the port skew (run route-17) |
+| ID[7:0] becomes REVISION, each bit from its own pair of tie cells placed side by side | `rtl/orc_revision.sv`, `rtl/orc_apb_bridge.sv`, `flow/lib/spares.tcl` | a metal change steps the revision |
+| The top synthesized like the Release 1.1 synthesis | `tools/synth.tcl`, `tools/tools.mk` | the revision ties alone drew the top anew, 298 cells more (run route-11) |
+| The partition's setup repairs on routed wires rebuild no logic | `tools/pnr_hooks.tcl` | a rebuilt gate was legalized across an SRAM pair (run route-8) |
+| Spare maps in the flow and the hand-off; spare checks in the floorplan, scan-shift and IDDQ checks | `scripts/check_floorplan.py`, `tests/scan`, `tests/iddq`, `scripts/handoff.py` | the spares are judged at both levels |
+| Layout threads pinned at 8 | `Makefile` | the router's results repeat at one thread count |
 
 ## Targets and results
 
-Every figure below comes from run route-7 (`runs/route-7.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_FLAGS=--record` on commit c71e446, whose RTL, constraints and flow are those of the release
-commit eb051f0. The bench, coverage and mutation figures are the sign-off command's from the same
-run, and `make ci` repeats them at every landing. IR figures of the project's script are estimates
-at the typical corner, with SRAM power from the kit's scalar access energies. Release 1.0's figure
-is given where it changed.
+Every figure below comes from run route-19 (`runs/route-19.rst`, `runs/runs.csv`): `make signoff
+SIGNOFF_FLAGS=--record` on commit fd4ad27, whose RTL, constraints and flow are those of the
+commit that lands. The bench, coverage and mutation figures are the sign-off command's from the
+same run. IR figures of the project's script are estimates at the typical corner. Release 1.1's
+figure is given where it changed.
 
-| Target | Bound | Measured | Release 1.0 | Source | State |
+| Target | Bound | Measured | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
 | Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same | `signoff run signoff/orc_cal.toml` | met |
-| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | same | `signoff run signoff/orc_top.toml` | met |
-| Power over the sustained frames, typical, both levels | at most 37.4 mW | 32.35 mW (top 20.19, partition 12.16) | 41.6 (26.9, 14.7) | sign-off `power` | met |
-| Power with the partition off, typical | recorded | 19.85 mW | 26.7 | `make ir-iso` | recorded |
-| orc_top cells as placed | at most 36,000 | 35,221 | 41,606 | sign-off `placement` | met |
-| Setup, every mode and corner | at least +0.10 ns | +0.228 ns top, +0.631 ns partition | +0.224, +0.939 | sign-off `slack` | met |
-| Hold, every mode and corner | at least 0 | +0.110 ns top, +0.105 ns partition | +0.094, +0.129 | sign-off `slack` | met |
-| Flat timing of both levels, both SPEFs | slack at least 0 | +0.258 ns setup, +0.110 ns hold | +0.245, +0.094 | `make flat-timing` | met |
-| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 0.4 ps at the top and 9 ps in the partition, on all 80 ends | 44 ps on 17 ends | `make correlation` | met |
-| Clock tree clk, slow | recorded | top 2.13 to 2.39 ns (skew 0.26), partition 2.10 to 2.34 ns (0.24), 0.28 ns over both levels; view and flat within 5 ps | top 2.14 to 2.43 (skew 0.29), partition 2.04 to 2.31 (0.27) | `make flat-timing` | recorded |
-| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.422%, VDD 0.397%, VDD_CAL 0.129%; partition 0.034% | VSS 0.502%, VDD 0.442%, VDD_CAL 0.157%; partition 0.047% | sign-off `ir` | met |
-| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.528% top and 0.574% summed, VDD 0.495%, VDD_CAL 0.222% summed; partition 0.060% | see below | `make ir-scaled` | met, estimate |
-| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.476%, VDD 0.492%, VDD_CAL unpowered | see below | `make ir-iso` | met, estimate |
-| Changed modules against the 1.0 RTL | proved | 13 of 17 modules proved, the four SRAM wrappers open with their reason | | `make equiv-release` | met, 4 open on purpose |
-| DRC, LVS, antenna | clean | 0 markers of 862 rules, LVS clean, 0 antenna violations | same | sign-off `drc`, `lvs`, `antenna` | met |
+| Whole sign-off, orc_top | SIGNOFF PASS | 29 of 30 checks pass; gatesim 16 of 20 from random starts | SIGNOFF PASS | `signoff run signoff/orc_top.toml` | open |
+| Spare groups, mix and reach | specification section 9.7 | 29 and 13 groups, each mix as specified; largest distance 271.3 um top, 287.6 um partition | none | `make check-floorplan`, `check-spares-final` | met |
+| Spare cells and area | about 2 to 3% of each level | 957 cells, 12,049 um2 (1.84%) top; 429 cells, 5,401 um2 (2.58%) partition | none | floorplan check | 1.84% at the top |
+| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.91 mW (top 20.45, partition 12.46) | 32.35 | sign-off `power` | met |
+| orc_top function cells (placed, less spares and revision ties) | at most 36,000 | 35,805 | 35,221 | sign-off `placement`, floorplan check | met |
+| orc_top cells as placed, spares included | recorded | 36,778 | 35,221 | sign-off `placement` | recorded |
+| Setup, every mode and corner | at least +0.10 ns | +0.222 ns top (capture; +0.351 in func_cal), +0.611 ns partition | +0.228, +0.631 | sign-off `slack` | met |
+| Hold, every mode and corner | at least 0 | +0.114 ns top, +0.129 ns partition | +0.110, +0.105 | sign-off `slack` | met |
+| Flat timing of both levels, both SPEFs | slack at least 0 | +0.219 ns setup (capture), +0.114 ns hold | +0.258, +0.110 | `make flat-timing` | met |
+| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 12 ps at the top and 10 ps in the partition, on all 80 ends | 0.4 and 9 ps | `make correlation` | met |
+| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.412%, VDD 0.359%, VDD_CAL 0.132%; partition 0.033% | VSS 0.422%, VDD 0.397%, VDD_CAL 0.129%; 0.034% | sign-off `ir` | met |
+| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.514% top and 0.560% summed, VDD 0.447%, VDD_CAL 0.224% summed; partition 0.058% | 0.528, 0.574, 0.495, 0.222; 0.060 | `make ir-scaled` | met, estimate |
+| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.463%, VDD 0.444%, VDD_CAL unpowered | 0.476, 0.492 | `make ir-iso` | met, estimate |
+| Revision field | sixteen tie cells feeding the read logic | 16 of 16 in the synthesized and final netlists; REVISION 0x01 | a constant | `make check-revision` | met |
+| Changed modules against the 1.1 RTL | proved | orc_apb_bridge proved with orc_revision inside it | | `make equiv-release-1.1` | met |
+| Changed modules against the 1.0 RTL | proved | 14 of 18 modules proved, the four SRAM wrappers open with their reason | 13 of 17 | `make equiv-release` | met, 4 open on purpose |
+| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna violations | same | sign-off `drc`, `lvs`, `antenna` | met |
 | Frame period | <= 2,048 cycles | 2,048 | same | bench, workload run | met |
 | Move latency, last row | <= 12 cycles | 10 | same | bench, workload and latency runs | met |
 | Fit cycles per site and lane | <= 44 | 40.06 (refit_cycles 41,021, FIT_LANES 1) | same | bench, workload run | met |
 | Outline | rectangle 1.5:1, long edge west; 4,158,000 to 4,242,000 um2 | 1673.28 x 2509.92 um, 4,199,799 um2 | same | sign-off `goals` | met |
-| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 23,929 / 8,163, buffers and ties aside | 25,372 / 8,567 | sign-off `size` | met |
-| Clamps, holds, reset and clock of the partition | as the UPF and specification, section 7.2 | 74 outputs clamped, 121 inputs held, reset and clock gate as specified | same | `make check-clamps` | met |
+| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 23,811 / 8,163, buffers and ties aside | 23,929 / 8,163 | sign-off `size` | met |
+| Clamps, holds, reset and clock of the partition | as the UPF and specification, section 7.2 | 74 outputs clamped, 121 inputs held | same | `make check-clamps` | met |
 | Isolation simulation on the final netlist | no unknown past a clamp | pass, 74 probes, 12 always-on chains shifted with the rail down | same | `make iso-sim` | met |
-| IDDQ states on the final netlist | no unknown always-on net | pass with VDD_CAL up (16 chains) and down (12 chains) | same | `make iddq-sim` | met |
-| Scan shift through every chain | 16 chains | 16 of 16 | same | `make scan-sim` | met |
+| IDDQ states on the final netlist | no unknown always-on net or spare input | pass with VDD_CAL up (both levels' nets and spares judged) and down | top only | `make iddq-sim` | met |
+| Scan shift through every chain | 16 chains, only the spare map's flops off them | 16 of 16; 58 and 26 spare flops off the chains | 16 of 16 | `make scan-sim` | met |
 | Control outputs known after reset | no unknown | pass on RTL and final netlists | same | `make reset-sim` | met |
-| Hand-off views read back | within 10 ps a port | pass at slow, typical and fast | same | `make readback` | met |
-| Testbench on RTL | ten runs pass | 10 of 10, every figure equal to 1.0's | same | sign-off `bench` | met |
-| Coverage, orc_top / orc_cal | 90% of lines and branches | 99.6% and 98.8% / 99.6% and 98.6% | 99.6% and 98.8% / 99.6% and 98.6% | sign-off `coverage` | met |
-| Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | 28 of 30, 18 of 20 | sign-off `mutants` | met |
-| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30 (100%), 19 of 20 (95%) | 30 of 30, 19 of 20 | sign-off `mutants` | met |
+| Hand-off views read back | within 10 ps a port | fast passes; slow and typical miss on paddr[10] to paddr[15] setup by 0.4 to 1.2 ps | pass | `make readback` | open |
+| Testbench on RTL | ten runs pass | 10 of 10, every figure equal to 1.1's | same | sign-off `bench` | met |
+| Coverage, orc_top / orc_cal | 90% of lines and branches | 99.6% and 98.8% / 99.6% and 98.6% | same | sign-off `coverage` | met |
+| Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | same | sign-off `mutants` | met |
+| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30 (100%), 19 of 20 (95%) | same | sign-off `mutants` | met |
 
 The power of each level by group, in mW, from `make power-report` on the sign-off power runs
-(`runs/power-1.0.rst` gives the method; the register split is an estimate):
+(`runs/power-1.0.rst` gives the method; the register split is an estimate). The spares fall in
+the groups of their cells: their 42 clock gates draw about 0.07 mW at their clock pins (run
+route-12), and the rest leakage only.
 
-| Group | orc_top 1.0 | orc_top 1.1 | orc_cal 1.0 | orc_cal 1.1 |
+| Group | orc_top 1.1 | orc_top 1.2 | orc_cal 1.1 | orc_cal 1.2 |
 |---|---|---|---|---|
-| Registers, clock pin | 9.57 | 5.38 | 4.98 | 3.31 |
-| Registers, data | 3.56 | 4.00 | 0.67 | 0.96 |
-| Clock tree buffers | 5.54 | 3.30 | 2.83 | 1.65 |
-| Clock gates | 0.12 | 0.20 | 0.04 | 0.10 |
-| Setup repair | 2.20 | 0.72 | 0.20 | 0.20 |
-| Design, hold repair and port buffers | 1.24 | 1.32 | 0.56 | 0.61 |
-| Other logic | 2.37 | 3.00 | 1.30 | 1.17 |
-| SRAMs | 2.23 | 2.26 | 4.16 | 4.16 |
-| Total | 26.85 | 20.19 | 14.74 | 12.16 |
+| Registers, clock pin | 5.38 | 5.39 | 3.31 | 3.31 |
+| Registers, data | 4.00 | 3.98 | 0.96 | 0.97 |
+| Clock tree buffers | 3.30 | 3.47 | 1.65 | 1.91 |
+| Clock gates | 0.20 | 0.25 | 0.10 | 0.12 |
+| Setup repair | 0.72 | 1.00 | 0.20 | 0.18 |
+| Design, hold repair and port buffers | 1.32 | 1.29 | 0.61 | 0.63 |
+| Other logic | 3.00 | 2.82 | 1.17 | 1.19 |
+| SRAMs | 2.26 | 2.25 | 4.16 | 4.16 |
+| Total | 20.19 | 20.45 | 12.16 | 12.46 |
 
 The IR figures of `make ir-scaled` and `make ir-iso` give each instance the power of the sign-off
-power run over the workload's sustained frames (the refit running), and the partition's instance
-at the top the partition's own total, or nothing with its rail down, scaled by 1.25. Release 1.0's
-script read the timing tool's Liberty before it set these powers, and the grid analysis then added
-that tool's own default-activity power of every cell (about 76 mW) to the given 41.6 mW. That was
-why it read about twice the drop of the sign-off command's ir check. It now reads no Liberty when
-powers are given and fails if any is loaded; on the 1.0 layout and power the top then read VSS
-0.502% at 1x, equal to the sign-off check, and 0.628% at 1.25x (1.417% as released). The partition
-still reads a little above the sign-off check, because the script feeds it only where the top's
-straps cross its pins, while the check takes its Metal5 straps as ideal supplies. Metal density
-was not checked, because fill is left to chip integration (integration notes, section 9).
+power run over the workload's sustained frames, and the partition's instance at the top the
+partition's own total, or nothing with its rail down, scaled by 1.25. The partition still reads a
+little above the sign-off check, because the script feeds it only where the top's straps cross its
+pins. Metal density was not checked, because fill is left to chip integration (integration notes,
+section 9).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model, the RTL (Release 1.1 changes it for power
-after the freeze of b65a24f), the testbench (locked), constraints by mode, UPF, synthesis and
-equivalence, floorplan, scan, clock trees, routing, ECO and GDS of both levels, the whole sign-off
-of both levels with every project check on the final netlists, the power and cell targets of
-Release 1.1, the cause of the IR solve's difference from sign-off, the flow's timing on sign-off's
-parasitics and its correlation, IR of both power states, IDDQ states, the hand-off folder and its
-read-back.
+Closed: the specification (`doc/`), the reference model, the RTL (Release 1.1 changed it for power
+after the freeze of b65a24f, and the revision field of Release 1.2 changes no function), the
+testbench (locked), constraints by mode, UPF, synthesis and equivalence, floorplan, scan, clock
+trees, routing, ECO and GDS of both levels, the spare groups of both levels with their map and
+checks, the revision field and its netlist check, the specification of metal-only changes (section
+12), the whole sign-off of the partition, the power and cell targets, IR of both power states,
+IDDQ states of both levels, the hand-off folder with the spare maps, and mutant 13 of Release 1.1's
+draw (14 in this one), which `make mutant-13-proof` proves unobservable at one fit lane.
 
 Open:
 
-- The clock trees are built of buffers 800 um apart in place of inverters 400 um apart, and the skew
-  between any top register and any partition register fell from 0.383 to 0.284 ns, but the top's
-  insertion delay is about what it was (2.13 to 2.39 ns against 2.14 to 2.43 ns), because its tree
-  spans the same die from one port. The worst hold slack through the partition's output pins is
-  0.385 ns at the fast corner, against 0.462 ns in 1.0.
-- The SRAM wrappers change behaviour on purpose: their read register holds between reads, where
-  it followed the macro's output in 1.0. Their proofs against 1.0 stay open with this reason, and
-  their parents are proved with the wrappers as black boxes. That the kit's macro model holds its
-  output between reads was read in the model, not proved.
-- The modules whose new gates also open while rst_n is low (APB, compare, move writer, top and
-  partition units) are proved with free registers from every start state, with the clock edge at
-  the release of the reset left to sign-off's recovery and removal timing, not register by
-  register.
-- The front-end accumulators still draw about 2 mW in their data part, because every bank's D pins
-  follow the shared adder outputs while its gate is closed. Holding them steady needs about 900
-  more gates at the top, which the cell target does not leave room for.
+- The top's gate-level runs from random start states (`signoff/pending`, `runs/route-19.rst`).
+  From a random start the partition's reset synchronizer output can start low and never fall, and
+  the simulator applies an asynchronous reset only on its falling edge. The partition's clock is
+  gated off until the partition is up, so `u_cal.wb_valid` keeps its start value until `pass`
+  rises, one cycle after the clamps open, and the compare writes the random `wb_threshold` to
+  `wb_site`. Silicon applies the reset on its level, so the flag is 0 there. The RTL of Releases
+  1.0, 1.1 and 1.2 fails the apb run from random start seed 6 this way. Gating the write-back's
+  valid with the partition reset at u_cmp (`wb_valid & cal_rst_n`) passed 240 of 240 random-start
+  runs in a copy of the RTL. It is a change of function, which the Release 1.2 order excludes, so
+  it waits for an order of its own, as an RTL change or as the first metal-only change (one spare
+  AND of a NAND2 and an inverter).
+- The read-back of the top's Liberty misses its 10 ps limit on the setup arcs of paddr[10] to
+  paddr[15] at the slow and typical corners, by 0.4 to 1.2 ps. The cause was not looked into.
+- The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the order
+  expected, because the top's groups follow its rows and the top has more cell area per group.
+- The top's function cells are a single draw: the runs of this release put them between 35,552 and
+  36,885 for changes that touch no function cell, and run route-19 has 195 to spare. Power has 0.09
+  mW to spare.
+- The SRAM wrappers change behaviour on purpose since Release 1.1: their read register holds between
+  reads. Their proofs against 1.0 stay open with this reason, and their parents are proved with the
+  wrappers as black boxes.
+- The modules whose gates also open while rst_n is low are proved against 1.0 with free registers
+  from every start state, with the clock edge at the release of the reset left to sign-off's
+  recovery and removal timing.
+- The front-end accumulators still draw about 2 mW in their data part. Holding their D pins steady
+  needs about 900 more gates at the top, which the cell target does not leave room for.
+- The top's clock insertion delay is about what it was (2.04 to 2.60 ns at slow), because its tree
+  spans the die from one port (run route-19).
 
 The known weaknesses of the tests are listed below.
 
@@ -146,38 +162,49 @@ seen to fail on the bad input in the last column.
 | Check | Make target | Judges | Seen to fail on |
 |---|---|---|---|
 | Floorplan | `check-floorplan` | utilization, pin sides, keep-outs, macro orientation, routing layers, no TopMetal2, taps, scan chain lengths | a placed top with one weight bank flipped to FS |
+| Spares | `check-floorplan`, `check-spares-final`, `spare-cases` | spare group count and mix, largest distance from a function cell to a group, no floating spare input, tie fanout, the spare map against the DEF, the spares' load on the reset, scan enable and clock nets, function cells less spares and revision ties; exactly the spare map's flops off the chains | a group removed, a spare input left open, a tie with 9 loads, a function flop taken off its chain |
 | Clamps | `check-clamps` | one clamp per partition output, one hold per input, clamp and hold enables, partition clock and reset, against the UPF | a hold-enable flop made a scan flop; an antenna diode swapped for a buffer |
 | Isolation | `iso-sim` | no unknown past a clamp with the rail down and during power-up, always-on chains shifted with the rail down | a clamp removed, swapped or inverted; an antenna diode swapped for a buffer |
-| Scan shift | `scan-sim` | all 16 chains traced and shifted at 40 ns | a chain broken, two flops swapped, a scan enable tied off |
+| Scan shift | `scan-sim` | all 16 chains traced and shifted at 40 ns, with exactly the spare map's flops off them | a chain broken, two flops swapped, a scan enable tied off, a function flop taken off its chain |
 | Reset | `reset-sim` | no control output unknown after reset, RTL and netlists | a clamp removed, swapped or inverted |
-| IDDQ states | `iddq-sim` | no unknown always-on net after a scan load with the clocks stopped, VDD_CAL up and down, no open input pin, partition inputs low with the rail down | a clamp enable or an input hold cut to an undriven net, a tie cell removed, a cell input left open |
+| IDDQ states | `iddq-sim` | no unknown always-on net after a scan load with the clocks stopped, VDD_CAL up and down, no open input pin, partition inputs low with the rail down, the partition's nets with the rail up, every spare input of both levels | a clamp enable or an input hold cut to an undriven net, a tie cell removed, a cell input left open, a spare input left open |
 | Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast, and the insertion delay and skew of each clock tree with the partition's clock latency against its view | constraints with the core period 50 ps shorter (setup -0.012 ns), the partition's clock pin left open, a view without its latest clock tree path |
 | IR at 1.25 x power | `ir-scaled`, `ir-iso` | static drop on VDD, VDD_CAL and VSS of both levels with the partition on, and on VDD and VSS with it off, from the sign-off power runs | a power table with an unparsable row, one without a filler cell's row, a session with Liberty read before the powers are set |
 | Power breakdown | `power-report` | power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
 | Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables | a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
 | Changed modules against 1.1 | `equiv-release-1.1`, `equiv-release-1.1-cases` | every RTL module changed since eb051f0 against its released text, a new module inside the changed one that holds it | the revision wrapper added to the 1.1 RTL with bit 3 on its high tie cell |
 | Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair; the Release 1.1 netlist |
+| Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, Liberty arcs through pmu_cal_iso, merged GDS holding the partition's, chains against the reports | a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied, an IR input left from an earlier run |
 | Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin |
 
 ## Known weaknesses of the tests
 
-- Survivors of the mutation check, with the sign-off draw of run route-7:
+- Survivors of the mutation check, with the sign-off draw of run route-19 (the revision wrapper
+  renumbers the draw against Release 1.1's by one from 13 on):
   - At the top, five: a lost reset of the fit scan's pending flag (9, the partition clock always
-    runs an edge under reset), the clamp enable of a partition scan output (19, its RTL input is
-    tied 0; the isolation simulation covers it on netlists), the write-back's ready forced high in
-    the compare (92, it reaches only the SRAM's data and mask pins during a read), the weight
-    refresh's primed condition forced true (101, it raises s_pix_tready earlier after a core reset,
-    within the specified 16 cycles), all of them survivors in 1.0 as well, and one new draw,
-    13: orc_fit_fetch.sv line 74, the first two terms of a lane's claim stuck at 1. With one fit
-    lane, a lane can want a site while the fetch is busy only after the last site has gone, and
-    the claim it then makes sets a flag that nothing reads before the next refit clears it. This
-    is judged by reasoning, not by a run or a proof, and no run catches it.
+    runs an edge under reset), the first two terms of a lane's claim in orc_fit_fetch.sv line 74
+    stuck at 1 (14, 13 in Release 1.1's draw), the clamp enable of a partition scan output (20, its
+    RTL input is tied 0; the isolation simulation covers it on netlists), the write-back's ready
+    forced high in the compare (92, it reaches only the SRAM's data and mask pins during a read), and
+    the weight refresh's primed condition forced true (101, it raises s_pix_tready earlier after a
+    core reset, within the specified 16 cycles). Mutant 14 is proved unobservable at one fit lane by
+    `make mutant-13-proof`, which runs in CI: the released and the mutated site fetch, each with its
+    fit lane as the partition connects them, restart and flush as one signal, scan_en held low, the
+    histogram grant, read data and divider take free, and both starting from one power-up state
+    with rst_n low in the first cycle. One-step induction (signal correspondence in ABC) proves that
+    every register but the lane's claimed flag stays equal, that a site in flight keeps both claimed
+    flags set, and that the flags differ only while the site count is exhausted, so the outputs
+    towards the rest of the partition are equal in every cycle. That the rest of the partition sees
+    the pair only through those outputs is an argument, not a proof. A search under the same
+    assumptions sees the released lane offer a site in cycle 45, so they are not vacuous. The
+    equivalence tool gave no answer on the whole partition (`tools/README.rst`).
   - In the partition, one: the solve's run flag kept up at its last step (107), which only leaves an
-    idle accumulator running after a refit restart, as in 1.0. The fit scan's start forced while
-    running (105), which the check proved harmless in 1.0, was a survivor on the first build of the
-    gated RTL, whose proof did not finish; on the final RTL the check proves it again.
+    idle accumulator running after a refit restart, as in 1.0.
+- The bench fails from some random start states, also on the RTL (section "What is closed and what
+  is open"). Sign-off runs the gate-level bench from three random starts, and a layout draw decides
+  which start values each register gets, so Releases 1.0 and 1.1 passed by chance.
 - No run reaches the saturation of LOSS_COUNT at 65,535. A site row of 64 beats writes at most 32
   loss entries, so it needs at least 131,070 core cycles of frames. A trial run with a full
   reference frame and 67 empty frames broken in their last beat reached it and passed, but took
@@ -201,8 +228,12 @@ seen to fail on the bad input in the last column.
   the partition's outputs apart from the loads they judge.
 - The IDDQ simulation gives the SRAMs random words after a first load, because the kit's model
   writes unknown data while the chains still hold unknown bits. With VDD_CAL down it uses the
-  isolation test's stand-in for the partition, and with it up it reports the partition's own nets
-  without judging them. Four states show no leakage inside cells.
+  isolation test's stand-in for the partition, and with it up it judges the partition's nets and
+  spare inputs too. Four states show no leakage inside cells.
+- The spare flops and gates are not held by dont_touch, since the trees and the reset repair must
+  reconnect their pins, so their survival rests on the floorplan check's counts of the final
+  layout. A metal-only change has not been made, so the worked example of the specification's
+  section 9.8 is checked only by the network figures of the floorplan check.
 - The read-back compares one load and slew point a port arc, in func_cal, and not the clock arcs.
 
 ## Building and testing
@@ -211,22 +242,24 @@ The landing test is
 
     make ci
 
-which `.ci/run` calls on a clean clone. It synthesizes both levels, places the partition and
-then the top with the partition's views, checks the floorplan and scan targets, runs the clamp
-check, the scan shift simulation and the four-state simulations, runs the early sign-off of both
-levels, proves the placed netlists equal to the RTL and every module changed since Release 1.0
-or Release 1.1 equal to its released text (`make equiv-release`, `make equiv-release-1.1` and
-their `-cases` targets), checks the revision field's tie cells in the synthesized top (`make
-check-revision`, `make check-revision-cases`), and runs the sign-off command's `lock`, `design`,
-`bench`, `mutants` and `coverage` checks at both levels.
+which `.ci/run` calls on a clean clone. It synthesizes both levels, places the partition and then
+the top with the partition's views, checks the floorplan and scan targets, runs the clamp check,
+the scan shift simulation and the four-state simulations, runs the early sign-off of both levels,
+proves the placed netlists equal to the RTL and every module changed since Release 1.0 or Release
+1.1 equal to its released text (`make equiv-release`, `make equiv-release-1.1` and their `-cases`
+targets), checks the revision field's tie cells in the synthesized top (`make check-revision`,
+`make check-revision-cases`), checks the spare groups and their bad copies (`make spare-cases`),
+proves the Release 1.1 draw's mutant 13 harmless (`make mutant-13-proof`), and runs the sign-off
+command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, runs the whole sign-off of each level
-and the project's checks on the final netlists, compares the flow's slack with sign-off's
-(`make correlation`), breaks the power down (`make power-report`), and assembles the hand-off folder `build/handoff` with its manifest (`make
-handoff`) and reads its views back (`make readback`). `make release` does the same with the
-sign-off command's release bars. `make doc-picture` redraws the picture above from the layouts
-with ImageMagick. `tests/run_bench.sh` runs the bench alone and `python3 model/test_orc_model.py`
-tests the reference model.
+and the project's checks on the final netlists and layouts, the spare checks included, compares the
+flow's slack with sign-off's (`make correlation`), breaks the power down (`make power-report`), and
+assembles the hand-off folder `build/handoff` with its manifest (`make handoff`) and reads its
+views back (`make readback`). `make release` does the same with the sign-off command's release
+bars. `make doc-picture` redraws the picture above from the layouts with ImageMagick.
+`tests/run_bench.sh` runs the bench alone and `python3 model/test_orc_model.py` tests the reference
+model.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's
