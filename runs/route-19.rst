@@ -89,3 +89,13 @@ Coverage, lines and branches            99.6%, 98.8%       99.6%, 98.6%
 Mutants, all and control                27 of 30, 18 of   30 of 30, 19 of
                                         20                 20
 ======================================  =================  =================
+
+Clean clone
+===========
+
+``make signoff`` on a clean clone of commit b5ccb73, which holds this record, its corrected
+scripts and the open item in ``signoff/pending``, rebuilt both levels in 62 minutes with DEFs
+identical to this run's. It gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top
+(29 passed; open: gatesim), every project check passed but the read-back, with the same five arcs,
+and the hand-off folder was built from the clean commit (406 files). No ``make release`` was run,
+since its bars take nothing open.

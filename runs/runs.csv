@@ -57,3 +57,4 @@ route-18,fd4ad27,orc_cal,eco,0.610,0.000,0.129,,not checked,209743,12024,partiti
 route-18,fd4ad27,orc_top,eco,0.351,0.000,0.114,,not checked,655419,36778,spare gates on flop leaves; 35805 function cells; 32.91 mW with the partition
 route-19,fd4ad27,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,make signoff --record; SIGNOFF PASS; 12.46 mW
 route-19,fd4ad27,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,gatesim 16 of 20 (random starts; also on the RTL of 1.0 and 1.1); 35805 function cells; 32.91 mW
+route-19,b5ccb73,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,clean-clone make signoff; layouts identical; SIGNOFF OPEN (gatesim pending); read-back misses paddr[10:15] by up to 1.2 ps

@@ -22,7 +22,9 @@ the partition's write-back valid flag keeps its start value until the partition'
 one cycle after the clamps open, and the compare unit takes it as a threshold write. Releases 1.0
 and 1.1 passed the sign-off command's three random starts by the chance of their draws. The fix,
 the write-back's valid gated by the partition reset at the top, is a change of function, which
-the Release 1.2 order excludes (section "What is closed and what is open").
+the Release 1.2 order excludes (section "What is closed and what is open"). `make signoff` on a
+clean clone of commit b5ccb73 rebuilt both levels with identical layouts and gave the same
+verdicts (`runs/route-19.rst`).
 
 ## What changed from Release 1.1, and why
 
