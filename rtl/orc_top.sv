@@ -137,6 +137,7 @@ module orc_top (
   logic              cal_rst_n;
   logic              cal_ack;
   logic [31:0]       cal_rdata;
+  logic              wb_valid_clamped;
   logic              wb_valid;
   logic [9:0]        wb_site;
   logic [15:0]       wb_threshold;
@@ -477,7 +478,7 @@ module orc_top (
     .from_cal_bus_rdata      (from_cal_bus_rdata),
     .bus_rdata               (cal_rdata),
     .from_cal_wb_valid       (from_cal_wb_valid),
-    .wb_valid                (wb_valid),
+    .wb_valid                (wb_valid_clamped),
     .from_cal_wb_site        (from_cal_wb_site),
     .wb_site                 (wb_site),
     .from_cal_wb_threshold   (from_cal_wb_threshold),
@@ -489,6 +490,15 @@ module orc_top (
     .from_cal_st_hist_frames (from_cal_st_hist_frames),
     .st_hist_frames          (st_hist_frames)
   );
+
+  // A write-back counts only once the partition's reset is released. While
+  // cal_rst_n is low, the partition's asynchronous clear holds its valid flag
+  // at 0, so in the hardware this gate never changes a value. A simulator
+  // applies the clear only on its falling edge: a partition whose reset is
+  // already low at its first instant keeps the flag's start value until its
+  // first clock edge, which comes one cycle after the clamps open, and the
+  // compare unit and the fit-fail count would take that value.
+  assign wb_valid = wb_valid_clamped & cal_rst_n;
 
   // ---------------------------------------------------------------------------
   // Calibration engine
