@@ -195,6 +195,21 @@ mutant-13-proof:
 mutant-13-proof-cases:
 	tests/mutant13/run.sh tests/cases/mutant13_observable.patch refuted
 
+# ---- Power-up proof ---------------------------------------------------------
+
+# The top gates the partition's write-back valid with the partition reset.
+# The check shows that without the gate orc_top is its Release 1.1 text, and
+# proves that the gate changes no value in any state of the hardware, where
+# an asynchronous clear acts at its level. Its cases must fail: the
+# partition's valid flag cleared to 1 (the proof finds a state), and the
+# fit-fail count fed from the ungated valid (the text check finds it).
+.PHONY: powerup-proof powerup-proof-cases
+powerup-proof:
+	tests/powerup/run.sh none proved
+powerup-proof-cases:
+	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch refuted
+	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch changed
+
 # ---- Landing checks ---------------------------------------------------------
 
 # Sign-off's early checks of constraints and taps on each placed level, the
@@ -214,7 +229,7 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
     equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
-    mutant-13-proof
+    mutant-13-proof powerup-proof powerup-proof-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
