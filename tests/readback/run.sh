@@ -106,11 +106,11 @@ for corner in $corners; do
 
     block_log=$tables/block.log
     if [ "$block_timer" = layout ]; then
-        SIDE=block DATABASE=$database CAL_VIEWS=$cal_views SPEF=$spef \
+        SIDE=block LIB_DIR=$lib_dir DATABASE=$database CAL_VIEWS=$cal_views SPEF=$spef \
             PORT_TABLE=$tables/block.tsv STAGE=tests/readback/timing.tcl \
             "${layout_tool[@]}" flow/lib/stage.tcl < /dev/null > "$block_log" 2>&1
     else
-        SIDE=block NETLIST=$database CAL_VIEWS=$cal_views SPEF=$spef \
+        SIDE=block LIB_DIR=$lib_dir NETLIST=$database CAL_VIEWS=$cal_views SPEF=$spef \
             PORT_TABLE=$tables/block.tsv STAGE=tests/readback/timing.tcl \
             sta -no_init -exit flow/lib/stage.tcl < /dev/null > "$block_log" 2>&1
     fi

@@ -76,27 +76,65 @@ report_worst_slack -min -digits 4
 
 # Arrival at each output and required time at each input, by launching clock
 # edge, as min:max in ns. A port that the mode holds constant shows its value.
-set ports {}
+set rows   [dict create]
+set inputs {}
 foreach object [get_ports *] {
-    if {[get_property $object direction] in {input output}} {
-        lappend ports [get_full_name $object]
+    set port      [get_full_name $object]
+    set direction [get_property $object direction]
+    if {$direction ni {input output}} {
+        continue
+    }
+    set constant [sta::pin_sim_logic_value [sta::find_pin $port]]
+    if {$port in {clk pclk}} {
+        dict set rows $port [list $direction clock ""]
+    } elseif {$constant ne "X"} {
+        dict set rows $port [list $direction constant $constant]
+    } elseif {$direction eq "output"} {
+        with_output_to_variable text [list report_arrival -digits 4 $object]
+        dict set rows $port [list $direction arrival $text]
+    } else {
+        lappend inputs $port
     }
 }
-set file [open $table w]
-foreach port [lsort -dictionary $ports] {
-    set object    [get_ports $port]
-    set direction [get_property $object direction]
-    set constant  [sta::pin_sim_logic_value [sta::find_pin $port]]
-    if {$port in {clk pclk}} {
-        set kind clock
-        set text ""
-    } elseif {$constant ne "X"} {
-        set kind constant
-        set text $constant
-    } else {
-        set kind [expr {$direction eq "input" ? "required" : "arrival"}]
-        with_output_to_variable text [list report_$kind -digits 4 $object]
+
+# A Liberty arc of one input cannot carry the slews of the other inputs,
+# although the late slew of a gate that they share (the APB address decode,
+# for one) is the worst of its inputs'. The timing model takes the arcs of
+# each input with every other input at the slew limit of its table, so the
+# block's inputs are timed so too, one at a time, and its outputs before,
+# with all inputs at 0. The limits are read from the Liberty under test.
+if {$side eq "block"} {
+    set liberty_file [open $::env(LIB_DIR)/orc_top_$corner.lib]
+    set liberty      [read $liberty_file]
+    close $liberty_file
+    set pin_pattern  {pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{\s*direction\s*:\s*input\s*;[^\}]*?max_transition\s*:\s*([0-9.]+)\s*;}
+    set slew_limits  [dict create]
+    foreach {match pin limit} [regexp -all -inline $pin_pattern $liberty] {
+        dict set slew_limits $pin $limit
     }
+    foreach port $inputs {
+        if {![dict exists $slew_limits $port]} {
+            error "readback: no max_transition of input $port in the Liberty"
+        }
+        set_input_transition -max [dict get $slew_limits $port] [get_ports $port]
+    }
+    puts "readback: [llength $inputs] inputs timed with the others at their slew limit"
+}
+foreach port $inputs {
+    set object [get_ports $port]
+    if {$side eq "block"} {
+        set_input_transition -max 0 $object
+    }
+    with_output_to_variable text [list report_required -digits 4 $object]
+    if {$side eq "block"} {
+        set_input_transition -max [dict get $slew_limits $port] $object
+    }
+    dict set rows $port [list input required $text]
+}
+
+set file [open $table w]
+foreach port [lsort -dictionary [dict keys $rows]] {
+    lassign [dict get $rows $port] direction kind text
     puts $file [join [list $port $direction $kind [string map {"\n" " | "} [string trim $text]]] "\t"]
 }
 close $file
