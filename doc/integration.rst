@@ -236,7 +236,7 @@ All         every port                                      both    10 ns    10 
 Paths from rst_n and presetn, and between clk and pclk, are bounded to one core period (8.695 ns)
 and are not checked for hold.
 
-The chip's timing of the block's Liberty view must keep three points in mind.
+The chip's timing of the block's Liberty view must keep four points in mind.
 
 * The view's clock-to-output delays are nominal, while its setup and hold figures include the
   block's on-chip variation. The chip applies the same derates, 0.95 early and 1.05 late, to the
@@ -249,6 +249,11 @@ The chip's timing of the block's Liberty view must keep three points in mind.
   which the view does not. On the paths from pmu_cal_iso and pmu_cal_rst_n and to scan_out[15:12]
   the view reads up to 41 ps less delay at the slow corner than the block's sign-off, so these
   ports keep that much margin at the chip.
+* The view takes the setup arcs of each input with the late slew of every other input at its
+  limit, the view's max_transition (about 2.5 ns), because a Liberty arc cannot carry the slews
+  of other pins that meet it in one gate. Where the chip drives those inputs faster, the view asks
+  more setup than the block needs, by up to 11.2 ps on paddr[10] to paddr[15] at pclk at the slow
+  and typical corners. This errs on the safe side and needs no correction.
 
 
 =============================

@@ -136,8 +136,14 @@ Open:
   runs in a copy of the RTL. It is a change of function, which the Release 1.2 order excludes, so
   it waits for an order of its own, as an RTL change or as the first metal-only change (one spare
   AND of a NAND2 and an inverter).
-- The read-back of the top's Liberty misses its 10 ps limit on the setup arcs of paddr[10] to
-  paddr[15] at the slow and typical corners, by 0.4 to 1.2 ps. The cause was not looked into.
+- The read-back of the top's Liberty missed its 10 ps limit in run route-19 on the setup arcs of
+  paddr[10] to paddr[15] at the slow and typical corners, by 0.4 to 1.2 ps. The timing model takes
+  the arcs of each input with the late slew of every other input at its limit (about 2.5 ns), and
+  in the APB address decode, where several address bits and penable meet in one gate, that slew
+  costs up to 11.2 ps of setup. The check timed the routed top with all inputs at 0. It now times
+  each input at the model's point, and on run route-19's layout every input arc agrees within
+  0.1 ps and all three corners pass (largest difference 4.9 ps, scan_out[10] at slow). It has not
+  yet run inside `make signoff`.
 - The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the order
   expected, because the top's groups follow its rows and the top has more cell area per group.
 - The top's function cells are a single draw: the runs of this release put them between 35,552 and
@@ -179,7 +185,7 @@ seen to fail on the bad input in the last column.
 | Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, Liberty arcs through pmu_cal_iso, merged GDS holding the partition's, chains against the reports | a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied, an IR input left from an earlier run |
-| Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin |
+| Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin, a Liberty without one input's slew limit |
 
 ## Known weaknesses of the tests
 
@@ -237,6 +243,8 @@ seen to fail on the bad input in the last column.
   layout. A metal-only change has not been made, so the worked example of the specification's
   section 9.8 is checked only by the network figures of the floorplan check.
 - The read-back compares one load and slew point a port arc, in func_cal, and not the clock arcs.
+  An input is compared with every other input at its slew limit, where the model is made, so the
+  model's margin against faster inputs (up to 11.2 ps, integration notes, section 8) is not judged.
 
 ## Building and testing
 
