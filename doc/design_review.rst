@@ -209,7 +209,8 @@ P8    A gate enable mutant    low       A mutant that holds a gate open, whose  
 
 Release 1.2 adds spare cells to both levels and makes the revision field programmable in metal
 (specification, sections 9.7, 9.8 and 12). The hazards of these changes are listed below with the
-check or run that covers each.
+check or run that covers each. Row C9 is the power-up hazard that sign-off's gate-level runs found
+in this release's first sign-off run, and the RTL change that removes it.
 
 ====  ======================  ========  ======================================  ====================================  ============================
 No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
@@ -275,4 +276,15 @@ C8    A revision step fails   medium    Stepping REVISION to 0x02 makes ID      
                                                                                 released sources and the locked       12.4)
                                                                                 bench stay as they are
                                                                                 (specification, section 12.5).
+C9    A partition start       high      In a simulation from random start       The write-back valid is ANDed with    the power-up proof, which
+      value leaks through               states the partition reset              cal_rst_n at the top (specification,  also fails on a flag cleared
+      the open clamps                   synchronizer can start low. The         section 7.2). The clear holds the     to 1; 240 RTL runs from
+                                        partition's clear then never acts, and  flag at 0 in the hardware, so the     random starts (seeds 1 to
+                                        its write-back valid keeps its start    gate changes no value there           24, every bench run); sign-
+                                        value until the first partition clock   (``make powerup-proof``).             off's gate-level runs of the
+                                        edge, one cycle after the clamps open.                                        release
+                                        Run route-19 failed 4 of 20 gate-level
+                                        runs so, and the RTL of every release
+                                        fails the apb run from random start
+                                        seed 6.
 ====  ======================  ========  ======================================  ====================================  ============================

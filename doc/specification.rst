@@ -633,6 +633,19 @@ The rules below hold for all signals that cross the boundary.
 * The clamps and holds are kept from optimization and stand in the band along the partition's north
   edge. pass and the hold enable reach them through buffer trees.
 
+The write-back valid that the compare unit and the fit-fail count read is the clamped valid ANDed
+with the partition reset, cal_rst_n. While cal_rst_n is low, the partition's asynchronous clear holds
+its valid flag at 0, so in the hardware the gate never changes a value, and ``make powerup-proof``
+proves so (section 11.1). A simulator applies an asynchronous clear only on its falling edge: when
+the partition reset synchronizer starts low, the partition's flops keep their start values until the
+partition's first clock edge, which comes one cycle after the clamps open. Without the gate, a start
+value of 1 on the flag was taken as a threshold write (the gate was added for Release 1.2, after
+sign-off's gate-level runs from random start states failed on it). The other clamped outputs of
+that cycle load no register: the partition's read data and acknowledge count only for an access
+that cal_ready admits, and the clear status and HIST_FRAMES reach only the read data of a register
+read made in that very cycle, which would show the start value in such a simulation (this is read
+in the RTL, not proved).
+
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
 refit, the refit is marked aborted in an always-on status bit. A write-back is a single cycle
@@ -1267,6 +1280,11 @@ reset simulation (``tests/reset4``)       A four-state run in which no control o
 ``scripts/check_floorplan.py``            Utilization, keep-outs, pin sides, macro orientations,
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
+power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2
+                                          is its Release 1.1 text, and a proof on the whole top's
+                                          RTL, with free registers and every asynchronous clear
+                                          acting at its level, that cal_rst_n = 0 implies a clamped
+                                          write-back valid of 0.
 ========================================  ==========================================================
 
 11.2 Bench figures
