@@ -58,3 +58,6 @@ route-18,fd4ad27,orc_top,eco,0.351,0.000,0.114,,not checked,655419,36778,spare g
 route-19,fd4ad27,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,make signoff --record; SIGNOFF PASS; 12.46 mW
 route-19,fd4ad27,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,gatesim 16 of 20 (random starts; also on the RTL of 1.0 and 1.1); 35805 function cells; 32.91 mW
 route-19,b5ccb73,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,clean-clone make signoff; layouts identical; SIGNOFF OPEN (gatesim pending); read-back misses paddr[10:15] by up to 1.2 ps
+route-20,3201483,orc_top,eco,0.171,0.000,0.108,,not checked,655198,36903,write-back gate; sign-off slack and power of the first ECO; 33.01 mW with the partition; 35930 function cells
+route-20,fa63b24,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,make signoff --record; SIGNOFF PASS; layout of route-19; 12.46 mW
+route-20,fa63b24,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,make signoff --record; SIGNOFF PASS; 151 clock leaves back to buf_2 in the ECO; gatesim 20 of 20; 35939 function cells; 32.90 mW

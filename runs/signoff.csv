@@ -27,17 +27,17 @@ orc_top,bench_iso_end_ns,1.08963e+06
 orc_top,bench_iso_start_ns,947164
 orc_top,bench_move_latency_cycles,10
 orc_top,bench_refit_cycles,41021
-orc_top,cell_area_um2,655419
+orc_top,cell_area_um2,654443
 orc_top,core_area_um2,2.587e+06
 orc_top,die_area_um2,4.1998e+06
-orc_top,excepted_endpoints,4868
+orc_top,excepted_endpoints,5072
 orc_top,exceptions,9
 orc_top,fit_cycles_per_site,40.0596
-orc_top,hold_slack_ns,0.113658
+orc_top,hold_slack_ns,0.107803
 orc_top,max_delays_ns,48.695
 orc_top,period_ns,8.695
-orc_top,power_mw,32.9113
-orc_top,setup_slack_ns,0.221936
-orc_top,synth_cells,24621
-orc_top,timed_endpoints,55261
-orc_top,wire_length_um,2.34997e+06
+orc_top,power_mw,32.8988
+orc_top,setup_slack_ns,0.188865
+orc_top,synth_cells,24599
+orc_top,timed_endpoints,55269
+orc_top,wire_length_um,2.3925e+06
