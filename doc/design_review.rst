@@ -263,7 +263,7 @@ C6    Revision bits are       high      ID is a constant that synthesis merges  
                                         move, and the revision cannot change    synthesis and layout (specification,  netlists
                                         without new base layers.                section 12.2).
 C7    The spares move         high      The 957 spare and tie cells and the 16  Function cells are counted without    the kept figures of the
-      timing, power and                 revision ties take the 35,221 placed    the spares and the revision ties,     sign-off run route-19:
+      timing, power and                 revision ties take the 35,221 placed    the spares and the revision ties,     sign-off run route-20:
       cells                             cells of Release 1.1 past 36,000. New   with the reason (specification,       setup, hold, power, function
                                         cells can shift the function            section 10.5). The group boxes are    cells and placed cells
                                         placement, whose count moved by up to   reserved at the floorplan, so

@@ -1000,7 +1000,7 @@ Partition  channel of u_hist2 and  853.44 to 1,648.32    653.94 to 695.52      1
 
 The totals of each level are given below. They follow from the mix and the cell sizes of the kit's
 LEF, and the share of the level's standard-cell area and the largest distance as placed are those
-of the final layout of run route-19. The spares of both levels, 17,451 um2, add about 0.4 points to
+of the final layouts of run route-20 (run route-19's gave the same). The spares of both levels, 17,451 um2, add about 0.4 points to
 the flat utilization of section 9.6.
 
 ============================================  ==============  ==============
@@ -1328,7 +1328,8 @@ that commit gives 24,798 cells at the top, built at high effort, and 8,457 in th
 field's tie cells (section 12.2). Synthesized afresh, that small change drew the whole top anew,
 25,096 cells with 202 more in the planner, which it does not touch. The top is therefore built
 like the synthesis of Release 1.1, whose operators it keeps where they are the same, and has
-24,630 cells. The partition's netlist is unchanged. The table below keeps the counts of commit
+24,630 cells, and 24,608 with the write-back gate of section 7.2. The partition's netlist is
+unchanged. The table below keeps the counts of commit
 b65a24f, on which the planned size rests.
 
 Both levels were synthesized at the slow corner with every register kept as written, as the
