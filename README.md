@@ -11,20 +11,22 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Release 1.1 (commit eb051f0) is the latest declared release.** The work of Release 1.2, spare
-cells in the base layers of both levels and a revision field that a metal change can step, has
-landed, but Release 1.2 is not declared, because the top is not signed off. Run route-19 (`make
-signoff SIGNOFF_FLAGS=--record` on commit fd4ad27, `runs/route-19.rst`) gave SIGNOFF PASS for the
-partition `orc_cal` with 28 checks. The top `orc_top` passed 29 of its 30 checks and stays open on
-the gate-level runs of the bench from random start states (16 of 20), which `signoff/pending`
-lists. That failure is in the RTL too, and in the RTL of Releases 1.0 and 1.1: from a random start
-the partition's write-back valid flag keeps its start value until the partition's clock first runs,
-one cycle after the clamps open, and the compare unit takes it as a threshold write. Releases 1.0
-and 1.1 passed the sign-off command's three random starts by the chance of their draws. The fix,
-the write-back's valid gated by the partition reset at the top, is a change of function, which
-the Release 1.2 order excludes (section "What is closed and what is open"). `make signoff` on a
-clean clone of commit b5ccb73 rebuilt both levels with identical layouts and gave the same
-verdicts (`runs/route-19.rst`).
+**Release 1.1 (commit eb051f0) is the latest declared release.** Release 1.2 adds spare cells to
+the base layers of both levels and a revision field that a metal change can step, and gates the
+partition's write-back valid with the partition reset. Both levels are signed off: run route-20
+(`make signoff SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) gave SIGNOFF PASS
+for the partition `orc_cal` with 28 checks and for the top `orc_top` with 30, in every mode and
+corner, and every project check passed. Release 1.2 is declared once `make release` on a clean
+clone of its commit has passed; that run is open.
+
+The gate is an RTL change after the freeze. Sign-off's gate-level runs start from random states,
+and a simulator applies an asynchronous clear only on its falling edge. When the partition's reset
+synchronizer started low, the partition's valid flag kept its start value until the partition's
+first clock edge, one cycle after the clamps open, and the compare unit took it as a threshold
+write: run route-19 failed 4 of its 20 gate-level runs so, and the RTL of Releases 1.0, 1.1 and 1.2
+fails the apb run from random start seed 6 without the gate. In the hardware the clear holds the
+flag at 0 while the partition reset is low, so the gate changes no value there, which `make
+powerup-proof` proves on the whole top (specification, section 7.2).
 
 ## What changed from Release 1.1, and why
 
@@ -43,11 +45,14 @@ so every later fix would have needed new base layers. The changes are listed bel
 | The partition's setup repairs on routed wires rebuild no logic | `tools/pnr_hooks.tcl` | a rebuilt gate was legalized across an SRAM pair (run route-8) |
 | Spare maps in the flow and the hand-off; spare checks in the floorplan, scan-shift and IDDQ checks | `scripts/check_floorplan.py`, `tests/scan`, `tests/iddq`, `scripts/handoff.py` | the spares are judged at both levels |
 | Layout threads pinned at 8 | `Makefile` | the router's results repeat at one thread count |
+| The partition's write-back valid ANDed with the partition reset at the top | `rtl/orc_top.sv`, specification section 7.2 | the top took a partition start value as a threshold write in gate-level runs from random starts (run route-19); no value changes in the hardware (`make powerup-proof`) |
+| Clock leaves back to buf_2 in the top's ECO where the routed slew allows | `flow/orc_top/eco.tcl` | 151 leaves sized up on the placement's estimate need no buf_4 on routed wires; power 33.01 to 32.90 mW (run route-20) |
+| The read-back times each input with the other inputs at their slew limit | `tests/readback/timing.tcl` | the timing model is made so; timed with all inputs at 0, the address decode's shared gates read up to 11.2 ps apart (run route-19) |
 
 ## Targets and results
 
-Every figure below comes from run route-19 (`runs/route-19.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_FLAGS=--record` on commit fd4ad27, whose RTL, constraints and flow are those of the
+Every figure below comes from run route-20 (`runs/route-20.rst`, `runs/runs.csv`): `make signoff
+SIGNOFF_FLAGS=--record` on commit fa63b24, whose RTL, constraints and flow are those of the
 commit that lands. The bench, coverage and mutation figures are the sign-off command's from the
 same run. IR figures of the project's script are estimates at the typical corner. Release 1.1's
 figure is given where it changed.
@@ -55,35 +60,37 @@ figure is given where it changed.
 | Target | Bound | Measured | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
 | Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same | `signoff run signoff/orc_cal.toml` | met |
-| Whole sign-off, orc_top | SIGNOFF PASS | 29 of 30 checks pass; gatesim 16 of 20 from random starts | SIGNOFF PASS | `signoff run signoff/orc_top.toml` | open |
+| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; gatesim 20 of 20 from random starts | same | `signoff run signoff/orc_top.toml` | met |
 | Spare groups, mix and reach | specification section 9.7 | 29 and 13 groups, each mix as specified; largest distance 271.3 um top, 287.6 um partition | none | `make check-floorplan`, `check-spares-final` | met |
 | Spare cells and area | about 2 to 3% of each level | 957 cells, 12,049 um2 (1.84%) top; 429 cells, 5,401 um2 (2.58%) partition | none | floorplan check | 1.84% at the top |
-| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.91 mW (top 20.45, partition 12.46) | 32.35 | sign-off `power` | met |
-| orc_top function cells (placed, less spares and revision ties) | at most 36,000 | 35,805 | 35,221 | sign-off `placement`, floorplan check | met |
-| orc_top cells as placed, spares included | recorded | 36,778 | 35,221 | sign-off `placement` | recorded |
-| Setup, every mode and corner | at least +0.10 ns | +0.222 ns top (capture; +0.351 in func_cal), +0.611 ns partition | +0.228, +0.631 | sign-off `slack` | met |
-| Hold, every mode and corner | at least 0 | +0.114 ns top, +0.129 ns partition | +0.110, +0.105 | sign-off `slack` | met |
-| Flat timing of both levels, both SPEFs | slack at least 0 | +0.219 ns setup (capture), +0.114 ns hold | +0.258, +0.110 | `make flat-timing` | met |
-| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 12 ps at the top and 10 ps in the partition, on all 80 ends | 0.4 and 9 ps | `make correlation` | met |
-| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.412%, VDD 0.359%, VDD_CAL 0.132%; partition 0.033% | VSS 0.422%, VDD 0.397%, VDD_CAL 0.129%; 0.034% | sign-off `ir` | met |
-| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.514% top and 0.560% summed, VDD 0.447%, VDD_CAL 0.224% summed; partition 0.058% | 0.528, 0.574, 0.495, 0.222; 0.060 | `make ir-scaled` | met, estimate |
-| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.463%, VDD 0.444%, VDD_CAL unpowered | 0.476, 0.492 | `make ir-iso` | met, estimate |
+| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.90 mW (top 20.44, partition 12.46) | 32.35 | sign-off `power` | met |
+| orc_top function cells (placed, less spares and revision ties) | at most 36,000 | 35,939 | 35,221 | sign-off `placement`, floorplan check | met |
+| orc_top cells as placed, spares included | recorded | 36,912 | 35,221 | sign-off `placement` | recorded |
+| Setup, every mode and corner | at least +0.10 ns | +0.189 ns top (func_cal, func_iso and capture), +0.611 ns partition | +0.228, +0.631 | sign-off `slack` | met |
+| Hold, every mode and corner | at least 0 | +0.108 ns top, +0.129 ns partition | +0.110, +0.105 | sign-off `slack` | met |
+| Flat timing of both levels, both SPEFs | slack at least 0 | +0.189 ns setup, +0.108 ns hold | +0.258, +0.110 | `make flat-timing` | met |
+| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 11 ps at the top and 10 ps in the partition, on all 80 ends | 0.4 and 9 ps | `make correlation` | met |
+| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.422%, VDD 0.367%, VDD_CAL 0.132%; partition 0.033% | VSS 0.422%, VDD 0.397%, VDD_CAL 0.129%; 0.034% | sign-off `ir` | met |
+| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.528% top and 0.573% summed, VDD 0.458%, VDD_CAL 0.224% summed; partition 0.058% | 0.528, 0.574, 0.495, 0.222; 0.060 | `make ir-scaled` | met, estimate |
+| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.476%, VDD 0.455%, VDD_CAL unpowered | 0.476, 0.492 | `make ir-iso` | met, estimate |
 | Revision field | sixteen tie cells feeding the read logic | 16 of 16 in the synthesized and final netlists; REVISION 0x01 | a constant | `make check-revision` | met |
-| Changed modules against the 1.1 RTL | proved | orc_apb_bridge proved with orc_revision inside it | | `make equiv-release-1.1` | met |
-| Changed modules against the 1.0 RTL | proved | 14 of 18 modules proved, the four SRAM wrappers open with their reason | 13 of 17 | `make equiv-release` | met, 4 open on purpose |
+| Changed modules against the 1.1 RTL | proved | orc_apb_bridge proved with orc_revision inside it; orc_top open with its reason, the write-back gate, which `make powerup-proof` proves harmless in the hardware | | `make equiv-release-1.1`, `make powerup-proof` | met, 1 open on purpose |
+| Changed modules against the 1.0 RTL | proved | 13 of 18 modules proved; the four SRAM wrappers and orc_top open with their reasons | 13 of 17 | `make equiv-release` | met, 5 open on purpose |
 | DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna violations | same | sign-off `drc`, `lvs`, `antenna` | met |
 | Frame period | <= 2,048 cycles | 2,048 | same | bench, workload run | met |
 | Move latency, last row | <= 12 cycles | 10 | same | bench, workload and latency runs | met |
 | Fit cycles per site and lane | <= 44 | 40.06 (refit_cycles 41,021, FIT_LANES 1) | same | bench, workload run | met |
 | Outline | rectangle 1.5:1, long edge west; 4,158,000 to 4,242,000 um2 | 1673.28 x 2509.92 um, 4,199,799 um2 | same | sign-off `goals` | met |
-| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 23,811 / 8,163, buffers and ties aside | 23,929 / 8,163 | sign-off `size` | met |
+| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 23,708 / 8,163, buffers and ties aside | 23,929 / 8,163 | sign-off `size` | met |
 | Clamps, holds, reset and clock of the partition | as the UPF and specification, section 7.2 | 74 outputs clamped, 121 inputs held | same | `make check-clamps` | met |
 | Isolation simulation on the final netlist | no unknown past a clamp | pass, 74 probes, 12 always-on chains shifted with the rail down | same | `make iso-sim` | met |
 | IDDQ states on the final netlist | no unknown always-on net or spare input | pass with VDD_CAL up (both levels' nets and spares judged) and down | top only | `make iddq-sim` | met |
 | Scan shift through every chain | 16 chains, only the spare map's flops off them | 16 of 16; 58 and 26 spare flops off the chains | 16 of 16 | `make scan-sim` | met |
 | Control outputs known after reset | no unknown | pass on RTL and final netlists | same | `make reset-sim` | met |
-| Hand-off views read back | within 10 ps a port | fast passes; slow and typical miss on paddr[10] to paddr[15] setup by 0.4 to 1.2 ps | pass | `make readback` | open |
+| Hand-off views read back | within 10 ps a port | pass at every corner, worst 8.7 ps (scan_out[15] at slow) | pass | `make readback` | met |
 | Testbench on RTL | ten runs pass | 10 of 10, every figure equal to 1.1's | same | sign-off `bench` | met |
+| Testbench from random start states | every run passes | gate level: 20 of 20 at the top (sign-off `gatesim`); RTL: 240 of 240 (seeds 1 to 24, every run) | gate level passed by chance; RTL failed seed 6 | sign-off `gatesim`, `runs/route-20.rst` | met |
+| Write-back gate changes no value in the hardware | proved | proved on the whole top, partition included, with free registers and clears at their level | none | `make powerup-proof` | met |
 | Coverage, orc_top / orc_cal | 90% of lines and branches | 99.6% and 98.8% / 99.6% and 98.6% | same | sign-off `coverage` | met |
 | Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | same | sign-off `mutants` | met |
 | Mutants, orc_cal | 85% of all, 70% in control | 30 of 30 (100%), 19 of 20 (95%) | same | sign-off `mutants` | met |
@@ -96,14 +103,14 @@ route-12), and the rest leakage only.
 | Group | orc_top 1.1 | orc_top 1.2 | orc_cal 1.1 | orc_cal 1.2 |
 |---|---|---|---|---|
 | Registers, clock pin | 5.38 | 5.39 | 3.31 | 3.31 |
-| Registers, data | 4.00 | 3.98 | 0.96 | 0.97 |
+| Registers, data | 4.00 | 4.01 | 0.96 | 0.97 |
 | Clock tree buffers | 3.30 | 3.47 | 1.65 | 1.91 |
 | Clock gates | 0.20 | 0.25 | 0.10 | 0.12 |
-| Setup repair | 0.72 | 1.00 | 0.20 | 0.18 |
-| Design, hold repair and port buffers | 1.32 | 1.29 | 0.61 | 0.63 |
-| Other logic | 3.00 | 2.82 | 1.17 | 1.19 |
+| Setup repair | 0.72 | 1.05 | 0.20 | 0.18 |
+| Design, hold repair and port buffers | 1.32 | 1.26 | 0.61 | 0.63 |
+| Other logic | 3.00 | 2.76 | 1.17 | 1.19 |
 | SRAMs | 2.26 | 2.25 | 4.16 | 4.16 |
-| Total | 20.19 | 20.45 | 12.16 | 12.46 |
+| Total | 20.19 | 20.44 | 12.16 | 12.46 |
 
 The IR figures of `make ir-scaled` and `make ir-iso` give each instance the power of the sign-off
 power run over the workload's sustained frames, and the partition's instance at the top the
@@ -115,40 +122,28 @@ section 9).
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model, the RTL (Release 1.1 changed it for power
-after the freeze of b65a24f, and the revision field of Release 1.2 changes no function), the
-testbench (locked), constraints by mode, UPF, synthesis and equivalence, floorplan, scan, clock
-trees, routing, ECO and GDS of both levels, the spare groups of both levels with their map and
-checks, the revision field and its netlist check, the specification of metal-only changes (section
-12), the whole sign-off of the partition, the power and cell targets, IR of both power states,
-IDDQ states of both levels, the hand-off folder with the spare maps, and mutant 13 of Release 1.1's
-draw (14 in this one), which `make mutant-13-proof` proves unobservable at one fit lane.
+after the freeze of b65a24f; Release 1.2 adds the revision field, which changes no function, and the
+write-back gate, which changes no value in the hardware), the testbench (locked), constraints by
+mode, UPF, synthesis and equivalence, floorplan, scan, clock trees, routing, ECO and GDS of both
+levels, the spare groups of both levels with their map and checks, the revision field and its
+netlist check, the specification of metal-only changes (section 12), the whole sign-off of both
+levels, the gate-level runs from random start states, the power and cell targets, IR of both power
+states, IDDQ states of both levels, the hand-off folder with the spare maps and its read-back, and
+mutant 13 of Release 1.1's draw (14 in this one), which `make mutant-13-proof` proves unobservable
+at one fit lane.
 
 Open:
 
-- The top's gate-level runs from random start states (`signoff/pending`, `runs/route-19.rst`).
-  From a random start the partition's reset synchronizer output can start low and never fall, and
-  the simulator applies an asynchronous reset only on its falling edge. The partition's clock is
-  gated off until the partition is up, so `u_cal.wb_valid` keeps its start value until `pass`
-  rises, one cycle after the clamps open, and the compare writes the random `wb_threshold` to
-  `wb_site`. Silicon applies the reset on its level, so the flag is 0 there. The RTL of Releases
-  1.0, 1.1 and 1.2 fails the apb run from random start seed 6 this way. Gating the write-back's
-  valid with the partition reset at u_cmp (`wb_valid & cal_rst_n`) passed 240 of 240 random-start
-  runs in a copy of the RTL. It is a change of function, which the Release 1.2 order excludes, so
-  it waits for an order of its own, as an RTL change or as the first metal-only change (one spare
-  AND of a NAND2 and an inverter).
-- The read-back of the top's Liberty missed its 10 ps limit in run route-19 on the setup arcs of
-  paddr[10] to paddr[15] at the slow and typical corners, by 0.4 to 1.2 ps. The timing model takes
-  the arcs of each input with the late slew of every other input at its limit (about 2.5 ns), and
-  in the APB address decode, where several address bits and penable meet in one gate, that slew
-  costs up to 11.2 ps of setup. The check timed the routed top with all inputs at 0. It now times
-  each input at the model's point, and on run route-19's layout every input arc agrees within
-  0.1 ps and all three corners pass (largest difference 4.9 ps, scan_out[10] at slow). It has not
-  yet run inside `make signoff`.
+- The clean-clone `make release` of Release 1.2 has not run yet, so Release 1.2 is not declared.
 - The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the order
   expected, because the top's groups follow its rows and the top has more cell area per group.
-- The top's function cells are a single draw: the runs of this release put them between 35,552 and
-  36,885 for changes that touch no function cell, and run route-19 has 195 to spare. Power has 0.09
-  mW to spare.
+- Margins are small and come from one layout draw. The top's function cells have 61 to spare
+  (35,939 against 36,000); the runs of this release put them between 35,552 and 36,885 for changes
+  that touch no function cell. Power has 0.10 mW to spare (32.90 against 33.0 mW); the first ECO of
+  run route-20's draw read 33.01 mW, and the clock leaf sizing of the ECO took it under the bound.
+- The write-back gate is an RTL change after the freeze, made for the release order's sign-off bar.
+  The equivalence jobs against Releases 1.0 and 1.1 box the partition, so they find the gate and
+  list orc_top open with that reason; `make powerup-proof` closes it by a proof on the whole top.
 - The SRAM wrappers change behaviour on purpose since Release 1.1: their read register holds between
   reads. Their proofs against 1.0 stay open with this reason, and their parents are proved with the
   wrappers as black boxes.
@@ -157,8 +152,8 @@ Open:
   recovery and removal timing.
 - The front-end accumulators still draw about 2 mW in their data part. Holding their D pins steady
   needs about 900 more gates at the top, which the cell target does not leave room for.
-- The top's clock insertion delay is about what it was (2.04 to 2.60 ns at slow), because its tree
-  spans the die from one port (run route-19).
+- The top's clock insertion delay is about what it was (2.00 to 2.59 ns at slow), because its tree
+  spans the die from one port (run route-20).
 
 The known weaknesses of the tests are listed below.
 
@@ -179,9 +174,10 @@ seen to fail on the bad input in the last column.
 | Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast, and the insertion delay and skew of each clock tree with the partition's clock latency against its view | constraints with the core period 50 ps shorter (setup -0.012 ns), the partition's clock pin left open, a view without its latest clock tree path |
 | IR at 1.25 x power | `ir-scaled`, `ir-iso` | static drop on VDD, VDD_CAL and VSS of both levels with the partition on, and on VDD and VSS with it off, from the sign-off power runs | a power table with an unparsable row, one without a filler cell's row, a session with Liberty read before the powers are set |
 | Power breakdown | `power-report` | power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
-| Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables | a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
+| Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason | a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
 | Changed modules against 1.1 | `equiv-release-1.1`, `equiv-release-1.1-cases` | every RTL module changed since eb051f0 against its released text, a new module inside the changed one that holds it | the revision wrapper added to the 1.1 RTL with bit 3 on its high tie cell |
 | Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair; the Release 1.1 netlist |
+| Write-back gate | `powerup-proof`, `powerup-proof-cases` | orc_top without the gate is its Release 1.1 text; on the whole top with the partition, free registers and every asynchronous clear acting at its level, cal_rst_n = 0 gives a clamped write-back valid of 0 | the partition's valid flag cleared to 1 (a state is found); the fit-fail count fed from the ungated valid (the text check finds it) |
 | Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, Liberty arcs through pmu_cal_iso, merged GDS holding the partition's, chains against the reports | a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied, an IR input left from an earlier run |
@@ -189,8 +185,8 @@ seen to fail on the bad input in the last column.
 
 ## Known weaknesses of the tests
 
-- Survivors of the mutation check, with the sign-off draw of run route-19 (the revision wrapper
-  renumbers the draw against Release 1.1's by one from 13 on):
+- Survivors of the mutation check, with the sign-off draw of runs route-19 and route-20, which are
+  the same (the revision wrapper renumbers the draw against Release 1.1's by one from 13 on):
   - At the top, five: a lost reset of the fit scan's pending flag (9, the partition clock always
     runs an edge under reset), the first two terms of a lane's claim in orc_fit_fetch.sv line 74
     stuck at 1 (14, 13 in Release 1.1's draw), the clamp enable of a partition scan output (20, its
@@ -210,9 +206,15 @@ seen to fail on the bad input in the last column.
     equivalence tool gave no answer on the whole partition (`tools/README.rst`).
   - In the partition, one: the solve's run flag kept up at its last step (107), which only leaves an
     idle accumulator running after a refit restart, as in 1.0.
-- The bench fails from some random start states, also on the RTL (section "What is closed and what
-  is open"). Sign-off runs the gate-level bench from three random starts, and a layout draw decides
-  which start values each register gets, so Releases 1.0 and 1.1 passed by chance.
+- Sign-off runs the gate-level bench from three random starts. Before the write-back gate, Releases
+  1.0 and 1.1 passed them by the chance of their draws, and the RTL failed from random start seed 6.
+  With the gate, the RTL passed 240 runs from random starts (seeds 1 to 24, every bench run), which
+  is a sample, not a proof. The other clamped partition outputs of the cycle before the partition's
+  first clock edge load no register, which was read in the RTL, not proved (specification, section
+  7.2); a register read made in that very cycle would show a start value in such a simulation.
+- The power-up proof judges the write-back valid alone, and takes the asynchronous clears as acting
+  at their level, as the kit's Liberty describes its flops; the simulators' gate-level models act on
+  the falling edge.
 - No run reaches the saturation of LOSS_COUNT at 65,535. A site row of 64 beats writes at most 32
   loss entries, so it needs at least 131,070 core cycles of frames. A trial run with a full
   reference frame and 67 empty frames broken in their last beat reached it and passed, but took
@@ -259,7 +261,9 @@ proves the placed netlists equal to the RTL and every module changed since Relea
 1.1 equal to its released text (`make equiv-release`, `make equiv-release-1.1` and their `-cases`
 targets), checks the revision field's tie cells in the synthesized top (`make check-revision`,
 `make check-revision-cases`), checks the spare groups and their bad copies (`make spare-cases`),
-proves the Release 1.1 draw's mutant 13 harmless (`make mutant-13-proof`), and runs the sign-off
+proves the Release 1.1 draw's mutant 13 harmless (`make mutant-13-proof`), proves the write-back
+gate harmless in the hardware and its cases refuted (`make powerup-proof`, `make
+powerup-proof-cases`), and runs the sign-off
 command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, runs the whole sign-off of each level
