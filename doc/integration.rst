@@ -331,7 +331,7 @@ Release  Commit   REVISION  ID          Revision set by
 =======  =======  ========  ==========  =====================================================
 1.0      8521123  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
 1.1      eb051f0  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
-1.2      -        0x01      0x4F524301  tie cell pairs, alterable in metal (not yet declared)
+1.2      f6ff92b  0x01      0x4F524301  tie cell pairs, alterable in metal
 =======  =======  ========  ==========  =====================================================
 
 Every metal-only change made on a base gets its own row here, with the revision that it reads.

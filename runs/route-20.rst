@@ -21,7 +21,7 @@ Results
    IR, partition on   IR PASS        IR, partition off  IR PASS
    correlate: orc_cal func: largest difference 0.0095 ns, 0 of 40 ends beyond the aim of 0.020 ns
    correlate: orc_top func_cal: largest difference 0.0114 ns, 0 of 40 ends beyond the aim of 0.020 ns
-   HANDOFF DONE (407 files)
+   HANDOFF DONE (406 files and the manifest)
    READBACK slow PASS (worst +8.7 ps)   typ PASS (+7.8 ps)   fast PASS (+5.0 ps)
 
 The read-back ran with the check of commit cb91ddb, which times each input of the routed top with

@@ -61,3 +61,5 @@ route-19,b5ccb73,orc_top,sign-off,0.222,0.000,0.114,,0,655419,36778,clean-clone 
 route-20,3201483,orc_top,eco,0.171,0.000,0.108,,not checked,655198,36903,write-back gate; sign-off slack and power of the first ECO; 33.01 mW with the partition; 35930 function cells
 route-20,fa63b24,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,make signoff --record; SIGNOFF PASS; layout of route-19; 12.46 mW
 route-20,fa63b24,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,make signoff --record; SIGNOFF PASS; 151 clock leaves back to buf_2 in the ECO; gatesim 20 of 20; 35939 function cells; 32.90 mW
+release-1.2,f6ff92b,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make release; SIGNOFF PASS with the release bars; DEF identical to route-20
+release-1.2,f6ff92b,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,clean-clone make release; SIGNOFF PASS with the release bars; DEF identical to route-20; 32.90 mW

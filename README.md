@@ -11,20 +11,21 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Release 1.1 (commit eb051f0) is the latest declared release.** Release 1.2 adds spare cells to
-the base layers of both levels and a revision field that a metal change can step, and gates the
-partition's write-back valid with the partition reset. Both levels are signed off: run route-20
-(`make signoff SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) gave SIGNOFF PASS
-for the partition `orc_cal` with 28 checks and for the top `orc_top` with 30, in every mode and
-corner, and every project check passed. Release 1.2 is declared once `make release` on a clean
-clone of its commit has passed; that run is open.
+**Release 1.2 is commit f6ff92b.** It adds spare cells to the base layers of both levels and a
+revision field that a metal change can step, and gates the partition's write-back valid with the
+partition reset, over Release 1.1 (commit eb051f0). `make release` on a clean clone of f6ff92b
+rebuilt both levels and gave SIGNOFF PASS with the sign-off command's release bars at both levels,
+the partition `orc_cal` with 28 checks passed and the top `orc_top` with 30, in every mode and
+corner, and every project check, the hand-off folder and its read-back passed in 61 minutes, with
+layouts identical to those of run route-20 (`runs/release-1.2.rst`). Run route-20 (`make signoff
+SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) holds the recorded figures.
 
 The gate is an RTL change after the freeze. Sign-off's gate-level runs start from random states,
 and a simulator applies an asynchronous clear only on its falling edge. When the partition's reset
 synchronizer started low, the partition's valid flag kept its start value until the partition's
 first clock edge, one cycle after the clamps open, and the compare unit took it as a threshold
-write: run route-19 failed 4 of its 20 gate-level runs so, and the RTL of Releases 1.0, 1.1 and 1.2
-fails the apb run from random start seed 6 without the gate. In the hardware the clear holds the
+write: run route-19 failed 4 of its 20 gate-level runs so, and the RTL of Releases 1.0 and 1.1, and
+of this release without the gate, fails the apb run from random start seed 6. In the hardware the clear holds the
 flag at 0 while the partition reset is low, so the gate changes no value there, which `make
 powerup-proof` proves on the whole top (specification, section 7.2).
 
@@ -127,14 +128,13 @@ write-back gate, which changes no value in the hardware), the testbench (locked)
 mode, UPF, synthesis and equivalence, floorplan, scan, clock trees, routing, ECO and GDS of both
 levels, the spare groups of both levels with their map and checks, the revision field and its
 netlist check, the specification of metal-only changes (section 12), the whole sign-off of both
-levels, the gate-level runs from random start states, the power and cell targets, IR of both power
+levels and the clean-clone release run, the gate-level runs from random start states, the power and cell targets, IR of both power
 states, IDDQ states of both levels, the hand-off folder with the spare maps and its read-back, and
 mutant 13 of Release 1.1's draw (14 in this one), which `make mutant-13-proof` proves unobservable
 at one fit lane.
 
 Open:
 
-- The clean-clone `make release` of Release 1.2 has not run yet, so Release 1.2 is not declared.
 - The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the order
   expected, because the top's groups follow its rows and the top has more cell area per group.
 - Margins are small and come from one layout draw. The top's function cells have 61 to spare
