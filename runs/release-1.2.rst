@@ -56,4 +56,5 @@ What was not run
 
 * The lock check has nothing to compare on a clone outside the project's working folder and
   reports N/A there. ``signoff lock`` passed on the working tree (90 locked files).
-* CI (``make ci``) ran on its own clean clone of f6ff92b after this run; it was not part of it.
+* CI (``.ci/run``, which calls ``make ci``) ran on its own clean clone of f6ff92b after this run and
+  passed in 30 minutes; it was not part of it.

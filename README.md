@@ -18,7 +18,8 @@ rebuilt both levels and gave SIGNOFF PASS with the sign-off command's release ba
 the partition `orc_cal` with 28 checks passed and the top `orc_top` with 30, in every mode and
 corner, and every project check, the hand-off folder and its read-back passed in 61 minutes, with
 layouts identical to those of run route-20 (`runs/release-1.2.rst`). Run route-20 (`make signoff
-SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) holds the recorded figures.
+SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) holds the recorded figures. CI
+passed on a clean clone of f6ff92b in 30 minutes.
 
 The gate is an RTL change after the freeze. Sign-off's gate-level runs start from random states,
 and a simulator applies an asynchronous clear only on its falling edge. When the partition's reset
