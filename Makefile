@@ -483,3 +483,13 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# ---- Release 1.3: patched sources and bench ---------------------------------
+
+# ---- Release 1.3: proofs of the change of function --------------------------
+
+# ---- Release 1.3: base check ------------------------------------------------
+
+# ---- Release 1.3: metal change ----------------------------------------------
+
+# ---- Release 1.3: mask list -------------------------------------------------
