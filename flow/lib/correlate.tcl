@@ -12,18 +12,23 @@ if {[info exists ::env(BOTH_CORNERS)]} {
 }
 source flow/lib/libraries.tcl
 source flow/lib/parasitics.tcl
-read_db $build/eco/final.odb
+# A metal change of the level names its own final folder
+set final_dir $build/eco
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
+read_db $final_dir/final.odb
 
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $::env(MODE)
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 if {[info exists timing_corners]} {
-    read_corner_spefs $build/eco/final_%s.spef
+    read_corner_spefs $final_dir/final_%s.spef
 } else {
-    read_spef $build/eco/final_$corner.spef
+    read_spef $final_dir/final_$corner.spef
     read_constraints $sdc
-    read_spef $build/eco/final_$corner.spef
+    read_spef $final_dir/final_$corner.spef
 }
 
 # ---- Endpoints --------------------------------------------------------------

@@ -6,7 +6,12 @@
 set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/libraries.tcl
-read_db $build/eco/final.odb
+# A metal change of the level names its own final folder
+set final_dir $build/eco
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
+read_db $final_dir/final.odb
 
 set spef    $::env(SPEF)
 set reports $::env(REPORT_DIR)

@@ -5,7 +5,12 @@
 
 source flow/orc_top/setup.tcl
 source flow/lib/libraries.tcl
-read_db $build/eco/final.odb
+# A metal change of the level names its own final folder
+set final_dir $build/eco
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
+read_db $final_dir/final.odb
 
 # The chip's timing model is func_cal, which leaves pmu_cal_iso free, so the
 # arcs through the clamp enable and those of the open clamps are both in it.
