@@ -490,6 +490,24 @@ release:
 
 # ---- Release 1.3: base check ------------------------------------------------
 
+# The rebuilt Release 1.2 layouts of both levels against the digests recorded
+# in eco/. The GDS writer stamps the time of writing, so a GDS is compared
+# with its header dates set to zero. The cases must fail on a cell moved in
+# the top's DEF or GDS and on a missing DEF, and pass a GDS redated.
+R13_BASE       := $(BUILD)/r13/base
+BASE_LAYOUTS   := $(TOP)/eco/final.def $(CAL)/eco/final.def $(TOP)/eco/final.gds $(CAL)/eco/final.gds
+
+$(R13_BASE)/passed: eco/r13_base.tsv scripts/base_check.py $(BASE_LAYOUTS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/base_check.py --digests eco/r13_base.tsv --build $(BUILD) --report $(R13_BASE)/report.txt
+	@touch $@
+
+.PHONY: r13-base-check r13-base-check-cases
+r13-base-check: $(R13_BASE)/passed
+
+r13-base-check-cases: $(BASE_LAYOUTS) tests/cases/r13_base_copies.py
+	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(R13_BASE)/cases
+
 # ---- Release 1.3: metal change ----------------------------------------------
 
 # ---- Release 1.3: mask list -------------------------------------------------

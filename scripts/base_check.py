@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# base_check.py
+# Rebuilt Release 1.2 layouts against the recorded digests
+# -----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import sys
+import time
+from pathlib import Path
+
+# GDS record types whose payload is a pair of dates
+BGNLIB = 0x01
+BGNSTR = 0x05
+ENDLIB = 0x04
+
+
+class DigestError(Exception):
+    pass
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def gds_digest(path):
+    """SHA-256 of a GDS stream with the dates of its library and structure
+    headers set to zero, since the writer stamps the time of writing there."""
+    data = memoryview(Path(path).read_bytes())
+    digest = hashlib.sha256()
+    size = len(data)
+    position = 0
+    written = 0
+    ended = False
+    while position < size:
+        if position + 4 > size:
+            raise DigestError(f"{path}: record header cut off at byte {position}")
+        length = (data[position] << 8) | data[position + 1]
+        kind = data[position + 2]
+        if length < 4 or position + length > size:
+            raise DigestError(f"{path}: bad record length {length} at byte {position}")
+        if kind in (BGNLIB, BGNSTR):
+            digest.update(data[written:position + 4])
+            digest.update(bytes(length - 4))
+            written = position + length
+        position += length
+        if kind == ENDLIB:
+            ended = True
+            break
+    if not ended:
+        raise DigestError(f"{path}: no ENDLIB record")
+
+    # Only zero padding may follow the library's end
+    if any(data[position:]):
+        raise DigestError(f"{path}: data after ENDLIB")
+    digest.update(data[written:position])
+    return digest.hexdigest()
+
+
+METHODS = {"file": file_digest, "gds-undated": gds_digest}
+
+
+def read_digests(path):
+    """Rows of the digest table: (file, method, sha256)."""
+    rows = []
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != ["file", "method", "sha256"]:
+                raise DigestError(f"{path}:{number}: unexpected header {header}")
+            continue
+        if len(fields) != 3 or fields[1] not in METHODS or len(fields[2]) != 64:
+            raise DigestError(f"{path}:{number}: cannot read '{line}'")
+        rows.append(tuple(fields))
+    if not rows:
+        raise DigestError(f"{path}: no digests")
+    return rows
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Checks the rebuilt base layouts against their digests.")
+    parser.add_argument("--digests", required=True, help="table of file, method and SHA-256")
+    parser.add_argument("--build", required=True, help="build folder that the table's paths start from")
+    parser.add_argument("--report")
+    parser.add_argument("--record", action="store_true",
+                        help="print the table's rows for the build instead of checking")
+    args = parser.parse_args()
+    if not args.record and not args.report:
+        parser.error("--report is needed to check")
+    return args
+
+
+def main():
+    args = parse_arguments()
+    build = Path(args.build)
+    try:
+        rows = read_digests(args.digests)
+    except (DigestError, OSError) as error:
+        sys.exit(f"base check: FAIL, {error}")
+
+    lines = []
+    failures = 0
+    start = time.monotonic()
+    for name, method, expected in rows:
+        path = build / name
+        try:
+            if not path.is_file():
+                raise DigestError(f"{path}: missing")
+            found = METHODS[method](path)
+        except (DigestError, OSError) as error:
+            lines.append(f"FAIL {name} {method}: {error}")
+            failures += 1
+            continue
+        if args.record:
+            lines.append(f"{name}\t{method}\t{found}")
+        elif found == expected:
+            lines.append(f"pass {name} {method} {found}")
+        else:
+            lines.append(f"FAIL {name} {method} {found}, base {expected}")
+            failures += 1
+    seconds = time.monotonic() - start
+
+    # Rows for the table, taken from a build that is known to be the base
+    if args.record:
+        print("\n".join(["file\tmethod\tsha256"] + lines))
+        sys.exit(1 if failures else 0)
+
+    verdict = "FAIL" if failures else "PASS"
+    summary = (f"base check: {verdict}, {len(rows) - failures} of {len(rows)} digests "
+               f"equal the base's ({seconds:.1f} s)")
+    report = Path(args.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text(f"build folder  {build}\ndigests       {args.digests}\n\n" + "\n".join(lines) + f"\n{summary}\n")
+    print("\n".join(lines))
+    print(summary)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
