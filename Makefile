@@ -511,3 +511,24 @@ r13-base-check-cases: $(BASE_LAYOUTS) tests/cases/r13_base_copies.py
 # ---- Release 1.3: metal change ----------------------------------------------
 
 # ---- Release 1.3: mask list -------------------------------------------------
+
+# The layers in which the changed top's merged GDS, partition included,
+# differs from the checked base, flattened, with the count of XOR polygons on
+# each. Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ. The cases
+# must list no layer for the base against itself, pass a copy rewired in
+# metal, and fail a copy with one cell moved and one with a TopMetal2 strap.
+R13_MASKS      := $(BUILD)/r13/masks
+R13_CHANGE_GDS := $(BUILD)/r13/change/final.gds
+KIT_LYP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(R13_MASKS)/passed: scripts/mask_list.py $(R13_BASE)/passed $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(R13_CHANGE_GDS) --lyp $(KIT_LYP) \
+	    --out $(R13_MASKS)
+	@touch $@
+
+.PHONY: r13-masks r13-masks-cases
+r13-masks: $(R13_MASKS)/passed
+
+r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/r13_base_copies.py
+	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(R13_MASKS)/cases
