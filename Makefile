@@ -499,6 +499,7 @@ BASE_LAYOUTS   := $(TOP)/eco/final.def $(CAL)/eco/final.def $(TOP)/eco/final.gds
 
 $(R13_BASE)/passed: eco/r13_base.tsv scripts/base_check.py $(BASE_LAYOUTS)
 	@mkdir -p $(@D)
+	@rm -f $@
 	$(PYTHON) scripts/base_check.py --digests eco/r13_base.tsv --build $(BUILD) --report $(R13_BASE)/report.txt
 	@touch $@
 
@@ -523,6 +524,7 @@ KIT_LYP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 $(R13_MASKS)/passed: scripts/mask_list.py $(R13_BASE)/passed $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
 	@mkdir -p $(@D)
+	@rm -f $@
 	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(R13_CHANGE_GDS) --lyp $(KIT_LYP) \
 	    --out $(R13_MASKS)
 	@touch $@

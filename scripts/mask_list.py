@@ -130,14 +130,15 @@ class Comparison:
                 regions[key] += text_marks(change_texts - base_texts, self.change.index(key), change_cell)
 
         # Instances placed on one side only
-        base_instances = Counter(self.base.instance_key(instance) for instance in base_cell.each_inst())
-        change_instances = Counter(self.change.instance_key(instance) for instance in change_cell.each_inst())
-        for side, only in ((self.base, base_instances - change_instances),
-                           (self.change, change_instances - base_instances)):
+        base_keys = [self.base.instance_key(instance) for instance in base_cell.each_inst()]
+        change_keys = [self.change.instance_key(instance) for instance in change_cell.each_inst()]
+        base_instances = Counter(base_keys)
+        change_instances = Counter(change_keys)
+        for side, keys, only in ((self.base, base_keys, base_instances - change_instances),
+                                 (self.change, change_keys, change_instances - base_instances)):
             if not only:
                 continue
-            for instance in side.cell(name).each_inst():
-                key = side.instance_key(instance)
+            for instance, key in zip(side.cell(name).each_inst(), keys):
                 if only[key] <= 0:
                     continue
                 only[key] -= 1
@@ -245,6 +246,8 @@ def main():
     lines.append(f"cells that differ: {' '.join(differing_cells) or 'none'}")
     for (in_base, master), count in sorted(comparison.moved.items()):
         lines.append(f"  {count:>7} placements of {master} in the {'base' if in_base else 'change'} only")
+    lines.append("compared: every layer's shapes, merged and flattened, and its texts; "
+                 "not compared: properties, cell names and hierarchy")
     lines.append(f"time: {seconds:.1f} s, {read_seconds:.1f} s of it reading")
     verdict = "FAIL" if failed else "PASS"
     lines.append(f"mask list: {verdict}")
