@@ -490,12 +490,14 @@ release:
 
 # ---- Release 1.3: base check ------------------------------------------------
 
-# The rebuilt Release 1.2 layouts of both levels against the digests recorded
-# in eco/. The GDS writer stamps the time of writing, so a GDS is compared
-# with its header dates set to zero. The cases must fail on a cell moved in
-# the top's DEF or GDS and on a missing DEF, and pass a GDS redated.
+# The rebuilt Release 1.2 layouts of both levels, databases, DEF and GDS,
+# against the digests recorded in eco/. The GDS writer stamps the time of
+# writing, so a GDS is compared with its header dates set to zero. The cases
+# must fail on a cell moved in the top's DEF or GDS and on a missing DEF, and
+# pass a GDS redated.
 R13_BASE       := $(BUILD)/r13/base
-BASE_LAYOUTS   := $(TOP)/eco/final.def $(CAL)/eco/final.def $(TOP)/eco/final.gds $(CAL)/eco/final.gds
+BASE_LAYOUTS   := $(TOP)/eco/final.odb $(CAL)/eco/final.odb $(TOP)/eco/final.def $(CAL)/eco/final.def \
+                  $(TOP)/eco/final.gds $(CAL)/eco/final.gds
 
 $(R13_BASE)/passed: eco/r13_base.tsv scripts/base_check.py $(BASE_LAYOUTS)
 	@mkdir -p $(@D)

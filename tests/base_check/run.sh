@@ -25,7 +25,8 @@ fail() {
 [ $# -eq 2 ] || fail "usage: tests/base_check/run.sh BUILD OUT"
 build=$(realpath "$1") || fail "no build folder $1"
 out=$2
-layouts="orc_top/eco/final.def orc_cal/eco/final.def orc_top/eco/final.gds orc_cal/eco/final.gds"
+layouts="orc_top/eco/final.odb orc_cal/eco/final.odb orc_top/eco/final.def orc_cal/eco/final.def
+         orc_top/eco/final.gds orc_cal/eco/final.gds"
 for layout in $layouts; do
     [ -f "$build/$layout" ] || fail "missing $build/$layout"
 done

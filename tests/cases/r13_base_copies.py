@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import klayout.db as db
+
 # The cell moved and how far, in database units (nm)
 MOVED_MASTER = "sg13g2_nand2_1"
 OFFSET_X = 10000
@@ -122,8 +124,6 @@ def top_of(layout, top):
 def gds_rewired(source, target, top, strap):
     """The GDS with wiring changed on Metal2, Via2 and Metal3 of the top
     cell, and with a TopMetal2 strap as well when strap is set."""
-    import klayout.db as db
-
     layout = db.Layout()
     layout.read(source)
     cell = top_of(layout, top)
