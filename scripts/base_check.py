@@ -139,7 +139,9 @@ def main():
                f"equal the base's ({seconds:.1f} s)")
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text(f"build folder  {build}\ndigests       {args.digests}\n\n" + "\n".join(lines) + f"\n{summary}\n")
+    unchecked = "not checked: netlists, parasitics, spare maps and the layouts before the ECO stage"
+    report.write_text(f"build folder  {build}\ndigests       {args.digests}\n\n" + "\n".join(lines)
+                      + f"\n{unchecked}\n{summary}\n")
     print("\n".join(lines))
     print(summary)
     sys.exit(1 if failures else 0)
