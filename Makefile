@@ -198,17 +198,18 @@ mutant-13-proof-cases:
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
-# The check shows that without the gate orc_top is its Release 1.1 text, and
-# proves that the gate changes no value in any state of the hardware, where
-# an asynchronous clear acts at its level. Its cases must fail: the
-# partition's valid flag cleared to 1 (the proof finds a state), and the
-# fit-fail count fed from the ungated valid (the text check finds it).
+# The check shows that without the gate orc_top is its Release 1.1 text. On
+# the whole top, with every asynchronous clear acting at its level, it proves
+# that cal_rst_n = 0 holds each clamped partition output at its reset value,
+# and that in function mode no register, SRAM write or port other than those
+# that run.sh lists takes a value from a clamped output while cal_rst_n is
+# low. Each case must fail the checks that follow it, and only those.
 .PHONY: powerup-proof powerup-proof-cases
 powerup-proof:
 	tests/powerup/run.sh none proved
 powerup-proof-cases:
-	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch refuted
-	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch changed
+	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch values
+	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch text
 
 # ---- Landing checks ---------------------------------------------------------
 

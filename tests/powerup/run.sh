@@ -1,37 +1,74 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
 # run.sh
-# Proof that the write-back gate of orc_top changes no value in the hardware
+# Proofs on the partition's clamped outputs while its reset is low
 # -----------------------------------------------------------------------------
 #
-# Usage: tests/powerup/run.sh PATCH|none proved|refuted|changed
+# Usage: tests/powerup/run.sh PATCH|none proved|CHECK[,CHECK...]
 #
-#   PATCH    a patch on the RTL that the check is run on, or none
-#   proved   the check must pass
-#   refuted  the text check must pass and the proof must find a state
-#   changed  the text check must find orc_top changed beyond the gate
+#   PATCH    a patch on the RTL that the checks are run on, or none
+#   proved   every check runs and must pass
+#   CHECK    only the text check and the named checks run, and exactly the
+#            named ones must fail: text, values or a clamped group below
 #
 #   OUT      output folder, default build/powerup
 #   BASE     release whose orc_top text the gate is added to, default eb051f0
-#   LIMIT    seconds for the proof, default 600
+#   LIMIT    seconds for each tool run, default 600
 #
 # orc_top gates the partition's clamped write-back valid with the partition
-# reset (wb_valid = wb_valid_clamped & cal_rst_n). The check has two parts.
+# reset (wb_valid = wb_valid_clamped & cal_rst_n). The text check takes the
+# gate out of orc_top.sv (its wire, its comment and its assign, and the
+# clamp's output renamed back to wb_valid), which must give the released
+# text exactly.
 #
-# 1. Text. Taking the gate out of orc_top.sv (its wire, its comment and its
-#    assign, and the clamp's output renamed back to wb_valid) must give the
-#    released text exactly. So the release reads wb_valid_clamped wherever
-#    this RTL reads wb_valid, and nothing else in orc_top differs.
-# 2. Proof. In every state of the whole top, partition included, and for
-#    every input, cal_rst_n = 0 implies wb_valid_clamped = 0, so that
-#    wb_valid equals wb_valid_clamped. Every register starts from a free
-#    value, and every asynchronous clear or load acts at its level, as in
-#    the hardware (async2sync). The kit's cells are read from their Liberty
-#    functions; the SRAM macros and the clock-gate cells, whose outputs then
-#    stay free, are taken out.
+# The proofs read the whole top's RTL, partition included. Kit cells are read
+# from their Liberty functions, and every asynchronous clear acts at its
+# level, as in the hardware (async2sync). A register loads only while its
+# clock gates are open, and an SRAM acts only while it is clocked with its
+# enable high. SRAM read data and the registers on pclk are free in every
+# cycle, which covers any order of the pclk and clk edges.
 #
-# Together these show that the top computes, in every state that the
-# hardware can hold, what the released top computes.
+# values  With cal_rst_n = 0, in every state and for every input, each clamped
+#         output carries the value that the partition's reset forces: 0, or
+#         for the clear status the clamps' pass signal, since the reset starts
+#         a histogram clear. For the write-back valid this shows that the gate
+#         changes no value in the hardware.
+#
+# group   One dependence proof for each group of clamped outputs in the table
+#         below. In function mode (test_mode and scan_en low), in a clk cycle
+#         in which cal_rst_n is low and was low in the cycle before, two copies
+#         of the top that differ only in the group's partition outputs, in
+#         both cycles, give the same next value to every register of both
+#         levels, the same inputs to every SRAM that acts and the same output
+#         ports. The registers and ports in the table's last column are left
+#         out of that comparison.
+#
+# cal_rst_n is released through two flops from the partition-on flag, so it
+# is low in the cycle before the partition's first clock edge and in the
+# cycle before that whenever the flag was low for the three cycles before the
+# clamps open, as in the power-up order of the integration notes. A
+# simulation whose partition flops start at random, and never see their
+# clear, shows its start values on the clamped outputs only in that cycle.
+#
+# Left out
+#
+# - The scan outputs drive the scan_out[15:12] ports through their clamps,
+#   and their proof shows that they reach nothing else. The tester reads these
+#   ports only in shift. Their values are not proved, because the RTL ties
+#   the partition's scan outputs low and its chains are stitched after
+#   synthesis.
+# - The clear status and HIST_FRAMES are taken into the response read data
+#   (u_apb.u_core.xfer_rdata) when a STATUS or HIST_FRAMES read completes in
+#   that cycle, and into nothing else. In the hardware the values proof
+#   fixes what such a read returns, the partition's reset state. A simulation
+#   from random partition flops returns their start values there.
+# - Test mode, and a cycle whose cal_rst_n was high in the cycle before (the
+#   partition reset falling during a transfer). The values proof covers the
+#   hardware in that cycle, and a simulator applies the clear on its falling
+#   edge, so simulation and hardware agree there.
+# - A power-control sequence that sets the partition-on flag less than three
+#   cycles before the clamps first open, such as pmu_cal_iso or pmu_cal_rst_n
+#   pulsed around the rise of pmu_cal_ack.
 
 set -uo pipefail
 
@@ -44,25 +81,59 @@ fail() {
     exit 1
 }
 
-[ $# -eq 2 ] || fail "usage: tests/powerup/run.sh PATCH|none proved|refuted|changed"
+# ---- Clamped groups ---------------------------------------------------------
+
+# Group, width, value forced by the partition's reset, left out of the
+# dependence proof
+groups=(
+    "scan_out        4   -           scan_out"
+    "bus_ack         1   0           -"
+    "bus_rdata       32  0           -"
+    "wb_valid        1   0           -"
+    "wb_site         10  0           -"
+    "wb_threshold    16  0           -"
+    "wb_fail         1   0           -"
+    "st_clearing     1   u_iso.pass  u_apb.u_core.xfer_rdata"
+    "st_hist_frames  8   0           u_apb.u_core.xfer_rdata"
+)
+names=(text values)
+clamps=0
+for row in "${groups[@]}"; do
+    read -r group width _ <<< "$row"
+    names+=("$group")
+    clamps=$((clamps + width))
+done
+
+usage="usage: tests/powerup/run.sh PATCH|none proved|CHECK[,CHECK...] (checks: ${names[*]})"
+[ $# -eq 2 ] || fail "$usage"
 patch_file=$1
 expect=$2
-case "$expect" in
-    proved|refuted|changed) ;;
-    *) fail "usage: tests/powerup/run.sh PATCH|none proved|refuted|changed" ;;
-esac
+declare -A refuted=()
+if [ "$expect" != proved ]; then
+    IFS=, read -r -a listed <<< "$expect"
+    for check in "${listed[@]}"; do
+        [[ " ${names[*]} " == *" $check "* ]] || fail "$usage"
+        refuted[$check]=1
+    done
+fi
 [ "$patch_file" = none ] || [ -f "$patch_file" ] || fail "missing patch $patch_file"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT must point at the process kits"
-for tool in yosys git patch python3; do
+for tool in yosys git patch python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
+
+# A case runs the text check and its named checks, a full run every check
+runs() {
+    [ "$expect" = proved ] || [ -n "${refuted[$1]:-}" ] || [ "$1" = text ]
+}
 
 name=$( [ "$patch_file" = none ] && echo released || basename "$patch_file" .patch )
 out=$(realpath -m "${OUT:-build/powerup}")/$name
 base=${BASE:-eb051f0}
 limit=${LIMIT:-600}
 rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out/miters"
+declare -A verdict=()
 
 # ---- Copy of the RTL --------------------------------------------------------
 
@@ -105,78 +176,159 @@ if text != open(released).read():
     sys.exit(1)
 print("text: without the gate, orc_top is its released text")
 PY
-text_status=$?
-if [ "$expect" = changed ]; then
-    [ $text_status -ne 0 ] || fail "$name: the text check passed, but a change beyond the gate was expected"
-    echo "$name: the text check finds orc_top changed beyond the gate, as expected"
-    echo "POWERUP PASS"
-    exit 0
-fi
-[ $text_status -eq 0 ] || fail "$name: orc_top is not its released text with the gate added (see $out/orc_top_ungated.sv)"
+if [ $? -eq 0 ]; then verdict[text]=pass; else verdict[text]=fail; fi
 
-# ---- Proof ------------------------------------------------------------------
+# ---- Netlist ----------------------------------------------------------------
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-[ -f "$cells" ] || fail "missing $cells"
-macros=()
-for size in 512x64 256x64 256x32 512x32; do
-    macro=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
-    [ -f "$macro" ] || fail "missing $macro"
-    macros+=("$macro")
+proofs=()
+for check in "${names[@]}"; do
+    [ "$check" != text ] && runs "$check" && proofs+=("$check")
 done
-sources=()
-while read -r line; do
-    line=${line%%//*}
-    line=${line//[[:space:]]/}
-    [ -n "$line" ] && sources+=("$out/$line")
-done < "$out/rtl/files.f"
-[ ${#sources[@]} -gt 0 ] || fail "no sources in $out/rtl/files.f"
 
-# The clock-gate cell has no Liberty function; it is read as a box.
-cat > "$out/gate_box.v" <<'V'
+if [ ${#proofs[@]} -gt 0 ]; then
+    kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+    cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    [ -f "$cells" ] || fail "missing $cells"
+    macros=()
+    for size in 512x64 256x64 256x32 512x32; do
+        macro=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+        [ -f "$macro" ] || fail "missing $macro"
+        macros+=("$macro")
+    done
+    sources=()
+    while read -r line; do
+        line=${line%%//*}
+        line=${line//[[:space:]]/}
+        [ -n "$line" ] && sources+=("$out/$line")
+    done < "$out/rtl/files.f"
+    [ ${#sources[@]} -gt 0 ] || fail "no sources in $out/rtl/files.f"
+
+    # The clock-gate cell has no Liberty function; it is read as a box. The
+    # clamps become boxes of their own, which the miters model.
+    cat > "$out/boxes.v" <<'V'
 (* blackbox *)
 module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
 endmodule
+
+(* blackbox *)
+module powerup_clamp (input A, input B, output X);
+endmodule
 V
 
-cat > "$out/proof.ys" <<YS
-read_liberty -ignore_miss_func $cells
-read_liberty -lib ${macros[*]}
-read_verilog -lib $out/gate_box.v
-read_slang --top orc_top ${sources[*]}
-hierarchy -check -top orc_top
-proc
-flatten
-memory
-opt_clean
-async2sync
-opt_clean
-delete t:RM_IHPSG13_* t:sg13g2_slgcp_1
-select -assert-none t:RM_IHPSG13_* t:sg13g2_* t:\$dlatch t:\$adff t:\$aldff t:\$dffsr t:\$sr
-select -assert-count 1 w:wb_valid_clamped
-select -assert-count 1 w:cal_rst_n
-setattr -unset init w:*
-sat -seq 1 -set-def-inputs -set cal_rst_n 0 -prove wb_valid_clamped 0 -show cal_rst_n,wb_valid_clamped,u_iso.pass,u_cal.wb_valid
-YS
-start=$SECONDS
-timeout "$limit" yosys -ql "$out/proof.log" "$out/proof.ys" > /dev/null 2>&1
-code=$?
-[ $code -eq 124 ] && fail "$name: the proof timed out after $limit s"
-if grep -q "SAT proof finished - no model found: SUCCESS" "$out/proof.log"; then
-    proved=yes
-elif grep -q "SAT proof finished - model found: FAIL" "$out/proof.log"; then
-    proved=no
-else
-    fail "$name: the proof did not run to a verdict (see $out/proof.log)"
-fi
-echo "$name: proof in $((SECONDS - start)) s: $([ $proved = yes ] && echo "no state gives wb_valid_clamped = 1 with cal_rst_n = 0" || echo "a state gives wb_valid_clamped = 1 with cal_rst_n = 0")"
+    {
+        echo "read_liberty -ignore_miss_func $cells"
+        echo "read_liberty -lib ${macros[*]}"
+        echo "read_verilog -lib $out/boxes.v"
+        echo "read_slang --top orc_top ${sources[*]}"
+        echo "hierarchy -check -top orc_top"
+        echo "proc"
+        echo "select -assert-count $clamps t:sg13g2_and2_1 n:u_iso.g_clamp* %i"
+        echo "chtype -set powerup_clamp t:sg13g2_and2_1 n:u_iso.g_clamp* %i"
+        echo "flatten"
+        echo "memory_collect"
+        echo "memory_map"
+        echo "async2sync"
+        echo "dffunmap"
+        echo "opt_clean"
+        echo "select -assert-none t:\$dlatch t:\$adff t:\$aldff t:\$dffsr t:\$sr t:\$dffe"
+        echo "select -assert-none t:sg13g2_* t:sg13g2_slgcp_1 %d"
+        echo "select -assert-count $clamps t:powerup_clamp"
+        echo "write_json $out/design.json"
+    } > "$out/netlist.ys"
+    start=$SECONDS
+    timeout "$limit" yosys -ql "$out/netlist.log" "$out/netlist.ys" > /dev/null 2>&1
+    code=$?
+    [ $code -eq 124 ] && fail "$name: the netlist was not written within $limit s"
+    [ $code -eq 0 ] || fail "$name: the netlist could not be written (see $out/netlist.log)"
 
+    # ---- Miters -------------------------------------------------------------
+
+    arguments=(--clamp powerup_clamp --clamped u_iso.clamp_out
+               --condition cal_rst_n --function test_mode --function scan_en
+               --step-clock clk --steps 2)
+    [ "$expect" = proved ] && arguments+=(--complete)
+    for row in "${groups[@]}"; do
+        read -r group width value skip <<< "$row"
+        if runs values && [ "$value" != - ]; then
+            arguments+=(--expect "u_iso.$group=$value")
+        fi
+        if runs "$group"; then
+            arguments+=(--group "u_iso.$group$([ "$skip" = - ] || echo ":$skip")")
+        fi
+    done
+    timeout "$limit" python3 tests/powerup/dependence.py "$out/design.json" "$out/miters" \
+        "${arguments[@]}" > "$out/miters.log" 2>&1
+    code=$?
+    sed 's/^/  /' "$out/miters.log"
+    [ $code -eq 0 ] || fail "$name: the miters could not be built"
+
+    # ---- Proofs -------------------------------------------------------------
+
+    {
+        for check in "${proofs[@]}"; do
+            steps=2
+            hold="-set cal_rst_n 0 -set test_mode 0 -set scan_en 0"
+            if [ "$check" = values ]; then
+                steps=1
+                hold="-set cal_rst_n 0"
+            fi
+            show=$(paste -sd, "$out/miters/$check.list")
+            echo "design -reset"
+            echo "read_json $out/miters/$check.json"
+            echo "hierarchy -top miter"
+            echo "tee -q -o $out/miters/$check.sat sat -seq $steps -prove-skip $((steps - 1))" \
+                 "$hold -prove trigger 0 ${show:+-show $show}"
+        done
+    } > "$out/proofs.ys"
+    timeout "$limit" yosys -ql "$out/proofs.log" "$out/proofs.ys" > /dev/null 2>&1
+    code=$?
+    [ $code -eq 124 ] && fail "$name: the proofs did not finish within $limit s"
+    [ $code -eq 0 ] || fail "$name: the proofs could not run (see $out/proofs.log)"
+    echo "$name: netlist, miters and proofs in $((SECONDS - start)) s"
+
+    for check in "${proofs[@]}"; do
+        report=$out/miters/$check.sat
+        steps=$([ "$check" = values ] && echo 1 || echo 2)
+        if grep -q "SAT proof finished - no model found: SUCCESS" "$report"; then
+            verdict[$check]=pass
+            echo "$check: proved"
+        elif grep -q "SAT proof finished - model found: FAIL" "$report"; then
+            verdict[$check]=fail
+            found=$(awk -v step="$steps" '$1 == step && $2 ~ /^\\differs\./ && $3 != 0 {
+                        sub(/^\\differs\./, "", $2); printf " %s", $2 }' "$report")
+            [ -n "$found" ] || fail "$check: refuted, but the report names no signal (see $report)"
+            if [ "$check" = values ]; then
+                echo "$check: refuted, not at the reset value:$found"
+            else
+                echo "$check: refuted, taken into:$found"
+            fi
+        else
+            fail "$check: no verdict (see $report)"
+        fi
+    done
+fi
+
+# ---- Verdict ----------------------------------------------------------------
+
+wrong=()
+for check in "${names[@]}"; do
+    [ -n "${verdict[$check]:-}" ] || continue
+    if [ -n "${refuted[$check]:-}" ]; then
+        [ "${verdict[$check]}" = fail ] || wrong+=("$check passed, a failure was expected")
+    else
+        [ "${verdict[$check]}" = pass ] || wrong+=("$check failed")
+    fi
+done
+for check in "${!refuted[@]}"; do
+    [ -n "${verdict[$check]:-}" ] || wrong+=("$check did not run")
+done
+if [ ${#wrong[@]} -gt 0 ]; then
+    printf '%s: %s\n' "$name" "${wrong[@]}"
+    fail "$name: not as expected"
+fi
 if [ "$expect" = proved ]; then
-    [ $proved = yes ] || fail "$name: not proved"
-    echo "$name: the gate changes no value in any state of the hardware, proved"
+    echo "$name: every check passed; the write-back gate changes no value in the hardware"
 else
-    [ $proved = no ] || fail "$name: proved, but a state was expected"
-    echo "$name: refuted, as expected"
+    echo "$name: $expect failed as expected, every other check that ran passed"
 fi
 echo "POWERUP PASS"
