@@ -203,13 +203,22 @@ mutant-13-proof-cases:
 # that cal_rst_n = 0 holds each clamped partition output at its reset value,
 # and that in function mode no register, SRAM write or port other than those
 # that run.sh lists takes a value from a clamped output while cal_rst_n is
-# low. Each case must fail the checks that follow it, and only those.
+# low. Each case names the checks that must fail on it, which run.sh runs
+# with the text check.
 .PHONY: powerup-proof powerup-proof-cases
 powerup-proof:
 	tests/powerup/run.sh none proved
 powerup-proof-cases:
 	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch values
+	tests/powerup/run.sh tests/cases/powerup_clear_idle.patch values
 	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch text
+	tests/powerup/run.sh tests/cases/powerup_compare_ungated.patch text,wb_valid
+	tests/powerup/run.sh tests/cases/powerup_scan_retimed.patch text,scan_out
+	tests/powerup/run.sh tests/cases/powerup_stale_kept.patch bus_ack
+	tests/powerup/run.sh tests/cases/powerup_error_data.patch bus_rdata
+	tests/powerup/run.sh tests/cases/powerup_writeback_unqualified.patch wb_site,wb_threshold,wb_fail
+	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
+	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
 
 # ---- Landing checks ---------------------------------------------------------
 
