@@ -163,8 +163,9 @@ class Design:
             pins = cell["connections"]
             if kind == REGISTER:
                 enable = clock_enable(pins["CLK"][0], name)
-                if enable is not None and cell["parameters"].get("CLK_POLARITY", "1").lstrip("0") != "1":
-                    fail(f"{name} is a falling-edge register behind a clock gate")
+                rising = cell["parameters"].get("CLK_POLARITY", "1").lstrip("0") == "1"
+                if not rising:
+                    fail(f"{name} is a falling-edge register")
                 following = list(pins["D"])
                 if enable is not None:
                     following = [self.add(added, "$_MUX_", [state, data, enable])
