@@ -139,7 +139,7 @@ declare -A verdict=()
 
 cp -r rtl "$out/rtl"
 if [ "$patch_file" != none ]; then
-    patch -p1 -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
+    patch -p1 -d "$out" -i "$(realpath "$patch_file")" > "$out/patch.log" 2>&1 \
         || fail "$patch_file does not apply (see $out/patch.log)"
 fi
 git show "$base:rtl/orc_top.sv" > "$out/orc_top_released.sv" 2> "$out/git.log" \
