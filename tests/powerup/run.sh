@@ -323,7 +323,9 @@ for check in "${!refuted[@]}"; do
     [ -n "${verdict[$check]:-}" ] || wrong+=("$check did not run")
 done
 if [ ${#wrong[@]} -gt 0 ]; then
-    printf '%s: %s\n' "$name" "${wrong[@]}"
+    for item in "${wrong[@]}"; do
+        echo "$name: $item"
+    done
     fail "$name: not as expected"
 fi
 if [ "$expect" = proved ]; then
