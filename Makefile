@@ -198,17 +198,27 @@ mutant-13-proof-cases:
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
-# The check shows that without the gate orc_top is its Release 1.1 text, and
-# proves that the gate changes no value in any state of the hardware, where
-# an asynchronous clear acts at its level. Its cases must fail: the
-# partition's valid flag cleared to 1 (the proof finds a state), and the
-# fit-fail count fed from the ungated valid (the text check finds it).
+# The check shows that without the gate orc_top is its Release 1.1 text. On
+# the whole top, with every asynchronous clear acting at its level, it proves
+# that cal_rst_n = 0 holds each clamped partition output at its reset value,
+# and that in function mode no register, SRAM write or port other than those
+# that run.sh lists takes a value from a clamped output while cal_rst_n is
+# low. Each case names the checks that must fail on it, which run.sh runs
+# with the text check.
 .PHONY: powerup-proof powerup-proof-cases
 powerup-proof:
 	tests/powerup/run.sh none proved
 powerup-proof-cases:
-	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch refuted
-	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch changed
+	tests/powerup/run.sh tests/cases/powerup_flag_preset.patch values
+	tests/powerup/run.sh tests/cases/powerup_clear_idle.patch values
+	tests/powerup/run.sh tests/cases/powerup_count_ungated.patch text
+	tests/powerup/run.sh tests/cases/powerup_compare_ungated.patch text,wb_valid
+	tests/powerup/run.sh tests/cases/powerup_scan_retimed.patch text,scan_out
+	tests/powerup/run.sh tests/cases/powerup_stale_kept.patch bus_ack
+	tests/powerup/run.sh tests/cases/powerup_error_data.patch bus_rdata
+	tests/powerup/run.sh tests/cases/powerup_writeback_unqualified.patch wb_site,wb_threshold,wb_fail
+	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
+	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
 
 # ---- Landing checks ---------------------------------------------------------
 
