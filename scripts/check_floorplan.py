@@ -623,7 +623,7 @@ def spare_areas(design, lef, spares):
     return len(standard), total, spare
 
 
-def check_spares(faults, design, lef, spare_map, level, clock_tree):
+def check_spares(faults, design, lef, spare_map, level, clock_tree, used=frozenset()):
     components = design["components"]
     wiring = Connectivity(design, lef)
     input_ports = {entries[0]["net"] for entries in design["pins"].values() if entries[0]["direction"] == "INPUT"}
@@ -682,10 +682,15 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
                          f"{level}: group {group:02d} holds {len(members)} {kind} cells of {sorted(masters)}, "
                          f"the mix {count} of {cell}")
 
-    # Map against the DEF
+    # Map against the DEF. A spare that a metal change took into use has left
+    # the map and is judged as a function cell.
+    for name in sorted(used - set(spares)):
+        faults.check(False, f"{level}: {name} is listed as used, but the DEF holds no such spare")
+    for name in sorted(used & set(spare_map)):
+        faults.check(False, f"{level}: {name} is listed as used, but the spare map still holds it")
     for name in sorted(set(spare_map) - set(spares)):
         faults.check(False, f"{level}: the spare map lists {name}, which the DEF lacks")
-    for name in sorted(set(spares) - set(spare_map)):
+    for name in sorted(set(spares) - set(spare_map) - used):
         faults.check(False, f"{level}: the DEF holds {name}, which the spare map lacks")
     for name in sorted(set(spares) & set(spare_map)):
         row, part = spare_map[name], components[name]
@@ -724,6 +729,8 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
                              f"such as {', '.join(astray[:3])}")
     untied = []
     for name, (group, kind, _) in spares.items():
+        if name in used:
+            continue
         for pin in set(inputs(name)) - set(SPARE_MIX[kind][2]):
             found = source(wiring.pin_net.get((name, pin)))
             if found is None or spares.get(found[0], (None, None))[:2] != (group, "tielo"):
@@ -745,12 +752,17 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
         if kind not in ("flop", "gate"):
             continue
         gate = f"spare_g{group:02d}_gate0"
+        opened = kind == "gate" and name in used
         for pin in SPARE_MIX[kind][2]:
             net = wiring.pin_net.get((name, pin))
             found = source(net)
             if kind == "flop" and pin == "CLK":
                 if found != (gate, "GCLK"):
                     problems.setdefault("flop CLK not on its group's gate", []).append(name)
+                continue
+            if kind == "gate" and pin == "GATE" and opened:
+                if found is None or found[0] not in used:
+                    problems.setdefault("GATE of a used gate not driven by a used spare", []).append(name)
                 continue
             if kind == "gate" and pin == "GATE":
                 if net is None or net != wiring.pin_net.get((f"spare_g{group:02d}_flop0", "Q")):
@@ -814,8 +826,9 @@ def check_spares(faults, design, lef, spare_map, level, clock_tree):
                        for start in sorted(spare_resets, key=str) if start) or "none"
     print(f"spares: {level}, network figures, most loads on a net: RESET_B {widest['RESET_B']}, "
           f"SCE {widest['SCE']}, gate CLK {widest['CLK']}{clock_note}; spare resets from {resets}")
-    print(f"spares: {level}, {placed} placed cells less fill, {placed - len(spares) - revision} function cells "
-          f"(less {len(spares)} spares and {revision} revision ties)")
+    kept = len(spares) - len(used)
+    print(f"spares: {level}, {placed} placed cells less fill, {placed - kept - revision} function cells "
+          f"(less {kept} spares and {revision} revision ties; {len(used)} used spares counted as function cells)")
 
 
 # ---- Main -------------------------------------------------------------------
@@ -833,6 +846,7 @@ def parse_arguments():
     parser.add_argument("--cal-spares", required=True, help="spare map of the partition")
     parser.add_argument("--spares-only", action="store_true",
                         help="judge the spares and the chains' exemption alone")
+    parser.add_argument("--top-used", help="spares that a metal change of the top took into use, one a line")
     parser.add_argument("--clock-tree", action="store_true",
                         help="the DEFs have their clock trees, so a spare gate's clock net is a tree leaf")
     arguments = parser.parse_args()
@@ -845,13 +859,18 @@ def check_spare_part(faults, top, cal, lef, arguments):
     """Spares, and the chains that leave exactly the spare map's flops off."""
     for level, design, path in (("orc_top", top, arguments.top_spares), ("orc_cal", cal, arguments.cal_spares)):
         spare_map = read_spare_map(path, faults, level)
-        check_spares(faults, design, lef, spare_map, level, arguments.clock_tree)
+        used = frozenset()
+        if level == "orc_top" and arguments.top_used:
+            used = frozenset(Path(arguments.top_used).read_text().split())
+        check_spares(faults, design, lef, spare_map, level, arguments.clock_tree, used)
         check_scan(faults, design, lef, level, {name for name in spare_map if SPARE_FLOP.match(name)})
 
 
 def main():
     arguments = parse_arguments()
     paths = [arguments.top_def, arguments.cal_def, arguments.top_spares, arguments.cal_spares, *arguments.lef]
+    if arguments.top_used:
+        paths.append(arguments.top_used)
     if not arguments.spares_only:
         paths += [arguments.top_guide, arguments.cal_guide, arguments.pins, *arguments.netlist]
     for path in paths:
