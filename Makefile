@@ -486,6 +486,41 @@ release:
 
 # ---- Release 1.3: patched sources and bench ---------------------------------
 
+# The change's edits of the RTL, model, bench and cases' generator stand in
+# eco/r13.patch and are applied to a copy of the committed sources, so that
+# the released sources and the locked bench and cases stay as they are.
+R13            := $(BUILD)/r13
+R13_SRC        := $(R13)/src
+R13_PATCH      := eco/r13.patch
+R13_COPIED     := $(wildcard rtl/* model/*.py tb/*.sv tests/cases/* constraints/*.sdc) designs/orc_top.json
+
+$(R13)/src.stamp: $(R13_PATCH) $(R13_COPIED) scripts/copy_design.py
+	$(stamp)
+
+# The bench reads its cases by paths from the project's root, where sign-off
+# runs it, so the copy's bench is pointed at the copy's regenerated cases.
+$(R13_SRC)/designs/orc_top.json: $(R13)/src.stamp
+	@echo "r13-src: $(R13_SRC)"
+	@rm -rf $(R13_SRC) && mkdir -p $(R13_SRC)
+	@cp --parents $(R13_COPIED) $(R13_SRC)
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(R13_SRC) \
+	    < $(R13_PATCH) > $(R13)/patch.log 2>&1 \
+	    || { cat $(R13)/patch.log; echo "r13-src: $(R13_PATCH) does not apply to the committed sources"; exit 1; }
+	@$(PYTHON) $(R13_SRC)/tests/cases/gen_cases.py > $(R13)/gen_cases.log 2>&1 \
+	    || { tail -20 $(R13)/gen_cases.log; echo "r13-src: the copy's cases could not be generated"; exit 1; }
+	@sed -i 's|"tests/cases/|"$(R13_SRC)/tests/cases/|g' $(R13_SRC)/tb/orc_tb.sv
+	@if grep -q '"tests/cases/' $(R13_SRC)/tb/orc_tb.sv || ! grep -q '"$(R13_SRC)/tests/cases/' $(R13_SRC)/tb/orc_tb.sv; then \
+	    echo "r13-src: the copy's bench does not read its cases from $(R13_SRC)/tests/cases"; exit 1; \
+	fi
+	$(PYTHON) scripts/copy_design.py --copy $(R13_SRC) $@
+
+.PHONY: r13-src r13-bench
+r13-src: $(R13_SRC)/designs/orc_top.json
+
+# The copy's design, bench and the lock, judged by the change's configuration
+r13-bench: r13-src
+	signoff run signoff/orc_top_r13.toml -j 4 -D build=$(BUILD) --only lock,design,bench --out $(R13)/signoff_bench
+
 # ---- Release 1.3: proofs of the change of function --------------------------
 
 # ---- Release 1.3: base check ------------------------------------------------
