@@ -413,7 +413,7 @@ index 070adec..6e5e5b3 100644
      .m_move_tvalid (m_move_tvalid),
      .m_move_tlast  (m_move_tlast),
 diff --git a/tb/orc_tb.sv b/tb/orc_tb.sv
-index 153f0b7..d119037 100644
+index 153f0b7..9758444 100644
 --- a/tb/orc_tb.sv
 +++ b/tb/orc_tb.sv
 @@ -52,6 +52,8 @@ module orc_tb;
@@ -421,7 +421,7 @@ index 153f0b7..d119037 100644
    localparam int OP_BURST          = 8'h36;
    localparam int OP_ISO_FIGURES    = 8'h37;
 +  localparam int OP_TAKE_SWEEP     = 8'h38;
-+  localparam int OP_REFIT_CHANGED  = 8'h39;
++  localparam int OP_REFIT_SETTLED  = 8'h39;
  
    localparam int TABLE_WEIGHTS     = 0;
    localparam int TABLE_THRESHOLDS  = 1;
@@ -436,7 +436,7 @@ index 153f0b7..d119037 100644
    localparam logic [31:0] STATUS_CLEARING   = 32'h10;
    localparam logic [31:0] COMMAND_REFIT     = 32'h01;
  
-@@ -106,6 +109,14 @@ module orc_tb;
+@@ -106,6 +109,15 @@ module orc_tb;
    localparam int          STREAM_WAIT_LIMIT = 200000;
    localparam int          ERROR_LIMIT       = 25;
  
@@ -447,11 +447,12 @@ index 153f0b7..d119037 100644
 +  localparam int          STORE_MARGIN      = 32;
 +  localparam int          TAKE_OFFSETS      = 16;
 +  localparam int          TAKE_SETTLE       = 40;
++  localparam int          RULE_WORDS        = 13;
 +
    // ---------------------------------------------------------------------------
    // Design under test
    // ---------------------------------------------------------------------------
-@@ -220,7 +231,7 @@ module orc_tb;
+@@ -220,7 +232,7 @@ module orc_tb;
    logic [31:0] script_words    [OP_WORDS * (MAX_OPS + 1)];
    logic [31:0] frame_words     [FRAME_WORDS * (MAX_FRAMES + 1)];
    logic [15:0] image_words     [1 + MAX_IMAGES * SITES];
@@ -460,7 +461,7 @@ index 153f0b7..d119037 100644
    logic [31:0] weight_words    [1 + 4096];
    logic [31:0] threshold_words [1 + 512];
    logic [31:0] target_words    [1 + 512];
-@@ -512,6 +523,9 @@ module orc_tb;
+@@ -512,6 +524,9 @@ module orc_tb;
    int          burst_left       = 0;
    logic [15:0] burst_frame      = '0;
    bit          burst_no_ref     = 1'b0;
@@ -470,7 +471,7 @@ index 153f0b7..d119037 100644
  
    // A frame that breaks at its first beat sends its status word alone
    function automatic logic [63:0] burst_status(input logic [15:0] frame, input bit no_ref);
-@@ -520,8 +534,9 @@ module orc_tb;
+@@ -520,8 +535,9 @@ module orc_tb;
  
    function automatic string move_text(input logic [63:0] word);
      if (word[63]) begin
@@ -482,7 +483,7 @@ index 153f0b7..d119037 100644
      end
      return $sformatf("move row %0d %0d->%0d kind %0d frame %0d (%016h)", word[20:16],
                       word[4:0], word[12:8], word[25:24], word[47:32], word);
-@@ -579,19 +594,23 @@ module orc_tb;
+@@ -579,19 +595,23 @@ module orc_tb;
      // Expected words, the status words of a burst of one-beat frames first
      if (core_live && m_move_tvalid === 1'b1 && m_move_tready === 1'b1) begin
        if (burst_left > 0) begin
@@ -509,7 +510,7 @@ index 153f0b7..d119037 100644
          end
          if (m_move_tlast !== stream_words[1 + stream_head][63]) begin
            fail($sformatf("word %0d has tlast %b", stream_head, m_move_tlast));
-@@ -641,6 +660,159 @@ module orc_tb;
+@@ -641,6 +661,228 @@ module orc_tb;
      end
    end
  
@@ -562,6 +563,53 @@ index 153f0b7..d119037 100644
 +  int  changed_checked = 0;
 +  int  changed_free    = 0;
 +
++  // The move sequencer's rule (Millinery-ORC Interface Specification, section
++  // 3.1): round f was judged with one table when THRESHOLDS_CHANGED is 0 in
++  // status words f-k to f+1, where f-k is the latest word before f with
++  // FRAMING_ERROR 0 and k is at most RULE_WORDS, else in words f-13 to f+1, or
++  // in every word since the core reset. After a refit or an abort, f must be
++  // received after its end was seen. The bench requires the rule to find such
++  // a round after each refit that the script marks.
++  logic [1:0]  rule_word       [16];
++  logic [15:0] rule_frame      [16];
++  bit          rule_late       [16];
++  int          rule_count      = 0;
++  real         rule_end_ns     = -1.0;
++  bit          rule_settled    = 1'b0;
++  int          rule_round      = 0;
++  int          rule_after      = 0;
++
++  task automatic rule_receive(input logic [63:0] word);
++    int f;
++    int low;
++    bit clean;
++
++    rule_word[rule_count % 16]  = {word[16], word[18]};
++    rule_frame[rule_count % 16] = word[15:0];
++    rule_late[rule_count % 16]  = rule_end_ns >= 0.0 && $realtime > rule_end_ns;
++    if (rule_late[rule_count % 16]) rule_after++;
++    rule_count++;
++
++    // Round f, now that word f+1 has come
++    f = rule_count - 2;
++    if (f < 0 || rule_settled || !rule_late[f % 16]) return;
++    low = f - RULE_WORDS < 0 ? 0 : f - RULE_WORDS;
++    for (int back = 1; back <= RULE_WORDS && f - back >= 0; back++) begin
++      if (rule_word[(f - back) % 16][1] == 1'b0) begin
++        low = f - back;
++        break;
++      end
++    end
++    clean = 1'b1;
++    for (int index = low; index <= f + 1; index++) begin
++      if (rule_word[index % 16][0] !== 1'b0) clean = 1'b0;
++    end
++    if (clean) begin
++      rule_settled = 1'b1;
++      rule_round   = int'(rule_frame[f % 16]);
++    end
++  endtask
++
 +  task automatic changed_take(input logic [15:0] frame, input logic changed);
 +    bit may;
 +
@@ -609,6 +657,7 @@ index 153f0b7..d119037 100644
 +      if (store_open) store_void = 1'b1;
 +      take_prev_ns    = $realtime;
 +      move_prev_live  = 1'b0;
++      rule_count      = 0;
 +    end else begin
 +      if (move_prev_live && m_move_tvalid === 1'b1 && m_move_tlast === 1'b1
 +          && (move_prev_valid !== 1'b1 || move_prev_ready === 1'b1)) begin
@@ -646,6 +695,9 @@ index 153f0b7..d119037 100644
 +      if (refit_open) begin
 +        refit_open     = 1'b0;
 +        refit_until_ns = refit_end_ns + STORE_MARGIN * period_ns;
++        rule_end_ns    = refit_end_ns;
++        rule_settled   = 1'b0;
++        rule_after     = 0;
 +      end
 +    end
 +    if (refit_begin) begin
@@ -654,22 +706,40 @@ index 153f0b7..d119037 100644
 +      refit_takes = 0;
 +      refit_ones  = 0;
 +    end
++
++    // Status words received, for the rule
++    if (core_live && rst_n === 1'b1 && m_move_tvalid === 1'b1 && m_move_tready === 1'b1
++        && m_move_tlast === 1'b1) begin
++      rule_receive(m_move_tdata);
++    end
 +    edge_prev_ns = $realtime;
 +  end
 +
-+  task automatic refit_changed_check();
-+    $display("THRESHOLDS_CHANGED read 1 in %0d of %0d status words during the last refit",
-+             refit_ones, refit_takes);
-+    if (refit_takes == 0 || refit_ones == 0) begin
-+      fail($sformatf("no status word during the refit reads THRESHOLDS_CHANGED 1 (%0d taken)",
-+                     refit_takes));
++  // After a refit that ran over status words, one of them must report its
++  // stores. After any refit or abort, the rule must find the table settled.
++  task automatic refit_settled_check(input bit stored);
++    if (stored) begin
++      $display("THRESHOLDS_CHANGED read 1 in %0d of %0d status words during the last refit",
++               refit_ones, refit_takes);
++      if (refit_takes == 0 || refit_ones == 0) begin
++        fail($sformatf("no status word during the refit reads THRESHOLDS_CHANGED 1 (%0d taken)",
++                       refit_takes));
++      end
 +    end
++    if (rule_end_ns < 0.0 || !rule_settled) begin
++      fail($sformatf("the sequencer's rule finds no round settled in %0d status words %s",
++                     rule_after, "after the end of the refit"));
++    end else begin
++      $display("table settled for round %0d by the sequencer's rule, %0d words after the refit",
++               rule_round, rule_after);
++    end
++    rule_end_ns = -1.0;
 +  endtask
 +
    bit apb_live       = 1'b0;
    int apb_down_edges = 0;
  
-@@ -753,6 +925,10 @@ module orc_tb;
+@@ -753,6 +995,10 @@ module orc_tb;
      if (write && address == REG_COMMAND && (wdata & COMMAND_REFIT) != 0) begin
        refit_setup_ns = $realtime;
        refit_acked_ns = -1.0;
@@ -680,7 +750,7 @@ index 153f0b7..d119037 100644
      end
      @(posedge pclk);
  
-@@ -781,6 +957,22 @@ module orc_tb;
+@@ -781,6 +1027,22 @@ module orc_tb;
          end
        end
      end
@@ -696,14 +766,14 @@ index 153f0b7..d119037 100644
 +      refit_end    = 1'b1;
 +      refit_end_ns = $realtime;
 +    end
-+    if (!write && address == REG_STATUS && completed && !error && rdata[1] == 1'b0) begin
++    if (!write && address == REG_STATUS && completed && !error && (rdata & STATUS_BUSY) == 0) begin
 +      refit_end    = 1'b1;
 +      refit_end_ns = $realtime;
 +    end
      #(SKEW);
      psel     = 1'b0;
      penable  = 1'b0;
-@@ -1224,6 +1416,88 @@ module orc_tb;
+@@ -1224,6 +1486,88 @@ module orc_tb;
      end
    endtask
  
@@ -792,16 +862,16 @@ index 153f0b7..d119037 100644
    // The partition reset falls a set number of core cycles after the first
    // pclk edge of a refit command. The core samples the request on the same
    // edges, so each offset cuts the refit in one known cycle. The wait lets
-@@ -1483,6 +1757,8 @@ module orc_tb;
+@@ -1483,6 +1827,8 @@ module orc_tb;
          m_move_tready = a[0];
        end
        OP_BURST:          send_burst(int'(a), b[15:0], c[0]);
 +      OP_TAKE_SWEEP:     take_sweep(a[15:0], b, int'(c[15:0]), c[16], argument[15:0]);
-+      OP_REFIT_CHANGED:  refit_changed_check();
++      OP_REFIT_SETTLED:  refit_settled_check(a[0]);
        default:           fail($sformatf("unknown script operation %02h", code));
      endcase
    endtask
-@@ -1568,6 +1844,8 @@ module orc_tb;
+@@ -1568,6 +1914,8 @@ module orc_tb;
  
      play();
  
@@ -811,7 +881,7 @@ index 153f0b7..d119037 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index 55bb66c..5346901 100644
+index 55bb66c..5a11aaa 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -67,6 +67,8 @@ OP_STARVE_CHECK   = 0x34
@@ -819,7 +889,7 @@ index 55bb66c..5346901 100644
  OP_BURST          = 0x36
  OP_ISO_FIGURES    = 0x37
 +OP_TAKE_SWEEP     = 0x38
-+OP_REFIT_CHANGED  = 0x39
++OP_REFIT_SETTLED  = 0x39
  
  TABLE_WEIGHTS     = 0
  TABLE_THRESHOLDS  = 1
@@ -941,7 +1011,26 @@ index 55bb66c..5346901 100644
          write_table(f'{self.name}_thresholds.hex', self.threshold_words(self.thresholds), 8)
          targets = [row for mask in self.targets for row in mask]
          write_table(f'{self.name}_targets.hex', targets, 8)
-@@ -640,13 +698,14 @@ def run_workload(per_pixel, lanes):
+@@ -590,6 +648,18 @@ def image_traffic(case, rows):
+         else:
+             case.write(address, case.rng.getrandbits(32))
+ 
++# A frame of zero pixels leaves every site empty whatever its threshold, so
++# these frames may follow a refit or an abort that left the table unknown.
++SETTLED_FRAMES = 3
++
++
++def settled_frames(case):
++    dark = [0] * (SITES * SITES)
++    for _ in range(SETTLED_FRAMES):
++        result = case.frame(dark, seed=1)
++        if result['thresholds_changed'] is not False:
++            raise SystemExit(f'{case.name}: a status word after the refit is not predicted')
++
+ # -----------------------------------------------------------------------------
+ # workload: sustained frames, histogramming and a refit
+ # -----------------------------------------------------------------------------
+@@ -640,13 +710,14 @@ def run_workload(per_pixel, lanes):
              occupancy[SITES - 1] = random_mask(rng, 0.55)
          if index == 4:
              case.during(300)
@@ -957,24 +1046,20 @@ index 55bb66c..5346901 100644
          levels = early if index < 4 else late
          result = occupancy_frame(case, occupancy, levels,
                                   flags=FLAG_LATENCY | FLAG_THROUGHPUT)
-@@ -658,7 +717,16 @@ def run_workload(per_pixel, lanes):
+@@ -658,7 +729,12 @@ def run_workload(per_pixel, lanes):
                      raise SystemExit('workload: a late frame depends on the refit')
          occupancy = next_occupancy(case, result['occupancy'], 0, 2, 0.06, 0.10)
  
-+    # Two frames broken at their first beat follow at once. The refit has
-+    # ended, so both status words must read THRESHOLDS_CHANGED 0.
-+    dark = [0] * (SITES * SITES)
-+    for _ in range(2):
-+        result = case.frame(dark, seed=1, break_at=(0, 0), break_kind='tlast')
-+        if result['thresholds_changed'] is not False:
-+            raise SystemExit('workload: a status word after the refit is not predicted')
-+
++    # Three dark frames follow at once, judged alike by any table. The refit
++    # has ended, so their status words must read THRESHOLDS_CHANGED 0, and the
++    # sequencer's rule must find the table settled.
++    settled_frames(case)
      case.before()
-+    case.op(OP_REFIT_CHANGED)
++    case.op(OP_REFIT_SETTLED, 1)
      case.read_status(om.STATUS_REFIT_BUSY | om.STATUS_REFIT_DONE | om.STATUS_REFIT_ABORTED
                       | om.STATUS_CAL_ON, om.STATUS_REFIT_DONE | om.STATUS_CAL_ON)
      case.read(om.REG_FIT_FAILS)
-@@ -1038,6 +1106,10 @@ def write_site_bins(case, row, col, bins):
+@@ -1038,6 +1114,10 @@ def write_site_bins(case, row, col, bins):
              case.read(hist_address(bank, line, half))
  
  
@@ -985,7 +1070,7 @@ index 55bb66c..5346901 100644
  def dark_overrides(dark, occupancy):
      return {site: DARK for site in dark if not occupancy[site // SITES] >> (site % SITES) & 1}
  
-@@ -1231,6 +1303,11 @@ def run_apb(per_pixel, lanes):
+@@ -1231,6 +1311,11 @@ def run_apb(per_pixel, lanes):
      case.read(om.IMAGES_BASE + 128 * model.ref_slot + 4 * 17)
      case.hist_check(2)
      case.loss_check()
@@ -997,7 +1082,7 @@ index 55bb66c..5346901 100644
      return case
  
  
-@@ -1328,6 +1405,9 @@ def run_resets(per_pixel, lanes):
+@@ -1328,6 +1413,9 @@ def run_resets(per_pixel, lanes):
      case.op(OP_APB_SWEEP, 1, address, first, arg=second)
      case.op(OP_APB_SWEEP, 2, address, first, arg=second)
      case.core_reset()
@@ -1007,7 +1092,23 @@ index 55bb66c..5346901 100644
      case.read(address)
      case.read(address + 4)
      for address in REGISTERS:
-@@ -1449,6 +1529,7 @@ def run_power(per_pixel, lanes):
+@@ -1444,11 +1532,23 @@ def run_power(per_pixel, lanes):
+         case.model.refit_aborted = True
+         case.model.refit_done = False
+ 
++    # A frame broken at its first beat follows an abort and may report the
++    # refit's last stores. The dark frames after it must read
++    # THRESHOLDS_CHANGED 0, and the sequencer's rule must find the table settled.
++    dark = [0] * (SITES * SITES)
++
++    def after_abort():
++        case.frame(dark, seed=1, break_at=(0, 0), break_kind='tlast')
++        settled_frames(case)
++        case.before()
++        case.op(OP_REFIT_SETTLED, 0)
++
+     # Isolation alone in mid-refit
+     bimodal_pair()
      case.before()
      fitted, _ = case.fitted()
      case.write_only(om.REG_COMMAND, om.COMMAND_REFIT_START, False)
@@ -1015,7 +1116,15 @@ index 55bb66c..5346901 100644
      case.idle(3000)
      case.op(OP_PMU_PIN, PIN_ISO, 1)
      case.model.set_cal_ready(False)
-@@ -1468,6 +1549,7 @@ def run_power(per_pixel, lanes):
+@@ -1456,6 +1556,7 @@ def run_power(per_pixel, lanes):
+     abort_check()
+     case.read(probe)
+     case.thr_check(fitted, old=thresholds)
++    after_abort()
+     case.load_thresholds(thresholds)
+     case.op(OP_PMU_PIN, PIN_ISO, 0)
+     case.poll(om.REG_STATUS, om.STATUS_CAL_ON, om.STATUS_CAL_ON | om.STATUS_HIST_CLEARING, 400)
+@@ -1468,6 +1569,7 @@ def run_power(per_pixel, lanes):
      case.before()
      fitted, _ = case.fitted()
      case.write_only(om.REG_COMMAND, om.COMMAND_REFIT_START, False)
@@ -1023,7 +1132,15 @@ index 55bb66c..5346901 100644
      case.idle(2000)
      case.op(OP_PMU_PIN, PIN_RST_N, 0)
      case.model.set_cal_ready(False)
-@@ -1534,6 +1616,7 @@ def run_power(per_pixel, lanes):
+@@ -1480,6 +1582,7 @@ def run_power(per_pixel, lanes):
+     case.op(OP_PMU_PIN, PIN_ACK, 0)
+     case.idle(10)
+     case.thr_check(fitted, old=thresholds)
++    after_abort()
+     case.load_thresholds(thresholds)
+ 
+     # Isolation in each cycle of a histogram access
+@@ -1534,6 +1637,7 @@ def run_power(per_pixel, lanes):
                  case.write(hist_address(bank, word, half),
                             byte_word(site_bins[4 * half:4 * half + 4]))
          case.op(OP_REFIT_CUT, CUT_FIRST + offset)
