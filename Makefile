@@ -492,4 +492,72 @@ release:
 
 # ---- Release 1.3: metal change ----------------------------------------------
 
+# THRESHOLDS_CHANGED and REVISION 0x02 in metal alone on the released top.
+# The first session moves pins on the routed database and writes the patched
+# DEF, and a copy with every other net held as special wiring. A scratch
+# session routes the touched nets on that copy, their wiring is spliced into
+# the patched DEF, and the result is compared with the base net by net before
+# the last session checks it and writes the views.
+R13_CHANGE     := $(BUILD)/r13/change
+R13_SCRIPTS    := flow/orc_top/change_r13.tcl flow/orc_top/change_r13_route.tcl \
+                  flow/orc_top/change_r13_finish.tcl scripts/splice_nets.py scripts/compare_layout.py
+R13_VIEWS      := $(R13_CHANGE)/final.v $(R13_CHANGE)/final.odb $(R13_CHANGE)/spare_map.tsv \
+                  $(R13_CHANGE)/scan_chains.rpt $(R13_CHANGE)/touched_nets.txt \
+                  $(foreach corner,$(CORNERS),$(R13_CHANGE)/final_$(corner).spef)
+
+define change_stage
+	@echo "layout: r13 $(1) $(2)"
+	@STAGE=flow/orc_top/$(1).tcl BASE_DIR=$(TOP)/eco CHANGE_DIR=$(R13_CHANGE) BUILD_DIR=$(R13_CHANGE) \
+	    CAL_VIEWS=$(CAL)/abstract SCAN_REPORT=$(TOP)/reports/scan_chains.rpt $(2) $(PNR) flow/lib/stage.tcl \
+	    < /dev/null > $(R13_CHANGE)/logs/$(1)$(3).log 2>&1 \
+	    || { tail -30 $(R13_CHANGE)/logs/$(1)$(3).log; exit 1; }
+endef
+
+$(R13_CHANGE)/final.def: $(R13_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
+                         $(TOP)/reports/scan_chains.rpt
+	@rm -rf $(R13_CHANGE) && mkdir -p $(R13_CHANGE)/logs
+	@date +%s > $(R13_CHANGE)/logs/started
+	$(call change_stage,change_r13)
+	$(call change_stage,change_r13_route)
+	$(PYTHON) scripts/splice_nets.py --patched $(R13_CHANGE)/patched.def --routed $(R13_CHANGE)/routed.def \
+	    --nets $(R13_CHANGE)/touched_nets.txt --out $@
+	$(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $@ \
+	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CHANGE)/reports/compare.rpt
+	$(call change_stage,change_r13_finish)
+	@echo "r13 change: $$(( $$(date +%s) - $$(cat $(R13_CHANGE)/logs/started) )) s"
+$(R13_VIEWS): $(R13_CHANGE)/final.def ;
+
+$(R13_CHANGE)/final.gds: $(R13_CHANGE)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
+	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/eco/final.gds)
+
+# The change's own paths in the flow's timer, one mode and corner a session.
+# The stem is MODE/CORNER.
+R13_TIMING     := $(foreach mode,func_cal shift capture,$(foreach corner,slow fast, \
+                      $(R13_CHANGE)/timing/$(mode)/$(corner)/ends.rpt))
+
+$(R13_CHANGE)/timing/%/ends.rpt: flow/orc_top/change_r13_timing.tcl $(R13_CHANGE)/final.odb \
+                                 $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
+	$(call change_stage,change_r13_timing,SIGNOFF_MODE=$(*D) CORNER=$(*F),_$(*D)_$(*F))
+
+# The comparison must fail on the change's DEF with one spare moved and one
+# clock wire shifted.
+R13_CASES      := $(BUILD)/r13/change_cases
+
+.PHONY: r13-change r13-change-cases
+r13-change: $(R13_CHANGE)/final.gds $(R13_VIEWS) $(R13_TIMING)
+
+r13-change-cases: $(R13_CHANGE)/final.def tests/cases/compare_layout_moved.sed
+	@mkdir -p $(R13_CASES)
+	sed -f tests/cases/compare_layout_moved.sed $< > $(R13_CASES)/moved.def
+	@status=0; $(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $(R13_CASES)/moved.def \
+	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CASES)/moved.rpt > $(R13_CASES)/moved.log 2>&1 \
+	    || status=$$?; \
+	grep FAIL $(R13_CASES)/moved.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL line differs before the nets: - spare_g03_nor1 ' $(R13_CASES)/moved.log \
+	    && grep -q 'FAIL clock net clknet_leaf_92_clk differs' $(R13_CASES)/moved.log; then \
+	    echo "r13-change-cases: the moved spare and the shifted clock wire are found, as expected"; \
+	else \
+	    echo "r13-change-cases: expected both faults (exit $$status)"; exit 1; \
+	fi
+
 # ---- Release 1.3: mask list -------------------------------------------------

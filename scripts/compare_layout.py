@@ -75,10 +75,13 @@ def main():
     # Cells, pins, rows, tracks, vias and special nets
     base_head = header(base, base_start)
     change_head = header(change, change_start)
-    if base_head != change_head:
-        differing = sum(1 for a, b in zip(base_head, change_head) if a != b)
-        differing += abs(len(base_head) - len(change_head))
-        faults.append(f"{differing} lines before the nets differ (cells, pins, rows, vias or special nets)")
+    if len(base_head) != len(change_head):
+        faults.append(f"the sections before the nets have {len(base_head)} lines in the base "
+                      f"and {len(change_head)} in the change")
+    else:
+        for before, after in zip(base_head, change_head):
+            if before != after:
+                faults.append(f"line differs before the nets: {after.strip()[:100]}")
     if base[base_end:] != change[change_end:]:
         faults.append("lines after the nets differ")
 

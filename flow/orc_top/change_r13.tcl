@@ -16,7 +16,10 @@ set block [ord::get_db_block]
 # register, and the threshold table's write enable reaches it through a buffer
 # of group 5, 240 um from its flop. The flag is the group's flop0, clocked
 # through the group's gate held open by an inverter on its tie, and it joins
-# scan chain 0 between the queue slots whose chain link it takes over.
+# scan chain 0 between the queue slots whose chain link it takes over. The
+# gate's test enable leaves its tie for the nearest scan enable leaf with a
+# load to spare (6 of 8), because every clock gate on a chain's clock path
+# must pass the clock on scan_en, as the scan shift check requires.
 #
 #   r13_thr_write           = u_cmp.thr_we, buffered for the 600 um run west
 #   r13_changed_none        = ~(r13_thresholds_changed | r13_thr_write)
@@ -35,6 +38,7 @@ set successor  {u_mlw.u_queue.g_row\[0\].slot\[58\]$_DFF_P_}
 set moves [list \
     spare_g03_inv0                                 Y      r13_gate_open \
     spare_g03_gate0                                GATE   r13_gate_open \
+    spare_g03_gate0                                SCE    scan_en_tree_0_110_net \
     spare_g03_flop0                                Q      r13_thresholds_changed \
     spare_g03_flop0                                D      r13_changed_next \
     spare_g03_flop0                                SCD    $chain_link \

@@ -10,7 +10,7 @@ set change $::env(CHANGE_DIR)
 read_db $change/final.odb
 
 set spef    $change/final_$corner.spef
-set reports $change/timing/$::env(SIGNOFF_MODE)_$corner
+set reports $change/timing/$::env(SIGNOFF_MODE)/$corner
 file mkdir $reports
 
 # ---- Constraints ------------------------------------------------------------
