@@ -163,6 +163,24 @@ write_def $change/patched.def
 # their wire type, so the scratch session sees every other net's wiring as
 # special wiring, which it never moves. Each wire becomes the same boxes and
 # vias of a special wire.
+#
+# A special wire has no non-default rule, so the clock nets' wider spacing
+# would be lost and new wires could run beside a clock trunk at the plain
+# spacing. In the held copy each run of a clock net that is 1 um or longer
+# is drawn wider across its length by the extra spacing of its rule, and the
+# router keeps its plain spacing from that.
+proc extra_spacing {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}
+}
+
 set shape    [odb::dbShape]
 set shapes   [odb::dbWireShapeItr]
 set held 0
@@ -185,12 +203,24 @@ foreach net [$block getNets] {
             # A special wire is written as a path, which needs one even side.
             # The router's patches can be odd both ways, and such a box is
             # held one grid step (5 nm) wider, in this copy only.
+            set x_min [$shape xMin]
+            set y_min [$shape yMin]
             set x_max [$shape xMax]
+            set y_max [$shape yMax]
             if {[$shape getDX] % 2 && [$shape getDY] % 2} {
                 incr x_max 5
             }
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                $x_max [$shape yMax] NONE
+            set extra [extra_spacing $net [$shape getTechLayer]]
+            if {$extra > 0 && max([$shape getDX], [$shape getDY]) >= 1000} {
+                if {[$shape getDX] > [$shape getDY]} {
+                    incr y_min -$extra
+                    incr y_max $extra
+                } else {
+                    incr x_min -$extra
+                    incr x_max $extra
+                }
+            }
+            odb::dbSBox_create $special [$shape getTechLayer] $x_min $y_min $x_max $y_max NONE
         }
     }
     odb::dbWire_destroy $wire
