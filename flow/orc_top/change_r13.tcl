@@ -21,6 +21,11 @@ set block [ord::get_db_block]
 # load to spare (6 of 8), because every clock gate on a chain's clock path
 # must pass the clock on scan_en, as the scan shift check requires.
 #
+# The flag is clocked through the spare gate 0.18 ns after the slot before
+# it on the chain, whose Q reached the flag's SCD with 0.066 ns of hold at
+# the fast corner. A spare buf_4 of the group in that link brings it to
+# 0.105 ns, so the top keeps the hold margin of its base (0.103 ns).
+#
 #   r13_thr_write           = u_cmp.thr_we, buffered for the 600 um run west
 #   r13_changed_none        = ~(r13_thresholds_changed | r13_thr_write)
 #   r13_changed_seen        = changed_seen
@@ -41,7 +46,9 @@ set moves [list \
     spare_g03_gate0                                SCE    scan_en_tree_0_110_net \
     spare_g03_flop0                                Q      r13_thresholds_changed \
     spare_g03_flop0                                D      r13_changed_next \
-    spare_g03_flop0                                SCD    $chain_link \
+    spare_g03_buf0                                 A      $chain_link \
+    spare_g03_buf0                                 X      r13_scan_link \
+    spare_g03_flop0                                SCD    r13_scan_link \
     $successor                                     SCD    r13_thresholds_changed \
     spare_g05_buf0                                 A      u_cmp.thr_we \
     spare_g05_buf0                                 X      r13_thr_write \
