@@ -37,10 +37,11 @@ detailed_route -output_drc $change/reports/route_drc.rpt -bridge_antennas -no_ti
 
 # ---- Checks -----------------------------------------------------------------
 
-# The held copy draws a few of the base's patches as special boxes that the
-# rule check reads apart (a 1 nm sliver, a notch), which the base itself does
-# not have (its finish check reads 0). Those are left to the check of the
-# spliced layout. A marker on a touched net ends the run here.
+# The held copy has markers of its own between held nets, which the base
+# does not have (its finish check reads 0): patches drawn as separate special
+# boxes, and the clock runs drawn wider by their extra spacing. Those are
+# left to the full check of the spliced layout. A marker on a touched net
+# ends the run here.
 set file [open $change/touched_nets.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file
