@@ -7,6 +7,8 @@ set base   $::env(BASE_DIR)
 set change $::env(CHANGE_DIR)
 file mkdir $change
 
+set_thread_count $::env(THREADS)
+
 read_db $base/final.odb
 set block [ord::get_db_block]
 
