@@ -580,7 +580,7 @@ define change_stage
 endef
 
 $(R13_CHANGE)/final.def: $(R13_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
-                         $(TOP)/reports/scan_chains.rpt
+                         $(TOP)/reports/scan_chains.rpt $(R13_BASE)/passed
 	@rm -rf $(R13_CHANGE) && mkdir -p $(R13_CHANGE)/logs
 	@date +%s > $(R13_CHANGE)/logs/started
 	$(call change_stage,change_r13)
@@ -649,3 +649,90 @@ r13-masks: $(R13_MASKS)/passed
 
 r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/r13_base_copies.py
 	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(R13_MASKS)/cases
+
+# ---- Release 1.3: sign-off of the change ------------------------------------
+
+# The changed top is judged by its own sign-off configuration, beside the
+# unchanged partition, and every project check is run on its netlist and
+# layout with its spare map. Release 1.2 alone is still built and judged by
+# make signoff.
+R13_FINAL      := $(R13_CHANGE)/final.v
+R13_SIGNOFF    := $(SIGNOFF_OUT)/orc_top_r13
+
+# Views of the changed top, one corner a session, as for the base
+$(R13_CHANGE)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(R13_CHANGE)/final.odb $(R13_CHANGE)/final_%.spef
+	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) FINAL_DB=$(R13_CHANGE)/final.odb CORNER=$* VIEWS_DIR=$(R13_CHANGE)/handoff SPEF=$(R13_CHANGE)/final_$*.spef,_r13_$*)
+$(R13_CHANGE)/handoff/orc_top.lef: $(R13_CHANGE)/handoff/orc_top_slow.lib
+R13_HANDOFF    := $(R13_CHANGE)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(R13_CHANGE)/handoff/orc_top_$(corner).lib)
+
+R13_REPORTS    := $(R13)/handoff_timing
+$(R13_REPORTS)/orc_top/%/summary.rpt: flow/lib/handoff_timing.tcl $(TOP_ROUTED) $(R13_CHANGE)/final.odb \
+                                     $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
+	$(call stage,orc_top,handoff_timing,$(ROUTED_VIEWS) FINAL_DB=$(R13_CHANGE)/final.odb STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_top SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(R13_CHANGE)/final_$(*F).spef REPORT_DIR=$(@D),_r13_$(*D)_$(*F))
+$(R13_REPORTS)/orc_cal/%/summary.rpt: $(TIMING)/orc_cal/%/summary.rpt
+	@mkdir -p $(@D) && cp $(<D)/* $(@D)/
+r13_timing      = $(foreach mode,$(MODES_$(1)),$(foreach corner,$(TIMING_CORNERS),$(R13_REPORTS)/$(1)/$(mode)/$(corner)/summary.rpt))
+
+R13_ISO        := $(R13)/iso_final
+$(R13_ISO)/orc_iso_tb.log: $(R13_CHANGE)/final.odb $(wildcard tests/iso/*)
+	OUT=$(R13_ISO) tests/iso/run.sh $(R13_FINAL)
+
+.PHONY: r13-checks r13-handoff r13-readback signoff-r13
+r13-handoff: $(R13_HANDOFF) $(call r13_timing,orc_top) $(call r13_timing,orc_cal) $(R13_ISO)/orc_iso_tb.log \
+             $(R13_CHANGE)/scan_chains.rpt $(CAL)/reports/scan_chains.rpt $(R13_CHANGE)/final.gds $(CAL)/eco/final.gds \
+             $(R13)/masks/mask_list.tsv scripts/handoff.py
+	$(PYTHON) scripts/handoff.py --top-eco $(R13_CHANGE) --cal-eco $(CAL)/eco \
+	    --top-spef '$(R13_CHANGE)/final_{corner}.spef' --cal-spef '$(CAL)/eco/final_{corner}.spef' \
+	    --views $(R13_CHANGE)/handoff --timing $(R13_REPORTS) --flat-timing $(R13)/flat_timing \
+	    --ir $(R13)/ir_scaled --ir-off $(R13)/ir_iso --iso $(R13_ISO) \
+	    --top-chains $(R13_CHANGE)/scan_chains.rpt --cal-chains $(CAL)/reports/scan_chains.rpt \
+	    --masks $(R13)/masks --top-target r13-change --out $(R13)/handoff
+
+r13-readback: $(R13_HANDOFF)
+	PNR="$(PNR_RUN)" BLOCK=$(R13_CHANGE) CAL_VIEWS=$(CAL)/abstract \
+	    tests/readback/run.sh $(R13_CHANGE)/handoff/orc_top.lef $(R13_CHANGE)/handoff $(R13)/readback
+
+# Every check of make signoff, on the changed top
+r13-checks:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
+	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
+	    --top-spares $(R13_CHANGE)/spare_map.tsv --cal-spares $(CAL)/eco/spare_map.tsv \
+	    --top-used $(R13_CHANGE)/spares_used.txt --lef $(KIT_LEFS) $(CAL)/abstract/orc_cal.lef || status=1; \
+	$(MAKE) check-clamps NETLIST=$(R13_FINAL) || status=1; \
+	$(PYTHON) scripts/check_revision.py $(R13_FINAL) --revision 0x02 || status=1; \
+	$(MAKE) $(R13_ISO)/orc_iso_tb.log || status=1; \
+	TOP_CHAIN_REPORT=$(R13_CHANGE)/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt OUT=$(R13)/scan \
+	    tests/scan/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
+	OUT=$(R13)/reset4 tests/reset4/run.sh netlist $(R13_FINAL) $(FINAL_CAL) || status=1; \
+	OUT=$(R13)/iddq tests/iddq/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(R13_FINAL) --cal-netlist $(FINAL_CAL) \
+	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def --cal-lef $(CAL)/abstract/orc_cal.lef \
+	    --cal-views $(CAL)/abstract --out $(R13)/flat_timing --threads $(THREADS) || status=1; \
+	$(PYTHON) scripts/ir_scaled.py --state on --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
+	    $(IR_VIEWS) --top-power $(R13_SIGNOFF)/power/instances.tsv --cal-power $(IR_POWER_CAL) \
+	    --config signoff/orc_top_r13.toml --out $(R13)/ir_scaled --threads $(THREADS) || status=1; \
+	signoff run signoff/orc_top_r13_iso.toml --only power,ir -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
+	    --out $(R13)/ir_iso/signoff || status=1; \
+	$(PYTHON) scripts/ir_scaled.py --state off --top-def $(R13_CHANGE)/final.def $(IR_VIEWS) \
+	    --top-power $(R13)/ir_iso/signoff/power/instances.tsv --config signoff/orc_top_r13_iso.toml \
+	    --out $(R13)/ir_iso --threads $(THREADS) || status=1; \
+	CAL_VIEWS=$(CAL)/abstract $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top --mode func_cal \
+	    --build $(R13_CHANGE) --signoff $(R13_SIGNOFF) --out $(R13)/correlation --stage-view || status=1; \
+	$(PYTHON) scripts/power_report.py --out $(R13)/power \
+	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(R13_CHANGE)/logs \
+	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs || status=1; \
+	$(MAKE) r13-handoff || status=1; \
+	$(MAKE) r13-readback || status=1; \
+	exit $$status
+
+# The partition as released, the change on the rebuilt base, and both judged
+signoff-r13: eco-cal route-cal eco-top $(HANDOFF_VIEWS)
+	@status=0; \
+	$(MAKE) r13-base-check || status=1; \
+	$(MAKE) r13-src $(R13)/synth.v $(R13_CHANGE)/final.gds || exit 1; \
+	$(MAKE) r13-masks r13-proofs || status=1; \
+	$(call signoff_run,orc_cal) || status=1; \
+	$(call signoff_run,orc_top_r13) || status=1; \
+	$(MAKE) r13-checks || status=1; \
+	exit $$status

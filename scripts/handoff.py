@@ -25,6 +25,7 @@ MODES = {"orc_top": ("func_cal", "func_iso", "shift", "capture"),
          "orc_cal": ("func", "shift", "capture")}
 POWER_STATES = {"func_cal": "partition on", "func_iso": "partition off"}
 ECO_TARGETS = {"orc_top": "eco-top", "orc_cal": "eco-cal"}
+TOP_TARGET = None
 PLACE_TARGETS = {"orc_top": "place-top (flow/orc_top/place.tcl)", "orc_cal": "place-cal (flow/orc_cal/place.tcl)"}
 TIMING_REPORTS = ("summary.rpt", "groups.rpt", "violators.rpt", "endpoints.rpt", "setup_paths.rpt",
                   "hold_paths.rpt", "electrical.rpt", "check_setup.rpt", "annotation.rpt")
@@ -114,6 +115,8 @@ def gather(args):
         found["ir_off"] = inputs.folder(args.ir_off, "IR on the partition-off state", ("summary.txt",))
     found["iso"] = inputs.folder(args.iso, "isolation simulation",
                                  ("orc_iso_tb.log", "orc_iso_probes.sv", "files.f"))
+    if args.masks:
+        found["masks"] = [inputs.file(Path(args.masks) / name, "mask list") for name in ("mask_list.tsv", "mask_list.txt")]
     found["chains"] = {"orc_top": inputs.file(args.top_chains, "orc_top scan chain report"),
                        "orc_cal": inputs.file(args.cal_chains, "orc_cal scan chain report")}
     inputs.require()
@@ -319,15 +322,15 @@ class Steps:
 
 
 def spef_stage(level, path):
-    return ECO_TARGETS[level] if re.fullmatch(r"final_(slow|typ|fast)\.spef", Path(path).name) else "extraction outside the eco stage"
+    return level_target(level) if re.fullmatch(r"final_(slow|typ|fast)\.spef", Path(path).name) else "extraction outside the eco stage"
 
 
 def assemble(args, found, folder):
     # Layouts and netlists
     for level in LEVELS:
-        folder.add(found["eco"][(level, "gds")], f"gds/{level}.gds", ECO_TARGETS[level])
-        folder.add(found["eco"][(level, "v")], f"netlist/{level}.v", ECO_TARGETS[level])
-        folder.add(found["eco"][(level, "spares")], f"spares/{level}_spare_map.tsv", ECO_TARGETS[level])
+        folder.add(found["eco"][(level, "gds")], f"gds/{level}.gds", level_target(level))
+        folder.add(found["eco"][(level, "v")], f"netlist/{level}.v", level_target(level))
+        folder.add(found["eco"][(level, "spares")], f"spares/{level}_spare_map.tsv", level_target(level))
     flat = Path(found["eco"][("orc_cal", "v")]).read_text() + "\n" + Path(found["eco"][("orc_top", "v")]).read_text()
     folder.write("netlist/orc_top_flat.v", flat, "handoff")
 
@@ -361,7 +364,10 @@ def assemble(args, found, folder):
     for name in ("orc_iso_tb.log", "orc_iso_probes.sv"):
         folder.add(found["iso"] / name, f"iso/{name}", "iso-sim")
     for level in LEVELS:
-        folder.add(found["chains"][level], f"scan/{level}_scan_chains.rpt", PLACE_TARGETS[level])
+        stage = args.top_target if level == "orc_top" and args.top_target else PLACE_TARGETS[level]
+        folder.add(found["chains"][level], f"scan/{level}_scan_chains.rpt", stage)
+    for path in found.get("masks", []):
+        folder.add(path, f"masks/{path.name}", "r13-masks")
 
 
 def summary(figures, verdicts, checks, steps, folder):
@@ -382,6 +388,10 @@ def summary(figures, verdicts, checks, steps, folder):
     return "\n".join(lines) + "\n"
 
 
+def level_target(level):
+    return TOP_TARGET if level == "orc_top" and TOP_TARGET else ECO_TARGETS[level]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off folder of both routed levels with its manifest")
     parser.add_argument("--top-eco", default="build/orc_top/eco", help="folder of the top's final databases")
@@ -397,10 +407,14 @@ def main():
     parser.add_argument("--iso", default="build/iso", help="isolation simulation of the final netlist")
     parser.add_argument("--top-chains", default="build/orc_top/reports/scan_chains.rpt")
     parser.add_argument("--cal-chains", default="build/orc_cal/reports/scan_chains.rpt")
+    parser.add_argument("--top-target", help="target of a metal change that wrote the top's final files and chains")
+    parser.add_argument("--masks", help="folder of a metal change's mask list, which lists the masks it needs")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--upf", default="upf")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    global TOP_TARGET
+    TOP_TARGET = args.top_target
 
     out = Path(args.out)
     steps = Steps()
