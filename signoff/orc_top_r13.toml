@@ -8,12 +8,12 @@ design  = "$build/r13/src/designs/orc_top.json"
 
 # The build folder, and the partition's views, as for the released top.
 # kept_cells is the number of placed cells that are not function cells: the
-# change's spare map and the 16 revision ties. It is a placeholder until the
-# metal stage writes its spare map, and Release 1.2 had 973.
+# 948 rows of the change's spare map and the 16 revision ties (973 in
+# Release 1.2, whose 9 spares the change takes into use).
 [vars]
 build      = "build"
 cal_views  = "$build/orc_cal/abstract"
-kept_cells = "973"
+kept_cells = "964"
 
 # Files -----------------------------------------------------------------------
 
@@ -46,11 +46,10 @@ max    = 36000
 figure = "power_mw"
 max    = 33.0
 
-# At most the nets that the metal stage lists as touched; 40 is a placeholder
-# until the stage has run.
+# At most the 24 nets that the change stage lists in touched_nets.txt
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 24
 
 # Modes -----------------------------------------------------------------------
 
