@@ -675,7 +675,7 @@ r13_timing      = $(foreach mode,$(MODES_$(1)),$(foreach corner,$(TIMING_CORNERS
 
 R13_ISO        := $(R13)/iso_final
 $(R13_ISO)/orc_iso_tb.log: $(R13_CHANGE)/final.odb $(wildcard tests/iso/*)
-	OUT=$(R13_ISO) tests/iso/run.sh $(R13_FINAL)
+	OUT=$(R13_ISO) REVISION=2 tests/iso/run.sh $(R13_FINAL)
 
 .PHONY: r13-checks r13-handoff r13-readback signoff-r13
 r13-handoff: $(R13_HANDOFF) $(call r13_timing,orc_top) $(call r13_timing,orc_cal) $(R13_ISO)/orc_iso_tb.log \
@@ -704,8 +704,9 @@ r13-checks:
 	$(MAKE) $(R13_ISO)/orc_iso_tb.log || status=1; \
 	TOP_CHAIN_REPORT=$(R13_CHANGE)/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt OUT=$(R13)/scan \
 	    tests/scan/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
-	OUT=$(R13)/reset4 tests/reset4/run.sh netlist $(R13_FINAL) $(FINAL_CAL) || status=1; \
-	OUT=$(R13)/iddq tests/iddq/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
+	OUT=$(R13)/reset4 REVISION=2 tests/reset4/run.sh netlist $(R13_FINAL) $(FINAL_CAL) || status=1; \
+	TOP_CHAIN_REPORT=$(R13_CHANGE)/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt OUT=$(R13)/iddq \
+	    tests/iddq/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(R13_FINAL) --cal-netlist $(FINAL_CAL) \
 	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def --cal-lef $(CAL)/abstract/orc_cal.lef \
 	    --cal-views $(CAL)/abstract --out $(R13)/flat_timing --threads $(THREADS) || status=1; \
@@ -726,12 +727,41 @@ r13-checks:
 	$(MAKE) r13-readback || status=1; \
 	exit $$status
 
+# The checks' cases on the changed top. The reset simulation must find the
+# status word unknown with the flag register's reset held off, and the
+# floorplan check must refuse a used spare that its list leaves out.
+R13_CASES_OUT  := $(R13)/check_cases
+
+.PHONY: r13-checks-cases
+r13-checks-cases: $(R13_CHANGE)/final.def tests/cases/r13_flag_unreset.sed
+	@mkdir -p $(R13_CASES_OUT)
+	sed -f tests/cases/r13_flag_unreset.sed $(R13_FINAL) > $(R13_CASES_OUT)/unreset.v
+	@OUT=$(R13_CASES_OUT)/reset4 REVISION=2 tests/reset4/run.sh netlist $(R13_CASES_OUT)/unreset.v $(FINAL_CAL) \
+	    > $(R13_CASES_OUT)/reset4.log 2>&1; status=$$?; tail -3 $(R13_CASES_OUT)/reset4.log; \
+	if [ $$status -eq 1 ] && grep -q 'status word .* has unknown bits' $(R13_CASES_OUT)/reset4.log; then \
+	    echo "r13-checks-cases: the unreset flag is found, as expected"; \
+	else \
+	    echo "r13-checks-cases: expected the reset simulation to fail on the status word (exit $$status)"; exit 1; \
+	fi
+	grep -v '^spare_g03_aoi1$$' $(R13_CHANGE)/spares_used.txt > $(R13_CASES_OUT)/used_short.txt
+	@$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
+	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
+	    --top-spares $(R13_CHANGE)/spare_map.tsv --cal-spares $(CAL)/eco/spare_map.tsv \
+	    --top-used $(R13_CASES_OUT)/used_short.txt --lef $(KIT_LEFS) $(CAL)/abstract/orc_cal.lef \
+	    > $(R13_CASES_OUT)/floorplan.log 2>&1; status=$$?; grep FAIL $(R13_CASES_OUT)/floorplan.log; \
+	if [ $$status -ne 0 ] && grep -q 'the DEF holds spare_g03_aoi1, which the spare map lacks' $(R13_CASES_OUT)/floorplan.log; then \
+	    echo "r13-checks-cases: the used spare left off the list is found, as expected"; \
+	else \
+	    echo "r13-checks-cases: expected the floorplan check to fail on spare_g03_aoi1 (exit $$status)"; exit 1; \
+	fi
+
 # The partition as released, the change on the rebuilt base, and both judged
 signoff-r13: eco-cal route-cal eco-top $(HANDOFF_VIEWS)
 	@status=0; \
 	$(MAKE) r13-base-check || status=1; \
 	$(MAKE) r13-src $(R13)/synth.v $(R13_CHANGE)/final.gds || exit 1; \
 	$(MAKE) r13-masks r13-proofs || status=1; \
+	$(MAKE) r13-base-check-cases r13-change-cases r13-masks-cases r13-checks-cases r13-proofs-cases || status=1; \
 	$(call signoff_run,orc_cal) || status=1; \
 	$(call signoff_run,orc_top_r13) || status=1; \
 	$(MAKE) r13-checks || status=1; \

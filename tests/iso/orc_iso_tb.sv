@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// REVISION that the ID read must return, 1 for the Release 1.2 base
+`ifndef ISO_REVISION
+`define ISO_REVISION 1
+`endif
+
 module orc_iso_tb;
 
   // ---------------------------------------------------------------------------
@@ -25,7 +30,7 @@ module orc_iso_tb;
   localparam logic [15:0] REG_STATUS   = 16'h0020;
   localparam logic [15:0] REG_FRAMES   = 16'h0040;
   localparam logic [15:0] HISTOGRAMS   = 16'h8000;
-  localparam logic [31:0] ID_VALUE     = 32'h4F52_4301;
+  localparam logic [31:0] ID_VALUE     = {24'h4F_5243, 8'(`ISO_REVISION)};
   localparam logic [31:0] CAL_REQ      = 32'h0000_0200;
   localparam logic [31:0] HIST_EN      = 32'h0000_0100;
   localparam logic [31:0] REFIT_START  = 32'h0000_0001;

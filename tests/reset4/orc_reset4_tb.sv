@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// REVISION that the ID read must return, 1 for the Release 1.2 base
+`ifndef RESET4_REVISION
+`define RESET4_REVISION 1
+`endif
+
 module orc_reset4_tb;
 
   localparam realtime CORE_HALF     = 4.3475ns;
@@ -14,7 +19,8 @@ module orc_reset4_tb;
   localparam realtime RESET_LENGTH  = 80ns;
   localparam int      IDLE_CYCLES   = 200;
   localparam int      APB_WAIT      = 100;
-  localparam logic [31:0] ID_VALUE  = 32'h4F52_4301;
+  localparam int      STATUS_WAIT   = 64;
+  localparam logic [31:0] ID_VALUE  = {24'h4F_5243, 8'(`RESET4_REVISION)};
 
   // ---------------------------------------------------------------------------
   // Design
@@ -172,6 +178,39 @@ module orc_reset4_tb;
     penable = 1'b0;
   endtask
 
+  // A frame broken at its first beat ends a round at once. Its status word
+  // is the first after the reset, so every field is known and
+  // THRESHOLDS_CHANGED (bit 18) reads 0 with no table write since the reset.
+  task automatic broken_frame();
+    int waited = 0;
+
+    @(posedge clk);
+    #(SKEW);
+    s_pix_tvalid = 1'b1;
+    s_pix_tuser  = 1'b1;
+    s_pix_tlast  = 1'b1;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (s_pix_tready !== 1'b1 && waited < STATUS_WAIT);
+    #(SKEW);
+    s_pix_tvalid = 1'b0;
+    s_pix_tuser  = 1'b0;
+    s_pix_tlast  = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(m_move_tvalid === 1'b1 && m_move_tlast === 1'b1) && waited < STATUS_WAIT);
+    if (m_move_tvalid !== 1'b1 || m_move_tlast !== 1'b1) begin
+      fail("no status word after a broken frame");
+    end else if ($isunknown(m_move_tdata)) begin
+      fail($sformatf("status word %h has unknown bits", m_move_tdata));
+    end else if (m_move_tdata[18] !== 1'b0) begin
+      fail("status word reports a threshold write after reset");
+    end
+  endtask
+
   initial begin
     // Idle inputs and both resets at the minimum length
     #(START);
@@ -202,6 +241,7 @@ module orc_reset4_tb;
 
     repeat (IDLE_CYCLES) @(posedge clk);
     read_id();
+    broken_frame();
     repeat (20) @(posedge clk);
     checking = 1'b0;
 
