@@ -413,7 +413,7 @@ index 070adec..6e5e5b3 100644
      .m_move_tvalid (m_move_tvalid),
      .m_move_tlast  (m_move_tlast),
 diff --git a/tb/orc_tb.sv b/tb/orc_tb.sv
-index 153f0b7..9758444 100644
+index 153f0b7..396157d 100644
 --- a/tb/orc_tb.sv
 +++ b/tb/orc_tb.sv
 @@ -52,6 +52,8 @@ module orc_tb;
@@ -477,9 +477,9 @@ index 153f0b7..9758444 100644
      if (word[63]) begin
 -      return $sformatf("status frame %0d error %0d noref %0d unfilled %0d losses %0d (%016h)",
 -                       word[15:0], word[16], word[17], word[42:32], word[58:48], word);
-+      return $sformatf({"status frame %0d error %0d noref %0d changed %0d unfilled %0d ",
-+                        "losses %0d (%016h)"}, word[15:0], word[16], word[17], word[18],
-+                       word[42:32], word[58:48], word);
++      return {$sformatf("status frame %0d error %0d noref %0d changed %0d", word[15:0],
++                        word[16], word[17], word[18]),
++              $sformatf(" unfilled %0d losses %0d (%016h)", word[42:32], word[58:48], word)};
      end
      return $sformatf("move row %0d %0d->%0d kind %0d frame %0d (%016h)", word[20:16],
                       word[4:0], word[12:8], word[25:24], word[47:32], word);
@@ -532,8 +532,8 @@ index 153f0b7..9758444 100644
 +  // cycles after its end. Elsewhere the bit must read 0, and 1 after a write
 +  // made wholly since the previous take.
 +
-+  // Transfer events, applied at the next core edge after the take that the
-+  // edge shows, since the take came one edge earlier
++  // Transfer events. Each is applied at the next core edge after the take
++  // that the edge shows, because that take happened one edge earlier.
 +  bit  store_begin     = 1'b0;
 +  bit  store_end       = 1'b0;
 +  bit  store_made      = 1'b0;
@@ -616,11 +616,11 @@ index 153f0b7..9758444 100644
 +    may = store_open || store_inside || straddle || maybe_until_ns > take_prev_ns
 +          || refit_open || refit_until_ns > take_prev_ns;
 +    if (store_inside && changed !== 1'b1) begin
-+      fail($sformatf({"status word of frame %0d reads THRESHOLDS_CHANGED %b after a threshold ",
-+                      "write made since the previous status word"}, frame, changed));
++      fail({$sformatf("status word of frame %0d reads THRESHOLDS_CHANGED %b", frame, changed),
++            " after a threshold write made since the previous status word"});
 +    end else if (!may && changed !== 1'b0) begin
-+      fail($sformatf({"status word of frame %0d reads THRESHOLDS_CHANGED %b with no table ",
-+                      "write since the previous status word"}, frame, changed));
++      fail({$sformatf("status word of frame %0d reads THRESHOLDS_CHANGED %b", frame, changed),
++            " with no table write since the previous status word"});
 +    end
 +    if (store_inside || !may) changed_checked++;
 +    else changed_free++;
