@@ -224,8 +224,9 @@ powerup-proof-cases:
 
 # Sign-off's early checks of constraints and taps on each placed level, the
 # proof of each placed netlist against the RTL, of each module changed since
-# Release 1.0 and since Release 1.1 against its released RTL, and the
-# revision field's tie cells in the synthesized top.
+# Release 1.0 and since Release 1.1 against its released RTL, the revision
+# field's tie cells in the synthesized top, and the Release 1.3 change's
+# proofs and its bench on the patched copy.
 .PHONY: early early-orc_cal early-orc_top equiv-placed ci
 early: early-orc_cal early-orc_top
 early-orc_cal: $(CAL)/3_place.def
@@ -239,9 +240,11 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
     equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
-    mutant-13-proof powerup-proof powerup-proof-cases
+    mutant-13-proof powerup-proof powerup-proof-cases r13-src r13-proofs r13-proofs-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+	signoff run signoff/orc_top_r13.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only lock,design,bench \
+	    --out $(BUILD)/r13/signoff_bench
 
 # ---- Clock tree, routing and finish -----------------------------------------
 
