@@ -8,6 +8,10 @@ on its own clock, and it exchanges a handshake with the chip's power controller 
 calibration partition. This document gives what is seen at these ports and in the registers. The
 function behind them is given in the specification.
 
+The document describes Release 1.3, a change in metal alone on the base layers of Release 1.2.
+Release 1.3 adds THRESHOLDS_CHANGED to the status word (section 3.1) and reads REVISION 0x02
+(section 4.5). Release 1.2 differs from it in these two fields only.
+
 
 ===========
 1 Ports
@@ -140,16 +144,91 @@ Bits     Field     Meaning
 
 The status word ends a round. It has m_move_tlast high and the fields below, with all other bits 0.
 
-=======  ==============  ========================================================================
-Bits     Field           Meaning
-=======  ==============  ========================================================================
-15:0     FRAME           number of the frame
-16       FRAMING_ERROR   the frame broke (section 2.3)
-17       NO_REFERENCE    no reference frame, so losses were not checked
-42:32    UNFILLED        holes left unfilled in the frame's completed rows, 0 to 1,024
-58:48    LOSSES          losses found in the frame's completed rows, 0 to 1,024
-63       TYPE            1 in a status word
-=======  ==============  ========================================================================
+=======  ==================  ====================================================================
+Bits     Field               Meaning
+=======  ==================  ====================================================================
+15:0     FRAME               number of the frame
+16       FRAMING_ERROR       the frame broke (section 2.3)
+17       NO_REFERENCE        no reference frame, so losses were not checked
+18       THRESHOLDS_CHANGED  the threshold table was written after the previous status word was
+                             taken, up to the take of this one. Reads 0 in Release 1.2.
+42:32    UNFILLED            holes left unfilled in the frame's completed rows, 0 to 1,024
+58:48    LOSSES              losses found in the frame's completed rows, 0 to 1,024
+63       TYPE                1 in a status word
+=======  ==================  ====================================================================
+
+A status word is taken in the cycle in which it is loaded into the move output register, which is
+the cycle before it first appears on m_move_tdata with m_move_tvalid high. It is loaded when it
+reaches the head of the move queue while the output register is empty or hands its word over in
+that cycle. THRESHOLDS_CHANGED is 1 when at least one store into the threshold table took place in
+the cycles after the take of the previous status word, up to and including the cycle in which this
+status word is taken. For the first status word after a core reset the cycles are counted from the
+release of the reset. A store is a cycle in which the compare unit writes the threshold table. Two
+sources make stores: a refit's write-back of a site whose fit did not fail, and an APB write to the
+THRESHOLDS window. A failed site writes nothing and is not reported. A store is reported even when
+it leaves the stored value unchanged. An APB write to THRESHOLDS stores in one core cycle after the
+setup phase of its transfer and before PREADY rises, so a status word taken while the transfer
+runs may report it, and the next status word reports it otherwise. A write that meets a reset
+(section 6.2) may store or not, and a store that it makes is reported like any other. In move words
+bit 18 is ROW[2], as before.
+
+The cases below follow from this definition.
+
+=================================  =================================================================
+Case                               THRESHOLDS_CHANGED
+=================================  =================================================================
+A store in the cycle in which a    Reported in that status word, and not in the next one unless a
+status word is taken               further store follows. Every threshold read from that cycle on
+                                   sees the stored value.
+A status word held in the output   Keeps the value that it had when it was taken. Stores made while
+register by m_move_tready low      it waits are reported in the next status word.
+A broken frame                     Its status word, with FRAMING_ERROR set, carries the bit like any
+                                   other and counts as one status word in the rule below. A frame
+                                   broken at its first beat has a round of its status word alone.
+A core reset                       The record of stores is cleared, and no store takes place while
+                                   the core is in reset. Status words not taken before the reset are
+                                   lost, and with them the stores that they would have reported.
+                                   The first status word after the release reports the stores since
+                                   the release.
+The partition powered down or      Write-backs stop at the clamps. A write-back whose handshake
+reset during a refit               completed before the clamps closed is stored whole and reported
+                                   like any other (section 6.2). The refit is aborted (section 4.4).
+A refit restarted by REFIT_START   The restarted refit's write-backs are new stores, so the bit reads
+                                   1 again in the status words taken while it runs.
+=================================  =================================================================
+
+The bit reports when the table was written, not which rounds a store acted on. The thresholds of a
+site row are read by a prefetch early in the row (specification, section 5.2), and rows of later
+frames are judged while earlier status words still wait in the move queue. A store reported in
+status word w can therefore act on rounds w to w + 13, and never on a round before w. Rounds from
+w + 14 on are judged wholly with it. The rule below tells the move sequencer, from the status words
+alone, which rounds were judged with one table. Status words are counted in the order in which
+they are received since the last core reset, broken frames included.
+
+1. Round f was judged with one table, the table as it stood when status word f - 14 was taken, if
+   THRESHOLDS_CHANGED is 0 in status word f and in the 13 status words before it, or in every
+   status word since the core reset where there are fewer.
+2. If the last status word before f with FRAMING_ERROR 0 is word f - k, with k at most 13, it is
+   enough that the bit is 0 in words f - k to f. In a stream of good frames (k = 1) the bit must be
+   0 in words f - 1 and f, and a store reported in word w acts on rounds w and w + 1 only.
+3. After a refit ends or is aborted, and with no APB write to THRESHOLDS since, round f was judged
+   wholly with the refit's last table if status word f was received after STATUS.REFIT_DONE or
+   STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule 1 or 2 names and in
+   word f + 1. Word f + 1 is needed because word f may have been taken before the refit's last
+   write-back and then held by m_move_tready low.
+
+The rule follows from the depth and the hold of the move queue (specification, section 5.1). The
+pixel stream is held while the queue stores two rows or three records, so when the first beat of a
+site row is taken at most two records wait in the queue. At most 11 more frame ends can be on
+their way from the front end, because a frame end reaches the queue 10 cycles after its breaking
+beat and frames broken at their first beat can end in every cycle. At every threshold read for a
+row of frame f, at most 13 status words of earlier frames are therefore not yet taken. A row's
+thresholds are read in the first 8 cycles of the row, before the frame's end exists, so every read
+for round f comes before status word f is taken. All reads of round f thus fall between the takes
+of words f - 14 and f, and a read sees every store of its own cycle and the cycles before. A bit of
+0 in words f - 13 to f means that no store took place in that span. A good frame sends its 32 rows
+through the queue behind the status word of the frame before it, so that word has been taken
+before the first row of any later frame begins, which gives rule 2.
 
 3.2 Rounds
 ----------
@@ -211,7 +290,7 @@ are not listed are unmapped.
 ======  ==============  ======  ============  =====================================================
 Offset  Name            Access  Reset         Contents
 ======  ==============  ======  ============  =====================================================
-0x0000  ID              RO      0x4F524301    block identifier and revision
+0x0000  ID              RO      0x4F524302    block identifier and revision
 0x0004  CAPABILITY      RO      FIT_LANES     build parameters
 0x0010  CONTROL         RW      0x00000020    target, reservoirs, sampling, power request
 0x0014  COUNT_SHIFT     RW      0x00000008    count scale
@@ -242,8 +321,8 @@ The fields of each register are given below.
 Field           Register        Bits   Access  Reset       Meaning
 ==============  ==============  =====  ======  ==========  ===============================================
 BLOCK_ID        ID              31:8   RO      0x4F5243    identifier of Millinery-ORC
-REVISION        ID              7:0    RO      0x01        revision of the block's metal, set by tie
-                                                           cells (section 4.5)
+REVISION        ID              7:0    RO      0x02        revision of the block's metal, set by tie
+                                                           cells (section 4.5). 0x01 in Release 1.2.
 FIT_LANES       CAPABILITY      2:0    RO                  number of fit lanes (1 to 4)
 TARGET_SEL      CONTROL         3:0    RW      0           target mask of the frames that start next
 RES_COLS        CONTROL         6:4    RW      2           reservoir columns of the frames that start
@@ -306,10 +385,10 @@ STATS_CLEAR clears FRAMING_ERRORS, LOSS_COUNT, LOSS_POINTER and WRAPPED.
 4.5 Revision
 ------------
 
-REVISION tells apart blocks that share their base layers and differ in metal. It reads 0x01 on the
-base layers of Release 1.2, so ID reads 0x4F524301 as in earlier releases. The integration notes,
-section 10, give the revision of each released base. REVISION does not depend on any reset or
-clock.
+REVISION tells apart blocks that share their base layers and differ in metal. It reads 0x02 in
+Release 1.3, so ID reads 0x4F524302. Release 1.2, on the same base layers, reads 0x01 and ID
+0x4F524301, as in the earlier releases. The integration notes, section 10, give the revision of each
+release. REVISION does not depend on any reset or clock.
 
 Each bit of REVISION has a pair of tie cells of its own, one high and one low, which are placed
 side by side next to the APB read logic in the pclk domain. The bit's net is drawn to exactly one
@@ -324,7 +403,8 @@ High        u_apb.u_bridge.u_revision.u_bit0_high to u_bit7_high    sg13g2_tiehi
 Low         u_apb.u_bridge.u_revision.u_bit0_low to u_bit7_low      sg13g2_tielo
 ==========  ======================================================  ============
 
-At REVISION 0x01 the net of bit 0 is on its high cell and those of bits 1 to 7 on their low cells.
+At REVISION 0x02 the net of bit 1 is on its high cell and those of bits 0 and 2 to 7 on their low
+cells. Release 1.2 has bit 0 on its high cell and bit 1 on its low cell.
 
 
 =======================
