@@ -288,3 +288,107 @@ C9    A partition start       high      In a simulation from random start       
                                         fails the apb run from random start
                                         seed 6.
 ====  ======================  ========  ======================================  ====================================  ============================
+
+
+=============================
+5 Metal-only change hazards
+=============================
+
+Release 1.3 is the first change made in metal alone on a released base, the Release 1.2 top
+(specification, section 12). Its plan was reviewed once before the work, in one pass that hunted
+faults where the change meets the base, the router, the bench and the sign-off configuration.
+E1 to E5 are the findings of that review, and E6 to E10 the other hazards of the change. All are
+listed below with the check or run that covers each.
+
+====  ======================  ========  ======================================  ====================================  ============================
+No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
+====  ======================  ========  ======================================  ====================================  ============================
+E1    The field reports the   high      A failed site completes its write-back  The bit records the compare unit's    ``make r13-proofs``, whose
+      wrong stores and the              handshake and stores nothing, so a bit  table write enable, which covers the  properties check the bit
+      wrong round                       set on the handshake reads 1 with the   stores of write-backs that did not    against a count of stores
+                                        table unchanged. An APB write to        fail and of APB writes, between       and the rule on the changed
+                                        THRESHOLDS changes the table and is     takes of status words. The interface  top, and
+                                        not reported. Rows of frame f + 1 are   specification, section 3.1, gives     ``make r13-proofs-cases``,
+                                        judged while status word f waits at     the move sequencer a rule for the     in which each fails on a bad
+                                        the head of the queue, so a store       rounds judged with one table,         copy
+                                        reported in word f can act on round     derived from the queue's depth and
+                                        f + 1, whose status word then reads 0.  hold.
+E2    The bench cannot carry  high      Seven new runs would make 17 against    The copy's bench adds no run and      sign-off bench, coverage and
+      the checks of the                 sign-off's twelve runs and about 40 s.  records the time of every run. Bit    mutants of the change's
+      field                             The write-back handshake has no port,   18 is checked where the ports decide  configuration (run
+                                        and the model settles a refit between   it and masked where the model cannot  {{FIGURE: run}}), and
+                                        frames, so a store in the cycle of a    give it. The cycle-exact cases and    ``make r13-proofs``
+                                        take can neither be set up nor          the rule are proved on the changed
+                                        predicted, and a mutant of it cannot    RTL (specification, section 12.5).
+                                        be killed.
+E3    A digest of the base    high      The GDS writer stamps the time into     Digests of both levels' final         ``make r13-base-check``, and
+      can never match                   every GDS it writes, and no digest of   databases, DEFs and GDS, taken from   ``make r13-base-check-cases``,
+                                        the Release 1.2 layouts was recorded,   a clean-clone build of the Release    which fails on a cell moved
+                                        so a check against committed GDS        1.2 commit and committed with the     in the top's DEF or GDS and
+                                        digests fails on every clean clone.     change. A GDS is compared with its    on a missing DEF
+                                                                                header dates set to zero
+                                                                                (specification, section 12.6).
+E4    An incremental route    high      A global and detailed route on the      The touched nets are routed in a      the wiring comparison of
+      moves wires that the              routed database also moves              scratch session in which every other  ``make r13-change``, which
+      change never touched              neighbouring nets and the clock         net's wiring is held as special       ``make r13-change-cases``
+                                        trunks, whatever their wire type and    wiring, and their wiring is spliced   shows failing on a moved
+                                        even when they are marked fixed. Clock  into the patched DEF. The stage       spare and a shifted clock
+                                        arrivals then shift on a top with       lists its touched nets and compares   wire, and sign-off frozen
+                                        +0.108 ns of hold margin, and a count   the wiring of every other net, the    with its nets_rerouted goal
+                                        of rerouted nets bounds nothing.        clock nets included, with the base.   (run {{FIGURE: run}})
+                                                                                The change's configuration holds
+                                                                                nets_rerouted to that count as a
+                                                                                goal (specification, section 12.6).
+E5    The [frozen] layers     medium    The table's layers are those that must  keep is base_layers, pins and         sign-off frozen of the
+      entry inverts its                 stay unchanged, so listing Metal1 to    outline, and layers is TopMetal2 and  change's configuration (run
+      meaning and leaves                TopMetal1 there fails every new wire.   TopVia2 (specification, section       {{FIGURE: run}}), and
+      TopMetal2 open                    base_layers compares cells and places   12.4, corrected).                     ``make r13-masks``, which
+                                        only, so without an entry nothing                                             fails on any layer outside
+                                        holds TopMetal2 and TopVia2.                                                  Metal1 to TopMetal1 and Via1
+                                                                                                                      to TopVia1 and is seen to
+                                                                                                                      fail on a GDS with one cell
+                                                                                                                      moved and on one with a
+                                                                                                                      TopMetal2 strap
+E6    The change does more    high      A pin moved to the wrong net, or an     The changed netlist is proved equal   sign-off equiv and rtl of
+      than its two fields               edit of the patch that also alters      to the synthesized patched RTL and    the change's configuration
+                                        another bit of a word, changes the      to the patched RTL, and the patched   (run {{FIGURE: run}}), and
+                                        function where no bench run looks, and  RTL is proved equal to Release 1.2's  the proof against Release
+                                        the layout still matches its own        on every output in every cycle        1.2 in ``make r13-proofs``,
+                                        netlist.                                except bit 18 of a status word and    which fails on a patch that
+                                                                                REVISION (specification, section      changes bit 19
+                                                                                12.5).
+E7    The spare flop is       high      The spare gate passes the clock in      GATE is held at 1 by a spare          the scan shift simulation of
+      unclocked in shift or             shift only while GATE is high, and the  inverter, the gate's test enable is   the changed netlist with the
+      off its chain                     scan checks want every clock gate on a  moved to a scan enable leaf with a    change's chain report and
+                                        chain's clock path to pass the clock    load to spare, and the flag stands    spare map (run
+                                        on scan_en. A flag whose SCD or whose   between the chain's predecessor and   {{FIGURE: run}})
+                                        successor's SCD is left on the old net  successor. The change's scan chain
+                                        is a flop off its chain, and it no      report has one flop more on that
+                                        longer stands in the spare map that     chain (specification, section 9.8).
+                                        exempts it.
+E8    A ninth load on a       high      The scan enable tree fills its nets to  The flag's clock, reset and scan      the floorplan check's
+      clock, reset, scan                exactly 8 loads, and the threshold      enable pins are already loads of      network figures on the
+      enable or function net            table's write enable already feeds a    their trees. A new load goes only on  change's layout, and
+                                        buffer towards the table. A new pin on  a net with a load to spare, and a     sign-off fanout (run
+                                        a full net is a ninth load that no      full or long function net is taken    {{FIGURE: run}})
+                                        base-layer buffer can relieve.          through a spare buf_4
+                                                                                (specification, sections 9.8 and
+                                                                                12.2). The stage fails on a touched
+                                                                                net with more than 8 loads.
+E9    An antenna on a new     medium    The threshold table's write enable now  The router cures an antenna by a      check_antennas in the change
+      long net                          runs several hundred um from the        change of layer alone, and a spare    stage, and sign-off antenna
+                                        compare unit to the spare group beside  diode of a nearby group is the only   with the kit's deck (run
+                                        the move output register, and a long    other repair (specification, section  {{FIGURE: run}})
+                                        run into a gate input breaks the        12.3).
+                                        antenna ratio. The flow's own repair
+                                        would insert a diode cell, a change of
+                                        the base layers.
+E10   Hold on the new scan    medium    The predecessor's Q now reaches the     The flag's D path, its clock and      sign-off slack of the
+      path                              flag's SCD, and the flag's Q the        both scan links are timed by the      change's configuration,
+                                        successor's SCD, through wire alone.    change's sign-off in every mode and   shift and capture at the
+                                        The flag's clock arrives one gate       corner, and a hold miss is repaired   fast corner (run
+                                        delay late through the spare gate, so   with spare buffers only               {{FIGURE: run}})
+                                        hold in shift at the fast corner can    (specification, section 9.8).
+                                        fail where the base chain had margin.
+====  ======================  ========  ======================================  ====================================  ============================
+
