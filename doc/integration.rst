@@ -190,6 +190,30 @@ The move sequencer must keep these rules:
   reset ends a round without its status word.
 * A status word with NO_REFERENCE set reports no losses, because the block had no reference image.
 
+From Release 1.3 on, bit 18 of the status word, THRESHOLDS_CHANGED, reads 1 when the threshold table
+was written after the previous status word was taken, up to the take of this one (interface
+specification, section 3.1). A refit writes the table back while frames keep arriving, so the
+rounds during a refit are judged with a mix of old and new thresholds. The bit tells the
+sequencer when the table has settled again. It does not mark the rounds that a write acted on,
+because rows of later frames are judged while earlier status words still wait in the block's move
+queue. A round counts as judged with one table by the rule below, in which status words are
+counted in the order received since the last core reset, broken frames included.
+
+1. Round f was judged with one table if THRESHOLDS_CHANGED is 0 in status word f and in the 13
+   status words before it, or in every status word since the core reset where there are fewer.
+2. If the last status word before f with FRAMING_ERROR 0 is word f - k, with k at most 13, it is
+   enough that the bit is 0 in words f - k to f. In a stream of good frames the bit must be 0 in
+   words f - 1 and f.
+3. After a refit ends or is aborted, and with no APB write to THRESHOLDS since, round f was judged
+   wholly with the refit's last table if status word f was received after STATUS.REFIT_DONE or
+   STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule 1 or 2 names and in
+   word f + 1.
+
+A write of the table over APB is reported in the same way as a refit's write-back, so software that
+writes thresholds itself settles the table by the same rule. Release 1.2 reads 0 in bit 18, and
+there the rule would take every round as settled. Software therefore applies it only where
+REVISION reads 0x02 or later (section 10).
+
 A round has at most 16 moves per site row. With m_move_tready held high the block applies no
 back-pressure to the acquisition block unless a frame breaks within its first few dozen beats. The
 first move of the last site row leaves within the latency that the interface specification, section
@@ -323,15 +347,33 @@ blocks. The chip must also keep its TopMetal2 straps over the block to the PDK's
 ID[7:0] is the field REVISION, which identifies the metal of the block (interface specification,
 section 4.5). From Release 1.2 on, each bit of it is drawn to one tie cell of a pair in the base
 layers, so a metal-only change can step it. In the earlier releases the whole ID was a constant of
-the read logic, and no revision could be set in metal. The revision of each released base is given
-below.
+the read logic, and no revision could be set in metal. The revision of each release is given below.
 
-=======  =======  ========  ==========  =====================================================
-Release  Commit   REVISION  ID          Revision set by
-=======  =======  ========  ==========  =====================================================
-1.0      8521123  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
-1.1      eb051f0  0x01      0x4F524301  a constant of the read logic, fixed in the base layers
-1.2      f6ff92b  0x01      0x4F524301  tie cell pairs, alterable in metal
-=======  =======  ========  ==========  =====================================================
+=======  ==========================  ========  ==========  =============================================
+Release  Commit                      REVISION  ID          Revision set by
+=======  ==========================  ========  ==========  =============================================
+1.0      8521123                     0x01      0x4F524301  a constant of the read logic, fixed in the
+                                                           base layers
+1.1      eb051f0                     0x01      0x4F524301  a constant of the read logic, fixed in the
+                                                           base layers
+1.2      f6ff92b                     0x01      0x4F524301  tie cell pairs, alterable in metal
+1.3      {{FIGURE: release commit}}  0x02      0x4F524302  bits 0 and 1 moved to the other cell of their
+                                                           tie pairs, in metal on the base layers of
+                                                           Release 1.2
+=======  ==========================  ========  ==========  =============================================
 
-Every metal-only change made on a base gets its own row here, with the revision that it reads.
+Release 1.3 is a change of metal alone on the base layers of Release 1.2, and it differs from
+Release 1.2 at the ports in two fields only: THRESHOLDS_CHANGED in bit 18 of the status word
+(section 6) and REVISION. Software tells the two apart by reading REVISION in ID. REVISION 0x01
+marks Release 1.2 and the earlier releases, whose status words read 0 in bit 18, and 0x02 marks
+Release 1.3. BLOCK_ID is the same in every release.
+
+A die of Release 1.3 needs new masks only for the layers in which its layout differs from Release
+1.2. The mask list compares the top's merged GDS of both releases, the partition included, layer
+by layer (specification, section 12.7). Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ,
+and the base layers, TopMetal2 and TopVia2 are those of Release 1.2. The layers that differ are
+listed below with the count of differing shapes on each, from the mask list of run {{FIGURE: run}}.
+
+{{FIGURE: mask list of make r13-masks, one row for each layer that differs with its count of shapes}}
+
+Every later metal-only change on a base gets its own row here, with the revision that it reads.
