@@ -634,17 +634,29 @@ The rules below hold for all signals that cross the boundary.
   edge. pass and the hold enable reach them through buffer trees.
 
 The write-back valid that the compare unit and the fit-fail count read is the clamped valid ANDed
-with the partition reset, cal_rst_n. While cal_rst_n is low, the partition's asynchronous clear holds
-its valid flag at 0, so in the hardware the gate never changes a value, and ``make powerup-proof``
-proves so (section 11.1). A simulator applies an asynchronous clear only on its falling edge: when
-the partition reset synchronizer starts low, the partition's flops keep their start values until the
-partition's first clock edge, which comes one cycle after the clamps open. Without the gate, a start
-value of 1 on the flag was taken as a threshold write (the gate was added for Release 1.2, after
-sign-off's gate-level runs from random start states failed on it). The other clamped outputs of
-that cycle load no register: the partition's read data and acknowledge count only for an access
-that cal_ready admits, and the clear status and HIST_FRAMES reach only the read data of a register
-read made in that very cycle, which would show the start value in such a simulation (this is read
-in the RTL, not proved).
+with the partition reset, cal_rst_n. A simulator applies an asynchronous clear only on its falling
+edge. When the partition reset synchronizer starts low, the partition's flops therefore keep their
+start values until the partition's first clock edge, which comes one cycle after the clamps open.
+Without the gate, a start value of 1 on the valid flag was taken as a threshold write (the gate was
+added for Release 1.2, after sign-off's gate-level runs from random start states failed on it).
+``make powerup-proof`` proves two properties of the clamped outputs on the whole top's RTL, with
+every asynchronous clear acting at its level (section 11.1). First, while cal_rst_n is low each
+clamped output other than the scan outputs carries the value that the partition's reset forces.
+This value is 0, except for the clear status, which equals pass because the reset starts a
+histogram clear. The gate therefore changes no value in the hardware. Second, in function mode, in
+a cycle in which cal_rst_n is low and was also low in the cycle before, no register of either
+level, no SRAM that acts and no output port takes a value that depends on a clamped output. There
+are two exceptions. The scan outputs reach the scan_out[15:12] ports, which the tester reads only
+in shift. Their values are not proved, because the partition's chains are stitched after
+synthesis. The clear status and HIST_FRAMES reach the read data of a STATUS or HIST_FRAMES read
+that completes in that cycle. In the hardware such a read returns the partition's reset state, and
+in a simulation from random start states it returns the start values. cal_rst_n is released
+through two flops from the partition-on flag. It is therefore low in the cycle before the
+partition's first clock edge and in the cycle before that whenever the flag was low for the three
+cycles before the clamps open, as in the power-up order of the integration notes, section 2. Test
+mode is not covered by the second proof. Neither is a power-control sequence that sets the flag
+less than three cycles before the clamps first open, such as pmu_cal_iso or pmu_cal_rst_n pulsed
+around the rise of pmu_cal_ack.
 
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
@@ -1281,10 +1293,13 @@ reset simulation (``tests/reset4``)       A four-state run in which no control o
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
 power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2
-                                          is its Release 1.1 text, and a proof on the whole top's
-                                          RTL, with free registers and every asynchronous clear
-                                          acting at its level, that cal_rst_n = 0 implies a clamped
-                                          write-back valid of 0.
+                                          is its Release 1.1 text, and two proofs on the whole top's
+                                          RTL with every asynchronous clear acting at its level.
+                                          cal_rst_n = 0 holds each clamped output at the value that
+                                          the partition's reset forces, and in function mode no
+                                          register, SRAM input or output port other than those
+                                          that section 7.2 names takes a value from a clamped
+                                          output while cal_rst_n has been low for two cycles.
 ========================================  ==========================================================
 
 11.2 Bench figures
