@@ -16,6 +16,10 @@ The block is built in IHP SG13G2 and closes timing at 115 MHz at the slow corner
 Ports, registers, stream formats and the outcome of requests that meet on one resource are given
 in the interface specification. The chip-level view is given in the integration notes.
 
+This specification describes Release 1.3, which adds THRESHOLDS_CHANGED to the status word and
+steps REVISION to 0x02 by a change in metal alone on the Release 1.2 top (section 12). The
+repository's sources build Release 1.2, and the change's edits stand in a patch applied to a copy.
+
 
 ==========
 1 Design
@@ -288,8 +292,9 @@ site's solve, and software must keep them stable while a refit runs.
 Each result goes to the always-on side over a valid and ready handshake that carries the site,
 the threshold and a fail flag. A failed site is counted and writes nothing. Any other result is
 written into the threshold table with a byte-masked write of its two bytes. It takes effect from
-the next frame, or in the current frame when it lands before the prefetch of that site's row. The
-refit ends after 1,024 write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
+the next frame, or in the current frame when it lands before the prefetch of that site's row. From
+Release 1.3 on, every store into the table, by a write-back or over APB, sets THRESHOLDS_CHANGED in
+the next status word taken (interface specification, section 3.1). The refit ends after 1,024 write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
 REFIT_START during a refit restarts it. The partition then drops the fits in progress, so that
 FIT_FAILS and the count of 1,024 write-backs cover the new refit alone. Isolation or a partition
 reset during a refit sets REFIT_ABORTED and clears REFIT_BUSY.
@@ -722,7 +727,8 @@ u_iso.pass_late   top     Enable of the partition's input holds, kept a plain fl
 spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
                           SCD is tied low and the group's spare gate, closed after reset, does not
                           clock them, so they take no part in test until a metal-only change puts one
-                          on a chain (section 9.8).
+                          on a chain (section 9.8). Release 1.3 puts spare_g03_flop0 on chain 0, so
+                          57 remain at the top.
 ================  ======  ============================================================================
 
 The floorplan check's chain count and the scan shift simulation exempt, by the spare pattern of
@@ -1180,17 +1186,22 @@ drives one clamp.
 --------------------
 
 The block's power over the sustained frames of the bench's workload run, at the typical corner, is
-at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW. The spares of section 9.7
-add their leakage and the clock pins of the spare gates only, because every spare gate is closed
-after reset and no spare output drives a net outside its group.
+at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW, and Release 1.2 32.90 mW
+(run route-20). The spares of section 9.7 add their leakage and the clock pins of the spare gates
+only, because every spare gate is closed after reset and no spare output drives a net outside its
+group. In Release 1.3 the gate of group 3 is open, so it clocks the flag and the group's other
+spare flop in every cycle, and the used spares switch with the function. Release 1.3 draws
+{{FIGURE: power of both levels, Release 1.3, with its run}}.
 
 The top level holds at most 36,000 function cells after layout. Function cells are the cells
 placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
 cells of the revision field (section 12.2). Spares and revision ties are base-layer cells kept for
 later metal-only changes and do no work in the function, so they are not counted against a bound
 on the function's size. The cells as placed, spares and revision ties included, are reported
-beside the function cells. A spare that a metal-only change takes into use leaves the spare map
-and counts as a function cell from then on.
+beside the function cells. A spare that a metal-only change takes into use leaves the change's
+spare map and counts as a function cell from then on. Release 1.3 uses {{FIGURE: spares used}}
+spares of the top (section 12.6), which therefore count among its function cells,
+{{FIGURE: function cells of Release 1.3, with its run}}.
 
 
 =============================
@@ -1266,12 +1277,27 @@ counters        65,537 frames that break at their first beat, one a cycle, and a
                 and STATS_CLEAR.
 ==============  ====================================================================================
 
+In Release 1.3 the bench of the change's source copy (section 12.5) keeps these runs and every
+comparison, expects ID 0x4F524302 and checks THRESHOLDS_CHANGED where the ports decide it. A
+status word must read 0 when no store can have taken place since the previous take, and 1 after an
+APB write to THRESHOLDS made wholly between the two takes. A word taken while such a write is in
+progress may report it or leave it to the next word, and one of the two must. The apb run takes
+status words in a sweep of core cycles across a THRESHOLDS write, with one word held by
+m_move_tready low, and must see both outcomes. Refit write-backs have no port, so the bit is masked
+from the refit command until a STATUS read shows REFIT_BUSY low and for a few cycles after, as the
+bench masks other untimed status bits. At least one status word taken during each refit must read
+1. After each refit and each abort, the rule of the interface specification, section 3.1, must find
+a round judged with the refit's last table, whose status words read 0. A status word after a core
+reset reads 0 until a store follows. The time of each run is
+{{FIGURE: time of each run of the copy's bench, with the sign-off run that measured it}}.
+
 Sign-off repeats every run on the synthesized and the final netlists from random start states. No
 run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575. A site row
 of 64 beats writes at most 32 loss entries, so LOSS_COUNT needs at least 131,070 cycles of frames to
 saturate, more than the time that the bench's runs are given.
 
-The project's own checks below cover what the bench cannot see.
+The project's own checks below cover what the bench cannot see. The rows marked Release 1.3 are
+those of the change of section 12.
 
 ========================================  ==========================================================
 Check                                     Content
@@ -1300,6 +1326,38 @@ power-up proof (``tests/powerup``)        That orc_top without the write-back ga
                                           register, SRAM input or output port other than those
                                           that section 7.2 names takes a value from a clamped
                                           output while cal_rst_n has been low for two cycles.
+the change's bench (``make r13-bench``)   Release 1.3. The lock, design and bench checks of the
+                                          change's sign-off configuration on the source copy of
+                                          section 12.5, whose bench keeps the runs above and checks
+                                          THRESHOLDS_CHANGED as given above. The change's sign-off
+                                          repeats the runs on its synthesized and final netlists
+                                          from random start states.
+``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's RTL, orc_movelog's bit 18
+                                          against a count of stores between takes, with a store in
+                                          the cycle of a take and a status word held by
+                                          m_move_tready low, and the move sequencer's rule on the
+                                          top. The copy's RTL against Release 1.2's: every file but
+                                          orc_movelog, orc_compare, orc_top and orc_revision is the
+                                          released text, orc_compare and orc_top differ only by
+                                          thr_write, orc_movelog is proved equal from reset on every
+                                          output in every cycle except bit 18 of a status word, and
+                                          the APB bridge is proved equal with two free revisions
+                                          except prdata[7:0] of an ID read.
+``make r13-proofs-cases``                 Release 1.3. Each proof of ``make r13-proofs`` run on a
+                                          bad copy of the RTL, which it must refute, among them a
+                                          patch that also changes bit 19 of the status word.
+``make r13-base-check``                   Release 1.3. The rebuilt Release 1.2 final databases and
+                                          DEFs of both levels against their committed digests, and
+                                          the GDS with header dates set to zero (section 12.6). Its
+                                          cases fail on a cell moved in the DEF or GDS and on a
+                                          missing DEF.
+layout comparison (``make r13-change``)   Release 1.3. The change's final DEF against the base's,
+                                          every component and the wiring of every net that the stage
+                                          did not touch, clock nets included. Its cases fail on a
+                                          moved spare and a shifted clock wire.
+``make r13-masks``                        Release 1.3. The mask list of section 12.7. Its cases fail
+                                          on a GDS with one cell moved and on one with a TopMetal2
+                                          strap.
 ========================================  ==========================================================
 
 11.2 Bench figures
@@ -1438,8 +1496,10 @@ Spare groups and their reach    section 9.7          see the README's results ta
 
 Release 1.2 is a base that can be changed in metal alone. A metal-only change keeps every cell of
 the base in its place and changes only the wiring between cells, using the spares of section 9.7 and
-the tie pairs of the revision field. No such change has been made yet, and the base reads REVISION
-0x01.
+the tie pairs of the revision field. Release 1.3 is the first such change, made on the Release 1.2
+top. It adds THRESHOLDS_CHANGED to the status word (interface specification, section 3.1) and steps
+REVISION to 0x02. A refit writes thresholds back while frames keep arriving, and without the bit the
+move sequencer has no marker that the table has settled. The partition is not changed.
 
 12.1 Layers
 -----------
@@ -1464,11 +1524,11 @@ gate that it adds is taken from a free spare of the same kind in a group within 
 it joins, and a register is a spare flop taken into use as section 9.8 shows. Logic that no spare
 kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and inverter spares. A
 spare's inputs move from its tie nets to the function's nets, and its output gets a new net. A net
-that would pass 8 loads is split with a spare buffer. A function cell that the change takes out of
-use stays in place with its output unconnected. The change writes its own spare map without the
-spares it has used, and these count as function cells from then on (section 10.5). Spare flops
-belong to the core clock and core reset of their level, so a change that needs a register of pclk or
-of the APB reset has no spare flop for it.
+that would pass 8 loads, or whose length, slew or capacitance needs it, is driven through a spare
+buffer. A function cell that the change takes out of use stays in place with its output unconnected.
+The change writes its own spare map without the spares it has used, and these count as function
+cells from then on (section 10.5). Spare flops belong to the core clock and core reset of their
+level, so a change that needs a register of pclk or of the APB reset has no spare flop for it.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
@@ -1476,44 +1536,191 @@ tie of the pair drives nothing. The place stage puts each pair side by side, fix
 in the row nearest the middle of the bit's loads in the pclk-side read logic, so a metal change
 moves the bit by rewiring one short net. Every released change steps REVISION by one from the
 revision of the base it is made on, so that software can tell which change a die carries. Release
-1.2's base reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. A first change
-steps to 0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID then reads
-0x4F524302. The integration notes give the revision of each released base.
+1.2 reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. Release 1.3 steps to
+0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID reads 0x4F524302. The
+integration notes give the revision of each release.
 
 12.3 Antennas
 -------------
 
-The new wires of a change can break an antenna rule, for example a net of about 250 um from a spare
-to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna deck
-in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby group,
-whose A moves from its tie net to the net at the input that it protects, or by a change of layer
-that takes the long run of the net up to a higher metal close to that input. The flow's own antenna
-repair inserts diode cells, which is a change of the base layers, and is not used.
+The new wires of a change can break an antenna rule, for example a net of several hundred um from a
+spare to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna
+deck in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby
+group, whose A moves from its tie net to the net at the input that it protects, or by a change of
+layer that takes the long run of the net up to a higher metal close to that input. The flow's own
+antenna repair inserts diode cells, which is a change of the base layers, and is not used.
 
 12.4 Sign-off configuration
 ---------------------------
 
 A change carries its own sign-off configuration for each level that it alters. It includes that
-level's limits unchanged and names the change's netlists and layout. Its [frozen] table compares the
-change's layout with the release, as given below, so that sign-off fails on any change of a cell, a
-pin or the outline.
+level's locked limits unchanged, and it names the design description of the change's source copy,
+the netlist synthesized from that copy and the change's netlist and layout. Release 1.3 alters the
+top alone, and the partition keeps its own configuration. The [frozen] table compares the change's
+layout with the release, as given below, so that sign-off fails on a changed cell, pin or outline
+and on any change of TopMetal2 or TopVia2. Its figures cells_added, cells_removed, cells_resized and
+cells_moved must all be 0.
 
-========  ======================================================================
+========  ===============================================================================
 Key       Value
-========  ======================================================================
-start     the level's routed DEF of Release 1.2, as written by its ECO stage
+========  ===============================================================================
+start     the top's routed DEF of Release 1.2, as written by its ECO stage
 keep      base_layers, pins and outline
-========  ======================================================================
+layers    TopMetal2 and TopVia2
+========  ===============================================================================
 
-The change's own targets, for the figures that it moves (such as its function cells and power),
-stand in the configuration beside the unchanged limits.
+The layers entry lists the layers that must not change, so the layers that a change may alter
+(section 12.1) are not named there. base_layers compares the cells, their masters and their places
+but no layer, so TopMetal2 and TopVia2 are held by the layers entry alone. The first text of this
+section had no layers entry, which left those two layers unchecked, and listing Metal1 to TopMetal1
+there would have failed every new wire.
+
+The change's own targets stand in the configuration as goals beside the unchanged limits. They are
+given below with the figures of Release 1.3 from run {{FIGURE: run}}.
+
+================  ==================================================  =============================
+Goal              Bound                                               Release 1.3
+================  ==================================================  =============================
+function_cells    at most 36,000, counted as in section 10.5          {{FIGURE: function cells}}
+power_mw          at most 33.0 mW for both levels, as in section      {{FIGURE: power}}
+                  10.5
+nets_rerouted     at most the number of nets that the change stage    {{FIGURE: nets rerouted}}
+                  lists as touched (section 12.6)
+================  ==================================================  =============================
 
 12.5 Sources, model and bench
 -----------------------------
 
-The change's edits of the RTL, the reference model and the bench are a patch in eco/ that make
-applies to a copy of the sources in the build folder. The change's netlist proof, bench runs and
-sign-off run from that copy, and the change itself is a script on the release's routed database.
-The released sources and the locked bench stay as they are, so the lock still holds and make
-still rebuilds Release 1.2. A revision step, for example, changes the ID that the bench expects
-from 0x4F524301 to 0x4F524302 only in that copy.
+The change's edits of the RTL, the reference model, the bench and the cases' generator are one
+unified diff, eco/r13.patch, with paths from the repository's root. ``make r13-src`` copies the
+committed rtl/, model/, tb/, tests/cases/, constraints/ and the design description into
+build/r13/src and applies the patch there without fuzz. A patch that does not apply stops make. The
+copy's cases are then generated by the copy's own generator. Sign-off runs the bench from the
+project's root, so the copy's bench reads its cases from the copy, and the copy's design
+description names the copy's files by paths from the root. The released sources and the locked
+bench and cases stay as they are, so the lock still holds and make still rebuilds Release 1.2.
+
+The edits of Release 1.3 are listed below.
+
+==================  ===============================================================================
+Source              Edit in the copy
+==================  ===============================================================================
+orc_compare         new output thr_write, the registered write enable of the threshold table
+                    (thr_we), which refit write-backs of sites that did not fail and APB writes
+                    raise
+orc_top             thr_write joined from the compare unit to the move writer
+orc_movelog         register thresholds_changed, cleared by the core reset, with changed_seen =
+                    thresholds_changed | thr_write and thresholds_changed <= changed_seen &
+                    ~status_go. Bit 18 of the status word is changed_seen, taken with the word when
+                    status_go loads the output register.
+orc_revision        bit 0 on its tie-low and bit 1 on its tie-high, so REVISION reads 0x02
+reference model     bit 18 of a status word where the bench's script orders the stores, and ID
+                    0x4F524302
+cases' generator    every case regenerated by the patched model
+testbench           ID 0x4F524302, and bit 18 checked where the ports decide it and masked
+                    elsewhere
+==================  ===============================================================================
+
+The change's synthesis (build/r13/synth.v), its netlist proofs, its bench runs and its sign-off all
+start from the copy. The copy is synthesized like the top's release build, with the operator
+choices of the Release 1.2 synthesis, and gives {{FIGURE: cells of build/r13/synth.v}} cells
+against 24,608.
+
+The copy's bench keeps every comparison of the locked bench and its runs, and expects ID
+0x4F524302. It checks bit 18 where the ports decide it and masks it where the model cannot give it,
+as given in section 11.1. The cases of the bit that the ports cannot set up are proved on the
+copy's RTL by ``make r13-proofs``: a store in the cycle in which a status word is taken, a status
+word held by m_move_tready low, the bit against a count of stores, and the move sequencer's rule of
+the interface specification, section 3.1. The same target proves that the copy's RTL equals
+Release 1.2's on every output in every cycle, except bit 18 of a status word and the REVISION field
+of an ID read.
+
+12.6 Change stage
+-----------------
+
+The change is a script stage on the Release 1.2 top's final routed database, the one that its ECO
+stage writes (``make r13-change``). It starts only from the released base. make rebuilds Release
+1.2 from its committed sources, and ``make r13-base-check`` compares the rebuilt final databases and
+DEFs of both levels with SHA-256 digests committed in eco/. The GDS writer stamps the time into
+every GDS, so each GDS is compared by a digest of its stream with the dates of its headers set to
+zero. No digest was recorded when Release 1.2 was released, so the digests were taken from a build
+of a clean clone of its commit, f6ff92b. The check fails on a base that differs, as its cases show
+(a cell moved in the DEF or in the GDS, and a missing DEF).
+
+The first session moves pins between nets on the base's database and creates the new nets. Every
+cell keeps its master, place and orientation, and no cell is added, removed or resized. The logic
+spares and tie nets are dont_touch, so each is released for its own edit and kept again after it.
+The session checks that every touched net has one driver and at most 8 loads, and writes the list
+of touched nets. A pin that leaves a net touches it, and so does a pin that joins one. The nets of
+Release 1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two
+flops whose chain link it takes over, the spare gate's test enable moves from its tie to a scan
+enable leaf with a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the
+other cell of their tie pairs, and spare_g03_closed, left without pins, is removed.
+
+========================  ======================  =================================================
+Net                       Driver                  Loads and function
+========================  ======================  =================================================
+r13_thr_write             spare_g05_buf0 (buf_4)  the table write enable u_cmp.thr_we, buffered for
+                                                  its run west to group 3
+r13_changed_none          spare_g03_nor0          ~(thresholds_changed | thr_write)
+r13_changed_seen          spare_g03_inv1          changed_seen
+r13_changed_next          spare_g03_aoi1          changed_seen & ~(head_end & word enable), the
+                                                  flag's D. head_end & word enable is status_go.
+r13_word_low18            spare_g03_mux0          head_end ? changed_seen : the base's D of bit 18,
+                                                  into u_mlw.word_low[18]
+r13_thresholds_changed    spare_g03_flop0         the flag, to the NOR and to the SCD of its chain
+                                                  successor
+r13_gate_open             spare_g03_inv0          GATE of spare_g03_gate0, from an inverter whose A
+                                                  stays on its tie
+========================  ======================  =================================================
+
+An incremental global and detailed route on the routed database also moves the wires of
+neighbouring nets and the clock trunks, whatever their wire type and even when they are marked
+fixed. The stage therefore routes the touched nets in a scratch session. The touched nets lose their
+wiring in a patched DEF, and a held copy of it draws every other net's wiring as special wiring,
+which the router never moves. Special wiring carries no non-default rule, so each clock run of 1 um
+or more is drawn wider in the held copy by the extra spacing of its rule, and new wires keep the
+clock nets' spacing. The scratch session routes the touched nets on Metal2 to TopMetal1, with the
+router's antenna repair limited to a change of layer, and fails on an open or on a rule violation
+of a touched net. The routed wiring of the touched nets is then spliced into the patched DEF, which
+becomes the change's final DEF.
+
+The final DEF is compared with the base's, net by net. Every component line, and the wiring of every
+net that the stage did not list, must equal the base, the clock nets included, and any difference
+fails the stage (``make r13-change-cases`` shows it failing on a moved spare and on a shifted clock
+wire). The last session reads the final DEF and fails on any routing violation, open or antenna
+violation. check_antennas runs on the changed top, and sign-off runs the kit's antenna deck on its
+GDS (section 12.3). The stage then writes the files below into build/r13/change/.
+
+======================  ===========================================================================
+File                    Content
+======================  ===========================================================================
+final.def, final.odb    the changed top, the patched DEF with the touched nets' wiring spliced in,
+                        and the router's database read back from it
+final.v                 the changed netlist
+final_slow.spef,        parasitics of each corner, extracted as the base's ECO stage extracts them
+final_typ.spef,
+final_fast.spef
+final.gds               the top's GDS merged with the partition's, as the base's
+spare_map.tsv           the spare map less the spares that the change uses
+touched_nets.txt        every net that the change touched, one a line
+scan_chains.rpt         the base's chain report with the flag counted on its chain
+reports/                the comparison with the base, routing and antenna checks, and the timing of
+                        the new paths
+======================  ===========================================================================
+
+Release 1.3 touched {{FIGURE: touched nets}} nets, used {{FIGURE: spares used}} spares and added
+{{FIGURE: wire added by layer}} of wire, in {{FIGURE: run time of make r13-change}}. The new paths
+are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
+the change's sign-off in every mode and corner.
+
+12.7 Mask list
+--------------
+
+``make r13-masks`` compares the top's merged GDS of Releases 1.2 and 1.3, the partition included,
+layer by layer after flattening. It writes every layer that differs, named by the kit's layer names,
+with the count of XOR polygons on it. Only the drawing, pin and text datatypes of Metal1 to
+TopMetal1 and Via1 to TopVia1 may differ. A difference on any other layer, TopMetal2 and TopVia2
+included, fails it. Its cases must list no layer for the base against itself, pass a copy rewired
+in metal, and fail a copy with one cell moved and one with a TopMetal2 strap. The list goes into
+the hand-off as the masks that the change needs, and the integration notes, section 10, give it.
