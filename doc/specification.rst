@@ -1085,45 +1085,60 @@ each on a net of at most 8 loads. The IDDQ state check covers the spares of both
 9.8 A spare flop taken into use
 -------------------------------
 
-A spare flop joins the function by a change of metal alone, and no net passes 8 loads, because
-every network that it needs already reaches it in the base. The gate's CLK is a load of the core
-clock tree, and RESET_B and SCE are loads of the reset and scan enable trees, each net counted with
-them at 8 loads or fewer. The steps below take spare_g00_flop0 of the top into use as a register of the
-core clock. A pin's tie is the group's tie net that the spare map gives for it, and the
-predecessor is the flop of a clk chain (chains 0 to 10) nearest to the group.
+A spare flop joins the function by a change of metal alone. Its own clock, reset and scan enable
+pins need no new load, because the gate's CLK is a load of the core clock tree and the flop's
+RESET_B and SCE are loads of the reset and scan enable trees, each net counted with them at 8 loads
+or fewer. The gate's test enable is the exception, since it is tied low in the base and must join a
+scan enable net that has a load to spare (step 2). The steps below took spare_g03_flop0 of the top
+into use for THRESHOLDS_CHANGED in Release 1.3 (section 12.6). A pin's tie is the group's tie net
+that the spare map gives for it. The predecessor is a flop of a clk chain (chains 0 to 10) near the
+group, here u_mlw.u_queue.g_row[0].slot[199] at position 497 of chain 0, and the successor is the
+flop whose SCD the predecessor's Q fed, here u_mlw.u_queue.g_row[0].slot[58].
 
 ====  ==========  ========================  ======================  ==================================
 Step  Network     Pin                       Base                    After the change
 ====  ==========  ========================  ======================  ==================================
-1     Clock       spare_g00_gate0/GATE      spare_g00_closed        Y of spare_g00_inv0, whose A stays
+1     Clock       spare_g03_gate0/GATE      spare_g03_closed        Y of spare_g03_inv0, whose A stays
                                                                     on its tie
-2     Reset       spare_g00_flop0/RESET_B   core reset tree         unchanged
-3     Scan        spare_g00_flop0/SCE       scan enable tree        unchanged
-4     Scan        spare_g00_flop0/SCD       its tie                 Q of the predecessor
-5     Scan        SCD of the successor      Q of the predecessor    spare_g00_flop0/Q
-6     Data        spare_g00_flop0/D         its tie                 the function's next-state net
-7     Output      spare_g00_flop0/Q         spare_g00_closed        the function's loads and the SCD
+2     Clock       spare_g03_gate0/SCE       its tie                 a scan enable net with a load to
+                                                                    spare
+3     Reset       spare_g03_flop0/RESET_B   core reset tree         unchanged
+4     Scan        spare_g03_flop0/SCE       scan enable tree        unchanged
+5     Scan        spare_g03_flop0/SCD       its tie                 Q of the predecessor
+6     Scan        SCD of the successor      Q of the predecessor    spare_g03_flop0/Q
+7     Data        spare_g03_flop0/D         its tie                 the function's next-state net
+8     Output      spare_g03_flop0/Q         spare_g03_closed        the function's loads and the SCD
                                                                     of the successor
 ====  ==========  ========================  ======================  ==================================
 
-Step 1 opens the gate by moving GATE from spare_g00_closed to a constant 1, as here, or to a
-function enable, and flop0's Q is then free for the function. The clock tree gains no load, since
-the gate's CLK is already one of its loads and spare_g00_clock already drives the CLK of both
-flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
-gate's SCE stays tied low, so in shift the spare flops are shifted only while GATE is high. A change
-that puts a spare flop on a chain must therefore keep its gate open in shift too, with GATE on a
-constant 1 and any load enable built by a spare mux in front of D.
+Step 1 opens the gate by moving GATE from spare_g03_closed to a constant 1, as here, or to a
+function enable, and flop0's Q is then free for the function. spare_g03_closed is left without pins
+and is removed. The clock tree gains no load, since the gate's CLK is already one of its loads and
+spare_g03_clock already drives the CLK of both flops. The group's other flop is clocked as well and
+keeps loading 0 from its tied inputs. A spare flop on a chain must be clocked in shift, so its gate
+keeps GATE on a constant 1, and any load enable is built by a spare mux in front of D.
+
+Step 2 corrects the first text of this section, which left the gate's SCE on its tie. With GATE at
+1 the flop shifts all the same, but the scan shift check requires every clock gate on a chain's
+clock path to take its test enable from scan_en. It failed chain 0 on spare_g03_gate0 while SCE
+stayed tied, although every flop of the chain shifted correctly, and it passed once SCE was moved.
+The base reserves no load for this pin, so a change must find a scan enable leaf near the group
+with fewer than 8 loads, or move loads of a full leaf behind a spare buffer. Release 1.3 found one
+35 um away, which now has 7 loads.
 
 RESET_B stays on the core reset tree, so the flop is cleared with the core reset of its level and
-follows rst_n in test mode like every other flop. Steps 4 and 5 put the flop between the predecessor
+follows rst_n in test mode like every other flop. Steps 5 and 6 put the flop between the predecessor
 and its successor, so the predecessor's Q keeps its load count and the chain grows by one flop,
-within the balance of section 8. The scan shift simulation is run again on the changed netlist. The
-flop leaves the spare map and is no longer exempt from the scan checks. A function net that already
-has 8 loads feeds D through a spare buffer.
+within the balance of section 8. The scan shift simulation is run again on the changed netlist with
+the change's chain report. The flop leaves the spare map and is no longer exempt from the scan
+checks. A function net that already has 8 loads feeds D through a spare buffer.
 
-The flop's D path, its clock through the spare gate, which arrives one gate delay after the gate's
-CLK pin, and the new scan paths of steps 4 and 5 in shift are timed by the change's own sign-off
-(section 12.4) in every mode and corner. A hold miss on these paths is repaired with spare buffers.
+The flop's D path, its clock through the spare gate and the new scan paths of steps 5 and 6 are
+timed by the change's own sign-off (section 12.4) in every mode and corner. A hold miss on these
+paths is repaired with spare buffers. In Release 1.3 the predecessor is clocked behind the queue's
+own clock gate and the flag through the spare gate on a later leaf, 0.18 ns later at the fast
+corner. The flag's scan input is therefore the top's worst hold end, at +0.066 ns against the
+base's +0.108 ns (run {{FIGURE: run}}). It is not a miss, and no buffer was added.
 
 
 ============
@@ -1199,9 +1214,10 @@ cells of the revision field (section 12.2). Spares and revision ties are base-la
 later metal-only changes and do no work in the function, so they are not counted against a bound
 on the function's size. The cells as placed, spares and revision ties included, are reported
 beside the function cells. A spare that a metal-only change takes into use leaves the change's
-spare map and counts as a function cell from then on. Release 1.3 uses {{FIGURE: spares used}}
-spares of the top (section 12.6), which therefore count among its function cells,
-{{FIGURE: function cells of Release 1.3, with its run}}.
+spare map and counts as a function cell from then on. Release 1.3 uses 8 spares of the top
+(section 12.6), and its spare map keeps 949 of the 957 spare and tie cells. It adds no cell, so
+its function cells are those of Release 1.2, 35,939 in run route-20, and the 8 used spares, 35,947
+in all. Sign-off of Release 1.3 counts {{FIGURE: function cells of Release 1.3, with its run}}.
 
 
 =============================
@@ -1516,6 +1532,9 @@ Base layers           never        wells, implants, active area, poly and contac
 TopMetal2             never        the chip's straps, with TopVia2
 ====================  ===========  ==================================================================
 
+A change routes on the flow's signal layers, Metal2 to TopMetal1, and reaches Metal1 only inside
+the cells' pins. The wires of Release 1.3 take nothing above Metal5 (section 12.6).
+
 12.2 Spares and revision
 ------------------------
 
@@ -1526,9 +1545,24 @@ kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and inv
 spare's inputs move from its tie nets to the function's nets, and its output gets a new net. A net
 that would pass 8 loads, or whose length, slew or capacitance needs it, is driven through a spare
 buffer. A function cell that the change takes out of use stays in place with its output unconnected.
-The change writes its own spare map without the spares it has used, and these count as function
-cells from then on (section 10.5). Spare flops belong to the core clock and core reset of their
-level, so a change that needs a register of pclk or of the APB reset has no spare flop for it.
+Spare flops belong to the core clock and core reset of their level, so a change that needs a
+register of pclk or of the APB reset has no spare flop for it.
+
+The logic spares, the tie cells and the tie nets are dont_touch (section 9.7), and the database
+refuses to connect or disconnect a pin of such a cell or net. The change therefore clears dont_touch
+on each cell and old net for its own edit and sets it again after. A free spare of the right kind
+can still be unusable as it stands. In Release 1.3 the output of spare_g03_aoi0 had no access
+point, because the base's route had run other nets over the unconnected pin, and spare_g03_aoi1 of
+the same group was taken instead. A change takes another spare of the kind in such a case, or
+reroutes the covering net, which then counts as touched.
+
+The change writes its own spare map without the spares that it has used, and these count as
+function cells from then on (section 10.5). A used spare keeps its name, so a cell of the spare
+pattern that the change's map does not list is a used spare. The group's other cells stay in the
+map, although group 3's flop1 is now clocked through the open gate. The floorplan check judges the
+spares against the map, so it must read a cell of the pattern that the map lacks as a used spare
+and leave it out of the group's mix and of the tie and gate rules. As first run on Release 1.3 it
+failed for this reason on the eight used spares and on the open gate.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
@@ -1543,7 +1577,7 @@ integration notes give the revision of each release.
 12.3 Antennas
 -------------
 
-The new wires of a change can break an antenna rule, for example a net of several hundred um from a
+The new wires of a change can break an antenna rule, for example a net of about 250 um from a
 spare to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna
 deck in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby
 group, whose A moves from its tie net to the net at the input that it protects, or by a change of
@@ -1648,17 +1682,16 @@ of a clean clone of its commit, f6ff92b. The check fails on a base that differs,
 (a cell moved in the DEF or in the GDS, and a missing DEF).
 
 The first session moves pins between nets on the base's database and creates the new nets. Every
-cell keeps its master, place and orientation, and no cell is added, removed or resized. The logic
-spares and tie nets are dont_touch, so each is released for its own edit and kept again after it.
-The session checks that every touched net has one driver and at most 8 loads, and writes the list
-of touched nets. A pin that leaves a net touches it, and so does a pin that joins one. The nets of
-Release 1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two
+cell keeps its master, place and orientation, and no cell is added, removed or resized. The session
+checks that every touched net has one driver and at most 8 loads, and writes the list of touched
+nets. A pin that leaves a net touches it, and so does a pin that joins one. The new nets of Release
+1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two
 flops whose chain link it takes over, the spare gate's test enable moves from its tie to a scan
 enable leaf with a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the
 other cell of their tie pairs, and spare_g03_closed, left without pins, is removed.
 
 ========================  ======================  =================================================
-Net                       Driver                  Loads and function
+Net                       Driver                  Function
 ========================  ======================  =================================================
 r13_thr_write             spare_g05_buf0 (buf_4)  the table write enable u_cmp.thr_we, buffered for
                                                   its run west to group 3
@@ -1678,19 +1711,30 @@ An incremental global and detailed route on the routed database also moves the w
 neighbouring nets and the clock trunks, whatever their wire type and even when they are marked
 fixed. The stage therefore routes the touched nets in a scratch session. The touched nets lose their
 wiring in a patched DEF, and a held copy of it draws every other net's wiring as special wiring,
-which the router never moves. Special wiring carries no non-default rule, so each clock run of 1 um
-or more is drawn wider in the held copy by the extra spacing of its rule, and new wires keep the
-clock nets' spacing. The scratch session routes the touched nets on Metal2 to TopMetal1, with the
-router's antenna repair limited to a change of layer, and fails on an open or on a rule violation
-of a touched net. The routed wiring of the touched nets is then spliced into the patched DEF, which
-becomes the change's final DEF.
+which the router never moves. The held copy differs from the layout in three ways that the stage
+must allow for.
 
-The final DEF is compared with the base's, net by net. Every component line, and the wiring of every
-net that the stage did not list, must equal the base, the clock nets included, and any difference
-fails the stage (``make r13-change-cases`` shows it failing on a moved spare and on a shifted clock
-wire). The last session reads the final DEF and fails on any routing violation, open or antenna
-violation. check_antennas runs on the changed top, and sign-off runs the kit's antenna deck on its
-GDS (section 12.3). The stage then writes the files below into build/r13/change/.
+* The special-wire writer refuses a box whose sides are both odd, which the router's patches of
+  5 nm can be. Such a box is drawn one grid step (5 nm) wider in the copy alone.
+* Special wiring carries no non-default rule, so a new wire could run beside a clock trunk at the
+  plain spacing. Each clock run of 1 um or more is drawn wider in the copy by the extra spacing of
+  its rule. A first route without this ran the table write enable beside a clock net on Metal5 for
+  130 um at half the clock's spacing.
+* The router's rule check reads markers between held nets that the real layout does not have. The
+  scratch session fails only on a marker on a touched net, and the spliced layout's own check must
+  read none.
+
+The scratch session routes the touched nets on Metal2 to TopMetal1, with the router's antenna repair
+limited to a change of layer, and fails on an open. The routed wiring of the touched nets is then
+spliced into the patched DEF, which becomes the change's final DEF.
+
+The final DEF is compared with the base's. Everything before the nets (cells, pins, rows, tracks,
+vias and special nets) must equal the base line for line, every net that the stage did not list
+must keep its wiring, the clock nets included, and the nets that differ must be those listed. Any
+difference fails the stage (``make r13-change-cases`` shows it failing on a moved spare and on a
+shifted clock wire). The last session reads the final DEF and fails on any routing violation, open
+or antenna violation. check_antennas runs on the changed top, and sign-off runs the kit's antenna
+deck on its GDS (section 12.3). The stage then writes the files below into build/r13/change/.
 
 ======================  ===========================================================================
 File                    Content
@@ -1705,14 +1749,31 @@ final.gds               the top's GDS merged with the partition's, as the base's
 spare_map.tsv           the spare map less the spares that the change uses
 touched_nets.txt        every net that the change touched, one a line
 scan_chains.rpt         the base's chain report with the flag counted on its chain
-reports/                the comparison with the base, routing and antenna checks, and the timing of
-                        the new paths
+reports/                the comparison with the base, with the wire added by layer, the routing and
+                        antenna checks, and the timing of the new paths
 ======================  ===========================================================================
 
-Release 1.3 touched {{FIGURE: touched nets}} nets, used {{FIGURE: spares used}} spares and added
-{{FIGURE: wire added by layer}} of wire, in {{FIGURE: run time of make r13-change}}. The new paths
+Release 1.3 moved 27 pins, touched 22 nets and used 8 spares (run {{FIGURE: run}}). Sign-off's
+frozen check counts 21 nets rerouted, the 22 listed less the two idle revision nets, which carry no
+wiring before or after, and with spare_g03_closed, which is removed. No clock net differs from the base among the 1,640 of the
+top, and check_antennas reports no violation, so no spare diode is used. The wiring of the touched
+nets is given below by layer, in the base and in the change. Nothing is drawn on TopMetal1, TopVia1
+or TopMetal2. The longest new run is the buffered table write enable, 595 um, most of it on Metal5.
+
+========  ==============  ==============  ============  ==============
+Layer     Base (um)       Change (um)     Added (um)    Vias added
+========  ==============  ==============  ============  ==============
+Metal2    121.8           283.6           161.8         6 on Via1
+Metal3    521.3           1,028.8         507.5         32 on Via2
+Metal4    68.5            297.8           229.4         12 on Via3
+Metal5    163.9           694.1           530.2         10 on Via4
+Total     875.4           2,304.3         1,428.9       60
+========  ==============  ==============  ============  ==============
+
+The layout stage takes 50 to 84 s of wall time on 8 threads, depending on the machine's load, the
+GDS merge 23 s and each of the six timing sessions about 5 s (run {{FIGURE: run}}). The new paths
 are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
-the change's sign-off in every mode and corner.
+the change's sign-off in every mode and corner (section 9.8).
 
 12.7 Mask list
 --------------
