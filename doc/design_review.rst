@@ -357,38 +357,42 @@ E6    The change does more    high      A pin moved to the wrong net, or an     
                                         netlist.                                except bit 18 of a status word and    which fails on a patch that
                                                                                 REVISION (specification, section      changes bit 19
                                                                                 12.5).
-E7    The spare flop is       high      The spare gate passes the clock in      GATE is held at 1 by a spare          the scan shift simulation of
-      unclocked in shift or             shift only while GATE is high, and the  inverter, the gate's test enable is   the changed netlist with the
-      off its chain                     scan checks want every clock gate on a  moved to a scan enable leaf with a    change's chain report and
-                                        chain's clock path to pass the clock    load to spare, and the flag stands    spare map (run
-                                        on scan_en. A flag whose SCD or whose   between the chain's predecessor and   {{FIGURE: run}})
-                                        successor's SCD is left on the old net  successor. The change's scan chain
-                                        is a flop off its chain, and it no      report has one flop more on that
-                                        longer stands in the spare map that     chain (specification, section 9.8).
-                                        exempts it.
-E8    A ninth load on a       high      The scan enable tree fills its nets to  The flag's clock, reset and scan      the floorplan check's
-      clock, reset, scan                exactly 8 loads, and the threshold      enable pins are already loads of      network figures on the
-      enable or function net            table's write enable already feeds a    their trees. A new load goes only on  change's layout, and
-                                        buffer towards the table. A new pin on  a net with a load to spare, and a     sign-off fanout (run
-                                        a full net is a ninth load that no      full or long function net is taken    {{FIGURE: run}})
-                                        base-layer buffer can relieve.          through a spare buf_4
+E7    The spare flop is       high      With GATE held at 1 and the gate's SCE  GATE is held at 1 by a spare          the scan shift simulation of
+      unclocked in shift or             left on its tie, as the                 inverter, and the gate's test enable  the changed netlist with the
+      off its chain                     specification's section 9.8 first had   moves to a scan enable leaf with a    change's chain report and
+                                        it, the scan shift check fails chain 0  load to spare. The flag stands        spare map (run
+                                        on the spare gate's test enable,        between two flops of chain 0, and     {{FIGURE: run}})
+                                        although every flop shifts. A flag      the change's chain report counts 522
+                                        whose SCD or whose successor's SCD is   flops on that chain (specification,
+                                        left on the old net is a flop off its   section 9.8, corrected).
+                                        chain, and it no longer stands in the
+                                        spare map that exempts it.
+E8    A ninth load on a       high      The scan enable tree fills many of its  The flag's clock, reset and scan      the floorplan check's
+      clock, reset, scan                nets to exactly 8 loads, and the spare  enable pins are already loads of      network figures on the
+      enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, and
+                                        loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    sign-off fanout (run
+                                        net is a ninth load that no base-layer  the long run of the table write       {{FIGURE: run}})
+                                        buffer can relieve.                     enable is driven by a spare buf_4
                                                                                 (specification, sections 9.8 and
                                                                                 12.2). The stage fails on a touched
                                                                                 net with more than 8 loads.
 E9    An antenna on a new     medium    The threshold table's write enable now  The router cures an antenna by a      check_antennas in the change
-      long net                          runs several hundred um from the        change of layer alone, and a spare    stage, and sign-off antenna
-                                        compare unit to the spare group beside  diode of a nearby group is the only   with the kit's deck (run
-                                        the move output register, and a long    other repair (specification, section  {{FIGURE: run}})
-                                        run into a gate input breaks the        12.3).
+      long net                          runs 595 um, most of it on Metal5,      change of layer alone, and a spare    stage, and sign-off antenna
+                                        from a spare buffer near the compare    diode of a nearby group is the only   with the kit's deck (run
+                                        unit to the spare group beside the      other repair (specification, section  {{FIGURE: run}})
+                                        move output register, and a long run    12.3). check_antennas finds no
+                                        into a gate input can break the         violation on the change.
                                         antenna ratio. The flow's own repair
                                         would insert a diode cell, a change of
                                         the base layers.
-E10   Hold on the new scan    medium    The predecessor's Q now reaches the     The flag's D path, its clock and      sign-off slack of the
-      path                              flag's SCD, and the flag's Q the        both scan links are timed by the      change's configuration,
-                                        successor's SCD, through wire alone.    change's sign-off in every mode and   shift and capture at the
-                                        The flag's clock arrives one gate       corner, and a hold miss is repaired   fast corner (run
-                                        delay late through the spare gate, so   with spare buffers only               {{FIGURE: run}})
-                                        hold in shift at the fast corner can    (specification, section 9.8).
-                                        fail where the base chain had margin.
+E10   Hold on the new scan    medium    The predecessor's Q now reaches the     The flag's D path, its clock and      the change stage's timing of
+      path                              flag's SCD through wire alone. The      both scan links are timed by the      its new ends, and sign-off
+                                        predecessor is clocked behind the       change's sign-off in every mode and   slack of the change's
+                                        queue's own clock gate and the flag     corner, and a hold miss is repaired   configuration at the fast
+                                        through the spare gate on a later       with spare buffers only. The path     corner (run {{FIGURE: run}})
+                                        leaf, 0.18 ns later at the fast         holds +0.066 ns, the top's worst,
+                                        corner, so this path has less hold      and needs no buffer (specification,
+                                        margin than the base's worst,           section 9.8).
+                                        +0.108 ns.
 ====  ======================  ========  ======================================  ====================================  ============================
 
