@@ -204,10 +204,10 @@ counted in the order received since the last core reset, broken frames included.
 2. If the last status word before f with FRAMING_ERROR 0 is word f - k, with k at most 13, it is
    enough that the bit is 0 in words f - k to f. In a stream of good frames the bit must be 0 in
    words f - 1 and f.
-3. After a refit ends or is aborted, and with no APB write to THRESHOLDS since, round f was judged
-   wholly with the refit's last table if status word f was received after STATUS.REFIT_DONE or
-   STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule 1 or 2 names and in
-   word f + 1.
+3. After a refit ends or is aborted, and with no APB write to THRESHOLDS while it ran or since,
+   round f was judged wholly with the refit's last table if status word f was received after
+   STATUS.REFIT_DONE or STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule
+   1 or 2 names and in word f + 1.
 
 A write of the table over APB is reported in the same way as a refit's write-back, so software that
 writes thresholds itself settles the table by the same rule. Release 1.2 reads 0 in bit 18, and

@@ -211,11 +211,11 @@ they are received since the last core reset, broken frames included.
 2. If the last status word before f with FRAMING_ERROR 0 is word f - k, with k at most 13, it is
    enough that the bit is 0 in words f - k to f. In a stream of good frames (k = 1) the bit must be
    0 in words f - 1 and f, and a store reported in word w acts on rounds w and w + 1 only.
-3. After a refit ends or is aborted, and with no APB write to THRESHOLDS since, round f was judged
-   wholly with the refit's last table if status word f was received after STATUS.REFIT_DONE or
-   STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule 1 or 2 names and in
-   word f + 1. Word f + 1 is needed because word f may have been taken before the refit's last
-   write-back and then held by m_move_tready low.
+3. After a refit ends or is aborted, and with no APB write to THRESHOLDS while it ran or since,
+   round f was judged wholly with the refit's last table if status word f was received after
+   STATUS.REFIT_DONE or STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule
+   1 or 2 names and in word f + 1. Word f + 1 is needed because word f may have been taken before
+   the refit's last write-back and then held by m_move_tready low.
 
 The rule follows from the depth and the hold of the move queue (specification, section 5.1). The
 pixel stream is held while the queue stores two rows or three records, so when the first beat of a
