@@ -189,7 +189,9 @@ A core reset                       The record of stores is cleared, and no store
                                    the core is in reset. Status words not taken before the reset are
                                    lost, and with them the stores that they would have reported.
                                    The first status word after the release reports the stores since
-                                   the release.
+                                   the release. A THRESHOLDS write whose transfer met the reset can
+                                   still store after the release (section 6.2), and that word then
+                                   reads 1.
 The partition powered down or      Write-backs stop at the clamps. A write-back whose handshake
 reset during a refit               completed before the clamps closed is stored whole and reported
                                    like any other (section 6.2). The refit is aborted (section 4.4).

@@ -1293,19 +1293,38 @@ counters        65,537 frames that break at their first beat, one a cycle, and a
                 and STATS_CLEAR.
 ==============  ====================================================================================
 
-In Release 1.3 the bench of the change's source copy (section 12.5) keeps these runs and every
-comparison, expects ID 0x4F524302 and checks THRESHOLDS_CHANGED where the ports decide it. A
-status word must read 0 when no store can have taken place since the previous take, and 1 after an
-APB write to THRESHOLDS made wholly between the two takes. A word taken while such a write is in
-progress may report it or leave it to the next word, and one of the two must. The apb run takes
-status words in a sweep of core cycles across a THRESHOLDS write, with one word held by
-m_move_tready low, and must see both outcomes. Refit write-backs have no port, so the bit is masked
-from the refit command until a STATUS read shows REFIT_BUSY low and for a few cycles after, as the
-bench masks other untimed status bits. At least one status word taken during each refit must read
-1. After each refit and each abort, the rule of the interface specification, section 3.1, must find
-a round judged with the refit's last table, whose status words read 0. A status word after a core
-reset reads 0 until a store follows. The time of each run is
-{{FIGURE: time of each run of the copy's bench, with the sign-off run that measured it}}.
+In Release 1.3 the bench of the change's source copy (section 12.5) keeps these ten runs and every
+comparison, adds no run, and expects ID 0x4F524302. The reference model predicts THRESHOLDS_CHANGED
+where the bench's script orders a store between two status words, as with thresholds loaded or
+written over APB between frames, or a refit polled to REFIT_DONE before the next frame. It leaves
+the bit unpredicted in the status words before, of and after a frame during which a store is made,
+in those of the workload run's refit up to the word after REFIT_DONE is read, and in the first
+status word after a refit cut by isolation or a partition reset. There the stream comparison masks
+the bit, as the bench masks other untimed status bits. A monitor judges every status word from the
+ports alone, with a word taken at the edge before it is first seen with m_move_tvalid high and an
+APB write to THRESHOLDS stored between its setup phase and the edge at which PREADY is seen.
+
+* A word must read 1 when a write that completed without PSLVERR lies wholly after the previous
+  take.
+* A word must read 0 when no write, no refit and no uncertain transfer overlaps the interval since
+  the previous take or the core reset.
+* A write that spans a take must be reported by one of the words taken while it ran or by the
+  first after it.
+* The bit is free from the setup of REFIT_START until a STATUS read shows REFIT_BUSY low and for 32
+  core cycles after, and for 32 core cycles after a transfer that ends with PSLVERR, is abandoned
+  by presetn or meets a core reset.
+
+Besides, the workload run requires a status word taken during the refit to read 1. The apb run
+sweeps a take across a THRESHOLDS write of an unchanged value in 64 steps of three one-beat frames.
+Word A is held by m_move_tready low and released 0 to 15 core cycles after the write's setup, word B
+waits behind it and word C follows the write. A must read 0 and exactly one of B and C must read 1,
+and both outcomes must occur. After the workload's refit and each of the power run's two aborts
+three dark frames follow, which any table judges alike, and the rule of the interface
+specification, section 3.1, must find a round received after the end whose status words let it
+count as settled. The first status word after a core reset must read 0 when no write follows. The
+time of each run is given below.
+
+{{FIGURE: time of each of the ten runs of the copy's bench and their total, with the sign-off run that measured them}}
 
 Sign-off repeats every run on the synthesized and the final netlists from random start states. No
 run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575. A site row
