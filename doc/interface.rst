@@ -189,7 +189,7 @@ A core reset                       The record of stores is cleared, and no store
                                    the core is in reset. Status words not taken before the reset are
                                    lost, and with them the stores that they would have reported.
                                    The first status word after the release reports the stores since
-                                   the release. A THRESHOLDS write whose transfer met the reset can
+                                   the release. A THRESHOLDS write whose transfer met the reset may
                                    still store after the release (section 6.2), and that word then
                                    reads 1.
 The partition powered down or      Write-backs stop at the clamps. A write-back whose handshake
