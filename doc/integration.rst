@@ -349,18 +349,18 @@ section 4.5). From Release 1.2 on, each bit of it is drawn to one tie cell of a 
 layers, so a metal-only change can step it. In the earlier releases the whole ID was a constant of
 the read logic, and no revision could be set in metal. The revision of each release is given below.
 
-=======  ==========================  ========  ==========  =============================================
+=======  ==========================  ========  ==========  =========================================
 Release  Commit                      REVISION  ID          Revision set by
-=======  ==========================  ========  ==========  =============================================
-1.0      8521123                     0x01      0x4F524301  a constant of the read logic, fixed in the
-                                                           base layers
-1.1      eb051f0                     0x01      0x4F524301  a constant of the read logic, fixed in the
-                                                           base layers
+=======  ==========================  ========  ==========  =========================================
+1.0      8521123                     0x01      0x4F524301  a constant of the read logic, fixed in
+                                                           the base layers
+1.1      eb051f0                     0x01      0x4F524301  a constant of the read logic, fixed in
+                                                           the base layers
 1.2      f6ff92b                     0x01      0x4F524301  tie cell pairs, alterable in metal
-1.3      {{FIGURE: release commit}}  0x02      0x4F524302  bits 0 and 1 moved to the other cell of their
-                                                           tie pairs, in metal on the base layers of
-                                                           Release 1.2
-=======  ==========================  ========  ==========  =============================================
+1.3      {{FIGURE: release commit}}  0x02      0x4F524302  bits 0 and 1 moved to the other cell of
+                                                           their tie pairs, in metal on the base
+                                                           layers of Release 1.2
+=======  ==========================  ========  ==========  =========================================
 
 Release 1.3 is a change of metal alone on the base layers of Release 1.2, and it differs from
 Release 1.2 at the ports in two fields only: THRESHOLDS_CHANGED in bit 18 of the status word

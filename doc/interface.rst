@@ -195,8 +195,8 @@ A core reset                       The record of stores is cleared, and no store
 The partition powered down or      Write-backs stop at the clamps. A write-back whose handshake
 reset during a refit               completed before the clamps closed is stored whole and reported
                                    like any other (section 6.2). The refit is aborted (section 4.4).
-A refit restarted by REFIT_START   The restarted refit's write-backs are new stores, so the bit reads
-                                   1 again in the status words taken while it runs.
+A refit restarted by REFIT_START   The restarted refit's write-backs are new stores, so the bit
+                                   reads 1 again in the status words taken while it runs.
 =================================  =================================================================
 
 The bit reports when the table was written, not which rounds a store acted on. The thresholds of a

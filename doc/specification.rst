@@ -294,7 +294,8 @@ the threshold and a fail flag. A failed site is counted and writes nothing. Any 
 written into the threshold table with a byte-masked write of its two bytes. It takes effect from
 the next frame, or in the current frame when it lands before the prefetch of that site's row. From
 Release 1.3 on, every store into the table, by a write-back or over APB, sets THRESHOLDS_CHANGED in
-the next status word taken (interface specification, section 3.1). The refit ends after 1,024 write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
+the next status word taken (interface specification, section 3.1). The refit ends after 1,024
+write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
 REFIT_START during a refit restarts it. The partition then drops the fits in progress, so that
 FIT_FAILS and the count of 1,024 write-backs cover the new refit alone. Isolation or a partition
 reset during a refit sets REFIT_ABORTED and clears REFIT_BUSY.
@@ -1774,10 +1775,11 @@ reports/                the comparison with the base, with the wire added by lay
 
 Release 1.3 moved 27 pins, touched 22 nets and used 8 spares (run {{FIGURE: run}}). Sign-off's
 frozen check counts 21 nets rerouted, the 22 listed less the two idle revision nets, which carry no
-wiring before or after, and with spare_g03_closed, which is removed. No clock net differs from the base among the 1,640 of the
-top, and check_antennas reports no violation, so no spare diode is used. The wiring of the touched
-nets is given below by layer, in the base and in the change. Nothing is drawn on TopMetal1, TopVia1
-or TopMetal2. The longest new run is the buffered table write enable, 595 um, most of it on Metal5.
+wiring before or after, and with spare_g03_closed, which is removed. No clock net differs from the
+base among the 1,640 of the top, and check_antennas reports no violation, so no spare diode is used.
+The wiring of the touched nets is given below by layer, in the base and in the change. Nothing is
+drawn on TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable,
+595 um, most of it on Metal5.
 
 ========  ==============  ==============  ============  ==============
 Layer     Base (um)       Change (um)     Added (um)    Vias added
