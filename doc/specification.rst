@@ -1577,12 +1577,13 @@ the same group was taken instead. A change takes another spare of the kind in su
 reroutes the covering net, which then counts as touched.
 
 The change writes its own spare map without the spares that it has used, and these count as
-function cells from then on (section 10.5). A used spare keeps its name, so a cell of the spare
-pattern that the change's map does not list is a used spare. The group's other cells stay in the
-map, although group 3's flop1 is now clocked through the open gate. The floorplan check judges the
-spares against the map, so it must read a cell of the pattern that the map lacks as a used spare
-and leave it out of the group's mix and of the tie and gate rules. As first run on Release 1.3 it
-failed for this reason on the eight used spares and on the open gate.
+function cells from then on (section 10.5). A used spare keeps its name and its place in its group.
+The group's other cells stay in the map, although group 3's flop1 is now clocked through the open
+gate. The floorplan check therefore takes the change's list of used spares besides its map. A used
+spare must be absent from the map, is left out of the group's mix and of the tie rules, and counts
+as a function cell. The GATE of a used spare gate must be driven by a used spare. Without the list
+the check failed on Release 1.3, since it found eight cells of the spare pattern that the map
+lacked and a gate whose GATE had left its flop0's Q.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
