@@ -1416,7 +1416,8 @@ refit_cycles          cycles of one full refit in the sustained    44 x 1,024 / 
 fit_lanes             FIT_LANES as read from CAPABILITY over APB   recorded             1
 ====================  ===========================================  ===================  ==========
 
-A refit of 41,021 cycles with one lane takes about 40 cycles per site.
+A refit of 41,021 cycles with one lane takes about 40 cycles per site. The bench of the Release 1.3
+copy gives the same four figures (run {{FIGURE: run}}).
 
 11.3 Synthesis results
 ----------------------
