@@ -378,7 +378,7 @@ E8    A ninth load on a       high      The scan enable tree fills many of its  
                                                                                 12.2). The stage fails on a touched
                                                                                 net with more than 8 loads.
 E9    An antenna on a new     medium    The threshold table's write enable now  The router cures an antenna by a      check_antennas in the change
-      long net                          runs 595 um, most of it on Metal5,      change of layer alone, and a spare    stage, and sign-off antenna
+      long net                          runs 594 um, 561 um of it on Metal5,    change of layer alone, and a spare    stage, and sign-off antenna
                                         from a spare buffer near the compare    diode of a nearby group is the only   with the kit's deck (run
                                         unit to the spare group beside the      other repair (specification, section  {{FIGURE: run}})
                                         move output register, and a long run    12.3). check_antennas finds no
@@ -390,10 +390,12 @@ E10   Hold on the new scan    medium    The predecessor's Q now reaches the     
       path                              flag's SCD through wire alone. The      both scan links are timed by the      its new ends, and sign-off
                                         predecessor is clocked behind the       change's sign-off in every mode and   slack of the change's
                                         queue's own clock gate and the flag     corner, and a hold miss is repaired   configuration at the fast
-                                        through the spare gate on a later       with spare buffers only. The path     corner (run {{FIGURE: run}})
-                                        leaf, 0.18 ns later at the fast         holds +0.066 ns, the top's worst,
-                                        corner, so this path has less hold      and needs no buffer (specification,
-                                        margin than the base's worst,           section 9.8).
-                                        +0.108 ns.
+                                        through the spare gate on a later       with spare buffers only. With a       corner (run {{FIGURE: run}})
+                                        leaf, 0.18 ns later at the fast         plain wire the link held +0.066 ns,
+                                        corner, so this path has less hold      the top's worst. A spare buf_4 of
+                                        margin than the base's worst,           the group in the link gives
+                                        +0.108 ns.                              +0.105 ns, and the top's worst hold
+                                                                                end is that of the base again
+                                                                                (specification, section 9.8).
 ====  ======================  ========  ======================================  ====================================  ============================
 

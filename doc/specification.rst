@@ -1105,7 +1105,8 @@ Step  Network     Pin                       Base                    After the ch
                                                                     spare
 3     Reset       spare_g03_flop0/RESET_B   core reset tree         unchanged
 4     Scan        spare_g03_flop0/SCE       scan enable tree        unchanged
-5     Scan        spare_g03_flop0/SCD       its tie                 Q of the predecessor
+5     Scan        spare_g03_flop0/SCD       its tie                 Q of the predecessor, through
+                                                                    spare_g03_buf0 for hold
 6     Scan        SCD of the successor      Q of the predecessor    spare_g03_flop0/Q
 7     Data        spare_g03_flop0/D         its tie                 the function's next-state net
 8     Output      spare_g03_flop0/Q         spare_g03_closed        the function's loads and the SCD
@@ -1138,8 +1139,11 @@ The flop's D path, its clock through the spare gate and the new scan paths of st
 timed by the change's own sign-off (section 12.4) in every mode and corner. A hold miss on these
 paths is repaired with spare buffers. In Release 1.3 the predecessor is clocked behind the queue's
 own clock gate and the flag through the spare gate on a later leaf, 0.18 ns later at the fast
-corner. The flag's scan input is therefore the top's worst hold end, at +0.066 ns against the
-base's +0.108 ns (run {{FIGURE: run}}). It is not a miss, and no buffer was added.
+corner. With a plain wire from the predecessor's Q, the flag's scan input held +0.066 ns and was the
+top's worst hold end, against the base's +0.108 ns. That was not a miss, but a spare buf_4 of the
+group (spare_g03_buf0) in the link gives back the base's margin for one spare and two more touched
+nets. The link then holds +0.105 ns, and the top's worst hold end at the fast corner is
+m_move_tdata[0] again, as in the base (run {{FIGURE: run}}).
 
 
 ============
@@ -1215,9 +1219,9 @@ cells of the revision field (section 12.2). Spares and revision ties are base-la
 later metal-only changes and do no work in the function, so they are not counted against a bound
 on the function's size. The cells as placed, spares and revision ties included, are reported
 beside the function cells. A spare that a metal-only change takes into use leaves the change's
-spare map and counts as a function cell from then on. Release 1.3 uses 8 spares of the top
-(section 12.6), and its spare map keeps 949 of the 957 spare and tie cells. It adds no cell, so
-its function cells are those of Release 1.2, 35,939 in run route-20, and the 8 used spares, 35,947
+spare map and counts as a function cell from then on. Release 1.3 uses 9 spares of the top
+(section 12.6), and its spare map keeps 948 of the 957 spare and tie cells. It adds no cell, so
+its function cells are those of Release 1.2, 35,939 in run route-20, and the 9 used spares, 35,948
 in all. Sign-off of Release 1.3 counts {{FIGURE: function cells of Release 1.3, with its run}}.
 
 
@@ -1583,7 +1587,7 @@ The group's other cells stay in the map, although group 3's flop1 is now clocked
 gate. The floorplan check therefore takes the change's list of used spares besides its map. A used
 spare must be absent from the map, is left out of the group's mix and of the tie rules, and counts
 as a function cell. The GATE of a used spare gate must be driven by a used spare. Without the list
-the check failed on Release 1.3, since it found eight cells of the spare pattern that the map
+the check failed on Release 1.3, since it found nine cells of the spare pattern that the map
 lacked and a gate whose GATE had left its flop0's Q.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
@@ -1707,10 +1711,10 @@ The first session moves pins between nets on the base's database and creates the
 cell keeps its master, place and orientation, and no cell is added, removed or resized. The session
 checks that every touched net has one driver and at most 8 loads, and writes the list of touched
 nets. A pin that leaves a net touches it, and so does a pin that joins one. The new nets of Release
-1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two
-flops whose chain link it takes over, the spare gate's test enable moves from its tie to a scan
-enable leaf with a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the
-other cell of their tie pairs, and spare_g03_closed, left without pins, is removed.
+1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two flops whose
+chain link it takes over, the spare gate's test enable moves from its tie to a scan enable leaf with
+a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the other cell of their tie
+pairs, and spare_g03_closed, left without pins, is removed.
 
 ========================  ======================  =================================================
 Net                       Driver                  Function
@@ -1725,6 +1729,8 @@ r13_word_low18            spare_g03_mux0          head_end ? changed_seen : the 
                                                   into u_mlw.word_low[18]
 r13_thresholds_changed    spare_g03_flop0         the flag, to the NOR and to the SCD of its chain
                                                   successor
+r13_scan_link             spare_g03_buf0 (buf_4)  the predecessor's Q to the flag's SCD, buffered
+                                                  for hold (section 9.8)
 r13_gate_open             spare_g03_inv0          GATE of spare_g03_gate0, from an inverter whose A
                                                   stays on its tie
 ========================  ======================  =================================================
@@ -1775,25 +1781,25 @@ reports/                the comparison with the base, with the wire added by lay
                         antenna checks, and the timing of the new paths
 ======================  ===========================================================================
 
-Release 1.3 moved 27 pins, touched 22 nets and used 8 spares (run {{FIGURE: run}}). Sign-off's
-frozen check counts 21 nets rerouted, the 22 listed less the two idle revision nets, which carry no
-wiring before or after, and with spare_g03_closed, which is removed. No clock net differs from the
-base among the 1,640 of the top, and check_antennas reports no violation, so no spare diode is used.
-The wiring of the touched nets is given below by layer, in the base and in the change. Nothing is
-drawn on TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable,
-595 um, most of it on Metal5.
+Release 1.3 touched 24 nets and used 9 spares (run {{FIGURE: run}}). Sign-off's frozen check counts
+23 nets rerouted, the 24 listed less the two idle revision nets, which carry no wiring before or
+after, and with spare_g03_closed, which is removed. No clock net differs from the base among the
+1,640 of the top, and check_antennas reports no violation, so no spare diode is used. The wiring of
+the touched nets is given below by layer, in the base and in the change. Nothing is drawn on
+TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable, 594 um,
+561 um of it on Metal5.
 
 ========  ==============  ==============  ============  ==============
 Layer     Base (um)       Change (um)     Added (um)    Vias added
 ========  ==============  ==============  ============  ==============
-Metal2    121.8           283.6           161.8         6 on Via1
-Metal3    521.3           1,028.8         507.5         32 on Via2
-Metal4    68.5            297.8           229.4         12 on Via3
-Metal5    163.9           694.1           530.2         10 on Via4
-Total     875.4           2,304.3         1,428.9       60
+Metal2    126.0           302.8           176.9         7 on Via1
+Metal3    535.7           957.1           421.5         29 on Via2
+Metal4    68.5            292.0           223.5         13 on Via3
+Metal5    163.9           782.3           618.4         14 on Via4
+Total     894.1           2,334.2         1,440.2       63
 ========  ==============  ==============  ============  ==============
 
-The layout stage takes 50 to 84 s of wall time on 8 threads, depending on the machine's load, the
+The layout stage takes 48 to 84 s of wall time on 8 threads, depending on the machine's load, the
 GDS merge 23 s and each of the six timing sessions about 5 s (run {{FIGURE: run}}). The new paths
 are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
 the change's sign-off in every mode and corner (section 9.8).
