@@ -1398,6 +1398,15 @@ layout comparison (``make r13-change``)   Release 1.3. The change's final DEF ag
 ``make r13-masks``                        Release 1.3. The mask list of section 12.7. Its cases fail
                                           on a GDS with one cell moved and on one with a TopMetal2
                                           strap.
+``make r13-checks``                       Release 1.3. The checks above that judge a netlist or a
+                                          layout, on the changed top with the change's spare map,
+                                          its list of used spares and its chain report: floorplan
+                                          and spares, clamps, revision (0x02), isolation, scan
+                                          shift, reset, IDDQ states, flat timing, IR with the
+                                          partition on and off, correlation, power breakdown,
+                                          hand-off and read-back. ``make signoff-r13`` runs it after
+                                          the base check, the mask list, the proofs and the sign-off
+                                          of both levels.
 ========================================  ==========================================================
 
 11.2 Bench figures
@@ -1645,7 +1654,7 @@ function_cells    at most 36,000, counted as in section 10.5          {{FIGURE: 
 power_mw          at most 33.0 mW for both levels, as in section      {{FIGURE: power}}
                   10.5
 nets_rerouted     at most the number of nets that the change stage    {{FIGURE: nets rerouted}}
-                  lists as touched (section 12.6)
+                  lists as touched (section 12.6), 24 in Release 1.3
 ================  ==================================================  =============================
 
 12.5 Sources, model and bench
