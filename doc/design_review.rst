@@ -361,19 +361,19 @@ E6    The change does more    high      A pin moved to the wrong net, or an     
 E7    The spare flop is       high      With GATE held at 1 and the gate's SCE  GATE is held at 1 by a spare          the scan shift simulation of
       unclocked in shift or             left on its tie, as the                 inverter, and the gate's test enable  the changed netlist with the
       off its chain                     specification's section 9.8 first had   moves to a scan enable leaf with a    change's chain report and
-                                        it, the scan shift check fails chain 0  load to spare. The flag stands        spare map (run
-                                        on the spare gate's test enable,        between two flops of chain 0, and     {{FIGURE: run}})
-                                        although every flop shifts. A flag      the change's chain report counts 522
+                                        it, the scan shift check fails chain 0  load to spare. The flag stands        spare map, in
+                                        on the spare gate's test enable,        between two flops of chain 0, and     ``make r13-checks`` (run
+                                        although every flop shifts. A flag      the change's chain report counts 522  {{FIGURE: run}})
                                         whose SCD or whose successor's SCD is   flops on that chain (specification,
                                         left on the old net is a flop off its   section 9.8, corrected).
                                         chain, and it no longer stands in the
                                         spare map that exempts it.
 E8    A ninth load on a       high      The scan enable tree fills many of its  The flag's clock, reset and scan      the floorplan check's
       clock, reset, scan                nets to exactly 8 loads, and the spare  enable pins are already loads of      network figures on the
-      enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, and
-                                        loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    sign-off fanout (run
-                                        net is a ninth load that no base-layer  the long run of the table write       {{FIGURE: run}})
-                                        buffer can relieve.                     enable is driven by a spare buf_4
+      enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, in
+                                        loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    ``make r13-checks``, and
+                                        net is a ninth load that no base-layer  the long run of the table write       sign-off fanout (run
+                                        buffer can relieve.                     enable is driven by a spare buf_4     {{FIGURE: run}})
                                                                                 (specification, sections 9.8 and
                                                                                 12.2). The stage fails on a touched
                                                                                 net with more than 8 loads.
