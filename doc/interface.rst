@@ -169,8 +169,10 @@ THRESHOLDS window. A failed site writes nothing and is not reported. A store is 
 it leaves the stored value unchanged. An APB write to THRESHOLDS stores in one core cycle after the
 setup phase of its transfer and before PREADY rises, so a status word taken while the transfer
 runs may report it, and the next status word reports it otherwise. A write that meets a reset
-(section 6.2) may store or not, and a store that it makes is reported like any other. In move words
-bit 18 is ROW[2], as before.
+(section 6.2) may store or not, and a store that it makes is reported like any other. A refit's
+last store takes place no later than the first core cycle in which STATUS.REFIT_BUSY is 0, whether
+the refit ends or is aborted, so a STATUS read that shows REFIT_BUSY low completes after every store
+of the refit. In move words bit 18 is ROW[2], as before.
 
 The cases below follow from this definition.
 
