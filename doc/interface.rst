@@ -159,20 +159,22 @@ Bits     Field               Meaning
 
 A status word is taken in the cycle in which it is loaded into the move output register, which is
 the cycle before it first appears on m_move_tdata with m_move_tvalid high. It is loaded when it
-reaches the head of the move queue while the output register is empty or hands its word over in
-that cycle. THRESHOLDS_CHANGED is 1 when at least one store into the threshold table took place in
-the cycles after the take of the previous status word, up to and including the cycle in which this
+reaches the head of the move queue while the output register is empty or hands its word over in that
+cycle. THRESHOLDS_CHANGED is 1 when at least one store into the threshold table took place in the
+cycles after the take of the previous status word, up to and including the cycle in which this
 status word is taken. For the first status word after a core reset the cycles are counted from the
-release of the reset. A store is a cycle in which the compare unit writes the threshold table. Two
-sources make stores: a refit's write-back of a site whose fit did not fail, and an APB write to the
-THRESHOLDS window. A failed site writes nothing and is not reported. A store is reported even when
-it leaves the stored value unchanged. An APB write to THRESHOLDS stores in one core cycle after the
-setup phase of its transfer and before PREADY rises, so a status word taken while the transfer
-runs may report it, and the next status word reports it otherwise. A write that meets a reset
-(section 6.2) may store or not, and a store that it makes is reported like any other. A refit's
-last store takes place no later than the first core cycle in which STATUS.REFIT_BUSY is 0, whether
-the refit ends or is aborted, so a STATUS read that shows REFIT_BUSY low completes after every store
-of the refit. In move words bit 18 is ROW[2], as before.
+release of the reset.
+
+A store is a cycle in which the compare unit writes the threshold table. Two sources make stores: a
+refit's write-back of a site whose fit did not fail, and an APB write to the THRESHOLDS window. A
+failed site writes nothing and is not reported. A store is reported even when it leaves the stored
+value unchanged. An APB write to THRESHOLDS stores in one core cycle after the setup phase of its
+transfer and before PREADY rises, so a status word taken while the transfer runs may report it, and
+the next status word reports it otherwise. A write that meets a reset (section 6.2) may store or
+not, and a store that it makes is reported like any other. A refit's last store takes place no later
+than the first core cycle in which STATUS.REFIT_BUSY is 0, whether the refit ends or is aborted, so
+a STATUS read that shows REFIT_BUSY low completes after every store of the refit. In move words bit
+18 is ROW[2], as before.
 
 The cases below follow from this definition.
 
