@@ -306,14 +306,16 @@ No.   Hazard                  Severity  Failing case                            
 E1    The field reports the   high      A failed site completes its write-back  The bit records the compare unit's    ``make r13-proofs``, whose
       wrong stores and the              handshake and stores nothing, so a bit  table write enable, which covers the  properties check the bit
       wrong round                       set on the handshake reads 1 with the   stores of write-backs that did not    against a count of stores
-                                        table unchanged. An APB write to        fail and of APB writes, between       and the rule on the changed
-                                        THRESHOLDS changes the table and is     takes of status words. The interface  top,
+                                        table unchanged. An APB write to        fail and of APB writes, between       and the facts behind rule 1
+                                        THRESHOLDS changes the table and is     takes of status words. The interface  on the changed top,
                                         not reported. Rows of frame f + 1 are   specification, section 3.1, gives     ``make r13-proofs-cases``,
                                         judged while status word f waits at     the move sequencer a rule for the     in which each fails on a bad
                                         the head of the queue, so a store       rounds judged with one table,         copy, and the copy's bench,
                                         reported in word f can act on round     derived from the queue's depth and    which fails on RTL that
                                         f + 1, whose status word then reads 0.  hold.                                 leaves out APB writes or
-                                                                                                                      write-backs
+                                                                                                                      write-backs and applies
+                                                                                                                      rules 2 and 3, which are not
+                                                                                                                      proved
 E2    The bench cannot carry  high      Seven new runs would make 17 against    The copy's bench adds no run and      sign-off bench, coverage and
       the checks of the                 sign-off's twelve runs and about 40 s.  records the time of every run. Bit    mutants of the change's
       field                             The write-back handshake has no port,   18 is checked where the ports decide  configuration (run

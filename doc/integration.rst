@@ -209,8 +209,10 @@ counted in the order received since the last core reset, broken frames included.
    STATUS.REFIT_DONE or STATUS.REFIT_ABORTED was read set, and the bit is 0 in the words that rule
    1 or 2 names and in word f + 1.
 
-A write of the table over APB is reported in the same way as a refit's write-back, so software that
-writes thresholds itself settles the table by the same rule. Release 1.2 reads 0 in bit 18, and
+Rule 1 rests on properties of the block proved on its RTL, and rules 2 and 3 are derived from them
+(interface specification, section 3.1). A write of the table over APB is reported in the same way
+as a refit's write-back, so software that writes thresholds itself settles the table by the same
+rule. Release 1.2 reads 0 in bit 18, and
 there the rule would take every round as settled. Software therefore applies it only where
 REVISION reads 0x02 or later (section 10).
 

@@ -236,6 +236,11 @@ of words f - 14 and f, and a read sees every store of its own cycle and the cycl
 through the queue behind the status word of the frame before it, so that word has been taken
 before the first row of any later frame begins, which gives rule 2.
 
+The two facts behind rule 1, at most 13 status words of earlier frames open at every threshold read
+and every read of a round made before its status word is taken, are proved on the RTL of the top
+(specification, section 11.1). Rule 2 and rule 3 are derived from them as given here and are not
+proved.
+
 3.2 Rounds
 ----------
 

@@ -1372,11 +1372,19 @@ the change's bench (``make r13-bench``)   Release 1.3. The lock, design and benc
                                           THRESHOLDS_CHANGED as given above. The change's sign-off
                                           repeats the runs on its synthesized and final netlists
                                           from random start states.
-``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's RTL, orc_movelog's bit 18
-                                          against a count of stores between takes, with a store in
-                                          the cycle of a take and a status word held by
-                                          m_move_tready low, and the move sequencer's rule on the
-                                          top. The copy's RTL against Release 1.2's: every file but
+``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's orc_movelog with every input
+                                          free, that bit 18 of every status word equals a store
+                                          since the previous take, the take's own cycle included,
+                                          that it is 0 after reset with no store, and that a held
+                                          word keeps its bit and passes later stores to the next
+                                          word. On the copy's whole top, with the APB register file,
+                                          the partition, its boundary and the SRAMs as black boxes
+                                          with free outputs, the planner's plan data free, scan off
+                                          and the core reset free after the first cycle, that at
+                                          every threshold read of a row whose frame has not ended at
+                                          most 13 status words of earlier frames are not yet taken,
+                                          and that every judged row was read before its frame ended.
+                                          The copy's RTL against Release 1.2's: every file but
                                           orc_movelog, orc_compare, orc_top and orc_revision is the
                                           released text, orc_compare and orc_top differ only by
                                           thr_write, orc_movelog is proved equal from reset on every
@@ -1385,7 +1393,9 @@ the change's bench (``make r13-bench``)   Release 1.3. The lock, design and benc
                                           except prdata[7:0] of an ID read.
 ``make r13-proofs-cases``                 Release 1.3. Each proof of ``make r13-proofs`` run on a
                                           bad copy of the RTL, which it must refute, among them a
-                                          patch that also changes bit 19 of the status word.
+                                          patch that also changes bit 19 of the status word, the
+                                          rule with 12 open status words, and a queue that holds at
+                                          4 records.
 ``make r13-base-check``                   Release 1.3. The rebuilt Release 1.2 final databases and
                                           DEFs of both levels against their committed digests, and
                                           the GDS with header dates set to zero (section 12.6). Its
@@ -1699,10 +1709,11 @@ The copy's bench keeps every comparison of the locked bench and its runs, and ex
 0x4F524302. It checks bit 18 where the ports decide it and masks it where the model cannot give it,
 as given in section 11.1. The cases of the bit that the ports cannot set up are proved on the
 copy's RTL by ``make r13-proofs``: a store in the cycle in which a status word is taken, a status
-word held by m_move_tready low, the bit against a count of stores, and the move sequencer's rule of
-the interface specification, section 3.1. The same target proves that the copy's RTL equals
-Release 1.2's on every output in every cycle, except bit 18 of a status word and the REVISION field
-of an ID read.
+word held by m_move_tready low, the bit against a count of stores, and the two facts behind rule 1
+of the move sequencer's rule of the interface specification, section 3.1. Rules 2 and 3 of that
+section are derived and not proved, and the bench applies them after every refit end and abort.
+The same target proves that the copy's RTL equals Release 1.2's on every output in every cycle,
+except bit 18 of a status word and the REVISION field of an ID read.
 
 12.6 Change stage
 -----------------
