@@ -383,9 +383,9 @@ E9    An antenna on a new     medium    The threshold table's write enable now  
       long net                          runs 594 um, 561 um of it on Metal5,    change of layer alone, and a spare    stage, and sign-off antenna
                                         from a spare buffer near the compare    diode of a nearby group is the only   with the kit's deck (run
                                         unit to the spare group beside the      other repair (specification, section  {{FIGURE: run}})
-                                        move output register, and a long run    12.3). check_antennas finds no
-                                        into a gate input can break the         violation on the change.
-                                        antenna ratio. The flow's own repair
+                                        move output register, and a long run    12.3). Neither check_antennas nor
+                                        into a gate input can break the         the kit's deck finds a violation on
+                                        antenna ratio. The flow's own repair    the change.
                                         would insert a diode cell, a change of
                                         the base layers.
 E10   Hold on the new scan    medium    The predecessor's Q now reaches the     The flag's D path, its clock and      the change stage's timing of

@@ -1804,7 +1804,8 @@ reports/                the comparison with the base, with the wire added by lay
 Release 1.3 touched 24 nets and used 9 spares (run {{FIGURE: run}}). Sign-off's frozen check counts
 23 nets rerouted, the 24 listed less the two idle revision nets, which carry no wiring before or
 after, and with spare_g03_closed, which is removed. No clock net differs from the base among the
-1,640 of the top, and check_antennas reports no violation, so no spare diode is used. The wiring of
+1,640 of the top, and neither check_antennas nor the kit's antenna deck on the merged GDS finds a
+violation, so no spare diode is used. The deck takes about 25 minutes on 4 threads. The wiring of
 the touched nets is given below by layer, in the base and in the change. Nothing is drawn on
 TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable, 594 um,
 561 um of it on Metal5.
