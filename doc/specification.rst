@@ -1414,9 +1414,14 @@ layout comparison (``make r13-change``)   Release 1.3. The change's final DEF ag
                                           and spares, clamps, revision (0x02), isolation, scan
                                           shift, reset, IDDQ states, flat timing, IR with the
                                           partition on and off, correlation, power breakdown,
-                                          hand-off and read-back. ``make signoff-r13`` runs it after
-                                          the base check, the mask list, the proofs and the sign-off
-                                          of both levels.
+                                          hand-off and read-back. The reset simulation also sends a
+                                          frame broken at its first beat, whose status word must be
+                                          known with THRESHOLDS_CHANGED 0. ``make signoff-r13`` runs
+                                          it after the base check, the mask list, the proofs and the
+                                          sign-off of both levels.
+``make r13-checks-cases``                 Release 1.3. The reset simulation must fail on the changed
+                                          netlist with the flag's reset held off, and the floorplan
+                                          check on a list of used spares that leaves one out.
 ========================================  ==========================================================
 
 11.2 Bench figures
