@@ -1708,8 +1708,8 @@ testbench           ID 0x4F524302, and bit 18 checked where the ports decide it 
 The change's synthesis (build/r13/synth.v), its netlist proofs, its bench runs and its sign-off all
 start from the copy. ``make synth-r13`` synthesizes the copy like the top's release build, with the
 operator choices of the Release 1.2 synthesis, and gives 24,987 cells against the 24,608 of
-Release 1.2. The layout gains no cell, so this netlist serves only as the reference against which
-sign-off's equivalence check proves the changed netlist.
+Release 1.2. The change's layout is made from the Release 1.2 layout and not from this netlist,
+which serves only as the reference of sign-off's equivalence check.
 
 The copy's bench keeps every comparison of the locked bench and its runs, and expects ID
 0x4F524302. It checks bit 18 where the ports decide it and masks it where the model cannot give it,
