@@ -16,6 +16,10 @@ The block is built in IHP SG13G2 and closes timing at 115 MHz at the slow corner
 Ports, registers, stream formats and the outcome of requests that meet on one resource are given
 in the interface specification. The chip-level view is given in the integration notes.
 
+This specification describes Release 1.3, which adds THRESHOLDS_CHANGED to the status word and
+steps REVISION to 0x02 by a change in metal alone on the Release 1.2 top (section 12). The
+repository's sources build Release 1.2, and the change's edits stand in a patch applied to a copy.
+
 
 ==========
 1 Design
@@ -288,8 +292,10 @@ site's solve, and software must keep them stable while a refit runs.
 Each result goes to the always-on side over a valid and ready handshake that carries the site,
 the threshold and a fail flag. A failed site is counted and writes nothing. Any other result is
 written into the threshold table with a byte-masked write of its two bytes. It takes effect from
-the next frame, or in the current frame when it lands before the prefetch of that site's row. The
-refit ends after 1,024 write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
+the next frame, or in the current frame when it lands before the prefetch of that site's row. From
+Release 1.3 on, every store into the table, by a write-back or over APB, sets THRESHOLDS_CHANGED in
+the next status word taken (interface specification, section 3.1). The refit ends after 1,024
+write-backs, when REFIT_DONE is set and REFIT_CYCLES is latched.
 REFIT_START during a refit restarts it. The partition then drops the fits in progress, so that
 FIT_FAILS and the count of 1,024 write-backs cover the new refit alone. Isolation or a partition
 reset during a refit sets REFIT_ABORTED and clears REFIT_BUSY.
@@ -634,17 +640,29 @@ The rules below hold for all signals that cross the boundary.
   edge. pass and the hold enable reach them through buffer trees.
 
 The write-back valid that the compare unit and the fit-fail count read is the clamped valid ANDed
-with the partition reset, cal_rst_n. While cal_rst_n is low, the partition's asynchronous clear holds
-its valid flag at 0, so in the hardware the gate never changes a value, and ``make powerup-proof``
-proves so (section 11.1). A simulator applies an asynchronous clear only on its falling edge: when
-the partition reset synchronizer starts low, the partition's flops keep their start values until the
-partition's first clock edge, which comes one cycle after the clamps open. Without the gate, a start
-value of 1 on the flag was taken as a threshold write (the gate was added for Release 1.2, after
-sign-off's gate-level runs from random start states failed on it). The other clamped outputs of
-that cycle load no register: the partition's read data and acknowledge count only for an access
-that cal_ready admits, and the clear status and HIST_FRAMES reach only the read data of a register
-read made in that very cycle, which would show the start value in such a simulation (this is read
-in the RTL, not proved).
+with the partition reset, cal_rst_n. A simulator applies an asynchronous clear only on its falling
+edge. When the partition reset synchronizer starts low, the partition's flops therefore keep their
+start values until the partition's first clock edge, which comes one cycle after the clamps open.
+Without the gate, a start value of 1 on the valid flag was taken as a threshold write (the gate was
+added for Release 1.2, after sign-off's gate-level runs from random start states failed on it).
+``make powerup-proof`` proves two properties of the clamped outputs on the whole top's RTL, with
+every asynchronous clear acting at its level (section 11.1). First, while cal_rst_n is low each
+clamped output other than the scan outputs carries the value that the partition's reset forces.
+This value is 0, except for the clear status, which equals pass because the reset starts a
+histogram clear. The gate therefore changes no value in the hardware. Second, in function mode, in
+a cycle in which cal_rst_n is low and was also low in the cycle before, no register of either
+level, no SRAM that acts and no output port takes a value that depends on a clamped output. There
+are two exceptions. The scan outputs reach the scan_out[15:12] ports, which the tester reads only
+in shift. Their values are not proved, because the partition's chains are stitched after
+synthesis. The clear status and HIST_FRAMES reach the read data of a STATUS or HIST_FRAMES read
+that completes in that cycle. In the hardware such a read returns the partition's reset state, and
+in a simulation from random start states it returns the start values. cal_rst_n is released
+through two flops from the partition-on flag. It is therefore low in the cycle before the
+partition's first clock edge and in the cycle before that whenever the flag was low for the three
+cycles before the clamps open, as in the power-up order of the integration notes, section 2. Test
+mode is not covered by the second proof. Neither is a power-control sequence that sets the flag
+less than three cycles before the clamps first open, such as pmu_cal_iso or pmu_cal_rst_n pulsed
+around the rise of pmu_cal_ack.
 
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
@@ -710,7 +728,8 @@ u_iso.pass_late   top     Enable of the partition's input holds, kept a plain fl
 spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
                           SCD is tied low and the group's spare gate, closed after reset, does not
                           clock them, so they take no part in test until a metal-only change puts one
-                          on a chain (section 9.8).
+                          on a chain (section 9.8). Release 1.3 puts spare_g03_flop0 on chain 0, so
+                          57 remain at the top.
 ================  ======  ============================================================================
 
 The floorplan check's chain count and the scan shift simulation exempt, by the spare pattern of
@@ -1067,45 +1086,64 @@ each on a net of at most 8 loads. The IDDQ state check covers the spares of both
 9.8 A spare flop taken into use
 -------------------------------
 
-A spare flop joins the function by a change of metal alone, and no net passes 8 loads, because
-every network that it needs already reaches it in the base. The gate's CLK is a load of the core
-clock tree, and RESET_B and SCE are loads of the reset and scan enable trees, each net counted with
-them at 8 loads or fewer. The steps below take spare_g00_flop0 of the top into use as a register of the
-core clock. A pin's tie is the group's tie net that the spare map gives for it, and the
-predecessor is the flop of a clk chain (chains 0 to 10) nearest to the group.
+A spare flop joins the function by a change of metal alone. Its own clock, reset and scan enable
+pins need no new load, because the gate's CLK is a load of the core clock tree and the flop's
+RESET_B and SCE are loads of the reset and scan enable trees, each net counted with them at 8 loads
+or fewer. The gate's test enable is the exception, since it is tied low in the base and must join a
+scan enable net that has a load to spare (step 2). The steps below took spare_g03_flop0 of the top
+into use for THRESHOLDS_CHANGED in Release 1.3 (section 12.6). A pin's tie is the group's tie net
+that the spare map gives for it. The predecessor is a flop of a clk chain (chains 0 to 10) near the
+group, here u_mlw.u_queue.g_row[0].slot[199] at position 497 of chain 0, and the successor is the
+flop whose SCD the predecessor's Q fed, here u_mlw.u_queue.g_row[0].slot[58].
 
 ====  ==========  ========================  ======================  ==================================
 Step  Network     Pin                       Base                    After the change
 ====  ==========  ========================  ======================  ==================================
-1     Clock       spare_g00_gate0/GATE      spare_g00_closed        Y of spare_g00_inv0, whose A stays
+1     Clock       spare_g03_gate0/GATE      spare_g03_closed        Y of spare_g03_inv0, whose A stays
                                                                     on its tie
-2     Reset       spare_g00_flop0/RESET_B   core reset tree         unchanged
-3     Scan        spare_g00_flop0/SCE       scan enable tree        unchanged
-4     Scan        spare_g00_flop0/SCD       its tie                 Q of the predecessor
-5     Scan        SCD of the successor      Q of the predecessor    spare_g00_flop0/Q
-6     Data        spare_g00_flop0/D         its tie                 the function's next-state net
-7     Output      spare_g00_flop0/Q         spare_g00_closed        the function's loads and the SCD
+2     Clock       spare_g03_gate0/SCE       its tie                 a scan enable net with a load to
+                                                                    spare
+3     Reset       spare_g03_flop0/RESET_B   core reset tree         unchanged
+4     Scan        spare_g03_flop0/SCE       scan enable tree        unchanged
+5     Scan        spare_g03_flop0/SCD       its tie                 Q of the predecessor, through
+                                                                    spare_g03_buf0 for hold
+6     Scan        SCD of the successor      Q of the predecessor    spare_g03_flop0/Q
+7     Data        spare_g03_flop0/D         its tie                 the function's next-state net
+8     Output      spare_g03_flop0/Q         spare_g03_closed        the function's loads and the SCD
                                                                     of the successor
 ====  ==========  ========================  ======================  ==================================
 
-Step 1 opens the gate by moving GATE from spare_g00_closed to a constant 1, as here, or to a
-function enable, and flop0's Q is then free for the function. The clock tree gains no load, since
-the gate's CLK is already one of its loads and spare_g00_clock already drives the CLK of both
-flops. The group's other flop is clocked as well and keeps loading 0 from its tied inputs. The
-gate's SCE stays tied low, so in shift the spare flops are shifted only while GATE is high. A change
-that puts a spare flop on a chain must therefore keep its gate open in shift too, with GATE on a
-constant 1 and any load enable built by a spare mux in front of D.
+Step 1 opens the gate by moving GATE from spare_g03_closed to a constant 1, as here, or to a
+function enable, and flop0's Q is then free for the function. spare_g03_closed is left without pins
+and is removed. The clock tree gains no load, since the gate's CLK is already one of its loads and
+spare_g03_clock already drives the CLK of both flops. The group's other flop is clocked as well and
+keeps loading 0 from its tied inputs. A spare flop on a chain must be clocked in shift, so its gate
+keeps GATE on a constant 1, and any load enable is built by a spare mux in front of D.
+
+Step 2 corrects the first text of this section, which left the gate's SCE on its tie. With GATE at
+1 the flop shifts all the same, but the scan shift check requires every clock gate on a chain's
+clock path to take its test enable from scan_en. It failed chain 0 on spare_g03_gate0 while SCE
+stayed tied, although every flop of the chain shifted correctly, and it passed once SCE was moved.
+The base reserves no load for this pin, so a change must find a scan enable leaf near the group
+with fewer than 8 loads, or move loads of a full leaf behind a spare buffer. Release 1.3 found one
+35 um away, which now has 7 loads.
 
 RESET_B stays on the core reset tree, so the flop is cleared with the core reset of its level and
-follows rst_n in test mode like every other flop. Steps 4 and 5 put the flop between the predecessor
+follows rst_n in test mode like every other flop. Steps 5 and 6 put the flop between the predecessor
 and its successor, so the predecessor's Q keeps its load count and the chain grows by one flop,
-within the balance of section 8. The scan shift simulation is run again on the changed netlist. The
-flop leaves the spare map and is no longer exempt from the scan checks. A function net that already
-has 8 loads feeds D through a spare buffer.
+within the balance of section 8. The scan shift simulation is run again on the changed netlist with
+the change's chain report. The flop leaves the spare map and is no longer exempt from the scan
+checks. A function net that already has 8 loads feeds D through a spare buffer.
 
-The flop's D path, its clock through the spare gate, which arrives one gate delay after the gate's
-CLK pin, and the new scan paths of steps 4 and 5 in shift are timed by the change's own sign-off
-(section 12.4) in every mode and corner. A hold miss on these paths is repaired with spare buffers.
+The flop's D path, its clock through the spare gate and the new scan paths of steps 5 and 6 are
+timed by the change's own sign-off (section 12.4) in every mode and corner. A hold miss on these
+paths is repaired with spare buffers. In Release 1.3 the predecessor is clocked behind the queue's
+own clock gate and the flag through the spare gate on a later leaf, 0.18 ns later at the fast
+corner. With a plain wire from the predecessor's Q, the flag's scan input held +0.066 ns and was the
+top's worst hold end, against the base's +0.108 ns. That was not a miss, but a spare buf_4 of the
+group (spare_g03_buf0) in the link gives back the base's margin for one spare and two more touched
+nets. The link then holds +0.105 ns, and the top's worst hold end at the fast corner is
+m_move_tdata[0] again, as in the base (run {{FIGURE: run}}).
 
 
 ============
@@ -1168,17 +1206,23 @@ drives one clamp.
 --------------------
 
 The block's power over the sustained frames of the bench's workload run, at the typical corner, is
-at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW. The spares of section 9.7
-add their leakage and the clock pins of the spare gates only, because every spare gate is closed
-after reset and no spare output drives a net outside its group.
+at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW, and Release 1.2 32.90 mW
+(run route-20). The spares of section 9.7 add their leakage and the clock pins of the spare gates
+only, because every spare gate is closed after reset and no spare output drives a net outside its
+group. In Release 1.3 the gate of group 3 is open, so it clocks the flag and the group's other
+spare flop in every cycle, and the used spares switch with the function. Release 1.3 draws
+{{FIGURE: power of both levels, Release 1.3, with its run}}.
 
 The top level holds at most 36,000 function cells after layout. Function cells are the cells
 placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
 cells of the revision field (section 12.2). Spares and revision ties are base-layer cells kept for
 later metal-only changes and do no work in the function, so they are not counted against a bound
 on the function's size. The cells as placed, spares and revision ties included, are reported
-beside the function cells. A spare that a metal-only change takes into use leaves the spare map
-and counts as a function cell from then on.
+beside the function cells. A spare that a metal-only change takes into use leaves the change's
+spare map and counts as a function cell from then on. Release 1.3 uses 9 spares of the top
+(section 12.6), and its spare map keeps 948 of the 957 spare and tie cells. It adds no cell, so
+its function cells are those of Release 1.2, 35,939 in run route-20, and the 9 used spares, 35,948
+in all. Sign-off of Release 1.3 counts {{FIGURE: function cells of Release 1.3, with its run}}.
 
 
 =============================
@@ -1254,12 +1298,46 @@ counters        65,537 frames that break at their first beat, one a cycle, and a
                 and STATS_CLEAR.
 ==============  ====================================================================================
 
+In Release 1.3 the bench of the change's source copy (section 12.5) keeps these ten runs and every
+comparison, adds no run, and expects ID 0x4F524302. The reference model predicts THRESHOLDS_CHANGED
+where the bench's script orders a store between two status words, as with thresholds loaded or
+written over APB between frames, or a refit polled to REFIT_DONE before the next frame. It leaves
+the bit unpredicted in the status words before, of and after a frame during which a store is made,
+in those of the workload run's refit up to the word after REFIT_DONE is read, and in the first
+status word after a refit cut by isolation or a partition reset. There the stream comparison masks
+the bit, as the bench masks other untimed status bits. A monitor judges every status word from the
+ports alone, with a word taken at the edge before it is first seen with m_move_tvalid high and an
+APB write to THRESHOLDS stored between its setup phase and the edge at which PREADY is seen.
+
+* A word must read 1 when a write that completed without PSLVERR lies wholly after the previous
+  take.
+* A word must read 0 when no write, no refit and no uncertain transfer overlaps the interval since
+  the previous take or the core reset.
+* A write that spans a take must be reported by one of the words taken while it ran or by the
+  first after it.
+* The bit is free from the setup of REFIT_START until a STATUS read shows REFIT_BUSY low and for 32
+  core cycles after, and for 32 core cycles after a transfer that ends with PSLVERR, is abandoned
+  by presetn or meets a core reset.
+
+Besides, the workload run requires a status word taken during the refit to read 1. The apb run
+sweeps a take across a THRESHOLDS write of an unchanged value in 64 steps of three one-beat frames.
+Word A is held by m_move_tready low and released 0 to 15 core cycles after the write's setup, word B
+waits behind it and word C follows the write. A must read 0 and exactly one of B and C must read 1,
+and both outcomes must occur. After the workload's refit and each of the power run's two aborts
+three dark frames follow, which any table judges alike, and the rule of the interface
+specification, section 3.1, must find a round received after the end whose status words let it
+count as settled. The first status word after a core reset must read 0 when no write follows. The
+time of each run is given below.
+
+{{FIGURE: time of each of the ten runs of the copy's bench and their total, with the sign-off run that measured them}}
+
 Sign-off repeats every run on the synthesized and the final netlists from random start states. No
 run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575. A site row
 of 64 beats writes at most 32 loss entries, so LOSS_COUNT needs at least 131,070 cycles of frames to
 saturate, more than the time that the bench's runs are given.
 
-The project's own checks below cover what the bench cannot see.
+The project's own checks below cover what the bench cannot see. The rows marked Release 1.3 are
+those of the change of section 12.
 
 ========================================  ==========================================================
 Check                                     Content
@@ -1281,10 +1359,69 @@ reset simulation (``tests/reset4``)       A four-state run in which no control o
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
 power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2
-                                          is its Release 1.1 text, and a proof on the whole top's
-                                          RTL, with free registers and every asynchronous clear
-                                          acting at its level, that cal_rst_n = 0 implies a clamped
-                                          write-back valid of 0.
+                                          is its Release 1.1 text, and two proofs on the whole top's
+                                          RTL with every asynchronous clear acting at its level.
+                                          cal_rst_n = 0 holds each clamped output at the value that
+                                          the partition's reset forces, and in function mode no
+                                          register, SRAM input or output port other than those
+                                          that section 7.2 names takes a value from a clamped
+                                          output while cal_rst_n has been low for two cycles.
+the change's bench (``make r13-bench``)   Release 1.3. The lock, design and bench checks of the
+                                          change's sign-off configuration on the source copy of
+                                          section 12.5, whose bench keeps the runs above and checks
+                                          THRESHOLDS_CHANGED as given above. The change's sign-off
+                                          repeats the runs on its synthesized and final netlists
+                                          from random start states.
+``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's orc_movelog with every input
+                                          free, that bit 18 of every status word equals a store
+                                          since the previous take, the take's own cycle included,
+                                          that it is 0 after reset with no store, and that a held
+                                          word keeps its bit and passes later stores to the next
+                                          word. On the copy's whole top, with the APB register file,
+                                          the partition, its boundary and the SRAMs as black boxes
+                                          with free outputs, the planner's plan data free, scan off
+                                          and the core reset free after the first cycle, that at
+                                          every threshold read of a row whose frame has not ended at
+                                          most 13 status words of earlier frames are not yet taken,
+                                          and that every judged row was read before its frame ended.
+                                          The copy's RTL against Release 1.2's: every file but
+                                          orc_movelog, orc_compare, orc_top and orc_revision is the
+                                          released text, orc_compare and orc_top differ only by
+                                          thr_write, orc_movelog is proved equal from reset on every
+                                          output in every cycle except bit 18 of a status word, and
+                                          the APB bridge is proved equal with two free revisions
+                                          except prdata[7:0] of an ID read.
+``make r13-proofs-cases``                 Release 1.3. Each proof of ``make r13-proofs`` run on a
+                                          bad copy of the RTL, which it must refute, among them a
+                                          patch that also changes bit 19 of the status word, the
+                                          rule with 12 open status words, and a queue that holds at
+                                          4 records.
+``make r13-base-check``                   Release 1.3. The rebuilt Release 1.2 final databases and
+                                          DEFs of both levels against their committed digests, and
+                                          the GDS with header dates set to zero (section 12.6). Its
+                                          cases fail on a cell moved in the DEF or GDS and on a
+                                          missing DEF.
+layout comparison (``make r13-change``)   Release 1.3. The change's final DEF against the base's,
+                                          every component and the wiring of every net that the stage
+                                          did not touch, clock nets included. Its cases fail on a
+                                          moved spare and a shifted clock wire.
+``make r13-masks``                        Release 1.3. The mask list of section 12.7. Its cases fail
+                                          on a GDS with one cell moved and on one with a TopMetal2
+                                          strap.
+``make r13-checks``                       Release 1.3. The checks above that judge a netlist or a
+                                          layout, on the changed top with the change's spare map,
+                                          its list of used spares and its chain report: floorplan
+                                          and spares, clamps, revision (0x02), isolation, scan
+                                          shift, reset, IDDQ states, flat timing, IR with the
+                                          partition on and off, correlation, power breakdown,
+                                          hand-off and read-back. The reset simulation also sends a
+                                          frame broken at its first beat, whose status word must be
+                                          known with THRESHOLDS_CHANGED 0. ``make signoff-r13`` runs
+                                          it after the base check, the mask list, the proofs and the
+                                          sign-off of both levels.
+``make r13-checks-cases``                 Release 1.3. The reset simulation must fail on the changed
+                                          netlist with the flag's reset held off, and the floorplan
+                                          check on a list of used spares that leaves one out.
 ========================================  ==========================================================
 
 11.2 Bench figures
@@ -1307,7 +1444,8 @@ refit_cycles          cycles of one full refit in the sustained    44 x 1,024 / 
 fit_lanes             FIT_LANES as read from CAPABILITY over APB   recorded             1
 ====================  ===========================================  ===================  ==========
 
-A refit of 41,021 cycles with one lane takes about 40 cycles per site.
+A refit of 41,021 cycles with one lane takes about 40 cycles per site. The bench of the Release 1.3
+copy gives the same four figures (run {{FIGURE: run}}).
 
 11.3 Synthesis results
 ----------------------
@@ -1423,8 +1561,10 @@ Spare groups and their reach    section 9.7          see the README's results ta
 
 Release 1.2 is a base that can be changed in metal alone. A metal-only change keeps every cell of
 the base in its place and changes only the wiring between cells, using the spares of section 9.7 and
-the tie pairs of the revision field. No such change has been made yet, and the base reads REVISION
-0x01.
+the tie pairs of the revision field. Release 1.3 is the first such change, made on the Release 1.2
+top. It adds THRESHOLDS_CHANGED to the status word (interface specification, section 3.1) and steps
+REVISION to 0x02. A refit writes thresholds back while frames keep arriving, and without the bit the
+move sequencer has no marker that the table has settled. The partition is not changed.
 
 12.1 Layers
 -----------
@@ -1441,6 +1581,9 @@ Base layers           never        wells, implants, active area, poly and contac
 TopMetal2             never        the chip's straps, with TopVia2
 ====================  ===========  ==================================================================
 
+A change routes on the flow's signal layers, Metal2 to TopMetal1, and reaches Metal1 only inside
+the cells' pins. The wires of Release 1.3 take nothing above Metal5 (section 12.6).
+
 12.2 Spares and revision
 ------------------------
 
@@ -1449,11 +1592,27 @@ gate that it adds is taken from a free spare of the same kind in a group within 
 it joins, and a register is a spare flop taken into use as section 9.8 shows. Logic that no spare
 kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and inverter spares. A
 spare's inputs move from its tie nets to the function's nets, and its output gets a new net. A net
-that would pass 8 loads is split with a spare buffer. A function cell that the change takes out of
-use stays in place with its output unconnected. The change writes its own spare map without the
-spares it has used, and these count as function cells from then on (section 10.5). Spare flops
-belong to the core clock and core reset of their level, so a change that needs a register of pclk or
-of the APB reset has no spare flop for it.
+that would pass 8 loads, or whose length, slew or capacitance needs it, is driven through a spare
+buffer. A function cell that the change takes out of use stays in place with its output unconnected.
+Spare flops belong to the core clock and core reset of their level, so a change that needs a
+register of pclk or of the APB reset has no spare flop for it.
+
+The logic spares, the tie cells and the tie nets are dont_touch (section 9.7), and the database
+refuses to connect or disconnect a pin of such a cell or net. The change therefore clears dont_touch
+on each cell and old net for its own edit and sets it again after. A free spare of the right kind
+can still be unusable as it stands. In Release 1.3 the output of spare_g03_aoi0 had no access
+point, because the base's route had run other nets over the unconnected pin, and spare_g03_aoi1 of
+the same group was taken instead. A change takes another spare of the kind in such a case, or
+reroutes the covering net, which then counts as touched.
+
+The change writes its own spare map without the spares that it has used, and these count as
+function cells from then on (section 10.5). A used spare keeps its name and its place in its group.
+The group's other cells stay in the map, although group 3's flop1 is now clocked through the open
+gate. The floorplan check therefore takes the change's list of used spares besides its map. A used
+spare must be absent from the map, is left out of the group's mix and of the tie rules, and counts
+as a function cell. The GATE of a used spare gate must be driven by a used spare. Without the list
+the check failed on Release 1.3, since it found nine cells of the spare pattern that the map
+lacked and a gate whose GATE had left its flop0's Q.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
@@ -1461,44 +1620,224 @@ tie of the pair drives nothing. The place stage puts each pair side by side, fix
 in the row nearest the middle of the bit's loads in the pclk-side read logic, so a metal change
 moves the bit by rewiring one short net. Every released change steps REVISION by one from the
 revision of the base it is made on, so that software can tell which change a die carries. Release
-1.2's base reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. A first change
-steps to 0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID then reads
-0x4F524302. The integration notes give the revision of each released base.
+1.2 reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. Release 1.3 steps to
+0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID reads 0x4F524302. The
+integration notes give the revision of each release.
 
 12.3 Antennas
 -------------
 
-The new wires of a change can break an antenna rule, for example a net of about 250 um from a spare
-to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna deck
-in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby group,
-whose A moves from its tie net to the net at the input that it protects, or by a change of layer
-that takes the long run of the net up to a higher metal close to that input. The flow's own antenna
-repair inserts diode cells, which is a change of the base layers, and is not used.
+The new wires of a change can break an antenna rule, for example a net of about 250 um from a
+spare to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna
+deck in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby
+group, whose A moves from its tie net to the net at the input that it protects, or by a change of
+layer that takes the long run of the net up to a higher metal close to that input. The flow's own
+antenna repair inserts diode cells, which is a change of the base layers, and is not used.
 
 12.4 Sign-off configuration
 ---------------------------
 
 A change carries its own sign-off configuration for each level that it alters. It includes that
-level's limits unchanged and names the change's netlists and layout. Its [frozen] table compares the
-change's layout with the release, as given below, so that sign-off fails on any change of a cell, a
-pin or the outline.
+level's locked limits unchanged, and it names the design description of the change's source copy,
+the netlist synthesized from that copy and the change's netlist and layout. Release 1.3 alters the
+top alone, and the partition keeps its own configuration. The [frozen] table compares the change's
+layout with the release, as given below, so that sign-off fails on a changed cell, pin or outline
+and on any change of TopMetal2 or TopVia2. Its figures cells_added, cells_removed, cells_resized and
+cells_moved must all be 0.
 
-========  ======================================================================
+========  ===============================================================================
 Key       Value
-========  ======================================================================
-start     the level's routed DEF of Release 1.2, as written by its ECO stage
+========  ===============================================================================
+start     the top's routed DEF of Release 1.2, as written by its ECO stage
 keep      base_layers, pins and outline
-========  ======================================================================
+layers    TopMetal2 and TopVia2
+========  ===============================================================================
 
-The change's own targets, for the figures that it moves (such as its function cells and power),
-stand in the configuration beside the unchanged limits.
+The layers entry lists the layers that must not change, so the layers that a change may alter
+(section 12.1) are not named there. base_layers compares the cells, their masters and their places
+but no layer, so TopMetal2 and TopVia2 are held by the layers entry alone. The first text of this
+section had no layers entry, which left those two layers unchecked, and listing Metal1 to TopMetal1
+there would have failed every new wire.
+
+The change's own targets stand in the configuration as goals beside the unchanged limits. They are
+given below with the figures of Release 1.3 from run {{FIGURE: run}}.
+
+================  ==================================================  =============================
+Goal              Bound                                               Release 1.3
+================  ==================================================  =============================
+function_cells    at most 36,000, counted as in section 10.5          {{FIGURE: function cells}}
+power_mw          at most 33.0 mW for both levels, as in section      {{FIGURE: power}}
+                  10.5
+nets_rerouted     at most the number of nets that the change stage    {{FIGURE: nets rerouted}}
+                  lists as touched (section 12.6), 24 in Release 1.3
+================  ==================================================  =============================
 
 12.5 Sources, model and bench
 -----------------------------
 
-The change's edits of the RTL, the reference model and the bench are a patch in eco/ that make
-applies to a copy of the sources in the build folder. The change's netlist proof, bench runs and
-sign-off run from that copy, and the change itself is a script on the release's routed database.
-The released sources and the locked bench stay as they are, so the lock still holds and make
-still rebuilds Release 1.2. A revision step, for example, changes the ID that the bench expects
-from 0x4F524301 to 0x4F524302 only in that copy.
+The change's edits of the RTL, the reference model, the bench and the cases' generator are one
+unified diff, eco/r13.patch, with paths from the repository's root. ``make r13-src`` copies the
+committed rtl/, model/, tb/, tests/cases/, constraints/ and the design description into
+build/r13/src and applies the patch there without fuzz. A patch that does not apply stops make. The
+copy's cases are then generated by the copy's own generator. Sign-off runs the bench from the
+project's root, so the copy's bench reads its cases from the copy, and the copy's design
+description names the copy's files by paths from the root. The released sources and the locked
+bench and cases stay as they are, so the lock still holds and make still rebuilds Release 1.2.
+
+The edits of Release 1.3 are listed below.
+
+==================  ===============================================================================
+Source              Edit in the copy
+==================  ===============================================================================
+orc_compare         new output thr_write, the registered write enable of the threshold table
+                    (thr_we), which refit write-backs of sites that did not fail and APB writes
+                    raise
+orc_top             thr_write joined from the compare unit to the move writer
+orc_movelog         register thresholds_changed, cleared by the core reset, with changed_seen =
+                    thresholds_changed | thr_write and thresholds_changed <= changed_seen &
+                    ~status_go. Bit 18 of the status word is changed_seen, taken with the word when
+                    status_go loads the output register.
+orc_revision        bit 0 on its tie-low and bit 1 on its tie-high, so REVISION reads 0x02
+reference model     bit 18 of a status word where the bench's script orders the stores, and ID
+                    0x4F524302
+cases' generator    every case regenerated by the patched model
+testbench           ID 0x4F524302, and bit 18 checked where the ports decide it and masked
+                    elsewhere
+==================  ===============================================================================
+
+The change's synthesis (build/r13/synth.v), its netlist proofs, its bench runs and its sign-off all
+start from the copy. ``make synth-r13`` synthesizes the copy like the top's release build, with the
+operator choices of the Release 1.2 synthesis, and gives 24,987 cells against the 24,608 of
+Release 1.2. The change's layout is made from the Release 1.2 layout and not from this netlist,
+which serves only as the reference of sign-off's equivalence check.
+
+The copy's bench keeps every comparison of the locked bench and its runs, and expects ID
+0x4F524302. It checks bit 18 where the ports decide it and masks it where the model cannot give it,
+as given in section 11.1. The cases of the bit that the ports cannot set up are proved on the
+copy's RTL by ``make r13-proofs``: a store in the cycle in which a status word is taken, a status
+word held by m_move_tready low, the bit against a count of stores, and the two facts behind rule 1
+of the move sequencer's rule of the interface specification, section 3.1. Rules 2 and 3 of that
+section are derived and not proved, and the bench applies them after every refit end and abort.
+The same target proves that the copy's RTL equals Release 1.2's on every output in every cycle,
+except bit 18 of a status word and the REVISION field of an ID read.
+
+12.6 Change stage
+-----------------
+
+The change is a script stage on the Release 1.2 top's final routed database, the one that its ECO
+stage writes (``make r13-change``). It starts only from the released base. make rebuilds Release
+1.2 from its committed sources, and ``make r13-base-check`` compares the rebuilt final databases and
+DEFs of both levels with SHA-256 digests committed in eco/. The GDS writer stamps the time into
+every GDS, so each GDS is compared by a digest of its stream with the dates of its headers set to
+zero. No digest was recorded when Release 1.2 was released, so the digests were taken from a build
+of a clean clone of its commit, f6ff92b. The check fails on a base that differs, as its cases show
+(a cell moved in the DEF or in the GDS, and a missing DEF).
+
+The first session moves pins between nets on the base's database and creates the new nets. Every
+cell keeps its master, place and orientation, and no cell is added, removed or resized. The session
+checks that every touched net has one driver and at most 8 loads, and writes the list of touched
+nets. A pin that leaves a net touches it, and so does a pin that joins one. The new nets of Release
+1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two flops whose
+chain link it takes over, the spare gate's test enable moves from its tie to a scan enable leaf with
+a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the other cell of their tie
+pairs, and spare_g03_closed, left without pins, is removed.
+
+========================  ======================  =================================================
+Net                       Driver                  Function
+========================  ======================  =================================================
+r13_thr_write             spare_g05_buf0 (buf_4)  the table write enable u_cmp.thr_we, buffered for
+                                                  its run west to group 3
+r13_changed_none          spare_g03_nor0          ~(thresholds_changed | thr_write)
+r13_changed_seen          spare_g03_inv1          changed_seen
+r13_changed_next          spare_g03_aoi1          changed_seen & ~(head_end & word enable), the
+                                                  flag's D. head_end & word enable is status_go.
+r13_word_low18            spare_g03_mux0          head_end ? changed_seen : the base's D of bit 18,
+                                                  into u_mlw.word_low[18]
+r13_thresholds_changed    spare_g03_flop0         the flag, to the NOR and to the SCD of its chain
+                                                  successor
+r13_scan_link             spare_g03_buf0 (buf_4)  the predecessor's Q to the flag's SCD, buffered
+                                                  for hold (section 9.8)
+r13_gate_open             spare_g03_inv0          GATE of spare_g03_gate0, from an inverter whose A
+                                                  stays on its tie
+========================  ======================  =================================================
+
+An incremental global and detailed route on the routed database also moves the wires of
+neighbouring nets and the clock trunks, whatever their wire type and even when they are marked
+fixed. The stage therefore routes the touched nets in a scratch session. The touched nets lose their
+wiring in a patched DEF, and a held copy of it draws every other net's wiring as special wiring,
+which the router never moves. The held copy differs from the layout in three ways that the stage
+must allow for.
+
+* The special-wire writer refuses a box whose sides are both odd, which the router's patches of
+  5 nm can be. Such a box is drawn one grid step (5 nm) wider in the copy alone.
+* Special wiring carries no non-default rule, so a new wire could run beside a clock trunk at the
+  plain spacing. Each clock run of 1 um or more is drawn wider in the copy by the extra spacing of
+  its rule. A first route without this ran the table write enable beside a clock net on Metal5 for
+  130 um at half the clock's spacing.
+* The router's rule check reads markers between held nets that the real layout does not have. The
+  scratch session fails only on a marker on a touched net, and the spliced layout's own check must
+  read none.
+
+The scratch session routes the touched nets on Metal2 to TopMetal1, with the router's antenna repair
+limited to a change of layer, and fails on an open. The routed wiring of the touched nets is then
+spliced into the patched DEF, which becomes the change's final DEF.
+
+The final DEF is compared with the base's. Everything before the nets (cells, pins, rows, tracks,
+vias and special nets) must equal the base line for line, every net that the stage did not list
+must keep its wiring, the clock nets included, and the nets that differ must be those listed. Any
+difference fails the stage (``make r13-change-cases`` shows it failing on a moved spare and on a
+shifted clock wire). The last session reads the final DEF and fails on any routing violation, open
+or antenna violation. check_antennas runs on the changed top, and sign-off runs the kit's antenna
+deck on its GDS (section 12.3). The stage then writes the files below into build/r13/change/.
+
+======================  ===========================================================================
+File                    Content
+======================  ===========================================================================
+final.def, final.odb    the changed top, the patched DEF with the touched nets' wiring spliced in,
+                        and the router's database read back from it
+final.v                 the changed netlist
+final_slow.spef,        parasitics of each corner, extracted as the base's ECO stage extracts them
+final_typ.spef,
+final_fast.spef
+final.gds               the top's GDS merged with the partition's, as the base's
+spare_map.tsv           the spare map less the spares that the change uses
+touched_nets.txt        every net that the change touched, one a line
+scan_chains.rpt         the base's chain report with the flag counted on its chain
+reports/                the comparison with the base, with the wire added by layer, the routing and
+                        antenna checks, and the timing of the new paths
+======================  ===========================================================================
+
+Release 1.3 touched 24 nets and used 9 spares (run {{FIGURE: run}}). Sign-off's frozen check counts
+23 nets rerouted, the 24 listed less the two idle revision nets, which carry no wiring before or
+after, and with spare_g03_closed, which is removed. No clock net differs from the base among the
+1,640 of the top, and neither check_antennas nor the kit's antenna deck on the merged GDS finds a
+violation, so no spare diode is used. The deck takes about 25 minutes on 4 threads. The wiring of
+the touched nets is given below by layer, in the base and in the change. Nothing is drawn on
+TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable, 594 um,
+561 um of it on Metal5.
+
+========  ==============  ==============  ============  ==============
+Layer     Base (um)       Change (um)     Added (um)    Vias added
+========  ==============  ==============  ============  ==============
+Metal2    126.0           302.8           176.9         7 on Via1
+Metal3    535.7           957.1           421.5         29 on Via2
+Metal4    68.5            292.0           223.5         13 on Via3
+Metal5    163.9           782.3           618.4         14 on Via4
+Total     894.1           2,334.2         1,440.2       63
+========  ==============  ==============  ============  ==============
+
+The layout stage takes 48 to 84 s of wall time on 8 threads, depending on the machine's load, the
+GDS merge 23 s and each of the six timing sessions about 5 s (run {{FIGURE: run}}). The new paths
+are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
+the change's sign-off in every mode and corner (section 9.8).
+
+12.7 Mask list
+--------------
+
+``make r13-masks`` compares the top's merged GDS of Releases 1.2 and 1.3, the partition included,
+layer by layer after flattening. It writes every layer that differs, named by the kit's layer names,
+with the count of XOR polygons on it. Only the drawing, pin and text datatypes of Metal1 to
+TopMetal1 and Via1 to TopVia1 may differ. A difference on any other layer, TopMetal2 and TopVia2
+included, fails it. Its cases must list no layer for the base against itself, pass a copy rewired
+in metal, and fail a copy with one cell moved and one with a TopMetal2 strap. The list goes into
+the hand-off as the masks that the change needs, and the integration notes, section 10, give it.
