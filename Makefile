@@ -536,6 +536,49 @@ r13-bench: r13-src
 
 # ---- Release 1.3: proofs of the change of function --------------------------
 
+# Formal runs on the change's copy of the RTL. The flag is proved on the
+# writer alone against a count of table writes, the sequencer's rule on the
+# whole top (every threshold read of a frame's rows comes with at most 13
+# status words of earlier frames not yet taken, and before the frame's own),
+# and the change against the released RTL outside bit 18 of a status word
+# and REVISION in an ID read. Each case is a bad copy that a run must refute
+# at the property or output named.
+R13_RTL        := $(BUILD)/r13/src/rtl
+R13_PROOFS     := $(BUILD)/r13/proofs
+
+R13_PROOF_RUNS := "tests/r13/run.sh flag $(R13_RTL) none proved" \
+                  "tests/r13/run.sh rule $(R13_RTL) none proved" \
+                  "tests/r13/equiv.sh $(R13_RTL) none equal"
+
+R13_CASE_RUNS  := "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_take_twice.patch refuted take_once" \
+                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_take_lost.patch refuted take_counted" \
+                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_clear_waiting.patch refuted held_next" \
+                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_held_live.patch refuted held_kept" \
+                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_reset_set.patch refuted reset_clear" \
+                  "tests/r13/run.sh rule $(R13_RTL) tests/cases/r13_rule_hold4.patch refuted read_words_open" \
+                  "WORDS_OPEN=12 tests/r13/run.sh rule $(R13_RTL) none refuted read_words_open" \
+                  "tests/r13/equiv.sh $(R13_RTL) tests/cases/r13_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "tests/r13/equiv.sh $(R13_RTL) tests/cases/r13_equiv_compare_reads.patch differs orc_compare.sv"
+
+# Every run goes ahead after a failure, and the summary lists them all
+define r13_runs
+	@set -f; status=0; summary=""; \
+	for run in $(1); do \
+	    start=$$(date +%s); \
+	    if env OUT=$(R13_PROOFS) $$run; then result=PASS; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-4s %4d s  %s' $$result $$(($$(date +%s) - start)) "$$run")\n"; \
+	done; \
+	printf "\n$(2)\n$$summary"; \
+	exit $$status
+endef
+
+.PHONY: r13-proofs r13-proofs-cases
+r13-proofs: r13-src
+	$(call r13_runs,$(R13_PROOF_RUNS),r13-proofs: Release 1.3 proofs of the change of function)
+r13-proofs-cases: r13-src
+	$(call r13_runs,$(R13_CASE_RUNS),r13-proofs-cases: every bad copy must be refuted where named)
+
+
 # ---- Release 1.3: base check ------------------------------------------------
 
 # The rebuilt Release 1.2 layouts of both levels, databases, DEF and GDS,

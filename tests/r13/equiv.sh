@@ -212,7 +212,7 @@ PY
     local bad=${left#* }
     left=${left% *}
     if [ "$left" = 0 ] && [ "$bad" -gt 0 ]; then
-        echo "$name: $miter: $bad outputs equal in every cycle, proved in $((SECONDS - start)) s"
+        echo "$name: $miter: $bad comparisons hold in every cycle, proved in $((SECONDS - start)) s"
         return
     fi
 
