@@ -543,8 +543,8 @@ r13-bench: r13-src
 # and the change against the released RTL outside bit 18 of a status word
 # and REVISION in an ID read. Each case is a bad copy that a run must refute
 # at the property or output named.
-R13_RTL        := $(BUILD)/r13/src/rtl
-R13_PROOFS     := $(BUILD)/r13/proofs
+R13_RTL        := $(R13_SRC)/rtl
+R13_PROOFS     := $(R13)/proofs
 
 R13_PROOF_RUNS := "tests/r13/run.sh flag $(R13_RTL) none proved" \
                   "tests/r13/run.sh rule $(R13_RTL) none proved" \

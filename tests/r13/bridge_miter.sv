@@ -93,6 +93,13 @@ module r13_bridge_miter (
     end
   end
 
+  // An ID answer whose REVISION differs must be reachable
+`ifdef REACH
+  always_comb begin
+    reach_revision_differs : assert (!(id_answer && prdata[0][7:0] != prdata[1][7:0]));
+  end
+`endif
+
   always_comb begin
     pready_same     : assert (pready[0] == pready[1]);
     pslverr_same    : assert (pslverr[0] == pslverr[1]);

@@ -155,10 +155,11 @@ build() {
     local miter=$1
     local sources=$2
     local cut=$3
+    local define=${4:-PROVE}
     cat > "$out/$miter.ys" <<YS
 read_liberty -lib $macro
 read_liberty -lib $cells
-read_slang --top r13_${miter}_miter --blackboxed-module orc_revision $sources $root/tests/r13/${miter}_miter.sv
+read_slang -D $define --top r13_${miter}_miter --blackboxed-module orc_revision $sources $root/tests/r13/${miter}_miter.sv
 hierarchy -check -top r13_${miter}_miter
 proc
 flatten
@@ -239,6 +240,20 @@ PY
     differs "$output" "$miter: $output differs in cycle ${found##* } ($((SECONDS - start)) s)"
 }
 
+# The miter's witness, a difference in the field left out, must be found by
+# a bounded search, so that the start assumptions are seen to leave it
+witness() {
+    local miter=$1
+    local start=$SECONDS
+    timeout "$limit" yosys-abc -c "read_aiger $out/$miter.aig; fold; strash; scleanup; bmc3 -F $frames" \
+        > "$out/$miter.bmc.log" 2>&1
+    [ $? -eq 124 ] && fail "$name: the $miter witness search timed out after $limit s"
+    local found
+    found=$(grep -o 'was asserted in frame [0-9]*' "$out/$miter.bmc.log" | head -1)
+    [ -n "$found" ] || fail "$name: $miter: the witness was not reached in $frames cycles"
+    echo "$name: $miter: the field left out differs in cycle ${found##* } ($((SECONDS - start)) s)"
+}
+
 sources=""
 for file in orc_sram_512x32 orc_clock_gate orc_movelog_queue orc_movelog; do
     sources="$sources $changed/$file.sv"
@@ -246,7 +261,8 @@ done
 sed 's/^module orc_movelog\b/module orc_movelog_released/' rtl/orc_movelog.sv > "$out/src/orc_movelog_released.sv"
 grep -q '^module orc_movelog_released\b' "$out/src/orc_movelog_released.sv" \
     || fail "$name: the released orc_movelog could not be renamed"
-build movelog "$sources $out/src/orc_movelog_released.sv" "select -assert-count 2 t:RM_IHPSG13_*
+movelog_sources="$sources $out/src/orc_movelog_released.sv"
+movelog_cut="select -assert-count 2 t:RM_IHPSG13_*
 delete r13_movelog_miter/u_changed.u_log.u_mem
 cutpoint -blackbox
 cd r13_movelog_miter
@@ -254,15 +270,26 @@ connect -set u_changed.u_log.macro_dout u_released.u_log.macro_dout
 cd
 select -assert-count 4 r13_movelog_miter/u_*.u_queue.tag_room r13_movelog_miter/u_*.u_queue.row_room
 delete r13_movelog_miter/u_*.u_queue.tag_room r13_movelog_miter/u_*.u_queue.row_room"
+build movelog "$movelog_sources" "$movelog_cut"
 prove movelog
 
 sources=""
 for file in orc_pkg orc_apb_pkg orc_sync orc_revision orc_apb_bridge; do
     sources="$sources $changed/$file.sv"
 done
-build bridge "$sources" "select -assert-count 2 t:orc_revision
+bridge_cut="select -assert-count 2 t:orc_revision
 cutpoint -blackbox"
+build bridge "$sources" "$bridge_cut"
 prove bridge
+
+[ "$expect" = equal ] || fail "$name: no difference found, but one was expected at $what"
+
+# ---- Witnesses --------------------------------------------------------------
+
+build movelog "$movelog_sources" "$movelog_cut" REACH
+witness movelog
+build bridge "$sources" "$bridge_cut" REACH
+witness bridge
 
 [ "$expect" = equal ] || fail "$name: no difference found, but one was expected at $what"
 echo "$name: the change alters only bit 18 of a status word and REVISION in an ID read"

@@ -197,6 +197,13 @@ module r13_movelog_miter (
     unfilled_last : assert (unfilled[0] == unfilled[1]);
   end
 
+  // A status word whose bit 18 differs must be reachable
+`ifdef REACH
+  always_comb begin
+    reach_status_differs : assert (!(tvalid[0] && tlast[0] && tdata[0][18] != tdata[1][18]));
+  end
+`endif
+
   // The loss-log macros see the same requests, so one read port serves both
   always_comb begin
     log_enable : assert (u_released.u_log.ce == u_changed.u_log.ce);
