@@ -494,7 +494,13 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	$(MAKE) readback || status=1; \
 	exit $$status
 
-release:
+# make release builds the current release, 1.3: the Release 1.2 base, its
+# check against the recorded digests, the metal change and the sign-off of
+# the partition and the changed top. release-1.2 builds and judges the base
+# alone, as Release 1.2 was released.
+.PHONY: release-1.2
+release: signoff-r13-release
+release-1.2:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ---- Release 1.3: patched sources and bench ---------------------------------
@@ -802,12 +808,16 @@ r13-checks-cases: $(R13_CHANGE)/final.def tests/cases/r13_flag_unreset.sed
 	fi
 
 # The partition as released, the change on the rebuilt base, and both judged
-signoff-r13: eco-cal route-cal eco-top $(HANDOFF_VIEWS)
+.PHONY: signoff-r13-release
+signoff-r13-release:
+	$(MAKE) signoff-r13 SIGNOFF_FLAGS=--release
+
+signoff-r13: eco-cal route-cal eco-top
 	@status=0; \
 	$(MAKE) r13-base-check || status=1; \
-	$(MAKE) r13-src $(R13)/synth.v $(R13_CHANGE)/final.gds || exit 1; \
-	$(MAKE) r13-masks r13-proofs || status=1; \
-	$(MAKE) r13-base-check-cases r13-change-cases r13-masks-cases r13-checks-cases r13-proofs-cases || status=1; \
+	$(MAKE) r13-src $(R13)/synth.v r13-change || exit 1; \
+	$(MAKE) -k r13-masks r13-proofs || status=1; \
+	$(MAKE) -k r13-base-check-cases r13-change-cases r13-masks-cases r13-checks-cases r13-proofs-cases || status=1; \
 	$(call signoff_run,orc_cal) || status=1; \
 	$(call signoff_run,orc_top_r13) || status=1; \
 	$(MAKE) r13-checks || status=1; \
