@@ -713,14 +713,14 @@ R13_SIGNOFF    := $(SIGNOFF_OUT)/orc_top_r13
 
 # Views of the changed top, one corner a session, as for the base
 $(R13_CHANGE)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(R13_CHANGE)/final.odb $(R13_CHANGE)/final_%.spef
-	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) FINAL_DB=$(R13_CHANGE)/final.odb CORNER=$* VIEWS_DIR=$(R13_CHANGE)/handoff SPEF=$(R13_CHANGE)/final_$*.spef,_r13_$*)
+	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) FINAL_DIR=$(R13_CHANGE) CORNER=$* VIEWS_DIR=$(R13_CHANGE)/handoff SPEF=$(R13_CHANGE)/final_$*.spef,_r13_$*)
 $(R13_CHANGE)/handoff/orc_top.lef: $(R13_CHANGE)/handoff/orc_top_slow.lib
 R13_HANDOFF    := $(R13_CHANGE)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(R13_CHANGE)/handoff/orc_top_$(corner).lib)
 
 R13_REPORTS    := $(R13)/handoff_timing
 $(R13_REPORTS)/orc_top/%/summary.rpt: flow/lib/handoff_timing.tcl $(TOP_ROUTED) $(R13_CHANGE)/final.odb \
                                      $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
-	$(call stage,orc_top,handoff_timing,$(ROUTED_VIEWS) FINAL_DB=$(R13_CHANGE)/final.odb STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_top SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(R13_CHANGE)/final_$(*F).spef REPORT_DIR=$(@D),_r13_$(*D)_$(*F))
+	$(call stage,orc_top,handoff_timing,$(ROUTED_VIEWS) FINAL_DIR=$(R13_CHANGE) STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_top SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(R13_CHANGE)/final_$(*F).spef REPORT_DIR=$(@D),_r13_$(*D)_$(*F))
 $(R13_REPORTS)/orc_cal/%/summary.rpt: $(TIMING)/orc_cal/%/summary.rpt
 	@mkdir -p $(@D) && cp $(<D)/* $(@D)/
 r13_timing      = $(foreach mode,$(MODES_$(1)),$(foreach corner,$(TIMING_CORNERS),$(R13_REPORTS)/$(1)/$(mode)/$(corner)/summary.rpt))
@@ -770,10 +770,10 @@ r13-checks:
 	$(PYTHON) scripts/ir_scaled.py --state off --top-def $(R13_CHANGE)/final.def $(IR_VIEWS) \
 	    --top-power $(R13)/ir_iso/signoff/power/instances.tsv --config signoff/orc_top_r13_iso.toml \
 	    --out $(R13)/ir_iso --threads $(THREADS) || status=1; \
-	CAL_VIEWS=$(CAL)/abstract $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top --mode func_cal \
-	    --build $(R13_CHANGE) --signoff $(R13_SIGNOFF) --out $(R13)/correlation --stage-view || status=1; \
+	CAL_VIEWS=$(CAL)/abstract FINAL_DIR=$(R13_CHANGE) $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top \
+	    --mode func_cal --build $(TOP) --signoff $(R13_SIGNOFF) --out $(R13)/correlation --stage-view || status=1; \
 	$(PYTHON) scripts/power_report.py --out $(R13)/power \
-	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(R13_CHANGE)/logs \
+	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(TOP)/logs \
 	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs || status=1; \
 	$(MAKE) r13-handoff || status=1; \
 	$(MAKE) r13-readback || status=1; \

@@ -11,45 +11,50 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Release 1.2 is commit f6ff92b.** It adds spare cells to the base layers of both levels and a
-revision field that a metal change can step, and gates the partition's write-back valid with the
-partition reset, over Release 1.1 (commit eb051f0). `make release` on a clean clone of f6ff92b
-rebuilt both levels and gave SIGNOFF PASS with the sign-off command's release bars at both levels,
-the partition `orc_cal` with 28 checks passed and the top `orc_top` with 30, in every mode and
-corner, and every project check, the hand-off folder and its read-back passed in 61 minutes, with
-layouts identical to those of run route-20 (`runs/release-1.2.rst`). Run route-20 (`make signoff
-SIGNOFF_FLAGS=--record` on commit fa63b24, `runs/route-20.rst`) holds the recorded figures. CI
-passed on a clean clone of f6ff92b in 30 minutes.
+**Release 1.3 is commit {{R13}}.** It is the first metal-only change on the Release 1.2 base
+(commit f6ff92b): status word bit 18, THRESHOLDS_CHANGED, tells the move sequencer that the
+threshold table was written since the previous status word was taken, and REVISION steps from 0x01
+to 0x02, so ID reads 0x4F524302 (interface specification, sections 3.1 and 4.5). The change is made
+in Metal2 to Metal5 and Via1 to Via4 alone: every cell of the base keeps its master, place and
+orientation, and nine spare cells of the base are taken into use. `make release` on a clean clone
+of {{R13}} rebuilt the Release 1.2 base, checked it against the digests recorded in
+`eco/r13_base.tsv`, made the change and gave SIGNOFF PASS with the sign-off command's release bars
+for the unchanged partition `orc_cal` and for the changed top `orc_top_r13`, whose [frozen] check
+found no cell added, removed, resized or moved; every project check, the mask list, the hand-off
+folder and its read-back passed ({{RELRUN}}, `runs/release-1.3.rst`). Run change-1
+(`runs/change-1.rst`) is the same change judged in the working build. CI passed on a clean clone of
+{{R13}} ({{CIRUN}}).
 
-The gate is an RTL change after the freeze. Sign-off's gate-level runs start from random states,
-and a simulator applies an asynchronous clear only on its falling edge. When the partition's reset
-synchronizer started low, the partition's valid flag kept its start value until the partition's
-first clock edge, one cycle after the clamps open, and the compare unit took it as a threshold
-write: run route-19 failed 4 of its 20 gate-level runs so, and the RTL of Releases 1.0 and 1.1, and
-of this release without the gate, fails the apb run from random start seed 6. In the hardware the clear holds the
-flag at 0 while the partition reset is low, so the gate changes no value there, which `make
-powerup-proof` proves on the whole top (specification, section 7.2).
+The repository's RTL, locked bench and cases stay those of Release 1.2, so that make still
+rebuilds the base unchanged. The change's edits of the RTL, the reference model, the bench and the
+cases' generator are the patch `eco/r13.patch`, which `make r13-src` applies to a copy in the build
+folder (specification, section 12.5), and the metal change is the script stage `make r13-change` on
+the base's routed top (specification, section 12.6).
 
-## What changed from Release 1.1, and why
+## What changed from Release 1.2, and why
 
-A block handed to chip integration for tapeout keeps spare cells in its base layers for
-metal-only changes, and a revision field that a metal change can alter. Release 1.1 had neither,
-so every later fix would have needed new base layers. The changes are listed below.
+During a refit the partition writes thresholds back while frames keep arriving, and the move
+sequencer could not tell from the move stream when the table had settled. A base with spares is
+only known to be ready for metal-only changes once one change has gone through it, so this one is
+made in metal, as a chip team would after a base tape-out. The changes are listed below.
 
 | Change | Where | Why |
 |---|---|---|
-| 29 spare groups at the top and 13 in the partition, each with 2 scan flops, a clock gate, 4 NAND2, 4 NOR2, 2 AOI21, 2 OAI21, 2 MUX2, an XOR2, 4 inverters, 2 buf_4, 2 antenna diodes and 7 shared tie cells, every row site within 300 um of a group | `flow/lib/spares.tcl`, `flow/*/setup.tcl`, specification section 9.7 | metal-only changes |
-| Spare boxes reserved at the floorplan, spares inserted after scan stitching and before the scan enable tree and the reset repair, which count them | `flow/*/floorplan.tcl`, `flow/*/place.tcl` | fixed places that placement works around; a spare flop joins by metal with no ninth load |
-| The spare gate's enable on its first flop's output, cleared by reset | `flow/lib/spares.tcl` | a tied enable left the flops unclocked and unconstrained (run route-8) |
-| The top's spare gates put on leaves of the built clock tree; the partition's stay tree sinks | `flow/*/clock.tcl` | as sinks they spread the top's arrivals to 725 ps (run route-10); on an early leaf the partition's spare flops missed the port skew (run route-17) |
-| ID[7:0] becomes REVISION, each bit from its own pair of tie cells placed side by side | `rtl/orc_revision.sv`, `rtl/orc_apb_bridge.sv`, `flow/lib/spares.tcl` | a metal change steps the revision |
-| The top synthesized like the Release 1.1 synthesis | `tools/synth.tcl`, `tools/tools.mk` | the revision ties alone drew the top anew, 298 cells more (run route-11) |
-| The partition's setup repairs on routed wires rebuild no logic | `tools/pnr_hooks.tcl` | a rebuilt gate was legalized across an SRAM pair (run route-8) |
-| Spare maps in the flow and the hand-off; spare checks in the floorplan, scan-shift and IDDQ checks | `scripts/check_floorplan.py`, `tests/scan`, `tests/iddq`, `scripts/handoff.py` | the spares are judged at both levels |
-| Layout threads pinned at 8 | `Makefile` | the router's results repeat at one thread count |
-| The partition's write-back valid ANDed with the partition reset at the top | `rtl/orc_top.sv`, specification section 7.2 | the top took a partition start value as a threshold write in gate-level runs from random starts (run route-19); no value changes in the hardware (`make powerup-proof`) |
-| Clock leaves back to buf_2 in the top's ECO where the routed slew allows | `flow/orc_top/eco.tcl` | 151 leaves sized up on the placement's estimate need no buf_4 on routed wires; power 33.01 to 32.90 mW (run route-20) |
-| The read-back times each input with the other inputs at their slew limit | `tests/readback/timing.tcl` | the timing model is made so; timed with all inputs at 0, the address decode's shared gates read up to 11.2 ps apart (run route-19) |
+| THRESHOLDS_CHANGED in status bit 18: 1 when the compare unit's table write enable was high since the previous status word was taken, the take cycle included | `eco/r13.patch` (`orc_movelog`, `orc_compare`, `orc_top`), interface specification section 3.1 | the sequencer learns when a round may have been judged with mixed thresholds |
+| The move sequencer's rule: round f was judged with one table if bit 18 is 0 in status word f and the 13 before it | interface specification section 3.1, integration notes section 6 | rows of later frames can be judged while a status word waits in the queue; 13 is proved on the whole top and 12 is refuted (`make r13-proofs`) |
+| REVISION 0x02: bits 0 and 1 moved to the other tie cell of their pairs | `eco/r13.patch` (`orc_revision`), `flow/orc_top/change_r13.tcl` | software tells 1.2 from 1.3 |
+| The patched copy of the sources, its regenerated cases, its synthesis and its bench | `make r13-src`, `make synth-r13`, `signoff/orc_top_r13.toml` | the released sources and the locked bench stay as they are |
+| The metal change: pin moves on the routed base, a scratch route of the 24 touched nets with every other net held as special wiring, the splice, and a comparison with the base net by net | `flow/orc_top/change_r13*.tcl`, `scripts/splice_nets.py`, `scripts/compare_layout.py` | an incremental route moves untouched wires and clock trunks |
+| The change's flag is spare_g03_flop0 behind its opened spare gate, whose test enable moves to a scan enable leaf of 7 loads; a spare buf_4 holds the flag's scan input | specification section 9.8 | the scan shift check requires scan_en on every clock gate of a chain's flop; hold on the new scan link (+0.066 ns without the buffer) |
+| The base check against recorded digests, and the mask list of the merged GDS | `make r13-base-check`, `make r13-masks`, `eco/r13_base.tsv` | a change must start from the released base and alter Metal1 to TopMetal1 and Via1 to TopVia1 alone |
+| The power-up proof on every clamped output of the partition | `make powerup-proof`, specification section 7.2 | Release 1.2 proved the write-back valid alone |
+| The floorplan check takes a change's used spares; the isolation and reset simulations take the REVISION an ID read returns, and the reset simulation checks the first status word after reset | `scripts/check_floorplan.py`, `tests/iso`, `tests/reset4` | the project's checks run on the changed netlist and layout |
+
+## Rebuilding Release 1.2 alone
+
+`make signoff` builds the Release 1.2 base of both levels to GDS from the committed sources and
+runs its sign-off and project checks, and `make release-1.2` does so with the release bars. A
+clean checkout of f6ff92b with `make release` does the same from Release 1.2's own commit.
 
 ## Targets and results
 
