@@ -36,7 +36,9 @@ reason = "a metal-only change on Metal1 to TopMetal1 and Via1 to TopVia1; the ch
 # Goals of the change ---------------------------------------------------------
 
 # Function cells are the placed cells less the spare map and the revision
-# ties (specification, section 10.5); power is that of both levels.
+# ties (specification, section 10.5). power_mw is the top's own, since the
+# partition's view carries no power; the bound of 33.0 mW for both levels
+# is judged on the sum with the partition's sign-off run (make power-report).
 [[goal]]
 figure = "function_cells"
 value  = "placed_cells - $kept_cells"
