@@ -772,7 +772,7 @@ r13-checks:
 	    --out $(R13)/ir_iso --threads $(THREADS) || status=1; \
 	CAL_VIEWS=$(CAL)/abstract FINAL_DIR=$(R13_CHANGE) $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top \
 	    --mode func_cal --build $(TOP) --signoff $(R13_SIGNOFF) --out $(R13)/correlation --stage-view || status=1; \
-	$(PYTHON) scripts/power_report.py --out $(R13)/power \
+	$(PYTHON) scripts/power_report.py --out $(R13)/power --max-total-mw 33.0 \
 	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(TOP)/logs \
 	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs || status=1; \
 	$(MAKE) r13-handoff || status=1; \
@@ -807,6 +807,20 @@ r13-checks-cases: $(R13_CHANGE)/final.def tests/cases/r13_flag_unreset.sed
 	    echo "r13-checks-cases: expected the floorplan check to fail on spare_g03_aoi1 (exit $$status)"; exit 1; \
 	fi
 
+# The power bound of both levels must fail when set below their sum.
+.PHONY: r13-power-case
+r13-power-case:
+	@mkdir -p $(R13_CASES_OUT)
+	@status=0; $(PYTHON) scripts/power_report.py --out $(R13_CASES_OUT)/power --max-total-mw 30.0 \
+	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(TOP)/logs \
+	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs > $(R13_CASES_OUT)/power.log 2>&1 || status=$$?; \
+	grep 'summed over the levels' $(R13_CASES_OUT)/power.log; \
+	if [ $$status -eq 1 ] && grep -q 'power_report: FAIL .* bound 30.000 mW' $(R13_CASES_OUT)/power.log; then \
+	    echo "r13-power-case: a bound below the sum fails, as expected"; \
+	else \
+	    echo "r13-power-case: expected a failure at the bound of 30 mW (exit $$status)"; exit 1; \
+	fi
+
 # The partition as released, the change on the rebuilt base, and both judged
 .PHONY: signoff-r13-release
 signoff-r13-release:
@@ -821,4 +835,5 @@ signoff-r13: eco-cal route-cal eco-top
 	$(call signoff_run,orc_cal) || status=1; \
 	$(call signoff_run,orc_top_r13) || status=1; \
 	$(MAKE) r13-checks || status=1; \
+	$(MAKE) r13-power-case || status=1; \
 	exit $$status

@@ -506,6 +506,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder for the tables and the summary")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
     parser.add_argument("--nets", type=int, default=25, help="repair nets listed")
+    parser.add_argument("--max-total-mw", type=float, help="bound on the levels' summed power")
     arguments = parser.parse_args()
 
     parsed = {}
@@ -521,6 +522,14 @@ def main():
                for name, signoff, design, logs in arguments.level]
     for line in write_tables(results, arguments.out, arguments.nets):
         print(line)
+
+    # Bound on both levels together
+    if arguments.max_total_mw is not None:
+        grand = sum(result["total"] for result in results) * 1e3
+        verdict = "PASS" if grand <= arguments.max_total_mw else "FAIL"
+        print(f"power_report: {verdict} {grand:.3f} mW summed over the levels, bound {arguments.max_total_mw:.3f} mW")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

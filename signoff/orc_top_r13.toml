@@ -38,7 +38,8 @@ reason = "a metal-only change on Metal1 to TopMetal1 and Via1 to TopVia1; the ch
 # Function cells are the placed cells less the spare map and the revision
 # ties (specification, section 10.5). power_mw is the top's own, since the
 # partition's view carries no power; the bound of 33.0 mW for both levels
-# is judged on the sum with the partition's sign-off run (make power-report).
+# is judged on the sum with the partition's sign-off run (power_report.py
+# --max-total-mw in make r13-checks).
 [[goal]]
 figure = "function_cells"
 value  = "placed_cells - $kept_cells"
