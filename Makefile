@@ -741,7 +741,7 @@ r13-handoff: $(R13_HANDOFF) $(call r13_timing,orc_top) $(call r13_timing,orc_cal
 	    --masks $(R13)/masks --top-target r13-change --out $(R13)/handoff
 
 r13-readback: $(R13_HANDOFF)
-	PNR="$(PNR_RUN)" BLOCK=$(R13_CHANGE) CAL_VIEWS=$(CAL)/abstract \
+	PNR="$(PNR_RUN)" BLOCK=$(TOP) FINAL_DIR=$(R13_CHANGE) CAL_VIEWS=$(CAL)/abstract \
 	    tests/readback/run.sh $(R13_CHANGE)/handoff/orc_top.lef $(R13_CHANGE)/handoff $(R13)/readback
 
 # Every check of make signoff, on the changed top

@@ -319,7 +319,7 @@ E1    The field reports the   high      A failed site completes its write-back  
 E2    The bench cannot carry  high      Seven new runs would make 17 against    The copy's bench adds no run and      sign-off bench, coverage and
       the checks of the                 sign-off's twelve runs and about 40 s.  records the time of every run. Bit    mutants of the change's
       field                             The write-back handshake has no port,   18 is checked where the ports decide  configuration (run
-                                        and the model settles a refit between   it and masked where the model cannot  {{FIGURE: run}}), the apb
+                                        and the model settles a refit between   it and masked where the model cannot  release-1.3), the apb
                                         frames, so a store in the cycle of a    give it. The cycle-exact cases and    run's take sweep, and
                                         take can neither be set up nor          the rule are proved on the changed    ``make r13-proofs``
                                         predicted, and a mutant of it cannot    RTL (specification, section 12.5).
@@ -338,13 +338,13 @@ E4    An incremental route    high      A global and detailed route on the      
                                         even when they are marked fixed. Clock  into the patched DEF. The stage       spare and a shifted clock
                                         arrivals then shift on a top with       lists its touched nets and compares   wire, and sign-off frozen
                                         +0.108 ns of hold margin, and a count   the wiring of every other net, the    with its nets_rerouted goal
-                                        of rerouted nets bounds nothing.        clock nets included, with the base.   (run {{FIGURE: run}})
+                                        of rerouted nets bounds nothing.        clock nets included, with the base.   (run release-1.3)
                                                                                 The change's configuration holds
                                                                                 nets_rerouted to that count as a
                                                                                 goal (specification, section 12.6).
 E5    The [frozen] layers     medium    The table's layers are those that must  keep is base_layers, pins and         sign-off frozen of the
       entry inverts its                 stay unchanged, so listing Metal1 to    outline, and layers is TopMetal2 and  change's configuration (run
-      meaning and leaves                TopMetal1 there fails every new wire.   TopVia2 (specification, section       {{FIGURE: run}}), and
+      meaning and leaves                TopMetal1 there fails every new wire.   TopVia2 (specification, section       release-1.3), and
       TopMetal2 open                    base_layers compares cells and places   12.4, corrected).                     ``make r13-masks``, which
                                         only, so without an entry nothing                                             fails on any layer outside
                                         holds TopMetal2 and TopVia2.                                                  Metal1 to TopMetal1 and Via1
@@ -354,7 +354,7 @@ E5    The [frozen] layers     medium    The table's layers are those that must  
                                                                                                                       TopMetal2 strap
 E6    The change does more    high      A pin moved to the wrong net, or an     The changed netlist is proved equal   sign-off equiv and rtl of
       than its two fields               edit of the patch that also alters      to the synthesized patched RTL and    the change's configuration
-                                        another bit of a word, changes the      to the patched RTL, and the patched   (run {{FIGURE: run}}), and
+                                        another bit of a word, changes the      to the patched RTL, and the patched   (run release-1.3), and
                                         function where no bench run looks, and  RTL is proved equal to Release 1.2's  the proof against Release
                                         the layout still matches its own        on every output in every cycle        1.2 in ``make r13-proofs``,
                                         netlist.                                except bit 18 of a status word and    which fails on a patch that
@@ -365,7 +365,7 @@ E7    The spare flop is       high      With GATE held at 1 and the gate's SCE  
       off its chain                     specification's section 9.8 first had   moves to a scan enable leaf with a    change's chain report and
                                         it, the scan shift check fails chain 0  load to spare. The flag stands        spare map, in
                                         on the spare gate's test enable,        between two flops of chain 0, and     ``make r13-checks`` (run
-                                        although every flop shifts. A flag      the change's chain report counts 522  {{FIGURE: run}})
+                                        although every flop shifts. A flag      the change's chain report counts 522  release-1.3)
                                         whose SCD or whose successor's SCD is   flops on that chain (specification,
                                         left on the old net is a flop off its   section 9.8, corrected).
                                         chain, and it no longer stands in the
@@ -375,14 +375,14 @@ E8    A ninth load on a       high      The scan enable tree fills many of its  
       enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, in
                                         loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    ``make r13-checks``, and
                                         net is a ninth load that no base-layer  the long run of the table write       sign-off fanout (run
-                                        buffer can relieve.                     enable is driven by a spare buf_4     {{FIGURE: run}})
+                                        buffer can relieve.                     enable is driven by a spare buf_4     release-1.3)
                                                                                 (specification, sections 9.8 and
                                                                                 12.2). The stage fails on a touched
                                                                                 net with more than 8 loads.
 E9    An antenna on a new     medium    The threshold table's write enable now  The router cures an antenna by a      check_antennas in the change
       long net                          runs 594 um, 561 um of it on Metal5,    change of layer alone, and a spare    stage, and sign-off antenna
                                         from a spare buffer near the compare    diode of a nearby group is the only   with the kit's deck (run
-                                        unit to the spare group beside the      other repair (specification, section  {{FIGURE: run}})
+                                        unit to the spare group beside the      other repair (specification, section  release-1.3)
                                         move output register, and a long run    12.3). Neither check_antennas nor
                                         into a gate input can break the         the kit's deck finds a violation on
                                         antenna ratio. The flow's own repair    the change.
@@ -392,7 +392,7 @@ E10   Hold on the new scan    medium    The predecessor's Q now reaches the     
       path                              flag's SCD through wire alone. The      both scan links are timed by the      its new ends, and sign-off
                                         predecessor is clocked behind the       change's sign-off in every mode and   slack of the change's
                                         queue's own clock gate and the flag     corner, and a hold miss is repaired   configuration at the fast
-                                        through the spare gate on a later       with spare buffers only. With a       corner (run {{FIGURE: run}})
+                                        through the spare gate on a later       with spare buffers only. With a       corner (run release-1.3)
                                         leaf, 0.18 ns later at the fast         plain wire the link held +0.066 ns,
                                         corner, so this path has less hold      the top's worst. A spare buf_4 of
                                         margin than the base's worst,           the group in the link gives

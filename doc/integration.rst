@@ -378,8 +378,23 @@ A die of Release 1.3 needs new masks only for the layers in which its layout dif
 1.2. The mask list compares the top's merged GDS of both releases, the partition included, layer
 by layer (specification, section 12.7). Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ,
 and the base layers, TopMetal2 and TopVia2 are those of Release 1.2. The layers that differ are
-listed below with the count of differing shapes on each, from the mask list of run {{FIGURE: run}}.
+listed below with the count of differing shapes on each, from the mask list of run change-1, as
+merged polygons of the difference of the two flattened layouts.
 
-{{FIGURE: mask list of make r13-masks, one row for each layer that differs with its count of shapes}}
+=============  ===========  ==============  =====================
+Layer          GDS layer    XOR polygons    XOR area (um2)
+=============  ===========  ==============  =====================
+Metal2         10/0         89              51.355
+Via1           19/0         43              1.174
+Via2           29/0         95              3.272
+Metal3         30/0         56              158.177
+Via3           49/0         29              0.944
+Metal4         50/0         23              70.563
+Via4           66/0         18              0.650
+Metal5         67/0         9               189.764
+=============  ===========  ==============  =====================
+
+The masks of Metal1, TopMetal1, TopVia1, TopMetal2, TopVia2 and every base layer are those of
+Release 1.2.
 
 Every later metal-only change on a base gets its own row here, with the revision that it reads.

@@ -1143,7 +1143,7 @@ corner. With a plain wire from the predecessor's Q, the flag's scan input held +
 top's worst hold end, against the base's +0.108 ns. That was not a miss, but a spare buf_4 of the
 group (spare_g03_buf0) in the link gives back the base's margin for one spare and two more touched
 nets. The link then holds +0.105 ns, and the top's worst hold end at the fast corner is
-m_move_tdata[0] again, as in the base (run {{FIGURE: run}}).
+m_move_tdata[0] again, as in the base (run change-1).
 
 
 ============
@@ -1211,7 +1211,8 @@ at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW, and Rele
 only, because every spare gate is closed after reset and no spare output drives a net outside its
 group. In Release 1.3 the gate of group 3 is open, so it clocks the flag and the group's other
 spare flop in every cycle, and the used spares switch with the function. Release 1.3 draws
-{{FIGURE: power of both levels, Release 1.3, with its run}}.
+32.91 mW over the sustained frames for both levels, 20.45 mW at the top and 12.46 mW in the
+partition (run change-1), against 32.90 mW in Release 1.2.
 
 The top level holds at most 36,000 function cells after layout. Function cells are the cells
 placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
@@ -1222,7 +1223,7 @@ beside the function cells. A spare that a metal-only change takes into use leave
 spare map and counts as a function cell from then on. Release 1.3 uses 9 spares of the top
 (section 12.6), and its spare map keeps 948 of the 957 spare and tie cells. It adds no cell, so
 its function cells are those of Release 1.2, 35,939 in run route-20, and the 9 used spares, 35,948
-in all. Sign-off of Release 1.3 counts {{FIGURE: function cells of Release 1.3, with its run}}.
+in all. Sign-off of Release 1.3 counts 35,948 (run change-1).
 
 
 =============================
@@ -1329,7 +1330,24 @@ specification, section 3.1, must find a round received after the end whose statu
 count as settled. The first status word after a core reset must read 0 when no write follows. The
 time of each run is given below.
 
-{{FIGURE: time of each of the ten runs of the copy's bench and their total, with the sign-off run that measured them}}
+The times below are Verilator's wall times in the sign-off bench check of run change-1, on a
+shared machine. The ten runs took 25.4 s together, within the 40 s that sign-off allows for twelve.
+
+==============  ==========
+Run             Time (s)
+==============  ==========
+workload        5.36
+latency         1.09
+framing         2.48
+backpressure    1.87
+apb             1.56
+resets          1.48
+power           3.48
+review          3.68
+frames_iso      1.78
+counters        2.58
+Total           25.35
+==============  ==========
 
 Sign-off repeats every run on the synthesized and the final netlists from random start states. No
 run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,048,575. A site row
@@ -1445,7 +1463,7 @@ fit_lanes             FIT_LANES as read from CAPABILITY over APB   recorded     
 ====================  ===========================================  ===================  ==========
 
 A refit of 41,021 cycles with one lane takes about 40 cycles per site. The bench of the Release 1.3
-copy gives the same four figures (run {{FIGURE: run}}).
+copy gives the same four figures (run change-1).
 
 11.3 Synthesis results
 ----------------------
@@ -1660,15 +1678,16 @@ section had no layers entry, which left those two layers unchecked, and listing 
 there would have failed every new wire.
 
 The change's own targets stand in the configuration as goals beside the unchanged limits. They are
-given below with the figures of Release 1.3 from run {{FIGURE: run}}.
+given below with the figures of Release 1.3 from run change-1.
 
 ================  ==================================================  =============================
 Goal              Bound                                               Release 1.3
 ================  ==================================================  =============================
-function_cells    at most 36,000, counted as in section 10.5          {{FIGURE: function cells}}
-power_mw          at most 33.0 mW for both levels, as in section      {{FIGURE: power}}
-                  10.5
-nets_rerouted     at most the number of nets that the change stage    {{FIGURE: nets rerouted}}
+function_cells    at most 36,000, counted as in section 10.5          35,948
+power_mw          at most 33.0 mW; sign-off's figure is the top's     20.45 mW at the top; 32.91 mW
+                  own, and the two levels' sum is bounded by the      for both levels
+                  power breakdown (section 10.5)
+nets_rerouted     at most the number of nets that the change stage    23
                   lists as touched (section 12.6), 24 in Release 1.3
 ================  ==================================================  =============================
 
@@ -1807,7 +1826,7 @@ reports/                the comparison with the base, with the wire added by lay
                         antenna checks, and the timing of the new paths
 ======================  ===========================================================================
 
-Release 1.3 touched 24 nets and used 9 spares (run {{FIGURE: run}}). Sign-off's frozen check counts
+Release 1.3 touched 24 nets and used 9 spares (run change-1). Sign-off's frozen check counts
 23 nets rerouted, the 24 listed less the two idle revision nets, which carry no wiring before or
 after, and with spare_g03_closed, which is removed. No clock net differs from the base among the
 1,640 of the top, and neither check_antennas nor the kit's antenna deck on the merged GDS finds a
@@ -1827,7 +1846,7 @@ Total     894.1           2,334.2         1,440.2       63
 ========  ==============  ==============  ============  ==============
 
 The layout stage takes 48 to 84 s of wall time on 8 threads, depending on the machine's load, the
-GDS merge 23 s and each of the six timing sessions about 5 s (run {{FIGURE: run}}). The new paths
+GDS merge 23 s and each of the six timing sessions about 5 s (run change-1). The new paths
 are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
 the change's sign-off in every mode and corner (section 9.8).
 

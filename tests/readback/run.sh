@@ -13,8 +13,10 @@
 #   PNR          layout tool command, as the make include sets it (PNR_RUN)
 #   BLOCK        routed top folder holding eco/final.odb, eco/final.v and the
 #                SPEF, default build/orc_top
+#   FINAL_DIR    folder of the routed top's final files, default BLOCK/eco, or
+#                the folder of a metal change
 #   SPEF         SPEF of the routed top, %s standing for the corner, by default
-#                BLOCK/eco/final_%s.spef
+#                FINAL_DIR/final_%s.spef
 #   CAL_VIEWS    partition views the top was routed with, default build/orc_cal/abstract
 #   BLOCK_TIMER  layout (the routed database in the layout tool, default) or sta
 #                (the final netlist and SPEF in OpenSTA)
@@ -37,6 +39,7 @@ lef=$1
 lib_dir=$2
 out=$3
 block=${BLOCK:-build/orc_top}
+final=${FINAL_DIR:-$block/eco}
 cal_views=${CAL_VIEWS:-build/orc_cal/abstract}
 block_timer=${BLOCK_TIMER:-layout}
 tolerance=${TOLERANCE:-0.010}
@@ -55,12 +58,12 @@ for tool in "${layout_tool[0]}" sta python3; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 case $block_timer in
-    layout) database=$block/eco/final.odb ;;
-    sta)    database=$block/eco/final.v ;;
+    layout) database=$final/final.odb ;;
+    sta)    database=$final/final.v ;;
     *)      fail "BLOCK_TIMER must be layout or sta, not $block_timer" ;;
 esac
 
-SPEF=${SPEF:-$block/eco/final_%s.spef}
+SPEF=${SPEF:-$final/final_%s.spef}
 needed=("$lef" "$database")
 for corner in $corners; do
     needed+=("$lib_dir/orc_top_$corner.lib" "$lib_dir/sdc_$corner/orc_top.sdc" "$cal_views/orc_cal_$corner.lib")
