@@ -1684,9 +1684,9 @@ given below with the figures of Release 1.3 from run change-1.
 Goal              Bound                                               Release 1.3
 ================  ==================================================  =============================
 function_cells    at most 36,000, counted as in section 10.5          35,948
-power_mw          at most 33.0 mW; sign-off's figure is the top's     20.45 mW at the top; 32.91 mW
-                  own, and the two levels' sum is bounded by the      for both levels
-                  power breakdown (section 10.5)
+power_mw          at most 33.0 mW for both levels; sign-off adds the  32.91 mW for both levels
+                  partition's own run, and the power breakdown        (20.45 mW at the top)
+                  bounds the same sum (section 10.5)
 nets_rerouted     at most the number of nets that the change stage    23
                   lists as touched (section 12.6), 24 in Release 1.3
 ================  ==================================================  =============================

@@ -89,5 +89,7 @@ Failures on the way
   Both now take the REVISION that the ID read returns.
 - The hand-off views, timing reports and correlation read the base's database until the change's
   final folder was passed to them by FINAL_DIR, and the read-back did the same.
-- The power goal of the change's configuration bounds sign-off's power_mw, which is the top's own.
-  The bound of 33.0 mW for both levels is now judged by the power breakdown on the sum.
+- The power goal of the change's configuration bounds sign-off's power_mw. In this build the
+  partition's own sign-off had judged an earlier write of its GDS, so sign-off counted no power for
+  it and read 20.452 mW, the top's own. In the release run, which finds the partition's run,
+  power_mw holds both levels (32.913 mW). The power breakdown now also bounds the two levels' sum.

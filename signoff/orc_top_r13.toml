@@ -36,10 +36,10 @@ reason = "a metal-only change on Metal1 to TopMetal1 and Via1 to TopVia1; the ch
 # Goals of the change ---------------------------------------------------------
 
 # Function cells are the placed cells less the spare map and the revision
-# ties (specification, section 10.5). power_mw is the top's own, since the
-# partition's view carries no power; the bound of 33.0 mW for both levels
-# is judged on the sum with the partition's sign-off run (power_report.py
-# --max-total-mw in make r13-checks).
+# ties (specification, section 10.5). power_mw holds both levels once the
+# partition's own sign-off run of the same GDS is found; without it the
+# partition counts nothing, so the power breakdown of make r13-checks also
+# bounds the two levels' sum (power_report.py --max-total-mw).
 [[goal]]
 figure = "function_cells"
 value  = "placed_cells - $kept_cells"
