@@ -363,7 +363,7 @@ Release  Commit                      REVISION  ID          Revision set by
 1.1      eb051f0                     0x01      0x4F524301  a constant of the read logic, fixed in
                                                            the base layers
 1.2      f6ff92b                     0x01      0x4F524301  tie cell pairs, alterable in metal
-1.3      {{FIGURE: release commit}}  0x02      0x4F524302  bits 0 and 1 moved to the other cell of
+1.3      4de6f56                     0x02      0x4F524302  bits 0 and 1 moved to the other cell of
                                                            their tie pairs, in metal on the base
                                                            layers of Release 1.2
 =======  ==========================  ========  ==========  =========================================

@@ -64,3 +64,5 @@ route-20,fa63b24,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,make signoff
 release-1.2,f6ff92b,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make release; SIGNOFF PASS with the release bars; DEF identical to route-20
 release-1.2,f6ff92b,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,clean-clone make release; SIGNOFF PASS with the release bars; DEF identical to route-20; 32.90 mW
 change-1,3015618,orc_top,sign-off of the change,0.189,0.000,0.105,,not finished,654443,36912,Release 1.3 change in the working build; frozen 0 cells added removed resized or moved; 23 nets rerouted; 35948 function cells; 32.91 mW both levels; DRC and LVS stopped
+release-1.3,4de6f56,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make release; SIGNOFF PASS with the release bars; partition unchanged
+release-1.3,4de6f56,orc_top,sign-off of the change,0.189,0.000,0.105,,0,654443,36912,clean-clone make release; SIGNOFF PASS orc_top_r13 with the release bars; frozen 0 cells changed; 23 nets rerouted; 35948 function cells; 32.91 mW; DEF identical to change-1

@@ -11,19 +11,19 @@ partition `orc_cal`.
 
 ![Routed top level with the partition as a block (left) and the routed partition (right)](doc/images/orc_routed.png)
 
-**Release 1.3 is commit {{R13}}.** It is the first metal-only change on the Release 1.2 base
+**Release 1.3 is commit 4de6f56.** It is the first metal-only change on the Release 1.2 base
 (commit f6ff92b): status word bit 18, THRESHOLDS_CHANGED, tells the move sequencer that the
 threshold table was written since the previous status word was taken, and REVISION steps from 0x01
 to 0x02, so ID reads 0x4F524302 (interface specification, sections 3.1 and 4.5). The change is made
 in Metal2 to Metal5 and Via1 to Via4 alone: every cell of the base keeps its master, place and
 orientation, and nine spare cells of the base are taken into use. `make release` on a clean clone
-of {{R13}} rebuilt the Release 1.2 base, checked it against the digests recorded in
+of 4de6f56 rebuilt the Release 1.2 base, checked it against the digests recorded in
 `eco/r13_base.tsv`, made the change and gave SIGNOFF PASS with the sign-off command's release bars
 for the unchanged partition `orc_cal` and for the changed top `orc_top_r13`, whose [frozen] check
 found no cell added, removed, resized or moved; every project check, the mask list, the hand-off
-folder and its read-back passed ({{RELRUN}}, `runs/release-1.3.rst`). Run change-1
-(`runs/change-1.rst`) is the same change judged in the working build. CI passed on a clean clone of
-{{R13}} ({{CIRUN}}).
+folder and its read-back passed (run release-1.3, `runs/release-1.3.rst`). Run change-1
+(`runs/change-1.rst`) is the same change judged in the working build. CI passed in 36 minutes on a clean
+clone of a72bdc9, whose code is that of 4de6f56; the later commits change records and documents.
 
 The repository's RTL, locked bench and cases stay those of Release 1.2, so that make still
 rebuilds the base unchanged. The change's edits of the RTL, the reference model, the bench and the
@@ -58,66 +58,67 @@ clean checkout of f6ff92b with `make release` does the same from Release 1.2's o
 
 ## Targets and results
 
-Every figure below comes from run route-20 (`runs/route-20.rst`, `runs/runs.csv`): `make signoff
-SIGNOFF_FLAGS=--record` on commit fa63b24, whose RTL, constraints and flow are those of the
-commit that lands. The bench, coverage and mutation figures are the sign-off command's from the
-same run. IR figures of the project's script are estimates at the typical corner. Release 1.1's
-figure is given where it changed.
+Every figure below comes from the clean-clone release run release-1.3 (`runs/release-1.3.rst`),
+`make release` on commit 4de6f56, unless the row names run change-1 (`runs/change-1.rst`), the same
+change judged in the working build, or run route-20, which holds the unchanged partition's figures
+of Release 1.2. The bench, coverage and mutation figures are the sign-off command's. IR figures of
+the project's script are estimates at the typical corner. Release 1.2's figure is given where it
+changed.
 
-| Target | Bound | Measured | Release 1.1 | Source | State |
+| Target | Bound | Measured | Release 1.2 | Source | State |
 |---|---|---|---|---|---|
 | Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same | `signoff run signoff/orc_cal.toml` | met |
-| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; gatesim 20 of 20 from random starts | same | `signoff run signoff/orc_top.toml` | met |
-| Spare groups, mix and reach | specification section 9.7 | 29 and 13 groups, each mix as specified; largest distance 271.3 um top, 287.6 um partition | none | `make check-floorplan`, `check-spares-final` | met |
-| Spare cells and area | about 2 to 3% of each level | 957 cells, 12,049 um2 (1.84%) top; 429 cells, 5,401 um2 (2.58%) partition | none | floorplan check | 1.84% at the top |
-| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.90 mW (top 20.44, partition 12.46) | 32.35 | sign-off `power` | met |
-| orc_top function cells (placed, less spares and revision ties) | at most 36,000 | 35,939 | 35,221 | sign-off `placement`, floorplan check | met |
-| orc_top cells as placed, spares included | recorded | 36,912 | 35,221 | sign-off `placement` | recorded |
-| Setup, every mode and corner | at least +0.10 ns | +0.189 ns top (func_cal, func_iso and capture), +0.611 ns partition | +0.228, +0.631 | sign-off `slack` | met |
-| Hold, every mode and corner | at least 0 | +0.108 ns top, +0.129 ns partition | +0.110, +0.105 | sign-off `slack` | met |
-| Flat timing of both levels, both SPEFs | slack at least 0 | +0.189 ns setup, +0.108 ns hold | +0.258, +0.110 | `make flat-timing` | met |
-| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 11 ps at the top and 10 ps in the partition, on all 80 ends | 0.4 and 9 ps | `make correlation` | met |
-| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.422%, VDD 0.367%, VDD_CAL 0.132%; partition 0.033% | VSS 0.422%, VDD 0.397%, VDD_CAL 0.129%; 0.034% | sign-off `ir` | met |
-| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.528% top and 0.573% summed, VDD 0.458%, VDD_CAL 0.224% summed; partition 0.058% | 0.528, 0.574, 0.495, 0.222; 0.060 | `make ir-scaled` | met, estimate |
-| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.476%, VDD 0.455%, VDD_CAL unpowered | 0.476, 0.492 | `make ir-iso` | met, estimate |
-| Revision field | sixteen tie cells feeding the read logic | 16 of 16 in the synthesized and final netlists; REVISION 0x01 | a constant | `make check-revision` | met |
-| Changed modules against the 1.1 RTL | proved | orc_apb_bridge proved with orc_revision inside it; orc_top open with its reason, the write-back gate, which `make powerup-proof` proves harmless in the hardware | | `make equiv-release-1.1`, `make powerup-proof` | met, 1 open on purpose |
-| Changed modules against the 1.0 RTL | proved | 13 of 18 modules proved; the four SRAM wrappers and orc_top open with their reasons | 13 of 17 | `make equiv-release` | met, 5 open on purpose |
-| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna violations | same | sign-off `drc`, `lvs`, `antenna` | met |
-| Frame period | <= 2,048 cycles | 2,048 | same | bench, workload run | met |
-| Move latency, last row | <= 12 cycles | 10 | same | bench, workload and latency runs | met |
-| Fit cycles per site and lane | <= 44 | 40.06 (refit_cycles 41,021, FIT_LANES 1) | same | bench, workload run | met |
-| Outline | rectangle 1.5:1, long edge west; 4,158,000 to 4,242,000 um2 | 1673.28 x 2509.92 um, 4,199,799 um2 | same | sign-off `goals` | met |
-| Cells, orc_top / orc_cal ceilings | 44,000 / 16,000 | 23,708 / 8,163, buffers and ties aside | 23,929 / 8,163 | sign-off `size` | met |
-| Clamps, holds, reset and clock of the partition | as the UPF and specification, section 7.2 | 74 outputs clamped, 121 inputs held | same | `make check-clamps` | met |
-| Isolation simulation on the final netlist | no unknown past a clamp | pass, 74 probes, 12 always-on chains shifted with the rail down | same | `make iso-sim` | met |
-| IDDQ states on the final netlist | no unknown always-on net or spare input | pass with VDD_CAL up (both levels' nets and spares judged) and down | top only | `make iddq-sim` | met |
-| Scan shift through every chain | 16 chains, only the spare map's flops off them | 16 of 16; 58 and 26 spare flops off the chains | 16 of 16 | `make scan-sim` | met |
-| Control outputs known after reset | no unknown | pass on RTL and final netlists | same | `make reset-sim` | met |
-| Hand-off views read back | within 10 ps a port | pass at every corner, worst 8.7 ps (scan_out[15] at slow) | pass | `make readback` | met |
-| Testbench on RTL | ten runs pass | 10 of 10, every figure equal to 1.1's | same | sign-off `bench` | met |
-| Testbench from random start states | every run passes | gate level: 20 of 20 at the top (sign-off `gatesim`); RTL: 240 of 240 (seeds 1 to 24, every run) | gate level passed by chance; RTL failed seed 6 | sign-off `gatesim`, `runs/route-20.rst` | met |
-| Write-back gate changes no value in the hardware | proved | proved on the whole top, partition included, with free registers and clears at their level | none | `make powerup-proof` | met |
-| Coverage, orc_top / orc_cal | 90% of lines and branches | 99.6% and 98.8% / 99.6% and 98.6% | same | sign-off `coverage` | met |
-| Mutants, orc_top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | same | sign-off `mutants` | met |
-| Mutants, orc_cal | 85% of all, 70% in control | 30 of 30 (100%), 19 of 20 (95%) | same | sign-off `mutants` | met |
+| Whole sign-off, changed top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen and levels included; gatesim 20 of 20 | SIGNOFF PASS, 30 checks | `signoff run signoff/orc_top_r13.toml` | met |
+| Base layers unchanged | [frozen]: base_layers, pins, outline, TopMetal2, TopVia2 | 0 cells added, removed, resized or moved; 0 changes to pins, outline, TopMetal2 and TopVia2 | none | sign-off `frozen` | met |
+| Nets rerouted | at most the 24 nets that the change stage lists | 23 (the two idle revision nets carry no wiring; spare_g03_closed removed) | none | sign-off `frozen`, `goals` | met |
+| Masks changed | Metal1 to TopMetal1 and Via1 to TopVia1 only | Metal2 to Metal5 and Via1 to Via4, 9 to 95 XOR polygons a layer | none | `make r13-masks` | met |
+| Clock wiring | every clock net as in the base | 1,640 of 1,640 clock nets and every untouched net equal to the base | none | `make r13-change` (layout comparison) | met |
+| Base check | the rebuilt Release 1.2 layouts equal the recorded digests | 6 of 6 (both levels' final database, DEF and undated GDS) | none | `make r13-base-check` | met |
+| Changed netlist against its RTL | proved | sign-off `equiv` against the synthesized patched copy and `rtl` against the patched RTL | | sign-off `equiv`, `rtl` | met |
+| Patched RTL against Release 1.2 | equal outside bit 18 of a status word and REVISION of an ID read | proved; every other file equal by text | none | `make r13-proofs` | met |
+| THRESHOLDS_CHANGED, cycle-exact cases | write in the take cycle, held take, reset | 6 of 6 properties proved on orc_movelog | none | `make r13-proofs` | met |
+| The move sequencer's rule | sound | at most 13 status words untaken at any threshold read, proved on the whole top; 12 refuted | none | `make r13-proofs` | met |
+| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.91 mW (top 20.45, partition 12.46) | 32.90 | sign-off `power` and `goals`, `power_report.py --max-total-mw` | met |
+| orc_top function cells (placed, less spares and revision ties, used spares counted) | at most 36,000 | 35,948 | 35,939 | sign-off `goals`, floorplan check | met |
+| Spares used | within reach of the logic they join | 9: group 3 (flop, gate, 2 inverters, NOR2, AOI21, MUX2, buf_4) and group 5 (buf_4) | none | `make r13-change` | met |
+| Setup, every mode and corner | at least +0.10 ns | +0.189 ns top, +0.611 ns partition | +0.189, +0.611 | sign-off `slack` | met |
+| Hold, every mode and corner | at least 0 | +0.105 ns top, +0.129 ns partition | +0.108, +0.129 | sign-off `slack` | met |
+| New paths (flow's timer, change-1) | met | flag D +2.26 ns setup, +0.29 ns hold; bit-18 D +2.05, +0.43; the flag's scan input +0.105 ns hold | none | `make r13-change` timing reports | met |
+| Flat timing of both levels | slack at least 0 | +0.189 ns setup, +0.105 ns hold | +0.189, +0.108 | `make r13-checks` | met |
+| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 11.4 ps at the top | 11 ps | `make r13-checks` | met |
+| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | VSS 0.422%, VDD 0.367%, VDD_CAL 0.132%; partition 0.033% | VSS 0.422%, VDD 0.367%, VDD_CAL 0.132%; 0.033% | sign-off `ir` | met |
+| Static IR drop at 1.25 x sustained power, partition on | 1.5% top, 0.5% partition, 2% summed | VSS 0.528% top and 0.573% summed, VDD 0.458%, VDD_CAL 0.224% summed; partition 0.058% | same | `make r13-checks` | met, estimate |
+| Static IR drop at 1.25 x sustained power, partition off | 1.5% top, 2% summed | VSS 0.476%, VDD 0.455%, VDD_CAL unpowered | same | `make r13-checks` | met, estimate |
+| Revision field | REVISION 0x02 from the tie cells | 0x02, bits 0 and 1 on the other cell of their pairs; 16 of 16 ties feed the read logic | 0x01 | `check_revision.py --revision 0x02` | met |
+| Antennas | clean, repaired only by spare diodes or a change of layer | 0 violations in check_antennas and sign-off's `antenna`; no diode needed | 0 | `make r13-change`, sign-off `antenna` | met |
+| DRC, LVS | clean | 0 markers, LVS clean, at both levels | 0 markers, LVS clean | sign-off `drc`, `lvs` | met |
+| Frame period, move latency, fit cycles | 2,048, 12, 44 | 2,048, 10, 40.06 (refit_cycles 41,021) | same | the patched copy's bench | met |
+| Testbench on the patched RTL | ten runs, about 40 s in all | 10 of 10 in 25.4 s (run change-1) | 10 of 10 | sign-off `bench` | met |
+| Testbench from random start states | every run passes | gate level: 20 of 20 (sign-off `gatesim`) | same | sign-off `gatesim` | met |
+| Coverage, changed top | 90% of lines and branches | 99.6% and 98.8% | same | sign-off `coverage` | met |
+| Mutants, changed top | 85% of all, 70% in control | 27 of 30 (90%), 18 of 20 (90%); no mutant drawn in the new logic | same | sign-off `mutants` | met |
+| Scan shift through every chain | 16 chains, the flag on chain 0 | 16 of 16; chain 0 holds 522 flops with the flag; 57 and 26 spare flops off the chains | 16 of 16 | `make r13-checks` | met |
+| Clamps, isolation, IDDQ states, reset | as in Release 1.2; the first status word after reset known with bit 18 at 0 | pass; the isolation and reset simulations read ID 0x4F524302 | pass | `make r13-checks` | met |
+| Power-up proof | every clamped partition output | reset values and one dependence proof a group, scan outputs left out with the reason | the write-back valid alone | `make powerup-proof` | met |
+| Hand-off views read back | within 10 ps a port | pass at every corner, worst 8.7 ps | 8.7 ps | `make r13-checks` | met |
 
-The power of each level by group, in mW, from `make power-report` on the sign-off power runs
-(`runs/power-1.0.rst` gives the method; the register split is an estimate). The spares fall in
-the groups of their cells: their 42 clock gates draw about 0.07 mW at their clock pins (run
-route-12), and the rest leakage only.
+The power of each level by group, in mW, from the power breakdown on the sign-off power runs
+(`runs/power-1.0.rst` gives the method; the register split is an estimate), for Release 1.2 (run
+route-20) and the changed top (run change-1). The partition is unchanged. The change adds about
+0.014 mW at the top: the opened gate of group 3 clocks its two flops in every cycle, and the used
+spares switch with the function.
 
-| Group | orc_top 1.1 | orc_top 1.2 | orc_cal 1.1 | orc_cal 1.2 |
-|---|---|---|---|---|
-| Registers, clock pin | 5.38 | 5.39 | 3.31 | 3.31 |
-| Registers, data | 4.00 | 4.01 | 0.96 | 0.97 |
-| Clock tree buffers | 3.30 | 3.47 | 1.65 | 1.91 |
-| Clock gates | 0.20 | 0.25 | 0.10 | 0.12 |
-| Setup repair | 0.72 | 1.05 | 0.20 | 0.18 |
-| Design, hold repair and port buffers | 1.32 | 1.26 | 0.61 | 0.63 |
-| Other logic | 3.00 | 2.76 | 1.17 | 1.19 |
-| SRAMs | 2.26 | 2.25 | 4.16 | 4.16 |
-| Total | 20.19 | 20.44 | 12.16 | 12.46 |
+| Group | orc_top 1.2 | orc_top 1.3 | orc_cal 1.2 and 1.3 |
+|---|---|---|---|
+| Registers, clock pin | 5.39 | 5.40 | 3.31 |
+| Registers, data | 4.01 | 4.01 | 0.97 |
+| Clock tree buffers | 3.47 | 3.47 | 1.91 |
+| Clock gates | 0.25 | 0.25 | 0.12 |
+| Setup repair | 1.05 | 1.05 | 0.18 |
+| Design, hold repair and port buffers | 1.26 | 1.26 | 0.63 |
+| Other logic | 2.76 | 2.76 | 1.19 |
+| SRAMs | 2.25 | 2.25 | 4.16 |
+| Total | 20.44 | 20.45 | 12.46 |
 
 The IR figures of `make ir-scaled` and `make ir-iso` give each instance the power of the sign-off
 power run over the workload's sustained frames, and the partition's instance at the top the
@@ -128,40 +129,40 @@ section 9).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model, the RTL (Release 1.1 changed it for power
-after the freeze of b65a24f; Release 1.2 adds the revision field, which changes no function, and the
-write-back gate, which changes no value in the hardware), the testbench (locked), constraints by
-mode, UPF, synthesis and equivalence, floorplan, scan, clock trees, routing, ECO and GDS of both
-levels, the spare groups of both levels with their map and checks, the revision field and its
-netlist check, the specification of metal-only changes (section 12), the whole sign-off of both
-levels and the clean-clone release run, the gate-level runs from random start states, the power and cell targets, IR of both power
-states, IDDQ states of both levels, the hand-off folder with the spare maps and its read-back, and
-mutant 13 of Release 1.1's draw (14 in this one), which `make mutant-13-proof` proves unobservable
-at one fit lane.
+Closed: the specification (`doc/`), the reference model, the RTL of the Release 1.2 base and the
+patched copy of Release 1.3 with its proofs against Release 1.2, the testbench (locked) and the
+change's bench on the copy, constraints by mode, UPF, synthesis and equivalence, floorplan, scan,
+clock trees, routing, ECO and GDS of both levels, the spare groups, the revision field, the metal
+change with its base check, layout comparison and mask list, the whole sign-off of the partition
+and the changed top and the clean-clone release run, power and cell targets, IR of both power
+states, IDDQ states, the hand-off folder with the spare maps and the mask list and its read-back,
+the power-up proof on every clamped output, and mutant 13 of Release 1.1's draw (14 in this one),
+which `make mutant-13-proof` proves unobservable at one fit lane.
 
 Open:
 
-- The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the order
-  expected, because the top's groups follow its rows and the top has more cell area per group.
-- Margins are small and come from one layout draw. The top's function cells have 61 to spare
-  (35,939 against 36,000); the runs of this release put them between 35,552 and 36,885 for changes
-  that touch no function cell. Power has 0.10 mW to spare (32.90 against 33.0 mW); the first ECO of
-  run route-20's draw read 33.01 mW, and the clock leaf sizing of the ECO took it under the bound.
-- The write-back gate is an RTL change after the freeze, made for the release order's sign-off bar.
-  The equivalence jobs against Releases 1.0 and 1.1 box the partition, so they find the gate and
-  list orc_top open with that reason; `make powerup-proof` closes it by a proof on the whole top.
-- The SRAM wrappers change behaviour on purpose since Release 1.1: their read register holds between
-  reads. Their proofs against 1.0 stay open with this reason, and their parents are proved with the
-  wrappers as black boxes.
-- The modules whose gates also open while rst_n is low are proved against 1.0 with free registers
-  from every start state, with the clock edge at the release of the reset left to sign-off's
-  recovery and removal timing.
-- The front-end accumulators still draw about 2 mW in their data part. Holding their D pins steady
-  needs about 900 more gates at the top, which the cell target does not leave room for.
-- The top's clock insertion delay is about what it was (2.00 to 2.59 ns at slow), because its tree
-  spans the die from one port (run route-20).
-
-The known weaknesses of the tests are listed below.
+- The move sequencer's rule of 13 status words is proved. The shorter rule after good frames (bit
+  18 at 0 in the status words since the last good frame's) and the settled rule after a refit or an
+  abort, which the bench applies, are derived by reasoning and not proved: the lemma that a good
+  frame ends with every earlier status word taken did not close in 20 minutes of solver time
+  (interface specification, section 3.1).
+- Margins are small and come from one layout draw. The top's function cells have 52 to spare
+  (35,948 against 36,000) and the two levels' power 0.09 mW (32.91 against 33.0 mW). A later metal
+  change spends both: each spare taken into use counts as a function cell, and an opened spare gate
+  clocks its two flops.
+- The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% that the Release 1.2
+  order expected; the change used 9 of the 957 spare and tie cells at the top.
+- Section 9.8 of the specification was corrected in the doing: the spare gate's test enable must
+  move to a scan enable net of fewer than 8 loads, and nothing in the base guarantees such a net
+  near every group. Group 3 found one 35 um away with 6 loads.
+- The write-back gate of Release 1.2 and the change itself are RTL changes after the freeze, each
+  with its proof. The equivalence jobs against Releases 1.0 and 1.1 still list orc_top open with
+  the gate as the reason.
+- The SRAM wrappers' proofs against 1.0 stay open by design, and the modules whose gates also open
+  while rst_n is low are proved with the clock edge at reset release left to timing, as in
+  Release 1.2.
+- The front-end accumulators still draw about 2 mW in their data part, and the top's clock
+  insertion delay is 2.00 to 2.59 ns at slow (run route-20).
 
 ## Project checks
 
@@ -183,16 +184,22 @@ seen to fail on the bad input in the last column.
 | Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason | a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
 | Changed modules against 1.1 | `equiv-release-1.1`, `equiv-release-1.1-cases` | every RTL module changed since eb051f0 against its released text, a new module inside the changed one that holds it | the revision wrapper added to the 1.1 RTL with bit 3 on its high tie cell |
 | Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair; the Release 1.1 netlist |
-| Write-back gate | `powerup-proof`, `powerup-proof-cases` | orc_top without the gate is its Release 1.1 text; on the whole top with the partition, free registers and every asynchronous clear acting at its level, cal_rst_n = 0 gives a clamped write-back valid of 0 | the partition's valid flag cleared to 1 (a state is found); the fit-fail count fed from the ungated valid (the text check finds it) |
+| Power-up proof | `powerup-proof`, `powerup-proof-cases` | orc_top without the write-back gate is its Release 1.1 text; with cal_rst_n low every clamped partition output carries its reset value, and no register, SRAM input or port depends on any group of them in the cycle before the partition's first clock edge; scan outputs left out, since the tester reads them only in shift | the partition's valid flag cleared to 1; a compare unit fed from the ungated valid; one bad input for each output group |
 | Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, Liberty arcs through pmu_cal_iso, merged GDS holding the partition's, chains against the reports | a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied, an IR input left from an earlier run |
 | Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin, a Liberty without one input's slew limit |
+| Base check | `r13-base-check`, `r13-base-check-cases` | both levels' final database, DEF and GDS (dates zeroed) against the digests recorded from a clean-clone build of f6ff92b | a cell moved in the top's DEF and in its GDS, a missing DEF; a GDS with new dates alone passes |
+| Layout comparison | `r13-change`, `r13-change-cases` | the change's DEF against the base: every cell, pin, row and special net, every untouched net and every clock net unchanged, the changed nets exactly the touched list | a spare moved one site and a clock wire moved one track |
+| Mask list | `r13-masks`, `r13-masks-cases` | the merged GDS of both releases layer by layer; only Metal1 to TopMetal1 and Via1 to TopVia1 may differ | a GDS with one cell moved; a TopMetal2 strap added |
+| Change of function | `r13-proofs`, `r13-proofs-cases` | THRESHOLDS_CHANGED against a count of table writes (take cycle, held take, reset); at most 13 status words untaken at a threshold read, on the whole top; the patched RTL equal to Release 1.2 outside bit 18 of a status word and REVISION of an ID read | five bad flags, a queue hold of 4 tags, a rule of 12 words, bit 19 changed, a compare unit changed beyond its new output |
+| Checks of the changed top | `r13-checks`, `r13-checks-cases`, `r13-power-case` | every check of `make signoff` on the changed netlist and layout with its spare map and used spares, REVISION 0x02, the first status word after reset, both levels' power against 33.0 mW | the flag's reset held off (the status word reads X); a used spare left off the list; a power bound below the sum |
 
 ## Known weaknesses of the tests
 
-- Survivors of the mutation check, with the sign-off draw of runs route-19 and route-20, which are
-  the same (the revision wrapper renumbers the draw against Release 1.1's by one from 13 on):
+- Survivors of the mutation check, with the sign-off draw of runs route-19 and route-20, which the
+  changed top's draw repeats with the same verdicts (the revision wrapper renumbers the draw against
+  Release 1.1's by one from 13 on):
   - At the top, five: a lost reset of the fit scan's pending flag (9, the partition clock always
     runs an edge under reset), the first two terms of a lane's claim in orc_fit_fetch.sv line 74
     stuck at 1 (14, 13 in Release 1.1's draw), the clamp enable of a partition scan output (20, its
@@ -215,12 +222,32 @@ seen to fail on the bad input in the last column.
 - Sign-off runs the gate-level bench from three random starts. Before the write-back gate, Releases
   1.0 and 1.1 passed them by the chance of their draws, and the RTL failed from random start seed 6.
   With the gate, the RTL passed 240 runs from random starts (seeds 1 to 24, every bench run), which
-  is a sample, not a proof. The other clamped partition outputs of the cycle before the partition's
-  first clock edge load no register, which was read in the RTL, not proved (specification, section
-  7.2); a register read made in that very cycle would show a start value in such a simulation.
-- The power-up proof judges the write-back valid alone, and takes the asynchronous clears as acting
-  at their level, as the kit's Liberty describes its flops; the simulators' gate-level models act on
-  the falling edge.
+  is a sample, not a proof.
+- The power-up proof leaves out the partition's scan outputs (read by the tester only in shift),
+  test mode, a cycle in which the partition reset falls mid-transfer, and power-control sequences
+  that pulse pmu_cal_iso or pmu_cal_rst_n around the rise of pmu_cal_ack, whose timing rests on the
+  two-flop reset synchronizer by reasoning. It takes the asynchronous clears as acting at their
+  level, as the kit's Liberty describes its flops; the simulators' gate-level models act on the
+  falling edge.
+- No mutant of sign-off's draw falls in the change's new logic, so the mutation check says nothing
+  about it. The change's bench was seen to fail on five bad copies of the patched RTL: bit 18 blind
+  to APB writes, to refit write-backs, or leaking into move words, the flag not cleared by a take,
+  and a write in the take cycle lost. The last is found only by the apb run's take sweep, which
+  depends on how long an APB write takes to cross; the formal property of `make r13-proofs` covers
+  it in every cycle.
+- The change's bench leaves bit 18 free where the model, which settles a refit between frames,
+  cannot give it: around a THRESHOLDS write made during a frame, in the workload's refit (status
+  words 3 to 26), and in the first status word after a refit cut by isolation or a partition reset.
+  It allows 32 core cycles between REFIT_BUSY reading 0 and the refit's last write, which the
+  specification does not bound.
+- The proof against Release 1.2 compares the unchanged files by text, and proves orc_movelog and
+  orc_apb_bridge by miters. The proofs cover functional mode only.
+- The change stage's check for violations on the touched nets in the scratch route was not seen to
+  fail on a bad input, and the splice's checks were seen to fail only by hand. The kit's antenna
+  deck ran once on the change's merged GDS outside make (0 items in its 31 rules, 25 minutes);
+  make runs check_antennas in the stage and sign-off's `antenna` check.
+- The change's ten bench runs took 25.4 s in run change-1. On a heavily loaded machine a whole
+  pass reached 41.2 s, just over the 40 s that sign-off allows.
 - No run reaches the saturation of LOSS_COUNT at 65,535. A site row of 64 beats writes at most 32
   loss entries, so it needs at least 131,070 core cycles of frames. A trial run with a full
   reference frame and 67 empty frames broken in their last beat reached it and passed, but took
@@ -248,8 +275,11 @@ seen to fail on the bad input in the last column.
   spare inputs too. Four states show no leakage inside cells.
 - The spare flops and gates are not held by dont_touch, since the trees and the reset repair must
   reconnect their pins, so their survival rests on the floorplan check's counts of the final
-  layout. A metal-only change has not been made, so the worked example of the specification's
-  section 9.8 is checked only by the network figures of the floorplan check.
+  layout. The logic spares, ties and tie nets are dont_touch, and the change stage clears it on
+  each cell and net that it edits and sets it again.
+- The DRC of run change-1 was stopped, and its reading of the partition flat with the top reported
+  off-grid Metal1 pins inside the partition, which the partition's own sign-off does not
+  (`runs/change-1.rst`); the cause was not looked into.
 - The read-back compares one load and slew point a port arc, in func_cal, and not the clock arcs.
   An input is compared with every other input at its slew limit, where the model is made, so the
   model's margin against faster inputs (up to 11.2 ps, integration notes, section 8) is not judged.
@@ -265,27 +295,30 @@ the top with the partition's views, checks the floorplan and scan targets, runs 
 the scan shift simulation and the four-state simulations, runs the early sign-off of both levels,
 proves the placed netlists equal to the RTL and every module changed since Release 1.0 or Release
 1.1 equal to its released text (`make equiv-release`, `make equiv-release-1.1` and their `-cases`
-targets), checks the revision field's tie cells in the synthesized top (`make check-revision`,
-`make check-revision-cases`), checks the spare groups and their bad copies (`make spare-cases`),
-proves the Release 1.1 draw's mutant 13 harmless (`make mutant-13-proof`), proves the write-back
-gate harmless in the hardware and its cases refuted (`make powerup-proof`, `make
-powerup-proof-cases`), and runs the sign-off
-command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels.
+targets), checks the revision field's tie cells (`make check-revision`, `make
+check-revision-cases`), checks the spare groups and their bad copies (`make spare-cases`), proves
+the Release 1.1 draw's mutant 13 harmless (`make mutant-13-proof`) and the write-back gate and the
+clamped outputs harmless in the hardware (`make powerup-proof`, `make powerup-proof-cases`), runs
+the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels,
+and for Release 1.3 makes the patched copy (`make r13-src`), runs its proofs and their cases (`make
+r13-proofs`, `make r13-proofs-cases`) and its bench on RTL (`signoff/orc_top_r13.toml`, `lock`,
+`design` and `bench`).
 
-`make signoff` rebuilds both levels to GDS, ECOs included, runs the whole sign-off of each level
-and the project's checks on the final netlists and layouts, the spare checks included, compares the
-flow's slack with sign-off's (`make correlation`), breaks the power down (`make power-report`), and
-assembles the hand-off folder `build/handoff` with its manifest (`make handoff`) and reads its
-views back (`make readback`). `make release` does the same with the sign-off command's release
-bars. `make doc-picture` redraws the picture above from the layouts with ImageMagick.
-`tests/run_bench.sh` runs the bench alone and `python3 model/test_orc_model.py` tests the reference
-model.
+`make release` builds Release 1.3 from a clean checkout: both levels of the Release 1.2 base to
+GDS, the base check, the copy and its synthesis, the metal change, the mask list, the proofs and
+every check's cases, the whole sign-off of the partition and of the changed top with the release
+bars, and every project check on the changed netlist and layout, the hand-off folder
+`build/r13/handoff` with its manifest and mask list, and the read-back of its views (`make
+signoff-r13` without the release bars). `make signoff` and `make release-1.2` build and judge the
+Release 1.2 base alone. `make doc-picture` redraws the picture above from the layouts with
+ImageMagick. `tests/run_bench.sh` runs the locked bench alone and `python3 model/test_orc_model.py`
+tests the reference model.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's
-IHP platform under `$FLOW_HOME`, OpenROAD, Verilator and Python 3. The synthesis, layout,
-simulation and equivalence tools, their versions and which one runs each step are listed in
-`tools/README.rst`; all their commands stand in `tools/`.
+IHP platform under `$FLOW_HOME`, OpenROAD, KLayout's Python module, Yosys with SBY, Verilator and
+Python 3. The synthesis, layout, simulation and equivalence tools, their versions and which one
+runs each step are listed in `tools/README.rst`; all their commands stand in `tools/`.
 
 ## Repository
 
@@ -296,9 +329,10 @@ simulation and equivalence tools, their versions and which one runs each step ar
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/`, `tests/` | testbench, generated cases with their generator, isolation, reset, scan, IDDQ and read-back tests |
 | `constraints/` | SDC of both levels by mode and interface |
-| `flow/` | floorplan, power grid, scan and placement scripts per level |
+| `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts per level, and the metal change of the top |
 | `upf/` | power intent |
-| `scripts/` | pin table, floorplan and clamp checks, flat timing, IR, power breakdown, correlation, hand-off |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, open items, design descriptions |
+| `scripts/` | pin table, floorplan and clamp checks, flat timing, IR, power breakdown, correlation, hand-off, base check, mask list, the change's splice and layout comparison |
+| `signoff/`, `designs/` | sign-off configurations (the changed top's in `orc_top_r13.toml`), locked limits, open items, design descriptions |
+| `eco/` | the Release 1.3 change's patch of the sources and the digests of the Release 1.2 base |
 | `runs/` | run table and records |
 | `tools/` | tool include, synthesis scripts, equivalence jobs, router hooks, tool notes |
