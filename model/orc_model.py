@@ -59,7 +59,7 @@ LOSS_LOG_BASE      = 0x2800
 WEIGHTS_BASE       = 0x4000
 HISTOGRAMS_BASE    = 0x8000
 
-ID_VALUE           = 0x4F524301
+ID_VALUE           = 0x4F524310
 
 COMMAND_REFIT_START = 1 << 0
 COMMAND_HIST_CLEAR  = 1 << 1
@@ -73,6 +73,9 @@ STATUS_HIST_CLEARING = 1 << 4
 STATUS_HIST_FULL     = 1 << 5
 STATUS_FRAME_ACTIVE  = 1 << 6
 STATUS_REF_VALID     = 1 << 7
+
+# Status word
+THRESHOLDS_CHANGED   = 1 << 18
 
 # The model settles every operation between frames, so these bits depend on
 # cycle timing it does not keep. A testbench masks them before comparing.
@@ -237,19 +240,22 @@ def unpack_move(word):
     }
 
 
-def status_word(frame, framing_error, no_reference, unfilled, loss_count):
+def status_word(frame, framing_error, no_reference, unfilled, loss_count,
+                thresholds_changed=False):
     return ((frame & 0xFFFF) | int(bool(framing_error)) << 16 | int(bool(no_reference)) << 17
-            | (unfilled & 0x7FF) << 32 | (loss_count & 0x7FF) << 48 | 1 << 63)
+            | int(bool(thresholds_changed)) << 18 | (unfilled & 0x7FF) << 32
+            | (loss_count & 0x7FF) << 48 | 1 << 63)
 
 
 def unpack_status(word):
     return {
-        'frame':         word & 0xFFFF,
-        'framing_error': word >> 16 & 1,
-        'no_reference':  word >> 17 & 1,
-        'unfilled':      word >> 32 & 0x7FF,
-        'losses':        word >> 48 & 0x7FF,
-        'last':          word >> 63 & 1,
+        'frame':              word & 0xFFFF,
+        'framing_error':      word >> 16 & 1,
+        'no_reference':       word >> 17 & 1,
+        'thresholds_changed': word >> 18 & 1,
+        'unfilled':           word >> 32 & 0x7FF,
+        'losses':             word >> 48 & 0x7FF,
+        'last':               word >> 63 & 1,
     }
 
 
@@ -419,6 +425,8 @@ class OrcModel:
         self.fit_fails = 0
         self.refit_done = False
         self.refit_aborted = False
+        self.thresholds_changed = False
+        self.refit_running = False
 
         # The partition reset follows the core reset, and its release starts a clear.
         self.hist_clear()
@@ -431,6 +439,23 @@ class OrcModel:
     def hist_clear(self):
         self.hist.clear()
         self.hist_frames = 0
+
+    # Threshold stores and THRESHOLDS_CHANGED
+    # The flag is True after a store that the script orders between two status
+    # words, and None where a store may or may not fall before the next one.
+    def threshold_store(self):
+        self.thresholds_changed = True
+
+    def thresholds_unsettled(self):
+        if self.thresholds_changed is not True:
+            self.thresholds_changed = None
+
+    # A refit that runs on while frames arrive is settled here at once, but its
+    # write-backs reach the table over many frames, so status words stay
+    # unpredicted until the refit is seen to end, and one more after that.
+    def refit_settled(self):
+        self.refit_running = False
+        self.thresholds_unsettled()
 
     def mask_in_use(self, mask):
         return self.ref_valid and mask == self.ref_target_sel
@@ -504,14 +529,22 @@ class OrcModel:
         else:
             self.framing_errors = min(self.framing_errors + 1, 0xFFFF)
         self.unfilled_last = unfilled
+
+        # THRESHOLDS_CHANGED, None where the bit is not predicted
+        changed = self.thresholds_changed
+        if changed is False and self.refit_running:
+            changed = None
+        self.thresholds_changed = False
         return {
-            'moves':     moves,
-            'status':    status_word(number, not good, no_reference, unfilled, len(entries)),
-            'losses':    entries,
-            'occupancy': occupancy,
-            'counts':    counts,
-            'slot':      slot,
-            'sampled':   sampled,
+            'moves':              moves,
+            'status':             status_word(number, not good, no_reference, unfilled,
+                                              len(entries), changed is True),
+            'thresholds_changed': changed,
+            'losses':             entries,
+            'occupancy':          occupancy,
+            'counts':             counts,
+            'slot':               slot,
+            'sampled':            sampled,
         }
 
     def _log_loss(self, entry):
@@ -523,7 +556,7 @@ class OrcModel:
         return entry
 
     # Calibration
-    def refit(self):
+    def refit(self, running=False):
         failures = 0
         for site in range(SITES * SITES):
             threshold = fit_site(self.hist.site(site // SITES, site % SITES),
@@ -535,6 +568,13 @@ class OrcModel:
         self.fit_fails = failures
         self.refit_done = True
         self.refit_aborted = False
+
+        # Failed sites store nothing
+        if failures < SITES * SITES:
+            if running:
+                self.refit_running = True
+            else:
+                self.threshold_store()
         return failures
 
     # Register access
@@ -609,6 +649,7 @@ class OrcModel:
         if kind == 'thresholds':
             self.thresholds[2 * where] = data & 0xFFFF
             self.thresholds[2 * where + 1] = data >> 16
+            self.threshold_store()
         elif kind == 'targets':
             if self.mask_in_use(where[0]):
                 return True

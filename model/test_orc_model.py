@@ -72,7 +72,13 @@ def test_packers():
     word = status_word(0xBEEF, 1, 1, 1024, 1024)
     assert word == 0xBEEF | 1 << 16 | 1 << 17 | 1024 << 32 | 1024 << 48 | 1 << 63
     assert unpack_status(word) == {'frame': 0xBEEF, 'framing_error': 1, 'no_reference': 1,
-                                   'unfilled': 1024, 'losses': 1024, 'last': 1}
+                                   'thresholds_changed': 0, 'unfilled': 1024, 'losses': 1024,
+                                   'last': 1}
+    assert status_word(7, 0, 0, 0, 0, True) == 7 | orc.THRESHOLDS_CHANGED | 1 << 63
+    assert unpack_status(status_word(7, 0, 0, 0, 0, True))['thresholds_changed'] == 1
+
+    # Bit 18 of a move word is ROW[2]
+    assert move_word(0, 0, 4, 0, 0) == orc.THRESHOLDS_CHANGED
 
     entry = loss_entry(31, 17, 0xFFFF)
     assert entry == 31 | 17 << 8 | 0xFFFF << 16
@@ -263,7 +269,7 @@ def test_first_frame_no_reference():
     result = model.frame(occupancy_image([0xFFFFFFFF] * 32))
     status = unpack_status(result['status'])
     assert status == {'frame': 0, 'framing_error': 0, 'no_reference': 1,
-                      'unfilled': 0, 'losses': 0, 'last': 1}
+                      'thresholds_changed': 0, 'unfilled': 0, 'losses': 0, 'last': 1}
     assert result['slot'] == 0 and result['losses'] == []
 
     result = model.frame(occupancy_image([0] * 32))
@@ -293,7 +299,8 @@ def test_dropped_move_loss():
     assert result['moves'] == []
     assert result['losses'] == [loss_entry(7, 3, 1)]
     assert unpack_status(result['status']) == {'frame': 1, 'framing_error': 0, 'no_reference': 0,
-                                               'unfilled': 1, 'losses': 1, 'last': 1}
+                                               'thresholds_changed': 0, 'unfilled': 1,
+                                               'losses': 1, 'last': 1}
     assert model.loss_log[0] == loss_entry(7, 3, 1)
     assert model.reg_read(orc.REG_LOSS_POINTER) == (1, False)
     assert model.reg_read(orc.REG_UNFILLED) == (1, False)
@@ -474,7 +481,7 @@ def test_partition_off():
 
 def test_registers():
     model = OrcModel()
-    assert model.reg_read(orc.REG_ID) == (0x4F524301, False)
+    assert model.reg_read(orc.REG_ID) == (0x4F524310, False)
     assert model.reg_read(orc.REG_CAPABILITY) == (2, False)
     assert model.reg_read(orc.REG_CONTROL) == (0x20, False)
     assert model.reg_read(orc.REG_COUNT_SHIFT) == (8, False)
@@ -488,7 +495,7 @@ def test_registers():
     assert model.reg_read(orc.REG_HIST_CONFIG) == (0x1234 | 12 << 16, False)
 
     assert not model.reg_write(orc.REG_ID, 0)
-    assert model.reg_read(orc.REG_ID) == (0x4F524301, False)
+    assert model.reg_read(orc.REG_ID) == (0x4F524310, False)
     for address in (0x0048, 0x0FFC, 0x2400, 0x3000, 0xC000):
         assert model.reg_read(address) == (0, True)
         assert model.reg_write(address, 1)
@@ -507,6 +514,72 @@ def test_registers():
     model.core_reset()
     assert model.reg_read(orc.REG_CONTROL) == (0x20, False)
     assert model.images[7][31] == 0xCAFEF00D
+
+
+def test_thresholds_changed():
+    model = unit_model(cal_ready=True)
+    image = occupancy_image([0] * 32)
+
+    def changed(**options):
+        return model.frame(image, **options)['thresholds_changed']
+
+    # unit_model sets the table directly, so nothing is stored yet
+    assert changed() is False
+
+    # APB stores, also of an unchanged value, in the next status word only
+    address = orc.THRESHOLDS_BASE + 4 * 9
+    assert not model.reg_write(address, model.reg_read(address)[0])
+    result = model.frame(image)
+    assert result['thresholds_changed'] is True
+    assert unpack_status(result['status'])['thresholds_changed'] == 1
+    assert changed() is False
+
+    # Other windows and registers store nothing
+    for address in (orc.TARGETS_BASE + 128 * 5, orc.IMAGES_BASE, orc.LOSS_LOG_BASE,
+                    orc.WEIGHTS_BASE, orc.HISTOGRAMS_BASE, orc.REG_COUNT_SHIFT):
+        assert not model.reg_write(address, 0)
+    assert model.reg_write(0x0FFC, 1)
+    assert changed() is False
+
+    # Broken frames report like good ones
+    assert not model.reg_write(orc.THRESHOLDS_BASE, 0)
+    assert changed(break_at=(0, 0), break_kind='tlast') is True
+    assert changed(break_at=(9, 3), break_kind='tuser') is False
+
+    # A core reset clears the flag
+    assert not model.reg_write(orc.THRESHOLDS_BASE, 0)
+    model.core_reset()
+    model.set_cal_ready(True)
+    assert changed() is False
+
+    # A refit stores only its sites that did not fail
+    model.hist.set_site(3, 4, R4_HISTOGRAM)
+    assert not model.reg_write(orc.REG_HIST_CONFIG, 7 << 16)
+    assert model.refit() == 1023
+    assert changed() is True
+    model.hist_clear()
+    assert model.refit() == 1024
+    assert changed() is False
+
+    # A refit that runs over frames leaves them unpredicted until it is seen
+    # to end, and the status word after that
+    model.hist.set_site(3, 4, R4_HISTOGRAM)
+    model.refit(running=True)
+    assert [changed() for _ in range(3)] == [None] * 3
+    assert not model.reg_write(orc.THRESHOLDS_BASE, 0)
+    assert changed() is True
+    model.refit_settled()
+    assert [changed() for _ in range(2)] == [None, False]
+
+    # A certain store outweighs an uncertain one
+    model.thresholds_unsettled()
+    assert changed() is None
+    assert not model.reg_write(orc.THRESHOLDS_BASE, 0)
+    model.thresholds_unsettled()
+    assert changed() is True
+    model.thresholds_unsettled()
+    model.core_reset()
+    assert changed() is False
 
 
 def test_frame_random_consistency():
@@ -533,6 +606,7 @@ def test_frame_random_consistency():
         assert status['frame'] == number
         assert status['framing_error'] == (break_at is not None)
         assert status['no_reference'] == (reference is None)
+        assert status['thresholds_changed'] == 0
 
         # Moves form a valid matching in row order
         decoded = [unpack_move(word) for word in result['moves']]

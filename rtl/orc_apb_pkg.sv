@@ -7,7 +7,7 @@ package orc_apb_pkg;
 
   // Register map --------------------------------------------------------------
 
-  localparam logic [31:0] ID_VALUE          = 32'h4F52_4301;
+  localparam logic [31:0] ID_VALUE          = 32'h4F52_4310;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_CAPABILITY   = 16'h0004;

@@ -34,6 +34,7 @@ module orc_compare (
   input  logic [15:0] wb_threshold,
   input  logic        wb_fail,
   output logic        wb_ready,
+  output logic        thr_write,
 
   // Register bus
   input  logic        bus_req,
@@ -399,6 +400,8 @@ module orc_compare (
       thr_wdata <= bus_data;
     end
   end
+
+  assign thr_write = thr_we;
 
   orc_sram_256x64 u_thr (
     .clk     (clk),

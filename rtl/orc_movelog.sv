@@ -21,6 +21,9 @@ module orc_movelog (
   input  logic [31:0]      pr_dst,
   input  logic [5:0]       pr_unfilled,
 
+  // Threshold table write enable
+  input  logic             thr_write,
+
   // Move stream
   output logic [63:0]      m_move_tdata,
   output logic             m_move_tvalid,
@@ -196,6 +199,22 @@ module orc_movelog (
     end
   end
 
+  // Threshold change flag
+  // A write in the cycle that a status word is taken is reported in that
+  // word, so the flag starts again at 0.
+  logic thresholds_changed;
+  logic changed_seen;
+
+  assign changed_seen = thresholds_changed | thr_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresholds_changed <= 1'b0;
+    end else begin
+      thresholds_changed <= changed_seen & ~status_go;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
@@ -222,7 +241,7 @@ module orc_movelog (
 
   always_comb begin
     if (head_end) begin
-      next_low  = {3'b000, head_no_ref, head_error, head_frame};
+      next_low  = {2'b00, changed_seen, head_no_ref, head_error, head_frame};
       next_kind = 2'b00;
       next_high = {frame_losses, 5'b00000, frame_unfilled};
     end else begin

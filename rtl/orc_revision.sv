@@ -11,15 +11,15 @@ module orc_revision (
   // drawn to exactly one of them. A metal change steps the revision by
   // moving a bit's net to the other cell of its pair, so both cells stay in
   // the base layers and the idle one keeps its output open. The wiring
-  // below gives revision 0x01.
+  // below gives revision 0x10.
 
   // Bit 0
   sg13g2_tiehi u_bit0_high (
-    .L_HI (revision[0])
+    .L_HI ()
   );
 
   sg13g2_tielo u_bit0_low (
-    .L_LO ()
+    .L_LO (revision[0])
   );
 
   // Bit 1
@@ -51,11 +51,11 @@ module orc_revision (
 
   // Bit 4
   sg13g2_tiehi u_bit4_high (
-    .L_HI ()
+    .L_HI (revision[4])
   );
 
   sg13g2_tielo u_bit4_low (
-    .L_LO (revision[4])
+    .L_LO ()
   );
 
   // Bit 5

@@ -143,6 +143,7 @@ module orc_top (
   logic [15:0]       wb_threshold;
   logic              wb_fail;
   logic              wb_ready;
+  logic              thr_write;
   logic              st_clearing;
   logic [7:0]        st_hist_frames;
 
@@ -324,6 +325,7 @@ module orc_top (
     .wb_threshold   (wb_threshold),
     .wb_fail        (wb_fail),
     .wb_ready       (wb_ready),
+    .thr_write      (thr_write),
     .bus_req        (cmp_bus_req),
     .bus_addr       (bus_addr),
     .bus_write      (bus_write),
@@ -400,6 +402,7 @@ module orc_top (
     .pr_move_kind  (pr_move_kind),
     .pr_dst        (pr_dst),
     .pr_unfilled   (pr_unfilled),
+    .thr_write     (thr_write),
     .m_move_tdata  (m_move_tdata),
     .m_move_tvalid (m_move_tvalid),
     .m_move_tlast  (m_move_tlast),

@@ -52,6 +52,8 @@ module orc_tb;
   localparam int OP_MOVE_READY     = 8'h35;
   localparam int OP_BURST          = 8'h36;
   localparam int OP_ISO_FIGURES    = 8'h37;
+  localparam int OP_TAKE_SWEEP     = 8'h38;
+  localparam int OP_REFIT_SETTLED  = 8'h39;
 
   localparam int TABLE_WEIGHTS     = 0;
   localparam int TABLE_THRESHOLDS  = 1;
@@ -82,8 +84,9 @@ module orc_tb;
   localparam logic [15:0] BASE_LOSS_LOG     = 16'h2800;
   localparam logic [15:0] BASE_WEIGHTS      = 16'h4000;
   localparam logic [15:0] BASE_HISTOGRAMS   = 16'h8000;
-  localparam logic [31:0] ID_VALUE          = 32'h4F52_4301;
+  localparam logic [31:0] ID_VALUE          = 32'h4F52_4310;
   localparam logic [31:0] STATUS_CAL_ON     = 32'h01;
+  localparam logic [31:0] STATUS_BUSY       = 32'h02;
   localparam logic [31:0] STATUS_CLEARING   = 32'h10;
   localparam logic [31:0] COMMAND_REFIT     = 32'h01;
 
@@ -105,6 +108,15 @@ module orc_tb;
   localparam int          BEAT_WAIT_LIMIT   = 40000;
   localparam int          STREAM_WAIT_LIMIT = 200000;
   localparam int          ERROR_LIMIT       = 25;
+
+  // THRESHOLDS_CHANGED is bit 18 of a status word. An expected status word
+  // with bit 64 set leaves it to the monitor below.
+  localparam logic [63:0] CHANGED_BIT       = 64'h1 << 18;
+  localparam int          UNPREDICTED       = 64;
+  localparam int          STORE_MARGIN      = 32;
+  localparam int          TAKE_OFFSETS      = 16;
+  localparam int          TAKE_SETTLE       = 40;
+  localparam int          RULE_WORDS        = 13;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -220,7 +232,7 @@ module orc_tb;
   logic [31:0] script_words    [OP_WORDS * (MAX_OPS + 1)];
   logic [31:0] frame_words     [FRAME_WORDS * (MAX_FRAMES + 1)];
   logic [15:0] image_words     [1 + MAX_IMAGES * SITES];
-  logic [63:0] stream_words    [1 + MAX_STREAM];
+  logic [67:0] stream_words    [1 + MAX_STREAM];
   logic [31:0] weight_words    [1 + 4096];
   logic [31:0] threshold_words [1 + 512];
   logic [31:0] target_words    [1 + 512];
@@ -512,6 +524,9 @@ module orc_tb;
   int          burst_left       = 0;
   logic [15:0] burst_frame      = '0;
   bit          burst_no_ref     = 1'b0;
+  int          burst_index      = 0;
+  logic        burst_changed    [256];
+  logic [63:0] expected_care    = '1;
 
   // A frame that breaks at its first beat sends its status word alone
   function automatic logic [63:0] burst_status(input logic [15:0] frame, input bit no_ref);
@@ -520,8 +535,9 @@ module orc_tb;
 
   function automatic string move_text(input logic [63:0] word);
     if (word[63]) begin
-      return $sformatf("status frame %0d error %0d noref %0d unfilled %0d losses %0d (%016h)",
-                       word[15:0], word[16], word[17], word[42:32], word[58:48], word);
+      return {$sformatf("status frame %0d error %0d noref %0d changed %0d", word[15:0],
+                        word[16], word[17], word[18]),
+              $sformatf(" unfilled %0d losses %0d (%016h)", word[42:32], word[58:48], word)};
     end
     return $sformatf("move row %0d %0d->%0d kind %0d frame %0d (%016h)", word[20:16],
                      word[4:0], word[12:8], word[25:24], word[47:32], word);
@@ -579,19 +595,23 @@ module orc_tb;
     // Expected words, the status words of a burst of one-beat frames first
     if (core_live && m_move_tvalid === 1'b1 && m_move_tready === 1'b1) begin
       if (burst_left > 0) begin
-        if (m_move_tdata !== burst_status(burst_frame, burst_no_ref)
+        if ((m_move_tdata & ~CHANGED_BIT) !== burst_status(burst_frame, burst_no_ref)
             || m_move_tlast !== 1'b1) begin
           fail($sformatf("burst word is %s, expected %s", move_text(m_move_tdata),
                          move_text(burst_status(burst_frame, burst_no_ref))));
         end
+        burst_changed[burst_index % 256] = m_move_tdata[18];
+        burst_index++;
         burst_frame++;
         burst_left--;
       end else if (stream_head >= stream_count) begin
         fail($sformatf("unexpected word: %s", move_text(m_move_tdata)));
       end else begin
-        if (m_move_tdata !== stream_words[1 + stream_head]) begin
+        expected_care = stream_words[1 + stream_head][UNPREDICTED] ? ~CHANGED_BIT : '1;
+        if ((m_move_tdata & expected_care)
+            !== (stream_words[1 + stream_head][63:0] & expected_care)) begin
           fail($sformatf("word %0d is %s, expected %s", stream_head, move_text(m_move_tdata),
-                         move_text(stream_words[1 + stream_head])));
+                         move_text(stream_words[1 + stream_head][63:0])));
         end
         if (m_move_tlast !== stream_words[1 + stream_head][63]) begin
           fail($sformatf("word %0d has tlast %b", stream_head, m_move_tlast));
@@ -640,6 +660,228 @@ module orc_tb;
       if (pmu_cal_req !== 1'b0) fail("pmu_cal_req high in core reset");
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // THRESHOLDS_CHANGED monitor
+  // ---------------------------------------------------------------------------
+
+  // A status word is taken into the output register one edge before it is
+  // first seen with m_move_tvalid, and it reports the stores into the threshold
+  // table after the previous take up to and including its own. An APB write to
+  // THRESHOLDS stores in a core cycle after its setup phase, and it has stored
+  // once PREADY is seen (Millinery-ORC Interface Specification, section 6.2), so
+  // a status word taken within that window may report it or leave it to the
+  // next one, and one of the two must. Refit write-backs are not seen at the
+  // ports, so from the refit command until a STATUS read shows REFIT_BUSY low
+  // the bit is free, and it is held free for STORE_MARGIN more cycles because
+  // the last store can follow REFIT_BUSY by a few cycles. A transfer that ends
+  // with PSLVERR or meets a reset may or may not store, up to STORE_MARGIN
+  // cycles after its end. Elsewhere the bit must read 0, and 1 after a write
+  // made wholly since the previous take.
+
+  // Transfer events. Each is applied at the next core edge after the take
+  // that the edge shows, because that take happened one edge earlier.
+  bit  store_begin     = 1'b0;
+  bit  store_end       = 1'b0;
+  bit  store_made      = 1'b0;
+  real store_end_ns    = 0.0;
+  bit  refit_begin     = 1'b0;
+  bit  refit_end       = 1'b0;
+  real refit_end_ns    = 0.0;
+
+  // Monitor state
+  real edge_prev_ns    = 0.0;
+  real take_prev_ns    = 0.0;
+  bit  move_prev_valid = 1'b0;
+  bit  move_prev_ready = 1'b0;
+  bit  move_prev_live  = 1'b0;
+  bit  store_open      = 1'b0;
+  bit  store_void      = 1'b0;
+  int  store_takes     = 0;
+  int  store_ones      = 0;
+  bit  store_inside    = 1'b0;
+  bit  straddle        = 1'b0;
+  int  straddle_ones   = 0;
+  real maybe_until_ns  = -1.0;
+  bit  refit_open      = 1'b0;
+  real refit_until_ns  = -1.0;
+  int  refit_takes     = 0;
+  int  refit_ones      = 0;
+  int  changed_checked = 0;
+  int  changed_free    = 0;
+
+  // The move sequencer's rule (Millinery-ORC Interface Specification, section
+  // 3.1): round f was judged with one table when THRESHOLDS_CHANGED is 0 in
+  // status words f-k to f+1, where f-k is the latest word before f with
+  // FRAMING_ERROR 0 and k is at most RULE_WORDS, else in words f-13 to f+1, or
+  // in every word since the core reset. After a refit or an abort, f must be
+  // received after its end was seen. The bench requires the rule to find such
+  // a round after each refit that the script marks.
+  logic [1:0]  rule_word       [16];
+  logic [15:0] rule_frame      [16];
+  bit          rule_late       [16];
+  int          rule_count      = 0;
+  real         rule_end_ns     = -1.0;
+  bit          rule_settled    = 1'b0;
+  int          rule_round      = 0;
+  int          rule_after      = 0;
+
+  task automatic rule_receive(input logic [63:0] word);
+    int f;
+    int low;
+    bit clean;
+
+    rule_word[rule_count % 16]  = {word[16], word[18]};
+    rule_frame[rule_count % 16] = word[15:0];
+    rule_late[rule_count % 16]  = rule_end_ns >= 0.0 && $realtime > rule_end_ns;
+    if (rule_late[rule_count % 16]) rule_after++;
+    rule_count++;
+
+    // Round f, now that word f+1 has come
+    f = rule_count - 2;
+    if (f < 0 || rule_settled || !rule_late[f % 16]) return;
+    low = f - RULE_WORDS < 0 ? 0 : f - RULE_WORDS;
+    for (int back = 1; back <= RULE_WORDS && f - back >= 0; back++) begin
+      if (rule_word[(f - back) % 16][1] == 1'b0) begin
+        low = f - back;
+        break;
+      end
+    end
+    clean = 1'b1;
+    for (int index = low; index <= f + 1; index++) begin
+      if (rule_word[index % 16][0] !== 1'b0) clean = 1'b0;
+    end
+    if (clean) begin
+      rule_settled = 1'b1;
+      rule_round   = int'(rule_frame[f % 16]);
+    end
+  endtask
+
+  task automatic changed_take(input logic [15:0] frame, input logic changed);
+    bit may;
+
+    may = store_open || store_inside || straddle || maybe_until_ns > take_prev_ns
+          || refit_open || refit_until_ns > take_prev_ns;
+    if (store_inside && changed !== 1'b1) begin
+      fail({$sformatf("status word of frame %0d reads THRESHOLDS_CHANGED %b", frame, changed),
+            " after a threshold write made since the previous status word"});
+    end else if (!may && changed !== 1'b0) begin
+      fail({$sformatf("status word of frame %0d reads THRESHOLDS_CHANGED %b", frame, changed),
+            " with no table write since the previous status word"});
+    end
+    if (store_inside || !may) changed_checked++;
+    else changed_free++;
+
+    // A write across the previous take is reported in one of the words
+    // taken while it ran, or in this one
+    if (straddle) begin
+      straddle = 1'b0;
+      if (straddle_ones == 0 && changed !== 1'b1) begin
+        fail($sformatf("a threshold write across a take is reported by no status word to frame %0d",
+                       frame));
+      end
+    end
+    if (store_open) begin
+      store_takes++;
+      if (changed === 1'b1) store_ones++;
+    end
+    if (refit_open || refit_until_ns > take_prev_ns) begin
+      refit_takes++;
+      if (changed === 1'b1) refit_ones++;
+    end
+    store_inside = 1'b0;
+    take_prev_ns = edge_prev_ns;
+  endtask
+
+  always @(posedge clk) begin
+    if (!core_live || rst_n !== 1'b1) begin
+      // A core reset clears the flag and stops the partition. A transfer in
+      // flight may still store after the release.
+      store_inside   = 1'b0;
+      straddle       = 1'b0;
+      refit_open     = 1'b0;
+      refit_until_ns = -1.0;
+      if (store_open) store_void = 1'b1;
+      take_prev_ns    = $realtime;
+      move_prev_live  = 1'b0;
+      rule_count      = 0;
+    end else begin
+      if (move_prev_live && m_move_tvalid === 1'b1 && m_move_tlast === 1'b1
+          && (move_prev_valid !== 1'b1 || move_prev_ready === 1'b1)) begin
+        changed_take(m_move_tdata[15:0], m_move_tdata[18]);
+      end
+      move_prev_live = 1'b1;
+    end
+    move_prev_valid = m_move_tvalid === 1'b1;
+    move_prev_ready = m_move_tready === 1'b1;
+
+    // Events since the previous edge, all later than the take just handled
+    if (store_end) begin
+      store_end  = 1'b0;
+      store_open = 1'b0;
+      if (store_void || !store_made) begin
+        if (store_end_ns + STORE_MARGIN * period_ns > maybe_until_ns) begin
+          maybe_until_ns = store_end_ns + STORE_MARGIN * period_ns;
+        end
+      end else if (store_takes == 0) begin
+        store_inside = 1'b1;
+      end else begin
+        straddle      = 1'b1;
+        straddle_ones = store_ones;
+      end
+    end
+    if (store_begin) begin
+      store_begin = 1'b0;
+      store_open  = 1'b1;
+      store_void  = rst_n !== 1'b1;
+      store_takes = 0;
+      store_ones  = 0;
+    end
+    if (refit_end) begin
+      refit_end = 1'b0;
+      if (refit_open) begin
+        refit_open     = 1'b0;
+        refit_until_ns = refit_end_ns + STORE_MARGIN * period_ns;
+        rule_end_ns    = refit_end_ns;
+        rule_settled   = 1'b0;
+        rule_after     = 0;
+      end
+    end
+    if (refit_begin) begin
+      refit_begin = 1'b0;
+      refit_open  = 1'b1;
+      refit_takes = 0;
+      refit_ones  = 0;
+    end
+
+    // Status words received, for the rule
+    if (core_live && rst_n === 1'b1 && m_move_tvalid === 1'b1 && m_move_tready === 1'b1
+        && m_move_tlast === 1'b1) begin
+      rule_receive(m_move_tdata);
+    end
+    edge_prev_ns = $realtime;
+  end
+
+  // After a refit that ran over status words, one of them must report its
+  // stores. After any refit or abort, the rule must find the table settled.
+  task automatic refit_settled_check(input bit stored);
+    if (stored) begin
+      $display("THRESHOLDS_CHANGED read 1 in %0d of %0d status words during the last refit",
+               refit_ones, refit_takes);
+      if (refit_takes == 0 || refit_ones == 0) begin
+        fail($sformatf("no status word during the refit reads THRESHOLDS_CHANGED 1 (%0d taken)",
+                       refit_takes));
+      end
+    end
+    if (rule_end_ns < 0.0 || !rule_settled) begin
+      fail($sformatf("the sequencer's rule finds no round settled in %0d status words %s",
+                     rule_after, "after the end of the refit"));
+    end else begin
+      $display("table settled for round %0d by the sequencer's rule, %0d words after the refit",
+               rule_round, rule_after);
+    end
+    rule_end_ns = -1.0;
+  endtask
 
   bit apb_live       = 1'b0;
   int apb_down_edges = 0;
@@ -753,6 +995,10 @@ module orc_tb;
     if (write && address == REG_COMMAND && (wdata & COMMAND_REFIT) != 0) begin
       refit_setup_ns = $realtime;
       refit_acked_ns = -1.0;
+      refit_begin    = 1'b1;
+    end
+    if (write && address >= BASE_THRESHOLDS && address < BASE_TARGETS) begin
+      store_begin = 1'b1;
     end
     @(posedge pclk);
 
@@ -780,6 +1026,22 @@ module orc_tb;
           $finish;
         end
       end
+    end
+
+    // Store and refit windows end at the PREADY edge
+    if (write && address >= BASE_THRESHOLDS && address < BASE_TARGETS) begin
+      store_end    = 1'b1;
+      store_made   = completed && !error;
+      store_end_ns = $realtime;
+    end
+    if (write && address == REG_COMMAND && (wdata & COMMAND_REFIT) != 0
+        && (!completed || error)) begin
+      refit_end    = 1'b1;
+      refit_end_ns = $realtime;
+    end
+    if (!write && address == REG_STATUS && completed && !error && (rdata & STATUS_BUSY) == 0) begin
+      refit_end    = 1'b1;
+      refit_end_ns = $realtime;
     end
     #(SKEW);
     psel     = 1'b0;
@@ -1224,6 +1486,88 @@ module orc_tb;
     end
   endtask
 
+  // Status words taken in each core cycle of a threshold write, in frames
+  // that break at their first beat. Word A waits in the output register with
+  // m_move_tready low and word B waits behind it, so B is taken in the cycle
+  // in which A's handshake completes, a set number of core cycles after the
+  // write's setup phase. Word C follows the write. Exactly one of B and C
+  // reports the write, and the sweep must see both. The offsets are taken in
+  // several passes, since the write lands at a core cycle that depends on the
+  // phase of the two clocks.
+  task automatic take_sweep(input logic [15:0] address, input logic [31:0] value,
+                            input int steps, input bit no_ref, input logic [15:0] first);
+    int setups;
+    int offset;
+    int waited;
+    int held;
+    int passed;
+
+    held   = 0;
+    passed = 0;
+    burst_frame  = first;
+    burst_no_ref = no_ref;
+    burst_left   = 3 * steps;
+    burst_index  = 0;
+    for (int step = 0; step < steps; step++) begin
+      offset = step % TAKE_OFFSETS;
+
+      // A held, B queued
+      @(posedge clk);
+      #(SKEW);
+      m_move_tready = 1'b0;
+      put_beat({8{16'(step)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      put_beat({8{16'(step)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      idle_cycle();
+      repeat (TAKE_SETTLE) @(posedge clk);
+      if (m_move_tvalid !== 1'b1 || m_move_tlast !== 1'b1) begin
+        fail($sformatf("take sweep step %0d: no status word waits", step));
+      end
+
+      // Release A a set number of core cycles into the write
+      setups = apb_setups;
+      fork
+        apb_write(address, value, 1'b0);
+        begin
+          wait (apb_setups != setups);
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          m_move_tready = 1'b1;
+        end
+      join
+
+      // C after the write
+      put_beat({8{16'(step)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      idle_cycle();
+      waited = 0;
+      while (burst_index < 3 * step + 3) begin
+        @(posedge clk);
+        waited++;
+        if (waited > STREAM_WAIT_LIMIT) begin
+          fail($sformatf("take sweep step %0d: status words never came", step));
+          $finish;
+        end
+      end
+      if (burst_changed[(3 * step) % 256] !== 1'b0) begin
+        fail($sformatf("take sweep step %0d: word before the write reads THRESHOLDS_CHANGED %b",
+                       step, burst_changed[(3 * step) % 256]));
+      end
+      case ({burst_changed[(3 * step + 1) % 256], burst_changed[(3 * step + 2) % 256]})
+        2'b10:   held++;
+        2'b01:   passed++;
+        default: begin
+          fail($sformatf("take sweep offset %0d: THRESHOLDS_CHANGED %b and %b after the write",
+                         offset, burst_changed[(3 * step + 1) % 256],
+                         burst_changed[(3 * step + 2) % 256]));
+        end
+      endcase
+    end
+    $display("take sweep: write reported by the word taken at the handshake %0d times, %s %0d",
+             held, "by the next word", passed);
+    if (held == 0 || passed == 0) begin
+      fail($sformatf("take sweep did not span the write (%0d and %0d)", held, passed));
+    end
+  endtask
+
   // The partition reset falls a set number of core cycles after the first
   // pclk edge of a refit command. The core samples the request on the same
   // edges, so each offset cuts the refit in one known cycle. The wait lets
@@ -1483,6 +1827,8 @@ module orc_tb;
         m_move_tready = a[0];
       end
       OP_BURST:          send_burst(int'(a), b[15:0], c[0]);
+      OP_TAKE_SWEEP:     take_sweep(a[15:0], b, int'(c[15:0]), c[16], argument[15:0]);
+      OP_REFIT_SETTLED:  refit_settled_check(a[0]);
       default:           fail($sformatf("unknown script operation %02h", code));
     endcase
   endtask
@@ -1568,6 +1914,8 @@ module orc_tb;
 
     play();
 
+    $display("THRESHOLDS_CHANGED checked in %0d status words and free in %0d", changed_checked,
+             changed_free);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -67,6 +67,8 @@ OP_STARVE_CHECK   = 0x34
 OP_MOVE_READY     = 0x35
 OP_BURST          = 0x36
 OP_ISO_FIGURES    = 0x37
+OP_TAKE_SWEEP     = 0x38
+OP_REFIT_SETTLED  = 0x39
 
 TABLE_WEIGHTS     = 0
 TABLE_THRESHOLDS  = 1
@@ -86,6 +88,10 @@ THR_EXACT         = 0
 THR_OLD_OR_NEW    = 1
 
 STATUS_MASK_ALL   = 0xFF
+
+# Marks an expected status word whose THRESHOLDS_CHANGED the model leaves
+# unpredicted. The stream file holds 17 hex digits a word for it.
+STREAM_UNPREDICTED = 1 << 64
 
 # -----------------------------------------------------------------------------
 # Pixel image
@@ -238,6 +244,7 @@ class Case:
         self.place = (0, 0, 0)
         self.loss_valid = [False] * om.LOSS_LOG_ENTRIES
         self.renders = {}
+        self.unsettle_after = False
 
     # Placement of script operations
     def before(self):
@@ -253,10 +260,27 @@ class Case:
 
     # Register access through the model
     def write(self, address, data, error=None):
+        changed = self.model.thresholds_changed
+        self.model.thresholds_changed = False
         model_error = self.model.reg_write(address, data)
+        stored = self.model.thresholds_changed is True
+        self.model.thresholds_changed = changed
+        if stored and self.place[1]:
+            self.store_during_frame()
+        elif stored:
+            self.model.threshold_store()
         expect = model_error if error is None else error
         self.op(OP_WRITE, address, data, error=expect)
         return expect
+
+    # A store made during a frame is ordered by the script against neither the
+    # previous status word nor the frame's own, and it could in principle land
+    # after the frame's own, so all three are left to the testbench's monitor.
+    def store_during_frame(self):
+        if self.stream and self.stream[-1] >> 63 & 1:
+            self.stream[-1] |= STREAM_UNPREDICTED
+        self.model.thresholds_unsettled()
+        self.unsettle_after = True
 
     def write_only(self, address, data, error):
         self.op(OP_WRITE, address, data, error=error)
@@ -287,8 +311,11 @@ class Case:
         self.op(OP_LOAD, TABLE_WEIGHTS, bank_mask)
 
     def load_thresholds(self, values):
+        if self.place[1]:
+            raise SystemExit(f'{self.name}: threshold table loaded during a frame')
         self.thresholds = list(values)
         self.model.thresholds = list(values)
+        self.model.threshold_store()
         self.op(OP_LOAD, TABLE_THRESHOLDS)
 
     def load_targets(self, masks, count):
@@ -351,7 +378,32 @@ class Case:
         model.frame_number = (first + count - 1) & 0xFFFF
         model.framing_errors = min(model.framing_errors + count, 0xFFFF)
         model.unfilled_last = 0
+        model.thresholds_changed = False
         self.op(OP_BURST, count, first, int(not model.ref_valid))
+
+    # One-beat frames whose status words the testbench holds with m_move_tready
+    # while it rewrites one threshold word, three frames for each step. Every
+    # store is reported within the sweep, and the table keeps its values.
+    def take_sweep(self, address, steps):
+        model = self.model
+        if model.hist_en and model.cal_ready:
+            raise SystemExit(f'{self.name}: a take sweep would be sampled')
+        value = model.reg_read(address)[0]
+        model.reg_write(address, value)
+        count = 3 * steps
+        first = (model.frame_number + 1) & 0xFFFF if model.frame_started else 0
+        model.frame_started = True
+        model.frame_number = (first + count - 1) & 0xFFFF
+        model.framing_errors = min(model.framing_errors + count, 0xFFFF)
+        model.unfilled_last = 0
+        model.thresholds_changed = False
+        self.op(OP_TAKE_SWEEP, address, value, steps | int(not model.ref_valid) << 16, arg=first)
+
+    # A refit that runs on while frames arrive
+    def refit_running(self):
+        self.model.refit(running=True)
+        if self.place[1]:
+            self.store_during_frame()
 
     def fitted(self):
         values = list(self.model.thresholds)
@@ -446,7 +498,13 @@ class Case:
         header = [image_index, seed, noise_mask | self.row_mask << 16, breaking,
                   idle | stray << 16, gap_rows, gap_rate, flags]
         self.frames.append(header + [0] * (FRAME_WORDS - len(header)))
-        self.stream += result['moves'] + [result['status']]
+        status = result['status']
+        if result['thresholds_changed'] is None:
+            status |= STREAM_UNPREDICTED
+        self.stream += result['moves'] + [status]
+        if self.unsettle_after:
+            self.model.thresholds_unsettled()
+            self.unsettle_after = False
 
         pointer = self.model.loss_pointer
         for back in range(1, len(result['losses']) + 1):
@@ -473,7 +531,7 @@ class Case:
         write_hex(f'{self.name}_script.hex', script, 8)
         write_hex(f'{self.name}_frames.hex', frames, 8)
         write_hex(f'{self.name}_images.hex', images, 4)
-        write_hex(f'{self.name}_stream.hex', [len(self.stream)] + self.stream, 16)
+        write_hex(f'{self.name}_stream.hex', [len(self.stream)] + self.stream, 17)
         write_table(f'{self.name}_thresholds.hex', self.threshold_words(self.thresholds), 8)
         targets = [row for mask in self.targets for row in mask]
         write_table(f'{self.name}_targets.hex', targets, 8)
@@ -590,6 +648,18 @@ def image_traffic(case, rows):
         else:
             case.write(address, case.rng.getrandbits(32))
 
+# A frame of zero pixels leaves every site empty whatever its threshold, so
+# these frames may follow a refit or an abort that left the table unknown.
+SETTLED_FRAMES = 3
+
+
+def settled_frames(case):
+    dark = [0] * (SITES * SITES)
+    for _ in range(SETTLED_FRAMES):
+        result = case.frame(dark, seed=1)
+        if result['thresholds_changed'] is not False:
+            raise SystemExit(f'{case.name}: a status word after the refit is not predicted')
+
 # -----------------------------------------------------------------------------
 # workload: sustained frames, histogramming and a refit
 # -----------------------------------------------------------------------------
@@ -640,13 +710,14 @@ def run_workload(per_pixel, lanes):
             occupancy[SITES - 1] = random_mask(rng, 0.55)
         if index == 4:
             case.during(300)
-            case.model.refit()
+            case.refit_running()
             case.write_only(om.REG_COMMAND, om.COMMAND_REFIT_START, False)
             case.read_status(om.STATUS_REFIT_BUSY | om.STATUS_REFIT_DONE | om.STATUS_REFIT_ABORTED,
                              om.STATUS_REFIT_BUSY)
         if index == total - 1:
             case.during(1024)
             case.poll(om.REG_STATUS, om.STATUS_REFIT_DONE, om.STATUS_REFIT_DONE, 60)
+            case.model.refit_settled()
         levels = early if index < 4 else late
         result = occupancy_frame(case, occupancy, levels,
                                  flags=FLAG_LATENCY | FLAG_THROUGHPUT)
@@ -658,7 +729,12 @@ def run_workload(per_pixel, lanes):
                     raise SystemExit('workload: a late frame depends on the refit')
         occupancy = next_occupancy(case, result['occupancy'], 0, 2, 0.06, 0.10)
 
+    # Three dark frames follow at once, judged alike by any table. The refit
+    # has ended, so their status words must read THRESHOLDS_CHANGED 0, and the
+    # sequencer's rule must find the table settled.
+    settled_frames(case)
     case.before()
+    case.op(OP_REFIT_SETTLED, 1)
     case.read_status(om.STATUS_REFIT_BUSY | om.STATUS_REFIT_DONE | om.STATUS_REFIT_ABORTED
                      | om.STATUS_CAL_ON, om.STATUS_REFIT_DONE | om.STATUS_CAL_ON)
     case.read(om.REG_FIT_FAILS)
@@ -1038,6 +1114,10 @@ def write_site_bins(case, row, col, bins):
             case.read(hist_address(bank, line, half))
 
 
+# Steps of the take sweep, four passes over the testbench's 16 offsets
+TAKE_STEPS = 64
+
+
 def dark_overrides(dark, occupancy):
     return {site: DARK for site in dark if not occupancy[site // SITES] >> (site % SITES) & 1}
 
@@ -1231,6 +1311,11 @@ def run_apb(per_pixel, lanes):
     case.read(om.IMAGES_BASE + 128 * model.ref_slot + 4 * 17)
     case.hist_check(2)
     case.loss_check()
+
+    # Status words taken in each cycle of a threshold write
+    case.take_sweep(om.THRESHOLDS_BASE + 4 * 100, TAKE_STEPS)
+    for address in (om.REG_FRAME_COUNT, om.REG_FRAMING_ERRORS, om.REG_UNFILLED):
+        case.read(address)
     return case
 
 
@@ -1328,6 +1413,9 @@ def run_resets(per_pixel, lanes):
     case.op(OP_APB_SWEEP, 1, address, first, arg=second)
     case.op(OP_APB_SWEEP, 2, address, first, arg=second)
     case.core_reset()
+
+    # The presetn sweep, after the last core reset, ends by writing the word back
+    case.model.threshold_store()
     case.read(address)
     case.read(address + 4)
     for address in REGISTERS:
@@ -1444,11 +1532,23 @@ def run_power(per_pixel, lanes):
         case.model.refit_aborted = True
         case.model.refit_done = False
 
+    # A frame broken at its first beat follows an abort and may report the
+    # refit's last stores. The dark frames after it must read
+    # THRESHOLDS_CHANGED 0, and the sequencer's rule must find the table settled.
+    dark = [0] * (SITES * SITES)
+
+    def after_abort():
+        case.frame(dark, seed=1, break_at=(0, 0), break_kind='tlast')
+        settled_frames(case)
+        case.before()
+        case.op(OP_REFIT_SETTLED, 0)
+
     # Isolation alone in mid-refit
     bimodal_pair()
     case.before()
     fitted, _ = case.fitted()
     case.write_only(om.REG_COMMAND, om.COMMAND_REFIT_START, False)
+    case.model.thresholds_unsettled()
     case.idle(3000)
     case.op(OP_PMU_PIN, PIN_ISO, 1)
     case.model.set_cal_ready(False)
@@ -1456,6 +1556,7 @@ def run_power(per_pixel, lanes):
     abort_check()
     case.read(probe)
     case.thr_check(fitted, old=thresholds)
+    after_abort()
     case.load_thresholds(thresholds)
     case.op(OP_PMU_PIN, PIN_ISO, 0)
     case.poll(om.REG_STATUS, om.STATUS_CAL_ON, om.STATUS_CAL_ON | om.STATUS_HIST_CLEARING, 400)
@@ -1468,6 +1569,7 @@ def run_power(per_pixel, lanes):
     case.before()
     fitted, _ = case.fitted()
     case.write_only(om.REG_COMMAND, om.COMMAND_REFIT_START, False)
+    case.model.thresholds_unsettled()
     case.idle(2000)
     case.op(OP_PMU_PIN, PIN_RST_N, 0)
     case.model.set_cal_ready(False)
@@ -1480,6 +1582,7 @@ def run_power(per_pixel, lanes):
     case.op(OP_PMU_PIN, PIN_ACK, 0)
     case.idle(10)
     case.thr_check(fitted, old=thresholds)
+    after_abort()
     case.load_thresholds(thresholds)
 
     # Isolation in each cycle of a histogram access
@@ -1534,6 +1637,7 @@ def run_power(per_pixel, lanes):
                 case.write(hist_address(bank, word, half),
                            byte_word(site_bins[4 * half:4 * half + 4]))
         case.op(OP_REFIT_CUT, CUT_FIRST + offset)
+        case.model.thresholds_unsettled()
         case.model.set_cal_ready(False)
         case.write(om.REG_HIST_CONFIG, hist_config(stray_base, bin_shift))
         case.op(OP_PMU_PIN, PIN_RST_N, 1)

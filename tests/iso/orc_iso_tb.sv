@@ -5,9 +5,9 @@
 
 `timescale 1ns / 1ps
 
-// REVISION that the ID read must return, 1 for the Release 1.2 base
+// REVISION that the ID read must return, 16 (0x10) for the current base
 `ifndef ISO_REVISION
-`define ISO_REVISION 1
+`define ISO_REVISION 16
 `endif
 
 module orc_iso_tb;

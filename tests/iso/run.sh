@@ -10,7 +10,7 @@
 #   SIM_GATES  simulator command for four-state gate-level runs without
 #              specify blocks, as the make include sets it
 #   OUT        output folder, default build/iso
-#   REVISION   REVISION that an ID read returns, default 1
+#   REVISION   REVISION that an ID read returns, default 16 (0x10)
 
 set -uo pipefail
 
@@ -58,7 +58,7 @@ done
 
 # Run
 log=$out/orc_iso_tb.log
-revision=${REVISION:-1}
+revision=${REVISION:-16}
 [[ "$revision" =~ ^[0-9]+$ ]] || fail "REVISION must be a decimal number"
 "${simulator[@]}" -DFUNCTIONAL -DISO_REVISION="$revision" -f "$out/files.f" --top orc_iso_tb > "$log" 2>&1
 status=$?

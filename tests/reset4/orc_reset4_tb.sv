@@ -5,9 +5,9 @@
 
 `timescale 1ns / 1ps
 
-// REVISION that the ID read must return, 1 for the Release 1.2 base
+// REVISION that the ID read must return, 16 (0x10) for the current base
 `ifndef RESET4_REVISION
-`define RESET4_REVISION 1
+`define RESET4_REVISION 16
 `endif
 
 module orc_reset4_tb;

@@ -10,7 +10,7 @@
 #   SIM_GATES  simulator command for four-state runs with the kit's cells
 #              and no specify blocks, as the make include sets it
 #   OUT        output folder, default build/reset4
-#   REVISION   REVISION that an ID read returns, default 1
+#   REVISION   REVISION that an ID read returns, default 16 (0x10)
 
 set -uo pipefail
 
@@ -61,7 +61,7 @@ done
 
 # Run
 log=$out/$view.log
-revision=${REVISION:-1}
+revision=${REVISION:-16}
 [[ "$revision" =~ ^[0-9]+$ ]] || fail "REVISION must be a decimal number"
 "${simulator[@]}" -DFUNCTIONAL -DRESET4_REVISION="$revision" -f "$list" --top orc_reset4_tb > "$log" 2>&1
 status=$?
