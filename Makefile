@@ -240,11 +240,9 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
     equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
-    mutant-13-proof powerup-proof powerup-proof-cases r13-src r13-proofs r13-proofs-cases
+    mutant-13-proof powerup-proof powerup-proof-cases r13-copy r13-proofs r13-proofs-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
-	signoff run signoff/orc_top_r13.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only lock,design,bench \
-	    --out $(BUILD)/r13/signoff_bench
 
 # ---- Clock tree, routing and finish -----------------------------------------
 
@@ -503,42 +501,36 @@ release: signoff-r13-release
 release-1.2:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# ---- Release 1.3: patched sources and bench ---------------------------------
+# ---- Release 1.3 copy, from the repository's history ------------------------
 
-# The change's edits of the RTL, model, bench and cases' generator stand in
-# eco/r13.patch and are applied to a copy of the committed sources, so that
-# the released sources and the locked bench and cases stay as they are.
+# The folded sources are judged against Release 1.3 as it was released: the
+# sources of its commit with its patch applied, and that copy's cases made by
+# its own patched generator. The copy is made again only when the release
+# commit or this rule changes.
+R13_COMMIT     := 4de6f56
 R13            := $(BUILD)/r13
 R13_SRC        := $(R13)/src
-R13_PATCH      := eco/r13.patch
-R13_COPIED     := $(wildcard rtl/* model/*.py tb/*.sv tests/cases/* constraints/*.sdc) designs/orc_top.json
 
-$(R13)/src.stamp: $(R13_PATCH) $(R13_COPIED) scripts/copy_design.py
-	$(stamp)
+$(R13)/copy.stamp: Makefile
+	@mkdir -p $(@D)
+	@echo "$(R13_COMMIT) $$(sed -n '/^# ---- Release 1.3 copy/,/^# ---- /p' Makefile | sha256sum)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The bench reads its cases by paths from the project's root, where sign-off
-# runs it, so the copy's bench is pointed at the copy's regenerated cases.
-$(R13_SRC)/designs/orc_top.json: $(R13)/src.stamp
-	@echo "r13-src: $(R13_SRC)"
+$(R13_SRC)/done: $(R13)/copy.stamp
+	@echo "r13-copy: Release 1.3 ($(R13_COMMIT)) patched into $(R13_SRC)"
 	@rm -rf $(R13_SRC) && mkdir -p $(R13_SRC)
-	@cp --parents $(R13_COPIED) $(R13_SRC)
+	@git rev-parse --verify --quiet $(R13_COMMIT)^{commit} > /dev/null \
+	    || { echo "r13-copy: commit $(R13_COMMIT) is not in this clone's history"; exit 1; }
+	@git archive $(R13_COMMIT) rtl model tb tests/cases constraints designs eco | tar -x -C $(R13_SRC)
 	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(R13_SRC) \
-	    < $(R13_PATCH) > $(R13)/patch.log 2>&1 \
-	    || { cat $(R13)/patch.log; echo "r13-src: $(R13_PATCH) does not apply to the committed sources"; exit 1; }
-	@$(PYTHON) $(R13_SRC)/tests/cases/gen_cases.py > $(R13)/gen_cases.log 2>&1 \
-	    || { tail -20 $(R13)/gen_cases.log; echo "r13-src: the copy's cases could not be generated"; exit 1; }
-	@sed -i 's|"tests/cases/|"$(R13_SRC)/tests/cases/|g' $(R13_SRC)/tb/orc_tb.sv
-	@if grep -q '"tests/cases/' $(R13_SRC)/tb/orc_tb.sv || ! grep -q '"$(R13_SRC)/tests/cases/' $(R13_SRC)/tb/orc_tb.sv; then \
-	    echo "r13-src: the copy's bench does not read its cases from $(R13_SRC)/tests/cases"; exit 1; \
-	fi
-	$(PYTHON) scripts/copy_design.py --copy $(R13_SRC) $@
+	    < $(R13_SRC)/eco/r13.patch > $(R13)/patch.log 2>&1 \
+	    || { cat $(R13)/patch.log; echo "r13-copy: the release's patch does not apply to its sources"; exit 1; }
+	@cd $(R13_SRC) && $(PYTHON) tests/cases/gen_cases.py > $(abspath $(R13))/gen_cases.log 2>&1 \
+	    || { tail -20 $(R13)/gen_cases.log; echo "r13-copy: the copy's cases could not be generated"; exit 1; }
+	@touch $@
 
-.PHONY: r13-src r13-bench
-r13-src: $(R13_SRC)/designs/orc_top.json
-
-# The copy's design, bench and the lock, judged by the change's configuration
-r13-bench: r13-src
-	signoff run signoff/orc_top_r13.toml -j 4 -D build=$(BUILD) --only lock,design,bench --out $(R13)/signoff_bench
+.PHONY: r13-copy
+r13-copy: $(R13_SRC)/done
 
 # ---- Release 1.3: proofs of the change of function --------------------------
 
@@ -579,9 +571,9 @@ define r13_runs
 endef
 
 .PHONY: r13-proofs r13-proofs-cases
-r13-proofs: r13-src
+r13-proofs: r13-copy
 	$(call r13_runs,$(R13_PROOF_RUNS),r13-proofs: Release 1.3 proofs of the change of function)
-r13-proofs-cases: r13-src
+r13-proofs-cases: r13-copy
 	$(call r13_runs,$(R13_CASE_RUNS),r13-proofs-cases: every bad copy must be refuted where named)
 
 
