@@ -8,9 +8,9 @@ on its own clock, and it exchanges a handshake with the chip's power controller 
 calibration partition. This document gives what is seen at these ports and in the registers. The
 function behind them is given in the specification.
 
-The document describes Release 1.3, a change in metal alone on the base layers of Release 1.2.
-Release 1.3 adds THRESHOLDS_CHANGED to the status word (section 3.1) and reads REVISION 0x02
-(section 4.5). Release 1.2 differs from it in these two fields only.
+The document describes the base of Release 2.0. Its status word carries THRESHOLDS_CHANGED
+(section 3.1), and it reads REVISION 0x10 (section 4.5). The integration notes, section 10, tell
+it apart from the earlier releases.
 
 
 ===========
@@ -151,7 +151,7 @@ Bits     Field               Meaning
 16       FRAMING_ERROR       the frame broke (section 2.3)
 17       NO_REFERENCE        no reference frame, so losses were not checked
 18       THRESHOLDS_CHANGED  the threshold table was written after the previous status word was
-                             taken, up to the take of this one. Reads 0 in Release 1.2.
+                             taken, up to the take of this one
 42:32    UNFILLED            holes left unfilled in the frame's completed rows, 0 to 1,024
 58:48    LOSSES              losses found in the frame's completed rows, 0 to 1,024
 63       TYPE                1 in a status word
@@ -173,8 +173,8 @@ transfer and before PREADY rises, so a status word taken while the transfer runs
 the next status word reports it otherwise. A write that meets a reset (section 6.2) may store or
 not, and a store that it makes is reported like any other. A refit's last store takes place no later
 than the first core cycle in which STATUS.REFIT_BUSY is 0, whether the refit ends or is aborted, so
-a STATUS read that shows REFIT_BUSY low completes after every store of the refit. In move words bit
-18 is ROW[2], as before.
+a STATUS read that shows REFIT_BUSY low completes after every store of the refit. In a move word
+bit 18 is ROW[2].
 
 The cases below follow from this definition.
 
@@ -237,9 +237,9 @@ through the queue behind the status word of the frame before it, so that word ha
 before the first row of any later frame begins, which gives rule 2.
 
 The two facts behind rule 1, at most 13 status words of earlier frames open at every threshold read
-and every read of a round made before its status word is taken, are proved on the RTL of the top
-(specification, section 11.1). Rule 2 and rule 3 are derived from them as given here and are not
-proved.
+and every read of a round made before its status word is taken, are proved on the RTL of the top of
+Release 1.3 (specification, section 11.1). Rule 2 and rule 3 are derived from them as given here
+and are not proved.
 
 3.2 Rounds
 ----------
@@ -301,7 +301,7 @@ are not listed are unmapped.
 ======  ==============  ======  ============  =====================================================
 Offset  Name            Access  Reset         Contents
 ======  ==============  ======  ============  =====================================================
-0x0000  ID              RO      0x4F524302    block identifier and revision
+0x0000  ID              RO      0x4F524310    block identifier and revision
 0x0004  CAPABILITY      RO      FIT_LANES     build parameters
 0x0010  CONTROL         RW      0x00000020    target, reservoirs, sampling, power request
 0x0014  COUNT_SHIFT     RW      0x00000008    count scale
@@ -332,8 +332,8 @@ The fields of each register are given below.
 Field           Register        Bits   Access  Reset       Meaning
 ==============  ==============  =====  ======  ==========  ===============================================
 BLOCK_ID        ID              31:8   RO      0x4F5243    identifier of Millinery-ORC
-REVISION        ID              7:0    RO      0x02        revision of the block's metal, set by tie
-                                                           cells (section 4.5). 0x01 in Release 1.2.
+REVISION        ID              7:0    RO      0x10        all-layer base in bits 7:4 and metal revision
+                                                           in bits 3:0, set by tie cells (section 4.5)
 FIT_LANES       CAPABILITY      2:0    RO                  number of fit lanes (1 to 4)
 TARGET_SEL      CONTROL         3:0    RW      0           target mask of the frames that start next
 RES_COLS        CONTROL         6:4    RW      2           reservoir columns of the frames that start
@@ -396,10 +396,13 @@ STATS_CLEAR clears FRAMING_ERRORS, LOSS_COUNT, LOSS_POINTER and WRAPPED.
 4.5 Revision
 ------------
 
-REVISION tells apart blocks that share their base layers and differ in metal. It reads 0x02 in
-Release 1.3, so ID reads 0x4F524302. Release 1.2, on the same base layers, reads 0x01 and ID
-0x4F524301, as in the earlier releases. The integration notes, section 10, give the revision of each
-release. REVISION does not depend on any reset or clock.
+REVISION tells apart the layouts of the block. Its high nibble, REVISION[7:4], counts the
+all-layer bases, and its low nibble, REVISION[3:0], the metal revisions on a base. This base is
+base 1 as drawn, so REVISION reads 0x10 and ID 0x4F524310. A metal-only change on it steps the low
+nibble by one, and the next all-layer base reads 0x20. The releases before this base count as base
+0, so Releases 1.2 and 1.3 read as base 0 with metal revisions 1 and 2 (0x01 and 0x02). The
+integration notes, section 10, give the revision of each release. REVISION does not depend on any
+reset or clock.
 
 Each bit of REVISION has a pair of tie cells of its own, one high and one low, which are placed
 side by side next to the APB read logic in the pclk domain. The bit's net is drawn to exactly one
@@ -414,8 +417,8 @@ High        u_apb.u_bridge.u_revision.u_bit0_high to u_bit7_high    sg13g2_tiehi
 Low         u_apb.u_bridge.u_revision.u_bit0_low to u_bit7_low      sg13g2_tielo
 ==========  ======================================================  ============
 
-At REVISION 0x02 the net of bit 1 is on its high cell and those of bits 0 and 2 to 7 on their low
-cells. Release 1.2 has bit 0 on its high cell and bit 1 on its low cell.
+At REVISION 0x10 the net of bit 4 is on its high cell and those of bits 0 to 3 and 5 to 7 on their
+low cells.
 
 
 =======================
