@@ -350,10 +350,14 @@ blocks. The chip must also keep its TopMetal2 straps over the block to the PDK's
 10 Revisions
 =============================
 
-ID[7:0] is the field REVISION, which identifies the metal of the block (interface specification,
-section 4.5). From Release 1.2 on, each bit of it is drawn to one tie cell of a pair in the base
-layers, so a metal-only change can step it. In the earlier releases the whole ID was a constant of
-the read logic, and no revision could be set in metal. The revision of each release is given below.
+ID[7:0] is the field REVISION, which identifies the layout of the block (interface
+specification, section 4.5). Its high nibble counts the all-layer bases and its low nibble the
+metal revisions on a base. The releases up to 1.3 count as base 0, and the base of Release 2.0 is
+base 1. A metal-only change on a base steps the low nibble by one, and a new base steps the high
+nibble and starts again at metal revision 0. From Release 1.2 on, each bit of REVISION is drawn to
+one tie cell of a pair in the base layers, so a metal-only change can step it. In the earlier
+releases the whole ID was a constant of the read logic, and no revision could be set in metal. The
+revision of each release is given below.
 
 =======  ==========================  ========  ==========  =========================================
 Release  Commit                      REVISION  ID          Revision set by
@@ -366,13 +370,20 @@ Release  Commit                      REVISION  ID          Revision set by
 1.3      4de6f56                     0x02      0x4F524302  bits 0 and 1 moved to the other cell of
                                                            their tie pairs, in metal on the base
                                                            layers of Release 1.2
+2.0      none yet                    0x10      0x4F524310  Release 2.0 base, in work; not released.
+                                                           Bit 4 on its tie-high and the other bits
+                                                           on their tie-lows, in new base layers
 =======  ==========================  ========  ==========  =========================================
 
-Release 1.3 is a change of metal alone on the base layers of Release 1.2, and it differs from
-Release 1.2 at the ports in two fields only: THRESHOLDS_CHANGED in bit 18 of the status word
-(section 6) and REVISION. Software tells the two apart by reading REVISION in ID. REVISION 0x01
-marks Release 1.2 and the earlier releases, whose status words read 0 in bit 18, and 0x02 marks
-Release 1.3. BLOCK_ID is the same in every release.
+BLOCK_ID is the same in every release, and software tells the releases apart by REVISION:
+
+* 0x01 marks Release 1.2 or an earlier release. Their status words read 0 in bit 18, and Releases
+  1.0 to 1.2 cannot be told apart by ID.
+* 0x02 marks Release 1.3, a change of metal alone on the base layers of Release 1.2. It differs
+  from Release 1.2 at the ports in two fields only: THRESHOLDS_CHANGED in bit 18 of the status word
+  (section 6) and REVISION.
+* 0x10 marks the base of Release 2.0, which carries the function of Release 1.3 on base layers of
+  its own. It differs from Release 1.3 at the ports in REVISION alone.
 
 A die of Release 1.3 needs new masks only for the layers in which its layout differs from Release
 1.2. The mask list compares the top's merged GDS of both releases, the partition included, layer
@@ -397,4 +408,5 @@ Metal5         67/0         9               189.764
 The masks of Metal1, TopMetal1, TopVia1, TopMetal2, TopVia2 and every base layer are those of
 Release 1.2.
 
-Every later metal-only change on a base gets its own row here, with the revision that it reads.
+Every later base and every metal-only change on a base gets its own row here, with the revision
+that it reads.
