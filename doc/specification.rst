@@ -16,9 +16,9 @@ The block is built in IHP SG13G2 and closes timing at 115 MHz at the slow corner
 Ports, registers, stream formats and the outcome of requests that meet on one resource are given
 in the interface specification. The chip-level view is given in the integration notes.
 
-This specification describes Release 1.3, which adds THRESHOLDS_CHANGED to the status word and
-steps REVISION to 0x02 by a change in metal alone on the Release 1.2 top (section 12). The
-repository's sources build Release 1.2, and the change's edits stand in a patch applied to a copy.
+This specification describes the base of Release 2.0. Its sources carry the function of Release
+1.3, with THRESHOLDS_CHANGED in the status word, and read REVISION 0x10 (interface specification,
+section 4.5). Release 1.3 made that change in metal alone on the Release 1.2 top (section 12).
 
 
 ==========
@@ -1299,16 +1299,15 @@ counters        65,537 frames that break at their first beat, one a cycle, and a
                 and STATS_CLEAR.
 ==============  ====================================================================================
 
-In Release 1.3 the bench of the change's source copy (section 12.5) keeps these ten runs and every
-comparison, adds no run, and expects ID 0x4F524302. The reference model predicts THRESHOLDS_CHANGED
-where the bench's script orders a store between two status words, as with thresholds loaded or
-written over APB between frames, or a refit polled to REFIT_DONE before the next frame. It leaves
-the bit unpredicted in the status words before, of and after a frame during which a store is made,
-in those of the workload run's refit up to the word after REFIT_DONE is read, and in the first
-status word after a refit cut by isolation or a partition reset. There the stream comparison masks
-the bit, as the bench masks other untimed status bits. A monitor judges every status word from the
-ports alone, with a word taken at the edge before it is first seen with m_move_tvalid high and an
-APB write to THRESHOLDS stored between its setup phase and the edge at which PREADY is seen.
+The bench expects ID 0x4F524310. The reference model predicts THRESHOLDS_CHANGED where the bench's
+script orders a store between two status words, as with thresholds loaded or written over APB
+between frames, or a refit polled to REFIT_DONE before the next frame. It leaves the bit unpredicted
+in the status words before, of and after a frame during which a store is made, in those of the
+workload run's refit up to the word after REFIT_DONE is read, and in the first status word after a
+refit cut by isolation or a partition reset. There the stream comparison masks the bit, as the bench
+masks other untimed status bits. A monitor judges every status word from the ports alone, with a
+word taken at the edge before it is first seen with m_move_tvalid high and an APB write to
+THRESHOLDS stored between its setup phase and the edge at which PREADY is seen.
 
 * A word must read 1 when a write that completed without PSLVERR lies wholly after the previous
   take.
@@ -1330,8 +1329,9 @@ specification, section 3.1, must find a round received after the end whose statu
 count as settled. The first status word after a core reset must read 0 when no write follows. The
 time of each run is given below.
 
-The times below are Verilator's wall times in the sign-off bench check of run change-1, on a
-shared machine. The ten runs took 25.4 s together, within the 40 s that sign-off allows for twelve.
+The times below are Verilator's wall times in the sign-off bench check of run change-1, which ran
+the bench of the Release 1.3 copy on a shared machine. The ten runs took 25.4 s together, within the
+40 s that sign-off allows for twelve.
 
 ==============  ==========
 Run             Time (s)
@@ -1370,9 +1370,13 @@ model self-test                           The reference model's planner, fit, hi
 isolation simulation (``tests/iso``)      A four-state run of a netlist that powers the partition
                                           down and up with its outputs forced unknown while it is
                                           down, checks every clamp and port in each cycle, then
-                                          shifts the always-on chains with the rail down.
+                                          shifts the always-on chains with the rail down. Its ID
+                                          reads must return 0x4F524310.
 reset simulation (``tests/reset4``)       A four-state run in which no control output is unknown
-                                          after reset, on the RTL and on the netlists.
+                                          after reset, on the RTL and on the netlists. Its ID read
+                                          must return 0x4F524310. It also sends a frame broken at
+                                          its first beat, whose status word must be known with
+                                          THRESHOLDS_CHANGED 0.
 ``scripts/check_floorplan.py``            Utilization, keep-outs, pin sides, macro orientations,
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
@@ -1384,12 +1388,6 @@ power-up proof (``tests/powerup``)        That orc_top without the write-back ga
                                           register, SRAM input or output port other than those
                                           that section 7.2 names takes a value from a clamped
                                           output while cal_rst_n has been low for two cycles.
-the change's bench (``make r13-bench``)   Release 1.3. The lock, design and bench checks of the
-                                          change's sign-off configuration on the source copy of
-                                          section 12.5, whose bench keeps the runs above and checks
-                                          THRESHOLDS_CHANGED as given above. The change's sign-off
-                                          repeats the runs on its synthesized and final netlists
-                                          from random start states.
 ``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's orc_movelog with every input
                                           free, that bit 18 of every status word equals a store
                                           since the previous take, the take's own cycle included,
@@ -1432,10 +1430,9 @@ layout comparison (``make r13-change``)   Release 1.3. The change's final DEF ag
                                           and spares, clamps, revision (0x02), isolation, scan
                                           shift, reset, IDDQ states, flat timing, IR with the
                                           partition on and off, correlation, power breakdown,
-                                          hand-off and read-back. The reset simulation also sends a
-                                          frame broken at its first beat, whose status word must be
-                                          known with THRESHOLDS_CHANGED 0. ``make signoff-r13`` runs
-                                          it after the base check, the mask list, the proofs and the
+                                          hand-off and read-back, with the ID reads of the
+                                          simulations at 0x4F524302. ``make signoff-r13`` runs it
+                                          after the base check, the mask list, the proofs and the
                                           sign-off of both levels.
 ``make r13-checks-cases``                 Release 1.3. The reset simulation must fail on the changed
                                           netlist with the flag's reset held off, and the floorplan
