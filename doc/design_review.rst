@@ -401,3 +401,113 @@ E10   Hold on the new scan    medium    The predecessor's Q now reaches the     
                                                                                 (specification, section 9.8).
 ====  ======================  ========  ======================================  ====================================  ============================
 
+
+
+=====================================
+6 Release 2.0 first-step hazards
+=====================================
+
+Release 2.0 is the next all-layer base of the block. Its first step folds the change of Release 1.3
+into the sources with REVISION 0x10 (interface specification, section 4.5), proves the fold equal to
+Release 1.3 outside REVISION, signs the fold off at 115 MHz and runs a trial at 125 MHz through the
+clock trees and global route, which lists the failing path classes with their causes. The plan of
+Release 2.0 and of this step was reviewed once before the work began, in one pass that had the
+requirements, the plan, the locked limits, the released design and the sign-off command's notes. F1
+to F5 are the findings of that review, and F6 to F10 the other hazards of the step. All are listed
+below with the check or run that covers each.
+
+====  ======================  ========  ======================================  ====================================  ============================
+No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
+====  ======================  ========  ======================================  ====================================  ============================
+F1    The fold's comparison   high      The cases carry the expected ID word,   The folded bench is compared with     the fold comparison,
+      with Release 1.3                  six times in the apb script, twice in   the bench of Release 1.3 except       ``make fold-compare`` (run
+      cannot pass as written            the resets script and once in the       ID_VALUE, the cases with the output   fold-1)
+                                        workload script. Cases regenerated      of Release 1.3's own generator
+                                        with ID 0x4F524310 differ from those    except the nine ID words, and the
+                                        of Release 1.3 in these nine words,     model except its ID and the
+                                        and cases forced equal to them fail     self-test's checks of it. Release
+                                        three runs. A bench that read its       1.3 is taken from its commit's
+                                        cases from a copy's folder would also   sources with its patch applied
+                                        differ from the folded bench in three   (``make r13-copy``), so no path line
+                                        path lines.                             differs.
+F2    The 512-word SRAM read  high      The plan took the Liberty's smallest    The budget is -0.30 ns. A macro       run trial-125-1, and
+      budget is about 1.3 ns            access, 6.42 ns, and proposed DOUT      clock leads its capture flops by at   sign-off slack of the
+      too generous                      straight into a flop, which the loss    least 0.4 ns where the enables'       release at 125 MHz
+                                        log already has. That path reads        setup at slow (A_MEN and A_WEN 0.32
+                                        +0.398 ns at 8.695 ns (run route-5),    to 0.85 ns, A_REN up to 0.46 ns) and
+                                        so about -0.30 ns at 8.000 ns. At the   the inputs' hold allow it, and the
+                                        clock tree's slew and load the access   trial tries this lead. An RTL
+                                        is 6.50 ns, 6.82 ns derated.            register stage is added where the
+                                                                                lead cannot be had.
+F3    The move output budget  medium    Port budgets count from the mean clock  Clock-to-output, wire and port        the port class of run
+      counted clock                     arrival at the port registers, so       buffer get 3.84 ns from the mean      trial-125-1, and sign-off
+      insertion that                    insertion cancels. The plan's 1.5 ns    clock arrival, the 8.000 ns period    clocks and slack of the
+      sign-off already                  after 2.3 ns of insertion invited       less the 3.9 ns budget and 0.26 ns    release at both grades
+      credits                           clocking the output registers about 1   of uncertainty. Each output register
+                                        ns early, which breaks the clocks       stays within 0.5 ns of the mean.
+                                        check's bound of 0.5 ns on port         Insertion figures are those of run
+                                        registers, as run route-17 did at       route-20.
+                                        0.600 ns. The insertion was also run
+                                        route-7's and not route-20's (2.00 to
+                                        2.59 ns).
+F4    The power bar at 125    medium    One layout draws about 0.92 times its   Both power bars come from one energy  sign-off power and goals of
+      MHz breaks the                    125 MHz power at 115 MHz, so 37.0 mW    a frame, at most 33.0 mW at 115 MHz   the release at both grades
+      standard grade's                  at 125 MHz would allow 34.0 mW at 115   and 35.9 mW at 125 MHz. The top
+                                        MHz, over the 33.0 mW of the            holds at most 37,000 function cells,
+                                        specification, section 10.5. The cell   its Release 1.3 count of 35,948 (run
+                                        bar of 37,600 was the synthesized       change-1) with room for pipeline
+                                        total of both levels, not the top's     registers and repair.
+                                        function cells.
+F5    The lock cannot stand   high      The sign-off command refuses a pending  The bench and its cases leave the     sign-off lock at every
+      open, so a folded                 row on its lock check, and CI checks    lock for the first step, whose lock   landing, and the relock
+      bench under the old               the lock at every landing, so a bench   holds the limits alone. They are      before the second step
+      lock stops every                  that differs from the locked one fails  locked again from the folded files
+      landing                           CI until it is locked again. A clean    after the fold comparison (F1) and
+                                        clone outside the working folder reads  before the speed work. The first
+                                        the lock as not applicable, so the      step's sign-off expects SIGNOFF
+                                        SIGNOFF OPEN that the plan expected     PASS.
+                                        could never be seen either.
+F6    The fold changes the    high      An edit made while folding the patch    The folded RTL is proved equal to     the fold's equivalence proof
+      function beyond                   into the sources, such as a store       the Release 1.3 copy, made from the   against the Release 1.3
+      REVISION                          source left out of bit 18 or a second   release commit's own sources and      copy, ``make fold-proofs``
+                                        bit of the status word changed, alters  patch, on every output in every
+                                        the function where no bench run looks.  cycle except the REVISION field of
+                                        The netlist proofs then compare the     an ID read.
+                                        layout only with the changed RTL.
+F7    REVISION 0x10 on the    medium    Bit 4 left on its tie-low or bit 0      ID_VALUE is 0x4F524310. orc_revision  ``make check-revision`` on
+      wrong ties                        left on its tie-high, or a bit merged   draws bit 4 to its tie-high and bits  the synthesized and final
+                                        into a constant by synthesis, gives an  0 to 3 and 5 to 7 to their tie-lows   netlists, which expects the
+                                        ID other than 0x4F524310, and a die of  (interface specification, section     low byte of ID_VALUE, with
+                                        this base reads as another release or   4.5).                                 its case of a bit merged
+                                        cannot be stepped in metal.                                                   into a constant, and the
+                                                                                                                      reset and isolation
+                                                                                                                      simulations, whose ID reads
+                                                                                                                      must return 0x4F524310
+F8    The bench is weakened   high      While the bench and its cases stand     Before the relock the folded bench,   the fold comparison,
+      in the fold                       outside the lock (F5), a folded bench   cases and model are compared with     ``make fold-compare`` (run
+                                        that drops a check of bit 18, a         those of Release 1.3 as F1 gives,     fold-1)
+                                        comparison or a run, or cases made by   and any difference outside the ID
+                                        an altered model, still passes, and     lines named there fails.
+                                        the relock would then take the weaker
+                                        bench as its reference.
+F9    Off-grid shapes in the  high      Read flat with the top in the merged    The merged GDS of both levels is      the flat DRC of the merged
+      merged layout                     GDS, the partition gave 4,096           checked flat with the kit's deck. An  layout (run drc-flat-1), and
+                                        metal1_pin_Offgrid markers in the       off-grid shape is traced to the step  sign-off DRC of the release
+                                        kit's back-end deck (run change-1),     that drew it and removed there, with
+                                        while its own sign-off DRC on the same  no waiver.
+                                        layout found none (run route-20). Why
+                                        the readings differ was not looked
+                                        into, and the merged GDS is what the
+                                        chip receives.
+F10   Path classes that fail  high      At 8.000 ns every path loses 0.695 ns   The trial runs both levels at 8.000   run trial-125-1 for the
+      at 125 MHz                        against 115 MHz. From the slack at 115  ns through clock trees and global     classes, and sign-off of the
+                                        MHz (runs route-5 and route-20),        route and lists every failing path    release at 125 MHz (limits
+                                        pmu_cal_iso through the clamp band      class with its cause. The second      orc_top_125 and orc_cal_125)
+                                        into the compare unit comes to about    step fixes each class at its cause,   for each fix
+                                        -0.51 ns, the loss-log read to about    with no timing exception without a
+                                        -0.30 ns (F2), the partition's worst    proof, and keeps the bench's
+                                        path to about -0.08 ns and the          figures.
+                                        front-end product to about +0.05 ns.
+                                        These are estimates, and other paths
+                                        can fail as well.
+====  ======================  ========  ======================================  ====================================  ============================
