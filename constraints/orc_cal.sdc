@@ -31,12 +31,35 @@ if {![dict exists $mode_cases $timing_mode]} {
     error "orc_cal.sdc: unknown mode $timing_mode"
 }
 
+# Speed grade -----------------------------------------------------------------
+
+# One layout is signed off at two grades, which differ in the functional core
+# period alone. Sign-off names the grade in its modes' variables and the flow
+# in its environment. Without one the standard grade applies.
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+} else {
+    set speed_grade 115
+}
+
+#   MHz   ns
+set grade_periods {
+    115   8.695
+    125   8.000
+}
+if {![dict exists $grade_periods $speed_grade]} {
+    error "orc_cal.sdc: unknown speed grade $speed_grade"
+}
+set functional_period [dict get $grade_periods $speed_grade]
+
 # Clock -----------------------------------------------------------------------
 
 if {$timing_mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.695
+    set core_period $functional_period
 }
 
 create_clock -name clk -period $core_period [get_ports clk]

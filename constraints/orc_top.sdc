@@ -34,13 +34,36 @@ if {![dict exists $mode_cases $timing_mode]} {
     error "orc_top.sdc: unknown mode $timing_mode"
 }
 
+# Speed grade -----------------------------------------------------------------
+
+# One layout is signed off at two grades, which differ in the functional core
+# period alone. Sign-off names the grade in its modes' variables and the flow
+# in its environment. Without one the standard grade applies.
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+} else {
+    set speed_grade 115
+}
+
+#   MHz   ns
+set grade_periods {
+    115   8.695
+    125   8.000
+}
+if {![dict exists $grade_periods $speed_grade]} {
+    error "orc_top.sdc: unknown speed grade $speed_grade"
+}
+set functional_period [dict get $grade_periods $speed_grade]
+
 # Clocks ----------------------------------------------------------------------
 
 if {$timing_mode eq "shift"} {
     set core_period 40.0
     set apb_period  40.0
 } else {
-    set core_period 8.695
+    set core_period $functional_period
     set apb_period  20.0
 }
 
@@ -52,7 +75,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
 
 # Paths between the two clocks, and from the asynchronous resets, are bounded
 # by the functional core period in every mode.
-set crossing_bound 8.695
+set crossing_bound $functional_period
 
 # On-chip variation -----------------------------------------------------------
 
