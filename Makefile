@@ -18,6 +18,21 @@ export THREADS
 CAL            := $(BUILD)/orc_cal
 TOP            := $(BUILD)/orc_top
 
+# ---- Speed grade ------------------------------------------------------------
+
+# The grade in MHz (115 or 125) picks the core period of the constraints in
+# synthesis and in every layout stage. Sign-off takes the grade from its own
+# configuration, so it is not exported to other commands. The file holds the
+# grade and is written only when it changes, so that stages and synthesis
+# follow a change of grade.
+SPEED_GRADE    ?= 115
+unexport SPEED_GRADE
+GRADE_FILE     := $(BUILD)/speed_grade
+$(shell mkdir -p $(BUILD) && { echo $(SPEED_GRADE) | cmp -s - $(GRADE_FILE) || echo $(SPEED_GRADE) > $(GRADE_FILE); })
+
+build/orc_cal/synth.v build/orc_top/synth.v: $(GRADE_FILE)
+build/orc_cal/synth.v build/orc_top/synth.v: export SPEED_GRADE := $(SPEED_GRADE)
+
 # ---- Stages -----------------------------------------------------------------
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when
@@ -34,7 +49,7 @@ define stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(2) $(3)"
 	@STAGE=flow/$(1)/$(2).tcl BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
-	    CAL_VIEWS=$(CAL)/views $(3) $(PNR) flow/lib/stage.tcl \
+	    CAL_VIEWS=$(CAL)/views SPEED_GRADE=$(SPEED_GRADE) $(3) $(PNR) flow/lib/stage.tcl \
 	    < /dev/null > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }
 endef
@@ -53,7 +68,7 @@ FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl 
 
 # ---- Calibration partition --------------------------------------------------
 
-CAL_SETUP      := flow/orc_cal/setup.tcl $(FLOW_LIB) constraints/orc_cal.sdc
+CAL_SETUP      := flow/orc_cal/setup.tcl $(FLOW_LIB) constraints/orc_cal.sdc $(GRADE_FILE)
 CAL_VIEWS      := $(CAL)/views/orc_cal.lef $(foreach corner,$(CORNERS),$(CAL)/views/orc_cal_$(corner).lib)
 
 $(CAL)/floorplan.stamp: flow/orc_cal/floorplan.tcl $(CAL_SETUP) $(CAL)/synth.v
@@ -87,7 +102,7 @@ place-cal: $(CAL)/3_place.odb $(CAL_VIEWS) $(CAL)/3_place.png
 
 # ---- Top level --------------------------------------------------------------
 
-TOP_SETUP      := flow/orc_top/setup.tcl $(FLOW_LIB) constraints/orc_top.sdc \
+TOP_SETUP      := flow/orc_top/setup.tcl $(FLOW_LIB) constraints/orc_top.sdc $(GRADE_FILE) \
                   $(wildcard constraints/orc_top_*.sdc) $(CAL_VIEWS)
 
 $(TOP)/floorplan.stamp: flow/orc_top/floorplan.tcl $(TOP_SETUP) flow/pins_west.csv $(TOP)/synth.v
@@ -307,7 +322,7 @@ $(CAL)/eco/final.gds: $(CAL)/eco/final.def scripts/merge_gds.py
 eco-cal: $(CAL)/eco/final.gds
 
 # Top level, from the placement onward on the routed partition's views
-TOP_ROUTED     := flow/orc_top/setup.tcl $(FLOW_LIB) constraints/orc_top.sdc \
+TOP_ROUTED     := flow/orc_top/setup.tcl $(FLOW_LIB) constraints/orc_top.sdc $(GRADE_FILE) \
                   $(wildcard constraints/orc_top_*.sdc) $(CAL_ABSTRACT)
 ROUTED_VIEWS   := CAL_VIEWS=$(CAL)/abstract
 
