@@ -66,3 +66,7 @@ release-1.2,f6ff92b,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,clean-clo
 change-1,3015618,orc_top,sign-off of the change,0.189,0.000,0.105,,not finished,654443,36912,Release 1.3 change in the working build; frozen 0 cells added removed resized or moved; 23 nets rerouted; 35948 function cells; 32.91 mW both levels; DRC and LVS stopped
 release-1.3,4de6f56,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make release; SIGNOFF PASS with the release bars; partition unchanged
 release-1.3,4de6f56,orc_top,sign-off of the change,0.189,0.000,0.105,,0,654443,36912,clean-clone make release; SIGNOFF PASS orc_top_r13 with the release bars; frozen 0 cells changed; 23 nets rerouted; 35948 function cells; 32.91 mW; DEF identical to change-1
+trial-125-1,37b6542,orc_cal,eco,0.284,0.000,0.124,0,0,214174,12617,125 MHz grade; synthesized at 8.000 ns; sign-off slack clocks and electrical PASS (+0.285 setup +0.124 hold); worst a histogram read
+trial-125-1,37b6542,orc_top,global route,-0.427,-1.364,0.101,0,not routed,659438,36553,125 MHz grade; stops at the setup gate; every miss starts at pmu_cal_iso or pmu_cal_rst_n
+trial-125-1,37b6542,orc_top,routed trial,-0.428,-1.412,0.099,0,0,660951,36761,layout-only: rest of the route stage past the setup gate; extracted; 35788 function cells by the flow's count
+trial-125-1,37b6542,orc_top,global route with SRAM clock lead,-0.350,-1.405,0.062,,not routed,659627,36561,layout-only: SRAM clocks 0.48 to 0.57 ns earlier at slow; reads +0.703 worst; enables +0.668 worst; no repair
