@@ -1860,3 +1860,189 @@ TopMetal1 and Via1 to TopVia1 may differ. A difference on any other layer, TopMe
 included, fails it. Its cases must list no layer for the base against itself, pass a copy rewired
 in metal, and fail a copy with one cell moved and one with a TopMetal2 strap. The list goes into
 the hand-off as the masks that the change needs, and the integration notes, section 10, give it.
+
+
+==========================
+13 Fast grade, 125 MHz
+==========================
+
+Release 2.0 signs off one layout at two speed grades. The standard grade is the 115 MHz of the
+earlier sections. The fast grade runs the core clock at 125 MHz (8.000 ns) and differs from it in
+the core period alone. The modes, the uncertainty of 0.26 ns for setup and 0.05 ns for hold, the 5%
+on-chip variation, the port budgets in ns from the mean clock arrival at the port registers, the
+APB clock of 50 MHz, scan shift at 25 MHz, the outline, the supply taps, the layers and the IR
+shares are those of sections 3, 9 and 10. Each grade has its own locked limits and sign-off
+configuration, and only its own limits are included there.
+
+13.1 Period and budgets
+-----------------------
+
+The constraints of both levels hold each grade's core period once, in a table chosen by the
+variable SPEED_GRADE (115 or 125). Sign-off's configuration of the fast grade sets it in every
+mode, and make passes it to synthesis and to every layout stage as ``make SPEED_GRADE=125``.
+Without it the standard grade applies, and the constraints as read are then identical to those of
+Release 1.3 in every mode of both levels. The figures that follow from the period are listed below.
+
+===================================================  ==========  ==========
+Figure                                               115 MHz     125 MHz
+===================================================  ==========  ==========
+Core period (ns)                                     8.695       8.000
+Register to register after setup uncertainty (ns)    8.435       7.740
+Bound on the clk and pclk crossing and the resets    8.695       8.000
+(ns, without clock latency)
+Partition inputs arrive after the edge, 30% (ns)     2.609       2.400
+Partition outputs stable before the edge, 35% (ns)   3.043       2.800
+Frame of 2,048 cycles (us)                           17.81       16.38
+===================================================  ==========  ==========
+
+The port budgets stay 3.5 ns for the pixel stream, 3.9 ns for the move stream, 4.4 ns for the power
+controls and 10 ns for APB and, in shift, the test ports. The bench's figures are counted in cycles
+and are the same at both grades: at most 12 cycles of move latency, 2,048 cycles a frame and at
+most 44 fit cycles a site a lane. The fast grade's design description runs the bench with
++period_ns=8.0.
+
+13.2 SRAM read budget
+---------------------
+
+Read data is registered at the macro's DOUT pins (section 6). The access time below is read from
+the kit's Liberty at the slow corner by bilinear interpolation of cell_rise and cell_fall, at a
+clock slew of 0.10 ns and a DOUT load of 0.005 pF (one scan flop's D pin and a short wire), and
+taken with the 5% late derate. The SRAM clock pins see 0.055 to 0.092 ns of slew at the slow corner
+(run trial-125-1), and over 0.055 to 0.10 ns the access moves by less than 0.02 ns. What remains
+after the uncertainty and a register setup of 0.34 ns is the room for the wire from DOUT to the
+register and for any clock difference between macro and register.
+
+=====================  =========  ===========  ================  ================
+Macro                  Access     Derated      Room at 115 MHz   Room at 125 MHz
+                       (ns)       (ns)         (ns)              (ns)
+=====================  =========  ===========  ================  ================
+512x64 (weights,       6.464      6.787        1.308             0.613
+histograms)
+512x32 (loss log)      6.429      6.750        1.345             0.650
+256x64 (thresholds,    5.201      5.461        2.634             1.939
+targets)
+256x32 (occupancy)     5.176      5.435        2.660             1.965
+=====================  =========  ===========  ================  ================
+
+A register 0.5 mm from the pins (0.030 pF on DOUT, as the loss log in run trial-125-1) makes the
+512-word access 6.82 ns derated, and every buffer between DOUT and the register is spent from the
+room above. A 512-word read at 125 MHz therefore has a register at its pins, with one short wire
+and no buffer.
+
+13.3 Enables' setup against a macro clock lead
+----------------------------------------------
+
+A macro clock that leads its read registers by a time L adds L to the read path's slack, takes L
+from the setup of every macro input and relaxes their hold by L. The input constraints below are
+read from the same Liberty at the slow corner, at a clock slew of 0.10 ns and data slews of 0.03
+to 0.20 ns, in ns.
+
+======================  ===============  ===============
+Pins                    Setup            Hold
+======================  ===============  ===============
+A_MEN                   0.26 to 0.54     0.28 to 0.44
+A_WEN                   0.25 to 0.53     0.27 to 0.44
+A_REN                   -0.14 to 0.21    0.32 to 0.47
+A_ADDR                  -0.80 to -0.50   0.61 to 0.91
+A_DIN, A_BM             -0.94 to -0.59   0.70 to 1.06
+======================  ===============  ===============
+
+With a lead of at least 0.4 ns, an enable launched at the mean clock arrival must reach its pin
+within 8.000 - 0.4 - 0.26 - 0.54 = 6.80 ns at 125 MHz, less the clock-to-output of its register.
+The lead falls with the tree's delay at the fast corner, so hold is checked there with the fast
+corner's own lead. In run trial-125-1 a lead of 0.48 to 0.57 ns at the slow corner was 0.18 to
+0.23 ns at the fast one. The worst enable was the loss log's A_WEN, 24 levels from the move queue,
+at +1.307 ns without the lead and +0.668 ns with it. The SRAM inputs' hold rose from +0.213 to
++0.737 ns at the slow corner and from +0.085 to +0.286 ns at the fast corner.
+
+13.4 Synchronizer MTBF
+----------------------
+
+The mean time between failures of a two-flop synchronizer is
+
+    MTBF = exp(t_r / tau) / (T_w * f_c * f_d)
+
+with t_r the resolution time, tau the first stage's resolution time constant, T_w its window,
+f_c the capturing clock and f_d the rate of changes at its input. tau and T_w come from a transient
+simulation of the kit's schematic netlists of sg13g2_dfrbpq_1 and sg13g2_sdfrbpq_1 with the slow
+models at 1.08 V and 125 C, rising and falling data, and a fit of clock-to-output against the
+data's distance from the metastable point over 4.6e-17 to 2.2e-12 s. It gave tau of 104.0 to
+111.4 ps and T_w of 20.1 to 38.7 ps, and the figures below take tau = 111.4 ps and T_w = 40 ps.
+These rest on a schematic netlist without layout parasitics, so they are estimates. t_r is the
+setup slack of the path from the first stage to the second at the slow corner, with derates and
+uncertainty, in run trial-125-1 at 125 MHz, and 0.695 ns more at 115 MHz for the synchronizers in
+clk. The input rates are upper bounds: one change in two pclk periods for the request and the APB
+side's up flag, one in two clk periods for the acknowledge and the core side's up flag, and one in
+80 ns for a reset release.
+
+=============================  =====  ======  ========  ===================  ===================
+Synchronizer                   Clock  f_d     t_r at    MTBF at 115 MHz      MTBF at 125 MHz
+                                      (MHz)   125 (ns)  (years)              (years)
+=============================  =====  ======  ========  ===================  ===================
+u_apb.u_core.u_req_sync        clk    25.0    6.496     3e15                 5e12
+u_apb.u_core.u_apb_up_sync     clk    25.0    6.890     1e17                 2e14
+u_core_rst_sync                clk    12.5    7.020     6e17                 1e15
+u_apb.u_bridge.u_ack_sync      pclk   62.5    19.015    over 1e60            over 1e60
+u_apb.u_bridge.u_core_up_sync  pclk   62.5    19.033    over 1e60            over 1e60
+u_apb_rst_sync                 pclk   12.5    19.014    over 1e60            over 1e60
+=============================  =====  ======  ========  ===================  ===================
+
+u_iso.u_rst_sync takes its input from flops in clk and sees no asynchronous change. The shortest
+MTBF, of the APB request into clk, falls by a factor of about 600 at the fast grade and stays above
+1e12 years.
+
+13.5 Release 2.0 bars
+---------------------
+
+The power over the sustained frames of the bench's workload, at the typical corner and for both
+levels together, is bounded by one energy a frame at both grades. 33.0 mW over a frame of 17.81 us
+at 115 MHz is 587.7 nJ, and the same energy over 16.38 us at 125 MHz is 35.9 mW. The bars are
+listed below. Function cells are counted as in section 10.5.
+
+====================================================  ===========  ===========
+Bar                                                   115 MHz      125 MHz
+====================================================  ===========  ===========
+Power, sustained frames, typical, both levels         33.0 mW      35.9 mW
+Function cells of the top                             37,000       37,000
+Setup and hold, every mode and corner                 as locked    as locked
+====================================================  ===========  ===========
+
+Run trial-125-1 measured no power. The flow counted 35,580 function cells at the top's global
+route and 35,788 after a repair round on the routed trial, before the finish and ECO stages, so
+these are estimates of sign-off's count.
+
+13.6 Timing at 125 MHz
+----------------------
+
+Run trial-125-1 took both levels of the Release 1.3 RTL through clock trees and global routing at
+8.000 ns with the floorplan and settings of the standard grade, and the top on through a routed
+trial. The partition met sign-off's setup at +0.285 ns and hold at +0.124 ns. The top's worst
+paths by class at the slow corner on the routed trial's extracted parasitics, and the fixes planned
+for the second step, are listed below. The top's paths to and from the partition rest on the
+partition's timing view.
+
+==================================  ========  =====================================================
+Class                               Slack     Planned fix
+                                    (ns)
+==================================  ========  =====================================================
+pmu_cal_iso to the partition's      -0.428    pmu_cal_iso and pmu_cal_rst_n each pass one flop by
+clock gate enable                             their pins: one more cycle of isolation response,
+                                              none of the 12-cycle latency, about +3.9 ns
+pmu_cal_iso through the clamps to   -0.166    the same register stage, about +3.5 ns
+the APB response and write-back
+pmu_cal_rst_n to the clock gate     -0.352    the same register stage
+512-word SRAM reads                 +0.089    read registers placed at the DOUT pins, about +0.5
+                                              ns; a macro clock lead of 0.5 ns as the second choice
+256-word SRAM reads                 +0.197    read registers at the pins, about +1.6 ns on the
+                                              occupancy images
+Pixel and move inputs               +0.265    layout of the s_pix_tvalid and m_move_tready fanout
+Planner                             +0.551    under watch; a fourth stage spends one reserve cycle
+Front end, product sums             +1.274    none
+Partition                           +0.285    none
+Crossings                           +4.152    none
+==================================  ========  =====================================================
+
+With the register stage, the clamps close one cycle after pmu_cal_iso rises, and VDD_CAL may be
+switched off five clk cycles after it instead of four (integration notes, section 2). The clock
+tree gave 2.25 to 2.86 ns of insertion at the slow corner, against 2.00 to 2.59 ns in Release 1.2,
+and is to be designed from the floorplan.
