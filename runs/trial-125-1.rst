@@ -108,7 +108,7 @@ SRAM reads
 ----------
 
 The macros' access at the tree's slew is 6.80 ns derated for 512 words and 5.45 ns for 256 words
-(specification, section 13.3), which leaves about 0.6 and 1.9 ns at 125 MHz for a register at the
+(specification, section 13.2), which leaves about 0.6 and 1.9 ns at 125 MHz for a register at the
 pins. The weight banks lose most of theirs on the way: bank 2's DOUT[42] passes two inverters and
 two load buffers (0.59 ns) before its register, whose placement follows the register's loads in the
 front end rather than the macro. The occupancy read loses 1.69 ns in six buffers across the compare
