@@ -65,24 +65,6 @@ synth: synth-orc_cal synth-orc_top
 synth-orc_cal: build/orc_cal/synth.v
 synth-orc_top: build/orc_top/synth.v
 
-# Synthesis of the change ------------------------------------------------------
-
-# The patched RTL of the change's source copy is synthesized as the top's
-# release build is, with the same choices file, from the copy's own folder,
-# so that the units the patch leaves alone keep their cells.
-BUILD          ?= build
-R13_SYNTH      := $(BUILD)/r13/synth
-
-$(BUILD)/r13/synth.v: $(BUILD)/r13/src/designs/orc_top.json $(SYNTH_SCRIPT) $(BASE_SYNTH)/choices.txt
-	rm -rf $(R13_SYNTH) && mkdir -p $(R13_SYNTH)
-	cd $(BUILD)/r13/src && SYNTH_LIKE=$(abspath $(BASE_SYNTH))/choices.txt \
-	    $(SYNTH) $(abspath $(SYNTH_SCRIPT)) orc_top $(abspath $(R13_SYNTH)) $(abspath $@) \
-	    > $(abspath $(R13_SYNTH))/synth.log 2>&1 \
-	    || { tail -20 $(R13_SYNTH)/synth.log; exit 1; }
-
-.PHONY: synth-r13
-synth-r13: $(BUILD)/r13/synth.v
-
 # FIT_LANES trial -------------------------------------------------------------
 
 # The partition is built at each lane count, and the totals with the top and
@@ -133,33 +115,6 @@ equiv-netlist-%: build/%/synth.v
 	    --stages build/$*/synth/stages --liberty $(SLOW_STDCELLS) $(call slow_srams,$*) --clock $(CLOCKS_$*) \
 	    --wall $(EQUIV_WALL) --threads $(TOOL_THREADS) --folder build/$*/equiv_netlist
 	cd "$$(realpath build/$*/equiv_netlist)" && $(EQUIV) --config job.yaml
-
-# The change's netlists against the RTL of its source copy. The synthesized
-# netlist is proved against the reference that its synthesis wrote; a placed
-# or routed one, named with NETLIST, carries scan as in equiv-netlist.
-R13_RTL         = $(addprefix $(BUILD)/r13/src/,$(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(BUILD)/r13/src/rtl/files.f))
-
-.PHONY: equiv-synth-r13 equiv-netlist-r13
-equiv-synth-r13: $(BUILD)/r13/synth.v
-	$(PYTHON) tools/eqcheck_job.py --top orc_top --netlist $< \
-	    --reference $(R13_SYNTH)/reference.v --findings $(R13_SYNTH)/reference.findings \
-	    --stages $(R13_SYNTH)/stages --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --clock $(CLOCKS_orc_top) \
-	    --wall $(EQUIV_WALL) --threads $(TOOL_THREADS) --folder $(BUILD)/r13/equiv_synth
-	cd "$$(realpath $(BUILD)/r13/equiv_synth)" && $(EQUIV) --config job.yaml
-
-equiv-netlist-r13: $(BUILD)/r13/synth.v
-	test -n "$(NETLIST)" || { echo "equiv-netlist-r13: name the netlist with NETLIST=FILE"; exit 1; }
-	mkdir -p $(BUILD)/r13/equiv_netlist_reference
-	$(SYNTH) ref --top orc_top --lib $(SLOW_STDCELLS) $(foreach lib,$(call slow_srams,orc_top),--lib $(lib)) \
-	    --blackbox orc_cal --remove-port scan_out \
-	    --findings $(BUILD)/r13/equiv_netlist_reference/reference.findings \
-	    -o $(BUILD)/r13/equiv_netlist_reference/reference.v $(R13_RTL)
-	$(PYTHON) tools/eqcheck_job.py --top orc_top --netlist $(NETLIST) --scan \
-	    --reference $(BUILD)/r13/equiv_netlist_reference/reference.v \
-	    --findings $(BUILD)/r13/equiv_netlist_reference/reference.findings \
-	    --stages $(R13_SYNTH)/stages --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --clock $(CLOCKS_orc_top) \
-	    --wall $(EQUIV_WALL) --threads $(TOOL_THREADS) --folder $(BUILD)/r13/equiv_netlist
-	cd "$$(realpath $(BUILD)/r13/equiv_netlist)" && $(EQUIV) --config job.yaml
 
 # Equivalence against the release ---------------------------------------------
 
