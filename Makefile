@@ -571,28 +571,40 @@ r13-proofs-cases: r13-copy
 	$(call r13_runs,$(R13_CASE_RUNS),r13-proofs-cases: every bad copy must be refuted where named)
 
 
-# ---- Release 1.3: base check ------------------------------------------------
+# ---- Metal-only change: base check ------------------------------------------
 
-# The rebuilt Release 1.2 layouts of both levels, databases, DEF and GDS,
-# against the digests recorded in eco/. The GDS writer stamps the time of
-# writing, so a GDS is compared with its header dates set to zero. The cases
-# must fail on a cell moved in the top's DEF or GDS and on a missing DEF, and
-# pass a GDS redated.
-R13_BASE       := $(BUILD)/r13/base
+# A metal-only change starts from the released base, so the rebuilt final
+# layouts of both levels, databases, DEF and GDS, are checked against the
+# digests recorded from a clean-clone build of the release (DIGESTS=FILE).
+# The GDS writer stamps the time of writing, so a GDS is compared with its
+# header dates set to zero. metal-base-record writes the table of the current
+# build. The cases record the build's own digests into their folder and must
+# then fail on a cell moved in the top's DEF or GDS, on a missing DEF and on
+# an empty table, and pass a GDS redated.
+METAL          := $(BUILD)/metal
+METAL_BASE     := $(METAL)/base
 BASE_LAYOUTS   := $(TOP)/eco/final.odb $(CAL)/eco/final.odb $(TOP)/eco/final.def $(CAL)/eco/final.def \
                   $(TOP)/eco/final.gds $(CAL)/eco/final.gds
 
-$(R13_BASE)/passed: eco/r13_base.tsv scripts/base_check.py $(BASE_LAYOUTS)
+# The stamp is named after the digests file, so that a check against another
+# table runs again.
+BASE_PASSED    := $(METAL_BASE)/$(basename $(notdir $(DIGESTS))).passed
+
+$(BASE_PASSED): $(DIGESTS) scripts/base_check.py $(BASE_LAYOUTS)
+	@test -n "$(DIGESTS)" || { echo "metal-base-check: name the base's digests with DIGESTS=FILE"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(PYTHON) scripts/base_check.py --digests eco/r13_base.tsv --build $(BUILD) --report $(R13_BASE)/report.txt
+	$(PYTHON) scripts/base_check.py --digests $(DIGESTS) --build $(BUILD) --report $(@:.passed=.rpt)
 	@touch $@
 
-.PHONY: r13-base-check r13-base-check-cases
-r13-base-check: $(R13_BASE)/passed
+.PHONY: metal-base-record metal-base-check metal-base-check-cases
+metal-base-record: $(BASE_LAYOUTS)
+	$(PYTHON) scripts/base_check.py --build $(BUILD) --record $(METAL_BASE)/digests.tsv
 
-r13-base-check-cases: $(BASE_LAYOUTS) tests/cases/r13_base_copies.py
-	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(R13_BASE)/cases
+metal-base-check: $(BASE_PASSED)
+
+metal-base-check-cases: $(BASE_LAYOUTS) scripts/base_check.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(METAL_BASE)/cases
 
 # ---- Release 1.3: metal change ----------------------------------------------
 
@@ -618,7 +630,7 @@ define change_stage
 endef
 
 $(R13_CHANGE)/final.def: $(R13_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
-                         $(TOP)/reports/scan_chains.rpt $(R13_BASE)/passed
+                         $(TOP)/reports/scan_chains.rpt $(BASE_PASSED)
 	@rm -rf $(R13_CHANGE) && mkdir -p $(R13_CHANGE)/logs
 	@date +%s > $(R13_CHANGE)/logs/started
 	$(call change_stage,change_r13)
@@ -675,7 +687,7 @@ R13_MASKS      := $(BUILD)/r13/masks
 R13_CHANGE_GDS := $(BUILD)/r13/change/final.gds
 KIT_LYP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(R13_MASKS)/passed: scripts/mask_list.py $(R13_BASE)/passed $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
+$(R13_MASKS)/passed: scripts/mask_list.py $(BASE_PASSED) $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(R13_CHANGE_GDS) --lyp $(KIT_LYP) \
@@ -685,5 +697,5 @@ $(R13_MASKS)/passed: scripts/mask_list.py $(R13_BASE)/passed $(TOP)/eco/final.gd
 .PHONY: r13-masks r13-masks-cases
 r13-masks: $(R13_MASKS)/passed
 
-r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/r13_base_copies.py
+r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/base_copies.py
 	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(R13_MASKS)/cases

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # base_check.py
-# Rebuilt Release 1.2 layouts against the recorded digests
+# Rebuilt base layouts against recorded digests
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -64,6 +64,14 @@ def gds_digest(path):
 
 METHODS = {"file": file_digest, "gds-undated": gds_digest}
 
+# Final layouts of both levels after their ECO stage, from the build folder
+LAYOUTS = (("orc_top/eco/final.odb", "file"),
+           ("orc_cal/eco/final.odb", "file"),
+           ("orc_top/eco/final.def", "file"),
+           ("orc_cal/eco/final.def", "file"),
+           ("orc_top/eco/final.gds", "gds-undated"),
+           ("orc_cal/eco/final.gds", "gds-undated"))
+
 
 def read_digests(path):
     """Rows of the digest table: (file, method, sha256)."""
@@ -88,20 +96,46 @@ def read_digests(path):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Checks the rebuilt base layouts against their digests.")
-    parser.add_argument("--digests", required=True, help="table of file, method and SHA-256")
     parser.add_argument("--build", required=True, help="build folder that the table's paths start from")
-    parser.add_argument("--report")
-    parser.add_argument("--record", action="store_true",
-                        help="print the table's rows for the build instead of checking")
+    parser.add_argument("--digests", help="table of file, method and SHA-256 to check against")
+    parser.add_argument("--report", help="report of the check")
+    parser.add_argument("--record", help="write the table of the build's final layouts here instead")
     args = parser.parse_args()
-    if not args.record and not args.report:
-        parser.error("--report is needed to check")
+    if args.record and (args.digests or args.report):
+        parser.error("--record takes neither --digests nor --report")
+    if not args.record and not (args.digests and args.report):
+        parser.error("--digests and --report are needed to check")
     return args
+
+
+def record(build, target):
+    """Writes the table of the build's final layouts. A table is written
+    only when every layout could be read."""
+    lines = ["file\tmethod\tsha256"]
+    failures = 0
+    for name, method in LAYOUTS:
+        path = build / name
+        try:
+            if not path.is_file():
+                raise DigestError(f"{path}: missing")
+            lines.append(f"{name}\t{method}\t{METHODS[method](path)}")
+        except (DigestError, OSError) as error:
+            print(f"FAIL {name} {method}: {error}")
+            failures += 1
+    if failures:
+        sys.exit(f"base record: FAIL, {failures} of {len(LAYOUTS)} layouts unreadable, no table written")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[1:]))
+    print(f"base record: {len(LAYOUTS)} digests written to {target}")
 
 
 def main():
     args = parse_arguments()
     build = Path(args.build)
+    if args.record:
+        record(build, args.record)
+        return
     try:
         rows = read_digests(args.digests)
     except (DigestError, OSError) as error:
@@ -120,19 +154,12 @@ def main():
             lines.append(f"FAIL {name} {method}: {error}")
             failures += 1
             continue
-        if args.record:
-            lines.append(f"{name}\t{method}\t{found}")
-        elif found == expected:
+        if found == expected:
             lines.append(f"pass {name} {method} {found}")
         else:
             lines.append(f"FAIL {name} {method} {found}, base {expected}")
             failures += 1
     seconds = time.monotonic() - start
-
-    # Rows for the table, taken from a build that is known to be the base
-    if args.record:
-        print("\n".join(["file\tmethod\tsha256"] + lines))
-        sys.exit(1 if failures else 0)
 
     verdict = "FAIL" if failures else "PASS"
     summary = (f"base check: {verdict}, {len(rows) - failures} of {len(rows)} digests "

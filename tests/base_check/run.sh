@@ -6,10 +6,12 @@
 #
 # Usage: tests/base_check/run.sh BUILD OUT
 #
-# Each case is a build folder under OUT whose layouts link to those of BUILD,
-# with one of them replaced by an altered copy or taken away. The check must
-# fail on a moved cell in the top's DEF or GDS and on a missing DEF, and must
-# pass a GDS whose dates alone differ.
+# The digests of BUILD's own final layouts are recorded in OUT first, and
+# BUILD must pass against them. Each case is then a build folder under OUT
+# whose layouts link to those of BUILD, with one of them replaced by an
+# altered copy or taken away. The check must fail on a moved cell in the
+# top's DEF or GDS, on a missing DEF and on a table without digests, and
+# must pass a GDS whose dates alone differ.
 
 set -uo pipefail
 
@@ -46,7 +48,7 @@ check() {
     local name=$1 expect_status=$2 expect_failed=$3
     local case_dir=$out/$name
     local status=0
-    "$python" "$root/scripts/base_check.py" --digests "$root/eco/r13_base.tsv" --build "$case_dir" \
+    "$python" "$root/scripts/base_check.py" --digests "${4:-$digests}" --build "$case_dir" \
         --report "$case_dir/report.txt" > "$case_dir/check.log" 2>&1 || status=$?
     local failed
     failed=$(grep '^FAIL ' "$case_dir/report.txt" 2>/dev/null | awk '{print $2}' | tr '\n' ' ' | sed 's/ $//')
@@ -58,27 +60,44 @@ check() {
     fi
 }
 
+# Digests of the build itself
+mkdir -p "$out"
+digests=$out/digests.tsv
+rm -f "$digests"
+"$python" "$root/scripts/base_check.py" --build "$build" --record "$digests" > "$out/record.log" 2>&1 \
+    || { cat "$out/record.log"; fail "cannot record the digests of $build"; }
+echo "recorded: $(tail -n +2 "$digests" | wc -l) digests of $build"
+
+prepare base
+check base 0 ""
+
 prepare def_moved
 rm "$out/def_moved/orc_top/eco/final.def"
-"$python" "$root/tests/cases/r13_base_copies.py" def-moved "$build/orc_top/eco/final.def" \
+"$python" "$root/tests/cases/base_copies.py" def-moved "$build/orc_top/eco/final.def" \
     "$out/def_moved/orc_top/eco/final.def" || fail "cannot make def_moved"
 check def_moved 1 "orc_top/eco/final.def"
 
 prepare gds_moved
 rm "$out/gds_moved/orc_top/eco/final.gds"
-"$python" "$root/tests/cases/r13_base_copies.py" gds-moved "$build/orc_top/eco/final.gds" \
+"$python" "$root/tests/cases/base_copies.py" gds-moved "$build/orc_top/eco/final.gds" \
     "$out/gds_moved/orc_top/eco/final.gds" || fail "cannot make gds_moved"
 check gds_moved 1 "orc_top/eco/final.gds"
 
 prepare gds_restamped
 rm "$out/gds_restamped/orc_cal/eco/final.gds"
-"$python" "$root/tests/cases/r13_base_copies.py" gds-restamped "$build/orc_cal/eco/final.gds" \
+"$python" "$root/tests/cases/base_copies.py" gds-restamped "$build/orc_cal/eco/final.gds" \
     "$out/gds_restamped/orc_cal/eco/final.gds" || fail "cannot make gds_restamped"
 check gds_restamped 0 ""
 
 prepare def_missing
 rm "$out/def_missing/orc_cal/eco/final.def"
 check def_missing 1 "orc_cal/eco/final.def"
+
+# A table that holds no digest can't pass
+prepare no_digests
+head -1 "$digests" > "$out/no_digests/digests.tsv"
+check no_digests 1 "" "$out/no_digests/digests.tsv"
+grep -q 'no digests' "$out/no_digests/check.log" || fail "case no_digests: no message on the empty table"
 
 # Copies of the large layouts are not kept
 rm -f "$out"/*/orc_top/eco/final.def "$out"/*/orc_top/eco/final.gds "$out"/*/orc_cal/eco/final.gds

@@ -53,17 +53,17 @@ check() {
 
 check identical "$base" 0 ""
 
-"$python" "$root/tests/cases/r13_base_copies.py" gds-rewired "$base" "$out/rewired.gds" \
+"$python" "$root/tests/cases/base_copies.py" gds-rewired "$base" "$out/rewired.gds" \
     || fail "cannot make rewired.gds"
 check rewired "$out/rewired.gds" 0 "Metal2.drawing Via2.drawing Metal3.drawing"
 
 # Layers marked ! may not differ
-"$python" "$root/tests/cases/r13_base_copies.py" gds-moved "$base" "$out/moved.gds" \
+"$python" "$root/tests/cases/base_copies.py" gds-moved "$base" "$out/moved.gds" \
     || fail "cannot make moved.gds"
 check moved "$out/moved.gds" 1 \
     "Activ.drawing! GatPoly.drawing! Cont.drawing! Metal1.drawing Metal1.pin Metal1.text pSD.drawing! NWell.drawing!"
 
-"$python" "$root/tests/cases/r13_base_copies.py" gds-topmetal2 "$base" "$out/topmetal2.gds" \
+"$python" "$root/tests/cases/base_copies.py" gds-topmetal2 "$base" "$out/topmetal2.gds" \
     || fail "cannot make topmetal2.gds"
 check topmetal2 "$out/topmetal2.gds" 1 "Metal2.drawing Via2.drawing Metal3.drawing TopMetal2.drawing!"
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# r13_base_copies.py
+# base_copies.py
 # Altered copies of a base layout for its checks
 # -----------------------------------------------------------------------------
 
@@ -164,7 +164,7 @@ def main():
         else:
             note = gds_rewired(args.source, args.target, args.top, args.case == "gds-topmetal2")
     except (CaseError, OSError) as error:
-        sys.exit(f"r13_bad_base: {error}")
+        sys.exit(f"base_copies: {error}")
     print(f"{args.case}: {note}")
 
 
