@@ -606,96 +606,122 @@ metal-base-check: $(BASE_PASSED)
 metal-base-check-cases: $(BASE_LAYOUTS) scripts/base_check.py tests/cases/base_copies.py
 	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(METAL_BASE)/cases
 
-# ---- Release 1.3: metal change ----------------------------------------------
+# ---- Metal-only change: stage ----------------------------------------------
 
-# THRESHOLDS_CHANGED and REVISION 0x02 in metal alone on the released top.
-# The first session moves pins on the routed database and writes the patched
-# DEF, and a copy with every other net held as special wiring. A scratch
-# session routes the touched nets on that copy, their wiring is spliced into
-# the patched DEF, and the result is compared with the base net by net before
-# the last session checks it and writes the views.
-R13_CHANGE     := $(BUILD)/r13/change
-R13_SCRIPTS    := flow/orc_top/change_r13.tcl flow/orc_top/change_r13_route.tcl \
-                  flow/orc_top/change_r13_finish.tcl scripts/splice_nets.py scripts/compare_layout.py
-R13_VIEWS      := $(R13_CHANGE)/final.v $(R13_CHANGE)/final.odb $(R13_CHANGE)/spare_map.tsv \
-                  $(R13_CHANGE)/scan_chains.rpt $(R13_CHANGE)/touched_nets.txt \
-                  $(foreach corner,$(CORNERS),$(R13_CHANGE)/final_$(corner).spef)
+# A metal-only change on the current base's routed top. The change's own
+# script (EDIT=FILE) moves pins with metal_move in the first session, which
+# lists the touched nets and writes the patched DEF, and a copy with every
+# other net held as special wiring. A scratch session routes the touched nets
+# on that copy, their wiring is spliced into the patched DEF, and the result
+# is compared with the base net by net before the last session checks it and
+# writes the netlist, database, spare map and parasitics. A change starts
+# only from the released base, so the base check comes first (DIGESTS=FILE).
+METAL_SCRIPTS  := flow/orc_top/metal_change.tcl flow/orc_top/metal_route.tcl flow/orc_top/metal_finish.tcl \
+                  scripts/splice_nets.py scripts/compare_layout.py
 
-define change_stage
-	@echo "layout: r13 $(1) $(2)"
-	@STAGE=flow/orc_top/$(1).tcl BASE_DIR=$(TOP)/eco CHANGE_DIR=$(R13_CHANGE) BUILD_DIR=$(R13_CHANGE) \
-	    CAL_VIEWS=$(CAL)/abstract SCAN_REPORT=$(TOP)/reports/scan_chains.rpt $(2) $(PNR) flow/lib/stage.tcl \
-	    < /dev/null > $(R13_CHANGE)/logs/$(1)$(3).log 2>&1 \
-	    || { tail -30 $(R13_CHANGE)/logs/$(1)$(3).log; exit 1; }
+# One session of the stage: folder, script, settings
+define metal_session
+	@echo "layout: metal $(2), $(1)"
+	@STAGE=flow/orc_top/$(2).tcl BASE_DIR=$(TOP)/eco CHANGE_DIR=$(1) BUILD_DIR=$(1) \
+	    CAL_VIEWS=$(CAL)/abstract $(3) $(PNR) flow/lib/stage.tcl \
+	    < /dev/null > $(1)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-$(R13_CHANGE)/final.def: $(R13_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
-                         $(TOP)/reports/scan_chains.rpt $(BASE_PASSED)
-	@rm -rf $(R13_CHANGE) && mkdir -p $(R13_CHANGE)/logs
-	@date +%s > $(R13_CHANGE)/logs/started
-	$(call change_stage,change_r13)
-	$(call change_stage,change_r13_route)
-	$(PYTHON) scripts/splice_nets.py --patched $(R13_CHANGE)/patched.def --routed $(R13_CHANGE)/routed.def \
-	    --nets $(R13_CHANGE)/touched_nets.txt --out $@
-	$(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $@ \
-	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CHANGE)/reports/compare.rpt
-	$(call change_stage,change_r13_finish)
-	@echo "r13 change: $$(( $$(date +%s) - $$(cat $(R13_CHANGE)/logs/started) )) s"
-$(R13_VIEWS): $(R13_CHANGE)/final.def ;
+# The whole stage: folder, edit script
+define metal_change
+	@rm -rf $(1) && mkdir -p $(1)/logs $(1)/reports
+	@date +%s > $(1)/logs/started
+	$(call metal_session,$(1),metal_change,EDIT=$(2))
+	$(call metal_session,$(1),metal_route)
+	$(PYTHON) scripts/splice_nets.py --patched $(1)/patched.def --routed $(1)/routed.def \
+	    --nets $(1)/touched_nets.txt --out $(1)/final.def
+	$(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $(1)/final.def \
+	    --nets $(1)/touched_nets.txt --report $(1)/reports/compare.rpt
+	$(call metal_session,$(1),metal_finish)
+	@echo "metal change: $$(( $$(date +%s) - $$(cat $(1)/logs/started) )) s"
+endef
 
-$(R13_CHANGE)/final.gds: $(R13_CHANGE)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
+METAL_CHANGE   := $(METAL)/change
+METAL_VIEWS    := $(METAL_CHANGE)/final.v $(METAL_CHANGE)/final.odb $(METAL_CHANGE)/spare_map.tsv \
+                  $(METAL_CHANGE)/touched_nets.txt $(METAL_CHANGE)/spares_used.txt \
+                  $(foreach corner,$(CORNERS),$(METAL_CHANGE)/final_$(corner).spef)
+
+$(METAL_CHANGE)/final.def: $(EDIT) $(METAL_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
+                           $(BASE_PASSED)
+	@test -n "$(EDIT)" || { echo "metal-change: name the change's edit script with EDIT=FILE"; exit 1; }
+	$(call metal_change,$(@D),$(EDIT))
+$(METAL_VIEWS): $(METAL_CHANGE)/final.def ;
+
+$(METAL_CHANGE)/final.gds: $(METAL_CHANGE)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
 	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/eco/final.gds)
 
-# The change's own paths in the flow's timer, one mode and corner a session.
-# The stem is MODE/CORNER.
-R13_TIMING     := $(foreach mode,func_cal shift capture,$(foreach corner,slow fast, \
-                      $(R13_CHANGE)/timing/$(mode)/$(corner)/ends.rpt))
+.PHONY: metal-change
+metal-change: $(METAL_CHANGE)/final.gds $(METAL_VIEWS)
 
-$(R13_CHANGE)/timing/%/ends.rpt: flow/orc_top/change_r13_timing.tcl $(R13_CHANGE)/final.odb \
-                                 $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
-	$(call change_stage,change_r13_timing,SIGNOFF_MODE=$(*D) CORNER=$(*F),_$(*D)_$(*F))
+# ---- Metal-only change: cases of the stage ----------------------------------
 
-# The comparison must fail on the change's DEF with one spare moved and one
-# clock wire shifted.
-R13_CASES      := $(BUILD)/r13/change_cases
+# The stage on the current base with two edits of test cases. In the first a
+# spare inverter drives two other spares of its group, and the stage must
+# pass with exactly the three touched nets changed. The second draws a VSS
+# box over a touched pin as well, and the scratch route must fail on the
+# short. The splice must then refuse a routed DEF whose touched net has
+# another pin, and the comparison of the layout must fail on a base DEF with
+# one spare moved and one clock wire shifted.
+METAL_CASES    := $(METAL)/cases
 
-.PHONY: r13-change r13-change-cases
-r13-change: $(R13_CHANGE)/final.gds $(R13_VIEWS) $(R13_TIMING)
+$(METAL_CASES)/%/final.def: tests/cases/metal_edit_%.tcl $(METAL_SCRIPTS) $(TOP_ROUTED) \
+                            $(TOP)/eco/final.odb $(TOP)/eco/final.def
+	$(call metal_change,$(@D),$<)
 
-r13-change-cases: $(R13_CHANGE)/final.def tests/cases/compare_layout_moved.sed
-	@mkdir -p $(R13_CASES)
-	sed -f tests/cases/compare_layout_moved.sed $< > $(R13_CASES)/moved.def
-	@status=0; $(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $(R13_CASES)/moved.def \
-	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CASES)/moved.rpt > $(R13_CASES)/moved.log 2>&1 \
-	    || status=$$?; \
-	grep FAIL $(R13_CASES)/moved.log; \
-	if [ $$status -eq 1 ] && grep -q 'FAIL line differs before the nets: - spare_g03_nor1 ' $(R13_CASES)/moved.log \
-	    && grep -q 'FAIL clock net clknet_leaf_92_clk differs' $(R13_CASES)/moved.log; then \
-	    echo "r13-change-cases: the moved spare and the shifted clock wire are found, as expected"; \
+.PHONY: metal-route-cases metal-compare-cases
+metal-route-cases: $(METAL_CASES)/spares/final.def
+	@grep -q '^touched   3 listed, 2 changed, 1 added, 0 removed' $(METAL_CASES)/spares/reports/compare.rpt \
+	    || { cat $(METAL_CASES)/spares/reports/compare.rpt; echo "metal-route-cases: expected 3 nets touched"; exit 1; }
+	@echo "metal-route-cases: the spare edit passes the stage, as expected"
+	@status=0; $(MAKE) --no-print-directory $(METAL_CASES)/short/final.def > $(METAL)/short.log 2>&1 || status=$$?; \
+	route_log=$(METAL_CASES)/short/logs/metal_route.log; \
+	grep '^change_route:' $$route_log; \
+	if [ $$status -ne 0 ] && [ ! -f $(METAL_CASES)/short/routed.def ] \
+	    && grep -q '^change_route: marker on metal_case_inverted' $$route_log \
+	    && grep -q 'change_route: the router leaves [0-9]* violations on the touched nets' $$route_log; then \
+	    echo "metal-route-cases: the short on a touched net stops the scratch route, as expected"; \
 	else \
-	    echo "r13-change-cases: expected both faults (exit $$status)"; exit 1; \
+	    echo "metal-route-cases: expected the scratch route to fail on the short (make exit $$status)"; exit 1; \
+	fi
+	@sed 's/( spare_g01_nor0 A )/( spare_g01_nor1 A )/' $(METAL_CASES)/spares/routed.def > $(METAL_CASES)/pins.def
+	@status=0; $(PYTHON) scripts/splice_nets.py --patched $(METAL_CASES)/spares/patched.def \
+	    --routed $(METAL_CASES)/pins.def --nets $(METAL_CASES)/spares/touched_nets.txt \
+	    --out $(METAL_CASES)/pins_spliced.def > $(METAL_CASES)/pins.log 2>&1 || status=$$?; \
+	cat $(METAL_CASES)/pins.log; rm -f $(METAL_CASES)/pins.def $(METAL_CASES)/pins_spliced.def; \
+	if [ $$status -eq 1 ] && grep -q '^splice: net metal_case_inverted has other pins in the routed DEF' $(METAL_CASES)/pins.log; then \
+	    echo "metal-route-cases: the splice refuses a net with another pin, as expected"; \
+	else \
+	    echo "metal-route-cases: expected the splice to refuse metal_case_inverted (exit $$status)"; exit 1; \
 	fi
 
-# ---- Release 1.3: mask list -------------------------------------------------
+metal-compare-cases: $(TOP)/eco/final.def scripts/compare_layout.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) tests/metal_change/compare.sh $(TOP)/eco/final.def $(METAL)/compare_cases
+
+# ---- Metal-only change: mask list -------------------------------------------
 
 # The layers in which the changed top's merged GDS, partition included,
-# differs from the checked base, flattened, with the count of XOR polygons on
-# each. Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ. The cases
-# must list no layer for the base against itself, pass a copy rewired in
-# metal, and fail a copy with one cell moved and one with a TopMetal2 strap.
-R13_MASKS      := $(BUILD)/r13/masks
-R13_CHANGE_GDS := $(BUILD)/r13/change/final.gds
+# differs from the base, flattened, with the count of XOR polygons on each.
+# Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ. The cases must
+# list no layer for the base against itself, pass a copy rewired in metal,
+# and fail a copy with one cell moved and one with a TopMetal2 strap.
+METAL_MASKS    := $(METAL)/masks
 KIT_LYP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(R13_MASKS)/passed: scripts/mask_list.py $(BASE_PASSED) $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
+$(METAL_MASKS)/passed: scripts/mask_list.py $(TOP)/eco/final.gds $(METAL_CHANGE)/final.gds
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(R13_CHANGE_GDS) --lyp $(KIT_LYP) \
-	    --out $(R13_MASKS)
+	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(METAL_CHANGE)/final.gds --lyp $(KIT_LYP) \
+	    --out $(METAL_MASKS)
 	@touch $@
 
-.PHONY: r13-masks r13-masks-cases
-r13-masks: $(R13_MASKS)/passed
+.PHONY: metal-masks metal-masks-cases
+metal-masks: $(METAL_MASKS)/passed
 
-r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/base_copies.py
-	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(R13_MASKS)/cases
+metal-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(METAL_MASKS)/cases

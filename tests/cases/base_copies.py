@@ -15,6 +15,10 @@ import klayout.db as db
 MOVED_MASTER = "sg13g2_nand2_1"
 OFFSET_X = 10000
 
+# A spare moved one site east, and a clock wire one Metal2 track north
+SITE = 480
+TRACK = 420
+
 # Wiring edits: a top-level Metal2 shape taken out, a Metal3 wire and a
 # Via2 added, and a TopMetal2 strap added for the copy that must fail
 METAL2 = (10, 0)
@@ -54,6 +58,41 @@ def def_moved(source, target):
     text = text[:found.start(3)] + str(x + OFFSET_X) + text[found.end(3):]
     Path(target).write_text(text)
     return f"{found.group(2)} ({MOVED_MASTER}) moved from x {x} to {x + OFFSET_X}"
+
+
+def def_spare_clock(source, target):
+    """The DEF with the first spare cell moved one site east and the first
+    point of the first routed clock net one track north."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    spare = clock = None
+    in_nets = False
+    entry = None
+    for index, line in enumerate(lines):
+        if spare is None:
+            found = re.match(r"^\s*-\s+(spare_g\d+_\S+)\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s", line)
+            if found:
+                lines[index] = line[:found.start(2)] + str(int(found.group(2)) + SITE) + line[found.end(2):]
+                spare = f"{found.group(1)} from x {found.group(2)} to {int(found.group(2)) + SITE}"
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        if not in_nets or clock is not None:
+            continue
+        start = re.match(r"^\s*-\s+(\S+)", line)
+        if start:
+            entry = [start.group(1), False]
+        if entry is not None and "USE CLOCK" in line:
+            entry[1] = True
+        found = re.match(r"^(\s*\+\s+ROUTED\s+\S+(?:\s+TAPER)?\s+\(\s*-?\d+\s+)(-?\d+)", line)
+        if entry is not None and entry[1] and found:
+            y = int(found.group(2))
+            lines[index] = line[:found.start(2)] + str(y + TRACK) + line[found.end(2):]
+            clock = f"{entry[0]} wire from y {y} to {y + TRACK}"
+    if spare is None or clock is None:
+        raise CaseError(f"{source}: no {'placed spare' if spare is None else 'routed clock net'}")
+    Path(target).write_text("".join(lines))
+    return f"spare {spare}, clock net {clock}"
 
 
 def records(data):
@@ -148,8 +187,8 @@ def gds_rewired(source, target, top, strap):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes an altered copy of a base layout.")
-    parser.add_argument("case", choices=("def-moved", "gds-moved", "gds-restamped", "gds-rewired",
-                                         "gds-topmetal2"))
+    parser.add_argument("case", choices=("def-moved", "def-spare-clock", "gds-moved", "gds-restamped",
+                                         "gds-rewired", "gds-topmetal2"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", default="orc_top")
@@ -157,6 +196,8 @@ def main():
     try:
         if args.case == "def-moved":
             note = def_moved(args.source, args.target)
+        elif args.case == "def-spare-clock":
+            note = def_spare_clock(args.source, args.target)
         elif args.case == "gds-moved":
             note = gds_moved(args.source, args.target, args.top)
         elif args.case == "gds-restamped":

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
-# change_r13_route.tcl
-# Scratch route of the Release 1.3 change's nets
+# metal_route.tcl
+# Scratch route of a metal change's touched nets
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
