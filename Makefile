@@ -507,13 +507,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	$(MAKE) readback || status=1; \
 	exit $$status
 
-# make release builds the current release, 1.3: the Release 1.2 base, its
-# check against the recorded digests, the metal change and the sign-off of
-# the partition and the changed top. release-1.2 builds and judges the base
-# alone, as Release 1.2 was released.
-.PHONY: release-1.2
-release: signoff-r13-release
-release-1.2:
+release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ---- Release 1.3 copy, from the repository's history ------------------------
@@ -592,255 +586,157 @@ r13-proofs-cases: r13-copy
 	$(call r13_runs,$(R13_CASE_RUNS),r13-proofs-cases: every bad copy must be refuted where named)
 
 
-# ---- Release 1.3: base check ------------------------------------------------
+# ---- Metal-only change: base check ------------------------------------------
 
-# The rebuilt Release 1.2 layouts of both levels, databases, DEF and GDS,
-# against the digests recorded in eco/. The GDS writer stamps the time of
-# writing, so a GDS is compared with its header dates set to zero. The cases
-# must fail on a cell moved in the top's DEF or GDS and on a missing DEF, and
-# pass a GDS redated.
-R13_BASE       := $(BUILD)/r13/base
+# A metal-only change starts from the released base, so the rebuilt final
+# layouts of both levels, databases, DEF and GDS, are checked against the
+# digests recorded from a clean-clone build of the release (DIGESTS=FILE).
+# The GDS writer stamps the time of writing, so a GDS is compared with its
+# header dates set to zero. metal-base-record writes the table of the current
+# build. The cases record the build's own digests into their folder and must
+# then fail on a cell moved in the top's DEF or GDS, on a missing DEF and on
+# an empty table, and pass a GDS redated.
+METAL          := $(BUILD)/metal
+METAL_BASE     := $(METAL)/base
 BASE_LAYOUTS   := $(TOP)/eco/final.odb $(CAL)/eco/final.odb $(TOP)/eco/final.def $(CAL)/eco/final.def \
                   $(TOP)/eco/final.gds $(CAL)/eco/final.gds
 
-$(R13_BASE)/passed: eco/r13_base.tsv scripts/base_check.py $(BASE_LAYOUTS)
+# The stamp is named after the digests file, so that a check against another
+# table runs again.
+BASE_PASSED    := $(METAL_BASE)/$(basename $(notdir $(DIGESTS))).passed
+
+$(BASE_PASSED): $(DIGESTS) scripts/base_check.py $(BASE_LAYOUTS)
+	@test -n "$(DIGESTS)" || { echo "metal-base-check: name the base's digests with DIGESTS=FILE"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(PYTHON) scripts/base_check.py --digests eco/r13_base.tsv --build $(BUILD) --report $(R13_BASE)/report.txt
+	$(PYTHON) scripts/base_check.py --digests $(DIGESTS) --build $(BUILD) --report $(@:.passed=.rpt)
 	@touch $@
 
-.PHONY: r13-base-check r13-base-check-cases
-r13-base-check: $(R13_BASE)/passed
+.PHONY: metal-base-record metal-base-check metal-base-check-cases
+metal-base-record: $(BASE_LAYOUTS)
+	$(PYTHON) scripts/base_check.py --build $(BUILD) --record $(METAL_BASE)/digests.tsv
 
-r13-base-check-cases: $(BASE_LAYOUTS) tests/cases/r13_base_copies.py
-	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(R13_BASE)/cases
+metal-base-check: $(BASE_PASSED)
 
-# ---- Release 1.3: metal change ----------------------------------------------
+metal-base-check-cases: $(BASE_LAYOUTS) scripts/base_check.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) tests/base_check/run.sh $(BUILD) $(METAL_BASE)/cases
 
-# THRESHOLDS_CHANGED and REVISION 0x02 in metal alone on the released top.
-# The first session moves pins on the routed database and writes the patched
-# DEF, and a copy with every other net held as special wiring. A scratch
-# session routes the touched nets on that copy, their wiring is spliced into
-# the patched DEF, and the result is compared with the base net by net before
-# the last session checks it and writes the views.
-R13_CHANGE     := $(BUILD)/r13/change
-R13_SCRIPTS    := flow/orc_top/change_r13.tcl flow/orc_top/change_r13_route.tcl \
-                  flow/orc_top/change_r13_finish.tcl scripts/splice_nets.py scripts/compare_layout.py
-R13_VIEWS      := $(R13_CHANGE)/final.v $(R13_CHANGE)/final.odb $(R13_CHANGE)/spare_map.tsv \
-                  $(R13_CHANGE)/scan_chains.rpt $(R13_CHANGE)/touched_nets.txt \
-                  $(foreach corner,$(CORNERS),$(R13_CHANGE)/final_$(corner).spef)
+# ---- Metal-only change: stage ----------------------------------------------
 
-define change_stage
-	@echo "layout: r13 $(1) $(2)"
-	@STAGE=flow/orc_top/$(1).tcl BASE_DIR=$(TOP)/eco CHANGE_DIR=$(R13_CHANGE) BUILD_DIR=$(R13_CHANGE) \
-	    CAL_VIEWS=$(CAL)/abstract SCAN_REPORT=$(TOP)/reports/scan_chains.rpt $(2) $(PNR) flow/lib/stage.tcl \
-	    < /dev/null > $(R13_CHANGE)/logs/$(1)$(3).log 2>&1 \
-	    || { tail -30 $(R13_CHANGE)/logs/$(1)$(3).log; exit 1; }
+# A metal-only change on the current base's routed top. The change's own
+# script (EDIT=FILE) moves pins with metal_move in the first session, which
+# lists the touched nets and writes the patched DEF, and a copy with every
+# other net held as special wiring. A scratch session routes the touched nets
+# on that copy, their wiring is spliced into the patched DEF, and the result
+# is compared with the base net by net before the last session checks it and
+# writes the netlist, database, spare map and parasitics. A change starts
+# only from the released base, so the base check comes first (DIGESTS=FILE).
+METAL_SCRIPTS  := flow/orc_top/metal_change.tcl flow/orc_top/metal_route.tcl flow/orc_top/metal_finish.tcl \
+                  scripts/splice_nets.py scripts/compare_layout.py
+
+# One session of the stage: folder, script, settings
+define metal_session
+	@echo "layout: metal $(2), $(1)"
+	@STAGE=flow/orc_top/$(2).tcl BASE_DIR=$(TOP)/eco CHANGE_DIR=$(1) BUILD_DIR=$(1) \
+	    CAL_VIEWS=$(CAL)/abstract $(3) $(PNR) flow/lib/stage.tcl \
+	    < /dev/null > $(1)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-$(R13_CHANGE)/final.def: $(R13_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
-                         $(TOP)/reports/scan_chains.rpt $(R13_BASE)/passed
-	@rm -rf $(R13_CHANGE) && mkdir -p $(R13_CHANGE)/logs
-	@date +%s > $(R13_CHANGE)/logs/started
-	$(call change_stage,change_r13)
-	$(call change_stage,change_r13_route)
-	$(PYTHON) scripts/splice_nets.py --patched $(R13_CHANGE)/patched.def --routed $(R13_CHANGE)/routed.def \
-	    --nets $(R13_CHANGE)/touched_nets.txt --out $@
-	$(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $@ \
-	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CHANGE)/reports/compare.rpt
-	$(call change_stage,change_r13_finish)
-	@echo "r13 change: $$(( $$(date +%s) - $$(cat $(R13_CHANGE)/logs/started) )) s"
-$(R13_VIEWS): $(R13_CHANGE)/final.def ;
+# The whole stage: folder, edit script
+define metal_change
+	@rm -rf $(1) && mkdir -p $(1)/logs $(1)/reports
+	@date +%s > $(1)/logs/started
+	$(call metal_session,$(1),metal_change,EDIT=$(2))
+	$(call metal_session,$(1),metal_route)
+	$(PYTHON) scripts/splice_nets.py --patched $(1)/patched.def --routed $(1)/routed.def \
+	    --nets $(1)/touched_nets.txt --out $(1)/final.def
+	$(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $(1)/final.def \
+	    --nets $(1)/touched_nets.txt --report $(1)/reports/compare.rpt
+	$(call metal_session,$(1),metal_finish)
+	@echo "metal change: $$(( $$(date +%s) - $$(cat $(1)/logs/started) )) s"
+endef
 
-$(R13_CHANGE)/final.gds: $(R13_CHANGE)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
+METAL_CHANGE   := $(METAL)/change
+METAL_VIEWS    := $(METAL_CHANGE)/final.v $(METAL_CHANGE)/final.odb $(METAL_CHANGE)/spare_map.tsv \
+                  $(METAL_CHANGE)/touched_nets.txt $(METAL_CHANGE)/spares_used.txt \
+                  $(foreach corner,$(CORNERS),$(METAL_CHANGE)/final_$(corner).spef)
+
+$(METAL_CHANGE)/final.def: $(EDIT) $(METAL_SCRIPTS) $(TOP_ROUTED) $(TOP)/eco/final.odb $(TOP)/eco/final.def \
+                           $(BASE_PASSED)
+	@test -n "$(EDIT)" || { echo "metal-change: name the change's edit script with EDIT=FILE"; exit 1; }
+	$(call metal_change,$(@D),$(EDIT))
+$(METAL_VIEWS): $(METAL_CHANGE)/final.def ;
+
+$(METAL_CHANGE)/final.gds: $(METAL_CHANGE)/final.def scripts/merge_gds.py $(CAL)/abstract/orc_cal.lef $(CAL)/eco/final.gds
 	$(call merge_gds,$(CAL)/abstract/orc_cal.lef,$(CAL)/eco/final.gds)
 
-# The change's own paths in the flow's timer, one mode and corner a session.
-# The stem is MODE/CORNER.
-R13_TIMING     := $(foreach mode,func_cal shift capture,$(foreach corner,slow fast, \
-                      $(R13_CHANGE)/timing/$(mode)/$(corner)/ends.rpt))
+.PHONY: metal-change
+metal-change: $(METAL_CHANGE)/final.gds $(METAL_VIEWS)
 
-$(R13_CHANGE)/timing/%/ends.rpt: flow/orc_top/change_r13_timing.tcl $(R13_CHANGE)/final.odb \
-                                 $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
-	$(call change_stage,change_r13_timing,SIGNOFF_MODE=$(*D) CORNER=$(*F),_$(*D)_$(*F))
+# ---- Metal-only change: cases of the stage ----------------------------------
 
-# The comparison must fail on the change's DEF with one spare moved and one
-# clock wire shifted.
-R13_CASES      := $(BUILD)/r13/change_cases
+# The stage on the current base with two edits of test cases. In the first a
+# spare inverter drives two other spares of its group, and the stage must
+# pass with exactly the three touched nets changed. The second draws a VSS
+# box over a touched pin as well, and the scratch route must fail on the
+# short. The splice must then refuse a routed DEF whose touched net has
+# another pin, and the comparison of the layout must fail on a base DEF with
+# one spare moved and one clock wire shifted.
+METAL_CASES    := $(METAL)/cases
 
-.PHONY: r13-change r13-change-cases
-r13-change: $(R13_CHANGE)/final.gds $(R13_VIEWS) $(R13_TIMING)
+$(METAL_CASES)/%/final.def: tests/cases/metal_edit_%.tcl $(METAL_SCRIPTS) $(TOP_ROUTED) \
+                            $(TOP)/eco/final.odb $(TOP)/eco/final.def
+	$(call metal_change,$(@D),$<)
 
-r13-change-cases: $(R13_CHANGE)/final.def tests/cases/compare_layout_moved.sed
-	@mkdir -p $(R13_CASES)
-	sed -f tests/cases/compare_layout_moved.sed $< > $(R13_CASES)/moved.def
-	@status=0; $(PYTHON) scripts/compare_layout.py --base $(TOP)/eco/final.def --change $(R13_CASES)/moved.def \
-	    --nets $(R13_CHANGE)/touched_nets.txt --report $(R13_CASES)/moved.rpt > $(R13_CASES)/moved.log 2>&1 \
-	    || status=$$?; \
-	grep FAIL $(R13_CASES)/moved.log; \
-	if [ $$status -eq 1 ] && grep -q 'FAIL line differs before the nets: - spare_g03_nor1 ' $(R13_CASES)/moved.log \
-	    && grep -q 'FAIL clock net clknet_leaf_92_clk differs' $(R13_CASES)/moved.log; then \
-	    echo "r13-change-cases: the moved spare and the shifted clock wire are found, as expected"; \
+.PHONY: metal-route-cases metal-compare-cases
+metal-route-cases: $(METAL_CASES)/spares/final.def
+	@grep -q '^touched   3 listed, 2 changed, 1 added, 0 removed' $(METAL_CASES)/spares/reports/compare.rpt \
+	    || { cat $(METAL_CASES)/spares/reports/compare.rpt; echo "metal-route-cases: expected 3 nets touched"; exit 1; }
+	@echo "metal-route-cases: the spare edit passes the stage, as expected"
+	@status=0; $(MAKE) --no-print-directory $(METAL_CASES)/short/final.def > $(METAL)/short.log 2>&1 || status=$$?; \
+	route_log=$(METAL_CASES)/short/logs/metal_route.log; \
+	grep '^change_route:' $$route_log; \
+	if [ $$status -ne 0 ] && [ ! -f $(METAL_CASES)/short/routed.def ] \
+	    && grep -q '^change_route: marker on metal_case_inverted' $$route_log \
+	    && grep -q 'change_route: the router leaves [0-9]* violations on the touched nets' $$route_log; then \
+	    echo "metal-route-cases: the short on a touched net stops the scratch route, as expected"; \
 	else \
-	    echo "r13-change-cases: expected both faults (exit $$status)"; exit 1; \
+	    echo "metal-route-cases: expected the scratch route to fail on the short (make exit $$status)"; exit 1; \
+	fi
+	@sed 's/( spare_g01_nor0 A )/( spare_g01_nor1 A )/' $(METAL_CASES)/spares/routed.def > $(METAL_CASES)/pins.def
+	@status=0; $(PYTHON) scripts/splice_nets.py --patched $(METAL_CASES)/spares/patched.def \
+	    --routed $(METAL_CASES)/pins.def --nets $(METAL_CASES)/spares/touched_nets.txt \
+	    --out $(METAL_CASES)/pins_spliced.def > $(METAL_CASES)/pins.log 2>&1 || status=$$?; \
+	cat $(METAL_CASES)/pins.log; rm -f $(METAL_CASES)/pins.def $(METAL_CASES)/pins_spliced.def; \
+	if [ $$status -eq 1 ] && grep -q '^splice: net metal_case_inverted has other pins in the routed DEF' $(METAL_CASES)/pins.log; then \
+	    echo "metal-route-cases: the splice refuses a net with another pin, as expected"; \
+	else \
+	    echo "metal-route-cases: expected the splice to refuse metal_case_inverted (exit $$status)"; exit 1; \
 	fi
 
-# ---- Release 1.3: mask list -------------------------------------------------
+metal-compare-cases: $(TOP)/eco/final.def scripts/compare_layout.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) tests/metal_change/compare.sh $(TOP)/eco/final.def $(METAL)/compare_cases
+
+# ---- Metal-only change: mask list -------------------------------------------
 
 # The layers in which the changed top's merged GDS, partition included,
-# differs from the checked base, flattened, with the count of XOR polygons on
-# each. Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ. The cases
-# must list no layer for the base against itself, pass a copy rewired in
-# metal, and fail a copy with one cell moved and one with a TopMetal2 strap.
-R13_MASKS      := $(BUILD)/r13/masks
-R13_CHANGE_GDS := $(BUILD)/r13/change/final.gds
+# differs from the base, flattened, with the count of XOR polygons on each.
+# Only Metal1 to TopMetal1 and Via1 to TopVia1 may differ. The cases must
+# list no layer for the base against itself, pass a copy rewired in metal,
+# and fail a copy with one cell moved and one with a TopMetal2 strap.
+METAL_MASKS    := $(METAL)/masks
 KIT_LYP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(R13_MASKS)/passed: scripts/mask_list.py $(R13_BASE)/passed $(TOP)/eco/final.gds $(R13_CHANGE_GDS)
+$(METAL_MASKS)/passed: scripts/mask_list.py $(TOP)/eco/final.gds $(METAL_CHANGE)/final.gds
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(R13_CHANGE_GDS) --lyp $(KIT_LYP) \
-	    --out $(R13_MASKS)
+	$(PYTHON) scripts/mask_list.py --base $(TOP)/eco/final.gds --change $(METAL_CHANGE)/final.gds --lyp $(KIT_LYP) \
+	    --out $(METAL_MASKS)
 	@touch $@
 
-.PHONY: r13-masks r13-masks-cases
-r13-masks: $(R13_MASKS)/passed
+.PHONY: metal-masks metal-masks-cases
+metal-masks: $(METAL_MASKS)/passed
 
-r13-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/r13_base_copies.py
-	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(R13_MASKS)/cases
-
-# ---- Release 1.3: sign-off of the change ------------------------------------
-
-# The changed top is judged by its own sign-off configuration, beside the
-# unchanged partition, and every project check is run on its netlist and
-# layout with its spare map. Release 1.2 alone is still built and judged by
-# make signoff.
-R13_FINAL      := $(R13_CHANGE)/final.v
-R13_SIGNOFF    := $(SIGNOFF_OUT)/orc_top_r13
-
-# Views of the changed top, one corner a session, as for the base
-$(R13_CHANGE)/handoff/orc_top_%.lib: $(TOP)/handoff.stamp $(R13_CHANGE)/final.odb $(R13_CHANGE)/final_%.spef
-	$(call stage,orc_top,handoff,$(ROUTED_VIEWS) FINAL_DIR=$(R13_CHANGE) CORNER=$* VIEWS_DIR=$(R13_CHANGE)/handoff SPEF=$(R13_CHANGE)/final_$*.spef,_r13_$*)
-$(R13_CHANGE)/handoff/orc_top.lef: $(R13_CHANGE)/handoff/orc_top_slow.lib
-R13_HANDOFF    := $(R13_CHANGE)/handoff/orc_top.lef $(foreach corner,$(CORNERS),$(R13_CHANGE)/handoff/orc_top_$(corner).lib)
-
-R13_REPORTS    := $(R13)/handoff_timing
-$(R13_REPORTS)/orc_top/%/summary.rpt: flow/lib/handoff_timing.tcl $(TOP_ROUTED) $(R13_CHANGE)/final.odb \
-                                     $(R13_CHANGE)/final_slow.spef $(R13_CHANGE)/final_fast.spef
-	$(call stage,orc_top,handoff_timing,$(ROUTED_VIEWS) FINAL_DIR=$(R13_CHANGE) STAGE=flow/lib/handoff_timing.tcl LEVEL=orc_top SIGNOFF_MODE=$(*D) CORNER=$(*F) SPEF=$(R13_CHANGE)/final_$(*F).spef REPORT_DIR=$(@D),_r13_$(*D)_$(*F))
-$(R13_REPORTS)/orc_cal/%/summary.rpt: $(TIMING)/orc_cal/%/summary.rpt
-	@mkdir -p $(@D) && cp $(<D)/* $(@D)/
-r13_timing      = $(foreach mode,$(MODES_$(1)),$(foreach corner,$(TIMING_CORNERS),$(R13_REPORTS)/$(1)/$(mode)/$(corner)/summary.rpt))
-
-R13_ISO        := $(R13)/iso_final
-$(R13_ISO)/orc_iso_tb.log: $(R13_CHANGE)/final.odb $(wildcard tests/iso/*)
-	OUT=$(R13_ISO) REVISION=2 tests/iso/run.sh $(R13_FINAL)
-
-.PHONY: r13-checks r13-handoff r13-readback signoff-r13
-r13-handoff: $(R13_HANDOFF) $(call r13_timing,orc_top) $(call r13_timing,orc_cal) $(R13_ISO)/orc_iso_tb.log \
-             $(R13_CHANGE)/scan_chains.rpt $(CAL)/reports/scan_chains.rpt $(R13_CHANGE)/final.gds $(CAL)/eco/final.gds \
-             $(R13)/masks/mask_list.tsv scripts/handoff.py
-	$(PYTHON) scripts/handoff.py --top-eco $(R13_CHANGE) --cal-eco $(CAL)/eco \
-	    --top-spef '$(R13_CHANGE)/final_{corner}.spef' --cal-spef '$(CAL)/eco/final_{corner}.spef' \
-	    --views $(R13_CHANGE)/handoff --timing $(R13_REPORTS) --flat-timing $(R13)/flat_timing \
-	    --ir $(R13)/ir_scaled --ir-off $(R13)/ir_iso --iso $(R13_ISO) \
-	    --top-chains $(R13_CHANGE)/scan_chains.rpt --cal-chains $(CAL)/reports/scan_chains.rpt \
-	    --masks $(R13)/masks --top-target r13-change --out $(R13)/handoff
-
-r13-readback: $(R13_HANDOFF)
-	PNR="$(PNR_RUN)" BLOCK=$(TOP) FINAL_DIR=$(R13_CHANGE) CAL_VIEWS=$(CAL)/abstract \
-	    tests/readback/run.sh $(R13_CHANGE)/handoff/orc_top.lef $(R13_CHANGE)/handoff $(R13)/readback
-
-# Every check of make signoff, on the changed top
-r13-checks:
-	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
-	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
-	    --top-spares $(R13_CHANGE)/spare_map.tsv --cal-spares $(CAL)/eco/spare_map.tsv \
-	    --top-used $(R13_CHANGE)/spares_used.txt --lef $(KIT_LEFS) $(CAL)/abstract/orc_cal.lef || status=1; \
-	$(MAKE) check-clamps NETLIST=$(R13_FINAL) || status=1; \
-	$(PYTHON) scripts/check_revision.py $(R13_FINAL) --revision 0x02 || status=1; \
-	$(MAKE) $(R13_ISO)/orc_iso_tb.log || status=1; \
-	TOP_CHAIN_REPORT=$(R13_CHANGE)/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt OUT=$(R13)/scan \
-	    tests/scan/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
-	OUT=$(R13)/reset4 REVISION=2 tests/reset4/run.sh netlist $(R13_FINAL) $(FINAL_CAL) || status=1; \
-	TOP_CHAIN_REPORT=$(R13_CHANGE)/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt OUT=$(R13)/iddq \
-	    tests/iddq/run.sh $(R13_FINAL) $(FINAL_CAL) || status=1; \
-	$(PYTHON) scripts/flat_timing.py --top-netlist $(R13_FINAL) --cal-netlist $(FINAL_CAL) \
-	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def --cal-lef $(CAL)/abstract/orc_cal.lef \
-	    --cal-views $(CAL)/abstract --out $(R13)/flat_timing --threads $(THREADS) || status=1; \
-	$(PYTHON) scripts/ir_scaled.py --state on --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
-	    $(IR_VIEWS) --top-power $(R13_SIGNOFF)/power/instances.tsv --cal-power $(IR_POWER_CAL) \
-	    --config signoff/orc_top_r13.toml --out $(R13)/ir_scaled --threads $(THREADS) || status=1; \
-	signoff run signoff/orc_top_r13_iso.toml --only power,ir -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
-	    --out $(R13)/ir_iso/signoff || status=1; \
-	$(PYTHON) scripts/ir_scaled.py --state off --top-def $(R13_CHANGE)/final.def $(IR_VIEWS) \
-	    --top-power $(R13)/ir_iso/signoff/power/instances.tsv --config signoff/orc_top_r13_iso.toml \
-	    --out $(R13)/ir_iso --threads $(THREADS) || status=1; \
-	CAL_VIEWS=$(CAL)/abstract FINAL_DIR=$(R13_CHANGE) $(PYTHON) scripts/correlate.py --pnr $(PNR) --level orc_top \
-	    --mode func_cal --build $(TOP) --signoff $(R13_SIGNOFF) --out $(R13)/correlation --stage-view || status=1; \
-	$(PYTHON) scripts/power_report.py --out $(R13)/power --max-total-mw 33.0 \
-	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(TOP)/logs \
-	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs || status=1; \
-	$(MAKE) r13-handoff || status=1; \
-	$(MAKE) r13-readback || status=1; \
-	exit $$status
-
-# The checks' cases on the changed top. The reset simulation must find the
-# status word unknown with the flag register's reset held off, and the
-# floorplan check must refuse a used spare that its list leaves out.
-R13_CASES_OUT  := $(R13)/check_cases
-
-.PHONY: r13-checks-cases
-r13-checks-cases: $(R13_CHANGE)/final.def tests/cases/r13_flag_unreset.sed
-	@mkdir -p $(R13_CASES_OUT)
-	sed -f tests/cases/r13_flag_unreset.sed $(R13_FINAL) > $(R13_CASES_OUT)/unreset.v
-	@OUT=$(R13_CASES_OUT)/reset4 REVISION=2 tests/reset4/run.sh netlist $(R13_CASES_OUT)/unreset.v $(FINAL_CAL) \
-	    > $(R13_CASES_OUT)/reset4.log 2>&1; status=$$?; tail -3 $(R13_CASES_OUT)/reset4.log; \
-	if [ $$status -eq 1 ] && grep -q 'status word .* has unknown bits' $(R13_CASES_OUT)/reset4.log; then \
-	    echo "r13-checks-cases: the unreset flag is found, as expected"; \
-	else \
-	    echo "r13-checks-cases: expected the reset simulation to fail on the status word (exit $$status)"; exit 1; \
-	fi
-	grep -v '^spare_g03_aoi1$$' $(R13_CHANGE)/spares_used.txt > $(R13_CASES_OUT)/used_short.txt
-	@$(PYTHON) scripts/check_floorplan.py --spares-only --clock-tree \
-	    --top-def $(R13_CHANGE)/final.def --cal-def $(CAL)/eco/final.def \
-	    --top-spares $(R13_CHANGE)/spare_map.tsv --cal-spares $(CAL)/eco/spare_map.tsv \
-	    --top-used $(R13_CASES_OUT)/used_short.txt --lef $(KIT_LEFS) $(CAL)/abstract/orc_cal.lef \
-	    > $(R13_CASES_OUT)/floorplan.log 2>&1; status=$$?; grep FAIL $(R13_CASES_OUT)/floorplan.log; \
-	if [ $$status -ne 0 ] && grep -q 'the DEF holds spare_g03_aoi1, which the spare map lacks' $(R13_CASES_OUT)/floorplan.log; then \
-	    echo "r13-checks-cases: the used spare left off the list is found, as expected"; \
-	else \
-	    echo "r13-checks-cases: expected the floorplan check to fail on spare_g03_aoi1 (exit $$status)"; exit 1; \
-	fi
-
-# The power bound of both levels must fail when set below their sum.
-.PHONY: r13-power-case
-r13-power-case:
-	@mkdir -p $(R13_CASES_OUT)
-	@status=0; $(PYTHON) scripts/power_report.py --out $(R13_CASES_OUT)/power --max-total-mw 30.0 \
-	    --level orc_top $(R13_SIGNOFF) $(R13_CHANGE) $(TOP)/logs \
-	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs > $(R13_CASES_OUT)/power.log 2>&1 || status=$$?; \
-	grep 'summed over the levels' $(R13_CASES_OUT)/power.log; \
-	if [ $$status -eq 1 ] && grep -q 'power_report: FAIL .* bound 30.000 mW' $(R13_CASES_OUT)/power.log; then \
-	    echo "r13-power-case: a bound below the sum fails, as expected"; \
-	else \
-	    echo "r13-power-case: expected a failure at the bound of 30 mW (exit $$status)"; exit 1; \
-	fi
-
-# The partition as released, the change on the rebuilt base, and both judged
-.PHONY: signoff-r13-release
-signoff-r13-release:
-	$(MAKE) signoff-r13 SIGNOFF_FLAGS=--release
-
-signoff-r13: eco-cal route-cal eco-top
-	@status=0; \
-	$(MAKE) r13-base-check || status=1; \
-	$(MAKE) r13-src $(R13)/synth.v r13-change || exit 1; \
-	$(MAKE) -k r13-masks r13-proofs || status=1; \
-	$(MAKE) -k r13-base-check-cases r13-change-cases r13-masks-cases r13-checks-cases r13-proofs-cases || status=1; \
-	$(call signoff_run,orc_cal) || status=1; \
-	$(call signoff_run,orc_top_r13) || status=1; \
-	$(MAKE) r13-checks || status=1; \
-	$(MAKE) r13-power-case || status=1; \
-	exit $$status
+metal-masks-cases: $(TOP)/eco/final.gds scripts/mask_list.py tests/cases/base_copies.py
+	PYTHON=$(PYTHON) LYP=$(KIT_LYP) tests/mask_list/run.sh $(TOP)/eco/final.gds $(METAL_MASKS)/cases
