@@ -210,6 +210,37 @@ The flow counts 36,553 cells at the top's global route and 36,761 after the rout
 round. Less the 957 spares and 16 revision ties, that is 35,580 and 35,788 function cells, against
 the bar of 37,000. These are the flow's counts before the finish and ECO stages, not sign-off's.
 
+Bench at 8.000 ns
+=================
+
+``signoff run signoff/orc_top_125.toml -j 2 --only design,bench`` on commit 99f13d4 failed as before:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 14 items passed, 82 s
+           fail run/test=resets: BENCH FAIL at 758578.389 ns: reset sweep on side 2 did not span
+           the transfer (0 normal, 20 refused)
+
+Side 2 is the presetn sweep of the resets run, which reads and writes the threshold word at 0x1134
+and asserts presetn 1 ns after the setup edge and after each of the next nine pclk edges, so its
+last point lies 180 ns into the transfer at any core period. A transfer that follows another waits
+for the previous acknowledge to fall before it crosses the handshake, and it took 8 to 11 pclk edges
+at the core periods tried. At 8.000 ns the clocks keep a ratio of exactly 2.5, so every pclk edge
+falls 2.611 ns before or 1.389 ns after a core edge, and every transfer completes at the tenth edge,
+one edge after the sweep's last point. All 20 points therefore met a transfer in flight, which a
+presetn reset ends without a response (interface specification, section 6.2), and every word and
+neighbour check of the run passed, so the design behaves as specified and the sweep is at fault.
+A copy of the bench with prints, not committed, showed that the sweep passes at 8.695 ns on a
+single point (the write at the last offset, answered at the ninth edge) and fails at 8.8 and 9.0 ns
+as well, and that the core reset sweep (side 1, 24 core edges) stops two core edges before the end
+of the transfer at 8.000 ns. The planned fix for the second step is a bench change in both sweeps:
+the offsets run on until a read and a write at one offset have both completed before the reset
+asserts, at most 48 offsets with a failure past them, and both outcomes stay required, so every
+cycle of the transfer is swept at any core period. With that change the copy passed the resets run
+at core periods of 7.5 to 9.0 ns, ending the presetn sweep after 9 to 11 offsets and the core sweep
+after 23 to 28. The fixed ratio also leaves the crossing only two phases at 8.000 ns, so a step of
+the APB clock's phase between sweep points is planned with it and is not yet tried.
+
 What failed or was not run
 ==========================
 
