@@ -8,10 +8,12 @@ design  = "designs/orc_top_125.json"
 
 # The build folder, and the partition's views; a trial layout may be judged
 # with -D build=FOLDER, and an early run may point the views at a view of
-# its synthesized netlist with -D cal_views=FOLDER.
+# its synthesized netlist with -D cal_views=FOLDER. kept_cells counts the
+# placed cells that are not function cells.
 [vars]
-build     = "build"
-cal_views = "$build/orc_cal/abstract"
+build      = "build"
+cal_views  = "$build/orc_cal/abstract"
+kept_cells = "973"
 
 # Files -----------------------------------------------------------------------
 
@@ -19,6 +21,20 @@ cal_views = "$build/orc_cal/abstract"
 synth = "$build/orc_top/synth.v"
 def   = "$build/orc_top/eco/final.def"
 gds   = "$build/orc_top/eco/final.gds"
+
+# Goals -----------------------------------------------------------------------
+
+# Function cells are the placed cells less the 957 cells of the spare map and
+# the 16 revision ties (specification, section 10.5). power_mw holds both
+# levels, because the partition's own sign-off run of the same GDS is found.
+[[goal]]
+figure = "function_cells"
+value  = "placed_cells - $kept_cells"
+max    = 37000
+
+[[goal]]
+figure = "power_mw"
+max    = 35.9
 
 # Modes -----------------------------------------------------------------------
 
