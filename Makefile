@@ -532,6 +532,35 @@ $(R13_SRC)/done: $(R13)/copy.stamp
 .PHONY: r13-copy
 r13-copy: $(R13_SRC)/done
 
+# ---- Fold comparison --------------------------------------------------------
+
+# The folded bench, model and cases against Release 1.3 as released, taken
+# from its commit and its patch. They may differ in the ID alone: the bench's
+# ID_VALUE line, the model's ID and the self-test's two checks of it, and the
+# nine ID words of the cases. Each bad copy must fail with the lines named.
+FOLD           := $(BUILD)/fold
+FOLD_COMPARE   := $(PYTHON) tests/fold/compare.py --release $(R13_COMMIT) --copy-cases $(R13_SRC)/tests/cases
+
+FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1212:'" \
+                  "tests/cases/fold_compare_bench_id.patch 'FAIL bench: tb/orc_tb.sv line 87:'" \
+                  "tests/cases/fold_compare_case_word.patch 'FAIL cases: power_script.hex line 26:'" \
+                  "tests/cases/fold_compare_id_word.patch 'FAIL cases: apb_script.hex: 5 ID lines differ, 6 expected'" \
+                  "tests/cases/fold_compare_case_renamed.patch 'FAIL cases: counters_stream.hex is missing' \
+                      'FAIL cases: counters_streams.hex is extra'" \
+                  "tests/cases/fold_compare_model_flag.patch 'FAIL model: model/orc_model.py line 78:'"
+
+.PHONY: fold-compare fold-compare-cases
+fold-compare: r13-copy
+	$(FOLD_COMPARE)
+
+fold-compare-cases: r13-copy
+	@status=0; \
+	for run in $(FOLD_CASES); do \
+	    eval PYTHON=$(PYTHON) tests/fold/cases.sh $(FOLD)/cases $(R13_COMMIT) $(R13_SRC)/tests/cases $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "fold-compare-cases: every bad copy fails as expected"; fi; \
+	exit $$status
+
 # ---- Release 1.3: proofs of the change of function --------------------------
 
 # Formal runs on the change's copy of the RTL. The flag is proved on the
