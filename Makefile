@@ -537,12 +537,17 @@ r13-copy: $(R13_SRC)/done
 # The folded bench, model and cases against Release 1.3 as released, taken
 # from its commit and its patch. They may differ in the ID alone: the bench's
 # ID_VALUE line, the model's ID and the self-test's two checks of it, and the
-# nine ID words of the cases. Each bad copy must fail with the lines named.
+# nine ID words of the cases. The bench's own later changes are listed as a
+# patch, which must account for every other line. Each bad copy must fail
+# with the lines named.
 FOLD           := $(BUILD)/fold
-FOLD_COMPARE   := $(PYTHON) tests/fold/compare.py --release $(R13_COMMIT) --copy-cases $(R13_SRC)/tests/cases
+FOLD_BENCH     := tests/cases/fold_compare_expected_bench.patch
+FOLD_COMPARE   := $(PYTHON) tests/fold/compare.py --release $(R13_COMMIT) --copy-cases $(R13_SRC)/tests/cases \
+                  --bench-changes $(FOLD_BENCH)
 
-FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1212:'" \
-                  "tests/cases/fold_compare_bench_id.patch 'FAIL bench: tb/orc_tb.sv line 87:'" \
+FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1214:'" \
+                  "tests/cases/fold_compare_sweep_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1421:'" \
+                  "tests/cases/fold_compare_bench_id.patch 'FAIL bench: tb/orc_tb.sv line 89:'" \
                   "tests/cases/fold_compare_case_word.patch 'FAIL cases: power_script.hex line 26:'" \
                   "tests/cases/fold_compare_id_word.patch 'FAIL cases: apb_script.hex: 5 ID lines differ, 6 expected'" \
                   "tests/cases/fold_compare_case_renamed.patch 'FAIL cases: counters_stream.hex is missing' \
@@ -556,7 +561,8 @@ fold-compare: r13-copy
 fold-compare-cases: r13-copy
 	@status=0; \
 	for run in $(FOLD_CASES); do \
-	    eval PYTHON=$(PYTHON) tests/fold/cases.sh $(FOLD)/cases $(R13_COMMIT) $(R13_SRC)/tests/cases $$run || status=1; \
+	    eval PYTHON=$(PYTHON) tests/fold/cases.sh $(FOLD)/cases $(R13_COMMIT) $(R13_SRC)/tests/cases $(FOLD_BENCH) \
+	        $$run || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "fold-compare-cases: every bad copy fails as expected"; fi; \
 	exit $$status

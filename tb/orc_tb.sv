@@ -79,8 +79,10 @@ module orc_tb;
   localparam logic [15:0] REG_STATUS        = 16'h0020;
   localparam logic [15:0] REG_REFIT_CYCLES  = 16'h003C;
   localparam logic [15:0] REG_HIST_FRAMES   = 16'h0040;
+  localparam logic [15:0] REG_REF_SLOT      = 16'h0044;
   localparam logic [15:0] BASE_THRESHOLDS   = 16'h1000;
   localparam logic [15:0] BASE_TARGETS      = 16'h1800;
+  localparam logic [15:0] BASE_IMAGES       = 16'h2000;
   localparam logic [15:0] BASE_LOSS_LOG     = 16'h2800;
   localparam logic [15:0] BASE_WEIGHTS      = 16'h4000;
   localparam logic [15:0] BASE_HISTOGRAMS   = 16'h8000;
@@ -1319,6 +1321,116 @@ module orc_tb;
     test_mode = 1'b0;
   endtask
 
+  // A weight write to the first word of bank 0 meets a core reset, and a
+  // frame is offered from the release on. Only pixels 0 to 3 of beat (0,0)
+  // are lit and site 0's threshold is half scale, so site 0 must be occupied
+  // in the frame's image exactly when the word read back after the reset
+  // holds lit weights (Millinery-ORC Interface Specification, sections 5.2 and
+  // 6.2). Target mask 0 is emptied first, so each frame sends its status word
+  // alone.
+  localparam int START_OFFSETS = 24;
+
+  task automatic start_weight_sweep();
+    logic [31:0]  rdata;
+    logic [31:0]  written;
+    logic [31:0]  held;
+    logic [31:0]  slot;
+    logic [127:0] data;
+    logic [17:0]  sum;
+    logic         occupied;
+    bit           error;
+    bit           completed;
+    int           setups;
+    int           landed;
+    int           kept;
+    int           waited;
+
+    // Quiet core, empty mask 0, known weights and threshold
+    @(posedge clk);
+    #(SKEW);
+    stall_on      = 1'b0;
+    m_move_tready = 1'b1;
+    frame_sending = -1;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    for (int row = 0; row < 32; row++) begin
+      apb_write(BASE_TARGETS + 16'(4 * row), 32'h0, 1'b0);
+    end
+    apb_write(BASE_THRESHOLDS, 32'h8000_8000, 1'b0);
+    apb_write(BASE_WEIGHTS, 32'h0, 1'b0);
+    held   = 32'h0;
+    landed = 0;
+    kept   = 0;
+
+    for (int offset = 0; offset < START_OFFSETS; offset++) begin
+      written = ~held;
+      stream_words[1 + stream_count] = {3'b000, 1'b1, 64'h8000_0000_0002_0000};
+      stream_count++;
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b1, BASE_WEIGHTS, written, rdata, error, completed);
+        begin
+          wait (apb_setups != setups);
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+          source_now = 1'b1;
+          for (int y = 0; y < 128; y++) begin
+            for (int beat = 0; beat < 16; beat++) begin
+              data = (y == 0 && beat == 0) ? {64'h0, {4{16'hFFFF}}} : '0;
+              put_beat(data, y == 0 && beat == 0, beat == 15, 1'b0, 1'b0, 1'b0, 1'b0);
+            end
+          end
+          source_skew();
+          s_pix_tvalid = 1'b0;
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("core reset at offset %0d left a weight write unfinished", offset));
+      end
+
+      waited = 0;
+      while (stream_head < stream_count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > STREAM_WAIT_LIMIT) begin
+          fail($sformatf("status word of the frame after offset %0d never came", offset));
+          $finish;
+        end
+      end
+
+      // The frame is judged with the weights that the word holds
+      apb_read(BASE_WEIGHTS, rdata);
+      if (completed && !error && rdata !== written) begin
+        fail($sformatf("weight write acknowledged at offset %0d did not land: %08h", offset,
+                       rdata));
+      end else if (rdata !== written && rdata !== held) begin
+        fail($sformatf("weight write met a reset at offset %0d and left %08h", offset, rdata));
+      end
+      if (rdata === written) landed++;
+      else kept++;
+      held = rdata;
+      sum = 18'(rdata[7:0]) + 18'(rdata[15:8]) + 18'(rdata[23:16]) + 18'(rdata[31:24]);
+      occupied = ((34'(sum) * 34'hFFFF) >> 8) >= 34'h8000;
+      apb_read(REG_REF_SLOT, slot);
+      apb_read(BASE_IMAGES + 16'(128 * slot[2:0]), rdata);
+      if (rdata[0] !== occupied) begin
+        fail($sformatf("frame after a core reset at offset %0d of a weight write shows site 0 %s",
+                       offset, "unlike the weights that its bank holds"));
+      end
+    end
+    if (landed == 0 || kept == 0) begin
+      fail($sformatf("start weight sweep did not span the write (%0d landed, %0d kept)", landed,
+                     kept));
+    end
+    $display("start weight sweep: %0d writes landed and %0d kept across the core reset", landed,
+             kept);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Bulk tables and checks
   // ---------------------------------------------------------------------------
@@ -1913,6 +2025,9 @@ module orc_tb;
     repeat (8) @(posedge clk);
 
     play();
+    if (test_name == "resets") begin
+      start_weight_sweep();
+    end
 
     $display("THRESHOLDS_CHANGED checked in %0d status words and free in %0d", changed_checked,
              changed_free);

@@ -108,6 +108,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--release", required=True, help="Release 1.3's commit")
 parser.add_argument("--copy-cases", required=True, type=Path, help="cases written by the copy's generator")
 parser.add_argument("--tree", type=Path, default=ROOT, help="folded sources, by default this checkout")
+parser.add_argument("--bench-changes", type=Path, help="the bench's own changes since the fold, as a patch")
 options = parser.parse_args()
 release = options.release
 tree = options.tree
@@ -121,7 +122,7 @@ print(f"fold-compare: {release}:eco/r13.patch changes {', '.join(sorted(sections
 with tempfile.TemporaryDirectory() as scratch_name:
     scratch = Path(scratch_name)
 
-    # Bench
+    # Bench: the release's bench with the folded ID, then the listed changes
     path, text, id_there, id_here, count = BENCH_ID
     if path not in sections:
         fail("bench", f"the release's patch has no part for {path}")
@@ -130,10 +131,40 @@ with tempfile.TemporaryDirectory() as scratch_name:
     if not here_path.is_file():
         fail("bench", f"missing {path}")
     elif there is not None:
-        lines = compare_lines("bench", path, there, here_path.read_text(), (text, id_there, id_here, count))
-        if len(failures) == 0:
-            print(f"fold-compare: bench {path} equals {release}'s with its patch, except line "
-                  f"{', '.join(map(str, lines))} ({id_there} there, {id_here} here)")
+        there_lines = there.splitlines(keepends=True)
+        id_lines = [number for number, line in enumerate(there_lines, 1)
+                    if text in line and id_there in line]
+        if len(id_lines) != count:
+            fail("bench", f"{release}'s bench has {len(id_lines)} ID_VALUE lines with {id_there}, "
+                          f"{count} expected")
+        else:
+            for number in id_lines:
+                there_lines[number - 1] = there_lines[number - 1].replace(id_there, id_here)
+            expected = "".join(there_lines)
+            listed = ""
+            if options.bench_changes:
+                changes = options.bench_changes.read_text()
+                target = scratch / "listed" / path
+                target.parent.mkdir(parents=True)
+                target.write_text(expected)
+                result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0",
+                                         "--no-backup-if-mismatch", "-d", str(scratch / "listed")],
+                                        input=changes, capture_output=True, text=True)
+                if result.returncode != 0:
+                    fail("bench", f"the listed changes {options.bench_changes} do not apply: "
+                                  f"{result.stdout.strip()}")
+                expected = target.read_text()
+                change_lines = changes.splitlines()
+                hunks = sum(line.startswith("@@") for line in change_lines)
+                added = sum(line.startswith("+") and not line.startswith("+++") for line in change_lines)
+                removed = sum(line.startswith("-") and not line.startswith("---") for line in change_lines)
+                listed = (f", and the changes listed in {options.bench_changes} ({hunks} hunks, "
+                          f"{added} lines added, {removed} removed)")
+            before = len(failures)
+            compare_lines("bench", path, expected, here_path.read_text())
+            if len(failures) == before:
+                print(f"fold-compare: bench {path} equals {release}'s with its patch, except its line "
+                      f"{', '.join(map(str, id_lines))} ({id_there} there, {id_here} here){listed}")
 
     # Model
     model_failures = len(failures)
