@@ -70,3 +70,5 @@ trial-125-1,37b6542,orc_cal,eco,0.284,0.000,0.124,0,0,214174,12617,125 MHz grade
 trial-125-1,37b6542,orc_top,global route,-0.427,-1.364,0.101,0,not routed,659438,36553,125 MHz grade; stops at the setup gate; every miss starts at pmu_cal_iso or pmu_cal_rst_n
 trial-125-1,37b6542,orc_top,routed trial,-0.428,-1.412,0.099,0,0,660951,36761,layout-only: rest of the route stage past the setup gate; extracted; 35788 function cells by the flow's count
 trial-125-1,37b6542,orc_top,global route with SRAM clock lead,-0.350,-1.405,0.062,,not routed,659627,36561,layout-only: SRAM clocks 0.48 to 0.57 ns earlier at slow; reads +0.703 worst; enables +0.668 worst; no repair
+route-21,cde2445,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,working build; folded sources with REVISION 0x10; SIGNOFF PASS; 35774 function cells; 32.74 mW both levels
+route-21,cde2445,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,partition unchanged from route-19; SIGNOFF PASS
