@@ -240,7 +240,7 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
     equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
-    mutant-13-proof powerup-proof powerup-proof-cases r13-copy r13-proofs r13-proofs-cases
+    mutant-13-proof powerup-proof powerup-proof-cases r13-copy fold-proofs fold-proofs-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
@@ -532,49 +532,52 @@ $(R13_SRC)/done: $(R13)/copy.stamp
 .PHONY: r13-copy
 r13-copy: $(R13_SRC)/done
 
-# ---- Release 1.3: proofs of the change of function --------------------------
+# ---- Folded RTL: proofs of the change of function ---------------------------
 
-# Formal runs on the change's copy of the RTL. The flag is proved on the
-# writer alone against a count of table writes, the sequencer's rule on the
-# whole top (every threshold read of a frame's rows comes with at most 13
-# status words of earlier frames not yet taken, and before the frame's own),
-# and the change against the released RTL outside bit 18 of a status word
-# and REVISION in an ID read. Each case is a bad copy that a run must refute
-# at the property or output named.
-R13_RTL        := $(R13_SRC)/rtl
-R13_PROOFS     := $(R13)/proofs
+# Formal runs on the RTL with Release 1.3's change folded in. The flag is
+# proved on the writer alone against a count of table writes, and the
+# sequencer's rule on the whole top (every threshold read of a frame's rows
+# comes with at most 13 status words of earlier frames not yet taken, and
+# before the frame's own). The whole top, partition included, is proved
+# equal to the Release 1.3 copy on every output in every cycle, from any
+# start state the two share, outside REVISION of an ID answer. Each case is
+# a bad copy of the folded RTL that a run must refute at the property or
+# output named.
+FOLD_PROOFS    := $(BUILD)/fold/proofs
+FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
-R13_PROOF_RUNS := "tests/r13/run.sh flag $(R13_RTL) none proved" \
-                  "tests/r13/run.sh rule $(R13_RTL) none proved" \
-                  "tests/r13/equiv.sh $(R13_RTL) none equal"
+FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
+                   "tests/fold/run.sh rule rtl none proved" \
+                   "tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
-R13_CASE_RUNS  := "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_take_twice.patch refuted take_once" \
-                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_take_lost.patch refuted take_counted" \
-                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_clear_waiting.patch refuted held_next" \
-                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_held_live.patch refuted held_kept" \
-                  "tests/r13/run.sh flag $(R13_RTL) tests/cases/r13_flag_reset_set.patch refuted reset_clear" \
-                  "tests/r13/run.sh rule $(R13_RTL) tests/cases/r13_rule_hold4.patch refuted read_words_open" \
-                  "WORDS_OPEN=12 tests/r13/run.sh rule $(R13_RTL) none refuted read_words_open" \
-                  "tests/r13/equiv.sh $(R13_RTL) tests/cases/r13_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "tests/r13/equiv.sh $(R13_RTL) tests/cases/r13_equiv_compare_reads.patch differs orc_compare.sv"
+FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
+                  "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
+                  "tests/fold/run.sh flag rtl tests/cases/fold_flag_clear_waiting.patch refuted held_next" \
+                  "tests/fold/run.sh flag rtl tests/cases/fold_flag_held_live.patch refuted held_kept" \
+                  "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
+                  "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
+                  "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
+                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
-define r13_runs
+define fold_runs
 	@set -f; status=0; summary=""; \
 	for run in $(1); do \
 	    start=$$(date +%s); \
-	    if env OUT=$(R13_PROOFS) $$run; then result=PASS; else result=FAIL; status=1; fi; \
+	    if env OUT=$(FOLD_PROOFS) $$run; then result=PASS; else result=FAIL; status=1; fi; \
 	    summary="$$summary$$(printf '%-4s %4d s  %s' $$result $$(($$(date +%s) - start)) "$$run")\n"; \
 	done; \
 	printf "\n$(2)\n$$summary"; \
 	exit $$status
 endef
 
-.PHONY: r13-proofs r13-proofs-cases
-r13-proofs: r13-copy
-	$(call r13_runs,$(R13_PROOF_RUNS),r13-proofs: Release 1.3 proofs of the change of function)
-r13-proofs-cases: r13-copy
-	$(call r13_runs,$(R13_CASE_RUNS),r13-proofs-cases: every bad copy must be refuted where named)
+.PHONY: fold-proofs fold-proofs-cases
+fold-proofs: r13-copy
+	$(call fold_runs,$(FOLD_PROOF_RUNS),fold-proofs: proofs of the change of function on the folded RTL)
+fold-proofs-cases: r13-copy
+	$(call fold_runs,$(FOLD_CASE_RUNS),fold-proofs-cases: every bad copy must be refuted where named)
 
 
 # ---- Release 1.3: base check ------------------------------------------------

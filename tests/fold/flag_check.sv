@@ -25,7 +25,7 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-module r13_flag_check (
+module flag_check (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             pr_valid,

@@ -25,7 +25,7 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-module r13_rule_check #(
+module rule_check #(
   parameter int WORDS_OPEN = 13
 ) (
   input  logic         clk,

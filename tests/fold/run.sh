@@ -4,16 +4,16 @@
 # Proofs of THRESHOLDS_CHANGED and the sequencer's rule
 # -----------------------------------------------------------------------------
 #
-# Usage: tests/r13/run.sh flag|rule RTL PATCH|none proved|refuted [PROPERTY]
+# Usage: tests/fold/run.sh flag|rule RTL PATCH|none proved|refuted [PROPERTY]
 #
 #   flag       orc_movelog alone, its bit 18 against a count of table writes
 #   rule       the top, its threshold reads against status words not yet taken
-#   RTL        the change's rtl folder
+#   RTL        the rtl folder to prove, the repository's in make
 #   PATCH      a patch on that folder that the proof is run on, or none
 #   proved     every property must be proved and every witness reached
 #   refuted    PROPERTY must be disproved
 #
-#   OUT        output folder, default build/r13/proofs
+#   OUT        output folder, default build/fold/proofs
 #   LIMIT      seconds for each solver run, default 600
 #   FRAMES     cycles searched for a trace or a witness, default 100
 #   DEPTH      frames of the k-induction steps, default 4
@@ -26,11 +26,11 @@ cd "$root"
 
 fail() {
     echo "$1"
-    echo "R13 PROOF FAIL"
+    echo "PROOF FAIL"
     exit 1
 }
 
-usage="usage: tests/r13/run.sh flag|rule RTL PATCH|none proved|refuted [PROPERTY]"
+usage="usage: tests/fold/run.sh flag|rule RTL PATCH|none proved|refuted [PROPERTY]"
 [ $# -ge 4 ] || fail "$usage"
 check=$1
 rtl=$2
@@ -38,8 +38,8 @@ patch_file=$3
 expect=$4
 property=${5:-}
 case "$check" in
-    flag) top=r13_flag_check ;;
-    rule) top=r13_rule_check ;;
+    flag) top=flag_check ;;
+    rule) top=rule_check ;;
     *) fail "$usage" ;;
 esac
 case "$expect" in
@@ -57,7 +57,7 @@ done
 words_open=${WORDS_OPEN:-13}
 name=$check-$( [ "$patch_file" = none ] && echo changed || basename "$patch_file" .patch )
 [ "$words_open" = 13 ] || name=$name-$words_open
-out=$(realpath -m "${OUT:-build/r13/proofs}")/$name
+out=$(realpath -m "${OUT:-build/fold/proofs}")/$name
 limit=${LIMIT:-600}
 frames=${FRAMES:-100}
 depth=${DEPTH:-4}
@@ -92,12 +92,12 @@ if [ "$check" = flag ]; then
     for file in orc_sram_512x32 orc_clock_gate orc_movelog_queue orc_movelog; do
         sources+=("$out/rtl/$file.sv")
     done
-    read_design="read_slang -D \$DEFINE --top $top ${sources[*]} $root/tests/r13/flag_check.sv"
+    read_design="read_slang -D \$DEFINE --top $top ${sources[*]} $root/tests/fold/flag_check.sv"
     cut_design=$(cat <<'YS'
 select -assert-count 1 t:RM_IHPSG13_*
 cutpoint -blackbox
-select -assert-count 2 r13_flag_check/u_mlw.u_queue.row_room r13_flag_check/u_mlw.u_queue.tag_room
-delete r13_flag_check/u_mlw.u_queue.row_room r13_flag_check/u_mlw.u_queue.tag_room
+select -assert-count 2 flag_check/u_mlw.u_queue.row_room flag_check/u_mlw.u_queue.tag_room
+delete flag_check/u_mlw.u_queue.row_room flag_check/u_mlw.u_queue.tag_room
 YS
 )
 fi
@@ -120,7 +120,7 @@ if [ "$check" = rule ]; then
     for module in orc_apb orc_cal orc_cal_iso; do
         read_design="$read_design --blackboxed-module $module"
     done
-    read_design="$read_design ${sources[*]} $root/tests/r13/rule_check.sv"
+    read_design="$read_design ${sources[*]} $root/tests/fold/rule_check.sv"
     free="u_top.pr_loss u_top.pr_src_col u_top.pr_move_kind u_top.pr_src u_top.pr_dst u_top.pr_unfilled"
     free="$free u_top.pr_row u_top.pr_frame u_top.pr_error u_top.pr_no_ref"
     free="$free u_top.u_mlw.moves_left u_top.u_mlw.losses_left"
@@ -267,7 +267,7 @@ if [ "$expect" = refuted ]; then
         *) fail "$name: $property was not disproved in $frames cycles" ;;
     esac
     echo "$name: $property disproved, as expected"
-    echo "R13 PROOF PASS"
+    echo "PROOF PASS"
     exit 0
 fi
 
@@ -324,4 +324,4 @@ for witness in $witnesses; do
     esac
 done
 echo "$name: every property proved"
-echo "R13 PROOF PASS"
+echo "PROOF PASS"
