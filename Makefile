@@ -198,9 +198,10 @@ mutant-13-proof-cases:
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
-# The check shows that without the gate orc_top is its Release 1.1 text. On
-# the whole top, with every asynchronous clear acting at its level, it proves
-# that cal_rst_n = 0 holds each clamped partition output at its reset value,
+# The check shows that without the gate, and without the wire thr_write of
+# THRESHOLDS_CHANGED, orc_top is its Release 1.1 text. On the whole top,
+# with every asynchronous clear acting at its level, it proves that
+# cal_rst_n = 0 holds each clamped partition output at its reset value,
 # and that in function mode no register, SRAM write or port other than those
 # that run.sh lists takes a value from a clamped output while cal_rst_n is
 # low. Each case names the checks that must fail on it, which run.sh runs

@@ -18,7 +18,8 @@
 # orc_top gates the partition's clamped write-back valid with the partition
 # reset (wb_valid = wb_valid_clamped & cal_rst_n). The text check takes the
 # gate out of orc_top.sv (its wire, its comment and its assign, and the
-# clamp's output renamed back to wb_valid), which must give the released
+# clamp's output renamed back to wb_valid), and the wire thr_write of
+# THRESHOLDS_CHANGED with its two connections, which must give the released
 # text exactly.
 #
 # The proofs read the whole top's RTL, partition included. Kit cells are read
@@ -157,24 +158,32 @@ counts = []
 
 # The wire, the comment above the assign and the assign itself
 text, count = re.subn(r"^[ \t]*logic[ \t]+wb_valid_clamped;[ \t]*\n", "", text, flags=re.M)
-counts.append(("the wire wb_valid_clamped", count))
+counts.append(("the wire wb_valid_clamped", count, 1))
 text, count = re.subn(r"(?:^[ \t]*//[^\n]*\n)*^[ \t]*assign[ \t]+wb_valid[ \t]*=[ \t]*wb_valid_clamped"
                       r"[ \t]*&[ \t]*cal_rst_n[ \t]*;[ \t]*\n\n?", "", text, flags=re.M)
-counts.append(("the gate's assign", count))
+counts.append(("the gate's assign", count, 1))
 text, count = re.subn(r"\(wb_valid_clamped\)", "(wb_valid)", text)
-counts.append(("the clamp output wb_valid_clamped", count))
+counts.append(("the clamp output wb_valid_clamped", count, 1))
 
-wrong = [f"{what} found {count} times" for what, count in counts if count != 1]
+# The wire of THRESHOLDS_CHANGED's table writes and its two connections
+text, count = re.subn(r"^[ \t]*logic[ \t]+thr_write;[ \t]*\n", "", text, flags=re.M)
+counts.append(("the wire thr_write", count, 1))
+text, count = re.subn(r"^[ \t]*\.thr_write[ \t]*\(thr_write\),[ \t]*\n", "", text, flags=re.M)
+counts.append(("the connections of thr_write", count, 2))
+
+wrong = [f"{what} found {count} times, not {expected}" for what, count, expected in counts if count != expected]
 if "wb_valid_clamped" in text:
     wrong.append("wb_valid_clamped is still read after the gate was taken out")
+if "thr_write" in text:
+    wrong.append("thr_write is still read after its wire was taken out")
 open(written, "w").write(text)
 if wrong:
     print("text: " + "; ".join(wrong))
     sys.exit(1)
 if text != open(released).read():
-    print("text: orc_top differs from its released text beyond the gate")
+    print("text: orc_top differs from its released text beyond the gate and thr_write")
     sys.exit(1)
-print("text: without the gate, orc_top is its released text")
+print("text: without the gate and thr_write, orc_top is its released text")
 PY
 if [ $? -eq 0 ]; then verdict[text]=pass; else verdict[text]=fail; fi
 
