@@ -25,9 +25,10 @@ CLAIMS = {
     "free": ["mode: replace"],
     "paired, clears held": ["registers: paired", "race: hold"],
     "free, clears held": ["mode: strict", "registers: free", "race: hold"],
+    "free from reset": ["mode: reset", "reset: {rst_n: 0}", "reset_cycles: 2", "registers: free", "race: hold"],
 }
 LADDER = [("paired", "paired"), ("complement", "paired, complement"), ("free", "free"),
-          ("race", "paired, clears held"), ("held", "free, clears held")]
+          ("race", "paired, clears held"), ("held", "free, clears held"), ("reset", "free from reset")]
 HARDENED_BLOCKS = ["orc_cal"]
 
 
@@ -104,11 +105,16 @@ def changed_modules(base_units, new_units):
     return changed
 
 
-def open_modules(path):
-    """Modules listed as changing on purpose, each with its written reason."""
-    listed = {}
+def open_list(path):
+    """Modules listed as changing on purpose, and ports added on purpose, each with its reason.
+
+    A module's line holds its name and the reason. A port's line holds
+    MODULE.PORT, what the proof does with it (low: an input held at 0, unread:
+    an output left out) and the reason.
+    """
+    modules, ports = {}, {}
     if not path.exists():
-        return listed
+        return modules, ports
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
@@ -116,18 +122,25 @@ def open_modules(path):
         words = line.split(None, 1)
         if len(words) < 2:
             sys.exit(f"eqcheck_release: {path}:{number}: {words[0]} has no reason")
-        listed[words[0]] = words[1]
-    return listed
+        if "." not in words[0]:
+            modules[words[0]] = words[1]
+            continue
+        module, port = words[0].split(".", 1)
+        treatment = words[1].split(None, 1)
+        if treatment[0] not in ("low", "unread") or len(treatment) < 2:
+            sys.exit(f"eqcheck_release: {path}:{number}: {words[0]} needs low or unread and a reason")
+        ports.setdefault(module, {})[port] = (treatment[0], treatment[1])
+    return modules, ports
 
 
-def input_ports(synth, module, sources, folder):
-    """Input ports of a module, read by the synthesis tool."""
+def module_ports(synth, module, sources, folder):
+    """Ports of a module and their directions, read by the synthesis tool."""
     output = folder / "ports.json"
     log = folder / "ports.log"
     if run([synth, "ports", "--top", module, "-o", str(output), *sources], log) != 0:
         return None
     ports = json.loads(output.read_text())["modules"][module]["ports"]
-    return [name for name, port in ports.items() if port["direction"] == "input"]
+    return {name: port["direction"] for name, port in ports.items()}
 
 
 def tied_low(text, module, port):
@@ -141,6 +154,21 @@ def tied_low(text, module, port):
     kept = ", ".join(name for name in ports if name != port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
     text, count = re.subn(rf"^(\s*)input\s+{re.escape(port)}\s*;", rf"\1wire {port};\n\1assign {port} = 1'b0;",
+                          text, count=1, flags=re.M)
+    return text if count == 1 else None
+
+
+def unread(text, module, port):
+    """The netlist with one output taken off the module's ports and kept as a wire."""
+    header = re.search(rf"module\s+{re.escape(module)}\s*\((.*?)\);", text, re.S)
+    if not header:
+        return None
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        return None
+    kept = ", ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(rf"^(\s*)output(\s+\[[^\]]*\])?\s+{re.escape(port)}\s*;", rf"\1wire\2 {port};",
                           text, count=1, flags=re.M)
     return text if count == 1 else None
 
@@ -240,7 +268,7 @@ def verdict_of(log):
     return "; ".join([verdict] + details)
 
 
-def prove(arguments, module, base_sources, new_sources, root, open_boxes):
+def prove(arguments, module, base_sources, new_sources, root, open_boxes, added, case=False):
     """Returns the exit code of the proof, its claim and a note; None where it could not run."""
     folder = root / module
     if folder.exists():
@@ -269,10 +297,12 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes):
     shutil.copyfile(folder / "candidate_synth.v", inputs / "candidate.v")
 
     # Clocks and held test inputs
-    golden_inputs = input_ports(arguments.synth, module, base_sources, folder / "in")
-    new_inputs = input_ports(arguments.synth, module, new_sources, folder / "in")
-    if golden_inputs is None or new_inputs is None:
+    golden_ports = module_ports(arguments.synth, module, base_sources, folder / "in")
+    new_ports = module_ports(arguments.synth, module, new_sources, folder / "in")
+    if golden_ports is None or new_ports is None:
         return None, "", "ports could not be read (ports.log)"
+    golden_inputs = [name for name, direction in golden_ports.items() if direction == "input"]
+    new_inputs = [name for name, direction in new_ports.items() if direction == "input"]
     clocks = sorted({name for name in golden_inputs + new_inputs if name.endswith("clk")})
     for stale in ("ports.json", "ports.log"):
         (inputs / stale).unlink(missing_ok=True)
@@ -291,6 +321,27 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes):
                 return None, "", f"{name} could not be tied low in the candidate"
             netlist.write_text(text)
             notes.append(f"{name} tied low in the candidate, no such port in the release")
+
+    # A port added on purpose is held low, or left out where it is an
+    # output, as the open list says
+    for name, (treatment, _) in sorted(added.items()):
+        if case and name not in new_ports:
+            continue
+        if name in golden_ports or name not in new_ports:
+            return None, "", f"{name} is listed as added, but is no new port of the module"
+        netlist = inputs / "candidate.v"
+        if treatment == "low" and new_ports[name] == "input":
+            text = tied_low(netlist.read_text(), module, name)
+        elif treatment == "unread" and new_ports[name] == "output":
+            text = unread(netlist.read_text(), module, name)
+        else:
+            return None, "", f"{name} is an {new_ports[name]}, which the proof can't take as {treatment}"
+        if text is None:
+            return None, "", f"{name} could not be taken off the candidate's ports"
+        netlist.write_text(text)
+        notes.append(f"{name} {'tied low in' if treatment == 'low' else 'left out of'} the candidate, "
+                     f"added on purpose")
+    held_low = any(treatment == "low" and name in new_ports for name, (treatment, _) in added.items())
 
     # A changed box keeps the released ports. A test enable that it gained
     # is taken off its instances in the candidate, but only where the
@@ -330,6 +381,10 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes):
     # then still parts the enable pins from the release, so where the paired
     # proofs are left undecided, with or without race: hold, the registers
     # are freed.
+    #
+    # An input added on purpose and held low may still feed a register that
+    # powers up set, such as a flag that only that input sets. Such a module
+    # is proved last from two clock cycles of rst_n, if nothing before passed.
     results = {}
     for name, claim in LADDER:
         if name == "free" and not (results["complement"][0] == 3 and "controls-not-plain" in results["complement"][2]
@@ -339,6 +394,8 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes):
             continue
         if name == "held" and not ("race" in results and results["race"][0] == 2
                                    or results["paired"][0] == 2 and results.get("complement", (0,))[0] == 2):
+            continue
+        if name == "reset" and not (held_low and "rst_n" in new_inputs):
             continue
         write_job(folder, name, module, claim, arguments.liberty, clocks, constants, golden_x,
                   arguments.wall, arguments.threads)
@@ -392,12 +449,13 @@ def main():
         new_list = source_files((patched / arguments.source_list).read_text())
         new_sources = [str(patched / name) for name in new_list]
         new_units = units_of(new_list, lambda name: (patched / name).read_text())
-        listed = {}
+        # A case takes the ports that the open list adds, but no open module
+        listed, added = {}, open_list(arguments.open)[1]
     else:
         new_list = source_files(arguments.source_list.read_text())
         new_sources = [os.path.realpath(name) for name in new_list]
         new_units = units_of(new_list, lambda name: Path(name).read_text())
-        listed = open_modules(arguments.open)
+        listed, added = open_list(arguments.open)
 
     changed = changed_modules(base_units, new_units)
     removed = sorted(name for name, unit in base_units.items() if unit[0] == "module" and name not in new_units)
@@ -411,11 +469,16 @@ def main():
             parents = [name for name in changed if name != module and re.search(
                 rf"^\s*{module}\s+(#|\w)", new_units[name][1], re.M)]
             code, claim = None, ""
-            note = "no released module" + (", proved inside " + " ".join(parents) if parents else
-                                           " and no changed module instantiates it")
+            proved = [name for name in parents if name not in listed]
+            if proved:
+                note = "no released module, proved inside " + " ".join(proved)
+            elif parents:
+                note = "no released module, held only by " + " ".join(parents) + ", listed open"
+            else:
+                note = "no released module and no changed module instantiates it"
         else:
             code, claim, note = prove(arguments, module, base_sources, new_sources, root,
-                                      set(listed) & set(changed))
+                                      set(listed) & set(changed), added.get(module, {}), bool(arguments.patch))
         seconds = time.monotonic() - start
 
         # Only exit 0 passes, and a listed module is never passed
@@ -424,6 +487,8 @@ def main():
             note = f"{listed[module]}; {note}"
         elif changed[module] == "new module" and "proved inside" in note:
             verdict = "NEW"
+        elif changed[module] == "new module" and "listed open" in note:
+            verdict = "OPEN"
         elif code == 0:
             verdict = "PASS"
         else:
@@ -442,6 +507,8 @@ def main():
         print(f"eqcheck_release: {module} is no longer in the RTL")
     for module in sorted(set(listed) - set(changed)):
         print(f"eqcheck_release: {module} is listed open but has not changed")
+    for module in sorted(set(added) - set(changed) if not arguments.patch else []):
+        print(f"eqcheck_release: {module} has ports listed as added but has not changed")
 
     # A bad input passes its check only where each proof found a difference.
     # A new module has no proof of its own, only the one of its parent.

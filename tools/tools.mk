@@ -167,7 +167,8 @@ equiv-netlist-r13: $(BUILD)/r13/synth.v
 # released RTL, with each new clock gate read as the load enable it replaces.
 # Modules that change behaviour on purpose stand in tools/equiv_release_open.txt
 # with their reason and are reported open. In the proofs of the modules that
-# hold them they stay black boxes with their released ports.
+# hold them they stay black boxes with their released ports. A port added on
+# purpose, listed there too, is held low or left out of the candidate.
 RELEASE_BASE   ?= 8521123
 EQUIV_RELEASE   = $(PYTHON) tools/eqcheck_release.py --base $(RELEASE_BASE) \
                   --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --synth $(SYNTH) --equiv $(EQUIV) \
@@ -180,13 +181,20 @@ equiv-release:
 
 # Each case patches the released RTL. The loss counters of the writer are
 # gated once as the release loads them and once without the stats clear,
-# which the check must find.
+# which the check must find. The writer gains THRESHOLDS_CHANGED, with the
+# port thr_write that the open list adds, once as Release 1.3 made it and
+# once with the flag set by reset, which the check must find.
 equiv-release-cases:
-	mkdir -p build/equiv_release_cases/loss_gate build/equiv_release_cases/dropped_clear
+	mkdir -p build/equiv_release_cases/loss_gate build/equiv_release_cases/dropped_clear \
+	    build/equiv_release_cases/flag build/equiv_release_cases/flag_reset_set
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_loss_gate.patch --expect pass \
 	    --folder build/equiv_release_cases/loss_gate
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_dropped_clear.patch --expect difference \
 	    --folder build/equiv_release_cases/dropped_clear
+	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag.patch --expect pass \
+	    --folder build/equiv_release_cases/flag
+	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag_reset_set.patch --expect difference \
+	    --folder build/equiv_release_cases/flag_reset_set
 
 # Release 1.2 changes the RTL of Release 1.1 only in the revision field,
 # whose bits now come from tie cells. orc_apb_bridge is proved against its
