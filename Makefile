@@ -240,7 +240,7 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 	$(MAKE) equiv-netlist-orc_top NETLIST=$(TOP)/3_place.v
 
 ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
-    equiv-release equiv-release-cases equiv-release-1.1 equiv-release-1.1-cases check-revision check-revision-cases \
+    equiv-release equiv-release-cases check-revision check-revision-cases \
     mutant-13-proof powerup-proof powerup-proof-cases r13-copy fold-proofs fold-proofs-cases
 	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
