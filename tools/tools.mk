@@ -196,29 +196,6 @@ equiv-release-cases:
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag_reset_set.patch --expect difference \
 	    --folder build/equiv_release_cases/flag_reset_set
 
-# Release 1.2 changes the RTL of Release 1.1 only in the revision field,
-# whose bits now come from tie cells. orc_apb_bridge is proved against its
-# 1.1 text with the new orc_revision inside it, its cells read by their
-# Liberty functions as the constants they give. No module is open.
-RELEASE_1_1    ?= eb051f0
-EQUIV_RELEASE_1_1 = $(PYTHON) tools/eqcheck_release.py --base $(RELEASE_1_1) --open tools/equiv_release_1.1_open.txt \
-                  --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --synth $(SYNTH) --equiv $(EQUIV) \
-                  --wall $(EQUIV_WALL) --threads $(TOOL_THREADS)
-
-.PHONY: equiv-release-1.1 equiv-release-1.1-cases
-equiv-release-1.1:
-	mkdir -p build/equiv_release_1.1
-	$(EQUIV_RELEASE_1_1) --folder build/equiv_release_1.1
-
-# The revision field is added to the 1.1 RTL once as released, reading 0x01,
-# and once with bit 3 drawn to its high cell, which the check must find.
-equiv-release-1.1-cases:
-	mkdir -p build/equiv_release_1.1_cases/revision build/equiv_release_1.1_cases/revision_bit3
-	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision.patch --expect pass \
-	    --folder build/equiv_release_1.1_cases/revision
-	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision_bit3.patch --expect difference \
-	    --folder build/equiv_release_1.1_cases/revision_bit3
-
 # Layout and simulation -------------------------------------------------------
 
 # Layout scripts take OpenROAD's commands and run one stage a session. The
