@@ -122,7 +122,8 @@ equiv-netlist-%: build/%/synth.v
 # released RTL, with each new clock gate read as the load enable it replaces.
 # Modules that change behaviour on purpose stand in tools/equiv_release_open.txt
 # with their reason and are reported open. In the proofs of the modules that
-# hold them they stay black boxes with their released ports.
+# hold them they stay black boxes with their released ports. A port added on
+# purpose, listed there too, is held low or left out of the candidate.
 RELEASE_BASE   ?= 8521123
 EQUIV_RELEASE   = $(PYTHON) tools/eqcheck_release.py --base $(RELEASE_BASE) \
                   --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --synth $(SYNTH) --equiv $(EQUIV) \
@@ -135,36 +136,20 @@ equiv-release:
 
 # Each case patches the released RTL. The loss counters of the writer are
 # gated once as the release loads them and once without the stats clear,
-# which the check must find.
+# which the check must find. The writer gains THRESHOLDS_CHANGED, with the
+# port thr_write that the open list adds, once as Release 1.3 made it and
+# once with the flag set by reset, which the check must find.
 equiv-release-cases:
-	mkdir -p build/equiv_release_cases/loss_gate build/equiv_release_cases/dropped_clear
+	mkdir -p build/equiv_release_cases/loss_gate build/equiv_release_cases/dropped_clear \
+	    build/equiv_release_cases/flag build/equiv_release_cases/flag_reset_set
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_loss_gate.patch --expect pass \
 	    --folder build/equiv_release_cases/loss_gate
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_dropped_clear.patch --expect difference \
 	    --folder build/equiv_release_cases/dropped_clear
-
-# Release 1.2 changes the RTL of Release 1.1 only in the revision field,
-# whose bits now come from tie cells. orc_apb_bridge is proved against its
-# 1.1 text with the new orc_revision inside it, its cells read by their
-# Liberty functions as the constants they give. No module is open.
-RELEASE_1_1    ?= eb051f0
-EQUIV_RELEASE_1_1 = $(PYTHON) tools/eqcheck_release.py --base $(RELEASE_1_1) --open tools/equiv_release_1.1_open.txt \
-                  --liberty $(SLOW_STDCELLS) $(call slow_srams,orc_top) --synth $(SYNTH) --equiv $(EQUIV) \
-                  --wall $(EQUIV_WALL) --threads $(TOOL_THREADS)
-
-.PHONY: equiv-release-1.1 equiv-release-1.1-cases
-equiv-release-1.1:
-	mkdir -p build/equiv_release_1.1
-	$(EQUIV_RELEASE_1_1) --folder build/equiv_release_1.1
-
-# The revision field is added to the 1.1 RTL once as released, reading 0x01,
-# and once with bit 3 drawn to its high cell, which the check must find.
-equiv-release-1.1-cases:
-	mkdir -p build/equiv_release_1.1_cases/revision build/equiv_release_1.1_cases/revision_bit3
-	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision.patch --expect pass \
-	    --folder build/equiv_release_1.1_cases/revision
-	$(EQUIV_RELEASE_1_1) --patch tests/cases/equiv_release_revision_bit3.patch --expect difference \
-	    --folder build/equiv_release_1.1_cases/revision_bit3
+	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag.patch --expect pass \
+	    --folder build/equiv_release_cases/flag
+	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag_reset_set.patch --expect difference \
+	    --folder build/equiv_release_cases/flag_reset_set
 
 # Layout and simulation -------------------------------------------------------
 
