@@ -238,11 +238,12 @@ powerup-proof-cases:
 
 # ---- Landing checks ---------------------------------------------------------
 
-# Sign-off's early checks of constraints and taps on each placed level, the
-# proof of each placed netlist against the RTL, of each module changed since
-# Release 1.0 and since Release 1.1 against its released RTL, the revision
-# field's tie cells in the synthesized top, and the Release 1.3 change's
-# proofs and its bench on the patched copy.
+# Sign-off's early checks of constraints and taps on each placed level, and
+# the proof of each placed netlist against the RTL. CI runs three jobs side
+# by side: the flow to placement with its checks, the proofs that guard the
+# current RTL, and the sign-off command's bench, mutation and coverage
+# checks of each level. The checks' own cases and the proofs about earlier
+# releases run in make signoff.
 .PHONY: early early-orc_cal early-orc_top equiv-placed ci
 early: early-orc_cal early-orc_top
 early-orc_cal: $(CAL)/3_place.def
@@ -254,11 +255,20 @@ equiv-placed: $(CAL)/3_place.v $(TOP)/3_place.v
 	$(MAKE) equiv-netlist-orc_cal NETLIST=$(CAL)/3_place.v
 	$(MAKE) equiv-netlist-orc_top NETLIST=$(TOP)/3_place.v
 
-ci: place-cal place-top check-floorplan spare-cases check-clamps iso-sim scan-sim reset-sim early equiv-placed \
-    equiv-release equiv-release-cases check-revision check-revision-cases \
-    mutant-13-proof powerup-proof powerup-proof-cases r13-copy fold-proofs fold-proofs-cases
-	signoff run signoff/orc_cal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
-	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS ?= 3
+CI_OUT         := $(BUILD)/ci
+
+.PHONY: ci-flow ci-proofs ci-bench-orc_cal ci-bench-orc_top
+ci:
+	$(MAKE) -j 4 ci-flow ci-proofs ci-bench-orc_cal ci-bench-orc_top
+
+ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
+
+ci-proofs: fold-proofs powerup-proof
+
+ci-bench-orc_cal ci-bench-orc_top:
+	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
+	    --out $(CI_OUT)/$(@:ci-bench-%=%)
 
 # ---- Clock tree, routing and finish -----------------------------------------
 
@@ -414,10 +424,25 @@ correlation: $(TOP)/eco/final.odb $(CAL)/eco/final.odb
 # Power of both levels by unit, group, register bank and repair, from the
 # sign-off power runs over the sustained frames
 .PHONY: power-report
+# Both levels together are held to the 33.0 mW of the specification's
+# section 10.5, and the case must fail at a bound below their sum.
+.PHONY: power-report-case
 power-report: $(TOP)/eco/final.def $(CAL)/eco/final.def
-	$(PYTHON) scripts/power_report.py --out $(BUILD)/power \
+	$(PYTHON) scripts/power_report.py --out $(BUILD)/power --max-total-mw 33.0 \
 	    --level orc_top $(SIGNOFF_OUT)/orc_top $(TOP)/eco $(TOP)/logs \
 	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs
+
+power-report-case: $(TOP)/eco/final.def $(CAL)/eco/final.def
+	@mkdir -p $(BUILD)/power_case
+	@status=0; $(PYTHON) scripts/power_report.py --out $(BUILD)/power_case --max-total-mw 30.0 \
+	    --level orc_top $(SIGNOFF_OUT)/orc_top $(TOP)/eco $(TOP)/logs \
+	    --level orc_cal $(SIGNOFF_OUT)/orc_cal $(CAL)/eco $(CAL)/logs > $(BUILD)/power_case/power.log 2>&1 \
+	    || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'power_report: FAIL .* bound 30.000 mW' $(BUILD)/power_case/power.log; then \
+	    echo "power-report-case: a bound below the sum fails, as expected"; \
+	else \
+	    tail -5 $(BUILD)/power_case/power.log; echo "power-report-case: expected a failure at 30 mW (exit $$status)"; exit 1; \
+	fi
 
 # ---- Hand-off ---------------------------------------------------------------
 
@@ -489,6 +514,7 @@ FINAL_CAL      := $(CAL)/eco/final.v
 .PHONY: signoff release
 signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	@status=0; \
+	$(MAKE) signoff-cases > $(BUILD)/signoff_cases.log 2>&1 & cases=$$!; \
 	$(call signoff_run,orc_cal) || status=1; \
 	$(call signoff_run,orc_top) || status=1; \
 	$(MAKE) -k check-floorplan check-spares-final || status=1; \
@@ -506,7 +532,22 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	$(MAKE) power-report || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) readback || status=1; \
+	$(MAKE) power-report-case || status=1; \
+	wait $$cases || status=1; \
+	cat $(BUILD)/signoff_cases.log; \
 	exit $$status
+
+# The project checks' cases, each of which must fail on its bad input, the
+# proofs about earlier releases and the fold's comparison with Release 1.3.
+# They run beside the sign-off runs, on two threads each.
+SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
+                  mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
+                  fold-compare fold-compare-cases \
+                  metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
+
+.PHONY: signoff-cases
+signoff-cases:
+	$(MAKE) -k -j 3 THREADS=2 $(SIGNOFF_CASES)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
