@@ -18,7 +18,7 @@ in the interface specification. The chip-level view is given in the integration 
 
 This specification describes the base of Release 2.0. Its sources carry the function of Release
 1.3, with THRESHOLDS_CHANGED in the status word, and read REVISION 0x10 (interface specification,
-section 4.5). Release 1.3 made that change in metal alone on the Release 1.2 top (section 12).
+section 4.5). Release 1.3 made that change in metal alone on the Release 1.2 top (section 12.8).
 
 
 ==========
@@ -1091,7 +1091,7 @@ pins need no new load, because the gate's CLK is a load of the core clock tree a
 RESET_B and SCE are loads of the reset and scan enable trees, each net counted with them at 8 loads
 or fewer. The gate's test enable is the exception, since it is tied low in the base and must join a
 scan enable net that has a load to spare (step 2). The steps below took spare_g03_flop0 of the top
-into use for THRESHOLDS_CHANGED in Release 1.3 (section 12.6). A pin's tie is the group's tie net
+into use for THRESHOLDS_CHANGED in Release 1.3 (section 12.8). A pin's tie is the group's tie net
 that the spare map gives for it. The predecessor is a flop of a clk chain (chains 0 to 10) near the
 group, here u_mlw.u_queue.g_row[0].slot[199] at position 497 of chain 0, and the successor is the
 flop whose SCD the predecessor's Q fed, here u_mlw.u_queue.g_row[0].slot[58].
@@ -1574,12 +1574,11 @@ Spare groups and their reach    section 9.7          see the README's results ta
 12 Metal-only changes
 ========================
 
-Release 1.2 is a base that can be changed in metal alone. A metal-only change keeps every cell of
-the base in its place and changes only the wiring between cells, using the spares of section 9.7 and
-the tie pairs of the revision field. Release 1.3 is the first such change, made on the Release 1.2
-top. It adds THRESHOLDS_CHANGED to the status word (interface specification, section 3.1) and steps
-REVISION to 0x02. A refit writes thresholds back while frames keep arriving, and without the bit the
-move sequencer has no marker that the table has settled. The partition is not changed.
+The base can be changed in metal alone. A metal-only change keeps every cell of the base with its
+master, place and orientation and changes only the wiring between cells, using the spares of
+section 9.7 and the tie pairs of the revision field. The make targets of this section serve any
+change on the current base. Release 1.3, the first such change, is the worked example of
+section 12.8.
 
 12.1 Layers
 -----------
@@ -1597,266 +1596,287 @@ TopMetal2             never        the chip's straps, with TopVia2
 ====================  ===========  ==================================================================
 
 A change routes on the flow's signal layers, Metal2 to TopMetal1, and reaches Metal1 only inside
-the cells' pins. The wires of Release 1.3 take nothing above Metal5 (section 12.6).
+the cells' pins.
 
 12.2 Spares and revision
 ------------------------
 
 A change is written as RTL first (section 12.5), and its netlist is proved equal to that RTL. Each
 gate that it adds is taken from a free spare of the same kind in a group within reach of the logic
-it joins, and a register is a spare flop taken into use as section 9.8 shows. Logic that no spare
-kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and inverter spares. A
-spare's inputs move from its tie nets to the function's nets, and its output gets a new net. A net
-that would pass 8 loads, or whose length, slew or capacitance needs it, is driven through a spare
-buffer. A function cell that the change takes out of use stays in place with its output unconnected.
-Spare flops belong to the core clock and core reset of their level, so a change that needs a
-register of pclk or of the APB reset has no spare flop for it.
+that it joins (section 9.7), and a register is a spare flop taken into use as section 9.8 shows.
+Logic that no spare kind forms alone is built from the group's NAND, NOR, AOI, OAI, MUX, XOR and
+inverter spares. A spare's inputs move from its tie nets to the function's nets, and its output gets
+a new net. A net that would pass 8 loads, or whose length, slew or capacitance needs it, is driven
+through a spare buffer. A function cell that the change takes out of use stays in place with its
+output unconnected. Spare flops belong to the core clock and core reset of their level, so a change
+that needs a register of pclk or of the APB reset has no spare flop for it.
 
-The logic spares, the tie cells and the tie nets are dont_touch (section 9.7), and the database
-refuses to connect or disconnect a pin of such a cell or net. The change therefore clears dont_touch
-on each cell and old net for its own edit and sets it again after. A free spare of the right kind
-can still be unusable as it stands. In Release 1.3 the output of spare_g03_aoi0 had no access
-point, because the base's route had run other nets over the unconnected pin, and spare_g03_aoi1 of
-the same group was taken instead. A change takes another spare of the kind in such a case, or
-reroutes the covering net, which then counts as touched.
+A free spare of the right kind can still be unusable as it stands, because the base's route may
+have run other nets over its unconnected output pin and left it no access point. The change then
+takes another spare of the kind, or reroutes the covering net, which counts as touched.
 
 The change writes its own spare map without the spares that it has used, and these count as
 function cells from then on (section 10.5). A used spare keeps its name and its place in its group.
-The group's other cells stay in the map, although group 3's flop1 is now clocked through the open
-gate. The floorplan check therefore takes the change's list of used spares besides its map. A used
-spare must be absent from the map, is left out of the group's mix and of the tie rules, and counts
-as a function cell. The GATE of a used spare gate must be driven by a used spare. Without the list
-the check failed on Release 1.3, since it found nine cells of the spare pattern that the map
-lacked and a gate whose GATE had left its flop0's Q.
+The group's other cells stay in the map, a flop that an opened gate now clocks included. The
+floorplan check therefore takes the change's list of used spares besides its map. A used spare must
+be absent from the map, is left out of the group's mix and of the tie rules, and counts as a
+function cell. The GATE of a used spare gate must be driven by a used spare.
 
 Each bit of REVISION, ID[7:0] (interface specification, section 4.5), is driven by one tie cell of
 its own pair, one tie-high and one tie-low, in a wrapper that synthesis and layout keep. The other
 tie of the pair drives nothing. The place stage puts each pair side by side, fixed and dont_touch,
 in the row nearest the middle of the bit's loads in the pclk-side read logic, so a metal change
-moves the bit by rewiring one short net. Every released change steps REVISION by one from the
-revision of the base it is made on, so that software can tell which change a die carries. Release
-1.2 reads 0x01, with bit 0 on its tie-high and bits 7 to 1 on their tie-lows. Release 1.3 steps to
-0x02 by moving bit 0 to its tie-low and bit 1 to its tie-high, and ID reads 0x4F524302. The
-integration notes give the revision of each release.
+moves a bit by rewiring one short net. REVISION's high nibble counts the all-layer bases and its low
+nibble the metal revisions on a base. Every released metal-only change steps the low nibble by one
+from the revision of the layout that it is made on, so that software can tell which change a die
+carries. This base reads 0x10, and its first change will read 0x11, with bit 0 moved from its
+tie-low to its tie-high. The revision check (``scripts/check_revision.py --revision``) holds the
+changed netlist to the change's REVISION, and the integration notes, section 10, give the revision
+of each release.
 
 12.3 Antennas
 -------------
 
 The new wires of a change can break an antenna rule, for example a net of about 250 um from a
-spare to the gate that it drives. Every change runs check_antennas in the flow and the kit's antenna
-deck in its sign-off. A violation is repaired only with one of the two spare diodes of a nearby
-group, whose A moves from its tie net to the net at the input that it protects, or by a change of
-layer that takes the long run of the net up to a higher metal close to that input. The flow's own
-antenna repair inserts diode cells, which is a change of the base layers, and is not used.
+spare to the gate that it drives. A violation is repaired only with one of the two spare diodes of
+a nearby group, whose A moves from its tie net to the net at the input that it protects, or by a
+change of layer that takes the long run of the net up to a higher metal close to that input. The
+flow's own antenna repair inserts diode cells, which is a change of the base layers, and is not
+used. The change stage's scratch route repairs antennas by a change of layer alone, its last
+session fails on any violation that check_antennas finds (section 12.6), and the change's sign-off
+runs the kit's antenna deck on its GDS.
 
 12.4 Sign-off configuration
 ---------------------------
 
-A change carries its own sign-off configuration for each level that it alters. It includes that
-level's locked limits unchanged, and it names the design description of the change's source copy,
-the netlist synthesized from that copy and the change's netlist and layout. Release 1.3 alters the
-top alone, and the partition keeps its own configuration. The [frozen] table compares the change's
-layout with the release, as given below, so that sign-off fails on a changed cell, pin or outline
-and on any change of TopMetal2 or TopVia2. Its figures cells_added, cells_removed, cells_resized and
-cells_moved must all be 0.
+A change carries its own sign-off configuration for each level that it alters, and a level that it
+leaves unchanged keeps its own. The configuration includes that level's locked limits unchanged, and
+it names the design description of the change's source copy (section 12.5), the netlist
+synthesized from that copy and the change's netlist, DEF and GDS. On a base that is signed off at
+both speed grades, a change carries a configuration for each grade, and each includes only its own
+grade's limits (section 13).
+
+The [frozen] table compares the change's layout with the base, as given below, so that sign-off
+fails on a changed cell, pin or outline and on any change of TopMetal2 or TopVia2. Its figures
+cells_added, cells_removed, cells_resized and cells_moved must all be 0.
 
 ========  ===============================================================================
 Key       Value
 ========  ===============================================================================
-start     the top's routed DEF of Release 1.2, as written by its ECO stage
+start     the base top's routed DEF, as its ECO stage writes it
 keep      base_layers, pins and outline
 layers    TopMetal2 and TopVia2
 ========  ===============================================================================
 
 The layers entry lists the layers that must not change, so the layers that a change may alter
 (section 12.1) are not named there. base_layers compares the cells, their masters and their places
-but no layer, so TopMetal2 and TopVia2 are held by the layers entry alone. The first text of this
-section had no layers entry, which left those two layers unchecked, and listing Metal1 to TopMetal1
-there would have failed every new wire.
+but no layer, so TopMetal2 and TopVia2 are held by the layers entry alone. Listing Metal1 to
+TopMetal1 there would fail every new wire.
 
 The change's own targets stand in the configuration as goals beside the unchanged limits. They are
-given below with the figures of Release 1.3 from run change-1.
+given below.
 
-================  ==================================================  =============================
-Goal              Bound                                               Release 1.3
-================  ==================================================  =============================
-function_cells    at most 36,000, counted as in section 10.5          35,948
-power_mw          at most 33.0 mW for both levels; sign-off adds the  32.91 mW for both levels
-                  partition's own run, and the power breakdown        (20.45 mW at the top)
-                  bounds the same sum (section 10.5)
-nets_rerouted     at most the number of nets that the change stage    23
-                  lists as touched (section 12.6), 24 in Release 1.3
-================  ==================================================  =============================
+================  ==========================================================================
+Goal              Bound
+================  ==========================================================================
+function_cells    the bar of section 10.5, counted with the change's spare map, so the placed
+                  cells less the rows of that map and the 16 revision ties
+power_mw          the bar of section 10.5 for both levels, or of section 13.5 at the fast
+                  grade. Sign-off adds the partition's own run of the same GDS only where it
+                  finds it, so the power breakdown bounds the same sum.
+nets_rerouted     at most the number of nets that the change stage lists as touched
+                  (section 12.6)
+================  ==========================================================================
+
+The project's checks of section 11.1 that judge a netlist or a layout run on the changed top as on
+the base, with the change's spare map, its list of used spares and, where a spare flop joins a
+chain, its chain report. The revision check and the ID reads of the reset and isolation
+simulations expect the change's REVISION. The targets of sections 12.6 and 12.7 end at the change's
+layout, views and mask list, so the change brings the targets that run these checks and time its
+own new paths, as Release 1.3 did.
 
 12.5 Sources, model and bench
 -----------------------------
 
 The change's edits of the RTL, the reference model, the bench and the cases' generator are one
-unified diff, eco/r13.patch, with paths from the repository's root. ``make r13-src`` copies the
-committed rtl/, model/, tb/, tests/cases/, constraints/ and the design description into
-build/r13/src and applies the patch there without fuzz. A patch that does not apply stops make. The
-copy's cases are then generated by the copy's own generator. Sign-off runs the bench from the
-project's root, so the copy's bench reads its cases from the copy, and the copy's design
-description names the copy's files by paths from the root. The released sources and the locked
-bench and cases stay as they are, so the lock still holds and make still rebuilds Release 1.2.
+unified diff in eco/, with paths from the repository's root. It is applied without fuzz to a copy
+of the committed rtl/, model/, tb/, tests/cases/, constraints/ and design descriptions in the build
+folder, and a patch that does not apply stops make. The copy's cases are then generated by the
+copy's own generator. Sign-off runs the bench from the project's root, so the copy's bench reads its
+cases from the copy, and the copy's design description names the copy's files by paths from the
+root. The released sources and the locked bench and cases stay as they are, so the lock still holds
+and make still rebuilds the base.
 
-The edits of Release 1.3 are listed below.
+The change's synthesis, its netlist proofs, its bench runs and its sign-off all start from the copy.
+The copy is synthesized like the base's top, with the operator choices of the base's own synthesis.
+The change's layout is made from the base's layout and not from this netlist, which serves only as
+the reference of sign-off's equivalence check.
 
-==================  ===============================================================================
-Source              Edit in the copy
-==================  ===============================================================================
-orc_compare         new output thr_write, the registered write enable of the threshold table
-                    (thr_we), which refit write-backs of sites that did not fail and APB writes
-                    raise
-orc_top             thr_write joined from the compare unit to the move writer
-orc_movelog         register thresholds_changed, cleared by the core reset, with changed_seen =
-                    thresholds_changed | thr_write and thresholds_changed <= changed_seen &
-                    ~status_go. Bit 18 of the status word is changed_seen, taken with the word when
-                    status_go loads the output register.
-orc_revision        bit 0 on its tie-low and bit 1 on its tie-high, so REVISION reads 0x02
-reference model     bit 18 of a status word where the bench's script orders the stores, and ID
-                    0x4F524302
-cases' generator    every case regenerated by the patched model
-testbench           ID 0x4F524302, and bit 18 checked where the ports decide it and masked
-                    elsewhere
-==================  ===============================================================================
-
-The change's synthesis (build/r13/synth.v), its netlist proofs, its bench runs and its sign-off all
-start from the copy. ``make synth-r13`` synthesizes the copy like the top's release build, with the
-operator choices of the Release 1.2 synthesis, and gives 24,987 cells against the 24,608 of
-Release 1.2. The change's layout is made from the Release 1.2 layout and not from this netlist,
-which serves only as the reference of sign-off's equivalence check.
-
-The copy's bench keeps every comparison of the locked bench and its runs, and expects ID
-0x4F524302. It checks bit 18 where the ports decide it and masks it where the model cannot give it,
-as given in section 11.1. The cases of the bit that the ports cannot set up are proved on the
-copy's RTL by ``make r13-proofs``: a store in the cycle in which a status word is taken, a status
-word held by m_move_tready low, the bit against a count of stores, and the two facts behind rule 1
-of the move sequencer's rule of the interface specification, section 3.1. Rules 2 and 3 of that
-section are derived and not proved, and the bench applies them after every refit end and abort.
-The same target proves that the copy's RTL equals Release 1.2's on every output in every cycle,
-except bit 18 of a status word and the REVISION field of an ID read.
+The copy's bench keeps every comparison of the locked bench and its runs, and expects the change's
+ID. A changed field is checked where the ports decide it and masked where the model cannot give it.
+A change adds at most two runs, since the bench must stay within sign-off's time for it (section
+11.1), and the time of every run is recorded. The cases that the ports cannot set up, such as an
+event in the cycle in which a status word is taken, are proved on the copy's RTL by formal
+properties, each seen to fail on a bad copy. The copy's RTL is also proved equal to the released
+RTL on every output in every cycle, outside the fields that the change alters and the REVISION
+field of an ID read, so that an edit that reaches further fails.
 
 12.6 Change stage
 -----------------
 
-The change is a script stage on the Release 1.2 top's final routed database, the one that its ECO
-stage writes (``make r13-change``). It starts only from the released base. make rebuilds Release
-1.2 from its committed sources, and ``make r13-base-check`` compares the rebuilt final databases and
-DEFs of both levels with SHA-256 digests committed in eco/. The GDS writer stamps the time into
-every GDS, so each GDS is compared by a digest of its stream with the dates of its headers set to
-zero. No digest was recorded when Release 1.2 was released, so the digests were taken from a build
-of a clean clone of its commit, f6ff92b. The check fails on a base that differs, as its cases show
-(a cell moved in the DEF or in the GDS, and a missing DEF).
+A change is made by ``make metal-change EDIT=FILE DIGESTS=FILE`` on the base top's final routed
+database, the one that its ECO stage writes. It starts only from the released base. make rebuilds
+the base from its committed sources, and the base check (``make metal-base-check DIGESTS=FILE``),
+which the stage runs first, compares the rebuilt final databases, DEFs and GDS of both levels with
+SHA-256 digests. The digests are recorded by ``make metal-base-record`` from a build of a clean
+clone of the base's release commit and committed in eco/. The GDS writer stamps the time into every
+GDS, so each GDS is compared by a digest of its stream with the dates of its headers set to zero. No
+digest of the current base has been recorded, since it is not yet released. The check's cases
+(``make metal-base-check-cases``) record the build's own digests and must then fail on a cell moved
+in the top's DEF or GDS, on a missing DEF and on an empty table, and pass a GDS that differs in its
+dates alone.
 
-The first session moves pins between nets on the base's database and creates the new nets. Every
-cell keeps its master, place and orientation, and no cell is added, removed or resized. The session
-checks that every touched net has one driver and at most 8 loads, and writes the list of touched
-nets. A pin that leaves a net touches it, and so does a pin that joins one. The new nets of Release
-1.3 are given below. Besides these, the thresholds flag joins chain 0 between the two flops whose
-chain link it takes over, the spare gate's test enable moves from its tie to a scan enable leaf with
-a load to spare (section 9.8), the nets of REVISION bits 0 and 1 move to the other cell of their tie
-pairs, and spare_g03_closed, left without pins, is removed.
-
-========================  ======================  =================================================
-Net                       Driver                  Function
-========================  ======================  =================================================
-r13_thr_write             spare_g05_buf0 (buf_4)  the table write enable u_cmp.thr_we, buffered for
-                                                  its run west to group 3
-r13_changed_none          spare_g03_nor0          ~(thresholds_changed | thr_write)
-r13_changed_seen          spare_g03_inv1          changed_seen
-r13_changed_next          spare_g03_aoi1          changed_seen & ~(head_end & word enable), the
-                                                  flag's D. head_end & word enable is status_go.
-r13_word_low18            spare_g03_mux0          head_end ? changed_seen : the base's D of bit 18,
-                                                  into u_mlw.word_low[18]
-r13_thresholds_changed    spare_g03_flop0         the flag, to the NOR and to the SCD of its chain
-                                                  successor
-r13_scan_link             spare_g03_buf0 (buf_4)  the predecessor's Q to the flag's SCD, buffered
-                                                  for hold (section 9.8)
-r13_gate_open             spare_g03_inv0          GATE of spare_g03_gate0, from an inverter whose A
-                                                  stays on its tie
-========================  ======================  =================================================
+The edit script (EDIT) holds one ``metal_move INSTANCE PIN NET`` a pin, and a net that does not
+exist is made. The logic spares, the tie cells and the tie nets are dont_touch (section 9.7), and
+the database refuses to connect or disconnect a pin of such a cell or net, so metal_move clears
+dont_touch on the cell and on both nets for its own edit and sets it again after. The first session
+runs the script on the base's database. Every cell keeps its master, place and orientation, and no
+cell is added, removed or resized. The session derives the touched nets and the used spares from
+the connections before and after the edit. A pin that leaves a net touches it, and so does a pin
+that joins one. A touched net left without pins is removed with its wiring. The session fails on an
+edit that touches no net or removes a net that still has pins, and on a touched net without exactly
+one driver or with more than 8 loads where the base had fewer. A net without loads is allowed, as
+the idle tie of a revision pair drives one.
 
 An incremental global and detailed route on the routed database also moves the wires of
 neighbouring nets and the clock trunks, whatever their wire type and even when they are marked
 fixed. The stage therefore routes the touched nets in a scratch session. The touched nets lose their
 wiring in a patched DEF, and a held copy of it draws every other net's wiring as special wiring,
 which the router never moves. The held copy differs from the layout in three ways that the stage
-must allow for.
+allows for.
 
 * The special-wire writer refuses a box whose sides are both odd, which the router's patches of
   5 nm can be. Such a box is drawn one grid step (5 nm) wider in the copy alone.
 * Special wiring carries no non-default rule, so a new wire could run beside a clock trunk at the
   plain spacing. Each clock run of 1 um or more is drawn wider in the copy by the extra spacing of
-  its rule. A first route without this ran the table write enable beside a clock net on Metal5 for
-  130 um at half the clock's spacing.
+  its rule.
 * The router's rule check reads markers between held nets that the real layout does not have. The
   scratch session fails only on a marker on a touched net, and the spliced layout's own check must
   read none.
 
 The scratch session routes the touched nets on Metal2 to TopMetal1, with the router's antenna repair
 limited to a change of layer, and fails on an open. The routed wiring of the touched nets is then
-spliced into the patched DEF, which becomes the change's final DEF.
+spliced into the patched DEF, which becomes the change's final DEF. The splice refuses a routed net
+whose pins differ from the patched DEF's.
 
 The final DEF is compared with the base's. Everything before the nets (cells, pins, rows, tracks,
 vias and special nets) must equal the base line for line, every net that the stage did not list
 must keep its wiring, the clock nets included, and the nets that differ must be those listed. Any
-difference fails the stage (``make r13-change-cases`` shows it failing on a moved spare and on a
-shifted clock wire). The last session reads the final DEF and fails on any routing violation, open
-or antenna violation. check_antennas runs on the changed top, and sign-off runs the kit's antenna
-deck on its GDS (section 12.3). The stage then writes the files below into build/r13/change/.
+difference fails the stage. The last session reads the final DEF and fails on any routing
+violation, open or antenna violation. It writes the files below into build/metal/change/, and the
+top's GDS is then merged with the partition's.
 
 ======================  ===========================================================================
 File                    Content
 ======================  ===========================================================================
 final.def, final.odb    the changed top, the patched DEF with the touched nets' wiring spliced in,
-                        and the router's database read back from it
+                        and the database read from it
 final.v                 the changed netlist
 final_slow.spef,        parasitics of each corner, extracted as the base's ECO stage extracts them
 final_typ.spef,
 final_fast.spef
 final.gds               the top's GDS merged with the partition's, as the base's
 spare_map.tsv           the spare map less the spares that the change uses
-touched_nets.txt        every net that the change touched, one a line
-scan_chains.rpt         the base's chain report with the flag counted on its chain
-reports/                the comparison with the base, with the wire added by layer, the routing and
-                        antenna checks, and the timing of the new paths
+spares_used.txt         the spares whose pins the edit moved, one a line
+touched_nets.txt        every net that the edit touched, one a line
+reports/                the comparison with the base, the rule checks of the scratch route and of
+                        the final layout, the antenna check, and the changed top's timing at the
+                        slow and fast corners
 ======================  ===========================================================================
 
-Release 1.3 touched 24 nets and used 9 spares (run change-1). Sign-off's frozen check counts
-23 nets rerouted, the 24 listed less the two idle revision nets, which carry no wiring before or
-after, and with spare_g03_closed, which is removed. No clock net differs from the base among the
-1,640 of the top, and neither check_antennas nor the kit's antenna deck on the merged GDS finds a
-violation, so no spare diode is used. The deck takes about 25 minutes on 4 threads. The wiring of
-the touched nets is given below by layer, in the base and in the change. Nothing is drawn on
-TopMetal1, TopVia1 or TopMetal2. The longest new run is the buffered table write enable, 594 um,
-561 um of it on Metal5.
-
-========  ==============  ==============  ============  ==============
-Layer     Base (um)       Change (um)     Added (um)    Vias added
-========  ==============  ==============  ============  ==============
-Metal2    126.0           302.8           176.9         7 on Via1
-Metal3    535.7           957.1           421.5         29 on Via2
-Metal4    68.5            292.0           223.5         13 on Via3
-Metal5    163.9           782.3           618.4         14 on Via4
-Total     894.1           2,334.2         1,440.2       63
-========  ==============  ==============  ============  ==============
-
-The layout stage takes 48 to 84 s of wall time on 8 threads, depending on the machine's load, the
-GDS merge 23 s and each of the six timing sessions about 5 s (run change-1). The new paths
-are timed in the flow's timer in func_cal, shift and capture at the slow and fast corners, and by
-the change's sign-off in every mode and corner (section 9.8).
+The stage's cases run on the current base. ``make metal-route-cases`` requires the stage to pass an
+edit in which a spare inverter drives two other spares of its group, with exactly its three nets
+touched, the scratch route to refuse the same edit with a VSS box over a touched pin, and the splice
+to refuse a routed net with another pin. ``make metal-compare-cases`` requires the comparison to
+fail on a base DEF with one spare moved and one clock wire shifted.
 
 12.7 Mask list
 --------------
 
-``make r13-masks`` compares the top's merged GDS of Releases 1.2 and 1.3, the partition included,
-layer by layer after flattening. It writes every layer that differs, named by the kit's layer names,
-with the count of XOR polygons on it. Only the drawing, pin and text datatypes of Metal1 to
-TopMetal1 and Via1 to TopVia1 may differ. A difference on any other layer, TopMetal2 and TopVia2
-included, fails it. Its cases must list no layer for the base against itself, pass a copy rewired
-in metal, and fail a copy with one cell moved and one with a TopMetal2 strap. The list goes into
-the hand-off as the masks that the change needs, and the integration notes, section 10, give it.
+``make metal-masks`` compares the top's merged GDS of the base and of the change, the partition
+included, layer by layer after flattening. It writes every layer that differs, named by the kit's
+layer names, with the count of XOR polygons on it. Only the drawing, pin and text datatypes of
+Metal1 to TopMetal1 and Via1 to TopVia1 may differ. A difference on any other layer, TopMetal2 and
+TopVia2 included, fails it. Its cases (``make metal-masks-cases``) must list no layer for the base
+against itself, pass a copy rewired in metal, and fail a copy with one cell moved and one with a
+TopMetal2 strap. The list goes into the hand-off as the masks that the change needs, and the
+integration notes, section 10, give it.
+
+12.8 Release 1.3
+----------------
+
+Release 1.3 (commit 4de6f56) was the first metal-only change, made on the Release 1.2 top with the
+partition unchanged. It added THRESHOLDS_CHANGED in bit 18 of the status word (interface
+specification, section 3.1), because a refit writes thresholds back while frames keep arriving and
+the move sequencer had no marker that the table had settled. It stepped REVISION from 0x01 to 0x02
+by moving bit 0 to its tie-low and bit 1 to its tie-high. The flag is spare_g03_flop0, taken into
+use as section 9.8 shows, with a NOR2, an AOI21, a MUX2 and two inverters of the same group as its
+logic. A spare buf_4 of group 5 drives the table write enable on its run of 594 um to group 3,
+561 um of it on Metal5, and a spare buf_4 of group 3 holds the flag's scan input for hold.
+
+Its patch of the sources, the digests of the Release 1.2 base, its change stage and its sign-off
+configurations are kept at commit 4de6f56, and ``make release`` on a clean clone of that commit
+rebuilds the Release 1.2 base, checks it against those digests, makes the change and signs it off.
+No digest had been recorded when Release 1.2 was released, so they were taken from a build of a
+clean clone of its commit, f6ff92b. The current sources carry the function of Release 1.3 with
+REVISION 0x10, and ``make r13-copy`` still makes its patched copy of the sources from its commit
+for the fold's proofs and comparison (section 11.1).
+
+The figures of the change are given below. Run change-1 is the change judged in the working build,
+and run release-1.3 is ``make release`` on a clean clone of commit 4de6f56, which gave the same DEF
+and netlist.
+
+===========================================  ==================================================  ===========
+Figure                                       Release 1.3                                         Run
+===========================================  ==================================================  ===========
+Nets touched, spares used                    24 nets, 9 spares of groups 3 and 5                 change-1
+Nets rerouted, sign-off frozen               23, the 24 listed less the two idle revision nets,  release-1.3
+                                             which carry no wiring, and with spare_g03_closed,
+                                             which is removed
+Cells added, removed, resized, moved         0, 0, 0, 0                                          release-1.3
+Clock nets equal to the base                 1,640 of 1,640, and every untouched net             release-1.3
+Wire and vias added                          1,440 um on Metal2 to Metal5, 63 vias on Via1 to    change-1
+                                             Via4, nothing on TopMetal1
+Layers changed, mask list                    Metal2 to Metal5 and Via1 to Via4                   release-1.3
+Antenna violations                           0 in check_antennas and in the kit's deck, so no    release-1.3
+                                             spare diode was used
+Function cells at the top                    35,948 against the bar of 36,000 then in force      release-1.3
+Power, both levels, typical                  32.91 mW                                            release-1.3
+Setup and hold at the top                    +0.189 ns and +0.105 ns                             release-1.3
+Base check                                   6 of 6 digests equal                                release-1.3
+Layout stage, antenna deck                   48 to 84 s on 8 threads, about 25 minutes on 4      change-1
+                                             threads
+Whole release                                64 minutes, SIGNOFF PASS at both levels             release-1.3
+===========================================  ==================================================  ===========
+
+The change found the faults below, and the rules that they gave stand in the sections named.
+
+* spare_g03_aoi0 had no access point on its output, because the base's route ran other nets over
+  the unconnected pin, and spare_g03_aoi1 of the same group was taken instead (section 12.2).
+* The spare gate's test enable was first left on its tie. Every flop of chain 0 shifted, but the
+  scan shift check failed the chain because a clock gate on its clock path did not take scan_en.
+  It passed once the pin moved to a scan enable leaf 35 um away, which then had 7 loads
+  (section 9.8).
+* The first scratch route ran the table write enable beside a clock net on Metal5 for 130 um at
+  half the clock's spacing, because special wiring carries no non-default rule. Clock runs are
+  therefore drawn wider in the held copy (section 12.6).
+* The special-wire writer refused boxes of the router's patches whose sides were both odd, so
+  such a box is drawn one grid step wider in the held copy (section 12.6).
+* The database refused to move pins of the dont_touch spares and tie nets, so each edit clears
+  dont_touch for itself and sets it again (section 12.6).
+* Without the list of used spares the floorplan check failed on the nine cells of the spare
+  pattern that the change's map lacked and on a gate whose GATE had left its flop0's Q
+  (section 12.2).
 
 
 ==========================
