@@ -1206,24 +1206,29 @@ drives one clamp.
 --------------------
 
 The block's power over the sustained frames of the bench's workload run, at the typical corner, is
-at most 33.0 mW for both levels together. Release 1.1 reached 32.35 mW, and Release 1.2 32.90 mW
-(run route-20). The spares of section 9.7 add their leakage and the clock pins of the spare gates
-only, because every spare gate is closed after reset and no spare output drives a net outside its
-group. In Release 1.3 the gate of group 3 is open, so it clocks the flag and the group's other
-spare flop in every cycle, and the used spares switch with the function. Release 1.3 draws
-32.91 mW over the sustained frames for both levels, 20.45 mW at the top and 12.46 mW in the
-partition (run change-1), against 32.90 mW in Release 1.2.
+at most 33.0 mW for both levels together at 115 MHz. The spares of section 9.7 add their leakage
+and the clock pins of the spare gates only, because every spare gate is closed after reset and no
+spare output drives a net outside its group. A spare gate that a metal-only change opens clocks its
+group's flops in every cycle, and the spares that the change uses switch with the function.
 
-The top level holds at most 36,000 function cells after layout. Function cells are the cells
+The top level holds at most 37,000 function cells after layout. Function cells are the cells
 placed at the top, as sign-off counts them, less the cells of the top's spare map and the 16 tie
 cells of the revision field (section 12.2). Spares and revision ties are base-layer cells kept for
 later metal-only changes and do no work in the function, so they are not counted against a bound
 on the function's size. The cells as placed, spares and revision ties included, are reported
 beside the function cells. A spare that a metal-only change takes into use leaves the change's
-spare map and counts as a function cell from then on. Release 1.3 uses 9 spares of the top
-(section 12.6), and its spare map keeps 948 of the 957 spare and tie cells. It adds no cell, so
-its function cells are those of Release 1.2, 35,939 in run route-20, and the 9 used spares, 35,948
-in all. Sign-off of Release 1.3 counts 35,948 (run change-1).
+spare map and counts as a function cell from then on. The bar leaves about 1,000 cells over the
+count of Release 1.3 for the pipeline registers and repair of the fast grade (section 13), because
+the placed count moved by up to 2,300 cells between near-identical runs (run route-6).
+
+Both bars are sign-off goals of the top's configuration (signoff/orc_top.toml). Its power goal
+counts both levels once sign-off finds the partition's own run of the same GDS, and the power
+breakdown (``scripts/power_report.py --max-total-mw``) bounds the same sum. The folded sources
+draw 32.74 mW for both levels and count 35,774 function cells at the top (run route-21).
+Releases 1.2 and 1.3 were held to 36,000 function cells and the same 33.0 mW. Release 1.1 drew
+32.35 mW (run route-7), Release 1.2 32.90 mW with 35,939 function cells (run route-20), and
+Release 1.3, which opened the gate of spare group 3 and used 9 spares, 32.91 mW with 35,948
+(run change-1).
 
 
 =============================
@@ -1354,8 +1359,10 @@ run reaches the saturation of LOSS_COUNT at 65,535 or that of REFIT_CYCLES at 1,
 of 64 beats writes at most 32 loss entries, so LOSS_COUNT needs at least 131,070 cycles of frames to
 saturate, more than the time that the bench's runs are given.
 
-The project's own checks below cover what the bench cannot see. The rows marked Release 1.3 are
-those of the change of section 12.
+The project's own checks below cover what the bench cannot see. The rows of the fold hold the
+folded sources to Release 1.3, and those of a metal-only change serve any change of section 12.
+``make ci`` runs the fold's proofs and the power-up proof. ``make signoff`` runs the checks' cases,
+the fold's comparison and the proofs about earlier releases beside its sign-off runs.
 
 ========================================  ==========================================================
 Check                                     Content
@@ -1381,63 +1388,69 @@ reset simulation (``tests/reset4``)       A four-state run in which no control o
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
 power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2
-                                          is its Release 1.1 text, and two proofs on the whole top's
+                                          and the wire thr_write of THRESHOLDS_CHANGED is its
+                                          Release 1.1 text, and two proofs on the whole top's
                                           RTL with every asynchronous clear acting at its level.
                                           cal_rst_n = 0 holds each clamped output at the value that
                                           the partition's reset forces, and in function mode no
                                           register, SRAM input or output port other than those
                                           that section 7.2 names takes a value from a clamped
                                           output while cal_rst_n has been low for two cycles.
-``make r13-proofs`` (``tests/r13``)       Release 1.3. On the copy's orc_movelog with every input
+``make fold-proofs`` (``tests/fold``)     On the folded RTL of rtl/. On orc_movelog with every input
                                           free, that bit 18 of every status word equals a store
                                           since the previous take, the take's own cycle included,
                                           that it is 0 after reset with no store, and that a held
                                           word keeps its bit and passes later stores to the next
-                                          word. On the copy's whole top, with the APB register file,
-                                          the partition, its boundary and the SRAMs as black boxes
-                                          with free outputs, the planner's plan data free, scan off
-                                          and the core reset free after the first cycle, that at
-                                          every threshold read of a row whose frame has not ended at
-                                          most 13 status words of earlier frames are not yet taken,
-                                          and that every judged row was read before its frame ended.
-                                          The copy's RTL against Release 1.2's: every file but
-                                          orc_movelog, orc_compare, orc_top and orc_revision is the
-                                          released text, orc_compare and orc_top differ only by
-                                          thr_write, orc_movelog is proved equal from reset on every
-                                          output in every cycle except bit 18 of a status word, and
-                                          the APB bridge is proved equal with two free revisions
-                                          except prdata[7:0] of an ID read.
-``make r13-proofs-cases``                 Release 1.3. Each proof of ``make r13-proofs`` run on a
-                                          bad copy of the RTL, which it must refute, among them a
-                                          patch that also changes bit 19 of the status word, the
-                                          rule with 12 open status words, and a queue that holds at
-                                          4 records.
-``make r13-base-check``                   Release 1.3. The rebuilt Release 1.2 final databases and
-                                          DEFs of both levels against their committed digests, and
-                                          the GDS with header dates set to zero (section 12.6). Its
-                                          cases fail on a cell moved in the DEF or GDS and on a
-                                          missing DEF.
-layout comparison (``make r13-change``)   Release 1.3. The change's final DEF against the base's,
-                                          every component and the wiring of every net that the stage
-                                          did not touch, clock nets included. Its cases fail on a
-                                          moved spare and a shifted clock wire.
-``make r13-masks``                        Release 1.3. The mask list of section 12.7. Its cases fail
-                                          on a GDS with one cell moved and on one with a TopMetal2
-                                          strap.
-``make r13-checks``                       Release 1.3. The checks above that judge a netlist or a
-                                          layout, on the changed top with the change's spare map,
-                                          its list of used spares and its chain report: floorplan
-                                          and spares, clamps, revision (0x02), isolation, scan
-                                          shift, reset, IDDQ states, flat timing, IR with the
-                                          partition on and off, correlation, power breakdown,
-                                          hand-off and read-back, with the ID reads of the
-                                          simulations at 0x4F524302. ``make signoff-r13`` runs it
-                                          after the base check, the mask list, the proofs and the
-                                          sign-off of both levels.
-``make r13-checks-cases``                 Release 1.3. The reset simulation must fail on the changed
-                                          netlist with the flag's reset held off, and the floorplan
-                                          check on a list of used spares that leaves one out.
+                                          word. On the whole top, with the APB register file, the
+                                          partition, its boundary and the SRAMs as black boxes with
+                                          free outputs, the planner's plan data free, scan off and
+                                          the core reset free after the first cycle, that at every
+                                          threshold read of a row whose frame has not ended at most
+                                          13 status words of earlier frames are not yet taken, and
+                                          that every judged row was read before its frame ended. The
+                                          whole top, partition included, is proved equal to the
+                                          Release 1.3 copy (``make r13-copy``, section 12.8) on
+                                          every output and SRAM input in every cycle from any start
+                                          state that the two share, outside REVISION of an ID
+                                          answer.
+``make fold-proofs-cases``                Each proof run on a bad copy of the folded RTL, which it
+                                          must refute at the property or output named, among them
+                                          five of the flag, a queue that holds at 4 records, the
+                                          rule with 12 open status words, and copies that change
+                                          bit 8 of ID, bit 19 of the status word or the compare
+                                          unit's table reads.
+``make fold-compare``                     The folded bench, model and cases against those of Release
+                                          1.3, taken from its commit with its patch applied. The
+                                          bench may differ in its ID_VALUE line and in its own later
+                                          changes, which a committed patch lists, the model in its
+                                          ID and the self-test's two checks of it, and the cases in
+                                          the nine words that carry the ID. Its cases
+                                          (``make fold-compare-cases``) must fail on each of seven
+                                          bad copies at the line named.
+``make metal-base-check``                 The rebuilt final databases, DEFs and undated GDS of both
+                                          levels against a base's recorded digests (section 12.6).
+                                          Its cases fail on a cell moved in the top's DEF or GDS, on
+                                          a missing DEF and on an empty table, and pass a GDS that
+                                          differs in its dates alone.
+``make metal-change``                     The layout comparison of a change's final DEF with the
+                                          base's, every component and the wiring of every net that
+                                          the stage did not touch, clock nets included (section
+                                          12.6). Its cases fail on a moved spare and a shifted clock
+                                          wire, and the stage's own cases refuse a short on a
+                                          touched pin and a routed net with another pin.
+``make metal-masks``                      The mask list of section 12.7. Its cases fail on a GDS
+                                          with one cell moved and on one with a TopMetal2 strap.
 ========================================  ==========================================================
+
+The check against Release 1.1 is retired. It proved that Release 1.2 changed Release 1.1 only in the
+revision field, whose tie cells read 0x01 as Release 1.1 did. The folded bridge reads 0x10 on
+purpose, and every other module that differs from Release 1.1 differs from Release 1.0 too and is
+proved against it by ``make equiv-release`` (section 11.3), which leaves the bridge open. On the
+folded RTL the retired check failed at the bridge, refused orc_compare and orc_movelog for their new
+port thr_write, and proved no module that ``make equiv-release`` does not. The proof of the Release
+1.3 copy against Release 1.2 is retired too, because the repository's RTL no longer holds Release
+1.2. Both of its sides are fixed in history, so its result stands as it was run for Release 1.3
+(run release-1.3).
 
 11.2 Bench figures
 ------------------
@@ -1681,9 +1694,8 @@ Goal              Bound
 ================  ==========================================================================
 function_cells    the bar of section 10.5, counted with the change's spare map, so the placed
                   cells less the rows of that map and the 16 revision ties
-power_mw          the bar of section 10.5 for both levels, or of section 13.5 at the fast
-                  grade. Sign-off adds the partition's own run of the same GDS only where it
-                  finds it, so the power breakdown bounds the same sum.
+power_mw          the bar of section 10.5 for both levels, counted as there, or of section
+                  13.5 at the fast grade
 nets_rerouted     at most the number of nets that the change stage lists as touched
                   (section 12.6)
 ================  ==========================================================================
