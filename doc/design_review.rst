@@ -303,37 +303,42 @@ listed below with the check or run that covers each.
 ====  ======================  ========  ======================================  ====================================  ============================
 No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
 ====  ======================  ========  ======================================  ====================================  ============================
-E1    The field reports the   high      A failed site completes its write-back  The bit records the compare unit's    ``make r13-proofs``, whose
+E1    The field reports the   high      A failed site completes its write-back  The bit records the compare unit's    ``make fold-proofs``, whose
       wrong stores and the              handshake and stores nothing, so a bit  table write enable, which covers the  properties check the bit
       wrong round                       set on the handshake reads 1 with the   stores of write-backs that did not    against a count of stores
-                                        table unchanged. An APB write to        fail and of APB writes, between       and the facts behind rule 1
-                                        THRESHOLDS changes the table and is     takes of status words. The interface  on the changed top,
-                                        not reported. Rows of frame f + 1 are   specification, section 3.1, gives     ``make r13-proofs-cases``,
-                                        judged while status word f waits at     the move sequencer a rule for the     in which each fails on a bad
-                                        the head of the queue, so a store       rounds judged with one table,         copy, and the copy's bench,
-                                        reported in word f can act on round     derived from the queue's depth and    which fails on RTL that
-                                        f + 1, whose status word then reads 0.  hold.                                 leaves out APB writes or
-                                                                                                                      write-backs and applies
-                                                                                                                      rules 2 and 3, which are not
-                                                                                                                      proved
+                                        table unchanged. An APB write to        fail and of APB writes, between       and the facts behind rule 1,
+                                        THRESHOLDS changes the table and is     takes of status words. The interface  on the copy's RTL in Release
+                                        not reported. Rows of frame f + 1 are   specification, section 3.1, gives     1.3 and on the folded RTL
+                                        judged while status word f waits at     the move sequencer a rule for the     now,
+                                        the head of the queue, so a store       rounds judged with one table,         ``make fold-proofs-cases``,
+                                        reported in word f can act on round     derived from the queue's depth and    in which each fails on a bad
+                                        f + 1, whose status word then reads 0.  hold.                                 copy, and the bench, which
+                                                                                                                      fails on RTL that leaves out
+                                                                                                                      APB writes or write-backs
+                                                                                                                      and applies rules 2 and 3,
+                                                                                                                      which are not proved
 E2    The bench cannot carry  high      Seven new runs would make 17 against    The copy's bench adds no run and      sign-off bench, coverage and
       the checks of the                 sign-off's twelve runs and about 40 s.  records the time of every run. Bit    mutants of the change's
       field                             The write-back handshake has no port,   18 is checked where the ports decide  configuration (run
-                                        and the model settles a refit between   it and masked where the model cannot  release-1.3), the apb
-                                        frames, so a store in the cycle of a    give it. The cycle-exact cases and    run's take sweep, and
-                                        take can neither be set up nor          the rule are proved on the changed    ``make r13-proofs``
+                                        and the model settles a refit between   it and masked where the model cannot  release-1.3), the apb run's
+                                        frames, so a store in the cycle of a    give it. The cycle-exact cases and    take sweep, and
+                                        take can neither be set up nor          the rule are proved on the changed    ``make fold-proofs``
                                         predicted, and a mutant of it cannot    RTL (specification, section 12.5).
                                         be killed.
-E3    A digest of the base    high      The GDS writer stamps the time into     Digests of both levels' final         ``make r13-base-check``, and
-      can never match                   every GDS it writes, and no digest of   databases, DEFs and GDS, taken from   ``make r13-base-check-cases``,
-                                        the Release 1.2 layouts was recorded,   a clean-clone build of the Release    which fails on a cell moved
-                                        so a check against committed GDS        1.2 commit and committed with the     in the top's DEF or GDS and
-                                        digests fails on every clean clone.     change. A GDS is compared with its    on a missing DEF
-                                                                                header dates set to zero
-                                                                                (specification, section 12.6).
+E3    A digest of the base    high      The GDS writer stamps the time into     Digests of both levels' final         the base check of Release
+      can never match                   every GDS it writes, and no digest of   databases, DEFs and GDS, taken from   1.3 (commit 4de6f56, run
+                                        the Release 1.2 layouts was recorded,   a clean-clone build of the Release    release-1.3), and for a
+                                        so a check against committed GDS        1.2 commit and committed with the     change on the current base
+                                        digests fails on every clean clone.     change. A GDS is compared with its    ``make metal-base-check``
+                                                                                header dates set to zero              with
+                                                                                (specification, section 12.6).        ``make metal-base-check-cases``,
+                                                                                                                      which fails on a cell moved
+                                                                                                                      in the top's DEF or GDS, on
+                                                                                                                      a missing DEF and on an
+                                                                                                                      empty table
 E4    An incremental route    high      A global and detailed route on the      The touched nets are routed in a      the wiring comparison of
-      moves wires that the              routed database also moves              scratch session in which every other  ``make r13-change``, which
-      change never touched              neighbouring nets and the clock         net's wiring is held as special       ``make r13-change-cases``
+      moves wires that the              routed database also moves              scratch session in which every other  ``make metal-change``, which
+      change never touched              neighbouring nets and the clock         net's wiring is held as special       ``make metal-compare-cases``
                                         trunks, whatever their wire type and    wiring, and their wiring is spliced   shows failing on a moved
                                         even when they are marked fixed. Clock  into the patched DEF. The stage       spare and a shifted clock
                                         arrivals then shift on a top with       lists its touched nets and compares   wire, and sign-off frozen
@@ -345,7 +350,7 @@ E4    An incremental route    high      A global and detailed route on the      
 E5    The [frozen] layers     medium    The table's layers are those that must  keep is base_layers, pins and         sign-off frozen of the
       entry inverts its                 stay unchanged, so listing Metal1 to    outline, and layers is TopMetal2 and  change's configuration (run
       meaning and leaves                TopMetal1 there fails every new wire.   TopVia2 (specification, section       release-1.3), and
-      TopMetal2 open                    base_layers compares cells and places   12.4, corrected).                     ``make r13-masks``, which
+      TopMetal2 open                    base_layers compares cells and places   12.4, corrected).                     ``make metal-masks``, which
                                         only, so without an entry nothing                                             fails on any layer outside
                                         holds TopMetal2 and TopVia2.                                                  Metal1 to TopMetal1 and Via1
                                                                                                                       to TopVia1 and is seen to
@@ -354,30 +359,30 @@ E5    The [frozen] layers     medium    The table's layers are those that must  
                                                                                                                       TopMetal2 strap
 E6    The change does more    high      A pin moved to the wrong net, or an     The changed netlist is proved equal   sign-off equiv and rtl of
       than its two fields               edit of the patch that also alters      to the synthesized patched RTL and    the change's configuration
-                                        another bit of a word, changes the      to the patched RTL, and the patched   (run release-1.3), and
-                                        function where no bench run looks, and  RTL is proved equal to Release 1.2's  the proof against Release
-                                        the layout still matches its own        on every output in every cycle        1.2 in ``make r13-proofs``,
-                                        netlist.                                except bit 18 of a status word and    which fails on a patch that
-                                                                                REVISION (specification, section      changes bit 19
+                                        another bit of a word, changes the      to the patched RTL, and the patched   (run release-1.3), and the
+                                        function where no bench run looks, and  RTL is proved equal to Release 1.2's  proof against Release 1.2 of
+                                        the layout still matches its own        on every output in every cycle        Release 1.3 (commit
+                                        netlist.                                except bit 18 of a status word and    4de6f56), which failed on a
+                                                                                REVISION (specification, section      patch that changes bit 19
                                                                                 12.5).
 E7    The spare flop is       high      With GATE held at 1 and the gate's SCE  GATE is held at 1 by a spare          the scan shift simulation of
       unclocked in shift or             left on its tie, as the                 inverter, and the gate's test enable  the changed netlist with the
       off its chain                     specification's section 9.8 first had   moves to a scan enable leaf with a    change's chain report and
-                                        it, the scan shift check fails chain 0  load to spare. The flag stands        spare map, in
-                                        on the spare gate's test enable,        between two flops of chain 0, and     ``make r13-checks`` (run
-                                        although every flop shifts. A flag      the change's chain report counts 522  release-1.3)
+                                        it, the scan shift check fails chain 0  load to spare. The flag stands        spare map, in the checks of
+                                        on the spare gate's test enable,        between two flops of chain 0, and     Release 1.3 (commit 4de6f56,
+                                        although every flop shifts. A flag      the change's chain report counts 522  run release-1.3)
                                         whose SCD or whose successor's SCD is   flops on that chain (specification,
                                         left on the old net is a flop off its   section 9.8, corrected).
                                         chain, and it no longer stands in the
                                         spare map that exempts it.
 E8    A ninth load on a       high      The scan enable tree fills many of its  The flag's clock, reset and scan      the floorplan check's
       clock, reset, scan                nets to exactly 8 loads, and the spare  enable pins are already loads of      network figures on the
-      enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, in
-                                        loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    ``make r13-checks``, and
-                                        net is a ninth load that no base-layer  the long run of the table write       sign-off fanout (run
-                                        buffer can relieve.                     enable is driven by a spare buf_4     release-1.3)
-                                                                                (specification, sections 9.8 and
-                                                                                12.2). The stage fails on a touched
+      enable or function net            gate's test enable is not among their   their trees. The gate's test enable   change's layout, in the
+                                        loads in the base. A new pin on a full  joins a leaf that had 6 loads, and    checks of Release 1.3
+                                        net is a ninth load that no base-layer  the long run of the table write       (commit 4de6f56), sign-off
+                                        buffer can relieve.                     enable is driven by a spare buf_4     fanout (run release-1.3),
+                                                                                (specification, sections 9.8 and      and the load check of
+                                                                                12.2). The stage fails on a touched   ``make metal-change``
                                                                                 net with more than 8 loads.
 E9    An antenna on a new     medium    The threshold table's write enable now  The router cures an antenna by a      check_antennas in the change
       long net                          runs 594 um, 561 um of it on Metal5,    change of layer alone, and a spare    stage, and sign-off antenna
@@ -469,11 +474,18 @@ F5    The lock cannot stand   high      The sign-off command refuses a pending  
                                         could never be seen either.
 F6    The fold changes the    high      An edit made while folding the patch    The folded RTL is proved equal to     the fold's equivalence proof
       function beyond                   into the sources, such as a store       the Release 1.3 copy, made from the   against the Release 1.3
-      REVISION                          source left out of bit 18 or a second   release commit's own sources and      copy, ``make fold-proofs``
-                                        bit of the status word changed, alters  patch, on every output in every
-                                        the function where no bench run looks.  cycle except the REVISION field of
-                                        The netlist proofs then compare the     an ID read.
-                                        layout only with the changed RTL.
+      REVISION                          source left out of bit 18 or a second   release commit's own sources and      copy, ``make fold-proofs``,
+                                        bit of the status word changed, alters  patch, on every output in every       and ``make equiv-release``
+                                        the function where no bench run looks.  cycle except the REVISION field of    for every other changed
+                                        The netlist proofs then compare the     an ID read. The check against         module
+                                        layout only with the changed RTL.       Release 1.1 is retired. It proved
+                                                                                that Release 1.2 changed Release 1.1
+                                                                                only in a revision field reading
+                                                                                0x01. The folded bridge reads 0x10
+                                                                                on purpose, and every other module
+                                                                                changed since Release 1.1 is proved
+                                                                                against Release 1.0 by
+                                                                                ``make equiv-release``.
 F7    REVISION 0x10 on the    medium    Bit 4 left on its tie-low or bit 0      ID_VALUE is 0x4F524310. orc_revision  ``make check-revision`` on
       wrong ties                        left on its tie-high, or a bit merged   draws bit 4 to its tie-high and bits  the synthesized and final
                                         into a constant by synthesis, gives an  0 to 3 and 5 to 7 to their tie-lows   netlists, which expects the
