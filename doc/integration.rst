@@ -330,9 +330,9 @@ spares/                    spare map of each level: every spare and tie      bot
 summary.txt                timing table, verdicts, checks, step times        both levels
 =========================  ================================================  =====================
 
-For Release 1.3 ``make r13-handoff`` builds the folder ``build/r13/handoff`` in the same way from
-the changed top and the released partition. It holds the files above and, in masks/, the mask list
-of the change (section 10).
+The folder of Release 1.3 is built in the same way from the changed top and the released
+partition by ``make release`` on a clean clone of its commit, 4de6f56. It holds the files above
+and, in masks/, the mask list of the change (section 10).
 
 func_cal is the partition-on state and func_iso the partition-off state of the timing reports. The
 source constraints take the port budgets from the mean clock arrival with a helper of the block's
