@@ -49,6 +49,51 @@ def merge(layout, gds_files):
         layout.read(gds, options)
 
 
+# Pin shapes of the metals (datatype 2 of Metal1 to TopMetal2) and the
+# manufacturing grid in database units of 1 nm
+PIN_LAYERS = {(8, 2), (10, 2), (30, 2), (50, 2), (67, 2), (126, 2), (134, 2)}
+GRID = 5
+
+
+def snap_pins(layout):
+    """Pin boxes off the grid, shrunk onto it.
+
+    The kit's SRAMs draw one Metal1 pin box of RM_IHPSG13_1P_BLDRV 1 nm off
+    the 5 nm grid, inside drawn Metal1, which a flat reading of the layout
+    marks at every corner. The box is shrunk onto the grid, so it stays
+    inside the drawn metal and the masks do not change. Any other pin shape
+    off the grid stops the merge. Labels are left as they are.
+    """
+    snapped = 0
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if (info.layer, info.datatype) not in PIN_LAYERS:
+            continue
+        for cell in layout.each_cell():
+            for shape in list(cell.shapes(layer_index).each()):
+                if shape.is_text():
+                    continue
+                box = shape.bbox()
+                points = [box.left, box.bottom, box.right, box.top]
+                if all(value % GRID == 0 for value in points):
+                    continue
+                if not shape.is_box():
+                    sys.exit(f"merge_gds: {cell.name} has a pin shape off the grid that is not a box, "
+                             f"on {info.layer}/{info.datatype} at {box}")
+                left = -(-box.left // GRID) * GRID
+                bottom = -(-box.bottom // GRID) * GRID
+                right = box.right // GRID * GRID
+                top = box.top // GRID * GRID
+                if left >= right or bottom >= top:
+                    sys.exit(f"merge_gds: {cell.name} has a pin box on {info.layer}/{info.datatype} "
+                             f"at {box} too small to snap")
+                shape.box = db.Box(left, bottom, right, top)
+                snapped += 1
+                print(f"merge_gds: {cell.name} pin box on {info.layer}/{info.datatype} {box} "
+                      f"shrunk to the grid")
+    return snapped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -80,6 +125,10 @@ def main():
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
+
+    if layout.dbu != 0.001:
+        sys.exit(f"merge_gds: database unit {layout.dbu} um, 0.001 expected")
+    snap_pins(layout)
 
     layout.write(args.out)
     print(f"merge_gds: {top.name} with {len(masters)} masters to {args.out}")
