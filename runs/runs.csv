@@ -66,3 +66,5 @@ release-1.2,f6ff92b,orc_top,sign-off,0.189,0.000,0.108,,0,654443,36912,clean-clo
 change-1,3015618,orc_top,sign-off of the change,0.189,0.000,0.105,,not finished,654443,36912,Release 1.3 change in the working build; frozen 0 cells added removed resized or moved; 23 nets rerouted; 35948 function cells; 32.91 mW both levels; DRC and LVS stopped
 release-1.3,4de6f56,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make release; SIGNOFF PASS with the release bars; partition unchanged
 release-1.3,4de6f56,orc_top,sign-off of the change,0.189,0.000,0.105,,0,654443,36912,clean-clone make release; SIGNOFF PASS orc_top_r13 with the release bars; frozen 0 cells changed; 23 nets rerouted; 35948 function cells; 32.91 mW; DEF identical to change-1
+drc-flat-1,4de6f56,orc_top,DRC with the partition flat,,,,,4096,654443,36912,release layouts; every marker a corner of the kit's off-grid Metal1 pin in RM_IHPSG13_1P_BLDRV of the partition's four SRAMs; 88.8 min with the extra rules
+drc-flat-1,4de6f56,orc_top,DRC with the partition as a macro,,,,,0,654443,36912,release layouts; the partition's own passing run on the same GDS; 33.9 min with the extra rules
