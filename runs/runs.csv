@@ -72,3 +72,5 @@ trial-125-1,37b6542,orc_top,routed trial,-0.428,-1.412,0.099,0,0,660951,36761,la
 trial-125-1,37b6542,orc_top,global route with SRAM clock lead,-0.350,-1.405,0.062,,not routed,659627,36561,layout-only: SRAM clocks 0.48 to 0.57 ns earlier at slow; reads +0.703 worst; enables +0.668 worst; no repair
 route-21,cde2445,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,working build; folded sources with REVISION 0x10; SIGNOFF PASS; 35774 function cells; 32.74 mW both levels
 route-21,cde2445,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,partition unchanged from route-19; SIGNOFF PASS
+drc-flat-1,4de6f56,orc_top,DRC with the partition flat,,,,,4096,654443,36912,release layouts; every marker a corner of the kit's off-grid Metal1 pin in RM_IHPSG13_1P_BLDRV of the partition's four SRAMs; 88.8 min with the extra rules
+drc-flat-1,4de6f56,orc_top,DRC with the partition as a macro,,,,,0,654443,36912,release layouts; the partition's own passing run on the same GDS; 33.9 min with the extra rules
