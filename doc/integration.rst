@@ -340,6 +340,12 @@ sign-off tools; the constraints as read carry the resolved reference pins, so th
 those. ``make readback`` places the LEF alone in an empty die and times each corner's Liberty in a
 wrapper against the routed top's own port timing.
 
+Each SRAM of the kit draws one Metal1 pin box in its sub-cell RM_IHPSG13_1P_BLDRV 1 nm off the
+5 nm grid, inside drawn Metal1, and the kit's deck marks its corners (metal1_pin_Offgrid) wherever
+the SRAM is read flat. The GDS merge shrinks that box onto the grid in both levels' GDS, so the
+pin layer changes by under 5 nm and no drawn layer changes. A chip that merges its own copy of the
+kit's SRAM cells over the block's will see the markers again.
+
 The GDS holds filler cells but no metal or active fill, and its density was not checked. Fill and
 the density rules are left to chip integration, where the density windows span the neighbouring
 blocks. The chip must also keep its TopMetal2 straps over the block to the PDK's rule TM2.bR
