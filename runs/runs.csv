@@ -74,3 +74,5 @@ route-21,cde2445,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,working buil
 route-21,cde2445,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,partition unchanged from route-19; SIGNOFF PASS
 drc-flat-1,4de6f56,orc_top,DRC with the partition flat,,,,,4096,654443,36912,release layouts; every marker a corner of the kit's off-grid Metal1 pin in RM_IHPSG13_1P_BLDRV of the partition's four SRAMs; 88.8 min with the extra rules
 drc-flat-1,4de6f56,orc_top,DRC with the partition as a macro,,,,,0,654443,36912,release layouts; the partition's own passing run on the same GDS; 33.9 min with the extra rules
+base-1,57de48c,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,clean-clone make signoff in 68 min; SIGNOFF PASS with goals and record; every project check and case passed; 35774 function cells; 32.74 mW
+base-1,57de48c,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS; record equal to route-21
