@@ -502,15 +502,16 @@ F8    The bench is weakened   high      While the bench and its cases stand     
                                         an altered model, still passes, and     lines named there fails.
                                         the relock would then take the weaker
                                         bench as its reference.
-F9    Off-grid shapes in the  high      Read flat with the top in the merged    The merged GDS of both levels is      the flat DRC of the merged
-      merged layout                     GDS, the partition gave 4,096           checked flat with the kit's deck. An  layout (run drc-flat-1), and
-                                        metal1_pin_Offgrid markers in the       off-grid shape is traced to the step  sign-off DRC of the release
-                                        kit's back-end deck (run change-1),     that drew it and removed there, with
-                                        while its own sign-off DRC on the same  no waiver.
-                                        layout found none (run route-20). Why
-                                        the readings differ was not looked
-                                        into, and the merged GDS is what the
-                                        chip receives.
+F9    Off-grid shapes in the  high      Read flat with the top in the merged    The markers are the corners of one    sign-off drc of the merged
+      merged layout                     GDS, the partition gave 4,096           Metal1 pin box of the kit's SRAM      top with the partition read
+                                        metal1_pin_Offgrid markers in the       sub-cell RM_IHPSG13_1P_BLDRV, 1 nm    flat, no marker after the
+                                        kit's back-end deck (run change-1),     off the grid inside drawn Metal1,     fix (run drc-flat-1), and
+                                        while its own sign-off DRC on the same  which the command judges only when    sign-off DRC of both levels
+                                        layout found none (run route-20). Why   the partition is read flat. The GDS   in run base-2
+                                        the readings differ was not looked      merge shrinks that box onto the
+                                        into, and the merged GDS is what the    grid in both levels' GDS, with no
+                                        chip receives.                          waiver and no change of a drawn
+                                                                                layer.
 F10   Path classes that fail  high      At 8.000 ns every path loses 0.695 ns   The trial runs both levels at 8.000   run trial-125-1 for the
       at 125 MHz                        against 115 MHz. From the slack at 115  ns through clock trees and global     classes, and sign-off of the
                                         MHz (runs route-5 and route-20),        route and lists every failing path    release at 125 MHz (limits

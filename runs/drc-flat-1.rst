@@ -41,17 +41,25 @@ below it are judged inside.
 Fix
 ===
 
-No project file holds the cause, so none was changed, and neither level needs a rebuild. The
-partition's placement, its GDS and the GDS merge are on the grid. The only change that would clear
-the markers is a change of the kit's SRAM layout, which the project uses as installed. With the
-kit's SRAMs inside it, the partition read flat can never be free of markers, on this layout or the
-folded one. The top is judged with the partition as a macro when the partition's own passing run
-has judged the same bytes of its GDS, as in the release flow.
+No placement, orientation or step of the project draws the box, and the kit's SRAM layout is used
+as installed. The box lies inside drawn Metal1, so it marks the pin and forms no mask. The GDS
+merge (``scripts/merge_gds.py``) therefore shrinks every pin box of Metal1 to TopMetal2 that lies
+off the 5 nm grid onto the grid, inward, so that it stays inside its drawn metal. It stops on an
+off-grid pin shape that is not a box or that would vanish. In both levels' GDS this changes the one
+box of RM_IHPSG13_1P_BLDRV, whose corners move from (0.001, 3.900) and (0.601, 4.500) um to
+(0.005, 3.900) and (0.600, 4.500) um, and nothing else. Neither level's layout database changes, and no drawn layer
+changes, so LVS, the routing check and the antenna check are not touched.
+
+.. code-block:: text
+
+   merge_gds: RM_IHPSG13_1P_BLDRV pin box on 8/2 (1,3900;601,4500) shrunk to the grid
+   pin box outside drawn Metal1 after the change: 0 um2
+   off-grid shapes in the merged top, every cell and layer, labels aside: 0
 
 Runs
 ====
 
-Both DRC runs are ``signoff run signoff/orc_top.toml -j 3 --only drc`` on a copy of the release
+The first two DRC runs are ``signoff run signoff/orc_top.toml -j 3 --only drc`` on a copy of the release
 layouts. In the first the partition's own run was absent, so the top read the partition flat. In
 the second the release build's passing run of the partition, which judged the same GDS bytes
 (SHA-256 c06026ec...), lay beside the output folder, so the top read the partition as a macro. The
@@ -84,6 +92,20 @@ In the flat run the deck runs took 838 s (back end), 857 s (front end), 291 s (w
 3,087 s for each of the six parts of the extra rules, against 286, 261, 219 and 315 to 1,081 s with
 the partition as a macro.
 
+After the fix, the working build's layouts of the folded sources (run route-21) were merged again
+and judged by the same command with the partition read flat (``--only drc -D build=FOLDER`` with no
+partition run in that folder).
+
+.. code-block:: text
+
+   partition flat, merge with the fix   PASS  drc   3 of 3 items passed, 5228 s
+                                        note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+                                        RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist,
+                                        RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
+The run took 87 minutes at three jobs, beside other runs. Run base-2 builds the same merge
+from a clean clone and reads the partition as a macro, as every sign-off does.
+
 The query below found the off-grid shapes and placements. It reads the merged top GDS and looks
 at each cell's own shapes, so that a shape is reported once in the cell that draws it.
 
@@ -103,11 +125,8 @@ at each cell's own shapes, so that a shape is reported once in the cell that dra
 What was not checked
 ====================
 
-- No DRC run by the sign-off command read the partition flat without a marker, and none can while
-  the kit's SRAMs sit inside it. The top is signed off with the partition read as a macro, as in
-  run release-1.3.
-- The folded design was not run. Its partition and placement are those judged here, and its
-  SRAMs are the kit's, so the same 4,096 markers are expected if it is read flat.
+- The flat run with the fix was made on the working build's layouts merged by hand with the new
+  script, not from make. Run base-2 makes the same merge from a clean clone.
 - Density was not checked in either run, as in every sign-off of the top.
-- A chip-level DRC that reads the merged GDS flat, SRAMs included, will meet the same rectangle in
-  all 12 SRAMs (11,264 corners). That is for the chip's integration with the kit's SRAMs.
+- A chip that merges its own copy of the kit's SRAM cells over the block's GDS brings the box back
+  (integration notes, section 9).

@@ -76,3 +76,4 @@ drc-flat-1,4de6f56,orc_top,DRC with the partition flat,,,,,4096,654443,36912,rel
 drc-flat-1,4de6f56,orc_top,DRC with the partition as a macro,,,,,0,654443,36912,release layouts; the partition's own passing run on the same GDS; 33.9 min with the extra rules
 base-1,57de48c,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,clean-clone make signoff in 68 min; SIGNOFF PASS with goals and record; every project check and case passed; 35774 function cells; 32.74 mW
 base-1,57de48c,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS; record equal to route-21
+drc-flat-1,eeb8593,orc_top,DRC with the partition flat after the merge fix,,,,,0,653364,36747,route-21 layouts merged with the pin box shrunk onto the grid; PASS drc 3 of 3; 87 min with the extra rules
