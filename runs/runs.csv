@@ -77,3 +77,5 @@ drc-flat-1,4de6f56,orc_top,DRC with the partition as a macro,,,,,0,654443,36912,
 base-1,57de48c,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,clean-clone make signoff in 68 min; SIGNOFF PASS with goals and record; every project check and case passed; 35774 function cells; 32.74 mW
 base-1,57de48c,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS; record equal to route-21
 drc-flat-1,eeb8593,orc_top,DRC with the partition flat after the merge fix,,,,,0,653364,36747,route-21 layouts merged with the pin box shrunk onto the grid; PASS drc 3 of 3; 87 min with the extra rules
+base-2,eeb8593,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,clean-clone make signoff in 64 min with the grid-snapped merge; SIGNOFF PASS; figures equal to base-1
+base-2,eeb8593,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS
