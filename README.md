@@ -120,8 +120,8 @@ Closed: the fold of Release 1.3's change with REVISION 0x10, its proofs against 
 and the comparison of its bench, cases and model, the bench run for mutant 101, the standard
 grade's sign-off of both levels from a clean clone with every project check, the cases of every
 project check in `make signoff`, the metal-change tools on the current base with their cases, the
-125 MHz trial's record, the specification's grade section and Release 2.0's bars, and CI within
-its aim.
+merged top's DRC with the partition read flat, the 125 MHz trial's record, the specification's
+grade section and Release 2.0's bars, and CI within its aim.
 
 Open:
 
@@ -142,7 +142,7 @@ Open:
   simulation of the first stage.
 - The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% expected. Nothing in
   the base guarantees a scan enable leaf with room near every group (specification, section 9.8).
-- The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb and the revision
+- The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge and the revision
   wrapper are open in the proofs against Release 1.0 with their reasons (`tools/README.rst`).
 
 ## Project checks
