@@ -142,8 +142,9 @@ Open:
   simulation of the first stage.
 - The spares cover 1.84% of the top's standard-cell area, below the 2 to 3% expected. Nothing in
   the base guarantees a scan enable leaf with room near every group (specification, section 9.8).
-- The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge and the revision
-  wrapper are open in the proofs against Release 1.0 with their reasons (`tools/README.rst`).
+- The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge and the
+  revision wrapper are open in the proofs against Release 1.0 with their reasons
+  (`tools/README.rst`).
 
 ## Project checks
 
