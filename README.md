@@ -26,8 +26,8 @@ all-layer base of the block, which is not released:
   names every failing path class with its cause and planned fix (run trial-125-1). The RTL and
   layout changes for speed, and the release of 2.0, are the next step.
 
-CI passed in 9.7 minutes on a clean clone of ee45015 (`.ci/run`). The later commits change the GDS
-merge, which CI does not run, and documents.
+CI passed in 8.9 minutes on a clean clone of fb63abc (`.ci/run`); the later commits change only the
+README.
 
 ## What changed from Release 1.3, and why
 
@@ -89,7 +89,7 @@ that of run release-1.3.
 | Mutants, partition | 85% of all, 70% in control | 30 of 30, 19 of 20 | same | sign-off `mutants` | met |
 | Scan, clamps, isolation, IDDQ states, reset | pass; ID reads 0x4F524310 | pass: 16 chains shifted, clamps 74 of 74, IDDQ with VDD_CAL up and down, reset on RTL and netlists | pass (0x4F524302) | `make signoff` | met |
 | Hand-off views read back | within 10 ps a port | pass at every corner, worst 3.7 ps | 8.7 ps | `make readback` | met |
-| CI time on a clean clone | aim 20 minutes | 9.7 minutes (ee45015) | 36 minutes | `.ci/run` | met |
+| CI time on a clean clone | aim 20 minutes | 8.9 minutes (fb63abc); 9.7 minutes (ee45015) | 36 minutes | `.ci/run` | met |
 
 ### The 125 MHz trial
 
