@@ -86,12 +86,23 @@ set_timing_derate -late  1.05
 
 # Each mode holds its test controls, and func_iso and capture the isolation
 # request, at the values of the mode table. pmu_cal_iso stays free in func_cal
-# and shift, so that its paths through the clamp enable are timed against its
-# budget.
+# and shift, so that its paths into the power state registers, and in shift
+# through the clamp enable, are timed against its budget.
 foreach {port value} [dict get $mode_cases $timing_mode] {
     if {$value ne "free"} {
         set_case_analysis $value [get_ports $port]
     }
+}
+
+# In function mode the clamps take pmu_cal_iso through the isolation flop of
+# u_iso, where a constant on the port stops. func_iso therefore holds that
+# flop's output at isolated as well, so that the clamped paths are timed closed.
+if {$timing_mode eq "func_iso"} {
+    set isolation_flop [get_pins {u_iso.iso_open*/Q}]
+    if {[llength $isolation_flop] != 1} {
+        error "orc_top.sdc: the isolation flop of u_iso is not found"
+    }
+    set_case_analysis 0 $isolation_flop
 }
 
 # Drivers and loads -----------------------------------------------------------

@@ -89,6 +89,7 @@ module orc_cal_iso (
 
   logic on_flag;
   logic rst_request;
+  logic iso_open;
   logic pass;
 
   // Power state registers
@@ -102,10 +103,21 @@ module orc_cal_iso (
     end
   end
 
-  // pmu_cal_iso and pmu_cal_rst_n close the clamps in the same cycle, so
-  // their paths through here are timed. In test mode pmu_cal_iso alone
-  // decides, which lets the partition chains shift.
-  assign pass = test_mode ? ~pmu_cal_iso : (~pmu_cal_iso & on_flag & pmu_cal_rst_n);
+  // Registered isolation request for the clamps. It stays off the scan
+  // chains and clears to isolated, so that no scan load can open a clamp when
+  // test_mode falls with the clocks stopped and pmu_cal_iso high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iso_open <= 1'b0;
+    end else begin
+      iso_open <= ~pmu_cal_iso;
+    end
+  end
+
+  // In function mode the clamps follow the power controls one cycle late,
+  // through registers only, so the clock gate enable can't glitch. In test
+  // mode pmu_cal_iso alone decides, which lets the partition chains shift.
+  assign pass = test_mode ? ~pmu_cal_iso : (iso_open & on_flag & rst_request);
 
   assign cal_on = on_flag;
 

@@ -63,6 +63,7 @@ set scan_chains        12
 # end had at sign-off in run route-2.
 set hold_margin         0.06
 
-# The hold enable of the partition inputs must keep its value through a scan
-# load with the rail down
-set scan_plain         {u_iso.pass_late*}
+# The hold enable of the partition inputs and the registered isolation
+# request of the clamps must keep their values through a scan load with the
+# rail down
+set scan_plain         {u_iso.pass_late* u_iso.iso_open*}

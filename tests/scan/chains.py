@@ -23,8 +23,9 @@ HOLD_SCOPE = check_clamps.ISO_SCOPE
 HOLD_CELL = check_clamps.CLAMP_CELL
 HOLD_DATA_PIN = check_clamps.CLAMP_DATA_PIN
 
-# The hold enable stays a plain flop, so that a scan load cannot open the holds
-PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*",), "orc_cal": ()}
+# The hold enable and the clamps' isolation flop stay plain flops, so that a
+# scan load cannot open the holds or the clamps
+PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*", "u_iso.iso_open*"), "orc_cal": ()}
 
 # Spare flops are on no chain: exactly those of the level's spare map
 SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
