@@ -158,11 +158,19 @@ module orc_cal_iso (
 
   // The partition reset asserts from flops, never straight from a power
   // control port, and releases two cycles after both the request and the
-  // on flag are high.
+  // on flag are high. The synchronizer stays off the scan chains and is fed
+  // only in function mode with the isolation flop open, so that neither a
+  // scan load nor the clocks that follow it can release the partition reset
+  // while pmu_cal_iso is high. In function mode the on flag implies the
+  // isolation flop, so the release keeps its timing.
+  logic rst_allowed;
+
+  assign rst_allowed = rst_request & on_flag & iso_open & ~test_mode;
+
   orc_sync u_rst_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (rst_request & on_flag),
+    .d     (rst_allowed),
     .q     (rst_released)
   );
 

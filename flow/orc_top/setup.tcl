@@ -63,7 +63,7 @@ set scan_chains        12
 # end had at sign-off in run route-2.
 set hold_margin         0.06
 
-# The hold enable of the partition inputs and the registered isolation
-# request of the clamps must keep their values through a scan load with the
-# rail down
-set scan_plain         {u_iso.pass_late* u_iso.iso_open*}
+# The hold enable of the partition inputs, the registered isolation request
+# of the clamps and the partition reset synchronizer must keep their values
+# through a scan load with the rail down
+set scan_plain         {u_iso.pass_late* u_iso.iso_open* u_iso.u_rst_sync.*}

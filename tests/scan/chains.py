@@ -23,9 +23,10 @@ HOLD_SCOPE = check_clamps.ISO_SCOPE
 HOLD_CELL = check_clamps.CLAMP_CELL
 HOLD_DATA_PIN = check_clamps.CLAMP_DATA_PIN
 
-# The hold enable and the clamps' isolation flop stay plain flops, so that a
-# scan load cannot open the holds or the clamps
-PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*", "u_iso.iso_open*"), "orc_cal": ()}
+# The hold enable, the clamps' isolation flop and the partition reset
+# synchronizer stay plain flops, so that a scan load cannot open the holds or
+# the clamps or release the partition reset
+PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*", "u_iso.iso_open*", "u_iso.u_rst_sync.*"), "orc_cal": ()}
 
 # Spare flops are on no chain: exactly those of the level's spare map
 SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
