@@ -593,27 +593,45 @@ CAL_OFF    on    off      0 V   func_iso
 7.2 Isolation
 -------------
 
-All isolation logic is made once in orc_cal_iso (u_iso) in the always-on domain. Its partition-on
-flag (on_flag) is a flop in clk, cleared by the synchronized core reset, whose input is
-pmu_cal_ack & ~pmu_cal_iso. The output clamps pass partition signals while the signal pass is high::
+All isolation logic is made once in orc_cal_iso (u_iso) in the always-on domain. Its registers are
+listed below. All are in clk and are cleared by the synchronized core reset, which leaves the
+partition isolated and in reset.
+
+=====================  ==========================  ==========  ====================================
+Register               Input                       Scan        Drives
+=====================  ==========================  ==========  ====================================
+on_flag                pmu_cal_ack & ~pmu_cal_iso  chain       pass and the reset synchronizer
+rst_request            pmu_cal_rst_n               chain       pass and the reset synchronizer
+iso_open               ~pmu_cal_iso                plain flop  pass in function mode
+pass_late              pass                        plain flop  input holds
+u_rst_sync, two flops  rst_request & on_flag       chain       partition reset (section 4.1)
+=====================  ==========================  ==========  ====================================
+
+on_flag is the partition-on flag. The output clamps pass partition signals while the signal pass
+is high::
 
     pass = ~pmu_cal_iso                                      in test mode
-    pass = ~pmu_cal_iso & on_flag & pmu_cal_rst_n            otherwise
+    pass = iso_open & on_flag & rst_request                  otherwise
 
-pmu_cal_iso and pmu_cal_rst_n act on pass in the cycle in which they change, and these paths are
-timed against the 4.4 ns budget of the power controls. In test mode pmu_cal_iso alone controls
-the clamps, so the partition's scan outputs pass during shift, and a scan load cannot open a
-clamp while the tester holds pmu_cal_iso high.
+In function mode the three power-control ports reach only on_flag, rst_request and iso_open, and
+their 4.4 ns budget ends at these registers. pass, the clamps, the partition's clock gate enable
+and cal_ready therefore follow the ports from the clock edge that samples them, and never within a
+cycle. on_flag is high only while iso_open is high, because both take ~pmu_cal_iso at the same edge
+and are cleared together. iso_open therefore changes pass only after test_mode falls and before the
+next clk edge, while on_flag may still hold a value that a scan load left (section 8). From that
+edge on, pass equals the input of the partition reset synchronizer, so the partition reset follows
+pass two cycles late, as the input holds follow it one cycle late. Section 7.3 gives the cycles.
+
+In test mode pmu_cal_iso alone controls the clamps, so the partition's scan outputs pass during
+shift, and a scan load cannot open a clamp while the tester holds pmu_cal_iso high.
 
 The input holds pass always-on signals into the partition while their own enable, pass_late, is
-high. pass_late is a flop in clk that takes pass in every cycle and is cleared by the synchronized
-core reset.
-The holds therefore close and open one cycle after the clamps, which keeps the late arrival of the
-power controls off the long paths into the partition. VDD_CAL is still up in that cycle, because
-the power controller switches it off only some cycles after isolation (integration notes, section
-2). pass_late is kept off the scan chains, so a scan load never opens the holds while the tester
-holds pmu_cal_iso high. During shift the clock runs, so the holds follow pmu_cal_iso one cycle
-late in test mode too.
+high. The holds therefore close and open one cycle after the clamps, so the partition's inputs stay
+open through its last clock edge. VDD_CAL is still up in that cycle, because the power controller
+switches it off four or more cycles after isolation (integration notes, section 2). pass_late and
+iso_open are kept off the scan chains, so a scan load never opens the holds or the clamps while the
+tester holds pmu_cal_iso high. During shift the clock runs, so the holds follow pmu_cal_iso one
+cycle late in test mode too.
 
 The rules below hold for all signals that cross the boundary.
 
@@ -629,13 +647,15 @@ The rules below hold for all signals that cross the boundary.
   then feed the unpowered rail through the partition's input diodes.
 * The partition reset is held only in test mode, where it is rst_n through one more orc_clamp
   instance on the hold enable. In function it comes from the partition reset synchronizer (section
-  4.1), which is low three cycles after pmu_cal_iso rises or pmu_cal_rst_n falls and so whenever
-  the partition is off. The choice between the two is orc_test_mux, a kit multiplexer
+  4.1), which is low three cycles after pmu_cal_iso rises or pmu_cal_rst_n or pmu_cal_ack falls and
+  so whenever the partition is off. The choice between the two is orc_test_mux, a kit multiplexer
   (sg13g2_mux2_1) with test_mode on its select, so that a held test_mode of 0 blocks rst_n
   structurally: a select built from gates may carry a redundant term that joins both inputs, and
   then rst_n would reach the partition's reset pin past the synchronizer in function.
 * The partition clock comes from orc_clock_gate with pass as its enable and the held scan_en as its
-  test enable, so it stops whenever the clamps are active, in test mode as well.
+  test enable, so it stops whenever the clamps are active, in test mode as well. In function mode
+  the enable changes only after a rising clk edge, while the gate's latch is closed, so the
+  partition clock cannot take a short pulse when the power controls change.
 * The clamps and holds are kept from optimization and stand in the band along the partition's north
   edge. pass and the hold enable reach them through buffer trees.
 
@@ -656,13 +676,12 @@ are two exceptions. The scan outputs reach the scan_out[15:12] ports, which the 
 in shift. Their values are not proved, because the partition's chains are stitched after
 synthesis. The clear status and HIST_FRAMES reach the read data of a STATUS or HIST_FRAMES read
 that completes in that cycle. In the hardware such a read returns the partition's reset state, and
-in a simulation from random start states it returns the start values. cal_rst_n is released
-through two flops from the partition-on flag. It is therefore low in the cycle before the
-partition's first clock edge and in the cycle before that whenever the flag was low for the three
-cycles before the clamps open, as in the power-up order of the integration notes, section 2. Test
-mode is not covered by the second proof. Neither is a power-control sequence that sets the flag
-less than three cycles before the clamps first open, such as pmu_cal_iso or pmu_cal_rst_n pulsed
-around the rise of pmu_cal_ack.
+in a simulation from random start states it returns the start values. In function mode cal_rst_n
+is pass two cycles late. It is therefore low in the cycle before the partition's first clock edge
+and in the cycle before that whenever the clamps were closed for the three cycles before they
+open, as in the power-up order of the integration notes, section 2. Test mode is not covered by
+the second proof. Neither is a sequence that opens the clamps again less than three cycles after
+they closed, such as a pulse of one or two cycles on a power control.
 
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
@@ -670,7 +689,68 @@ refit, the refit is marked aborted in an always-on status bit. A write-back is a
 handshake cut at a clock edge by the clamps, so a threshold write is either made whole or not at
 all.
 
-7.3 Power sequence
+7.3 Isolation and release timing
+--------------------------------
+
+The power controls are timed synchronous inputs of clk. In the tables below a control changes at
+the pin after clk edge 0, the edge at which the power controller launches it, and edge 1 is the
+first edge that samples it. Cycle 0 lies between edges 0 and 1. A step "after edge n" takes effect
+with that edge's clock-to-output delay and holds from then on. The steps of isolation by
+pmu_cal_iso are listed below, with those of Release 1.3 beside them.
+
+=========================================  =====================  ============================
+Step                                       This base              Release 1.3
+=========================================  =====================  ============================
+pmu_cal_iso high at the pin                after edge 0           after edge 0
+Clamps closed, cal_ready low               after edge 1           in cycle 0, within the
+                                                                  port's budget
+Last partition clock edge                  edge 1                 edge 0
+Last write-back or partition answer taken  edge 1                 edge 0
+Partition-on flag low                      after edge 1           after edge 1
+Input holds closed                         after edge 2           after edge 1
+A running refit marked aborted             after edge 2           after edge 1
+Partition reset low                        after edge 3           after edge 3
+VDD_CAL switched off, earliest             edge 4                 edge 4
+=========================================  =====================  ============================
+
+The partition thus takes one more clock edge than in Release 1.3, edge 1, with its outputs passed
+and its inputs open. A write-back or an answer to a partition access that is offered in the cycle
+after edge 0 completes at edge 1 on both sides of the boundary, where Release 1.3 cut it. A
+write-back is cut at a clock edge in either case, so a threshold write is made whole or not at all.
+A refit whose last write-back completes at edge 1 ends with REFIT_DONE and is not aborted. A fall
+of pmu_cal_rst_n or of pmu_cal_ack closes the partition at the same edges as a rise of
+pmu_cal_iso. In Release 1.3 a fall of pmu_cal_rst_n closed the clamps in cycle 0 and a fall of
+pmu_cal_ack after edge 1.
+
+VDD_CAL may be switched off at edge 4 or later (integration notes, section 2). At edge 4 the
+partition reset has been low for one cycle, as in Release 1.3, the input holds have been closed for
+two cycles (three in Release 1.3), and the clamps have been closed and the partition clock stopped
+for three. The partition reset sets the rule, and it keeps its Release 1.3 timing because only pass
+takes the new register, while on_flag and rst_request keep sampling the ports. The rule therefore
+stays at four cycles, with one cycle of margin less the delay from the synchronizer's output flop
+to the partition's reset pins.
+
+A release is given below for each control when it is the last of the three to reach its on value
+(pmu_cal_iso low, pmu_cal_ack high, pmu_cal_rst_n high), the other two being there already.
+
+=========================================  ============  ============  =============  =============
+Step                                       pmu_cal_iso   pmu_cal_ack   pmu_cal_rst_n  pmu_cal_rst_n
+                                           falls         rises         rises          rises,
+                                                                                      Release 1.3
+=========================================  ============  ============  =============  =============
+Clamps open, partition clock enabled       after edge 1  after edge 1  after edge 1   in cycle 0
+First partition clock edge                 edge 2        edge 2        edge 2         edge 1
+Input holds open                           after edge 2  after edge 2  after edge 2   after edge 1
+Partition reset released, cal_ready high   after edge 3  after edge 3  after edge 3   after edge 3
+First partition clock edge out of reset    edge 4        edge 4        edge 4         edge 4
+=========================================  ============  ============  =============  =============
+
+Releases by pmu_cal_iso and by pmu_cal_ack take the same edges as in Release 1.3. A release by
+pmu_cal_rst_n opens the clamps and starts the partition clock one edge later than in Release 1.3,
+while the partition is still in reset, and releases the reset at the same edge. A release by any of
+the three controls therefore reaches the partition's logic after the same delay as before.
+
+7.4 Power sequence
 ------------------
 
 Software requests VDD_CAL through CONTROL.CAL_REQ, which drives pmu_cal_req, and the chip's power
@@ -679,7 +759,7 @@ correct for any order of pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack, and for iso
 arrives in the middle of a fit or an access, provided that pmu_cal_ack is high only while VDD_CAL
 is up and that VDD_CAL is switched at the times that the integration notes, section 2, give.
 
-7.4 IDDQ
+7.5 IDDQ
 --------
 
 Production test measures the quiescent current of each rail after a scan load with the clocks
@@ -725,6 +805,12 @@ Flops             Level   Reason
 ================  ======  ============================================================================
 u_iso.pass_late   top     Enable of the partition's input holds, kept a plain flop so that a scan load
                           cannot open the holds (section 7.2).
+u_iso.iso_open    top     Registered isolation request that pass takes in function mode (section 7.2),
+                          kept a plain flop and cleared to isolated by the core reset. It takes
+                          ~pmu_cal_iso at every clk edge, in test mode too, so once the clock has run
+                          for a cycle with pmu_cal_iso high it holds 0 through any scan load. When
+                          test_mode then falls with the clocks stopped, pass stays low whatever the
+                          pattern left in on_flag and rst_request.
 spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
                           SCD is tied low and the group's spare gate, closed after reset, does not
                           clock them, so they take no part in test until a metal-only change puts one
@@ -734,7 +820,16 @@ spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 i
 
 The floorplan check's chain count and the scan shift simulation exempt, by the spare pattern of
 section 9.7, exactly the flops that the level's spare map lists, and count them against the map.
-Any other flop off a chain, a function flop included, fails either check.
+Any other flop off a chain, a function flop included, fails either check. The scan shift
+simulation also fails when u_iso.pass_late or u_iso.iso_open is found on a chain.
+
+When test_mode falls after a scan load with pmu_cal_iso high and the clocks stopped, iso_open keeps
+the clamps, the partition clock and cal_ready closed, and pass_late keeps the input holds closed.
+The first clk edge after that clears on_flag, and all of them stay closed while pmu_cal_iso is
+high. The partition reset is not held in the same way. Outside test mode it is the output of the
+reset synchronizer (section 4.1), whose two flops are on the clk chains, so it takes the value that
+the pattern left there and can be high from the fall of test_mode until the third clk edge after
+it. A low rst_n clears both flops.
 
 
 ==============
