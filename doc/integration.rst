@@ -61,8 +61,9 @@ Up 4  lowers pmu_cal_iso once VDD_CAL is    partition-on flag set one cycle late
                                             the clamps, partition reset released and STATUS.CAL_ON
                                             high two cycles after the flag, then a histogram clear
                                             of 512 cycles
-Dn 1  raises pmu_cal_iso                    clamps close at once, input holds one cycle later,
-                                            partition reset three cycles later, refit aborted,
+Dn 1  raises pmu_cal_iso                    clamps close and partition clock stops at the next
+                                            clk edge, input holds one cycle later, partition reset
+                                            three cycles after pmu_cal_iso rises, refit aborted,
                                             partition requests refused
 Dn 2  lowers pmu_cal_rst_n                  no further change
 Dn 3  lowers pmu_cal_ack                    no further change
@@ -71,14 +72,31 @@ Dn 4  switches VDD_CAL off, four or more    no further change
 ====  ====================================  ======================================================
 
 The sequence has two timing rules. VDD_CAL may be switched off only four or more clk cycles after
-pmu_cal_iso rises, because the input holds close one cycle after isolation and the partition's reset
-input falls three cycles after it. pmu_cal_iso may fall only after VDD_CAL is stable and pmu_cal_ack
-is high. In addition, pmu_cal_ack must be high only while VDD_CAL is up. With these rules the block
-stays correct for any order of the three inputs and for isolation in the middle of a fit or an
-access (specification, section 7.3). The three inputs are timed synchronous inputs of clk with the
-budget of section 8. pmu_cal_iso and pmu_cal_rst_n act on the clamps in the cycle in which they
-change, so they must come from flops of the controller clocked by clk, or be synchronized to clk
-before the block.
+pmu_cal_iso rises, because the input holds close two cycles after it and the partition's reset
+input falls three cycles after it. pmu_cal_iso may fall only after VDD_CAL is stable and
+pmu_cal_ack is high. In addition, pmu_cal_ack must be high only while VDD_CAL is up. With these
+rules the block stays correct for any order of the three inputs and for isolation in the middle of
+a fit or an access (specification, section 7.4). The three inputs are timed synchronous inputs of
+clk with the budget of section 8, so they must come from flops of the controller clocked by clk,
+or be synchronized to clk before the block.
+
+The block takes each of the three inputs into a register in clk, and in function mode no other
+logic reads them. The clamps, the partition clock and the partition's readiness therefore change at
+the clk edge that samples an input. When pmu_cal_iso rises after clk edge 0, the clamps close and
+the partition clock stops at edge 1, the input holds close at edge 2 and the partition reset falls
+at edge 3 (specification, section 7.3). VDD_CAL may be switched off from edge 4, when the partition
+reset has been low for one cycle, the holds have been closed for two cycles and the clamps for
+three.
+
+Against Release 1.3 the clamps close one edge later, at edge 1 instead of within the cycle in which
+pmu_cal_iso rises, and the holds close one edge later too. The partition therefore takes one more
+clock edge with its outputs passed, so a threshold write-back or an answer to a partition access
+that is offered in the cycle after pmu_cal_iso rises completes at edge 1 where Release 1.3 cut it. A
+write-back is cut at a clock edge in either case, so a threshold is written whole or not at all. The
+partition reset falls at the same edge as in Release 1.3, so the four-cycle rule keeps its margin of
+one cycle, and the rules above are those of Release 1.3. A release by pmu_cal_rst_n opens the clamps
+one edge later than in Release 1.3, and a release by any of the three inputs still releases the
+partition reset three cycles after the input changes. The power controller needs no change.
 
 A core reset clears CAL_REQ, so pmu_cal_req falls and the controller powers the partition down.
 Software sets CAL_REQ again after the reset. A refit should be started only after the clear that
@@ -90,20 +108,26 @@ fails all sites.
 3 Clamps and IDDQ
 =============================
 
-All outputs of the partition pass AND-gate clamps in the always-on domain, which close as isolation
-starts. The partition's clock stops at the same time, its data and control inputs are held low from
-the cycle after, and its reset falls three cycles after (specification, section 7.2). At the block's
-ports VDD_CAL down is seen only in the registers: STATUS.CAL_ON, HIST_FRAMES, STATUS.HIST_FULL and
-STATUS.HIST_CLEARING read 0, partition requests end with PSLVERR, and scan_out[15:12] read 0. The
-streams are not affected.
+All outputs of the partition pass AND-gate clamps in the always-on domain, which close at the first
+clk edge after isolation starts. The partition's clock stops at the same edge, its data and control
+inputs are held low from the edge after, and its reset falls at the edge after that, three cycles
+after pmu_cal_iso rises (specification, sections 7.2 and 7.3). That leaves one cycle before the
+earliest switch-off of VDD_CAL that section 2 allows. At the block's ports VDD_CAL down is seen only
+in the registers: STATUS.CAL_ON, HIST_FRAMES, STATUS.HIST_FULL and STATUS.HIST_CLEARING read 0,
+partition requests end with PSLVERR, and scan_out[15:12] read 0. The streams are not affected.
 
 Production test measures IDDQ on each rail after a scan load with the clocks stopped, once with
 VDD_CAL up and once with it down. The tester holds test_mode high for the whole test, so each
 synchronized reset follows its port and pmu_cal_iso alone controls the clamps. The input holds
 follow pmu_cal_iso through a flop kept off the chains, so no scan load can open the clamps or the
 holds while pmu_cal_iso is high. The clock must run for at least one cycle with pmu_cal_iso high
-before the clocks are stopped. The two measurements take the steps below. Inputs that are not
-named hold the pattern's values and do not change from step 5 on.
+before the clocks are stopped. That cycle also clears the isolation flop that the clamps take
+outside test mode, which is kept off the chains as well. If test_mode falls after the scan load
+with pmu_cal_iso high and the clocks stopped, the clamps, the holds and the partition clock
+therefore stay closed. The partition reset then follows its synchronizer, whose flops are on the
+chains, and can be high until the third clk edge after test_mode falls unless rst_n is low
+(specification, section 8). The two measurements take the steps below. Inputs that are not named
+hold the pattern's values and do not change from step 5 on.
 
 ====  ===========================================  ===========================================
 Step  VDD_CAL up                                   VDD_CAL down
