@@ -152,9 +152,11 @@ The planned fix is an RTL register stage: pmu_cal_iso and pmu_cal_rst_n each pas
 their pins, and the pass logic, the clamp enable and the clock gate enable take the registered
 values. It costs one core cycle in the isolation response and none of the 12 cycles of the image to
 move latency, because no frame path passes it. The paths then start at a register at the mean
-arrival, and the estimate is about +3.5 ns at the clamped ends and +3.9 ns at the gate. The
-integration rules change with it: the clamps close one cycle after pmu_cal_iso rises, and VDD_CAL
-may be switched off five cycles after it instead of four. A register in the clamp band on the
+arrival, and the estimate is about +3.5 ns at the clamped ends and +3.9 ns at the gate. The clamps
+then close one cycle after pmu_cal_iso rises, but the rule that VDD_CAL may be switched off four
+cycles after it stays, because only pass takes the new registers while the partition-on flag and the
+reset request keep sampling the ports, so the partition reset still falls three cycles after
+pmu_cal_iso rises (design review, section 7, finding G1). A register in the clamp band on the
 write-back and the response alone would keep the present rules and give about +0.8 ns at those ends,
 but the clock gate's enable would still need its own register.
 
