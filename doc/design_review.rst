@@ -524,3 +524,141 @@ F10   Path classes that fail  high      At 8.000 ns every path loses 0.695 ns   
                                         These are estimates, and other paths
                                         can fail as well.
 ====  ======================  ========  ======================================  ====================================  ============================
+
+
+
+=====================================
+7 Release 2.0 second-step hazards
+=====================================
+
+The second step of Release 2.0 takes pmu_cal_iso and pmu_cal_rst_n into registers in clk before
+they act on the clamps, the partition's clock gate and cal_ready (specification, sections 7.2 and
+7.3), makes the bench's reset sweeps span a transfer at any core period, and settles the mutation
+survivors, before the bench and its cases are locked again. The order of this step was reviewed
+once before the work began, in one pass that had the requirements, the plan, the order, the record
+of the 125 MHz trial, the isolation logic, the testbench, the constraints and the sign-off
+command's notes. G1 to G5 are the findings of that review, and G6 to G11 the other hazards of the
+step. All are listed below with the check or run that covers each. G11 is open.
+
+====  ======================  ========  ======================================  ====================================  ============================
+No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
+====  ======================  ========  ======================================  ====================================  ============================
+G1    The partition reset     high      With pmu_cal_iso registered by the      Only pass takes the new register.     ``make iso-sim``, which
+      moves onto the                    pins and the partition-on flag fed      The partition-on flag and the reset   drops VDD_CAL exactly four
+      four-cycle rule                   from that copy, the partition reset     request keep sampling the ports, so   cycles after pmu_cal_iso
+                                        falls at the fourth edge after          the holds close one cycle after the   rises and requires cal_rst_n
+                                        pmu_cal_iso rises, the edge at which    clamps, the partition reset falls     and all 121 holds low first,
+                                        the power controller may switch         three cycles after pmu_cal_iso rises  with its case of a partition
+                                        VDD_CAL off, so no margin is left.      as in Release 1.3, and every release  reset one cycle later, which
+                                        With only two of the three controls     keeps one delay (specification,       must fail; the power run's
+                                        registered, a release by pmu_cal_ack    section 7.3).                         releases by each control
+                                        comes one cycle before the others, and
+                                        the power run's check of equal delays
+                                        fails.
+G2    The proof that only     high      When pmu_cal_iso rises while a          The proof has three parts. Every      ``make iso-proof`` against
+      the response to the               write-back is offered, the RTL of       module other than orc_cal_iso is      303635d, with its case of a
+      power controls changed            commit 303635d cuts it in that cycle    equal to its 303635d text.            copy that also moves
+      cannot pass as first              and this base takes it one edge later,  orc_cal_iso is proved against its     cal_rst_n or test-mode pass,
+      framed                            so the threshold table differs for      303635d text with each output's       which must fail; the power
+                                        good and no cycle bound on the outputs  relation stated: function-mode pass   run's isolation sweep and
+                                        holds after it.                         is the old expression on the          isolation in mid-refit
+                                                                                previous cycle's pmu_cal_iso and
+                                                                                pmu_cal_rst_n, the hold enable is
+                                                                                pass one cycle late, and cal_rst_n,
+                                                                                cal_on and every test-mode output
+                                                                                are equal in every cycle. The
+                                                                                effects at the ports are stated in
+                                                                                the specification, section 7.3.
+G3    The clamps open from a  high      After a scan load with pmu_cal_iso      The flop that pass takes,             ``make iso-sim`` and
+      scan-loaded state when            high and the clocks stopped, a pattern  u_iso.iso_open, stays off the         ``make iddq-sim``, which
+      test_mode falls                   leaves the partition-on flag and the    chains, takes ~pmu_cal_iso at every   take test_mode low after a
+                                        reset request at 1 and a registered     clk edge in test mode too and is      scan load with pmu_cal_iso
+                                        copy of pmu_cal_iso on a chain at 0.    cleared to isolated by the core       high and the clocks stopped,
+                                        When test_mode falls, pass rises from   reset. It is listed with pass_late    each with its case of the
+                                        these flops alone, so the 74 clamps     among the flops off the chains        flop on a chain, which must
+                                        pass the dead partition's outputs, and  (specification, section 8).           fail; ``make scan-sim``,
+                                        the first clk edge clocks the                                                 which fails on either plain
+                                        unpowered partition and opens the                                             flop found on a chain
+                                        holds.
+G4    func_iso would time     medium    func_iso holds pmu_cal_iso at 1 by      func_iso sets the case analysis on    write_sdc in func_iso and
+      the clamped paths as              case analysis on the port. Once pass    the output of u_iso.iso_open as       the flow's reports at 8.000
+      open                              comes from a register, the constant     well, with its reason beside it, and  ns through global route (run
+                                        stops at the register's D pin, so the   the constraints stop with an error    trial-125-2); sign-off
+                                        mode with calibration off and clamped   when that flop is not found. The ban  exceptions and slack at both
+                                        is timed with the clamps open.          on exceptions for the power-control   grades
+                                                                                inputs covers false paths,
+                                                                                multicycle paths and max and min
+                                                                                delays, not a mode's cases.
+G5    The closing condition   medium    The step could close, and name the      Each item's pass condition is stated  the bench at both grades
+      left out what the lock            commit whose bench is to be locked,     for the close of the step, and the    with the time of every run
+      depends on                        with the bench over its time budget at  commit to lock is named only when     (run sweep-1), and the
+                                        8.000 ns, a saturation proof refuted    the bench items hold at both grades.  step's closing note
+                                        or the failing copies of the sweeps
+                                        never run. The bench would then be
+                                        frozen for the third step.
+G6    The clamps open where   high      At power-up rst_n is low and clk may    Every register behind pass and the    ``make powerup-proof`` with
+      no clock runs                     not run, and after a scan load with     hold enable (on_flag, rst_request,    its assumptions restated for
+                                        the clocks stopped no edge moves a      iso_open and pass_late) is cleared    iso_open, and its cases;
+                                        register. A clamp or hold enable that   by the core reset, which asserts      ``make check-clamps`` and
+                                        needs a clock edge to close would pass  without a clock, so the hold enable   its case; ``make iso-sim``
+                                        the unpowered partition's unknown       and function-mode pass are low from   and ``make iddq-sim`` with
+                                        outputs into the always-on domain and   the start of a power-up with rst_n    the cases of G3
+                                        drive its inputs.                       low. After a scan load iso_open and
+                                                                                pass_late keep the values of the
+                                                                                last clock cycle with pmu_cal_iso
+                                                                                high (G3). The write-back valid is
+                                                                                also gated with the partition reset
+                                                                                (specification, section 7.2).
+G7    The four-cycle rule     high      A change that moves the partition       The partition reset keeps its         ``make iso-proof``, which
+      broken                            reset or the holds one cycle later,     Release 1.3 timing, low after the     proves cal_rst_n equal to
+                                        such as a register in front of the      third edge, and the holds close       303635d's in every cycle and
+                                        partition-on flag (G1) or one more      after the second (specification,      the hold enable equal to
+                                        synchronizer stage, leaves the reset    section 7.3). The rule stays at four  pass one cycle late;
+                                        or a hold high when the power           cycles, with one cycle of margin on   ``make iso-sim`` with
+                                        controller switches VDD_CAL off at the  the reset.                            VDD_CAL dropped exactly four
+                                        fourth edge after pmu_cal_iso rises,                                          cycles after pmu_cal_iso and
+                                        so an always-on driver feeds the                                              its case of a reset one
+                                        falling rail.                                                                 cycle later
+G8    A glitch on the         high      In Release 1.3 pmu_cal_iso and          In function mode the enable is pass,  ``make iso-proof``, which
+      partition clock gate's            pmu_cal_rst_n reached the gate's        an AND of three flops in clk, so it   proves function-mode pass a
+      enable                            enable within the cycle, against a      changes only after a rising edge,     function of the previous
+                                        clock that arrives 1.85 ns before the   while the latch is closed, and no     cycle's ports; the setup and
+                                        mean (-0.428 ns at 8.000 ns in run      power-control port reaches it within  hold of the gate's enable in
+                                        trial-125-1). An enable that misses     a cycle (specification, section       sign-off slack at both
+                                        the gate's latch can cut a partition    7.2).                                 grades; the worst path from
+                                        clock pulse short or pass a runt pulse                                        each power-control port,
+                                        while the clamps close.                                                       ending at its register, in
+                                                                                                                      run trial-125-2
+G9    A bench sweep that      high      The resets run's presetn sweep spans a  Each such sweep runs offsets until    the bench at core periods of
+      spans less than a                 fixed ten pclk edges. At 8.000 ns the   both outcomes (a transfer completed   7.5, 8.0, 8.3, 8.695 and 9.0
+      transfer                          clocks keep a ratio of 5:2, every       and one refused or cut) have been     ns with the time of each run
+                                        transfer completes at the tenth edge,   seen and every cycle of a transfer    (run sweep-1);
+                                        and all 20 points meet a transfer in    has been swept, at most 48 offsets    ``make sweep-cases``, whose
+                                        flight, so the run fails a correct      with a failure past them. The APB     fixed-span and first-outcome
+                                        design (run trial-125-1). The core      clock's phase steps between sweep     copies must fail at 8.000 ns
+                                        reset sweep stops two core edges short  points, so a core period in a ratio
+                                        of the transfer's end, so it leaves     of small whole numbers with 20 ns
+                                        cycles untested and passes.             sweeps every phase. Every other
+                                                                                sweep over a fixed number of edges
+                                                                                is checked against the same failure.
+G10   A mutation survivor     medium    Survivors 9, 20 and 92 of the top's     Each survivor, and any that this      ``make survivor-proofs``
+      left to reasoning                 draw and 107 of the partition's stood   step's RTL or bench changes make, is  (survivors 9, 20, 92 and
+                                        as unobservable on an argument that no  killed by a bench run or proved       107) with its cases;
+                                        run or proof checks, so a blind spot    unobservable by a proof run by make   sign-off mutants of both
+                                        of the bench could hide among them,     and seen to fail once, as mutant 14   levels
+                                        and a later change could make one       is by ``make mutant-13-proof``. A
+                                        observable unseen.                      bench change for a survivor is
+                                                                                listed with its mutant.
+G11   The partition reset     medium    After a scan load with pmu_cal_iso      None in this step's RTL. iso_open     open: no check yet looks at
+      follows scan-loaded               high and the clocks stopped, the two    and pass_late keep the clamps, the    cal_rst_n after a fall of
+      flops when test_mode              flops of the partition reset            partition clock, cal_ready and the    test_mode
+      falls                             synchronizer, which are on the clk      holds closed (G3), but neither
+                                        chains, may hold 1. When test_mode      reaches the reset. The behaviour is
+                                        falls, the partition reset switches     stated in the specification, section
+                                        from its test-mode hold to the          8, and the integration notes,
+                                        synchronizer's output, so cal_rst_n     section 3.
+                                        drives 1 into the partition's reset
+                                        pins, with VDD_CAL down into the
+                                        unpowered partition, until the third
+                                        clk edge after or until rst_n falls.
+====  ======================  ========  ======================================  ====================================  ============================
