@@ -549,12 +549,12 @@ a clock edge, so the threshold table is either written whole or not written.
 7 Isolation at the ports
 ==================================
 
-The partition is ready while pmu_cal_iso is low, the partition-on flag is set (pmu_cal_ack high and
-pmu_cal_iso low in the previous cycle), pmu_cal_rst_n is high and the partition reset has been
-released. STATUS.CAL_ON shows it. The partition reset is released through a register and a two-flop
-synchronizer (specification, section 4.1), so after pmu_cal_rst_n rises the partition stays not
-ready for a few cycles. An access to the partition in that time ends with PSLVERR and reads 0, as
-at any other time before STATUS.CAL_ON rises. While the partition is not ready:
+The partition is ready while pmu_cal_iso was low and pmu_cal_ack and pmu_cal_rst_n were high at the
+last clk edge, and the partition reset has been released. STATUS.CAL_ON shows it. The partition
+reset is released through a register and a two-flop synchronizer (specification, section 4.1), so
+after pmu_cal_rst_n rises the partition stays not ready for a few cycles. An access to the partition
+in that time ends with PSLVERR and reads 0, as at any other time before STATUS.CAL_ON rises. While
+the partition is not ready:
 
 * HISTOGRAMS accesses and COMMAND writes with REFIT_START or HIST_CLEAR complete with PSLVERR
 * HIST_FRAMES, STATUS.HIST_FULL and STATUS.HIST_CLEARING read 0

@@ -338,8 +338,10 @@ capture    orc_cal    1          0        (no port)    functional
 
 The first two modes are the functional modes with calibration on and with calibration off and
 clamped. Capture is timed at the functional periods, so the same netlist serves stuck-at and
-at-speed patterns. pmu_cal_iso is left free in func_cal, so that its paths through the clamp enable
-are timed against its 4.4 ns budget.
+at-speed patterns. pmu_cal_iso is left free in func_cal and shift, so that its paths into the
+registers of u_iso, and in shift through the clamp enable, are timed against its 4.4 ns budget. In
+func_iso the clamps take pmu_cal_iso through the isolation flop of u_iso, where a constant on the
+port stops, so that mode also holds the flop's output at isolated (section 7.2).
 
 The core clock reaches the always-on registers and SRAMs through one tree. The partition's branch
 leaves that tree at the clock gate of u_iso, which drives the partition's clock pin, and the
@@ -414,9 +416,9 @@ pmu_cal_rst_n  clk, partition      registered in clk, then a        same synchro
 The partition reset is the output of a two-flop synchronizer in the always-on domain whose input is
 the registered pmu_cal_rst_n ANDed with the partition-on flag, and which the synchronized core
 reset clears. pmu_cal_rst_n is a timed synchronous input, so its fall asserts the partition reset
-three cycles later from an always-on flop and not within a cycle. It closes the clamps
-in the same cycle as it falls (section 7.2). Its rise releases the partition reset three cycles
-later in the same way, provided the partition-on flag is set.
+three cycles later from an always-on flop and not within a cycle. It closes the clamps at the
+first clk edge after it falls, from the same register (section 7.3). Its rise releases the
+partition reset three cycles later in the same way, provided the partition-on flag is set.
 
 Each reset must stay low for at least 80 ns, which is four pclk periods and more than nine clk
 periods. Each side of the APB crossing sees the other side's reset through a two-flop synchronizer.
@@ -451,11 +453,11 @@ rst_n          Clears all core registers, so the configuration returns to its  m
 presetn        Clears the APB slave and its side of the crossing. A transfer   core and partition
                in flight is dropped, and the core side abandons it when it     state, both streams
                sees the reset.
-pmu_cal_rst_n  Closes the clamps in the cycle in which it falls and the input  always-on state, both
-               holds one cycle later, and resets all partition flops three     streams
-               cycles later. A refit in progress is aborted. The release
-               starts a clear of the histograms, and a frame in progress is
-               not sampled further.
+pmu_cal_rst_n  Closes the clamps at the first clk edge after it falls and the  always-on state, both
+               input holds one cycle later, and resets all partition flops     streams
+               three cycles after it falls. A refit in progress is aborted.
+               The release starts a clear of the histograms, and a frame in
+               progress is not sampled further.
 =============  ==============================================================  ======================
 
 A core reset keeps the contents of all memories, since the SRAMs have no reset. The histograms are
@@ -2168,7 +2170,8 @@ Partition                           +0.285    none
 Crossings                           +4.152    none
 ==================================  ========  =====================================================
 
-With the register stage, the clamps close one cycle after pmu_cal_iso rises, and VDD_CAL may be
-switched off five clk cycles after it instead of four (integration notes, section 2). The clock
-tree gave 2.25 to 2.86 ns of insertion at the slow corner, against 2.00 to 2.59 ns in Release 1.2,
-and is to be designed from the floorplan.
+With the register stage, the clamps close one cycle after pmu_cal_iso rises. VDD_CAL may still be
+switched off four clk cycles after it (integration notes, section 2), because only pass takes the
+new register and the partition reset keeps its timing (section 7.3). The clock tree gave 2.25 to
+2.86 ns of insertion at the slow corner, against 2.00 to 2.59 ns in Release 1.2, and is to be
+designed from the floorplan.
