@@ -616,24 +616,25 @@ is high::
     pass = iso_open & on_flag & rst_request                  otherwise
 
 In function mode the three power-control ports reach only on_flag, rst_request and iso_open, and
-their 4.4 ns budget ends at these registers. pass, the clamps, the partition's clock gate enable
-and cal_ready therefore follow the ports from the clock edge that samples them, and never within a
-cycle. on_flag is high only while iso_open is high, because both take ~pmu_cal_iso at the same edge
-and are cleared together. iso_open therefore changes pass only after test_mode falls and before the
-next clk edge, while on_flag may still hold a value that a scan load left (section 8). From that
-edge on, pass equals the input of the partition reset synchronizer, so the partition reset follows
-pass two cycles late, as the input holds follow it one cycle late. Section 7.3 gives the cycles.
+their 4.4 ns budget ends at these registers. pass, the clamps, the partition's clock gate enable and
+cal_ready therefore follow the ports from the clock edge that samples them, and never within a
+cycle. In that mode on_flag is high only while iso_open is high, because both take ~pmu_cal_iso at
+the same edge and are cleared together. A scan load can break that, so iso_open changes pass only
+between a fall of test_mode and the next clk edge, while on_flag may still hold the pattern's value
+(section 8). From that edge on, pass equals the input of the partition reset synchronizer, so the
+partition reset follows pass two cycles late, as the input holds follow it one cycle late. Section
+7.3 gives the cycles.
 
 In test mode pmu_cal_iso alone controls the clamps, so the partition's scan outputs pass during
 shift, and a scan load cannot open a clamp while the tester holds pmu_cal_iso high.
 
 The input holds pass always-on signals into the partition while their own enable, pass_late, is
-high. The holds therefore close and open one cycle after the clamps, so the partition's inputs stay
-open through its last clock edge. VDD_CAL is still up in that cycle, because the power controller
-switches it off four or more cycles after isolation (integration notes, section 2). pass_late and
-iso_open are kept off the scan chains, so a scan load never opens the holds or the clamps while the
-tester holds pmu_cal_iso high. During shift the clock runs, so the holds follow pmu_cal_iso one
-cycle late in test mode too.
+high. pass_late takes pass at every clk edge, so the holds close and open one cycle after the
+clamps, and the partition's inputs stay open through its last clock edge. VDD_CAL is still up in
+that cycle, because the power controller switches it off four or more cycles after isolation
+(integration notes, section 2). pass_late and iso_open are kept off the scan chains, so a scan load
+never opens the holds or the clamps while the tester holds pmu_cal_iso high. During shift the clock
+runs, so the holds follow pmu_cal_iso one cycle late in test mode too.
 
 The rules below hold for all signals that cross the boundary.
 
