@@ -538,7 +538,7 @@ survivors, before the bench and its cases are locked again. The order of this st
 once before the work began, in one pass that had the requirements, the plan, the order, the record
 of the 125 MHz trial, the isolation logic, the testbench, the constraints and the sign-off
 command's notes. G1 to G5 are the findings of that review, and G6 to G11 the other hazards of the
-step. All are listed below with the check or run that covers each. G11 is open.
+step. All are listed below with the check or run that covers each.
 
 ====  ======================  ========  ======================================  ====================================  ============================
 No.   Hazard                  Severity  Failing case                            Fix                                   Covered by
@@ -649,16 +649,15 @@ G10   A mutation survivor     medium    Survivors 9, 20 and 92 of the top's     
                                         and a later change could make one       is by ``make mutant-13-proof``. A
                                         observable unseen.                      bench change for a survivor is
                                                                                 listed with its mutant.
-G11   The partition reset     medium    After a scan load with pmu_cal_iso      None in this step's RTL. iso_open     open: no check yet looks at
-      follows scan-loaded               high and the clocks stopped, the two    and pass_late keep the clamps, the    cal_rst_n after a fall of
-      flops when test_mode              flops of the partition reset            partition clock, cal_ready and the    test_mode
-      falls                             synchronizer, which are on the clk      holds closed (G3), but neither
-                                        chains, may hold 1. When test_mode      reaches the reset. The behaviour is
-                                        falls, the partition reset switches     stated in the specification, section
-                                        from its test-mode hold to the          8, and the integration notes,
-                                        synchronizer's output, so cal_rst_n     section 3.
-                                        drives 1 into the partition's reset
-                                        pins, with VDD_CAL down into the
-                                        unpowered partition, until the third
-                                        clk edge after or until rst_n falls.
+G11   The partition reset     medium    After a scan load with pmu_cal_iso      The reset synchronizer is kept off    ``make iso-sim`` and
+      follows scan-loaded               high and the clocks stopped, the two    the chains and fed                    ``make iddq-sim``, which
+      flops when test_mode              flops of the partition reset            rst_request & on_flag & iso_open &    check cal_rst_n low after
+      falls                             synchronizer, on the clk chains in      ~test_mode. It holds 0 after two      the fall of test_mode;
+                                        Release 1.3, may hold 1. When           clk edges of any scan load, and       ``make iso-proof`` (the
+                                        test_mode falls, the partition reset    iso_open keeps it fed 0 while         reset equal to Release
+                                        switches from its test-mode hold to     pmu_cal_iso is high. In function      1.3's in every cycle of
+                                        the synchronizer's output, so           mode on_flag implies iso_open, so     function mode); the scan
+                                        cal_rst_n drives 1 into the             the reset keeps its timing.           check's plain flops
+                                        partition's reset pins with VDD_CAL
+                                        down.
 ====  ======================  ========  ======================================  ====================================  ============================

@@ -124,9 +124,9 @@ holds while pmu_cal_iso is high. The clock must run for at least one cycle with 
 before the clocks are stopped. That cycle also clears the isolation flop that the clamps take
 outside test mode, which is kept off the chains as well. If test_mode falls after the scan load
 with pmu_cal_iso high and the clocks stopped, the clamps, the holds and the partition clock
-therefore stay closed. The partition reset then follows its synchronizer, whose flops are on the
-chains, and can be high until the third clk edge after test_mode falls unless rst_n is low
-(specification, section 8). The two measurements take the steps below. Inputs that are not named
+therefore stay closed. The partition reset synchronizer is kept off the chains and fed 0 in test
+mode, so the partition reset stays low too, and stays low when the clocks start again while
+pmu_cal_iso is high (specification, section 8). The two measurements take the steps below. Inputs that are not named
 hold the pattern's values and do not change from step 5 on.
 
 ====  ===========================================  ===========================================

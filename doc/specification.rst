@@ -606,7 +606,7 @@ on_flag                pmu_cal_ack & ~pmu_cal_iso  chain       pass and the rese
 rst_request            pmu_cal_rst_n               chain       pass and the reset synchronizer
 iso_open               ~pmu_cal_iso                plain flop  pass in function mode
 pass_late              pass                        plain flop  input holds
-u_rst_sync, two flops  rst_request & on_flag       chain       partition reset (section 4.1)
+u_rst_sync, two flops  see below                   plain flop  partition reset (section 4.1)
 =====================  ==========================  ==========  ====================================
 
 on_flag is the partition-on flag. The output clamps pass partition signals while the signal pass
@@ -621,9 +621,15 @@ cal_ready therefore follow the ports from the clock edge that samples them, and 
 cycle. In that mode on_flag is high only while iso_open is high, because both take ~pmu_cal_iso at
 the same edge and are cleared together. A scan load can break that, so iso_open changes pass only
 between a fall of test_mode and the next clk edge, while on_flag may still hold the pattern's value
-(section 8). From that edge on, pass equals the input of the partition reset synchronizer, so the
-partition reset follows pass two cycles late, as the input holds follow it one cycle late. Section
-7.3 gives the cycles.
+(section 8). The partition reset synchronizer takes::
+
+    rst_request & on_flag & iso_open & ~test_mode
+
+which in function mode equals rst_request & on_flag, the input of Release 1.3, because on_flag
+implies iso_open there. In test mode, and while iso_open is low, the synchronizer is fed 0. From the
+first clk edge after a fall of test_mode on, pass equals the synchronizer's input, so the partition
+reset follows pass two cycles late, as the input holds follow it one cycle late. Section 7.3 gives
+the cycles.
 
 In test mode pmu_cal_iso alone controls the clamps, so the partition's scan outputs pass during
 shift, and a scan load cannot open a clamp while the tester holds pmu_cal_iso high.
@@ -814,6 +820,12 @@ u_iso.iso_open    top     Registered isolation request that pass takes in functi
                           for a cycle with pmu_cal_iso high it holds 0 through any scan load. When
                           test_mode then falls with the clocks stopped, pass stays low whatever the
                           pattern left in on_flag and rst_request.
+u_iso.u_rst_sync  top     The two flops of the partition reset synchronizer (section 7.2), kept plain
+                          flops and cleared by the core reset. They are fed 0 in test mode, so after
+                          two clk edges of any scan load both hold 0, and the partition reset stays
+                          low when test_mode falls with the clocks stopped. Outside test mode they
+                          are fed 0 while iso_open is low, so the clocks that follow keep it low
+                          while pmu_cal_iso is high.
 spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 in the partition. Their
                           SCD is tied low and the group's spare gate, closed after reset, does not
                           clock them, so they take no part in test until a metal-only change puts one
@@ -824,15 +836,14 @@ spare_gNN_flopk   both    The spare flops of section 9.7, 58 at the top and 26 i
 The floorplan check's chain count and the scan shift simulation exempt, by the spare pattern of
 section 9.7, exactly the flops that the level's spare map lists, and count them against the map.
 Any other flop off a chain, a function flop included, fails either check. The scan shift
-simulation also fails when u_iso.pass_late or u_iso.iso_open is found on a chain.
+simulation also fails when u_iso.pass_late, u_iso.iso_open or a flop of u_iso.u_rst_sync is found
+on a chain.
 
 When test_mode falls after a scan load with pmu_cal_iso high and the clocks stopped, iso_open keeps
-the clamps, the partition clock and cal_ready closed, and pass_late keeps the input holds closed.
-The first clk edge after that clears on_flag, and all of them stay closed while pmu_cal_iso is
-high. The partition reset is not held in the same way. Outside test mode it is the output of the
-reset synchronizer (section 4.1), whose two flops are on the clk chains, so it takes the value that
-the pattern left there and can be high from the fall of test_mode until the third clk edge after
-it. A low rst_n clears both flops.
+the clamps, the partition clock and cal_ready closed, pass_late keeps the input holds closed, and
+the partition reset synchronizer, fed 0 through the load, keeps the partition reset low. The first
+clk edge after that clears on_flag, and all of them stay closed while pmu_cal_iso is high, because
+the synchronizer is fed 0 while iso_open is low.
 
 
 ==============
