@@ -56,6 +56,24 @@ puts "eco: $leaves_down clock leaves back to sg13g2_buf_2"
 repair_design
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The flow's own mode holds test_mode at 0, so the partition's test-mode
+# reset through its hold and the reset mux is timed only in sign-off's
+# capture mode. Its setup is repaired here in that mode, and the flow's
+# constraints are then restored, checked against write_sdc from before.
+write_sdc $eco/layout_mode.sdc
+set ::SIGNOFF_MODE capture
+read_constraints $sdc
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en pmu_cal_iso}]
+unset_path_exceptions -setup -from [get_ports scan_in*]
+read_constraints $sdc
+write_sdc $eco/layout_mode_restored.sdc
+if {[exec cat $eco/layout_mode.sdc] ne [exec cat $eco/layout_mode_restored.sdc]} {
+    error "eco: the layout mode's constraints differ after the capture-mode repair"
+}
+
 detailed_placement
 global_route -end_incremental
 
