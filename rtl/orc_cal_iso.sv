@@ -117,7 +117,14 @@ module orc_cal_iso (
   // In function mode the clamps follow the power controls one cycle late,
   // through registers only, so the clock gate enable can't glitch. In test
   // mode pmu_cal_iso alone decides, which lets the partition chains shift.
-  assign pass = test_mode ? ~pmu_cal_iso : (iso_open & on_flag & rst_request);
+  // The select is a kit multiplexer, so that a held test_mode of 0 blocks
+  // pmu_cal_iso in timing as it does in function.
+  orc_test_mux u_pass_mux (
+    .func_in   (iso_open & on_flag & rst_request),
+    .test_in   (~pmu_cal_iso),
+    .test_mode (test_mode),
+    .y         (pass)
+  );
 
   assign cal_on = on_flag;
 
