@@ -22,9 +22,15 @@ CLAMP_ENABLE_PIN = "B"
 CLOCK_PIN = "clk"
 RESET_PIN = "rst_n"
 
-# Sources of the clamp enable and the partition reset
-ENABLE_PORTS = ("pmu_cal_iso", "pmu_cal_rst_n", "test_mode")
+# Sources of the clamp enable and the partition reset. In function mode the
+# enable reads the power controls only through the three power registers,
+# which alone sample the ports.
+ENABLE_PORTS = ("pmu_cal_iso", "test_mode")
+CONTROL_PORTS = ("pmu_cal_iso", "pmu_cal_rst_n", "pmu_cal_ack")
 ON_FLAG = "u_iso.on_flag"
+ISOLATION_FLOP = "u_iso.iso_open"
+REQUEST_FLOP = "u_iso.rst_request"
+ENABLE_FLOPS = (ON_FLAG, ISOLATION_FLOP, REQUEST_FLOP)
 HOLD_FLOP = "u_iso.pass_late"
 RESET_SYNC = "u_iso.u_rst_sync"
 CLOCK_GATE = "u_iso.u_clock_gate"
@@ -39,10 +45,21 @@ ANTENNA_CELLS = ("sg13g2_antennanp",)
 
 
 def enable_function(values):
-    iso = values["pmu_cal_iso"]
     if values["test_mode"]:
-        return not iso
-    return (not iso) and values[ON_FLAG] and values["pmu_cal_rst_n"]
+        return not values["pmu_cal_iso"]
+    return values[ISOLATION_FLOP] and values[ON_FLAG] and values[REQUEST_FLOP]
+
+
+# Each power register's input, from the ports alone
+REGISTER_FUNCTIONS = {
+    ON_FLAG: lambda values: values["pmu_cal_ack"] and not values["pmu_cal_iso"],
+    ISOLATION_FLOP: lambda values: not values["pmu_cal_iso"],
+    REQUEST_FLOP: lambda values: values["pmu_cal_rst_n"],
+}
+
+# Flops that a scan load must never set: the hold enable, and the isolation
+# flop, which keeps the clamps closed when test_mode falls after a load
+PLAIN_FLOPS = (HOLD_FLOP, ISOLATION_FLOP)
 
 
 # -----------------------------------------------------------------------------
@@ -688,6 +705,14 @@ def check_intent(report, intent):
         report.miss(f"UPF: the strategy without isolation covers {sorted(covered)}, not {sorted(unclamped)}")
 
 
+def flop_name(instance):
+    """The RTL register a flop instance stands for, by its name."""
+    for name in ENABLE_FLOPS + (HOLD_FLOP,):
+        if instance == name or instance.startswith(name + "$") or instance.startswith(name + "_reg"):
+            return name
+    return None
+
+
 def check_enable(report, netlist, instance, what, pin=CLAMP_ENABLE_PIN):
     def leaf_of(net):
         driver = netlist.driver(net)
@@ -696,19 +721,55 @@ def check_enable(report, netlist, instance, what, pin=CLAMP_ENABLE_PIN):
         if driver[0] == "port":
             return driver[1] if driver[1] in ENABLE_PORTS else None
         cell = netlist.cell(driver[1])
-        if cell is not None and cell.sequential and driver[1].startswith(ON_FLAG):
-            return ON_FLAG
+        name = flop_name(driver[1])
+        if cell is not None and cell.sequential and name in ENABLE_FLOPS and driver[2] == "Q":
+            return name
         return None
 
     net = netlist.pin_net(instance, pin)
     if net is None:
         report.miss(f"{what} {instance}: enable pin unconnected")
         return False
-    fault = truth_table(netlist, net, leaf_of, list(ENABLE_PORTS) + [ON_FLAG], enable_function)
+    fault = truth_table(netlist, net, leaf_of, list(ENABLE_PORTS) + list(ENABLE_FLOPS), enable_function)
     if fault:
         report.miss(f"{what} {instance}: enable {fault}")
         return False
     return True
+
+
+def check_power_registers(report, netlist):
+    """The flag, the isolation flop and the reset request: one flop each, its
+    input a function of the power-control ports alone, cleared by a reset,
+    and the isolation flop kept off the scan chains."""
+    def leaf_of(net):
+        driver = netlist.driver(net)
+        if driver is not None and driver[0] == "port" and driver[1] in CONTROL_PORTS:
+            return driver[1]
+        return None
+
+    for name, function in REGISTER_FUNCTIONS.items():
+        flops = [instance for instance in netlist.instances
+                 if flop_name(instance) == name and netlist.cell(instance) is not None
+                 and netlist.cell(instance).sequential]
+        good = len(flops) == 1
+        if not good:
+            report.miss(f"{name}: {len(flops)} flops found, not one")
+        else:
+            flop = flops[0]
+            cell = netlist.cell(flop)
+            data = netlist.pin_net(flop, "D")
+            fault = truth_table(netlist, data, leaf_of, list(CONTROL_PORTS), function) if data else "D unconnected"
+            if fault:
+                report.miss(f"{name} {flop}: input {fault.replace('specified enable', 'specified input')}")
+                good = False
+            if "RESET_B" not in cell.directions or "SET_B" in cell.directions \
+                    or netlist.pin_net(flop, "RESET_B") is None:
+                report.miss(f"{name} {flop}: not a flop cleared by a connected reset")
+                good = False
+            if name in PLAIN_FLOPS and "SCD" in cell.directions:
+                report.miss(f"{name} {flop}: is a scan flop, which a scan load could set")
+                good = False
+        report.count("power registers", good)
 
 
 def check_hold_enable(report, netlist, instance):
@@ -996,6 +1057,7 @@ def main():
     try:
         check_outputs(report, netlist, outputs, intent["instances"].get("ISO_CAL_OUT", []))
         check_inputs(report, netlist, inputs, intent["instances"].get("ISO_CAL_IN", []))
+        check_power_registers(report, netlist)
         check_clock(report, netlist)
         check_reset(report, netlist)
         check_clamp_cells(report, netlist)
