@@ -220,10 +220,12 @@ class Level:
         return sorted(instance for instance in self.flops
                       if instance not in self.on_chain and not self.kept_plain(instance) and instance not in spares)
 
+    # Kept apart from the trace faults, so that a simulation still loads the
+    # chain and shows what the flop does once set
     def plain_on_chain(self, chains, offset):
         for instance, chain in self.on_chain.items():
             if self.kept_plain(instance):
-                chains[offset + chain].faults.append(f"{instance} is on the chain but must stay a plain flop")
+                chains[offset + chain].plain.append(f"{instance} is on the chain but must stay a plain flop")
 
 
 # -----------------------------------------------------------------------------
@@ -265,6 +267,7 @@ class Chain:
         self.first = ""
         self.last = ""
         self.faults = []
+        self.plain = []
 
 
 def trace_top(top, chains):
@@ -374,6 +377,8 @@ def write_package(path, chains, sources, off_chain, spares, spare_fault):
         table("string", "CLOCK          ", [sv_string(chain.clock) for chain in chains]),
         table("string", "TRACE_FAULT    ", [sv_string(chain.faults[0] if chain.faults else "")
                                             for chain in chains]),
+        table("string", "PLAIN_FAULT    ", [sv_string(chain.plain[0] if chain.plain else "")
+                                            for chain in chains]),
         "",
         f"  localparam int OFF_CHAIN_FLOPS = {len(off_chain)};",
         f"  localparam int SPARE_FLOPS     = {spares};",
@@ -435,7 +440,7 @@ def main():
     for chain in chains:
         print(f"chain {chain.index:2d}  {chain.clock:10s}  {chain.length:4d} flops  "
               f"{chain.falling} on the falling edge  {'inverted' if chain.inverted else 'in phase'}")
-        for fault in chain.faults[:MISSES_SHOWN]:
+        for fault in (chain.faults + chain.plain)[:MISSES_SHOWN]:
             print(f"  fault: {fault}")
     total = sum(chain.length for chain in chains)
     print(f"{total} flops on chains, {len(top.scan_flops) + len(partition.scan_flops)} scan flops, "

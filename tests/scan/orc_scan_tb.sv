@@ -176,10 +176,12 @@ module orc_scan_tb;
       automatic string note    = "";
       automatic bit    passed;
 
-      passed = TRACE_FAULT[chain] == "" && traced > 0 && shifted == traced && unknown == 0 && wrong == 0;
+      passed = TRACE_FAULT[chain] == "" && PLAIN_FAULT[chain] == "" && traced > 0 && shifted == traced &&
+               unknown == 0 && wrong == 0;
       if (!passed) begin
         failed++;
-        if (TRACE_FAULT[chain] != "") note = TRACE_FAULT[chain];
+        if (TRACE_FAULT[chain] != "")      note = TRACE_FAULT[chain];
+        else if (PLAIN_FAULT[chain] != "") note = PLAIN_FAULT[chain];
         else if (shifted == 0)        note = "the pattern never emerges";
         else if (shifted != traced)   note = $sformatf("the pattern emerges after %0d shifts", shifted);
         else                          note = "pattern bits lost or unknown";
