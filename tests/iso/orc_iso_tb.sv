@@ -21,6 +21,7 @@ module orc_iso_tb;
   localparam realtime SHIFT_HALF       = 20ns;
   localparam realtime SKEW             = 1ns;
   localparam realtime RESET_LENGTH     = 200ns;
+  localparam realtime SETTLE           = 100ns;
   localparam realtime WATCHDOG         = 2ms;
 
   localparam logic [15:0] REG_ID       = 16'h0000;
@@ -41,6 +42,8 @@ module orc_iso_tb;
   localparam int ALWAYS_ON_CHAINS      = 12;
   localparam int SHIFT_BLOCK           = 256;
   localparam int SHIFT_MARGIN          = 64;
+  localparam int HELD_BITS             = 121;
+  localparam int RESTART_CYCLES        = 4;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -154,6 +157,12 @@ module orc_iso_tb;
   int status_words   = 0;
   int shift_state    = 0;
   int clamp_errors   = 0;
+  int rail_checks    = 0;
+  int rail_errors    = 0;
+  int rail_fails     = 0;
+  int leave_state    = 0;
+  int leave_errors   [4];
+  int leave_fails    = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -166,13 +175,21 @@ module orc_iso_tb;
   // Clamp enable as specified
   // ---------------------------------------------------------------------------
 
-  logic on_flag = 1'b0;
+  // In function mode the enable takes the power controls through registers,
+  // in test mode pmu_cal_iso alone
+  logic on_flag     = 1'b0;
+  logic iso_open    = 1'b0;
+  logic rst_request = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      on_flag <= 1'b0;
+      on_flag     <= 1'b0;
+      iso_open    <= 1'b0;
+      rst_request <= 1'b0;
     end else begin
-      on_flag <= pmu_cal_ack & ~pmu_cal_iso;
+      on_flag     <= pmu_cal_ack & ~pmu_cal_iso;
+      iso_open    <= ~pmu_cal_iso;
+      rst_request <= pmu_cal_rst_n;
     end
   end
 
@@ -180,7 +197,7 @@ module orc_iso_tb;
     if (test_mode) begin
       return ~pmu_cal_iso;
     end
-    return ~pmu_cal_iso & on_flag & pmu_cal_rst_n;
+    return iso_open & on_flag & rst_request;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -389,13 +406,52 @@ module orc_iso_tb;
     cycles(4);
   endtask
 
-  task automatic power_down(input int spacing);
+  // The partition reset, every hold and the partition clock must be off
+  // before the rail falls
+  task automatic check_rail_ready(input int rail_cycles);
+    int open_holds = 0;
+    int start      = errors;
+
+    rail_checks++;
+    for (int i = 0; i < probes.hold_count; i++) begin
+      if (probes.hold_enable[i] !== 1'b0) begin
+        open_holds++;
+        fail($sformatf("hold enable %b before the rail falls: %s", probes.hold_enable[i], probes.hold_name[i]));
+      end
+    end
+    if (dut.u_cal.inputs_seen[HELD_BITS-1:0] !== '0) begin
+      open_holds++;
+      fail($sformatf("held partition inputs not low before the rail falls: %h",
+                     dut.u_cal.inputs_seen[HELD_BITS-1:0]));
+    end
+    if (dut.u_cal.rst_n !== 1'b0) begin
+      rail_errors++;
+      fail($sformatf("partition reset %b half a cycle before the rail falls, %0d cycles after pmu_cal_iso rose",
+                     dut.u_cal.rst_n, rail_cycles));
+    end
+    if ((probes.gate_enable | probes.gate_test_enable) !== 1'b0) begin
+      rail_errors++;
+      fail("partition clock gate still enabled before the rail falls");
+    end
+    if (open_holds != 0) rail_errors++;
+    rail_fails += errors - start;
+  endtask
+
+  // Power-down in the controller's order, with the rail falling rail_cycles
+  // after pmu_cal_iso rises. The controller switches the rail from a flop on
+  // clk, so a reset or hold that changed at that edge would race the rail;
+  // they are read half a cycle before it.
+  task automatic power_down(input int spacing, input int rail_cycles);
     pmu_cal_iso = 1'b1;
-    cycles(spacing);
-    pmu_cal_rst_n = 1'b0;
-    cycles(spacing);
-    pmu_cal_ack = 1'b0;
-    cycles(spacing);
+    for (int cycle = 1; cycle <= rail_cycles; cycle++) begin
+      if (cycle == rail_cycles) begin
+        @(negedge clk);
+        check_rail_ready(rail_cycles);
+      end
+      cycles(1);
+      if (cycle == spacing)     pmu_cal_rst_n = 1'b0;
+      if (cycle == 2 * spacing) pmu_cal_ack   = 1'b0;
+    end
     dut.u_cal.rail_up = 1'b0;
     cycles(4);
   endtask
@@ -406,6 +462,7 @@ module orc_iso_tb;
 
   logic [ALWAYS_ON_CHAINS-1:0] shifted_in  [$];
   logic [ALWAYS_ON_CHAINS-1:0] shifted_out [$];
+  int                          longest_chain = 0;
 
   // Length of a chain: the delay at which every later output matches what
   // went in, with no unknown bit
@@ -470,8 +527,78 @@ module orc_iso_tb;
         $display("chain %2d  length %5d  unknown bits before the first shifted bit %0d",
                  chain, lengths[chain], unknown_before);
       end
+      if (lengths[chain] > longest_chain) longest_chain = lengths[chain];
     end
     scan_en = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fall of test_mode after a scan load, rail down
+  // ---------------------------------------------------------------------------
+
+  // Clamps, holds, partition clock and reset, each must stay closed
+  task automatic check_closed(input string state);
+    for (int i = 0; i < probes.count; i++) begin
+      if (probes.probe_value[i] !== 1'b0) begin
+        leave_errors[0]++;
+        fail($sformatf("clamp open after test_mode fell, %s: %s = %b", state, probes.probe_name[i],
+                       probes.probe_value[i]));
+      end
+    end
+    for (int i = 0; i < probes.hold_count; i++) begin
+      if (probes.hold_enable[i] !== 1'b0) begin
+        leave_errors[1]++;
+        fail($sformatf("hold open after test_mode fell, %s: %s", state, probes.hold_name[i]));
+      end
+    end
+    if (dut.u_cal.inputs_seen[HELD_BITS-1:0] !== '0) begin
+      leave_errors[1]++;
+      fail($sformatf("held partition inputs not low after test_mode fell, %s: %h", state,
+                     dut.u_cal.inputs_seen[HELD_BITS-1:0]));
+    end
+    if ((probes.gate_enable | probes.gate_test_enable) !== 1'b0 || dut.u_cal.edges_while_down != 0) begin
+      leave_errors[2]++;
+      fail($sformatf("partition clock enabled after test_mode fell, %s: enable %b, test enable %b, %0d edges",
+                     state, probes.gate_enable, probes.gate_test_enable, dut.u_cal.edges_while_down));
+    end
+    if (dut.u_cal.rst_n !== 1'b0) begin
+      leave_errors[3]++;
+      fail($sformatf("partition reset released after test_mode fell, %s: %b", state, dut.u_cal.rst_n));
+    end
+  endtask
+
+  // The chains are loaded with ones, which sets the partition-on flag and the
+  // reset request, with pmu_cal_iso high. The clocks stop low, scan_en and
+  // then test_mode fall, and the clock restarts in function mode.
+  task automatic leave_test_mode();
+    int start = errors;
+
+    scan_en = 1'b1;
+    scan_in[ALWAYS_ON_CHAINS-1:0] = '1;
+    repeat (longest_chain + SHIFT_MARGIN) @(negedge clk);
+    clocks_stopped = 1'b1;
+    #(4 * SHIFT_HALF);
+    scan_en = 1'b0;
+    #(SETTLE);
+    $display("load of ones: on_flag %b, rst_request %b, iso_open %b, pass_late %b", probes.on_flag,
+             probes.rst_request, probes.iso_open, probes.pass_late);
+    if (probes.on_flag !== 1'b1 || probes.rst_request !== 1'b1) begin
+      fail("the load of ones left the partition-on flag or the reset request clear, so it shows nothing");
+      leave_fails += errors - start;
+      return;
+    end
+    dut.u_cal.edges_while_down = 0;
+    test_mode = 1'b0;
+    #(SETTLE);
+    check_closed("clocks stopped");
+    shift_clocks   = 1'b0;
+    clocks_stopped = 1'b0;
+    for (int cycle = 1; cycle <= RESTART_CYCLES; cycle++) begin
+      @(negedge clk);
+      check_closed($sformatf("clock cycle %0d after the restart", cycle));
+    end
+    leave_fails += errors - start;
+    leave_state = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -512,7 +639,7 @@ module orc_iso_tb;
     cycles(200);
 
     // Rail down in the controller's order, then once more at the shortest spacing
-    power_down(4);
+    power_down(4, 12);
     apb_poll_cal_on(1'b0);
     fork
       send_beats(512);
@@ -521,15 +648,16 @@ module orc_iso_tb;
     power_up();
     apb_poll_cal_on(1'b1);
     cycles(100);
-    power_down(1);
+    power_down(1, 4);
     apb_isolated();
     cycles(50);
 
-    // Shift part
+    // Shift part, then the fall of test_mode after a load
     clamp_errors = errors;
     if (probes.chains_linked == ALWAYS_ON_CHAINS) begin
       shift_chains();
       shift_state = 1;
+      leave_test_mode();
     end
 
     // A run that never saw unknown partition outputs, open clamps or a
@@ -538,20 +666,30 @@ module orc_iso_tb;
     if (unknown_inputs == 0) fail("the partition outputs were never unknown");
     if (open_samples < 100)  fail($sformatf("the clamps were open in %0d samples only", open_samples));
     if (status_words < 1)    fail("no round ended on the move stream");
+    if (rail_checks != 2)    fail($sformatf("%0d power-downs checked before the rail fell, not 2", rail_checks));
     $display("");
     $display("part                         result");
     $display("clamps, rail down and up     %s  (%0d samples: %0d rail down, %0d clamps open; %0d probes; %0d rounds)",
-             clamp_errors == 0 ? "pass" : "FAIL", samples, down_samples, open_samples, probes.count, status_words);
+             clamp_errors == rail_fails ? "pass" : "FAIL", samples, down_samples, open_samples, probes.count, status_words);
+    $display("rail off at 4 cycles         %s  (%0d power-downs: reset, %0d hold enables, held inputs and clock gate off half a cycle before the rail falls)",
+             rail_errors == 0 && rail_checks == 2 ? "pass" : "FAIL", rail_checks, probes.hold_count);
     if (shift_state == 0) begin
       $display("shift, rail down             NOT RUN  (%0d of %0d always-on chains stitched)",
                probes.chains_linked, ALWAYS_ON_CHAINS);
     end else begin
-      $display("shift, rail down             %s", errors == clamp_errors ? "pass" : "FAIL");
+      $display("shift, rail down             %s", errors == clamp_errors + leave_fails ? "pass" : "FAIL");
+    end
+    if (leave_state == 0) begin
+      $display("test_mode fall after a load  NOT RUN");
+    end else begin
+      $display("test_mode fall after a load  clamps %s, holds %s, partition clock %s, partition reset %s",
+               leave_errors[0] == 0 ? "pass" : "FAIL", leave_errors[1] == 0 ? "pass" : "FAIL",
+               leave_errors[2] == 0 ? "pass" : "FAIL", leave_errors[3] == 0 ? "pass" : "FAIL");
     end
     if (errors != 0) begin
       $display("ISO FAIL: %0d errors", errors);
-    end else if (shift_state == 0) begin
-      $display("ISO NOT COMPLETE: the shift part has not run");
+    end else if (shift_state == 0 || leave_state == 0) begin
+      $display("ISO NOT COMPLETE: the shift part or the fall of test_mode has not run");
     end else begin
       $display("ISO PASS");
     end

@@ -15,7 +15,9 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import check_clamps  # noqa: E402
 
 ALWAYS_ON_CHAINS = 12
+HELD_BITS = 121
 DUT = "orc_iso_tb.dut"
+REGISTERS = (check_clamps.ON_FLAG, check_clamps.ISOLATION_FLOP, check_clamps.REQUEST_FLOP, check_clamps.HOLD_FLOP)
 
 
 def reference(name):
@@ -100,6 +102,33 @@ def main():
         return 1
     print(f"probes: {len(probes)} loads of {partition}'s outputs; {diodes} antenna diodes, which have no output, left out")
 
+    # Enable of every hold, the partition's reset hold included, the clock
+    # gate's enables and the power registers
+    holds = []
+    for port, direction in ports.items():
+        net = netlist.bit_net(partition, port) if direction == "input" else None
+        hold = check_clamps.hold_of(netlist, net)[0] if net is not None else None
+        if hold is not None:
+            holds.append((hold, port))
+    holds += [(name, "rst_n") for name in netlist.instances
+              if name.startswith("u_iso.u_rst_hold") and check_clamps.is_clamp_cell(netlist, name)]
+    if len(holds) != HELD_BITS + 1:
+        print(f"probes: {len(holds)} holds found, not {HELD_BITS} and the reset hold")
+        return 1
+    gates = [name for name in netlist.instances if name.startswith(check_clamps.CLOCK_GATE)
+             and netlist.cell(name) is not None and "GATE" in netlist.cell(name).directions]
+    if len(gates) != 1:
+        print(f"probes: {len(gates)} clock gates in {check_clamps.CLOCK_GATE}, not one")
+        return 1
+    power_flops = {}
+    for name in netlist.instances:
+        register = check_clamps.flop_name(name)
+        if register in REGISTERS and netlist.cell(name) is not None and netlist.cell(name).sequential:
+            power_flops.setdefault(register, []).append(name)
+    if any(len(power_flops.get(register, [])) != 1 for register in REGISTERS):
+        print(f"probes: the power registers are not one flop each: {power_flops}")
+        return 1
+
     stitched = [chain_stitched(netlist, chain) for chain in range(ALWAYS_ON_CHAINS)]
     registers = sum(1 for name in netlist.instances if netlist.cell(name) is not None
                     and netlist.cell(name).sequential)
@@ -126,17 +155,33 @@ def main():
     for index, (value, port, name) in enumerate(probes):
         lines.append(f"  assign probe_value[{index}] = {value};")
         lines.append(f"  assign probe_source[{index}] = {DUT}.{partition}.{port};")
+    lines += ["", f"  int    hold_count    = {len(holds)};",
+              f"  wire   [{len(holds) - 1}:0] hold_enable;",
+              f"  string hold_name [{len(holds)}];",
+              "  wire   gate_enable;",
+              "  wire   gate_test_enable;"]
+    lines += [f"  wire   {register.split('.')[-1]};" for register in REGISTERS]
+    lines.append("")
+    for index, (hold, port) in enumerate(holds):
+        lines.append(f"  assign hold_enable[{index}] = {reference(hold)}.{check_clamps.CLAMP_ENABLE_PIN};")
+    lines.append(f"  assign gate_enable = {reference(gates[0])}.GATE;")
+    lines.append(f"  assign gate_test_enable = {reference(gates[0])}.SCE;")
+    for register in REGISTERS:
+        lines.append(f"  assign {register.split('.')[-1]} = {reference(power_flops[register][0])}.Q;")
     lines.append("")
     lines.append("  initial begin")
     for index, (value, port, name) in enumerate(probes):
         lines.append(f'    probe_name[{index}] = "{name} from {partition}/{port}";')
+    for index, (hold, port) in enumerate(holds):
+        lines.append(f'    hold_name[{index}] = "{hold} to {partition}/{port}";')
 
     # SRAMs start cleared, because the frames would read words never written
     for name, words in memories:
         lines.append(f"    for (int i = 0; i < {words}; i++) {reference(name)}.i_SRAM_1P_behavioral_bm_bist.memory[i] = '0;")
     lines += ["  end", "", "endmodule"]
     Path(arguments.output).write_text("\n".join(lines) + "\n")
-    print(f"probes: {len(probes)} probes, {sum(stitched)} of {ALWAYS_ON_CHAINS} always-on chains stitched")
+    print(f"probes: {len(probes)} probes, {len(holds)} hold enables, {sum(stitched)} of {ALWAYS_ON_CHAINS} "
+          f"always-on chains stitched")
     return 0
 
 
