@@ -231,7 +231,7 @@ module orc_iddq_tb;
 
   // Inputs of the unpowered partition must be low, or they feed its rail
   // through the input diodes.
-  task automatic check_partition_inputs();
+  task automatic check_partition_inputs(input string part = "partition inputs held low");
     int high = 0;
 
     for (int i = 0; i < nets.PARTITION_INPUTS; i++) begin
@@ -241,7 +241,7 @@ module orc_iddq_tb;
                  nets.partition_input[i]);
       end
     end
-    row("partition inputs held low", verdict(high == 0),
+    row(part, verdict(high == 0),
         $sformatf("%0d of %0d pins not low", high, nets.PARTITION_INPUTS));
   endtask
 
@@ -277,11 +277,11 @@ module orc_iddq_tb;
 
   // Inputs change a quarter period after each rising edge, clear of both
   // edges of both clocks.
-  task automatic load();
+  task automatic load(input bit ones = 1'b0);
     pattern = new[load_length];
     foreach (pattern[t]) begin
       pattern[t] = '0;
-      for (int chain = 0; chain < chains; chain++) pattern[t][chain] = $urandom_range(1);
+      for (int chain = 0; chain < chains; chain++) pattern[t][chain] = ones ? 1'b1 : 1'($urandom_range(1));
     end
 
     @(posedge clk);
@@ -336,11 +336,60 @@ module orc_iddq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Fall of test_mode after a load, VDD_CAL down
+  // ---------------------------------------------------------------------------
+
+  // A load of ones sets the partition-on flag and the reset request. With the
+  // clocks stopped and pmu_cal_iso high, test_mode then falls, and the
+  // clamps, holds, partition clock and partition reset must stay closed.
+  task automatic leave_test_mode();
+    int clamps_open = 0;
+    int holds_open  = 0;
+
+    load(1'b1);
+    stop_clocks();
+    #(SETTLE);
+    scan_en = 1'b0;
+    #(SETTLE);
+    row("load of ones", verdict(nets.on_flag === 1'b1 && nets.rst_request === 1'b1),
+        $sformatf("on_flag %b, rst_request %b, iso_open %b", nets.on_flag, nets.rst_request, nets.iso_open));
+    if (nets.on_flag !== 1'b1 || nets.rst_request !== 1'b1) return;
+    test_mode = 1'b0;
+    #(SETTLE);
+
+    for (int i = 0; i < nets.CLAMPS; i++) begin
+      if (nets.clamp_out[i] !== 1'b0) begin
+        clamps_open++;
+        $display("clamp open after test_mode fell: %s = %b", nets.clamp_name[i], nets.clamp_out[i]);
+      end
+    end
+    row("test_mode fall: clamps closed", verdict(clamps_open == 0 && scan_out[15:12] === 4'b0000),
+        $sformatf("%0d of %0d open, scan_out[15:12] %b", clamps_open, nets.CLAMPS, scan_out[15:12]));
+
+    for (int i = 0; i < nets.HOLDS; i++) begin
+      if (nets.hold_enable[i] !== 1'b0) begin
+        holds_open++;
+        $display("hold open after test_mode fell: %s = %b", nets.hold_name[i], nets.hold_enable[i]);
+      end
+    end
+    row("test_mode fall: holds closed", verdict(holds_open == 0),
+        $sformatf("%0d of %0d enables not low", holds_open, nets.HOLDS));
+
+    row("test_mode fall: clock gate off", verdict((nets.gate_enable | nets.gate_test_enable) === 1'b0),
+        $sformatf("enable %b, test enable %b", nets.gate_enable, nets.gate_test_enable));
+    if (nets.partition_reset !== 1'b0) $display("partition reset released after test_mode fell: %b", nets.partition_reset);
+    row("test_mode fall: reset low", verdict(nets.partition_reset === 1'b0),
+        $sformatf("u_cal/rst_n %b", nets.partition_reset));
+    check_partition_inputs("test_mode fall: inputs held low");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
   initial begin
-    automatic bit traced = 1'b1;
+    automatic bit traced       = 1'b1;
+    automatic int plain_faults = 0;
 
     chains      = RAIL_DOWN ? TOP_CHAINS : CHAINS;
     load_length = 0;
@@ -350,7 +399,13 @@ module orc_iddq_tb;
         traced = 1'b0;
       end
       if (TRACED_LENGTH[chain] > load_length) load_length = TRACED_LENGTH[chain];
+      if (PLAIN_FAULT[chain] != "") begin
+        $display("chain %0d: %s", chain, PLAIN_FAULT[chain]);
+        plain_faults++;
+      end
     end
+    row("plain flops off the chains", verdict(plain_faults == 0),
+        $sformatf("%0d chains hold a flop that must stay plain", plain_faults));
     $display("VDD_CAL %s, chains 0 to %0d loaded with %0d shifts", RAIL_DOWN ? "down" : "up", chains - 1,
              load_length);
 
@@ -411,6 +466,7 @@ module orc_iddq_tb;
         check_partition_inputs();
       end
       unload();
+      if (RAIL_DOWN) leave_test_mode();
     end else begin
       row("chains traced", "FAIL", "a chain to load has a trace fault");
     end

@@ -127,7 +127,7 @@ for rail in up down; do
     echo ""
     echo "VDD_CAL $rail, seed $seed"
     sed -n '/^part  /,/^IDDQ /p' "$log"
-    grep -m 20 -E '^(unknown (net|spare input)|net changed|partition input not|open input pin|chain [0-9]+: )' "$log"
+    grep -m 20 -E '^(unknown (net|spare input)|net changed|partition input not|open input pin|chain [0-9]+: |(clamp|hold) open after|partition reset released)' "$log"
     verdict=$(grep -E '^IDDQ (PASS|FAIL)' "$log" | tail -1)
     if [ -z "$verdict" ]; then
         tail -20 "$log"
