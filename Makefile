@@ -264,7 +264,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof
+ci-proofs: fold-proofs powerup-proof iso-proof
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -616,6 +616,34 @@ fold-compare-cases: r13-copy
 	        $$run || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "fold-compare-cases: every bad copy fails as expected"; fi; \
+	exit $$status
+
+# ---- Registered power controls: proof against the earlier RTL --------------
+
+# In function mode the clamps take pmu_cal_iso and pmu_cal_rst_n through
+# registers since the commit after $(ISO_BASE). The proof holds every other
+# file of rtl/ to its text of that commit, and orc_cal_iso to its earlier
+# text by relations proved in every cycle (tests/isoproof/run.sh lists them).
+# Each case must fail at the checks named: a copy that also moves the
+# partition reset, one that registers pmu_cal_iso in test mode too, and one
+# that registers pmu_cal_ack in orc_top.
+ISO_BASE       := 303635d
+ISO_PROOF      := $(BUILD)/isoproof
+
+ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
+                   "tests/cases/iso_proof_test_registered.patch test_equal,test_clamps,registered_pass" \
+                   "tests/cases/iso_proof_ack_registered.patch text"
+
+.PHONY: iso-proof iso-proof-cases
+iso-proof:
+	OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh none proved
+
+iso-proof-cases:
+	@status=0; \
+	for run in $(ISO_PROOF_CASES); do \
+	    OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
 	exit $$status
 
 # ---- Folded RTL: proofs of the change of function ---------------------------
