@@ -660,9 +660,16 @@ iso-proof-cases:
 FOLD_PROOFS    := $(BUILD)/fold/proofs
 FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
+# The fold's equivalence relates Release 1.3 to the RTL of $(ISO_BASE), the
+# last commit before the power controls were registered. orc_cal_iso is read
+# at its text of that commit, because a register in the clamp enable moves
+# the clamps by a cycle and no cycle-exact equality with 1.3 holds after it.
+# make iso-proof relates that text, and every other file, to the current RTL.
+FOLD_ISO_TEXT  := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv
+
 FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
                    "tests/fold/run.sh rule rtl none proved" \
-                   "tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
+                   "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
 FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
@@ -671,9 +678,9 @@ FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.p
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
                   "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
                   "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
 define fold_runs

@@ -13,6 +13,8 @@
 #
 #   OUT      output folder, default build/fold/proofs
 #   LIMIT    seconds for each tool run, default 600
+#   EARLIER  COMMIT:rtl/FILE items, each file of rtl/ taken at its text of
+#            that commit before the patch is applied
 
 set -uo pipefail
 
@@ -39,7 +41,7 @@ esac
 [ -f "$copy/files.f" ] || fail "missing $copy/files.f (make r13-copy builds it)"
 [ "$patch_file" = none ] || [ -f "$patch_file" ] || fail "missing patch $patch_file"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT must point at the process kits"
-for tool in yosys yosys-abc patch python3 timeout; do
+for tool in yosys yosys-abc git patch python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -55,6 +57,13 @@ mkdir -p "$out"
 # the prefix r13_. Every name that the copy declares is renamed wherever it
 # stands, and no other.
 cp -r rtl "$out/rtl"
+for item in ${EARLIER:-}; do
+    commit=${item%%:*}
+    file=${item#*:}
+    [[ "$item" == *:rtl/* ]] && [ -f "$out/$file" ] || fail "EARLIER item $item is no COMMIT:rtl/FILE of rtl/"
+    git show "$item" > "$out/$file" 2> "$out/git.log" || fail "$file could not be read at $commit (see $out/git.log)"
+    echo "$name: $file taken at its text of $commit"
+done
 if [ "$patch_file" != none ]; then
     patch -p1 -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
         || fail "$patch_file does not apply (see $out/patch.log)"
