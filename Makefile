@@ -174,6 +174,22 @@ reset-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 iddq-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/iddq/run.sh $(or $(NETLIST),$(TOP)/3_place.v) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
 
+# Each boundary check run on bad copies of the top netlist, which it must
+# fail with the line that tests/boundary/run.sh names, by default on the
+# latest placed netlists
+boundary_cases  = OUT=$(BUILD)/boundary_cases tests/boundary/run.sh $(1) $(or $(NETLIST),$(TOP)/3_place.v) \
+                  $(or $(CAL_NETLIST),$(CAL)/3_place.v)
+
+.PHONY: check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases
+check-clamps-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,clamps)
+iso-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iso)
+iddq-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iddq)
+scan-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,scan)
+
 # ---- Revision field ---------------------------------------------------------
 
 # The sixteen tie cells of the revision field and the read logic they feed,
@@ -540,7 +556,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # The project checks' cases, each of which must fail on its bad input, the
 # proofs about earlier releases and the fold's comparison with Release 1.3.
 # They run beside the sign-off runs, on two threads each.
-SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
+SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
+                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
