@@ -44,12 +44,16 @@
 #         ports. The registers and ports in the table's last column are left
 #         out of that comparison.
 #
-# cal_rst_n is released through two flops from the partition-on flag, so it
-# is low in the cycle before the partition's first clock edge and in the
-# cycle before that whenever the flag was low for the three cycles before the
-# clamps open, as in the power-up order of the integration notes. A
-# simulation whose partition flops start at random, and never see their
-# clear, shows its start values on the clamped outputs only in that cycle.
+# In function mode the clamps' enable is the partition-on flag and the
+# registered reset request, because the isolation flop is open whenever the
+# flag is set, and cal_rst_n is that enable two cycles late (make iso-proof,
+# relations pass_is_request and reset_follows). The partition's first clock
+# edge ends the first cycle with the clamps open, so cal_rst_n is low in that
+# cycle and in the cycle before whenever the clamps were closed for the three
+# cycles before they open. That holds at the first opening after a core
+# reset, in any order of the three power controls. A simulation whose
+# partition flops start at random, and never see their clear, shows its start
+# values on the clamped outputs only in that cycle.
 #
 # Left out
 #
@@ -67,9 +71,9 @@
 #   partition reset falling during a transfer). The values proof covers the
 #   hardware in that cycle, and a simulator applies the clear on its falling
 #   edge, so simulation and hardware agree there.
-# - A power-control sequence that sets the partition-on flag less than three
-#   cycles before the clamps first open, such as pmu_cal_iso or pmu_cal_rst_n
-#   pulsed around the rise of pmu_cal_ack.
+# - A reopening of the clamps less than three cycles after they closed, as
+#   when pmu_cal_iso or pmu_cal_rst_n is pulsed for one or two cycles, where
+#   cal_rst_n can still be high when the partition clock restarts.
 
 set -uo pipefail
 
