@@ -51,9 +51,15 @@ def set_master(netlist, name, master):
     netlist.text = netlist.text[:start + head.start(1)] + master + netlist.text[start + head.end(1):]
 
 
+def connection(net):
+    """A net as it stands in a pin connection; an escaped name ends in a space."""
+    net = net.strip()
+    return f"{net} " if net.startswith("\\") else net
+
+
 def add_pins(netlist, name, pins):
     statement = netlist.statement(name)
-    body = statement.group(1).rstrip() + "".join(f",\n    .{pin}({net})" for pin, net in pins.items())
+    body = statement.group(1).rstrip() + "".join(f",\n    .{pin}({connection(net)})" for pin, net in pins.items())
     netlist.text = netlist.text[:statement.start(1)] + body + netlist.text[statement.end(1):]
 
 
@@ -73,7 +79,7 @@ def add_wires(netlist, names):
 
 
 def add_instance(netlist, master, name, pins):
-    body = ",\n    ".join(f".{pin}({net})" for pin, net in pins.items())
+    body = ",\n    ".join(f".{pin}({connection(net)})" for pin, net in pins.items())
     end = netlist.text.rindex("endmodule")
     netlist.text = netlist.text[:end] + f" {master} {verilog_name(name)} ({body});\n" + netlist.text[end:]
 
