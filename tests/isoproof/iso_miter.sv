@@ -253,15 +253,17 @@ module iso_miter (
     end
   end
 
-  // Last cycle's power controls and test mode
+  // Last cycle's power controls, and test mode of the last two cycles
   logic iso_last;
   logic rst_last;
   logic test_last;
+  logic test_before;
 
   always_ff @(posedge clk) begin
-    iso_last  <= pmu_cal_iso;
-    rst_last  <= pmu_cal_rst_n;
-    test_last <= test_mode;
+    iso_last    <= pmu_cal_iso;
+    rst_last    <= pmu_cal_rst_n;
+    test_last   <= test_mode;
+    test_before <= test_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -298,13 +300,13 @@ module iso_miter (
   end
 
   // The partition reset synchronizer's input, the flag and the registered
-  // reset request, two cycles late
+  // reset request in function mode, two cycles late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_first  <= 1'b0;
       sync_second <= 1'b0;
     end else begin
-      sync_first  <= old_cal_on & rst_last;
+      sync_first  <= old_cal_on & rst_last & ~test_mode;
       sync_second <= sync_first;
     end
   end
@@ -335,12 +337,18 @@ module iso_miter (
     // Unchanged in every cycle
     flag              : assert (new_cal_on == old_cal_on);
 
-    // The partition reset is unchanged in function mode. In test mode it is
-    // rst_n_port through a hold, so it follows the hold enable.
+    // The partition reset is unchanged in function mode, but for the first
+    // two cycles after test mode: the synchronizer takes nothing in test
+    // mode, so the reset is still low there. In test mode it is rst_n_port
+    // through a hold, so it follows the hold enable.
     if (!test_mode) begin
-      reset_function  : assert (new_cal_rst_n == old_cal_rst_n);
       pass_is_request : assert (pass_late == (old_cal_on & rst_last));
       reset_follows   : assert (new_cal_rst_n == sync_second);
+      if (!test_before) begin
+        reset_function  : assert (new_cal_rst_n == old_cal_rst_n);
+      end else begin
+        reset_after_test : assert (!new_cal_rst_n);
+      end
     end else begin
       reset_test      : assert (new_cal_rst_n == (rst_n_port & hold_late));
     end
@@ -362,10 +370,12 @@ module iso_miter (
   // ---------------------------------------------------------------------------
 
   // Cases the relations speak of, which a bounded search must reach: the
-  // clamps of the two copies apart, and the partition reset released
+  // clamps of the two copies apart, the partition reset released, and the
+  // two resets apart after test mode
   always_comb begin
     reach_pass_apart  : assert (!(started && u_old.pass != u_new.pass && !test_mode));
     reach_released    : assert (!(started && new_cal_rst_n && !test_mode));
+    reach_reset_apart : assert (!(started && new_cal_rst_n != old_cal_rst_n && !test_mode));
   end
 
 endmodule

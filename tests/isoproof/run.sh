@@ -47,11 +47,15 @@
 #   clock            gate's condition follow the new enable in every cycle
 #   holds            the 121 held inputs follow it one cycle late
 #   flag             cal_on is unchanged in every cycle
-#   reset_function   cal_rst_n is unchanged in every function-mode cycle
+#   reset_function   cal_rst_n is unchanged in every function-mode cycle but
+#                    the first two after test mode
+#   reset_after_test in those two cycles cal_rst_n is low, because the
+#                    partition reset synchronizer now takes nothing in test
+#                    mode, where the earlier text could release it there
 #   pass_is_request  in function mode the new enable is on_flag and the
-#                    registered reset request, the partition reset
-#                    synchronizer's input
-#   reset_follows    so cal_rst_n is that enable two cycles late
+#                    registered reset request, the synchronizer's input
+#   reset_follows    so in function mode cal_rst_n is that enable two cycles
+#                    late, taken only while test mode is low
 #   reset_test       in test mode cal_rst_n is rst_n_port through a hold
 #                    that follows the new enable one cycle late
 #   test_equal       every output is unchanged in a test-mode cycle that
@@ -59,11 +63,11 @@
 #   test_clamps      the clamps and cal_on are unchanged in every test-mode
 #                    cycle
 #
-# No cycle after the reset is left out. In the reset cycle the flag and the
-# registers are clear, so last cycle's inputs, which the miter does not know
-# there, decide nothing. Two witnesses must be reached by a bounded search:
-# the two copies' clamp enables apart in function mode, and the partition
-# reset released.
+# No cycle after the core reset is left out. In the reset cycle the flag and
+# the registers are clear, so last cycle's inputs, which the miter does not
+# know there, decide nothing. Three witnesses must be reached by a bounded
+# search: the two copies' clamp enables apart in function mode, the partition
+# reset released, and the two partition resets apart after test mode.
 
 set -uo pipefail
 
@@ -265,7 +269,7 @@ if [ "$expect" = proved ]; then
     solve witnesses "$out/witnesses.log" "pdr -a"
     verdicts witnesses "$out/witnesses.log" > "$out/witnesses.txt" \
         || fail "$name: the log of the witnesses could not be read"
-    [ "$(wc -l < "$out/witnesses.txt")" -eq 2 ] || verdict[witnesses]=fail
+    [ "$(wc -l < "$out/witnesses.txt")" -eq 3 ] || verdict[witnesses]=fail
     while read -r line; do
         case "$line" in
             *": fails in cycle "*) echo "$name: witness ${line/fails in/reached in}" ;;
