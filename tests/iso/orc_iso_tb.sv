@@ -439,8 +439,8 @@ module orc_iso_tb;
 
   // Power-down in the controller's order, with the rail falling rail_cycles
   // after pmu_cal_iso rises. The controller switches the rail from a flop on
-  // clk, so a reset or hold that changed at that edge would race the rail;
-  // they are read half a cycle before it.
+  // clk, so a reset or hold that changed at that edge would race the rail.
+  // They are therefore read half a cycle before it.
   task automatic power_down(input int spacing, input int rail_cycles);
     pmu_cal_iso = 1'b1;
     for (int cycle = 1; cycle <= rail_cycles; cycle++) begin
