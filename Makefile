@@ -174,6 +174,22 @@ reset-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 iddq-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/iddq/run.sh $(or $(NETLIST),$(TOP)/3_place.v) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
 
+# Each boundary check run on bad copies of the top netlist, which it must
+# fail with the line that tests/boundary/run.sh names, by default on the
+# latest placed netlists
+boundary_cases  = OUT=$(BUILD)/boundary_cases tests/boundary/run.sh $(1) $(or $(NETLIST),$(TOP)/3_place.v) \
+                  $(or $(CAL_NETLIST),$(CAL)/3_place.v)
+
+.PHONY: check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases
+check-clamps-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,clamps)
+iso-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iso)
+iddq-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iddq)
+scan-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,scan)
+
 # ---- Revision field ---------------------------------------------------------
 
 # The sixteen tie cells of the revision field and the read logic they feed,
@@ -264,7 +280,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof
+ci-proofs: fold-proofs powerup-proof iso-proof
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -540,7 +556,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # The project checks' cases, each of which must fail on its bad input, the
 # proofs about earlier releases and the fold's comparison with Release 1.3.
 # They run beside the sign-off runs, on two threads each.
-SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
+SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
+                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
@@ -618,6 +635,34 @@ fold-compare-cases: r13-copy
 	if [ $$status -eq 0 ]; then echo "fold-compare-cases: every bad copy fails as expected"; fi; \
 	exit $$status
 
+# ---- Registered power controls: proof against the earlier RTL --------------
+
+# In function mode the clamps take pmu_cal_iso and pmu_cal_rst_n through
+# registers since the commit after $(ISO_BASE). The proof holds every other
+# file of rtl/ to its text of that commit, and orc_cal_iso to its earlier
+# text by relations proved in every cycle (tests/isoproof/run.sh lists them).
+# Each case must fail at the checks named: a copy that also moves the
+# partition reset, one that registers pmu_cal_iso in test mode too, and one
+# that registers pmu_cal_ack in orc_top.
+ISO_BASE       := 303635d
+ISO_PROOF      := $(BUILD)/isoproof
+
+ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
+                   "tests/cases/iso_proof_test_registered.patch test_equal,test_clamps,registered_pass" \
+                   "tests/cases/iso_proof_ack_registered.patch text"
+
+.PHONY: iso-proof iso-proof-cases
+iso-proof:
+	OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh none proved
+
+iso-proof-cases:
+	@status=0; \
+	for run in $(ISO_PROOF_CASES); do \
+	    OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
+	exit $$status
+
 # ---- Folded RTL: proofs of the change of function ---------------------------
 
 # Formal runs on the RTL with Release 1.3's change folded in. The flag is
@@ -632,9 +677,16 @@ fold-compare-cases: r13-copy
 FOLD_PROOFS    := $(BUILD)/fold/proofs
 FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
+# The fold's equivalence relates Release 1.3 to the RTL of $(ISO_BASE), the
+# last commit before the power controls were registered. orc_cal_iso is read
+# at its text of that commit, because a register in the clamp enable moves
+# the clamps by a cycle and no cycle-exact equality with 1.3 holds after it.
+# make iso-proof relates that text, and every other file, to the current RTL.
+FOLD_ISO_TEXT  := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv
+
 FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
                    "tests/fold/run.sh rule rtl none proved" \
-                   "tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
+                   "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
 FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
@@ -643,9 +695,9 @@ FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.p
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
                   "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
                   "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
 define fold_runs
