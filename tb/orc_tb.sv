@@ -105,6 +105,7 @@ module orc_tb;
   localparam real         RESET_NS          = 80.0;
   localparam real         PCLK_PERIOD       = 20.0;
   localparam real         PCLK_PHASE        = 7.389;
+  localparam real         PCLK_STEP         = 0.618;
   localparam real         SKEW              = 1.0;
   localparam int          APB_WAIT_LIMIT    = 2000;
   localparam int          BEAT_WAIT_LIMIT   = 40000;
@@ -201,12 +202,31 @@ module orc_tb;
     end
   end
 
-  // The APB clock starts at an offset unrelated to the core period, so the
-  // two clocks sweep through every phase during a run.
+  // The APB clock starts at an offset unrelated to the core period. Where
+  // the two periods are in a ratio of small whole numbers (5:2 at 8.000 ns)
+  // its edges keep to a few phases of the core clock, so a sweep sets
+  // pclk_phase between its points. The next low phase is then stretched to
+  // bring the rising edges to that fraction of the core period. The stretch
+  // is rounded up to whole 0.1 ns, so the edges stay 89 ps past a whole
+  // 0.1 ns as PCLK_PHASE puts them, and keep clear of the core clock's edges
+  // as the unstretched clock does.
+  real pclk_phase = -1.0;
+
   initial begin
+    real rise;
+    real lag;
+
     #(PCLK_PHASE);
     forever begin
       #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      if (pclk == 1'b0 && pclk_phase >= 0.0) begin
+        rise = $realtime + PCLK_PERIOD / 2.0;
+        lag  = pclk_phase * period_ns - (rise - period_ns * $floor(rise / period_ns));
+        if (lag < 0.0) lag += period_ns;
+        lag = $ceil(lag * 10.0) / 10.0;
+        pclk_phase = -1.0;
+        #(lag);
+      end
     end
   end
 
@@ -1230,21 +1250,35 @@ module orc_tb;
 
   // The acknowledge's crossing is not visible at the ports, so at each offset
   // either outcome is accepted, and the sweep as a whole must show both.
+  // After the first 24 core or 10 pclk offsets, the offsets run on until a
+  // read and a write at one offset have both ended before their reset, so
+  // that every cycle of a transfer is swept at any clock ratio.
+  localparam int SWEEP_OFFSETS = 48;
+
   task automatic apb_reset_sweep(input int side, input logic [15:0] address,
                                  input logic [31:0] value, input logic [31:0] neighbour);
     logic [31:0] rdata;
     bit          error;
     bit          completed;
     int          offsets;
+    int          offset;
+    int          ended;
     int          normal;
     int          refused;
     int          setups;
+    real         reset_ns;
+    real         phase;
     logic [31:0] written;
 
     offsets = side == RESET_CORE ? 24 : 10;
+    offset  = 0;
+    phase   = 0.0;
+    ended   = 0;
     normal  = 0;
     refused = 0;
-    for (int offset = 0; offset < offsets; offset++) begin
+    while (offset < offsets
+           || ((ended < 2 || normal == 0 || refused == 0) && offset < SWEEP_OFFSETS)) begin
+      ended = 0;
       for (int write = 0; write < 2; write++) begin
         written = value ^ 32'h5A5A_A5A5 ^ 32'(offset);
         setups  = apb_setups;
@@ -1255,18 +1289,23 @@ module orc_tb;
             if (side == RESET_CORE) begin
               repeat (offset) @(posedge clk);
               #(SKEW);
+              reset_ns = $realtime;
               rst_n = 1'b0;
               #(RESET_NS);
               rst_n = 1'b1;
             end else begin
               repeat (offset) @(posedge pclk);
               #(SKEW);
+              reset_ns = $realtime;
               presetn = 1'b0;
               #(RESET_NS);
               presetn = 1'b1;
             end
           end
         join
+        if (completed && reset_ns >= apb_end - SKEW) ended++;
+        phase      = phase + PCLK_STEP - $floor(phase + PCLK_STEP);
+        pclk_phase = phase;
         if (side == RESET_CORE && !completed) begin
           fail($sformatf("core reset at offset %0d left an APB transfer unfinished", offset));
         end
@@ -1289,11 +1328,18 @@ module orc_tb;
         end
         apb_check(address, value, 32'hFFFF_FFFF, 1'b0);
       end
+      offset++;
+    end
+    if (ended < 2) begin
+      fail($sformatf("reset sweep on side %0d did not pass the end of a transfer in %0d offsets",
+                     side, offset));
     end
     if (normal == 0 || refused == 0) begin
       fail($sformatf("reset sweep on side %0d did not span the transfer (%0d normal, %0d refused)",
                      side, normal, refused));
     end
+    $display("reset sweep on side %0d: %0d offsets, %0d normal and %0d refused", side, offset,
+             normal, refused);
   endtask
 
   // In test mode the APB side leaves reset with presetn itself, so a read of
@@ -1556,18 +1602,28 @@ module orc_tb;
     $display("loss log: %0d entries checked", checked);
   endtask
 
-  // Isolation in each cycle of a histogram read
+  // Isolation in each cycle of a histogram read. After the first 24 offsets,
+  // the offsets run on until two reads in a row have ended before isolation,
+  // as in the reset sweeps.
   task automatic iso_sweep(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] rdata;
     bit          error;
     bit          completed;
+    int          offset;
+    int          ended;
     int          normal;
     int          refused;
     int          setups;
+    real         iso_ns;
+    real         phase;
 
+    offset  = 0;
+    phase   = 0.0;
+    ended   = 0;
     normal  = 0;
     refused = 0;
-    for (int offset = 0; offset < 24; offset++) begin
+    while (offset < 24
+           || ((ended < 2 || normal == 0 || refused == 0) && offset < SWEEP_OFFSETS)) begin
       apb_write(address, value, 1'b0);
       setups = apb_setups;
       fork
@@ -1576,9 +1632,14 @@ module orc_tb;
           wait (apb_setups != setups);
           repeat (offset) @(posedge clk);
           #(SKEW);
+          iso_ns = $realtime;
           pmu_cal_iso = 1'b1;
         end
       join
+      if (completed && iso_ns >= apb_end - SKEW) ended++;
+      else ended = 0;
+      phase      = phase + PCLK_STEP - $floor(phase + PCLK_STEP);
+      pclk_phase = phase;
       if (!completed || !(error ? rdata === 32'h0 : rdata === value)) begin
         fail($sformatf("isolation at offset %0d: read gave %08h with PSLVERR %0d", offset, rdata,
                        error));
@@ -1591,11 +1652,16 @@ module orc_tb;
       repeat (10) @(posedge clk);
       pmu_pin(PIN_ISO, 1'b0);
       apb_poll(REG_STATUS, STATUS_CAL_ON, STATUS_CAL_ON | STATUS_CLEARING, 400);
+      offset++;
+    end
+    if (ended < 2) begin
+      fail($sformatf("isolation sweep did not pass the end of the read in %0d offsets", offset));
     end
     if (normal == 0 || refused == 0) begin
       fail($sformatf("isolation sweep did not span the access (%0d normal, %0d refused)", normal,
                      refused));
     end
+    $display("isolation sweep: %0d offsets, %0d normal and %0d refused", offset, normal, refused);
   endtask
 
   // Status words taken in each core cycle of a threshold write, in frames
@@ -1605,7 +1671,7 @@ module orc_tb;
   // write's setup phase. Word C follows the write. Exactly one of B and C
   // reports the write, and the sweep must see both. The offsets are taken in
   // several passes, since the write lands at a core cycle that depends on the
-  // phase of the two clocks.
+  // phase of the two clocks, and each step moves the APB clock to a new phase.
   task automatic take_sweep(input logic [15:0] address, input logic [31:0] value,
                             input int steps, input bit no_ref, input logic [15:0] first);
     int setups;
@@ -1613,15 +1679,19 @@ module orc_tb;
     int waited;
     int held;
     int passed;
+    real phase;
 
     held   = 0;
     passed = 0;
+    phase  = 0.0;
     burst_frame  = first;
     burst_no_ref = no_ref;
     burst_left   = 3 * steps;
     burst_index  = 0;
     for (int step = 0; step < steps; step++) begin
-      offset = step % TAKE_OFFSETS;
+      offset     = step % TAKE_OFFSETS;
+      phase      = phase + PCLK_STEP - $floor(phase + PCLK_STEP);
+      pclk_phase = phase;
 
       // A held, B queued
       @(posedge clk);
