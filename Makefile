@@ -236,6 +236,30 @@ powerup-proof-cases:
 	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
 	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
 
+# ---- Bench sweeps -----------------------------------------------------------
+
+# The bench's reset and isolation sweeps run on until they pass the end of a
+# transfer, so they span it at any core period. Each case is a bad copy of
+# the bench whose run must fail at 8.000 ns, where the APB transfers of the
+# resets run end at the tenth pclk edge, with the lines named.
+SWEEP_PERIOD   := 8.0
+SWEEP_CASES    := "tests/cases/sweep_fixed_span.patch resets \
+                      'reset sweep on side 1 did not pass the end of a transfer in 24 offsets' \
+                      'reset sweep on side 2 did not span the transfer (0 normal, 20 refused)'" \
+                  "tests/cases/sweep_first_outcome.patch resets \
+                      'reset sweep on side 1 did not pass the end of a transfer'" \
+                  "tests/cases/sweep_iso_fixed_span.patch power \
+                      'isolation sweep did not pass the end of the read in 24 offsets'"
+
+.PHONY: sweep-cases
+sweep-cases:
+	@status=0; \
+	for run in $(SWEEP_CASES); do \
+	    eval PERIOD=$(SWEEP_PERIOD) tests/sweep/run.sh $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sweep-cases: every bad copy fails as expected"; fi; \
+	exit $$status
+
 # ---- Landing checks ---------------------------------------------------------
 
 # Sign-off's early checks of constraints and taps on each placed level, and
@@ -543,7 +567,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases \
-                  metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
+                  metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
+                  sweep-cases
 
 .PHONY: signoff-cases
 signoff-cases:
