@@ -621,8 +621,8 @@ FOLD_BENCH     := tests/cases/fold_compare_expected_bench.patch
 FOLD_COMPARE   := $(PYTHON) tests/fold/compare.py --release $(R13_COMMIT) --copy-cases $(R13_SRC)/tests/cases \
                   --bench-changes $(FOLD_BENCH)
 
-FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1214:'" \
-                  "tests/cases/fold_compare_sweep_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1421:'" \
+FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1234:'" \
+                  "tests/cases/fold_compare_sweep_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1467:'" \
                   "tests/cases/fold_compare_bench_id.patch 'FAIL bench: tb/orc_tb.sv line 89:'" \
                   "tests/cases/fold_compare_case_word.patch 'FAIL cases: power_script.hex line 26:'" \
                   "tests/cases/fold_compare_id_word.patch 'FAIL cases: apb_script.hex: 5 ID lines differ, 6 expected'" \
