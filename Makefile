@@ -62,7 +62,8 @@ define picture
 	    || { tail -20 $(@:.png=.log); exit 1; }
 endef
 
-FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl flow/lib/correlate.tcl, \
+FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl flow/lib/correlate.tcl \
+                      flow/lib/path_classes.tcl, \
                       $(wildcard flow/lib/*.tcl)) \
                   scripts/flat_parasitics.tcl tools/pnr_hooks.tcl
 
@@ -378,6 +379,52 @@ doc-picture: doc/images/orc_routed.png
 doc/images/orc_routed.png: $(TOP)/final.png $(CAL)/final.png
 	convert $(TOP)/final.png -resize x695 \( $(CAL)/final.png -resize 480x \) \
 	    -background white -gravity north +append -colors 64 -strip $@
+
+# ---- Path classes and layout-only trials ------------------------------------
+
+# The worst path of each class that a class file lists, from one database of
+# a level, one mode and corner a session. A session times the database on its
+# extracted SPEF where a pattern is given (%s for the corner), else on its
+# global routes. Arguments: level, database, SPEF pattern, folder, class file.
+# The grade is the build's, so give these targets its SPEED_GRADE.
+define path_classes
+	@test -f $(2) || { echo "path classes: no database $(2)"; exit 1; }
+	@rm -rf $(4) && mkdir -p $(4)
+	@for session in $$(awk -F'"' '/^ *\{"/ { split($$3, field, " "); print field[1] "/" field[2] }' $(5) | sort -u); do \
+	    mode=$${session%/*}; corner=$${session#*/}; \
+	    echo "path classes: $(1) $$mode $$corner, $(2)"; \
+	    STAGE=flow/lib/path_classes.tcl LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CAL_VIEWS=$(CAL)/abstract \
+	        SPEED_GRADE=$(SPEED_GRADE) DB=$(2) SPEF=$(3) CLASSES=$(5) CORNER=$$corner SIGNOFF_MODE=$$mode \
+	        REPORT=$(4)/$${mode}_$$corner.tsv $(PNR) flow/lib/stage.tcl \
+	        < /dev/null > $(4)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -30 $(4)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/path_classes.py --title "$(1) at $(SPEED_GRADE) MHz: $(2), $(if $(3),extracted ($(3)),global routes)" \
+	    --expect $$(grep -c '^ *{"' $(5)) $(4)/*.tsv > $(4)/classes.txt
+	@cat $(4)/classes.txt
+endef
+
+CLASS_LEVEL    ?= orc_top
+CLASS_DB       ?= $(TOP)/5_1_global.odb
+CLASS_SPEF     ?=
+CLASS_OUT      ?= $(BUILD)/path_classes/$(CLASS_LEVEL)
+
+.PHONY: path-classes
+path-classes:
+	$(call path_classes,$(CLASS_LEVEL),$(CLASS_DB),$(CLASS_SPEF),$(CLASS_OUT),flow/$(CLASS_LEVEL)/path_classes.tcl)
+
+# The trials of the top start from the global routes that its route stage
+# writes before the setup gate, so that they run where the gate stops the
+# flow. Each writes to a folder of its own under the trial folder.
+TRIAL          := $(BUILD)/trial
+TOP_GLOBAL     := $(TOP)/5_1_global.odb
+
+# The classes of both levels as built: the partition after its ECO on its
+# extracted wires, the top on its global routes
+.PHONY: trial-classes
+trial-classes:
+	$(call path_classes,orc_cal,$(CAL)/eco/final.odb,$(CAL)/eco/final_%s.spef,$(TRIAL)/classes/orc_cal,flow/orc_cal/path_classes.tcl)
+	$(call path_classes,orc_top,$(TOP_GLOBAL),,$(TRIAL)/classes/global,flow/orc_top/path_classes.tcl)
 
 # ---- Sign-off and project checks -------------------------------------------
 
