@@ -426,6 +426,31 @@ trial-classes:
 	$(call path_classes,orc_cal,$(CAL)/eco/final.odb,$(CAL)/eco/final_%s.spef,$(TRIAL)/classes/orc_cal,flow/orc_cal/path_classes.tcl)
 	$(call path_classes,orc_top,$(TOP_GLOBAL),,$(TRIAL)/classes/global,flow/orc_top/path_classes.tcl)
 
+$(TOP_GLOBAL):
+	@echo "trial: no global routes of the top; make $(TOP)/5_route.odb first"; exit 1
+
+# One session of a trial: script, folder, settings
+define trial_session
+	@test $(TOP_GLOBAL) -nt $(TOP)/4_clock.odb \
+	    || { echo "trial: the global routes are older than the clock stage; make $(TOP)/5_route.odb first"; exit 1; }
+	@mkdir -p $(2)/logs
+	@echo "layout trial: $(notdir $(1)) in $(2)"
+	@STAGE=$(1) BUILD_DIR=$(TOP) TRIAL_DIR=$(2) CAL_VIEWS=$(CAL)/abstract SPEED_GRADE=$(SPEED_GRADE) $(3) \
+	    $(PNR) flow/lib/stage.tcl < /dev/null > $(2)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	    || { tail -30 $(2)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# Routed trial: detailed route, extraction and the repair round of the route
+# stage on the top's global routes, then the classes on the extracted wires
+TRIAL_ROUTED   := $(TRIAL)/routed
+
+$(TRIAL_ROUTED)/5_route.odb: flow/orc_top/route_trial.tcl flow/orc_top/route.tcl $(TOP_ROUTED) $(TOP_GLOBAL)
+	$(call trial_session,flow/orc_top/route_trial.tcl,$(@D))
+
+.PHONY: route-trial-top
+route-trial-top: $(TRIAL_ROUTED)/5_route.odb
+	$(call path_classes,orc_top,$<,$(TRIAL_ROUTED)/parasitics/final/%s.spef,$(TRIAL_ROUTED)/classes,flow/orc_top/path_classes.tcl)
+
 # ---- Sign-off and project checks -------------------------------------------
 
 # The sign-off command writes each level's run to its own default folder.
