@@ -451,6 +451,19 @@ $(TRIAL_ROUTED)/5_route.odb: flow/orc_top/route_trial.tcl flow/orc_top/route.tcl
 route-trial-top: $(TRIAL_ROUTED)/5_route.odb
 	$(call path_classes,orc_top,$<,$(TRIAL_ROUTED)/parasitics/final/%s.spef,$(TRIAL_ROUTED)/classes,flow/orc_top/path_classes.tcl)
 
+# SRAM clock lead: each SRAM clock pin moved onto a buffer of its own, fed
+# from a net higher up its tree, on the global routes. The SRAM figures are
+# made on the global routes with and without the lead.
+TRIAL_LEAD     := $(TRIAL)/lead
+
+$(TRIAL_LEAD)/5_1_global.odb: flow/orc_top/sram_lead.tcl $(TOP_ROUTED) $(TOP_GLOBAL)
+	$(call trial_session,flow/orc_top/sram_lead.tcl,$(@D))
+
+.PHONY: lead-trial-top
+lead-trial-top: $(TRIAL_LEAD)/5_1_global.odb
+	$(call path_classes,orc_top,$(TOP_GLOBAL),,$(TRIAL_LEAD)/without,flow/orc_top/lead_classes.tcl)
+	$(call path_classes,orc_top,$<,,$(TRIAL_LEAD)/with,flow/orc_top/lead_classes.tcl)
+
 # ---- Sign-off and project checks -------------------------------------------
 
 # The sign-off command writes each level's run to its own default folder.
