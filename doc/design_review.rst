@@ -611,7 +611,9 @@ G6    The clamps open where   high      At power-up rst_n is low and clk may    
                                                                                 (specification, section 7.2).
 G7    The four-cycle rule     high      A change that moves the partition       The partition reset keeps its         ``make iso-proof``, which
       broken                            reset or the holds one cycle later,     Release 1.3 timing, low after the     proves cal_rst_n equal to
-                                        such as a register in front of the      third edge, and the holds close       303635d's in every cycle and
+                                        such as a register in front of the      third edge, and the holds close       303635d's in every function
+                                                                                                                      cycle but the two after test
+                                                                                                                      mode, where it is low, and
                                         partition-on flag (G1) or one more      after the second (specification,      the hold enable equal to
                                         synchronizer stage, leaves the reset    section 7.3). The rule stays at four  pass one cycle late;
                                         or a hold high when the power           cycles, with one cycle of margin on   ``make iso-sim`` with
@@ -654,9 +656,9 @@ G11   The partition reset     medium    After a scan load with pmu_cal_iso      
       flops when test_mode              flops of the partition reset            rst_request & on_flag & iso_open &    check cal_rst_n low after
       falls                             synchronizer, on the clk chains in      ~test_mode. It holds 0 after two      the fall of test_mode;
                                         Release 1.3, may hold 1. When           clk edges of any scan load, and       ``make iso-proof`` (the
-                                        test_mode falls, the partition reset    iso_open keeps it fed 0 while         reset equal to Release
-                                        switches from its test-mode hold to     pmu_cal_iso is high. In function      1.3's in every cycle of
-                                        the synchronizer's output, so           mode on_flag implies iso_open, so     function mode); the scan
+                                        test_mode falls, the partition reset    iso_open keeps it fed 0 while         reset equal to 303635d's in
+                                        switches from its test-mode hold to     pmu_cal_iso is high. In function      every function cycle but the
+                                        the synchronizer's output, so           mode on_flag implies iso_open, so     two after test mode); the scan
                                         cal_rst_n drives 1 into the             the reset keeps its timing.           check's plain flops
                                         partition's reset pins with VDD_CAL
                                         down.

@@ -615,6 +615,10 @@ is high::
     pass = ~pmu_cal_iso                                      in test mode
     pass = iso_open & on_flag & rst_request                  otherwise
 
+The select between the two is a kit multiplexer (orc_test_mux), as for the partition reset, because
+synthesis otherwise builds it from gates with a redundant term through which pmu_cal_iso still
+reaches pass in timing with test_mode held at 0 (run trial-125-2).
+
 In function mode the three power-control ports reach only on_flag, rst_request and iso_open, and
 their 4.4 ns budget ends at these registers. pass, the clamps, the partition's clock gate enable and
 cal_ready therefore follow the ports from the clock edge that samples them, and never within a
@@ -758,6 +762,20 @@ Releases by pmu_cal_iso and by pmu_cal_ack take the same edges as in Release 1.3
 pmu_cal_rst_n opens the clamps and starts the partition clock one edge later than in Release 1.3,
 while the partition is still in reset, and releases the reset at the same edge. A release by any of
 the three controls therefore reaches the partition's logic after the same delay as before.
+
+``make iso-proof`` relates this base to the RTL of commit 303635d, the last before the power
+controls were registered. Every file of rtl/ other than orc_cal_iso.sv is its 303635d text, and
+orc_cal_iso is proved against its 303635d text in every cycle from a core reset, both copies on the
+same free inputs. In function mode pass is the 303635d expression ~pmu_cal_iso & on_flag &
+pmu_cal_rst_n on the previous cycle's pmu_cal_iso and pmu_cal_rst_n, which equals on_flag &
+rst_request, and in test mode it is ~pmu_cal_iso as before. The 74 clamped outputs, cal_ready and
+the partition clock gate's enable follow pass, and the 121 held inputs follow pass one cycle late.
+cal_on is unchanged in every cycle. cal_rst_n is unchanged in every function-mode cycle except the
+first two after test mode, where it is low because the synchronizer is fed 0 in test mode. Every
+output is unchanged in a test-mode cycle that follows a test-mode cycle. The effects at the ports
+are those of the tables above, and the bench's isolation sweep and isolation during a refit cover
+them. The fold proof of section 12.8 reads orc_cal_iso at its 303635d text, so the two proofs
+together relate this base to Release 1.3.
 
 7.4 Power sequence
 ------------------
