@@ -79,7 +79,7 @@ base-1,57de48c,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone ma
 drc-flat-1,eeb8593,orc_top,DRC with the partition flat after the merge fix,,,,,0,653364,36747,route-21 layouts merged with the pin box shrunk onto the grid; PASS drc 3 of 3; 87 min with the extra rules
 base-2,eeb8593,orc_top,sign-off,0.202,0.000,0.109,,0,653364,36747,clean-clone make signoff in 64 min with the grid-snapped merge; SIGNOFF PASS; figures equal to base-1
 base-2,eeb8593,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS
-trial-125-2,aca5972,orc_cal,eco,0.284,0.000,0.124,0,0,214174,12617,125 MHz grade on the registered power controls of 57eacdd; partition repeats trial-125-1 to the picosecond; early sign-off PASS
-trial-125-2,aca5972,orc_top,global route,-0.166,-0.166,0.100,0,not routed,658830,36832,125 MHz grade; stops at the setup gate; the one miss is pmu_cal_iso to the partition clock gate enable through a redundant term of the synthesized test-mode select of pass
-trial-125-2,aca5972,orc_top,routed trial,-0.165,-0.211,0.109,0,0,661813,37245,layout-only (make route-trial-top): rest of the route stage past the setup gate; extracted; bank select into the products -0.024 in func_cal; 36272 function cells by the flow's count
-trial-125-2,aca5972,orc_top,global route with SRAM clock lead,-0.166,-0.166,0.039,,not routed,658936,36832,layout-only (make lead-trial-top): SRAM clocks 0.468 to 0.504 ns earlier at slow within the fanout limit of 8; reads +0.582 worst; enables +0.306 worst; no repair
+trial-125-2,33d3508,orc_cal,eco,0.284,0.000,0.124,0,0,214174,12617,125 MHz grade on the registered power controls with the kit mux select of 440eda3; partition repeats trial-125-1 to the picosecond; early sign-off PASS
+trial-125-2,33d3508,orc_top,global route,0.204,0.000,0.100,0,0,651778,36355,125 MHz grade; setup met on the global routes so the route stage went on and routed with 0 violations; each power-control port ends at its register (+1.863 worst); capture tester reset -0.009 left to the ECO stage; first pass on aca5972 missed by 0.166 through a redundant term of the synthesized select of pass
+trial-125-2,33d3508,orc_top,routed trial,0.183,0.000,0.114,0,0,654160,36673,layout-only (make route-trial-top): rest of the route stage past the setup gate; extracted; worst a weight bank read; capture tester reset +0.134; 35700 function cells by the flow's count
+trial-125-2,33d3508,orc_top,global route with SRAM clock lead,0.008,0.000,0.045,,not routed,651894,36355,layout-only (make lead-trial-top): SRAM clocks 0.449 to 0.593 ns earlier at slow within the fanout limit of 8; reads +0.750 worst; loss log read enable +0.035; no repair
