@@ -83,3 +83,5 @@ trial-125-2,33d3508,orc_cal,eco,0.284,0.000,0.124,0,0,214174,12617,125 MHz grade
 trial-125-2,33d3508,orc_top,global route,0.204,0.000,0.100,0,0,651778,36355,125 MHz grade; setup met on the global routes so the route stage went on and routed with 0 violations; each power-control port ends at its register (+1.863 worst); capture tester reset -0.009 left to the ECO stage; first pass on aca5972 missed by 0.166 through a redundant term of the synthesized select of pass
 trial-125-2,33d3508,orc_top,routed trial,0.183,0.000,0.114,0,0,654160,36673,layout-only (make route-trial-top): rest of the route stage past the setup gate; extracted; worst a weight bank read; capture tester reset +0.134; 35700 function cells by the flow's count
 trial-125-2,33d3508,orc_top,global route with SRAM clock lead,0.008,0.000,0.045,,not routed,651894,36355,layout-only (make lead-trial-top): SRAM clocks 0.449 to 0.593 ns earlier at slow within the fanout limit of 8; reads +0.750 worst; loss log read enable +0.035; no repair
+route-22,33d3508,orc_top,sign-off,0.277,0.000,0.117,,0,643018,35375,working build; --record; SIGNOFF PASS; registered power controls; capture-mode repair in the ECO stage (nothing to repair in this placement)
+route-22,33d3508,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,working build; --record; SIGNOFF PASS; layout of base-2

@@ -3,8 +3,8 @@ orc_cal,bench_fit_lanes,1
 orc_cal,bench_frame_cycles,2048
 orc_cal,bench_frames_end_ns,1.78638e+06
 orc_cal,bench_frames_start_ns,1.42982e+06
-orc_cal,bench_iso_end_ns,1.08963e+06
-orc_cal,bench_iso_start_ns,947164
+orc_cal,bench_iso_end_ns,1.08977e+06
+orc_cal,bench_iso_start_ns,947304
 orc_cal,bench_move_latency_cycles,10
 orc_cal,bench_refit_cycles,41021
 orc_cal,cell_area_um2,209743
@@ -23,22 +23,22 @@ orc_top,bench_fit_lanes,1
 orc_top,bench_frame_cycles,2048
 orc_top,bench_frames_end_ns,1.78638e+06
 orc_top,bench_frames_start_ns,1.42982e+06
-orc_top,bench_iso_end_ns,1.08963e+06
-orc_top,bench_iso_start_ns,947164
+orc_top,bench_iso_end_ns,1.08977e+06
+orc_top,bench_iso_start_ns,947304
 orc_top,bench_move_latency_cycles,10
 orc_top,bench_refit_cycles,41021
-orc_top,cell_area_um2,653364
+orc_top,cell_area_um2,643018
 orc_top,core_area_um2,2.587e+06
 orc_top,die_area_um2,4.1998e+06
-orc_top,excepted_endpoints,5084
-orc_top,exceptions,9
+orc_top,excepted_endpoints,5060
+orc_top,exceptions,10
 orc_top,fit_cycles_per_site,40.0596
-orc_top,function_cells,35774
-orc_top,hold_slack_ns,0.108797
+orc_top,function_cells,34402
+orc_top,hold_slack_ns,0.116762
 orc_top,max_delays_ns,48.695
 orc_top,period_ns,8.695
-orc_top,power_mw,32.7387
-orc_top,setup_slack_ns,0.202066
-orc_top,synth_cells,24856
-orc_top,timed_endpoints,55273
-orc_top,wire_length_um,2.35161e+06
+orc_top,power_mw,32.8747
+orc_top,setup_slack_ns,0.277078
+orc_top,synth_cells,24607
+orc_top,timed_endpoints,55274
+orc_top,wire_length_um,2.36127e+06
