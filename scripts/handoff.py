@@ -30,11 +30,10 @@ PLACE_TARGETS = {"orc_top": "place-top (flow/orc_top/place.tcl)", "orc_cal": "pl
 TIMING_REPORTS = ("summary.rpt", "groups.rpt", "violators.rpt", "endpoints.rpt", "setup_paths.rpt",
                   "hold_paths.rpt", "electrical.rpt", "check_setup.rpt", "annotation.rpt")
 
-# The partition's scan outputs are the only clamped outputs that reach a port
-# without a register between. The other clamped outputs end at always-on
-# registers, which give pmu_cal_iso its setup and hold arcs.
-CLAMP_ENABLE_PORT = "pmu_cal_iso"
-CLAMPED_PORTS = tuple(f"scan_out[{chain}]" for chain in range(12, 16))
+# In function mode the power controls reach only their registers in u_iso,
+# which give each its setup and hold arcs, and no output has an arc from
+# one. A view written in func_iso has no arc from pmu_cal_iso at all.
+POWER_PORTS = ("pmu_cal_iso", "pmu_cal_rst_n", "pmu_cal_ack")
 
 # Copies of the hand-off's own layouts and SPEF, and compiler objects, are
 # left out of the report folders that are copied whole.
@@ -174,12 +173,14 @@ def liberty_arcs(path):
             if related and kind:
                 arcs.setdefault(pin, set()).add((related.group(1), kind.group(1)))
     faults = []
-    for kind in ("setup_rising", "hold_rising"):
-        if ("clk", kind) not in arcs.get(CLAMP_ENABLE_PORT, set()):
-            faults.append(f"{CLAMP_ENABLE_PORT} has no {kind} arc to clk")
-    for port in CLAMPED_PORTS:
-        if (CLAMP_ENABLE_PORT, "combinational") not in arcs.get(port, set()):
-            faults.append(f"{port} has no arc from {CLAMP_ENABLE_PORT}")
+    for power in POWER_PORTS:
+        for kind in ("setup_rising", "hold_rising"):
+            if ("clk", kind) not in arcs.get(power, set()):
+                faults.append(f"{power} has no {kind} arc to clk")
+    for pin, found in sorted(arcs.items()):
+        for related, kind in sorted(found):
+            if related in POWER_PORTS and kind not in ("setup_rising", "hold_rising"):
+                faults.append(f"{pin} has a {kind} arc from {related}")
     if faults:
         raise Failure(f"{path}: " + "; ".join(faults))
     return sum(len(found) for found in arcs.values())
@@ -437,8 +438,8 @@ def main():
         checks.append(("isolation netlist", f"{found['eco'][('orc_top', 'v')]}"))
         for corner in CORNERS:
             arcs = steps.run(f"Liberty arcs {corner}", liberty_arcs, found["lib"][corner])
-            checks.append((f"Liberty arcs at {corner}", f"{arcs} related-pin arcs, {CLAMP_ENABLE_PORT} setup and hold to clk, "
-                                                         f"combinational to {len(CLAMPED_PORTS)} clamped ports"))
+            checks.append((f"Liberty arcs at {corner}", f"{arcs} related-pin arcs, setup and hold to clk from "
+                                                         f"{', '.join(POWER_PORTS)}, no other arc from them"))
         instances = steps.run("merged GDS", merged_gds, found["eco"][("orc_top", "gds")],
                               found["eco"][("orc_cal", "gds")])
         checks.append(("merged GDS", f"orc_cal inside orc_top equals the partition's GDS ({instances} instances)"))

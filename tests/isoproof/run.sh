@@ -105,7 +105,7 @@ started=$SECONDS
 
 cp -r rtl "$out/rtl"
 if [ "$patch_file" != none ]; then
-    patch -p1 -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
+    patch -p1 --no-backup-if-mismatch -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
         || fail "$patch_file does not apply (see $out/patch.log)"
 fi
 git rev-parse --verify --quiet "$base^{commit}" > /dev/null \
