@@ -264,7 +264,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof
+ci-proofs: fold-proofs powerup-proof bench-compare
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -542,7 +542,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # They run beside the sign-off runs, on two threads each.
 SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
-                  fold-compare fold-compare-cases \
+                  fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
 
 .PHONY: signoff-cases
@@ -589,12 +589,14 @@ r13-copy: $(R13_SRC)/done
 # from its commit and its patch. They may differ in the ID alone: the bench's
 # ID_VALUE line, the model's ID and the self-test's two checks of it, and the
 # nine ID words of the cases. The bench's own later changes are listed as a
-# patch, which must account for every other line. Each bad copy must fail
-# with the lines named.
+# patch, which must account for every other line. The changes listed since
+# the folded bench are taken back first, each exactly where the list puts it.
+# Each bad copy must fail with the lines named.
 FOLD           := $(BUILD)/fold
 FOLD_BENCH     := tests/cases/fold_compare_expected_bench.patch
+STEP_CHANGES   := tests/cases/bench_compare_expected.patch
 FOLD_COMPARE   := $(PYTHON) tests/fold/compare.py --release $(R13_COMMIT) --copy-cases $(R13_SRC)/tests/cases \
-                  --bench-changes $(FOLD_BENCH)
+                  --bench-changes $(FOLD_BENCH) --step-changes $(STEP_CHANGES)
 
 FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1214:'" \
                   "tests/cases/fold_compare_sweep_loosened.patch 'FAIL bench: tb/orc_tb.sv line 1421:'" \
@@ -613,9 +615,66 @@ fold-compare-cases: r13-copy
 	@status=0; \
 	for run in $(FOLD_CASES); do \
 	    eval PYTHON=$(PYTHON) tests/fold/cases.sh $(FOLD)/cases $(R13_COMMIT) $(R13_SRC)/tests/cases $(FOLD_BENCH) \
-	        $$run || status=1; \
+	        $(STEP_CHANGES) $$run || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "fold-compare-cases: every bad copy fails as expected"; fi; \
+	exit $$status
+
+# ---- Bench comparison with the folded bench ---------------------------------
+
+# The bench, model and cases against those of the folded bench, read from
+# commit 303635d in the repository's history. Every hunk by which they differ
+# must stand in the list with its reason, and every listed hunk must be made.
+# A rule of the list may allow new bad copies for checks in tests/cases/, but
+# never a case, the generator, the model or the bench. The committed cases
+# must also be exactly what the generator writes. Each bad copy must fail with
+# the lines named and no other, and so must a clone without the commit.
+FOLDED_COMMIT  := 303635d
+BENCH_COMPARE_OUT := $(BUILD)/bench_compare
+BENCH_COMPARE  := $(PYTHON) tests/fold/bench_compare.py --reference $(FOLDED_COMMIT) --list $(STEP_CHANGES)
+
+BENCH_CASE     := . $(FOLDED_COMMIT) tests/cases/bench_compare
+BENCH_CASES    := "$(BENCH_CASE)_bench_loosened.patch \
+                      'FAIL changes: tb/orc_tb.sv @@ -1093,7 +1093,7 @@ is not listed'" \
+                  "$(BENCH_CASE)_sweep_weakened.patch \
+                      'FAIL changes: tb/orc_tb.sv @@ -1290,7 +1290,7 @@ is not listed'" \
+                  "$(BENCH_CASE)_case_word.patch \
+                      'FAIL changes: tests/cases/power_script.hex @@ -23,7 +23,7 @@ is not listed' \
+                      'FAIL cases: power_script.hex differs from the generator'" \
+                  "$(BENCH_CASE)_model_threshold.patch \
+                      'FAIL changes: model/orc_model.py @@ -131,7 +131,7 @@ is not listed' \
+                      'FAIL cases: the generator failed (1): latency: frame 0 row 0 occupancy'" \
+                  "$(BENCH_CASE)_generator.patch \
+                      'FAIL changes: tests/cases/gen_cases.py @@ -1803,7 +1803,7 @@ is not listed' \
+                      'FAIL cases: the generator failed (1): apb: no base puts site'" \
+                  "$(BENCH_CASE)_listed_missing.patch \
+                      'FAIL changes: tb/orc_tb.sv @@ -1241,7 +1241,7 @@ is listed (list line 23) but not made'" \
+                  "$(BENCH_CASE)_reason.patch \
+                      'FAIL list: tb/orc_tb.sv @@ -1241,7 +1241,7 @@ (list line 23) needs its reason'" \
+                  "$(BENCH_CASE)_rule_unused.patch \
+                      '(list line 21) allows no new file'" \
+                  "$(BENCH_CASE)_hex_rule.patch \
+                      'may allow only .patch, .sed, .tcl, .py files' \
+                      'FAIL changes: tests/cases/sweep_frames.hex @@ -0,0 +1,3 @@ is not listed' \
+                      'FAIL cases: sweep_frames.hex carries the generator'" \
+                  "shallow $(FOLDED_COMMIT) none 'FAIL history: commit $(FOLDED_COMMIT) is not in the history'" \
+                  ". 0000000 none 'FAIL history: commit 0000000 is not in the history'"
+
+.PHONY: bench-compare bench-compare-cases bench-compare-draft
+bench-compare:
+	$(BENCH_COMPARE)
+
+# The changes made, as a list that keeps the reasons already given
+bench-compare-draft:
+	@mkdir -p $(BENCH_COMPARE_OUT)
+	-$(BENCH_COMPARE) --draft $(BENCH_COMPARE_OUT)/draft.patch
+
+bench-compare-cases:
+	@set -f; status=0; \
+	for run in $(BENCH_CASES); do \
+	    eval PYTHON=$(PYTHON) tests/fold/bench_cases.sh $(BENCH_COMPARE_OUT)/cases $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-compare-cases: every bad copy fails as expected"; fi; \
 	exit $$status
 
 # ---- Folded RTL: proofs of the change of function ---------------------------

@@ -4,11 +4,11 @@
 # Fold comparison on one bad copy
 # -----------------------------------------------------------------------------
 #
-# Usage: tests/fold/cases.sh OUT RELEASE COPY_CASES BENCH_CHANGES PATCH MESSAGE...
+# Usage: tests/fold/cases.sh OUT RELEASE COPY_CASES BENCH_CHANGES STEP_CHANGES PATCH MESSAGE...
 #
 # The bench, model and cases are copied to OUT, the patch is applied there,
-# and the comparison, with the bench's listed changes, must fail with every
-# message given.
+# and the comparison, with the bench's listed changes and those since the
+# folded bench, must fail with every message given.
 
 set -uo pipefail
 
@@ -20,15 +20,17 @@ fail() {
     exit 1
 }
 
-[ $# -ge 6 ] || fail "usage: tests/fold/cases.sh OUT RELEASE COPY_CASES BENCH_CHANGES PATCH MESSAGE..."
+[ $# -ge 7 ] || fail "usage: tests/fold/cases.sh OUT RELEASE COPY_CASES BENCH_CHANGES STEP_CHANGES PATCH MESSAGE..."
 out=$1
 release=$2
 copy_cases=$3
 bench_changes=$4
-patch_file=$5
-shift 5
+step_changes=$5
+patch_file=$6
+shift 6
 [ -f "$patch_file" ] || fail "missing $patch_file"
 [ -f "$bench_changes" ] || fail "missing $bench_changes"
+[ -f "$step_changes" ] || fail "missing $step_changes"
 name=$(basename "$patch_file" .patch)
 tree=$out/$name
 
@@ -44,7 +46,7 @@ patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d "$tree" < "$patc
 # The comparison must fail, with each message
 status=0
 "$python" "$root/tests/fold/compare.py" --release "$release" --copy-cases "$copy_cases" --tree "$tree" \
-    --bench-changes "$bench_changes" > "$tree.log" 2>&1 || status=$?
+    --bench-changes "$bench_changes" --step-changes "$step_changes" > "$tree.log" 2>&1 || status=$?
 grep '^FAIL ' "$tree.log"
 [ "$status" -eq 1 ] || { cat "$tree.log"; fail "$name: exit $status, expected 1"; }
 for message in "$@"; do
