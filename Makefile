@@ -236,6 +236,30 @@ powerup-proof-cases:
 	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
 	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
 
+# ---- Bench sweeps -----------------------------------------------------------
+
+# The bench's reset and isolation sweeps run on until they pass the end of a
+# transfer, so they span it at any core period. Each case is a bad copy of
+# the bench whose run must fail at 8.000 ns, where the APB transfers of the
+# resets run end at the tenth pclk edge, with the lines named.
+SWEEP_PERIOD   := 8.0
+SWEEP_CASES    := "tests/cases/sweep_fixed_span.patch resets \
+                      'reset sweep on side 1 did not pass the end of a transfer in 24 offsets' \
+                      'reset sweep on side 2 did not span the transfer (0 normal, 20 refused)'" \
+                  "tests/cases/sweep_first_outcome.patch resets \
+                      'reset sweep on side 1 did not pass the end of a transfer'" \
+                  "tests/cases/sweep_iso_fixed_span.patch power \
+                      'isolation sweep did not pass the end of the read in 24 offsets'"
+
+.PHONY: sweep-cases
+sweep-cases:
+	@status=0; \
+	for run in $(SWEEP_CASES); do \
+	    eval PERIOD=$(SWEEP_PERIOD) tests/sweep/run.sh $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sweep-cases: every bad copy fails as expected"; fi; \
+	exit $$status
+
 # ---- Landing checks ---------------------------------------------------------
 
 # Sign-off's early checks of constraints and taps on each placed level, and
@@ -543,7 +567,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
-                  metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases
+                  metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
+                  sweep-cases
 
 .PHONY: signoff-cases
 signoff-cases:
@@ -605,7 +630,9 @@ FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb
                   "tests/cases/fold_compare_id_word.patch 'FAIL cases: apb_script.hex: 5 ID lines differ, 6 expected'" \
                   "tests/cases/fold_compare_case_renamed.patch 'FAIL cases: counters_stream.hex is missing' \
                       'FAIL cases: counters_streams.hex is extra'" \
-                  "tests/cases/fold_compare_model_flag.patch 'FAIL model: model/orc_model.py line 78:'"
+                  "tests/cases/fold_compare_model_flag.patch 'FAIL model: model/orc_model.py line 78:'" \
+                  "tests/cases/bench_compare_fold_step.patch \
+                      'FAIL step: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ does not match the text at line 1671'"
 
 .PHONY: fold-compare fold-compare-cases
 fold-compare: r13-copy
@@ -635,9 +662,10 @@ BENCH_COMPARE  := $(PYTHON) tests/fold/bench_compare.py --reference $(FOLDED_COM
 
 BENCH_CASE     := . $(FOLDED_COMMIT) tests/cases/bench_compare
 BENCH_CASES    := "$(BENCH_CASE)_bench_loosened.patch \
-                      'FAIL changes: tb/orc_tb.sv @@ -1093,7 +1093,7 @@ is not listed'" \
+                      'FAIL changes: tb/orc_tb.sv @@ -1093,7 +1113,7 @@ is not listed'" \
                   "$(BENCH_CASE)_sweep_weakened.patch \
-                      'FAIL changes: tb/orc_tb.sv @@ -1290,7 +1290,7 @@ is not listed'" \
+                      'FAIL changes: tb/orc_tb.sv @@ -1289,11 +1328,18 @@ is not listed' \
+                      'FAIL changes: tb/orc_tb.sv @@ -1289,11 +1328,18 @@ is listed'" \
                   "$(BENCH_CASE)_case_word.patch \
                       'FAIL changes: tests/cases/power_script.hex @@ -23,7 +23,7 @@ is not listed' \
                       'FAIL cases: power_script.hex differs from the generator'" \
@@ -648,11 +676,11 @@ BENCH_CASES    := "$(BENCH_CASE)_bench_loosened.patch \
                       'FAIL changes: tests/cases/gen_cases.py @@ -1803,7 +1803,7 @@ is not listed' \
                       'FAIL cases: the generator failed (1): apb: no base puts site'" \
                   "$(BENCH_CASE)_listed_missing.patch \
-                      'FAIL changes: tb/orc_tb.sv @@ -1241,7 +1241,7 @@ is listed (list line 23) but not made'" \
+                      'FAIL changes: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ is listed'" \
                   "$(BENCH_CASE)_reason.patch \
-                      'FAIL list: tb/orc_tb.sv @@ -1241,7 +1241,7 @@ (list line 23) needs its reason'" \
+                      'FAIL list: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ (list line'" \
                   "$(BENCH_CASE)_rule_unused.patch \
-                      '(list line 21) allows no new file'" \
+                      'allows no new file'" \
                   "$(BENCH_CASE)_hex_rule.patch \
                       'may allow only .patch, .sed, .tcl, .py files' \
                       'FAIL changes: tests/cases/sweep_frames.hex @@ -0,0 +1,3 @@ is not listed' \

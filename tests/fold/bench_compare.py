@@ -12,6 +12,7 @@ import subprocess
 import sys
 import tarfile
 import tempfile
+import textwrap
 from collections import Counter
 from pathlib import Path
 
@@ -189,12 +190,20 @@ with tempfile.TemporaryDirectory() as scratch_name:
                 print(f"bench-compare: cases {len(written)} files written by {GENERATOR} equal the committed ones")
 
 # Draft of the list: the changes made, each with its listed reasons
+def reason_lines(reasons):
+    lines = []
+    for reason in reasons:
+        lines += textwrap.wrap(f"reason: {reason}", 100, subsequent_indent="  ", break_long_words=False,
+                               break_on_hyphens=False)
+    return lines
+
+
 if options.draft:
     reasons = {hunk.key(): hunk.reasons for hunk in hunks}
     text = [line for line in listed.read_exact(options.list).split("\n")
-            if line.startswith("#") and not line.startswith("# reason")]
+            if line.startswith("#") and line != "# reason to be given"]
     for rule in rules:
-        text += [""] + [f"reason: {reason}" for reason in rule.reasons] + [f"new {rule.pattern}"]
+        text += [""] + reason_lines(rule.reasons) + [f"new {rule.pattern}"]
     current = None
     for hunk in actual:
         if (hunk.path, hunk.old_path, hunk.new_path) != current:
@@ -202,7 +211,9 @@ if options.draft:
             old = hunk.old_path if hunk.old_path == "/dev/null" else "a/" + hunk.old_path
             new = hunk.new_path if hunk.new_path == "/dev/null" else "b/" + hunk.new_path
             text += ["", f"--- {old}", f"+++ {new}"]
-        text += [f"reason: {reason}" for reason in reasons.get(hunk.key(), [])] or ["# reason to be given"]
+        else:
+            text += [""]
+        text += reason_lines(reasons.get(hunk.key(), [])) or ["# reason to be given"]
         text += [hunk.header()] + hunk.body
     options.draft.write_text("\n".join(text) + "\n")
     print(f"bench-compare: draft list written to {options.draft}")

@@ -148,8 +148,8 @@ if options.step_changes:
         target.parent.mkdir(parents=True, exist_ok=True)
         with open(target, "w", newline="") as stream:
             stream.write(text)
-    print(f"fold-compare: {len(step_hunks)} hunks of {options.step_changes} taken back from "
-          f"{len(paths)} files; the lines named below are numbered as before them")
+    print(f"fold-compare: the {len(step_hunks)} hunks of {options.step_changes} taken back from "
+          f"{', '.join(paths) or 'no file'}; the lines named below are numbered as before them")
     tree = folded_tree
 
 # Release patch

@@ -168,6 +168,9 @@ def read_list(path):
         number = index + 1
         if line.startswith("#") or not line.strip():
             index += 1
+        elif line.startswith("  ") and reasons and lines[index - 1].startswith(("reason:", "  ")):
+            reasons[-1] += " " + line.strip()
+            index += 1
         elif line.startswith("reason:"):
             found = REASON.match(line)
             if not found or found.group(1) not in RULE_REASONS:
