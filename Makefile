@@ -62,7 +62,8 @@ define picture
 	    || { tail -20 $(@:.png=.log); exit 1; }
 endef
 
-FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl flow/lib/correlate.tcl, \
+FLOW_LIB       := $(filter-out flow/lib/picture.tcl flow/lib/handoff_timing.tcl flow/lib/correlate.tcl \
+                      flow/lib/path_classes.tcl, \
                       $(wildcard flow/lib/*.tcl)) \
                   scripts/flat_parasitics.tcl tools/pnr_hooks.tcl
 
@@ -173,6 +174,22 @@ reset-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/reset4/run.sh netlist $(or $(NETLIST),$<) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
 iddq-sim: $(TOP)/3_place.v $(CAL)/3_place.v
 	tests/iddq/run.sh $(or $(NETLIST),$(TOP)/3_place.v) $(or $(CAL_NETLIST),$(CAL)/3_place.v)
+
+# Each boundary check run on bad copies of the top netlist, which it must
+# fail with the line that tests/boundary/run.sh names, by default on the
+# latest placed netlists
+boundary_cases  = OUT=$(BUILD)/boundary_cases tests/boundary/run.sh $(1) $(or $(NETLIST),$(TOP)/3_place.v) \
+                  $(or $(CAL_NETLIST),$(CAL)/3_place.v)
+
+.PHONY: check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases
+check-clamps-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,clamps)
+iso-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iso)
+iddq-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,iddq)
+scan-sim-cases: $(TOP)/3_place.v $(CAL)/3_place.v
+	$(call boundary_cases,scan)
 
 # ---- Revision field ---------------------------------------------------------
 
@@ -288,7 +305,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof bench-compare
+ci-proofs: fold-proofs powerup-proof iso-proof bench-compare
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -402,6 +419,90 @@ doc-picture: doc/images/orc_routed.png
 doc/images/orc_routed.png: $(TOP)/final.png $(CAL)/final.png
 	convert $(TOP)/final.png -resize x695 \( $(CAL)/final.png -resize 480x \) \
 	    -background white -gravity north +append -colors 64 -strip $@
+
+# ---- Path classes and layout-only trials ------------------------------------
+
+# The worst path of each class that a class file lists, from one database of
+# a level, one mode and corner a session. A session times the database on its
+# extracted SPEF where a pattern is given (%s for the corner), else on its
+# global routes. Arguments: level, database, SPEF pattern, folder, class file.
+# The grade is the build's, so give these targets its SPEED_GRADE.
+define path_classes
+	@test -f $(2) || { echo "path classes: no database $(2)"; exit 1; }
+	@rm -rf $(4) && mkdir -p $(4)
+	@for session in $$(awk -F'"' '/^ *\{"/ { split($$3, field, " "); print field[1] "/" field[2] }' $(5) | sort -u); do \
+	    mode=$${session%/*}; corner=$${session#*/}; \
+	    echo "path classes: $(1) $$mode $$corner, $(2)"; \
+	    STAGE=flow/lib/path_classes.tcl LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CAL_VIEWS=$(CAL)/abstract \
+	        SPEED_GRADE=$(SPEED_GRADE) DB=$(2) SPEF=$(3) CLASSES=$(5) CORNER=$$corner SIGNOFF_MODE=$$mode \
+	        REPORT=$(4)/$${mode}_$$corner.tsv $(PNR) flow/lib/stage.tcl \
+	        < /dev/null > $(4)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -30 $(4)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/path_classes.py --title "$(1) at $(SPEED_GRADE) MHz: $(2), $(if $(3),extracted ($(3)),global routes)" \
+	    --expect $$(grep -c '^ *{"' $(5)) $(4)/*.tsv > $(4)/classes.txt
+	@cat $(4)/classes.txt
+endef
+
+CLASS_LEVEL    ?= orc_top
+CLASS_DB       ?= $(TOP)/5_1_global.odb
+CLASS_SPEF     ?=
+CLASS_OUT      ?= $(BUILD)/path_classes/$(CLASS_LEVEL)
+
+.PHONY: path-classes
+path-classes:
+	$(call path_classes,$(CLASS_LEVEL),$(CLASS_DB),$(CLASS_SPEF),$(CLASS_OUT),flow/$(CLASS_LEVEL)/path_classes.tcl)
+
+# The trials of the top start from the global routes that its route stage
+# writes before the setup gate, so that they run where the gate stops the
+# flow. Each writes to a folder of its own under the trial folder.
+TRIAL          := $(BUILD)/trial
+TOP_GLOBAL     := $(TOP)/5_1_global.odb
+
+# The classes of both levels as built: the partition after its ECO on its
+# extracted wires, the top on its global routes
+.PHONY: trial-classes
+trial-classes:
+	$(call path_classes,orc_cal,$(CAL)/eco/final.odb,$(CAL)/eco/final_%s.spef,$(TRIAL)/classes/orc_cal,flow/orc_cal/path_classes.tcl)
+	$(call path_classes,orc_top,$(TOP_GLOBAL),,$(TRIAL)/classes/global,flow/orc_top/path_classes.tcl)
+
+$(TOP_GLOBAL):
+	@echo "trial: no global routes of the top; make $(TOP)/5_route.odb first"; exit 1
+
+# One session of a trial: script, folder, settings
+define trial_session
+	@test $(TOP_GLOBAL) -nt $(TOP)/4_clock.odb \
+	    || { echo "trial: the global routes are older than the clock stage; make $(TOP)/5_route.odb first"; exit 1; }
+	@mkdir -p $(2)/logs
+	@echo "layout trial: $(notdir $(1)) in $(2)"
+	@STAGE=$(1) BUILD_DIR=$(TOP) TRIAL_DIR=$(2) CAL_VIEWS=$(CAL)/abstract SPEED_GRADE=$(SPEED_GRADE) $(3) \
+	    $(PNR) flow/lib/stage.tcl < /dev/null > $(2)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	    || { tail -30 $(2)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# Routed trial: detailed route, extraction and the repair round of the route
+# stage on the top's global routes, then the classes on the extracted wires
+TRIAL_ROUTED   := $(TRIAL)/routed
+
+$(TRIAL_ROUTED)/5_route.odb: flow/orc_top/route_trial.tcl flow/orc_top/route.tcl $(TOP_ROUTED) $(TOP_GLOBAL)
+	$(call trial_session,flow/orc_top/route_trial.tcl,$(@D))
+
+.PHONY: route-trial-top
+route-trial-top: $(TRIAL_ROUTED)/5_route.odb
+	$(call path_classes,orc_top,$<,$(TRIAL_ROUTED)/parasitics/final/%s.spef,$(TRIAL_ROUTED)/classes,flow/orc_top/path_classes.tcl)
+
+# SRAM clock lead: each SRAM clock pin moved onto a buffer of its own, fed
+# from a net higher up its tree, on the global routes. The SRAM figures are
+# made on the global routes with and without the lead.
+TRIAL_LEAD     := $(TRIAL)/lead
+
+$(TRIAL_LEAD)/5_1_global.odb: flow/orc_top/sram_lead.tcl $(TOP_ROUTED) $(TOP_GLOBAL)
+	$(call trial_session,flow/orc_top/sram_lead.tcl,$(@D))
+
+.PHONY: lead-trial-top
+lead-trial-top: $(TRIAL_LEAD)/5_1_global.odb
+	$(call path_classes,orc_top,$(TOP_GLOBAL),,$(TRIAL_LEAD)/without,flow/orc_top/lead_classes.tcl)
+	$(call path_classes,orc_top,$<,,$(TRIAL_LEAD)/with,flow/orc_top/lead_classes.tcl)
 
 # ---- Sign-off and project checks -------------------------------------------
 
@@ -564,7 +665,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # The project checks' cases, each of which must fail on its bad input, the
 # proofs about earlier releases and the fold's comparison with Release 1.3.
 # They run beside the sign-off runs, on two threads each.
-SIGNOFF_CASES  := spare-cases check-revision-cases fold-proofs-cases powerup-proof-cases \
+SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
+                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
@@ -705,6 +807,34 @@ bench-compare-cases:
 	if [ $$status -eq 0 ]; then echo "bench-compare-cases: every bad copy fails as expected"; fi; \
 	exit $$status
 
+# ---- Registered power controls: proof against the earlier RTL --------------
+
+# In function mode the clamps take pmu_cal_iso and pmu_cal_rst_n through
+# registers since the commit after $(ISO_BASE). The proof holds every other
+# file of rtl/ to its text of that commit, and orc_cal_iso to its earlier
+# text by relations proved in every cycle (tests/isoproof/run.sh lists them).
+# Each case must fail at the checks named: a copy that also moves the
+# partition reset, one that registers pmu_cal_iso in test mode too, and one
+# that registers pmu_cal_ack in orc_top.
+ISO_BASE       := 303635d
+ISO_PROOF      := $(BUILD)/isoproof
+
+ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
+                   "tests/cases/iso_proof_test_registered.patch test_equal,test_clamps,registered_pass" \
+                   "tests/cases/iso_proof_ack_registered.patch text"
+
+.PHONY: iso-proof iso-proof-cases
+iso-proof:
+	OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh none proved
+
+iso-proof-cases:
+	@status=0; \
+	for run in $(ISO_PROOF_CASES); do \
+	    OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh $$run || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
+	exit $$status
+
 # ---- Folded RTL: proofs of the change of function ---------------------------
 
 # Formal runs on the RTL with Release 1.3's change folded in. The flag is
@@ -719,9 +849,16 @@ bench-compare-cases:
 FOLD_PROOFS    := $(BUILD)/fold/proofs
 FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
+# The fold's equivalence relates Release 1.3 to the RTL of $(ISO_BASE), the
+# last commit before the power controls were registered. orc_cal_iso is read
+# at its text of that commit, because a register in the clamp enable moves
+# the clamps by a cycle and no cycle-exact equality with 1.3 holds after it.
+# make iso-proof relates that text, and every other file, to the current RTL.
+FOLD_ISO_TEXT  := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv
+
 FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
                    "tests/fold/run.sh rule rtl none proved" \
-                   "tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
+                   "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
 FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
@@ -730,9 +867,9 @@ FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.p
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
                   "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
                   "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
 define fold_runs
