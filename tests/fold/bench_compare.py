@@ -220,12 +220,14 @@ if options.draft:
 
 # Summary
 print(f"bench-compare: {equal} of {len(there | here)} files equal to {options.reference}'s")
+def tags(reasons):
+    return ", ".join(sorted({reason.split(",")[0] for reason in reasons}))
+
+
 for hunk in hunks:
-    print(f"bench-compare:   {hunk.name():<52} {'; '.join(hunk.reasons)}")
+    print(f"bench-compare:   {hunk.name():<48} {tags(hunk.reasons)}")
 for rule in valid_rules:
-    print(f"bench-compare:   new {rule.pattern:<48} {'; '.join(rule.reasons)}")
-    for path in rule.matched:
-        print(f"bench-compare:     {path}")
+    print(f"bench-compare:   new {rule.pattern:<44} {tags(rule.reasons)}, {len(rule.matched)} files")
 print(f"bench-compare: {len(hunks)} listed hunks, {len(actual)} made; "
       f"{len(valid_rules)} rules for new bad copies, {sum(len(rule.matched) for rule in valid_rules)} files")
 finish()
