@@ -227,7 +227,8 @@ def tags(reasons):
 for hunk in hunks:
     print(f"bench-compare:   {hunk.name():<48} {tags(hunk.reasons)}")
 for rule in valid_rules:
-    print(f"bench-compare:   new {rule.pattern:<44} {tags(rule.reasons)}, {len(rule.matched)} files")
+    count = len(rule.matched)
+    print(f"bench-compare:   new {rule.pattern:<44} {tags(rule.reasons)}, {count} file{'s' * (count != 1)}")
 print(f"bench-compare: {len(hunks)} listed hunks, {len(actual)} made; "
       f"{len(valid_rules)} rules for new bad copies, {sum(len(rule.matched) for rule in valid_rules)} files")
 finish()
