@@ -210,6 +210,61 @@ mutant-13-proof:
 mutant-13-proof-cases:
 	tests/mutant13/run.sh tests/cases/mutant13_observable.patch refuted
 
+# ---- Survivors of the mutation check ----------------------------------------
+
+# Each survivor of the sign-off draws that no port shows is proved unchanged
+# against the RTL: the clamp of partition scan output 3 with its enable
+# inverted (top, mutant 20), the write-back ready stuck in the compare's
+# write (top, 92), the fit scan's pending flag never reset (top, 9) and the
+# solve's run flag kept up at its last step (partition, 107). Each proof
+# starts at power-up with rst_n low, shares the start state and the SRAMs of
+# both copies, and names its lemmas and the witnesses that show its
+# assumptions are not vacuous. The solve's witnesses stand on the solve
+# alone, since a site reaches it only after the partition's histogram clear.
+# Each case is a bad copy next to its survivor that the same run must refute.
+SURVIVORS      := $(BUILD)/survivors
+SURVIVOR_CAL_BOXES := orc_apb,orc_frontend,orc_compare,orc_planner,orc_movelog
+SURVIVOR_CMP_BOXES := orc_cal,orc_apb,orc_frontend,orc_planner,orc_movelog
+
+SURVIVOR_RUNS  := "tests/survivors/run.sh top tests/cases/survivor_scan_clamp.patch proved \
+                       reach_scan_clamp_open reach_partition_ready" \
+                  "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_ready.patch proved \
+                       lemma_alive_reset lemma_data_unwritten reach_read_written" \
+                  "FUNCTION=1 BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_pending_reset.patch \
+                       proved lemma_pending_in_reset lemma_on_open reach_partition_ready reach_edge_in_reset \
+                       reach_pending_differs reach_released_after" \
+                  "FUNCTION=1 tests/survivors/run.sh cal tests/cases/survivor_solve_running.patch proved \
+                       lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after" \
+                  "FRAMES=20 tests/survivors/run.sh solve tests/cases/survivor_solve_running.patch reached \
+                       reach_solve_cut reach_solve_differs"
+
+SURVIVOR_CASE_RUNS := "tests/survivors/run.sh top tests/cases/survivor_ack_clamp.patch refuted" \
+                      "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_failed.patch \
+                           refuted lemma_alive_reset lemma_data_unwritten" \
+                      "FUNCTION=1 BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top \
+                           tests/cases/survivor_pending_preset.patch refuted lemma_pending_in_reset lemma_on_open" \
+                      "FUNCTION=1 tests/survivors/run.sh cal tests/cases/survivor_result_preset.patch refuted \
+                           lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after"
+
+# Every run goes ahead after a failure, and the summary lists them all with
+# their times
+define timed_runs
+	@set -f; status=0; summary=""; \
+	for run in $(1); do \
+	    start=$$(date +%s); \
+	    if env OUT=$(2) $$run; then result=PASS; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-4s %4d s  %s' $$result $$(($$(date +%s) - start)) "$$(echo $$run | tr -s ' ')")\n"; \
+	done; \
+	printf "\n$(3)\n$$summary"; \
+	exit $$status
+endef
+
+.PHONY: survivor-proofs survivor-proofs-cases
+survivor-proofs:
+	$(call timed_runs,$(SURVIVOR_RUNS),$(SURVIVORS),survivor-proofs: the survivors of the mutation check change no output)
+survivor-proofs-cases:
+	$(call timed_runs,$(SURVIVOR_CASE_RUNS),$(SURVIVORS),survivor-proofs-cases: every bad copy must be refuted)
+
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
