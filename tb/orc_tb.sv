@@ -1316,6 +1316,15 @@ module orc_tb;
       fail($sformatf("ID read as presetn rose in test mode took %0d pclk edges, %0d otherwise",
                      apb_edges, steady));
     end
+
+    // The partition reset follows rst_n in test mode, so pmu_cal_rst_n low
+    // leaves the partition ready while pmu_cal_iso is low (Millinery-ORC
+    // Specification, section 4.1).
+    pmu_pin(PIN_RST_N, 1'b0);
+    repeat (4) @(posedge clk);
+    apb_check(REG_STATUS, pmu_cal_iso ? 32'h0 : STATUS_CAL_ON, STATUS_CAL_ON, 1'b0);
+    pmu_pin(PIN_RST_N, 1'b1);
+    repeat (4) @(posedge clk);
     @(posedge clk);
     #(SKEW);
     test_mode = 1'b0;
