@@ -789,7 +789,7 @@ FOLD_CASES     := "tests/cases/fold_compare_bench_loosened.patch 'FAIL bench: tb
                       'FAIL cases: counters_streams.hex is extra'" \
                   "tests/cases/fold_compare_model_flag.patch 'FAIL model: model/orc_model.py line 78:'" \
                   "tests/cases/bench_compare_fold_step.patch \
-                      'FAIL step: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ does not match the text at line 1671'"
+                      'FAIL step: tb/orc_tb.sv @@ -1605,7 +1680,7 @@ does not match the text at line 1680'"
 
 .PHONY: fold-compare fold-compare-cases
 fold-compare: r13-copy
@@ -833,9 +833,9 @@ BENCH_CASES    := "$(BENCH_CASE)_bench_loosened.patch \
                       'FAIL changes: tests/cases/gen_cases.py @@ -1803,7 +1803,7 @@ is not listed' \
                       'FAIL cases: the generator failed (1): apb: no base puts site'" \
                   "$(BENCH_CASE)_listed_missing.patch \
-                      'FAIL changes: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ is listed'" \
+                      'FAIL changes: tb/orc_tb.sv @@ -1605,7 +1680,7 @@ is listed'" \
                   "$(BENCH_CASE)_reason.patch \
-                      'FAIL list: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ (list line'" \
+                      'FAIL list: tb/orc_tb.sv @@ -1605,7 +1680,7 @@ (list line'" \
                   "$(BENCH_CASE)_rule_unused.patch \
                       'allows no new file'" \
                   "$(BENCH_CASE)_hex_rule.patch \

@@ -198,8 +198,15 @@ def reason_lines(reasons):
     return lines
 
 
+def moved_key(hunk):
+    """A hunk's key without its new start, which an earlier hunk moves."""
+    key = hunk.key()
+    return key[:5] + key[6:]
+
+
 if options.draft:
-    reasons = {hunk.key(): hunk.reasons for hunk in hunks}
+    reasons = {moved_key(hunk): hunk.reasons for hunk in hunks}
+    reasons.update({hunk.key(): hunk.reasons for hunk in hunks})
     text = [line for line in listed.read_exact(options.list).split("\n")
             if line.startswith("#") and line != "# reason to be given"]
     for rule in rules:
@@ -213,7 +220,8 @@ if options.draft:
             text += ["", f"--- {old}", f"+++ {new}"]
         else:
             text += [""]
-        text += reason_lines(reasons.get(hunk.key(), [])) or ["# reason to be given"]
+        known = reasons.get(hunk.key(), reasons.get(moved_key(hunk), []))
+        text += reason_lines(known) or ["# reason to be given"]
         text += [hunk.header()] + hunk.body
     options.draft.write_text("\n".join(text) + "\n")
     print(f"bench-compare: draft list written to {options.draft}")
