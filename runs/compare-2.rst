@@ -5,9 +5,9 @@ Run compare-2: the bench, cases and model against the folded bench
 The bench and its cases are to be locked again from the files of Release 2.0's second step. Every
 change that the step makes to ``tb/``, ``model/`` and ``tests/cases/`` since the folded bench of
 commit 303635d must therefore be listed with its reason, and nothing else may differ. Run
-compare-2 ran ``make bench-compare`` and ``make fold-compare`` with their cases on commit cf58155,
-which holds the bench sweeps of run sweep-1 and the isolation checks' cases. The survivors' bench
-runs are not in it.
+compare-2 ran ``make bench-compare`` and ``make fold-compare`` with their cases on commit d7b6ecd,
+which holds the bench sweeps of run sweep-1, the isolation checks' cases, and the survivors' bench
+run and proofs.
 
 Comparison
 ==========
@@ -28,19 +28,25 @@ commit that is missing from the history fails the comparison, and so does a shal
 
    bench-compare: reference 303635d (303635d756e9), tb, model, tests/cases from its tree
    bench-compare: cases 86 files written by tests/cases/gen_cases.py equal the committed ones
-   bench-compare: 127 of 145 files equal to 303635d's
+   bench-compare: 127 of 153 files equal to 303635d's
    bench-compare:   tb/orc_tb.sv @@ -105,6 +105,7 @@                 sweeps
    ...
-   bench-compare:   tb/orc_tb.sv @@ -1613,15 +1679,19 @@             sweeps
+   bench-compare:   tb/orc_tb.sv @@ -1289,11 +1328,18 @@             sweeps
+   bench-compare:   tb/orc_tb.sv @@ -1316,6 +1362,15 @@              survivors
+   bench-compare:   tb/orc_tb.sv @@ -1556,18 +1611,28 @@             sweeps
+   ...
+   bench-compare:   tb/orc_tb.sv @@ -1613,15 +1688,19 @@             sweeps
    bench-compare:   new tests/cases/bench_compare_*.patch            comparison, 10 files
    bench-compare:   new tests/cases/iso_proof_*.patch                power controls, 3 files
    bench-compare:   new tests/cases/boundary_faults.py               power controls, 1 file
    bench-compare:   new tests/cases/sweep_*.patch                    sweeps, 3 files
-   bench-compare: 10 listed hunks, 10 made; 4 rules for new bad copies, 17 files
+   bench-compare:   new tests/cases/survivor_*.patch                 survivors, 8 files
+   bench-compare: 11 listed hunks, 11 made; 5 rules for new bad copies, 25 files
    BENCH COMPARE PASS
 
 Before the sweep change was merged, on commit 685a16a, the same comparison passed with no listed
-hunk and one rule.
+hunk and one rule. The power controls changed no file of the bench, model or cases, only added
+bad copies for their checks.
 
 Listed changes
 ==============
@@ -63,14 +69,19 @@ Hunk or rule               Reason          What it changes
                                            counted, the phase stepped after each transfer
 @@ -1289 +1328             sweeps          a reset sweep that passed no end of a transfer fails,
                                            and both outcomes are still required
-@@ -1556 +1602             sweeps          the isolation sweep runs past 24 offsets until two
+@@ -1316 +1362             survivors       the resets run's test-mode step pulls pmu_cal_rst_n
+                                           low and reads STATUS.CAL_ON, which must stay set, and
+                                           so kills mutant 30 of the top's draw
+@@ -1556 +1611             sweeps          the isolation sweep runs past 24 offsets until two
                                            reads in a row have ended before isolation
-@@ -1576 +1632             sweeps          the time of isolation kept, reads counted, the phase
+@@ -1576 +1641             sweeps          the time of isolation kept, reads counted, the phase
                                            stepped after each read
-@@ -1591 +1652             sweeps          an isolation sweep that passed no end of the read fails
-@@ -1605 +1671             sweeps          the take sweep's comment on its phase steps
-@@ -1613 +1679             sweeps          the take sweep steps the phase at each step
+@@ -1591 +1661             sweeps          an isolation sweep that passed no end of the read fails
+@@ -1605 +1680             sweeps          the take sweep's comment on its phase steps
+@@ -1613 +1688             sweeps          the take sweep steps the phase at each step
 sweep_*.patch              sweeps          bad copies of the bench for ``make sweep-cases``
+survivor_*.patch           survivors       mutants and bad copies of ``make survivor-proofs`` and
+                                           ``survivor-proofs-cases``
 iso_proof_*.patch          power controls  bad copies of the RTL for ``make iso-proof-cases``
 boundary_faults.py         power controls  bad netlists of the clamp check and the isolation,
                                            IDDQ and scan shift simulations
@@ -88,7 +99,7 @@ moved the case lines to 1234 and 1467. A listed hunk that is not made fails both
 
 .. code-block:: text
 
-   fold-compare: the 10 hunks of tests/cases/bench_compare_expected.patch taken back from
+   fold-compare: the 11 hunks of tests/cases/bench_compare_expected.patch taken back from
      tb/orc_tb.sv; the lines named below are numbered as before them
    fold-compare: bench tb/orc_tb.sv equals 4de6f56's with its patch, except its line 87
      (32'h4F52_4302 there, 32'h4F52_4310 here), and the changes listed in
@@ -101,7 +112,7 @@ Bad copies
 ``make bench-compare-cases`` applies each bad copy to a copy of the bench, model and cases and
 runs the comparison with the copy's list. It must fail with the lines named and with no other
 failure. Every case below failed as expected, and ``bench_compare_fold_step`` also failed
-``make fold-compare-cases`` with ``FAIL step: tb/orc_tb.sv @@ -1605,7 +1671,7 @@ does not match``.
+``make fold-compare-cases`` with ``FAIL step: tb/orc_tb.sv @@ -1605,7 +1680,7 @@ does not match``.
 
 ==============================  ==============================================================
 Case                            Failure required
@@ -128,16 +139,17 @@ commit 0000000                  commit not in the history
 Times
 =====
 
-The times below are wall-clock times on the shared machine, one thread each.
+The times below are wall-clock times on d7b6ecd, on the shared machine under the load of other
+jobs, one thread each. On cf58155, with a lighter load, the first two took 9.1 and 69.3 s.
 
 ==============================================  ==========
 Target                                          Time
 ==============================================  ==========
-``make bench-compare``                          9.1 s
-``make bench-compare-cases`` (11 cases)         69.3 s
-``make fold-compare``, with ``make r13-copy``   8.4 s
-``make fold-compare-cases`` (8 cases)           6.8 s
-All four on a clean clone of cf58155            1 min 49 s
+``make bench-compare``                          13.1 s
+``make bench-compare-cases`` (11 cases)         98.2 s
+``make fold-compare``, with ``make r13-copy``   13.5 s
+``make fold-compare-cases`` (8 cases)           6.2 s
+All four on a clean clone of d7b6ecd            2 min 0 s
 ==============================================  ==========
 
 What was not checked
