@@ -360,7 +360,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof iso-proof bench-compare
+ci-proofs: fold-proofs powerup-proof iso-proof bench-compare survivor-proofs
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -725,7 +725,7 @@ SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases sc
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
-                  sweep-cases
+                  sweep-cases survivor-proofs-cases
 
 .PHONY: signoff-cases
 signoff-cases:

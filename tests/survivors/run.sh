@@ -73,7 +73,7 @@ mkdir -p "$out"
 cp -r rtl "$out/rtl"
 mkdir -p "$out/copy"
 cp -r rtl "$out/copy/rtl"
-patch -p1 -d "$out/copy" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
+patch -p1 --no-backup-if-mismatch -d "$out/copy" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
     || fail "$patch_file does not apply (see $out/patch.log)"
 changed=$(diff -rq rtl "$out/copy/rtl" | sed -e "s|.* and $out/copy/rtl/||" -e 's| differ$||' | tr '\n' ' ')
 [ -n "$changed" ] || fail "$patch_file changes nothing"
