@@ -219,15 +219,16 @@ mutant-13-proof-cases:
 # solve's run flag kept up at its last step (partition, 107). Each proof
 # starts at power-up with rst_n low, shares the start state and the SRAMs of
 # both copies, and names its lemmas and the witnesses that show its
-# assumptions are not vacuous. The solve's witnesses stand on the solve
+# assumptions are not vacuous. At the top the units away from the mutant are
+# boxes shared by both copies, with their inputs compared. The solve's witnesses stand on the solve
 # alone, since a site reaches it only after the partition's histogram clear.
 # Each case is a bad copy next to its survivor that the same run must refute.
 SURVIVORS      := $(BUILD)/survivors
 SURVIVOR_CAL_BOXES := orc_apb,orc_frontend,orc_compare,orc_planner,orc_movelog
 SURVIVOR_CMP_BOXES := orc_cal,orc_apb,orc_frontend,orc_planner,orc_movelog
 
-SURVIVOR_RUNS  := "tests/survivors/run.sh top tests/cases/survivor_scan_clamp.patch proved \
-                       reach_scan_clamp_open reach_partition_ready" \
+SURVIVOR_RUNS  := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_scan_clamp.patch \
+                       proved reach_scan_clamp_open reach_partition_ready" \
                   "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_ready.patch proved \
                        lemma_alive_reset lemma_data_unwritten reach_read_written" \
                   "FUNCTION=1 BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_pending_reset.patch \
@@ -238,7 +239,7 @@ SURVIVOR_RUNS  := "tests/survivors/run.sh top tests/cases/survivor_scan_clamp.pa
                   "FRAMES=20 tests/survivors/run.sh solve tests/cases/survivor_solve_running.patch reached \
                        reach_solve_cut reach_solve_differs"
 
-SURVIVOR_CASE_RUNS := "tests/survivors/run.sh top tests/cases/survivor_ack_clamp.patch refuted" \
+SURVIVOR_CASE_RUNS := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_ack_clamp.patch refuted" \
                       "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_failed.patch \
                            refuted lemma_alive_reset lemma_data_unwritten" \
                       "FUNCTION=1 BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top \
@@ -264,6 +265,29 @@ survivor-proofs:
 	$(call timed_runs,$(SURVIVOR_RUNS),$(SURVIVORS),survivor-proofs: the survivors of the mutation check change no output)
 survivor-proofs-cases:
 	$(call timed_runs,$(SURVIVOR_CASE_RUNS),$(SURVIVORS),survivor-proofs-cases: every bad copy must be refuted)
+
+# ---- Blind spots of the bench -----------------------------------------------
+
+# Rules that no bench run reaches, proved on the RTL. LOSS_COUNT holds at
+# 65,535 and REFIT_CYCLES at 1,048,575, each on its unit from any state, and
+# the move sequencer's rule after good frames on the top, after the facts of
+# the 13-word rule (interface specification, section 3.1). Each case is a bad
+# copy that a search must refute at the property named.
+BLIND          := $(BUILD)/blind
+
+BLIND_RUNS     := "tests/blind/run.sh loss none proved" \
+                  "tests/blind/run.sh refit none proved" \
+                  "tests/blind/run.sh good none proved"
+
+BLIND_CASE_RUNS := "tests/blind/run.sh loss tests/cases/blind_loss_wraps.patch refuted loss_held" \
+                   "tests/blind/run.sh refit tests/cases/blind_refit_wraps.patch refuted count_held" \
+                   "tests/blind/run.sh refit tests/cases/blind_cycles_wraps.patch refuted cycles_latched"
+
+.PHONY: blind-proofs blind-proofs-cases
+blind-proofs:
+	$(call timed_runs,$(BLIND_RUNS),$(BLIND),blind-proofs: rules that no bench run reaches)
+blind-proofs-cases:
+	$(call timed_runs,$(BLIND_CASE_RUNS),$(BLIND),blind-proofs-cases: every bad copy must be refuted where named)
 
 # ---- Power-up proof ---------------------------------------------------------
 

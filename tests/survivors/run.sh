@@ -335,13 +335,14 @@ fi
 
 # ---- Proof ------------------------------------------------------------------
 
-# Signal correspondence merges what it proves equal by induction, the
-# lemmas' implications among them, and property directed reachability then
-# decides each output that is left: a comparison must be proved and a
-# witness reached. The lemmas compare wide words, which takes more than the
-# solver's default of 1,000 conflicts a node.
+# Signal correspondence merges what it proves equal by induction, first the
+# copies' equal registers and then the lemmas' implications among them, and
+# property directed reachability decides each output that is left: a
+# comparison must be proved and a witness reached. The lemmas compare wide
+# words, which takes more than the solver's default of 1,000 conflicts a
+# node.
 start=$SECONDS
-timeout "$limit" yosys-abc -c "read_aiger $out/miter.aig; strash; scorr -C 100000; print_stats; pdr -a" \
+timeout "$limit" yosys-abc -c "read_aiger $out/miter.aig; &get -n; &scorr; &put; scorr -C 100000; print_stats; pdr -a" \
     > "$out/proof.log" 2>&1
 code=$?
 [ $code -eq 124 ] && fail "$name: the proof timed out after $limit s"
