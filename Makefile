@@ -269,19 +269,23 @@ survivor-proofs-cases:
 # ---- Blind spots of the bench -----------------------------------------------
 
 # Rules that no bench run reaches, proved on the RTL. LOSS_COUNT holds at
-# 65,535 and REFIT_CYCLES at 1,048,575, each on its unit from any state, and
-# the move sequencer's rule after good frames on the top, after the facts of
-# the 13-word rule (interface specification, section 3.1). Each case is a bad
-# copy that a search must refute at the property named.
+# 65,535 and REFIT_CYCLES at 1,048,575, each on its unit from any state. The
+# move sequencer's rule after good frames is checked on the top after the
+# facts of the 13-word rule, and the partition's count of write-backs, which
+# the rule after a refit or an abort rests on, on the partition (interface
+# specification, section 3.1). Each case is a bad copy that a search must
+# refute at the property named.
 BLIND          := $(BUILD)/blind
 
 BLIND_RUNS     := "tests/blind/run.sh loss none proved" \
                   "tests/blind/run.sh refit none proved" \
+                  "tests/blind/run.sh settled none proved" \
                   "tests/blind/run.sh good none proved"
 
 BLIND_CASE_RUNS := "tests/blind/run.sh loss tests/cases/blind_loss_wraps.patch refuted loss_held" \
                    "tests/blind/run.sh refit tests/cases/blind_refit_wraps.patch refuted count_held" \
-                   "tests/blind/run.sh refit tests/cases/blind_cycles_wraps.patch refuted cycles_latched"
+                   "tests/blind/run.sh refit tests/cases/blind_cycles_wraps.patch refuted cycles_latched" \
+                   "tests/blind/run.sh settled tests/cases/blind_writeback_preset.patch refuted no_more"
 
 .PHONY: blind-proofs blind-proofs-cases
 blind-proofs:
