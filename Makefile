@@ -753,7 +753,7 @@ SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases sc
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
-                  sweep-cases survivor-proofs-cases
+                  sweep-cases survivor-proofs-cases blind-proofs-cases
 
 .PHONY: signoff-cases
 signoff-cases:
