@@ -164,7 +164,9 @@ Cases
 
 ``make fold-compare`` passes with the change among the bench's listed changes (13 hunks, 192 lines
 added, 7 removed), and ``make fold-compare-cases`` passes with its two bench cases at their moved
-lines, 1234 and 1467.
+lines, 1234 and 1467. Run compare-2 later moved these hunks into the list of ``make bench-compare``,
+which ``make fold-compare`` takes back before it compares with Release 1.3, so its own list and
+case lines are those of 303635d again.
 
 Bench changes
 =============
