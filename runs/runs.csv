@@ -85,3 +85,5 @@ trial-125-2,33d3508,orc_top,routed trial,0.183,0.000,0.114,0,0,654160,36673,layo
 trial-125-2,33d3508,orc_top,global route with SRAM clock lead,0.008,0.000,0.045,,not routed,651894,36355,layout-only (make lead-trial-top): SRAM clocks 0.449 to 0.593 ns earlier at slow within the fanout limit of 8; reads +0.750 worst; loss log read enable +0.035; no repair
 route-22,33d3508,orc_top,sign-off,0.277,0.000,0.117,,0,643018,35375,working build; --record; SIGNOFF PASS; registered power controls; capture-mode repair in the ECO stage (nothing to repair in this placement)
 route-22,33d3508,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,working build; --record; SIGNOFF PASS; layout of base-2
+base-3,81434b6,orc_top,sign-off,0.277,0.000,0.117,,0,643018,35375,clean-clone make signoff in 100 min on a loaded machine; SIGNOFF PASS; every project check and case passed; figures equal to route-22
+base-3,81434b6,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS
