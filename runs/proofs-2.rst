@@ -109,27 +109,28 @@ or an abort rests on the partition's count of write-backs, which is checked on t
 ===========================  =================================================  ===========  =======
 Rule                         Properties                                         Result       Time
 ===========================  =================================================  ===========  =======
-LOSS_COUNT at 65,535         held by further entries, one more for each entry   proved       2 s
+LOSS_COUNT at 65,535         held by further entries, one more for each entry   proved       13 s
                              below, kept without one, cleared by STATS_CLEAR,
                              0 in reset; an entry at 65,535 reached
-REFIT_CYCLES at 1,048,575    counter held while the refit runs on, one more     proved       2 s
+REFIT_CYCLES at 1,048,575    counter held while the refit runs on, one more     proved       5 s
                              each running cycle below, kept while idle, 0 at
                              REFIT_START; latched at the refit's last
                              write-back as one more, saturating, and held
                              otherwise; an end at the limit reached
-Write-backs for each refit   at most 1,024 handed over after a refit command,   proved       35 s
+Write-backs for each refit   at most 1,024 handed over after a refit command,   proved       33 s
                              none after a reset before one; every site
                              dispensed is in flight or handed over
-Rule after good frames       a good frame ends after its last site row began    proved       312 s
-                             while an earlier status word waits, the open       undecided    900 s
+Rule after good frames       a good frame ends after its last site row began    proved       353 s
+                             while an earlier status word waits, the open       undecided    600 s
                              frame's fifth row does not begin
                              so at a good frame's end every earlier status      not run
                              word is taken
 ===========================  =================================================  ===========  =======
 
-The facts of the 13-word rule took 6.4 minutes before these stages. ``make blind-proofs`` therefore
-fails, with the rule after good frames listed as not proved: property directed reachability
-reached frame 129 of the held-rows property in 900 s with no counterexample and no invariant. The
+The facts of the 13-word rule took 6.1 minutes before these stages, and the check 23 minutes in
+all. ``make blind-proofs`` therefore fails, with the rule after good frames listed as not proved:
+property directed reachability reached frame 127 of the held-rows property in its 600 s with no
+counterexample and no invariant (frame 129 in a trial with 900 s). The
 rule after a refit or an abort is proved only for the partition's part. That every store of a
 refit falls before the take of the status word after the one received after STATUS.REFIT_DONE or
 REFIT_ABORTED was read (the compare's acceptance against the partition's count across the clamps,
