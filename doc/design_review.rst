@@ -647,9 +647,9 @@ G10   A mutation survivor     medium    Survivors 9, 20 and 92 of the top's     
       left to reasoning                 draw and 107 of the partition's stood   step's RTL or bench changes make, is  (survivors 9, 20, 92 and
                                         as unobservable on an argument that no  killed by a bench run or proved       107) with its cases;
                                         run or proof checks, so a blind spot    unobservable by a proof run by make   sign-off mutants of both
-                                        of the bench could hide among them,     and seen to fail once, as mutant 14   levels
-                                        and a later change could make one       is by ``make mutant-13-proof``. A
-                                        observable unseen.                      bench change for a survivor is
+                                        of the bench could hide among them,     and seen to fail once, as mutant 14   levels; the resets run's
+                                        and a later change could make one       is by ``make mutant-13-proof``. A     test-mode step for mutant
+                                        observable unseen.                      bench change for a survivor is        30 (run proofs-2)
                                                                                 listed with its mutant.
 G11   The partition reset     medium    After a scan load with pmu_cal_iso      The reset synchronizer is kept off    ``make iso-sim`` and
       follows scan-loaded               high and the clocks stopped, the two    the chains and fed                    ``make iddq-sim``, which
