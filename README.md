@@ -126,12 +126,12 @@ The classes with the least slack are given below, from the routed trial at the s
 
 Closed: the power controls registered in function mode with the integration rules of Release 1.3
 kept, the partition reset held low across a scan load and a fall of test_mode, their proof against
-303635d and the fold proof against Release 1.3, the isolation, IDDQ, clamp, scan and reset checks
-on the changed design with their cases, the bench's sweeps at any core period with their failing
-copies, the comparison of the bench, cases and model with 303635d, every mutation survivor proved unobservable or killed by a bench run, the repeated 125 MHz
-trial and its scripts as make targets, the standard grade's sign-off of both levels from a clean
-clone with every project check, and the review table's rows for this step (design review,
-section 7).
+303635d and the fold proof against Release 1.3, the isolation, IDDQ, clamp, scan and reset checks on
+the changed design with their cases, the bench's sweeps at any core period with their failing
+copies, the comparison of the bench, cases and model with 303635d, every mutation survivor proved
+unobservable or killed by a bench run, the repeated 125 MHz trial and its scripts as make targets,
+the standard grade's sign-off of both levels from a clean clone with every project check, and the
+review table's rows for this step (design review, section 7).
 
 The bench and cases are to be locked from commit 6f2ab8f, as said above.
 
@@ -183,6 +183,7 @@ seen to fail on the bad input in the last column.
 | Bench against 303635d | `bench-compare`, `bench-compare-cases` | tb/, model/ and tests/cases/ against 303635d's: every hunk listed with its reason, every listed hunk made, the cases equal to the generator's output | eleven bad copies, among them a loosened comparison, an unlisted case word and a listed hunk missing (run compare-2) |
 | Bench sweeps | `sweep-cases` | the resets and power runs at 8.000 ns on bad copies of the bench | the reset sweeps over their old fixed spans, sweeps that stop at the first outcome, the isolation sweep over its old 24 offsets |
 | Mutation survivors | `survivor-proofs`, `survivor-proofs-cases` | mutants 20, 92 and 9 of the top's draw and 107 of the partition's against the RTL, from power-up with rst_n low and one start state shared by both copies, each with its lemmas and witnesses | for each, a bad copy beside it (a data clamp inverted, a failed write, a pending flag preset, a result preset) that the same run refutes |
+| Blind spots of the bench | `blind-proofs`, `blind-proofs-cases` | LOSS_COUNT and REFIT_CYCLES saturation on their units from any state, the partition's write-backs after a refit command, the sequencer's rule after good frames on the top; fails while a rule stays undecided (run proofs-2) | a wrapping loss count, a wrapping refit counter, REFIT_CYCLES latched as 0, a write-back valid set by reset |
 | Path classes and trials | `path-classes`, `trial-classes`, `route-trial-top`, `lead-trial-top` | the worst path of each class one mode and corner a session; the routed and SRAM clock lead trials of the top | not a check |
 | Base check | `metal-base-check DIGESTS=FILE`, `metal-base-check-cases` | both levels' final database, DEF and GDS (dates zeroed) against recorded digests | a cell moved in the top's DEF and in its GDS, a missing DEF, an empty table; a GDS with new dates alone passes |
 | Metal change stage | `metal-change`, `metal-route-cases` | pin moves only, touched nets routed in a scratch session with every other net held, spliced and checked | a VSS short on a touched net in the scratch route; a routed net with another pin refused by the splice |
@@ -223,7 +224,9 @@ seen to fail on the bad input in the last column.
   wiring and antenna checks, were not seen to fail on a bad input; the scratch route's violation
   check and the splice were (`make metal-route-cases`). The stage has run only on test edits on the
   current base.
-- The ten bench runs took 28.7 s at 8.695 ns and 28.4 s at 8.000 ns in run sweep-1, and up to 39.4 s (the partition's, run base-3) with other runs beside them, close to the 40 s that sign-off allows. Their time varies by up to 30% with the load on the machine.
+- The ten bench runs took 28.7 s at 8.695 ns and 28.4 s at 8.000 ns in run sweep-1, and up to 39.4 s
+  (the partition's, run base-3) with other runs beside them, close to the 40 s that sign-off allows.
+  Their time varies by up to 30% with the load on the machine.
 - The bench's sweeps were run at 7.5, 8.0, 8.3, 8.695 and 9.0 ns, and the resets, power and apb
   runs on a grid from 7.50 to 9.00 ns in steps of 0.05 ns (run sweep-1). Other core periods were
   not tried. The start weight sweep has 1.7 core cycles to spare at 7.5 ns. The bench offers a
@@ -292,13 +295,13 @@ sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at
 `make signoff` builds both levels to GDS at 115 MHz from a clean checkout, runs the whole sign-off
 of the partition and the top, and every project check on the final netlists and layouts, the
 hand-off folder `build/handoff` and the read-back of its views. Beside the sign-off runs it runs
-`make signoff-cases`: the cases of every project check, the proofs about earlier releases
-(`make equiv-release`, `make mutant-13-proof`), the fold's comparison (`make fold-compare`), the
-bench sweeps' bad copies (`make sweep-cases`) and the metal-change tools' cases. `make release` is the same with the sign-off command's release bars.
-`make SPEED_GRADE=125` builds at the fast grade, and `signoff/orc_top_125.toml` and
-`signoff/orc_cal_125.toml` judge it. `make doc-picture` redraws the picture above from the layouts
-with ImageMagick. `tests/run_bench.sh` runs the bench alone and `python3 model/test_orc_model.py`
-tests the reference model.
+`make signoff-cases`: the cases of every project check, the proofs about earlier releases (`make
+equiv-release`, `make mutant-13-proof`), the fold's comparison (`make fold-compare`), the bench
+sweeps' bad copies (`make sweep-cases`) and the metal-change tools' cases. `make release` is the
+same with the sign-off command's release bars. `make SPEED_GRADE=125` builds at the fast grade, and
+`signoff/orc_top_125.toml` and `signoff/orc_cal_125.toml` judge it. `make doc-picture` redraws the
+picture above from the layouts with ImageMagick. `tests/run_bench.sh` runs the bench alone and
+`python3 model/test_orc_model.py` tests the reference model.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off
 (only SIGNOFF PASS is signed off), the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's
