@@ -265,6 +265,7 @@ module orc_cal #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .restart    (refit_q),
+    .clear      (clear_q),
     .want       (want),
     .claim      (claim),
     .load0      (load0),

@@ -10,6 +10,7 @@ module orc_fit_fetch #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             restart,
+  input  logic             clear,
 
   // Lanes
   input  logic [LANES-1:0] want,
@@ -91,8 +92,11 @@ module orc_fit_fetch #(
           end
         end
 
+        // A histogram clear that starts before the second word is granted
+        // reads the site again from its first word, so that its two words
+        // come from the same side of the clear.
         READ0: begin
-          if (fit_grant) begin
+          if (fit_grant && !clear) begin
             state <= READ1;
           end
         end
@@ -100,6 +104,8 @@ module orc_fit_fetch #(
         READ1: begin
           if (fit_grant) begin
             state <= IDLE;
+          end else if (clear) begin
+            state <= READ0;
           end
         end
 
