@@ -88,6 +88,14 @@ module orc_apb_regs (
   // whole write then has no effect.
   assign err = (word_addr == ADDR_COMMAND) & write & (wdata[0] | wdata[1]) & ~cal_ready;
 
+  // The clamps open two cycles before the partition reset is released, and
+  // the partition's fields read 0 until it is ready.
+  logic       ready_clearing;
+  logic [7:0] ready_frames;
+
+  assign ready_clearing = st_clearing & cal_ready;
+  assign ready_frames   = st_hist_frames & {8{cal_ready}};
+
   // Read data
   always_comb begin
     rdata = '0;
@@ -110,8 +118,8 @@ module orc_apb_regs (
         rdata[1] = refit_busy;
         rdata[2] = refit_done;
         rdata[3] = refit_aborted;
-        rdata[4] = st_clearing;
-        rdata[5] = &st_hist_frames;
+        rdata[4] = ready_clearing;
+        rdata[5] = &ready_frames;
         rdata[6] = frame_active;
         rdata[7] = ref_valid;
       end
@@ -139,7 +147,7 @@ module orc_apb_regs (
         rdata[19:0] = refit_cycles;
       end
       ADDR_HIST_FRAMES: begin
-        rdata[7:0] = st_hist_frames;
+        rdata[7:0] = ready_frames;
       end
       ADDR_REF_SLOT: begin
         rdata[2:0] = ref_slot;
