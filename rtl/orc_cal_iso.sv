@@ -90,6 +90,8 @@ module orc_cal_iso (
   logic on_flag;
   logic rst_request;
   logic iso_open;
+  logic reset_owed;
+  logic rst_released;
   logic pass;
 
   // Power state registers
@@ -114,13 +116,27 @@ module orc_cal_iso (
     end
   end
 
+  // Once the clamps have closed in function mode, they stay closed until the
+  // partition reset has been low for a cycle, so a partition cut off in the
+  // middle of its work never passes an output again before it is reset. The
+  // flag also holds the reset synchronizer's input low, so after a close of
+  // one or two cycles the clamps reopen two cycles before the partition
+  // reset is released, as after a longer close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_owed <= 1'b0;
+    end else begin
+      reset_owed <= rst_released & (reset_owed | ~(iso_open & on_flag & rst_request));
+    end
+  end
+
   // In function mode the clamps follow the power controls one cycle late,
   // through registers only, so the clock gate enable can't glitch. In test
   // mode pmu_cal_iso alone decides, which lets the partition chains shift.
   // The select is a kit multiplexer, so that a held test_mode of 0 blocks
   // pmu_cal_iso in timing as it does in function.
   orc_test_mux u_pass_mux (
-    .func_in   (iso_open & on_flag & rst_request),
+    .func_in   (iso_open & on_flag & rst_request & ~reset_owed),
     .test_in   (~pmu_cal_iso),
     .test_mode (test_mode),
     .y         (pass)
@@ -150,7 +166,6 @@ module orc_cal_iso (
   // Partition clock and reset
   // ---------------------------------------------------------------------------
 
-  logic rst_released;
   logic rst_test;
 
   // Clock gate
@@ -164,15 +179,15 @@ module orc_cal_iso (
   );
 
   // The partition reset asserts from flops, never straight from a power
-  // control port, and releases two cycles after both the request and the
-  // on flag are high. The synchronizer stays off the scan chains and is fed
-  // only in function mode with the isolation flop open, so that neither a
-  // scan load nor the clocks that follow it can release the partition reset
-  // while pmu_cal_iso is high. In function mode the on flag implies the
-  // isolation flop, so the release keeps its timing.
+  // control port, and releases two cycles after the clamps open. The
+  // synchronizer stays off the scan chains and is fed only in function mode
+  // with the isolation flop open, so that neither a scan load nor the clocks
+  // that follow it can release the partition reset while pmu_cal_iso is
+  // high. In function mode the on flag implies the isolation flop, so the
+  // release keeps its timing.
   logic rst_allowed;
 
-  assign rst_allowed = rst_request & on_flag & iso_open & ~test_mode;
+  assign rst_allowed = rst_request & on_flag & iso_open & ~reset_owed & ~test_mode;
 
   orc_sync u_rst_sync (
     .clk   (clk),
