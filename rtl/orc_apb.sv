@@ -19,6 +19,7 @@ module orc_apb (
   // Core clock and reset
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_mem_n,
   input  logic        scan_en,
 
   // Configuration
@@ -117,6 +118,7 @@ module orc_apb (
   orc_apb_core u_core (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_mem_n   (rst_mem_n),
     .scan_en     (scan_en),
     .core_up     (core_up),
     .apb_up      (apb_up),

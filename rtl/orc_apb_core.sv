@@ -6,6 +6,7 @@
 module orc_apb_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_mem_n,
   input  logic        scan_en,
 
   output logic        core_up,
@@ -185,8 +186,8 @@ module orc_apb_core (
     .gclk    (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       bus_addr  <= '0;
       bus_write <= 1'b0;
       bus_wdata <= '0;
@@ -201,13 +202,20 @@ module orc_apb_core (
     if (!rst_n) begin
       fe_bus_req  <= 1'b0;
       cmp_bus_req <= 1'b0;
-      mlw_bus_req <= 1'b0;
       cal_bus_req <= 1'b0;
     end else begin
       fe_bus_req  <= (state == EXECUTE) & ~reg_hit & in_fe;
       cmp_bus_req <= (state == EXECUTE) & ~reg_hit & in_cmp;
-      mlw_bus_req <= (state == EXECUTE) & ~reg_hit & in_mlw;
       cal_bus_req <= issue_cal;
+    end
+  end
+
+  // The loss log's memory takes this request without a register
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      mlw_bus_req <= 1'b0;
+    end else begin
+      mlw_bus_req <= (state == EXECUTE) & ~reg_hit & in_mlw;
     end
   end
 

@@ -6,6 +6,7 @@
 module orc_compare (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_mem_n,
   input  logic        scan_en,
 
   // Count stream
@@ -354,8 +355,8 @@ module orc_compare (
   assign wb_write   = wb_valid & wb_ready & ~wb_fail;
   assign bus_thr_go = bus_pending & (bus_mem == MEM_THR) & ~thr_fetch_go & ~wb_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       thr_ce <= 1'b0;
       thr_we <= 1'b0;
     end else begin
@@ -426,8 +427,8 @@ module orc_compare (
 
   assign bus_tgt_go = bus_pending & (bus_mem == MEM_TGT) & ~tgt_fetch_go & ~bus_refuse;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       tgt_ce <= 1'b0;
       tgt_we <= 1'b0;
     end else begin
@@ -477,8 +478,8 @@ module orc_compare (
 
   assign bus_occ_go = bus_pending & (bus_mem == MEM_OCC) & ~row_done & ~occ_fetch_go;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       occ_ce       <= 1'b0;
       occ_we       <= 1'b0;
       occ_from_row <= 1'b0;
@@ -709,7 +710,6 @@ module orc_compare (
       pl_kind     <= KIND_PLAN;
       pl_row      <= '0;
       pl_frame    <= '0;
-      pl_occ      <= '0;
       pl_tgt      <= '0;
       pl_res_cols <= '0;
       pl_loss     <= '0;
@@ -719,7 +719,6 @@ module orc_compare (
       pl_kind     <= KIND_PLAN;
       pl_row      <= cnt_row;
       pl_frame    <= frame_number;
-      pl_occ      <= occ_next;
       pl_tgt      <= tgt_cur;
       pl_res_cols <= frame_res;
       pl_loss     <= loss_next;
@@ -729,7 +728,6 @@ module orc_compare (
       pl_kind     <= KIND_END;
       pl_row      <= frm_error ? frm_error_row : 5'd0;
       pl_frame    <= frame_number;
-      pl_occ      <= '0;
       pl_tgt      <= '0;
       pl_res_cols <= '0;
       pl_loss     <= '0;
@@ -739,12 +737,24 @@ module orc_compare (
       pl_kind     <= KIND_REPLAN;
       pl_row      <= row_index;
       pl_frame    <= frame_number;
-      pl_occ      <= img_ref;
       pl_tgt      <= tgt_ref;
       pl_res_cols <= ref_res;
       pl_loss     <= '0;
       pl_error    <= 1'b0;
       pl_no_ref   <= 1'b0;
+    end
+  end
+
+  // The row's image is also the image memory's write data
+  always_ff @(posedge record_clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      pl_occ <= '0;
+    end else if (row_done) begin
+      pl_occ <= occ_next;
+    end else if (frame_end) begin
+      pl_occ <= '0;
+    end else begin
+      pl_occ <= img_ref;
     end
   end
 

@@ -6,6 +6,7 @@
 module orc_frontend (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_mem_n,
   input  logic         scan_en,
 
   // Pixel stream
@@ -189,6 +190,7 @@ module orc_frontend (
   orc_frontend_weights u_weights (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_mem_n   (rst_mem_n),
     .scan_en     (scan_en),
     .restart     (frame_first),
     .take_first  (stage_head),

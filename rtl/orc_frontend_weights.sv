@@ -6,6 +6,7 @@
 module orc_frontend_weights (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             scan_en,
 
   // Beat side
@@ -375,8 +376,8 @@ module orc_frontend_weights (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_mem_n) begin
+      if (!rst_mem_n) begin
         bank_ce[k] <= 1'b0;
         bank_we[k] <= 1'b0;
       end else begin

@@ -6,6 +6,7 @@
 module orc_movelog (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             scan_en,
 
   // Plans
@@ -82,6 +83,7 @@ module orc_movelog (
   orc_movelog_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_mem_n      (rst_mem_n),
     .scan_en        (scan_en),
     .pr_valid       (pr_valid),
     .pr_kind        (pr_kind),
@@ -151,13 +153,20 @@ module orc_movelog (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      moves_sent    <= '0;
+      moves_sent <= '0;
+    end else if (pop_row) begin
+      moves_sent <= '0;
+    end else begin
+      moves_sent <= moves_sent | (move_bit & {32{move_go}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       losses_logged <= '0;
     end else if (pop_row) begin
-      moves_sent    <= '0;
       losses_logged <= '0;
     end else begin
-      moves_sent    <= moves_sent | (move_bit & {32{move_go}});
       losses_logged <= losses_logged | (loss_bit & {32{loss_go}});
     end
   end
@@ -304,17 +313,24 @@ module orc_movelog (
   // old pointer but not counted.
   always_ff @(posedge loss_clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss_pointer <= '0;
       loss_wrapped <= 1'b0;
       loss_count   <= '0;
     end else if (stats_clear) begin
-      loss_pointer <= '0;
       loss_wrapped <= 1'b0;
       loss_count   <= '0;
     end else begin
-      loss_pointer <= loss_pointer + 9'd1;
       loss_wrapped <= loss_wrapped | (&loss_pointer);
       loss_count   <= loss_count + 16'(~&loss_count);
+    end
+  end
+
+  always_ff @(posedge loss_clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      loss_pointer <= '0;
+    end else if (stats_clear) begin
+      loss_pointer <= '0;
+    end else begin
+      loss_pointer <= loss_pointer + 9'd1;
     end
   end
 
@@ -332,13 +348,19 @@ module orc_movelog (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_waiting <= 1'b0;
       answer_due  <= '0;
       answer_read <= '0;
     end else begin
-      bus_waiting <= (bus_waiting | bus_select) & loss_go;
       answer_due  <= {answer_due[0], bus_go};
       answer_read <= {answer_read[0], bus_go & ~bus_write};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      bus_waiting <= 1'b0;
+    end else begin
+      bus_waiting <= (bus_waiting | bus_select) & loss_go;
     end
   end
 

@@ -6,6 +6,7 @@
 module orc_movelog_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             scan_en,
 
   // Plans
@@ -104,10 +105,16 @@ module orc_movelog_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_write <= '0;
+    end else begin
+      tag_write <= tag_write + 4'(tag_store);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       tag_read  <= '0;
       tag_count <= '0;
     end else begin
-      tag_write <= tag_write + 4'(tag_store);
       tag_read  <= tag_read + 4'(tag_take);
       tag_count <= tag_count + 5'(tag_store) - 5'(tag_take);
       tag_room : assert (!(tag_store && !tag_take && tag_count == 5'(TAG_SLOTS)));
@@ -154,10 +161,16 @@ module orc_movelog_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_write <= 1'b0;
+    end else begin
+      row_write <= row_write ^ row_store;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       row_read  <= 1'b0;
       row_count <= '0;
     end else begin
-      row_write <= row_write ^ row_store;
       row_read  <= row_read ^ row_take;
       row_count <= row_count + 2'(row_store) - 2'(row_take);
       row_room  : assert (!(row_store && !row_take && row_count == 2'(ROW_SLOTS)));

@@ -6,6 +6,7 @@
 module orc_planner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             scan_en,
 
   // Rows from the compare
@@ -202,8 +203,8 @@ module orc_planner (
     .gclk    (output_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
       pr_valid <= 1'b0;
     end else begin
       pr_valid <= valid[LAST_STAGE];

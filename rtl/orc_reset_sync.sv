@@ -3,11 +3,14 @@
 // Reset synchronizer with test bypass
 // -----------------------------------------------------------------------------
 
-module orc_reset_sync (
+module orc_reset_sync #(
+  parameter bit MEMORY_RESET = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_mem_out
 );
 
   logic meta;
@@ -27,5 +30,21 @@ module orc_reset_sync (
   // The port drives the reset directly in test mode, so the tester controls
   // every reset pin during shift and capture.
   assign rst_n_out = test_mode ? rst_n_in : released;
+
+  // Memory reset
+  // The registers in front of the SRAMs' pins must never change between clk
+  // edges, so their reset asserts from a copy of the released stage taken at
+  // each edge, and releases with that stage.
+  if (MEMORY_RESET) begin : g_memory
+    logic held;
+
+    always_ff @(posedge clk) begin
+      held <= released;
+    end
+
+    assign rst_n_mem_out = test_mode ? rst_n_in : (held | released);
+  end else begin : g_plain
+    assign rst_n_mem_out = rst_n_out;
+  end
 
 endmodule

@@ -54,6 +54,7 @@ module orc_top (
   // ---------------------------------------------------------------------------
 
   logic              core_rst_n;
+  logic              core_mem_rst_n;
   logic              apb_rst_n;
 
   // Configuration and commands
@@ -183,18 +184,22 @@ module orc_top (
   // Resets
   // ---------------------------------------------------------------------------
 
-  orc_reset_sync u_core_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  orc_reset_sync #(
+    .MEMORY_RESET (1'b1)
+  ) u_core_rst_sync (
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (core_rst_n),
+    .rst_n_mem_out (core_mem_rst_n)
   );
 
   orc_reset_sync u_apb_rst_sync (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk           (pclk),
+    .rst_n_in      (presetn),
+    .test_mode     (test_mode),
+    .rst_n_out     (apb_rst_n),
+    .rst_n_mem_out ()
   );
 
   // ---------------------------------------------------------------------------
@@ -214,6 +219,7 @@ module orc_top (
     .pslverr         (pslverr),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_mem_n       (core_mem_rst_n),
     .scan_en         (scan_en),
     .cfg_target_sel  (cfg_target_sel),
     .cfg_res_cols    (cfg_res_cols),
@@ -267,6 +273,7 @@ module orc_top (
   orc_frontend u_fe (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_mem_n       (core_mem_rst_n),
     .scan_en         (scan_en),
     .s_pix_tdata     (s_pix_tdata),
     .s_pix_tvalid    (s_pix_tvalid),
@@ -305,6 +312,7 @@ module orc_top (
   orc_compare u_cmp (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_mem_n      (core_mem_rst_n),
     .scan_en        (scan_en),
     .cnt_valid      (cnt_valid),
     .cnt_row        (cnt_row),
@@ -358,6 +366,7 @@ module orc_top (
   orc_planner u_plan (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_mem_n    (core_mem_rst_n),
     .scan_en      (scan_en),
     .pl_valid     (pl_valid),
     .pl_kind      (pl_kind),
@@ -390,6 +399,7 @@ module orc_top (
   orc_movelog u_mlw (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_mem_n     (core_mem_rst_n),
     .scan_en       (scan_en),
     .pr_valid      (pr_valid),
     .pr_kind       (pr_kind),
