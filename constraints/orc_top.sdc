@@ -73,8 +73,8 @@ create_clock -name pclk -period $apb_period  [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
 
-# Paths between the two clocks, and from the asynchronous resets, are bounded
-# by the functional core period in every mode.
+# Paths between the two clocks are bounded by the functional core period in
+# every mode, and those from the asynchronous resets in every mode but shift.
 set crossing_bound $functional_period
 
 # On-chip variation -----------------------------------------------------------

@@ -26,11 +26,11 @@ set_input_delay {*}$apb_outside  0.0 [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # In shift and capture the synchronizers are bypassed and the resets reach
-# every flop's reset pin through the whole reset tree. The tester changes them
-# only between patterns, a shift period ahead of the next clock, so they are
-# bounded by the shift period there.
-if {$timing_mode in {shift capture}} {
-    set reset_bound 40.0
+# every flop's reset pin through the whole reset tree. Capture runs at the
+# functional periods, so a pattern may release a reset one core period ahead
+# of the capture edge. In shift the core clock runs at the shift period.
+if {$timing_mode eq "shift"} {
+    set reset_bound $core_period
 } else {
     set reset_bound $crossing_bound
 }
