@@ -215,6 +215,15 @@ check-revision-cases: $(TOP)/synth.v tests/cases/check_revision_constant.sed
 	    echo "check-revision-cases: expected a failure at bit 0 (exit $$status)"; exit 1; \
 	fi
 
+# ---- Memory reset -----------------------------------------------------------
+
+# Every register with a reset whose output reaches an input pin of an
+# always-on SRAM through logic takes the memory reset, by default in the
+# synthesized top.
+.PHONY: mem-reset-check
+mem-reset-check: $(TOP)/synth.v
+	$(PYTHON) scripts/check_mem_reset.py $(or $(NETLIST),$<)
+
 # ---- Mutation proofs --------------------------------------------------------
 
 # Mutant 13 of Release 1.1's sign-off draw (14 in this one), a lane's claim
@@ -386,7 +395,7 @@ CI_OUT         := $(BUILD)/ci
 ci:
 	$(MAKE) -j 4 ci-flow ci-proofs ci-bench-orc_cal ci-bench-orc_top
 
-ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
+ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision mem-reset-check
 
 ci-proofs: fold-proofs powerup-proof iso-proof bench-compare survivor-proofs
 
@@ -728,6 +737,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 	$(MAKE) -k check-floorplan check-spares-final || status=1; \
 	$(MAKE) check-clamps NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) check-revision NETLIST=$(FINAL_TOP) || status=1; \
+	$(MAKE) mem-reset-check NETLIST=$(FINAL_TOP) || status=1; \
 	$(MAKE) iso-sim NETLIST=$(FINAL_TOP) || status=1; \
 	TOP_CHAIN_REPORT=$(TOP)/reports/scan_chains.rpt CAL_CHAIN_REPORT=$(CAL)/reports/scan_chains.rpt \
 	    $(MAKE) scan-sim NETLIST=$(FINAL_TOP) CAL_NETLIST=$(FINAL_CAL) || status=1; \
