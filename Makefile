@@ -219,10 +219,17 @@ check-revision-cases: $(TOP)/synth.v tests/cases/check_revision_constant.sed
 
 # Every register with a reset whose output reaches an input pin of an
 # always-on SRAM through logic takes the memory reset, by default in the
-# synthesized top.
-.PHONY: mem-reset-check
+# synthesized top. The cases move one such register back onto the core
+# reset, drop a macro, add a line the netlist reader can't parse and name a
+# missing file, and each must fail.
+MEM_RESET_CASES := $(BUILD)/mem_reset_cases
+
+.PHONY: mem-reset-check mem-reset-check-cases
 mem-reset-check: $(TOP)/synth.v
 	$(PYTHON) scripts/check_mem_reset.py $(or $(NETLIST),$<)
+
+mem-reset-check-cases: $(TOP)/synth.v
+	OUT=$(MEM_RESET_CASES) tests/memreset/run.sh $(or $(NETLIST),$<)
 
 # ---- Mutation proofs --------------------------------------------------------
 
@@ -759,8 +766,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # proofs about earlier releases and the fold's comparison with Release 1.3.
 # They run beside the sign-off runs, on two threads each.
 SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
-                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases \
-                  mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
+                  check-revision-cases mem-reset-check-cases fold-proofs-cases powerup-proof-cases \
+                  iso-proof-cases mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
                   sweep-cases survivor-proofs-cases blind-proofs-cases
