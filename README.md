@@ -172,6 +172,7 @@ seen to fail on the bad input in the last column.
 | Power breakdown | `power-report`, `power-report-case` | both levels at most 33.0 mW, power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a bound of 30 mW below the sum; a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
 | Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason, and the fold's new ports are named (thr_write left out or held low) | the writer with the flag as released, and with the flag set by reset; a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
 | Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair |
+| Memory reset | `mem-reset-check`, `mem-reset-check-cases` | exactly eight always-on SRAMs outside u_cal; every flop with a reset whose output reaches one of their input pins other than the clocks through logic takes the memory reset (rst_n in test mode, else held or released of u_core_rst_sync), judged by the function of its RESET_B net; held copies released and has no reset | the synthesized top of 9afdd2a (no held flop, 22 registers on the core reset); u_cmp.thr_ce moved back onto the core reset, a macro removed, an instance with positional connections, a missing netlist |
 | Power-up proof | `powerup-proof`, `powerup-proof-cases` | orc_top without the write-back gate and the flag's wire thr_write is its Release 1.1 text; with cal_rst_n low every clamped partition output carries its reset value, and no register, SRAM input or port depends on any group of them in the cycle before the partition's first clock edge; scan outputs left out, since the tester reads them only in shift | the partition's valid flag cleared to 1; a compare unit fed from the ungated valid; one bad input for each output group |
 | Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
