@@ -35,6 +35,10 @@ SPEF_MISMATCH = re.compile(r"^Warning \d+: .*\.spef line \d+, .*(not connected|n
 CAL_CLOCK = "u_cal/clk"
 CAL_GATE = "u_iso."
 
+# The memory reset's assertion is timed in this mode, into this many SRAMs
+MEMORY_MODE = "func_cal"
+MEMORY_SRAMS = 8
+
 
 class Failure(Exception):
     pass
@@ -286,7 +290,77 @@ def judge(mode, corner, reports, log, status, connections):
             found = worst(boundary)
             if found is not None:
                 result[f"{check}_{way}"], result[f"{check}_{way}_end"] = found
+
+    if mode == MEMORY_MODE:
+        result["memory"] = memory_reset(reports)
+        result["faults"].extend(result["memory"]["faults"])
     return result
+
+
+# -----------------------------------------------------------------------------
+# Memory reset
+# -----------------------------------------------------------------------------
+
+# A pin line of a path report: pin, cell
+PATH_PIN = re.compile(r"^\s.*?[\^v] (\S+)/(\w+) \((\w+)\)\s*$")
+
+
+def clear_arc(block):
+    """The first preset or clear arc that a reported path takes, as the flop
+    and its pins, or None."""
+    pins = [match.groups() for match in map(PATH_PIN.match, block.splitlines()) if match]
+    for (instance, pin, _), (following, output, _) in zip(pins, pins[1:]):
+        if pin in ("RESET_B", "SET_B") and following == instance and output in ("Q", "Q_N"):
+            return f"{instance} {pin}->{output}"
+    return None
+
+
+def memory_reset(reports):
+    """Worst setup and hold of the memory reset's assertion at the SRAM pins,
+    with the arc that each worst path takes."""
+    found = {"faults": []}
+    faults = found["faults"]
+    summary, paths = reports / "memory_reset.rpt", reports / "memory_reset_paths.rpt"
+    if not summary.is_file():
+        faults.append("memory reset: memory_reset.rpt missing")
+        return found
+    counts = {}
+    for line in summary.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in ("held_flops", "srams", "sram_pins") and fields[1].isdigit():
+            counts[fields[0]] = int(fields[1])
+        elif len(fields) == 2 and fields[0] in ("setup", "hold") and fields[1] == "none":
+            found[fields[0]] = None
+        elif len(fields) == 3 and fields[0] in ("setup", "hold") and re.fullmatch(r"-?\d+\.\d+", fields[1]):
+            found[fields[0]] = (float(fields[1]), fields[2])
+        else:
+            faults.append(f"memory reset: unparsed line {line!r}")
+    if counts.get("held_flops") != 1:
+        faults.append(f"memory reset: {counts.get('held_flops', 'no')} held flops, not one")
+    if counts.get("srams") != MEMORY_SRAMS:
+        faults.append(f"memory reset: {counts.get('srams', 'no')} always-on SRAMs, not {MEMORY_SRAMS}")
+    blocks = paths.read_text().split("Startpoint:")[1:] if paths.is_file() else []
+    for check in ("setup", "hold"):
+        if check not in found:
+            faults.append(f"memory reset: no {check} line")
+        elif found[check] is None:
+            faults.append(f"memory reset: no {check} path from the held flop to an SRAM pin")
+        elif found[check][0] < 0:
+            ends = reports / f"memory_reset_{check}_ends.rpt"
+            missed = re.findall(r"^(\S+)/\S+ .*\(VIOLATED\)\s*$", ends.read_text(), re.M) if ends.is_file() else []
+            faults.append(f"memory reset: {check} slack {found[check][0]:.4f} ns at {found[check][1]}, "
+                          f"{len(missed)} SRAM pins negative on {', '.join(sorted(set(missed))) or 'no listed SRAM'}")
+    for check, side in CHECKS:
+        if found.get(check) is None:
+            continue
+        block = next((block for block in blocks if re.search(rf"^Path Type: {side}\s*$", block, re.M)), None)
+        if block is None:
+            faults.append(f"memory reset: the worst {check} path is not reported")
+            continue
+        found[f"{check}_arc"] = clear_arc(block)
+        if found[f"{check}_arc"] is None:
+            faults.append(f"memory reset: the worst {check} path takes no preset or clear arc")
+    return found
 
 
 # -----------------------------------------------------------------------------
@@ -540,6 +614,22 @@ def partition_table(results):
     return "\n".join(lines)
 
 
+def memory_table(results):
+    lines = [f"{'corner':<6} {'check':<6} {'slack':>8}   {'endpoint':<30} clear arc"]
+    for result in results:
+        memory = result.get("memory")
+        if memory is None:
+            continue
+        for check, _ in CHECKS:
+            figures = memory.get(check)
+            if figures is None:
+                lines.append(f"{result['corner']:<6} {check:<6} {'-':>8}")
+                continue
+            lines.append(f"{result['corner']:<6} {check:<6} {number(figures[0])}   {figures[1]:<30} "
+                         f"{memory.get(f'{check}_arc') or '-'}")
+    return "\n".join(lines)
+
+
 def write_tables(results, out):
     with open(out / "clock_trees.csv", "w", newline="") as output:
         writer = csv.writer(output)
@@ -612,7 +702,11 @@ def main():
               f"Partition clock latency in ns. The view is the top timed with the partition's\n"
               f"abstract (pin arrival, then the clock tree path tables at the pin's slew), flat\n"
               f"is both netlists with both SPEFs, and diff is flat less view. Balanced is the\n"
-              f"top's own mean arrival less the pin's arrival in the view.\n\n{partition_table(results)}")
+              f"top's own mean arrival less the pin's arrival in the view.\n\n{partition_table(results)}\n\n"
+              f"Memory reset assertion in {MEMORY_MODE}, with preset and clear arcs timed: worst slack in ns\n"
+              f"from the held flop of u_core_rst_sync through a RESET_B or SET_B pin to the\n"
+              f"always-on SRAMs' input pins, and the flop whose arc the worst path takes\n\n"
+              f"{memory_table(results)}")
     failed = any(result["faults"] for result in results)
     verdict = "FLAT TIMING FAIL" if failed else "FLAT TIMING PASS"
     (out / "summary.txt").write_text(f"{report}\n{verdict}\n")

@@ -87,6 +87,53 @@ foreach {side check} {max setup min hold} {
     }
 }
 
+# ---- Memory reset -----------------------------------------------------------
+
+# Sign-off leaves preset and clear arcs untimed. The memory reset asserts when
+# the held flop of the core reset synchronizer falls, and reaches the always-on
+# SRAMs' input pins through the reset tree and the RESET_B to Q arcs of the
+# registers in front of them, so that path is timed here with those arcs
+# enabled, and they are disabled again before the clock trees are read.
+if {$::env(SIGNOFF_MODE) eq "func_cal"} {
+    set sta_preset_clear_arcs_enabled 1
+    set held      [get_cells -quiet {u_core_rst_sync.g_memory.held$*}]
+    set clears    [get_pins -quiet {*/RESET_B */SET_B}]
+    set srams     [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*" *]
+    set sram_pins {}
+    foreach pin [get_pins -quiet -of_objects $srams -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {A_CLK A_BIST_CLK}} {
+            lappend sram_pins $pin
+        }
+    }
+
+    set memory_file [open $reports/memory_reset.rpt w]
+    puts $memory_file "held_flops [llength $held]"
+    puts $memory_file "srams [llength $srams]"
+    puts $memory_file "sram_pins [llength $sram_pins]"
+    foreach {side check} {max setup min hold} {
+        set found {}
+        if {[llength $held] && [llength $clears] && [llength $sram_pins]} {
+            set found [find_timing_paths -from $held -through $clears -to $sram_pins -path_delay $side \
+                           -group_path_count 1]
+        }
+        if {[llength $found] == 0} {
+            puts $memory_file "$check none"
+            continue
+        }
+        set path [lindex $found 0]
+        puts $memory_file [format "%s %.4f %s" $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+        report_checks -from $held -through $clears -to $sram_pins -path_delay $side \
+            -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 4 \
+                                        >> $reports/memory_reset_paths.rpt
+        report_checks -from $held -through $clears -to $sram_pins -path_delay $side \
+            -sort_by_slack -group_path_count [llength $sram_pins] -format end -digits 4 \
+                                         > $reports/memory_reset_${check}_ends.rpt
+    }
+    close $memory_file
+    set sta_preset_clear_arcs_enabled 0
+}
+
 # ---- Clock trees ------------------------------------------------------------
 
 # Insertion delays are read without the SDC's on-chip derates, so that they
