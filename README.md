@@ -152,6 +152,11 @@ Open:
 - The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge,
   orc_cal_iso and the revision wrapper are open in the proofs against Release 1.0 with their
   reasons (`tools/README.rst`).
+- The memory reset's assertion misses setup at slow by 3.055 ns at 44 input pins of the loss
+  log's SRAM on the routed layout of 22da873, timed by `make flat-timing` with preset and clear
+  arcs. Its reset tree to the move log's queue registers is a chain of 13 buffers (3.17 ns), and
+  6.58 ns of logic follow their RESET_B to Q arcs to A_REN. Flat timing of that layout also misses
+  capture at slow by 0.269 ns, from rst_n to two spare flops' RESET_B in the partition.
 
 ## Project checks
 
@@ -167,7 +172,7 @@ seen to fail on the bad input in the last column.
 | Scan shift | `scan-sim`, `scan-sim-cases` | all 16 chains traced and shifted at 40 ns, with exactly the spare map's flops and the listed plain flops of u_iso off them | iso_open on a chain; by hand in earlier runs, a chain broken, two flops swapped, a scan enable tied off, a function flop taken off its chain |
 | Reset | `reset-sim` | no control output unknown after reset, RTL and netlists | a clamp removed, swapped or inverted |
 | IDDQ states | `iddq-sim`, `iddq-sim-cases` | no unknown always-on net after a scan load with the clocks stopped, VDD_CAL up and down, no open input pin, partition inputs low with the rail down, the partition's nets with the rail up, every spare input of both levels; with the rail down, the fall of test_mode after a load of ones | iso_open on a chain; a hold enable cut; by hand in earlier runs, a tie cell removed, a cell input left open |
-| Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast, and the insertion delay and skew of each clock tree with the partition's clock latency against its view | constraints with the core period 50 ps shorter (setup -0.012 ns), the partition's clock pin left open, a view without its latest clock tree path |
+| Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast, and the insertion delay and skew of each clock tree with the partition's clock latency against its view; in func_cal, setup and hold of the memory reset's assertion from u_core_rst_sync's held flop through a register's RESET_B to Q arc to the always-on SRAMs' input pins, with preset and clear arcs timed | constraints with the core period 50 ps shorter (setup -0.012 ns), the partition's clock pin left open, a view without its latest clock tree path; the routed layout of 22da873 (memory reset setup -3.055 ns at the loss log's SRAM); the memory reset section on the synthesized top of 9afdd2a (no held flop, no path) |
 | IR at 1.25 x power | `ir-scaled`, `ir-iso` | static drop on VDD, VDD_CAL and VSS of both levels with the partition on, and on VDD and VSS with it off, from the sign-off power runs | a power table with an unparsable row, one without a filler cell's row, a session with Liberty read before the powers are set |
 | Power breakdown | `power-report`, `power-report-case` | both levels at most 33.0 mW, power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a bound of 30 mW below the sum; a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
 | Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason, and the fold's new ports are named (thr_write left out or held low) | the writer with the flag as released, and with the flag set by reset; a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
