@@ -7,6 +7,7 @@ module orc_movelog (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_mem_n,
+  input  logic             mem_enable,
   input  logic             scan_en,
 
   // Plans
@@ -370,7 +371,7 @@ module orc_movelog (
   orc_sram_512x32 u_log (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (loss_go | bus_go),
+    .ce      ((loss_go | bus_go) & mem_enable),
     .we      (loss_go | bus_write),
     .addr    (loss_go ? loss_pointer : bus_addr[10:2]),
     .wdata   (loss_go ? loss_entry : bus_wdata),

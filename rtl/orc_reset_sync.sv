@@ -10,7 +10,8 @@ module orc_reset_sync #(
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_out,
-  output logic rst_n_mem_out
+  output logic rst_n_mem_out,
+  output logic mem_enable_out
 );
 
   logic meta;
@@ -43,8 +44,19 @@ module orc_reset_sync #(
     end
 
     assign rst_n_mem_out = test_mode ? rst_n_in : (held | released);
+
+    // A memory whose pins come from the cleared registers through logic
+    // settles too late after the reset tree, so its enable is cut by a
+    // copy of the memory reset on a net of its own.
+    orc_test_mux u_enable_mux (
+      .func_in   (held | released),
+      .test_in   (rst_n_in),
+      .test_mode (test_mode),
+      .y         (mem_enable_out)
+    );
   end else begin : g_plain
-    assign rst_n_mem_out = rst_n_out;
+    assign rst_n_mem_out  = rst_n_out;
+    assign mem_enable_out = rst_n_out;
   end
 
 endmodule

@@ -55,6 +55,7 @@ module orc_top (
 
   logic              core_rst_n;
   logic              core_mem_rst_n;
+  logic              core_mem_enable;
   logic              apb_rst_n;
 
   // Configuration and commands
@@ -187,19 +188,21 @@ module orc_top (
   orc_reset_sync #(
     .MEMORY_RESET (1'b1)
   ) u_core_rst_sync (
-    .clk           (clk),
-    .rst_n_in      (rst_n),
-    .test_mode     (test_mode),
-    .rst_n_out     (core_rst_n),
-    .rst_n_mem_out (core_mem_rst_n)
+    .clk            (clk),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (core_rst_n),
+    .rst_n_mem_out  (core_mem_rst_n),
+    .mem_enable_out (core_mem_enable)
   );
 
   orc_reset_sync u_apb_rst_sync (
-    .clk           (pclk),
-    .rst_n_in      (presetn),
-    .test_mode     (test_mode),
-    .rst_n_out     (apb_rst_n),
-    .rst_n_mem_out ()
+    .clk            (pclk),
+    .rst_n_in       (presetn),
+    .test_mode      (test_mode),
+    .rst_n_out      (apb_rst_n),
+    .rst_n_mem_out  (),
+    .mem_enable_out ()
   );
 
   // ---------------------------------------------------------------------------
@@ -400,6 +403,7 @@ module orc_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_mem_n     (core_mem_rst_n),
+    .mem_enable    (core_mem_enable),
     .scan_en       (scan_en),
     .pr_valid      (pr_valid),
     .pr_kind       (pr_kind),
