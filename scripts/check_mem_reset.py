@@ -21,6 +21,7 @@ RESET_PORT = "rst_n"
 TEST_PORT = "test_mode"
 RELEASED_FLOP = "u_core_rst_sync.released"
 HELD_FLOP = "u_core_rst_sync.g_memory.held"
+ENABLE_CELL = "u_core_rst_sync.g_memory.u_enable_mux.u_cell"
 LEAVES = ("released", "held", RESET_PORT, TEST_PORT)
 
 
@@ -132,6 +133,8 @@ def start_points(netlist, net, memo, depth=0):
     kind, instance, pin = driver_of(netlist, net)
     if kind == "port":
         found = {("port", instance, None)}
+    elif instance.lstrip("\\").strip() == ENABLE_CELL:
+        found = {("memory enable", instance, pin)}
     elif instance == PARTITION:
         found = {("partition", instance, pin)}
     elif netlist.cell(instance) is None:
@@ -258,6 +261,24 @@ def check_synchronizer(netlist, resets, released, held):
         problems.append(f"{held} has a reset ({resets.of_flop(held)})")
     if resets.of_flop(released) != "rst_n port":
         problems.append(f"{released} is not reset by port {RESET_PORT} ({resets.of_flop(released)})")
+
+    # The memory enable must be the memory reset's function on a cell of its own
+    enables = [name for name in netlist.instances if name.lstrip("\\").strip() == ENABLE_CELL]
+    if len(enables) != 1:
+        problems.append(f"{len(enables)} memory enable cells {ENABLE_CELL}, not 1")
+        return problems
+    cell = netlist.cell(enables[0])
+    outputs = [pin for pin, direction in cell.directions.items() if direction == "output"] if cell else []
+    net = netlist.pin_net(enables[0], outputs[0]) if len(outputs) == 1 else None
+    if net is None:
+        problems.append(f"{enables[0]} has no single connected output")
+        return problems
+    memory_reset = dict(RESETS)["memory reset"]
+    for bits in itertools.product((False, True), repeat=len(LEAVES)):
+        values = dict(zip(LEAVES, bits))
+        if resets.value(net, values, {}) != memory_reset(values):
+            problems.append(f"{enables[0]} does not give the memory reset's function")
+            break
     return problems
 
 
@@ -305,7 +326,8 @@ def describe(netlist, resets, macro, group, points, registers):
         entry["flops"].add(instance)
         flops.setdefault((name, source), set()).add(bit)
     lines = [f"{name}{bit_span(bits)} {source}" for (name, source), bits in sorted(flops.items())]
-    lines += [f"{counts[kind]} {kind}" for kind in ("no reset", "constant", "port", "partition", "memory")
+    lines += [f"{counts[kind]} {kind}" for kind in ("memory enable", "no reset", "constant", "port", "partition",
+                                                    "memory")
               if kind in counts]
     return lines
 

@@ -327,7 +327,7 @@ def memory_reset(reports):
     counts = {}
     for line in summary.read_text().splitlines():
         fields = line.split()
-        if len(fields) == 2 and fields[0] in ("held_flops", "srams", "sram_pins") and fields[1].isdigit():
+        if len(fields) == 2 and fields[0] in ("enable_pins", "held_flops", "srams", "sram_pins") and fields[1].isdigit():
             counts[fields[0]] = int(fields[1])
         elif len(fields) == 2 and fields[0] in ("setup", "hold") and fields[1] == "none":
             found[fields[0]] = None
@@ -337,6 +337,8 @@ def memory_reset(reports):
             faults.append(f"memory reset: unparsed line {line!r}")
     if counts.get("held_flops") != 1:
         faults.append(f"memory reset: {counts.get('held_flops', 'no')} held flops, not one")
+    if counts.get("enable_pins") != 1:
+        faults.append(f"memory reset: {counts.get('enable_pins', 'no')} memory enable pins, not one")
     if counts.get("srams") != MEMORY_SRAMS:
         faults.append(f"memory reset: {counts.get('srams', 'no')} always-on SRAMs, not {MEMORY_SRAMS}")
     blocks = paths.read_text().split("Startpoint:")[1:] if paths.is_file() else []

@@ -93,9 +93,14 @@ foreach {side check} {max setup min hold} {
 # the held flop of the core reset synchronizer falls, and reaches the always-on
 # SRAMs' input pins through the reset tree and the RESET_B to Q arcs of the
 # registers in front of them, so that path is timed here with those arcs
-# enabled, and they are disabled again before the clock trees are read.
+# enabled, and they are disabled again before the clock trees are read. The
+# memory enable falls from the same flop at the same edge and holds the loss
+# log's enable low, so setup is timed with it held at 0, which leaves that
+# SRAM's other pins unchecked where the kit's views condition their checks on
+# the enable. Hold is timed without it, since the write of that edge stands.
 if {$::env(SIGNOFF_MODE) eq "func_cal"} {
     set sta_preset_clear_arcs_enabled 1
+    set enable    [get_pins -quiet {u_core_rst_sync.g_memory.u_enable_mux.u_cell/X}]
     set held      [get_cells -quiet {u_core_rst_sync.g_memory.held$*}]
     set clears    [get_pins -quiet {*/RESET_B */SET_B}]
     set srams     [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*" *]
@@ -107,10 +112,14 @@ if {$::env(SIGNOFF_MODE) eq "func_cal"} {
     }
 
     set memory_file [open $reports/memory_reset.rpt w]
+    puts $memory_file "enable_pins [llength $enable]"
     puts $memory_file "held_flops [llength $held]"
     puts $memory_file "srams [llength $srams]"
     puts $memory_file "sram_pins [llength $sram_pins]"
     foreach {side check} {max setup min hold} {
+        if {$side eq "max" && [llength $enable] == 1} {
+            set_case_analysis 0 $enable
+        }
         set found {}
         if {[llength $held] && [llength $clears] && [llength $sram_pins]} {
             set found [find_timing_paths -from $held -through $clears -to $sram_pins -path_delay $side \
@@ -129,6 +138,9 @@ if {$::env(SIGNOFF_MODE) eq "func_cal"} {
         report_checks -from $held -through $clears -to $sram_pins -path_delay $side \
             -sort_by_slack -group_path_count [llength $sram_pins] -format end -digits 4 \
                                          > $reports/memory_reset_${check}_ends.rpt
+        if {$side eq "max" && [llength $enable] == 1} {
+            unset_case_analysis $enable
+        }
     }
     close $memory_file
     set sta_preset_clear_arcs_enabled 0

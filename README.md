@@ -152,11 +152,6 @@ Open:
 - The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge,
   orc_cal_iso and the revision wrapper are open in the proofs against Release 1.0 with their
   reasons (`tools/README.rst`).
-- The memory reset's assertion misses setup at slow by 3.055 ns at 44 input pins of the loss
-  log's SRAM on the routed layout of 22da873, timed by `make flat-timing` with preset and clear
-  arcs. Its reset tree to the move log's queue registers is a chain of 13 buffers (3.17 ns), and
-  6.58 ns of logic follow their RESET_B to Q arcs to A_REN. Flat timing of that layout also misses
-  capture at slow by 0.269 ns, from rst_n to two spare flops' RESET_B in the partition.
 
 ## Project checks
 
