@@ -34,25 +34,35 @@ global_route -start_incremental
 
 # The clock stage sized a leaf up where its register pins saw more than
 # 0.12 ns of slew on the placement's estimate, which leaves room for the
-# wires to come. On the extracted wires each such leaf goes back to buf_2
-# where its register pins stay within those 0.12 ns at the slow corner, so
-# that the leaves are no larger than their routed loads need. The repairs
-# below then see the clock arrivals that this gives.
-set leaves_down 0
-foreach leaf [get_cells -filter "ref_name == sg13g2_buf_4" clkbuf_leaf_*] {
-    set name [get_full_name $leaf]
-    replace_cell $name sg13g2_buf_2
+# wires to come. On the extracted wires each leaf takes the smallest buffer
+# that keeps its pins within those 0.12 ns at the slow corner. A leaf whose
+# sinks lie far apart, such as the spare groups' clock gates, can need more
+# than buf_4. The repairs below then see the clock arrivals that this gives.
+proc leaf_worst_slew {name} {
     set worst 0.0
     foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
         set worst [expr {max($worst, [get_property $load slew_max])}]
     }
-    if {$worst > 0.12} {
-        replace_cell $name sg13g2_buf_4
-    } else {
-        incr leaves_down
-    }
+    return $worst
 }
-puts "eco: $leaves_down clock leaves back to sg13g2_buf_2"
+
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_count [dict create]
+foreach leaf [get_cells -filter "ref_name == sg13g2_buf_2 || ref_name == sg13g2_buf_4" clkbuf_leaf_*] {
+    set name [get_full_name $leaf]
+    foreach size $leaf_sizes {
+        replace_cell $name $size
+        set worst [leaf_worst_slew $name]
+        if {$worst <= 0.12} {
+            break
+        }
+    }
+    if {$worst > 0.12} {
+        puts "eco: clock leaf $name keeps [format %.3f $worst] ns of slew at sg13g2_buf_16"
+    }
+    dict incr leaf_count $size
+}
+puts "eco: clock leaves by size: $leaf_count"
 repair_design
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
