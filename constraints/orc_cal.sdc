@@ -114,3 +114,16 @@ set_input_delay  {*}$outside -max [expr {$input_share * $core_period}]  $boundar
 set_input_delay  {*}$outside -min 0.0                                   $boundary_inputs
 set_output_delay {*}$outside -max [expr {$output_share * $core_period}] [all_outputs]
 set_output_delay {*}$outside -min 0.0                                   [all_outputs]
+
+# Reset -----------------------------------------------------------------------
+
+# In capture the tester's reset crosses the top from rst_n to this pin and
+# then the partition's reset tree, within one core period of the port. The
+# partition takes half of the period for its part, from its pin to the last
+# reset pin, counted like its input budgets from its mean clock arrival, and
+# the top keeps the other half. The layout mode repairs for it too.
+if {$timing_mode in {capture layout}} {
+    set reset_share 0.5
+    set_input_delay {*}$outside -max [expr {(1.0 - $reset_share) * $core_period}] [get_ports rst_n]
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+}
