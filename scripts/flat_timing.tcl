@@ -101,7 +101,7 @@ foreach {side check} {max setup min hold} {
 if {$::env(SIGNOFF_MODE) eq "func_cal"} {
     set sta_preset_clear_arcs_enabled 1
     set enable    [get_pins -quiet {u_core_rst_sync.g_memory.u_enable_mux.u_cell/X}]
-    set held      [get_cells -quiet {u_core_rst_sync.g_memory.held$*}]
+    set held      [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" {u_core_rst_sync.g_memory.held$*}]
     set clears    [get_pins -quiet {*/RESET_B */SET_B}]
     set srams     [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*" *]
     set sram_pins {}
