@@ -87,3 +87,5 @@ route-22,33d3508,orc_top,sign-off,0.277,0.000,0.117,,0,643018,35375,working buil
 route-22,33d3508,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,working build; --record; SIGNOFF PASS; layout of base-2
 base-3,81434b6,orc_top,sign-off,0.277,0.000,0.117,,0,643018,35375,clean-clone make signoff in 100 min on a loaded machine; SIGNOFF PASS; every project check and case passed; figures equal to route-22
 base-3,81434b6,orc_cal,sign-off,0.611,0.000,0.129,,0,209743,12024,clean-clone make signoff; SIGNOFF PASS
+route-23,22da873,orc_cal,sign-off,0.527,0.000,0.133,,0,210460,12123,working build; no record; SIGNOFF FAIL on record alone (wire length); repaired fit fetch
+route-23,22da873,orc_top,sign-off,0.116,0.000,0.108,,0,643236,35578,working build; no record; clocks failed (typ slew 190 ps at a spare-gate leaf); flat timing failed capture (-0.269 ns into the partition) and the memory reset at the loss log (-3.055 ns)
