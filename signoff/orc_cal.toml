@@ -48,6 +48,16 @@ output_pct = [0.0, 35.0]
 driver     = "sg13g2_and2_1"
 load_ff    = 10.0
 
+# Crossings -------------------------------------------------------------------
+
+# In capture the partition's reset is the tester's rst_n through its hold at
+# the top, bounded by the constraints' reset budget.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "test mode bypasses the partition reset synchronizer at the top, and the tester drives the reset directly"
+
 # Structure -------------------------------------------------------------------
 
 [[allow]]
