@@ -14,13 +14,18 @@ sys.path.insert(0, str(ROOT / "tests" / "cases"))
 
 from spare_faults import CaseError, Netlist, plain  # noqa: E402
 
-CASES = ("core_reset", "macro_dropped", "unparsed")
+CASES = ("core_reset", "enable_function", "macro_dropped", "unparsed")
 
 # The threshold table's enable register goes back onto the core reset, taken
 # from a register of the same unit that keeps it.
 REWIRED = "u_cmp.thr_ce"
 CORE_RESET_DONOR = "u_cmp.pl_valid"
 DROPPED_MACRO = "u_mlw.u_log.u_mem"
+
+# The memory enable's multiplexer takes the released stage alone, which makes
+# it the core reset.
+ENABLE_CELL = "u_core_rst_sync.g_memory.u_enable_mux.u_cell"
+RELEASED = "u_core_rst_sync.released"
 POSITIONAL = "  sg13g2_buf_1 case_positional (case_positional_in, case_positional_out);\n"
 
 
@@ -45,6 +50,12 @@ def make(case, path, output):
         net = netlist.pin(donor, "RESET_B").strip()
         netlist.set_pin(target, "RESET_B", net)
         note = f"{target}/RESET_B moved from {before} to {net}, the reset of {donor}"
+    elif case == "enable_function":
+        released = flop(netlist, RELEASED)
+        net = netlist.pin(released, "Q").strip()
+        before = netlist.pin(ENABLE_CELL, "A0").strip()
+        netlist.set_pin(ENABLE_CELL, "A0", net)
+        note = f"{ENABLE_CELL}/A0 moved from {before} to {net}, the output of {released}"
     elif case == "macro_dropped":
         statement = netlist.statement(DROPPED_MACRO)
         netlist.text = netlist.text[:statement.start()] + netlist.text[statement.end():]

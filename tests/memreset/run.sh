@@ -40,6 +40,7 @@ cases=0
 # Case, expected line
 runs=(
     "core_reset|FAIL u_cmp.thr_ce (1 flop) has the core reset"
+    "enable_function|does not give the memory reset's function"
     "macro_dropped|FAIL 7 always-on macros found, not 8"
     "unparsed|check_mem_reset: unparsed netlist"
     "missing|check_mem_reset: missing")
