@@ -274,9 +274,14 @@ behind this figure is given in the specification, section 5.2.
 
 The register interface is an APB3 slave with PREADY and PSLVERR. Accesses are 32-bit words,
 paddr[1:0] are ignored, and there is no byte strobe. Each transfer has at least one wait state,
-and transfers that reach the core cross the clocks through a four-phase handshake. A transfer can
-wait for one pixel row of the weight prefetch or for a histogram clear (512 core cycles), besides
-the crossing, and all transfers complete.
+and transfers that reach the core cross the clocks through a four-phase handshake. Besides the
+crossing, a WEIGHTS access waits at most 16 core cycles for the weight prefetch. A HISTOGRAMS
+access waits for a running histogram clear (at most 512 core cycles), then behind the sample
+updates and fit reads (section 8.4) for at most 19 core cycles with one fit lane, 23 with two, 26
+with three and 28 with four. Its path through the partition adds 4 core cycles to a write and 6 to
+a read, so outside a clear and with one fit lane the core answers a HISTOGRAMS write at most 23 and
+a read at most 25 core cycles later than a register access. Every transfer completes within the
+crossing and these waits.
 
 ID and CAPABILITY are answered on the pclk side. All other addresses need the core. A transfer
 completes with PSLVERR in these cases:
@@ -587,7 +592,7 @@ means that either order can occur and that both outcomes are correct.
 Memory              Users                   Outcome
 ==================  ======================  ==========================================================
 u_wt0 to u_wt3      front-end prefetch,     An APB access waits while the prefetch reads its bank, at
-                    APB                     most for one pixel row. An APB write during a frame is
+                    APB                     most 16 core cycles. An APB write during a frame is
                                             order free for the beats that use that word, which take
                                             the old or the new weights. A write between frames takes
                                             effect from the next frame.
@@ -669,12 +674,15 @@ order of priority. Their outcomes are these:
   the frame in progress is not sampled further.
 * An update and a fit read of one site are order free. The fit sees the bins with or without the
   increment.
-* An update and an APB write of one word are order free. The incremented bin holds either the APB
-  value or its old value plus one, and the other bins of the APB half take the APB value.
+* An update and an APB write of one word are order free. The incremented bin holds the APB value,
+  the APB value plus one or its old value plus one, and the other bins of the APB half take the APB
+  value.
 * An APB read of a word that an update is changing returns the old or the new bin (order free).
 * A fit read and an APB write of one site are order free.
 * A clear during a refit leaves the sites read before it fitted from the old bins and fails the
-  later ones, which read zeros. Which sites fall on each side is free.
+  later ones, which read zeros. A site whose second word has not been read when the clear starts
+  is read again from its first word after the clear, so it counts as a later one. Which sites fall
+  on each side is free.
 
 The update of one sample is a read in cycle t and a byte-masked write in cycle t + 3, or t + 4 when
 the bank reads in cycle t + 3 (specification, section 2.6). Fit reads and APB accesses take the

@@ -283,11 +283,17 @@ Q                      63,488                16
 (2 num + den) x 4096   54,955,507,384,320    46
 =====================  ====================  =====
 
-Each lane accepts a new site at most once in 40 cycles, with the moment pass of one site overlapped
-with the solve of the one before. A refit therefore takes about 1,024 x 40 / FIT_LANES cycles
-(40,960 with one lane), and the limit is 44 cycles per site and lane. Lanes may share the sites
-in any order, and the order of the write-backs is free. BIN_BASE and BIN_SHIFT are read at each
-site's solve, and software must keep them stable while a refit runs.
+Each lane accepts a new site at most once in 37 cycles, with the moment pass of one site overlapped
+with the solve of the one before. A refit therefore takes about 1,024 x 37 / FIT_LANES cycles
+without sampled frames (about 37,950 with one lane). The updates of sampled frames lengthen it
+(section 11.2), and the limit is 44 cycles per site and lane. Lanes may share the sites in any
+order, and the order of the write-backs is free. BIN_BASE and BIN_SHIFT are read at each site's
+solve, and software must keep them stable while a refit runs.
+
+The sites are read for the lanes one at a time, each as two words of its bank, bins 0 to 7 first.
+A histogram clear that starts before the second word of a site has been read makes the fetch read
+that site again from its first word after the clear, so both words of a site come from the same
+side of the clear.
 
 Each result goes to the always-on side over a valid and ready handshake that carries the site,
 the threshold and a fail flag. A failed site is counted and writes nothing. Any other result is
