@@ -241,7 +241,8 @@ there the rule would take every round as settled. Software therefore applies it 
 REVISION reads 0x02 or later (section 10).
 
 A round has at most 16 moves per site row. With m_move_tready held high the block applies no
-back-pressure to the acquisition block unless a frame breaks within its first few dozen beats. The
+back-pressure to the acquisition block unless a frame breaks so early that its frame end follows
+the previous one within the bound of the specification, section 5.1. The
 first move of the last site row leaves within the latency that the interface specification, section
 3.3, gives.
 

@@ -83,12 +83,13 @@ with the inverse of the move queue's hold condition. The queue holds when it sto
 rows, or three or more records of rows and frame ends together. s_pix_tready therefore falls one
 cycle after the queue reaches that level and rises one cycle after it drops below it. The queue
 fills under back-pressure on the move stream, or when a frame breaks so early that its frame end
-closely follows the previous one (specification, section 5.1). A queued row leaves the queue once
-its moves have been sent and its losses written to the loss log, one entry per cycle, so the queue
-can also stay full while m_move_tvalid is low: a row of 32 losses and no moves followed by three
-frame ends in consecutive cycles holds s_pix_tready low for 30 cycles, 29 of them with
-m_move_tvalid low. With no move word waiting, s_pix_tready stays low for at most 32 cycles, the time
-that a row takes to write its 32 losses.
+follows the previous one within the bound of the specification, section 5.1. A queued row leaves the
+queue once its moves have been sent and its losses written to the loss log, one entry per cycle, so
+the queue can also stay full while m_move_tvalid is low: a row of 32 losses and no moves followed by
+three frame ends in consecutive cycles holds s_pix_tready low for 30 cycles, 29 of them with
+m_move_tvalid low. After the last cycle in which a move word waits with m_move_tready low,
+s_pix_tready rises within 32 cycles in which m_move_tvalid is low, the time that a row takes to
+write its 32 losses.
 
 s_pix_tready does not depend on s_pix_tvalid, and beats outside a frame are taken at full rate. The
 source may leave any number of cycles between beats.
@@ -225,15 +226,15 @@ they are received since the last core reset, broken frames included.
 
 The rule follows from the depth and the hold of the move queue (specification, section 5.1). The
 pixel stream is held while the queue stores two rows or three records, so when the first beat of a
-site row is taken at most two records wait in the queue. At most 11 more frame ends can be on
-their way from the front end, because a frame end reaches the queue 10 cycles after its breaking
-beat and frames broken at their first beat can end in every cycle. At every threshold read for a
-row of frame f, at most 13 status words of earlier frames are therefore not yet taken. A row's
-thresholds are read in the first 8 cycles of the row, before the frame's end exists, so every read
-for round f comes before status word f is taken. All reads of round f thus fall between the takes
-of words f - 14 and f, and a read sees every store of its own cycle and the cycles before. A bit of
-0 in words f - 13 to f means that no store took place in that span. A good frame sends its 32 rows
-through the queue behind the status word of the frame before it, so that word has been taken
+site row is taken at most two records wait in the queue. At most 11 more frame ends can be on their
+way from the front end, because a frame end reaches the queue 10 cycles after its breaking beat and
+frames broken at their first beat can end in every cycle. At every threshold read for a row of frame
+f, at most 13 status words of earlier frames are therefore not yet taken. A row's thresholds are
+read at the edges 7 to 14 after the handshake of its first beat, before the frame's end exists, so
+every read for round f comes before status word f is taken. All reads of round f thus fall between
+the takes of words f - 14 and f, and a read sees every store of its own cycle and the cycles before.
+A bit of 0 in words f - 13 to f means that no store took place in that span. A good frame sends its
+32 rows through the queue behind the status word of the frame before it, so that word has been taken
 before the first row of any later frame begins, which gives rule 2.
 
 The two facts behind rule 1, at most 13 status words of earlier frames open at every threshold read
@@ -325,8 +326,9 @@ Offset  Name            Access  Reset         Contents
 ======  ==============  ======  ============  =====================================================
 
 The reset values are those after a core reset. STATUS reads 0 after a core reset except for CAL_ON
-and HIST_CLEARING, which follow the partition. The partition can become ready again shortly after
-a core reset while the power controller still holds VDD_CAL on, and it then runs its clear.
+and HIST_CLEARING, which follow the partition. The partition can become ready again after a core
+reset, within the time that section 4.3 gives, while the power controller still holds VDD_CAL on,
+and it then runs its clear.
 
 4.3 Register fields
 -------------------
@@ -372,14 +374,21 @@ LOSS_POINTER    LOSS_POINTER    8:0    RO      0           index of the next los
 WRAPPED         LOSS_POINTER    16     RO      0           the pointer has passed 511 since the last clear
 UNFILLED        UNFILLED        10:0   RO      0           UNFILLED of the last status word
 FIT_FAILS       FIT_FAILS       10:0   RO      0           fit failures of the current or last refit
-REFIT_CYCLES    REFIT_CYCLES    19:0   RO      0           clk cycles of the last completed refit, from
-                                                           the command to its last write-back, saturating
-                                                           at 1,048,575
+REFIT_CYCLES    REFIT_CYCLES    19:0   RO      0           length of the last completed refit in core
+                                                           cycles, counting those after the one in which
+                                                           the core takes REFIT_START, up to and including
+                                                           the one in which the last write-back is taken,
+                                                           saturating at 1,048,575
 HIST_FRAMES     HIST_FRAMES     7:0    RO      0           frames sampled since the last clear. Reads 0
                                                            while the partition is not ready.
 REF_SLOT        REF_SLOT        2:0    RO      0           ring slot of the reference image, 0 while there
                                                            is none
 ==============  ==============  =====  ======  ==========  ===============================================
+
+FRAME_COUNT, STATUS.FRAME_ACTIVE, STATUS.REF_VALID and REF_SLOT follow the beat that changes them
+within 6 core cycles, and FRAMING_ERRORS within 16. UNFILLED changes in the cycle in which its
+status word is taken. With the power controls on, STATUS.CAL_ON rises within 10 core cycles after
+rst_n rises.
 
 4.4 Commands
 ------------
@@ -596,17 +605,21 @@ u_wt0 to u_wt3      front-end prefetch,     An APB access waits while the prefet
                                             order free for the beats that use that word, which take
                                             the old or the new weights. A write between frames takes
                                             effect from the next frame.
-u_thr               compare prefetch,       An APB write that meets the prefetch of its row takes
-                    write-back, APB         effect in the current frame or the next (order free). An
-                                            APB write changes only the two sites that it addresses.
-                                            Write-backs are given in section 8.5.
+u_thr               compare prefetch,       An APB write that meets the prefetch of its row (section
+                    write-back, APB         3.1) takes effect in the current frame or the next (order
+                                            free). An APB write changes only the two sites that it
+                                            addresses. Write-backs are given in section 8.5.
 u_tgt               compare prefetch, APB   A write to a mask in use completes with PSLVERR and writes
                                             nothing. Between frames only the reference frame's mask is
                                             in use. During a frame the mask of the frame in progress
                                             is in use too. A write to the mask of the frame in
                                             progress whose transfer overlaps the frame's first beat,
                                             or the 16 core cycles after its last beat, may be refused
-                                            or made (order free). Reads are not refused.
+                                            or made (order free). A broken frame's mask is released
+                                            in the same way after its breaking beat. The reference
+                                            frame's mask stays in use until the next frame that ends
+                                            good ends, with the same window after that frame's last
+                                            beat. Reads are not refused.
 u_occ               compare (write of the   An APB access to the slot being written or to the
                     frame's rows, read of   reference slot during a frame is order free, and the
                     the reference rows),    compare may overwrite an APB write to the slot being
@@ -691,7 +704,7 @@ cycles in between.
 8.5 Threshold write-back
 ------------------------
 
-A write-back that meets the compare prefetch of its row takes effect in the current frame or in the
-next one, and the order is free. A write-back and an APB write to the same site are order free, and
-the later one in memory order stays. A failed site writes nothing. Section 7 gives the outcome of
-isolation during a write-back.
+A write-back that meets the compare prefetch of its row (section 3.1) takes effect in the current
+frame or in the next one, and the order is free. A write-back and an APB write to the same site are
+order free, and the later one in memory order stays. A failed site writes nothing. Section 7 gives
+the outcome of isolation during a write-back.

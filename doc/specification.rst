@@ -487,9 +487,9 @@ two planned rows and 16 records, a record being a row or a frame end. The queue 
 stream when it stores two rows or three records, which leaves room for the 13 records that can
 still be on their way from the front end. s_pix_tready then falls as the interface specification,
 section 2.2, gives. A row has at most 16 moves and 32 losses, which leave at one move and one loss
-entry per cycle, and rows complete 64 cycles apart. With m_move_tready held high the queue therefore
-reaches its hold level only when a frame breaks so early that its frame end follows the previous
-frame's end within a few dozen cycles.
+entry per cycle, and rows complete 64 cycles apart. With m_move_tready held high, at most one row
+waits in the queue and it leaves within 32 cycles, so the queue reaches its hold level only when a
+frame end reaches the queue within 32 cycles of the previous one.
 
 5.2 Latency
 -----------
