@@ -652,6 +652,58 @@ that cycle, because the power controller switches it off four or more cycles aft
 never opens the holds or the clamps while the tester holds pmu_cal_iso high. During shift the clock
 runs, so the holds follow pmu_cal_iso one cycle late in test mode too.
 
+The partition is a level with its own sign-off, and it must work with any FIT_LANES from 1 to 4.
+Its functional ports are listed below with the rules that hold at them, which the top keeps at the
+inputs and the partition at the outputs. All are in clk.
+
+===============  ===  =====  =============================================================
+Port             Dir  Width  Rule
+===============  ===  =====  =============================================================
+smp_frame_start  in   1      one cycle for a frame's first beat, where the sampling of the
+                             frame is decided
+smp_valid        in   1      at most one column pair a cycle, the pairs of a row in
+                             ascending order
+smp_row          in   5      site row of the pair, with smp_valid
+smp_pair         in   4      column pair, with smp_valid
+smp_count0       in   16     count of column 2 smp_pair, with smp_valid
+smp_count1       in   16     count of column 2 smp_pair + 1, with smp_valid
+cmd_refit        in   1      one-cycle pulse. With cmd_clear in the same cycle, the clear
+                             runs first.
+cmd_clear        in   1      one-cycle pulse
+bus_req          in   1      one cycle for each access, one access at a time. An access is
+                             answered after a running clear.
+bus_addr         in   14     byte offset in the HISTOGRAMS window, stable until bus_ack
+bus_write        in   1      stable until bus_ack
+bus_wdata        in   32     stable until bus_ack
+bus_ack          out  1      one cycle for each access, with bus_rdata
+bus_rdata        out  32     read data, 0 on a write
+wb_valid         out  1      held until taken with wb_ready. A refit command withdraws a
+                             write-back that is offered.
+wb_site          out  10     site of the write-back, stable while wb_valid is high
+wb_threshold     out  16     threshold of the site, stable while wb_valid is high
+wb_fail          out  1      fit failure, stable while wb_valid is high
+wb_ready         in   1      the write-back is taken
+st_clearing      out  1      the clear is running
+st_hist_frames   out  8      frames sampled, which follows a sampled frame start within 4
+                             cycles
+===============  ===  =====  =============================================================
+
+The clock, reset, scan and configuration ports are listed below.
+
+=============  ===  =====  ================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ================================================================
+clk            in   1      partition clock, from the clock gate of u_iso
+rst_n          in   1      partition reset, cal_rst_n
+test_mode      in   1      held test_mode
+scan_en        in   1      held scan_en, also the test enable of the partition's clock gates
+scan_in        in   4      chains 12 to 15, through their holds
+scan_out       out  4      chains 12 to 15, through their clamps
+cfg_hist_en    in   1      HIST_EN, read at each frame start
+cfg_bin_base   in   16     BIN_BASE, read at each sample and at each site's solve
+cfg_bin_shift  in   4      BIN_SHIFT, read as BIN_BASE
+=============  ===  =====  ================================================================
+
 The rules below hold for all signals that cross the boundary.
 
 * Each output of u_cal passes one clamp before any always-on load. A clamp is orc_clamp, a kit AND
