@@ -78,7 +78,8 @@ pmu_cal_ack is high. In addition, pmu_cal_ack must be high only while VDD_CAL is
 rules the block stays correct for any order of the three inputs and for isolation in the middle of
 a fit or an access (specification, section 7.4). The three inputs are timed synchronous inputs of
 clk with the budget of section 8, so they must come from flops of the controller clocked by clk,
-or be synchronized to clk before the block.
+or be synchronized to clk before the block. pmu_cal_iso and pmu_cal_ack may change at any clk edge
+and have no minimum pulse width.
 
 The block takes each of the three inputs into a register in clk, and in function mode no other
 logic reads them. The clamps, the partition clock and the partition's readiness therefore change at
@@ -86,7 +87,9 @@ the clk edge that samples an input. When pmu_cal_iso rises after clk edge 0, the
 the partition clock stops at edge 1, the input holds close at edge 2 and the partition reset falls
 at edge 3 (specification, section 7.3). VDD_CAL may be switched off from edge 4, when the partition
 reset has been low for one cycle, the holds have been closed for two cycles and the clamps for
-three.
+three. After any close the clamps stay closed until the partition reset has been low for a cycle,
+so a pulse of one or two cycles on a power control resets the partition as a longer close does,
+and STATUS.CAL_ON rises again after edge 6.
 
 Against Release 1.3 the clamps close one edge later, at edge 1 instead of within the cycle in which
 pmu_cal_iso rises, and the holds close one edge later too. The partition therefore takes one more

@@ -360,7 +360,8 @@ REFIT_BUSY      STATUS          1      RO      0           a refit is running
 REFIT_DONE      STATUS          2      RO      0           the last refit ended with 1,024 write-backs
 REFIT_ABORTED   STATUS          3      RO      0           the last refit was cut by isolation or a
                                                            partition reset
-HIST_CLEARING   STATUS          4      RO                  a histogram clear is running
+HIST_CLEARING   STATUS          4      RO                  a histogram clear is running. Reads 0 while the
+                                                           partition is not ready.
 HIST_FULL       STATUS          5      RO      0           HIST_FRAMES is 255, so no frame is sampled.
                                                            Reads 0 while the partition is not ready.
 FRAME_ACTIVE    STATUS          6      RO      0           a frame is in progress, from its first beat to
@@ -564,11 +565,12 @@ a clock edge, so the threshold table is either written whole or not written.
 ==================================
 
 The partition is ready while pmu_cal_iso was low and pmu_cal_ack and pmu_cal_rst_n were high at the
-last clk edge, and the partition reset has been released. STATUS.CAL_ON shows it. The partition
-reset is released through a register and a two-flop synchronizer (specification, section 4.1), so
-after pmu_cal_rst_n rises the partition stays not ready for a few cycles. An access to the partition
-in that time ends with PSLVERR and reads 0, as at any other time before STATUS.CAL_ON rises. While
-the partition is not ready:
+last clk edge, and the partition reset has been released since the clamps last closed. STATUS.CAL_ON
+shows it. Every close of the clamps resets the partition, a close by a pulse of one cycle on a power
+control too (specification, section 7.3). The partition reset is released through a register and a
+two-flop synchronizer (specification, section 4.1), so after pmu_cal_rst_n rises the partition stays
+not ready for a few cycles. An access to the partition in that time ends with PSLVERR and reads 0,
+as at any other time before STATUS.CAL_ON rises. While the partition is not ready:
 
 * HISTOGRAMS accesses and COMMAND writes with REFIT_START or HIST_CLEAR complete with PSLVERR
 * HIST_FRAMES, STATUS.HIST_FULL and STATUS.HIST_CLEARING read 0

@@ -344,10 +344,11 @@ capture    orc_cal    1          0        (no port)    functional
 
 The first two modes are the functional modes with calibration on and with calibration off and
 clamped. Capture is timed at the functional periods, so the same netlist serves stuck-at and
-at-speed patterns. pmu_cal_iso is left free in func_cal and shift, so that its paths into the
-registers of u_iso, and in shift through the clamp enable, are timed against its 4.4 ns budget. In
-func_iso the clamps take pmu_cal_iso through the isolation flop of u_iso, where a constant on the
-port stops, so that mode also holds the flop's output at isolated (section 7.2).
+at-speed patterns. pmu_cal_iso is left free in func_cal and shift, so that it is timed against its
+4.4 ns budget into the registers of u_iso in func_cal, and through the clamp enable against the test
+budget of 10 ns in shift. In func_iso the clamps take pmu_cal_iso through the isolation flop of
+u_iso, where a constant on the port stops, so that mode also holds the flop's output at isolated
+(section 7.2).
 
 The core clock reaches the always-on registers and SRAMs through one tree. The partition's branch
 leaves that tree at the clock gate of u_iso, which drives the partition's clock pin, and the
@@ -406,7 +407,8 @@ corner).
 
 rst_n and presetn assert without a clock, and each is released in its domain. pmu_cal_rst_n is a
 timed synchronous input. The partition reset has no port and is held by the core reset,
-by pmu_cal_rst_n and by the partition-on flag (section 7.2).
+by pmu_cal_rst_n and by the partition-on flag (section 7.2). pmu_cal_iso and pmu_cal_ack may change
+at any clk edge and have no minimum pulse width.
 
 =============  ==================  ===============================  ==================  =======
 Reset          Domain              Assertion                        Release             Minimum
@@ -611,6 +613,7 @@ Register               Input                       Scan        Drives
 on_flag                pmu_cal_ack & ~pmu_cal_iso  chain       pass and the reset synchronizer
 rst_request            pmu_cal_rst_n               chain       pass and the reset synchronizer
 iso_open               ~pmu_cal_iso                plain flop  pass in function mode
+reset_owed             see below                   chain       pass and the reset synchronizer
 pass_late              pass                        plain flop  input holds
 u_rst_sync, two flops  see below                   plain flop  partition reset (section 4.1)
 =====================  ==========================  ==========  ====================================
@@ -619,7 +622,7 @@ on_flag is the partition-on flag. The output clamps pass partition signals while
 is high::
 
     pass = ~pmu_cal_iso                                      in test mode
-    pass = iso_open & on_flag & rst_request                  otherwise
+    pass = iso_open & on_flag & rst_request & ~reset_owed    otherwise
 
 The select between the two is a kit multiplexer (orc_test_mux), as for the partition reset, because
 synthesis otherwise builds it from gates with a redundant term through which pmu_cal_iso still
@@ -633,13 +636,23 @@ the same edge and are cleared together. A scan load can break that, so iso_open 
 between a fall of test_mode and the next clk edge, while on_flag may still hold the pattern's value
 (section 8). The partition reset synchronizer takes::
 
-    rst_request & on_flag & iso_open & ~test_mode
+    rst_request & on_flag & iso_open & ~reset_owed & ~test_mode
 
-which in function mode equals rst_request & on_flag, the input of Release 1.3, because on_flag
-implies iso_open there. In test mode, and while iso_open is low, the synchronizer is fed 0. From the
-first clk edge after a fall of test_mode on, pass equals the synchronizer's input, so the partition
-reset follows pass two cycles late, as the input holds follow it one cycle late. Section 7.3 gives
-the cycles.
+In function mode on_flag implies iso_open, so this is the input of Release 1.3, rst_request &
+on_flag, except while reset_owed is set. In test mode, and while iso_open is low, the synchronizer
+is fed 0. From the first clk edge after a fall of test_mode on, pass equals the synchronizer's
+input, so the partition reset follows pass two cycles late, as the input holds follow it one cycle
+late. Section 7.3 gives the cycles.
+
+reset_owed is set when iso_open & on_flag & rst_request is low while the synchronizer's output,
+rst_released, is high, and it clears once rst_released is low::
+
+    reset_owed <= rst_released & (reset_owed | ~(iso_open & on_flag & rst_request))
+
+After any close of the clamps in function mode they therefore stay closed until the partition
+reset has been low for a cycle, so a partition cut off in its work is reset before it passes an
+output again. A close of three cycles or more lasts that long anyway, and only a close of one or
+two cycles is lengthened (section 7.3).
 
 In test mode pmu_cal_iso alone controls the clamps, so the partition's scan outputs pass during
 shift, and a scan load cannot open a clamp while the tester holds pmu_cal_iso high.
@@ -746,13 +759,14 @@ level, no SRAM that acts and no output port takes a value that depends on a clam
 are two exceptions. The scan outputs reach the scan_out[15:12] ports, which the tester reads only
 in shift. Their values are not proved, because the partition's chains are stitched after
 synthesis. The clear status and HIST_FRAMES reach the read data of a STATUS or HIST_FRAMES read
-that completes in that cycle. In the hardware such a read returns the partition's reset state, and
-in a simulation from random start states it returns the start values. In function mode cal_rst_n
-is pass two cycles late. It is therefore low in the cycle before the partition's first clock edge
-and in the cycle before that whenever the clamps were closed for the three cycles before they
-open, as in the power-up order of the integration notes, section 2. Test mode is not covered by
-the second proof. Neither is a sequence that opens the clamps again less than three cycles after
-they closed, such as a pulse of one or two cycles on a power control.
+that completes in that cycle. There the clamped outputs carry the partition's reset values, but the
+register read gates HIST_CLEARING, HIST_FULL and HIST_FRAMES with cal_ready, so these fields read 0
+until the partition is ready. In function mode cal_rst_n is pass two cycles late. It is therefore
+low in the cycle before the partition's first clock edge and in the cycle before that whenever the
+clamps were closed for the three cycles before they open, as in the power-up order of the
+integration notes, section 2, and after every close that reset_owed holds. Test mode is not
+covered by the second proof. Neither is a close of one cycle that begins one cycle after the
+clamps open, which reset_owed does not hold because the partition reset is still low then.
 
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
@@ -820,6 +834,29 @@ Releases by pmu_cal_iso and by pmu_cal_ack take the same edges as in Release 1.3
 pmu_cal_rst_n opens the clamps and starts the partition clock one edge later than in Release 1.3,
 while the partition is still in reset, and releases the reset at the same edge. A release by any of
 the three controls therefore reaches the partition's logic after the same delay as before.
+
+After a close of one or two cycles, reset_owed keeps the clamps closed until the partition reset
+has been low for a cycle. The steps are listed below for pmu_cal_iso high at edge 1 alone. A close
+of two cycles, and a close of one or two cycles by pmu_cal_ack or pmu_cal_rst_n, take the same
+edges apart from the pin's. The clamps reopen two cycles before the release, as after any release,
+and a close of three cycles or more takes the edges of the tables above.
+
+=========================================  ============
+Step                                       Edge
+=========================================  ============
+pmu_cal_iso high at the pin                after edge 0
+pmu_cal_iso low at the pin                 after edge 1
+Clamps closed, cal_ready low               after edge 1
+Last partition clock edge                  edge 1
+reset_owed set, input holds closed         after edge 2
+A running refit marked aborted             after edge 2
+Partition reset low                        after edge 3
+reset_owed clear, clamps open, partition   after edge 4
+clock enabled
+Input holds open                           after edge 5
+Partition reset released, cal_ready high   after edge 6
+First partition clock edge out of reset    edge 7
+=========================================  ============
 
 ``make iso-proof`` relates this base to the RTL of commit 303635d, the last before the power
 controls were registered. Every file of rtl/ other than orc_cal_iso.sv is its 303635d text, and
