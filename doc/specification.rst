@@ -419,6 +419,8 @@ presetn        pclk                asynchronous                     orc_reset_sy
                                                                     in pclk
 pmu_cal_rst_n  clk, partition      registered in clk, then a        same synchronizer   80 ns
                                    two-flop synchronizer
+memory reset   clk, always-on      just after the first clk edge    with the core       80 ns
+               SRAM inputs         that samples the core reset low  reset               (rst_n)
 =============  ==================  ===============================  ==================  =======
 
 The partition reset is the output of a two-flop synchronizer in the always-on domain whose input is
@@ -428,19 +430,30 @@ three cycles later from an always-on flop and not within a cycle. It closes the 
 first clk edge after it falls, from the same register (section 7.3). Its rise releases the
 partition reset three cycles later in the same way, provided the partition-on flag is set.
 
+The memory reset is a second reset of the core domain. It clears the 28 registers whose outputs
+reach the input pins of the eight always-on SRAMs through logic. These are the SRAMs' enables and
+write enables, the compare unit's select and data of an image row write, the move queue's read and
+count registers, the loss pointer, the losses logged and the bus wait of the loss-log writer, the
+planner's pr_valid, and the APB core's bus registers and loss-log request. It is made in the
+orc_reset_sync of the core reset, where a flop without reset takes the synchronizer's released stage
+at each clk edge, and the memory reset, low active, is that flop ORed with the released stage. It
+therefore asserts just after the first clk edge that samples the core reset low, never between
+edges, and it is released with the core reset.
+
 Each reset must stay low for at least 80 ns, which is four pclk periods and more than nine clk
 periods. Each side of the APB crossing sees the other side's reset through a two-flop synchronizer.
-The reset clears the side's up flag at once, and the flag stays low until the release
-synchronizer of that side lets go, two periods of its clock after the reset rises. A core reset of 80 ns
+The reset clears the side's up flag at once, and the flag stays low until the release synchronizer
+of that side lets go, two periods of its clock after the reset rises. A core reset of 80 ns
 therefore keeps the flag low for at least 97 ns, which spans at least four pclk edges, and the pclk
 synchronizer captures it with an edge to spare for metastability. An APB reset of 80 ns is seen by
 the faster core side in the same way. pmu_cal_rst_n needs one clk cycle for the input register and
 two for the synchronizer, and 80 ns covers both with margin. All flops of a domain are cleared
-asynchronously, so no pipeline needs a longer reset.
+asynchronously, those on the memory reset just after the first clk edge of the core reset, so no
+pipeline needs a longer reset.
 
-In test mode each synchronized reset is bypassed to its port. The core reset follows rst_n, the
-partition reset follows rst_n through its test-mode hold (section 7.2), and the APB reset follows
-presetn.
+In test mode each synchronized reset is bypassed to its port. The core reset and the memory reset
+follow rst_n, the partition reset follows rst_n through its test-mode hold (section 7.2), and the
+APB reset follows presetn.
 
 4.2 Reset of one domain
 -----------------------
@@ -468,8 +481,10 @@ pmu_cal_rst_n  Closes the clamps at the first clk edge after it falls and the  a
                progress is not sampled further.
 =============  ==============================================================  ======================
 
-A core reset keeps the contents of all memories, since the SRAMs have no reset. The histograms are
-cleared all the same, by the clear that follows the release of the partition reset.
+A core reset keeps the contents of all memories, since the SRAMs have no reset. A write that meets
+a core reset stores its old or its new word, and no other word changes, because the memory reset
+changes no SRAM input pin except just after a clk edge (section 4.1). The histograms are cleared
+all the same, by the clear that follows the release of the partition reset.
 
 
 =============================
