@@ -257,9 +257,10 @@ first move of the last site row leaves within the latency that the interface spe
 The block has 16 mux-D scan chains on scan_in[n] and scan_out[n]. Chains 0 to 10 are clocked by clk,
 chain 11 by pclk, and chains 12 to 15 hold the partition's flops on the gated clk. test_mode is
 static and high for the whole test, and scan_en is high during shift. Shift runs at 25 MHz on both
-clocks. Capture is timed at the functional periods, so at-speed patterns can be applied. The SRAMs
-are black boxes for scan, and their read registers are scan flops. With VDD_CAL down only chains 0
-to 11 are used, and scan_out[15:12] read 0.
+clocks. Capture is timed at the functional periods, so at-speed patterns can be applied. In test
+mode rst_n and presetn drive the reset pins directly, timed to one core period in capture and to the
+shift period in shift (section 8). The SRAMs are black boxes for scan, and their read registers are
+scan flops. With VDD_CAL down only chains 0 to 11 are used, and scan_out[15:12] read 0.
 
 
 =============================
@@ -287,8 +288,10 @@ Test        test_mode, scan_en, scan_in, scan_out           both    10 ns    10 
 All         every port                                      both    10 ns    10 ns    shift
 ==========  ==============================================  ======  =======  =======  ======================
 
-Paths from rst_n and presetn, and between clk and pclk, are bounded to one core period (8.695 ns)
-and are not checked for hold.
+Paths from rst_n and presetn are bounded by one core period (8.695 ns at the standard grade) in
+function and capture modes, and by the shift period in shift, where the core clock runs at the
+shift period. Paths between clk and pclk are bounded by one core period in every mode. Neither is
+checked for hold.
 
 The chip's timing of the block's Liberty view must keep four points in mind.
 

@@ -324,7 +324,9 @@ pclk   pclk   20 ns (50 MHz)      APB clock, asynchronous to clk
 In scan shift both clocks run at 40 ns (25 MHz), and each chain is clocked by one of them. Paths
 between clk and pclk pass only through the APB crossing, whose request and response words are
 held stable by its four-phase handshake. These paths are bounded to one core period without clock
-latency and are not checked for hold.
+latency and are not checked for hold. Paths from rst_n and presetn are bounded in the same way by
+one core period in the functional modes and in capture, and by the shift period in shift, where
+the core clock runs at the shift period. They are not checked for hold either.
 
 Setup is signed off at the slow corner and hold at the slow and fast corners, with 5% on-chip
 variation, a setup uncertainty of 0.26 ns and a hold uncertainty of 50 ps. Each timing mode holds
@@ -915,8 +917,8 @@ gates are orc_clock_gate with the test enable driven by scan_en (section 7.2 for
 Every register bank that loads less than every cycle is behind such a gate, whose enable is the
 bank's load condition. A gate in front of a bank with an asynchronous reset also opens while the
 reset is asserted. Each SRAM wrapper clocks its read register only in the cycle after a read,
-because the macro holds its output between reads. In
-test mode each synchronized reset is bypassed to its port. The SRAMs are black boxes for scan.
+because the macro holds its output between reads. In test mode each synchronized reset is bypassed
+to its port, and its paths are timed as section 3 gives. The SRAMs are black boxes for scan.
 The chains are listed below.
 
 ========  =========  ===========  ===============================  ===========================
@@ -2149,15 +2151,17 @@ The constraints of both levels hold each grade's core period once, in a table ch
 variable SPEED_GRADE (115 or 125). Sign-off's configuration of the fast grade sets it in every
 mode, and make passes it to synthesis and to every layout stage as ``make SPEED_GRADE=125``.
 Without it the standard grade applies, and the constraints as read are then identical to those of
-Release 1.3 in every mode of both levels. The figures that follow from the period are listed below.
+Release 1.3 in every mode of both levels, except that capture bounds the paths from rst_n and
+presetn by the core period, where Release 1.3 took the shift period (section 3). The figures that
+follow from the period are listed below.
 
 ===================================================  ==========  ==========
 Figure                                               115 MHz     125 MHz
 ===================================================  ==========  ==========
 Core period (ns)                                     8.695       8.000
 Register to register after setup uncertainty (ns)    8.435       7.740
-Bound on the clk and pclk crossing and the resets    8.695       8.000
-(ns, without clock latency)
+Bound on the clk and pclk crossing, and on the       8.695       8.000
+resets outside shift (ns, without clock latency)
 Partition inputs arrive after the edge, 30% (ns)     2.609       2.400
 Partition outputs stable before the edge, 35% (ns)   3.043       2.800
 Frame of 2,048 cycles (us)                           17.81       16.38
