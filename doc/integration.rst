@@ -78,7 +78,8 @@ pmu_cal_ack is high. In addition, pmu_cal_ack must be high only while VDD_CAL is
 rules the block stays correct for any order of the three inputs and for isolation in the middle of
 a fit or an access (specification, section 7.4). The three inputs are timed synchronous inputs of
 clk with the budget of section 8, so they must come from flops of the controller clocked by clk,
-or be synchronized to clk before the block.
+or be synchronized to clk before the block. pmu_cal_iso and pmu_cal_ack may change at any clk edge
+and have no minimum pulse width.
 
 The block takes each of the three inputs into a register in clk, and in function mode no other
 logic reads them. The clamps, the partition clock and the partition's readiness therefore change at
@@ -86,7 +87,9 @@ the clk edge that samples an input. When pmu_cal_iso rises after clk edge 0, the
 the partition clock stops at edge 1, the input holds close at edge 2 and the partition reset falls
 at edge 3 (specification, section 7.3). VDD_CAL may be switched off from edge 4, when the partition
 reset has been low for one cycle, the holds have been closed for two cycles and the clamps for
-three.
+three. After any close the clamps stay closed until the partition reset has been low for a cycle,
+so a pulse of one or two cycles on a power control resets the partition as a longer close does,
+and STATUS.CAL_ON rises again after edge 6.
 
 Against Release 1.3 the clamps close one edge later, at edge 1 instead of within the cycle in which
 pmu_cal_iso rises, and the holds close one edge later too. The partition therefore takes one more
@@ -241,7 +244,8 @@ there the rule would take every round as settled. Software therefore applies it 
 REVISION reads 0x02 or later (section 10).
 
 A round has at most 16 moves per site row. With m_move_tready held high the block applies no
-back-pressure to the acquisition block unless a frame breaks within its first few dozen beats. The
+back-pressure to the acquisition block unless a frame breaks so early that its frame end follows
+the previous one within the bound of the specification, section 5.1. The
 first move of the last site row leaves within the latency that the interface specification, section
 3.3, gives.
 
@@ -253,9 +257,10 @@ first move of the last site row leaves within the latency that the interface spe
 The block has 16 mux-D scan chains on scan_in[n] and scan_out[n]. Chains 0 to 10 are clocked by clk,
 chain 11 by pclk, and chains 12 to 15 hold the partition's flops on the gated clk. test_mode is
 static and high for the whole test, and scan_en is high during shift. Shift runs at 25 MHz on both
-clocks. Capture is timed at the functional periods, so at-speed patterns can be applied. The SRAMs
-are black boxes for scan, and their read registers are scan flops. With VDD_CAL down only chains 0
-to 11 are used, and scan_out[15:12] read 0.
+clocks. Capture is timed at the functional periods, so at-speed patterns can be applied. In test
+mode rst_n and presetn drive the reset pins directly, timed to one core period in capture and to the
+shift period in shift (section 8). The SRAMs are black boxes for scan, and their read registers are
+scan flops. With VDD_CAL down only chains 0 to 11 are used, and scan_out[15:12] read 0.
 
 
 =============================
@@ -283,8 +288,10 @@ Test        test_mode, scan_en, scan_in, scan_out           both    10 ns    10 
 All         every port                                      both    10 ns    10 ns    shift
 ==========  ==============================================  ======  =======  =======  ======================
 
-Paths from rst_n and presetn, and between clk and pclk, are bounded to one core period (8.695 ns)
-and are not checked for hold.
+Paths from rst_n and presetn are bounded by one core period (8.695 ns at the standard grade) in
+function and capture modes, and by the shift period in shift, where the core clock runs at the
+shift period. Paths between clk and pclk are bounded by one core period in every mode. Neither is
+checked for hold.
 
 The chip's timing of the block's Liberty view must keep four points in mind.
 

@@ -283,11 +283,17 @@ Q                      63,488                16
 (2 num + den) x 4096   54,955,507,384,320    46
 =====================  ====================  =====
 
-Each lane accepts a new site at most once in 40 cycles, with the moment pass of one site overlapped
-with the solve of the one before. A refit therefore takes about 1,024 x 40 / FIT_LANES cycles
-(40,960 with one lane), and the limit is 44 cycles per site and lane. Lanes may share the sites
-in any order, and the order of the write-backs is free. BIN_BASE and BIN_SHIFT are read at each
-site's solve, and software must keep them stable while a refit runs.
+Each lane accepts a new site at most once in 37 cycles, with the moment pass of one site overlapped
+with the solve of the one before. A refit therefore takes about 1,024 x 37 / FIT_LANES cycles
+without sampled frames (about 37,950 with one lane). The updates of sampled frames lengthen it
+(section 11.2), and the limit is 44 cycles per site and lane. Lanes may share the sites in any
+order, and the order of the write-backs is free. BIN_BASE and BIN_SHIFT are read at each site's
+solve, and software must keep them stable while a refit runs.
+
+The sites are read for the lanes one at a time, each as two words of its bank, bins 0 to 7 first.
+A histogram clear that starts before the second word of a site has been read makes the fetch read
+that site again from its first word after the clear, so both words of a site come from the same
+side of the clear.
 
 Each result goes to the always-on side over a valid and ready handshake that carries the site,
 the threshold and a fail flag. A failed site is counted and writes nothing. Any other result is
@@ -318,7 +324,9 @@ pclk   pclk   20 ns (50 MHz)      APB clock, asynchronous to clk
 In scan shift both clocks run at 40 ns (25 MHz), and each chain is clocked by one of them. Paths
 between clk and pclk pass only through the APB crossing, whose request and response words are
 held stable by its four-phase handshake. These paths are bounded to one core period without clock
-latency and are not checked for hold.
+latency and are not checked for hold. Paths from rst_n and presetn are bounded in the same way by
+one core period in the functional modes and in capture, and by the shift period in shift, where
+the core clock runs at the shift period. They are not checked for hold either.
 
 Setup is signed off at the slow corner and hold at the slow and fast corners, with 5% on-chip
 variation, a setup uncertainty of 0.26 ns and a hold uncertainty of 50 ps. Each timing mode holds
@@ -338,10 +346,11 @@ capture    orc_cal    1          0        (no port)    functional
 
 The first two modes are the functional modes with calibration on and with calibration off and
 clamped. Capture is timed at the functional periods, so the same netlist serves stuck-at and
-at-speed patterns. pmu_cal_iso is left free in func_cal and shift, so that its paths into the
-registers of u_iso, and in shift through the clamp enable, are timed against its 4.4 ns budget. In
-func_iso the clamps take pmu_cal_iso through the isolation flop of u_iso, where a constant on the
-port stops, so that mode also holds the flop's output at isolated (section 7.2).
+at-speed patterns. pmu_cal_iso is left free in func_cal and shift, so that it is timed against its
+4.4 ns budget into the registers of u_iso in func_cal, and through the clamp enable against the test
+budget of 10 ns in shift. In func_iso the clamps take pmu_cal_iso through the isolation flop of
+u_iso, where a constant on the port stops, so that mode also holds the flop's output at isolated
+(section 7.2).
 
 The core clock reaches the always-on registers and SRAMs through one tree. The partition's branch
 leaves that tree at the clock gate of u_iso, which drives the partition's clock pin, and the
@@ -400,7 +409,8 @@ corner).
 
 rst_n and presetn assert without a clock, and each is released in its domain. pmu_cal_rst_n is a
 timed synchronous input. The partition reset has no port and is held by the core reset,
-by pmu_cal_rst_n and by the partition-on flag (section 7.2).
+by pmu_cal_rst_n and by the partition-on flag (section 7.2). pmu_cal_iso and pmu_cal_ack may change
+at any clk edge and have no minimum pulse width.
 
 =============  ==================  ===============================  ==================  =======
 Reset          Domain              Assertion                        Release             Minimum
@@ -411,6 +421,8 @@ presetn        pclk                asynchronous                     orc_reset_sy
                                                                     in pclk
 pmu_cal_rst_n  clk, partition      registered in clk, then a        same synchronizer   80 ns
                                    two-flop synchronizer
+memory reset   clk, always-on      just after the first clk edge    with the core       80 ns
+               SRAM inputs         that samples the core reset low  reset               (rst_n)
 =============  ==================  ===============================  ==================  =======
 
 The partition reset is the output of a two-flop synchronizer in the always-on domain whose input is
@@ -420,19 +432,30 @@ three cycles later from an always-on flop and not within a cycle. It closes the 
 first clk edge after it falls, from the same register (section 7.3). Its rise releases the
 partition reset three cycles later in the same way, provided the partition-on flag is set.
 
+The memory reset is a second reset of the core domain. It clears the 28 registers whose outputs
+reach the input pins of the eight always-on SRAMs through logic. These are the SRAMs' enables and
+write enables, the compare unit's select and data of an image row write, the move queue's read and
+count registers, the loss pointer, the losses logged and the bus wait of the loss-log writer, the
+planner's pr_valid, and the APB core's bus registers and loss-log request. It is made in the
+orc_reset_sync of the core reset, where a flop without reset takes the synchronizer's released stage
+at each clk edge, and the memory reset, low active, is that flop ORed with the released stage. It
+therefore asserts just after the first clk edge that samples the core reset low, never between
+edges, and it is released with the core reset.
+
 Each reset must stay low for at least 80 ns, which is four pclk periods and more than nine clk
 periods. Each side of the APB crossing sees the other side's reset through a two-flop synchronizer.
-The reset clears the side's up flag at once, and the flag stays low until the release
-synchronizer of that side lets go, two periods of its clock after the reset rises. A core reset of 80 ns
+The reset clears the side's up flag at once, and the flag stays low until the release synchronizer
+of that side lets go, two periods of its clock after the reset rises. A core reset of 80 ns
 therefore keeps the flag low for at least 97 ns, which spans at least four pclk edges, and the pclk
 synchronizer captures it with an edge to spare for metastability. An APB reset of 80 ns is seen by
 the faster core side in the same way. pmu_cal_rst_n needs one clk cycle for the input register and
 two for the synchronizer, and 80 ns covers both with margin. All flops of a domain are cleared
-asynchronously, so no pipeline needs a longer reset.
+asynchronously, those on the memory reset just after the first clk edge of the core reset, so no
+pipeline needs a longer reset.
 
-In test mode each synchronized reset is bypassed to its port. The core reset follows rst_n, the
-partition reset follows rst_n through its test-mode hold (section 7.2), and the APB reset follows
-presetn.
+In test mode each synchronized reset is bypassed to its port. The core reset and the memory reset
+follow rst_n, the partition reset follows rst_n through its test-mode hold (section 7.2), and the
+APB reset follows presetn.
 
 4.2 Reset of one domain
 -----------------------
@@ -460,8 +483,10 @@ pmu_cal_rst_n  Closes the clamps at the first clk edge after it falls and the  a
                progress is not sampled further.
 =============  ==============================================================  ======================
 
-A core reset keeps the contents of all memories, since the SRAMs have no reset. The histograms are
-cleared all the same, by the clear that follows the release of the partition reset.
+A core reset keeps the contents of all memories, since the SRAMs have no reset. A write that meets
+a core reset stores its old or its new word, and no other word changes, because the memory reset
+changes no SRAM input pin except just after a clk edge (section 4.1). The histograms are cleared
+all the same, by the clear that follows the release of the partition reset.
 
 
 =============================
@@ -481,9 +506,9 @@ two planned rows and 16 records, a record being a row or a frame end. The queue 
 stream when it stores two rows or three records, which leaves room for the 13 records that can
 still be on their way from the front end. s_pix_tready then falls as the interface specification,
 section 2.2, gives. A row has at most 16 moves and 32 losses, which leave at one move and one loss
-entry per cycle, and rows complete 64 cycles apart. With m_move_tready held high the queue therefore
-reaches its hold level only when a frame breaks so early that its frame end follows the previous
-frame's end within a few dozen cycles.
+entry per cycle, and rows complete 64 cycles apart. With m_move_tready held high, at most one row
+waits in the queue and it leaves within 32 cycles, so the queue reaches its hold level only when a
+frame end reaches the queue within 32 cycles of the previous one.
 
 5.2 Latency
 -----------
@@ -605,6 +630,7 @@ Register               Input                       Scan        Drives
 on_flag                pmu_cal_ack & ~pmu_cal_iso  chain       pass and the reset synchronizer
 rst_request            pmu_cal_rst_n               chain       pass and the reset synchronizer
 iso_open               ~pmu_cal_iso                plain flop  pass in function mode
+reset_owed             see below                   chain       pass and the reset synchronizer
 pass_late              pass                        plain flop  input holds
 u_rst_sync, two flops  see below                   plain flop  partition reset (section 4.1)
 =====================  ==========================  ==========  ====================================
@@ -613,7 +639,7 @@ on_flag is the partition-on flag. The output clamps pass partition signals while
 is high::
 
     pass = ~pmu_cal_iso                                      in test mode
-    pass = iso_open & on_flag & rst_request                  otherwise
+    pass = iso_open & on_flag & rst_request & ~reset_owed    otherwise
 
 The select between the two is a kit multiplexer (orc_test_mux), as for the partition reset, because
 synthesis otherwise builds it from gates with a redundant term through which pmu_cal_iso still
@@ -627,13 +653,23 @@ the same edge and are cleared together. A scan load can break that, so iso_open 
 between a fall of test_mode and the next clk edge, while on_flag may still hold the pattern's value
 (section 8). The partition reset synchronizer takes::
 
-    rst_request & on_flag & iso_open & ~test_mode
+    rst_request & on_flag & iso_open & ~reset_owed & ~test_mode
 
-which in function mode equals rst_request & on_flag, the input of Release 1.3, because on_flag
-implies iso_open there. In test mode, and while iso_open is low, the synchronizer is fed 0. From the
-first clk edge after a fall of test_mode on, pass equals the synchronizer's input, so the partition
-reset follows pass two cycles late, as the input holds follow it one cycle late. Section 7.3 gives
-the cycles.
+In function mode on_flag implies iso_open, so this is the input of Release 1.3, rst_request &
+on_flag, except while reset_owed is set. In test mode, and while iso_open is low, the synchronizer
+is fed 0. From the first clk edge after a fall of test_mode on, pass equals the synchronizer's
+input, so the partition reset follows pass two cycles late, as the input holds follow it one cycle
+late. Section 7.3 gives the cycles.
+
+reset_owed is set when iso_open & on_flag & rst_request is low while the synchronizer's output,
+rst_released, is high, and it clears once rst_released is low::
+
+    reset_owed <= rst_released & (reset_owed | ~(iso_open & on_flag & rst_request))
+
+After any close of the clamps in function mode they therefore stay closed until the partition
+reset has been low for a cycle, so a partition cut off in its work is reset before it passes an
+output again. A close of three cycles or more lasts that long anyway, and only a close of one or
+two cycles is lengthened (section 7.3).
 
 In test mode pmu_cal_iso alone controls the clamps, so the partition's scan outputs pass during
 shift, and a scan load cannot open a clamp while the tester holds pmu_cal_iso high.
@@ -645,6 +681,58 @@ that cycle, because the power controller switches it off four or more cycles aft
 (integration notes, section 2). pass_late and iso_open are kept off the scan chains, so a scan load
 never opens the holds or the clamps while the tester holds pmu_cal_iso high. During shift the clock
 runs, so the holds follow pmu_cal_iso one cycle late in test mode too.
+
+The partition is a level with its own sign-off, and it must work with any FIT_LANES from 1 to 4.
+Its functional ports are listed below with the rules that hold at them, which the top keeps at the
+inputs and the partition at the outputs. All are in clk.
+
+===============  ===  =====  =============================================================
+Port             Dir  Width  Rule
+===============  ===  =====  =============================================================
+smp_frame_start  in   1      one cycle for a frame's first beat, where the sampling of the
+                             frame is decided
+smp_valid        in   1      at most one column pair a cycle, the pairs of a row in
+                             ascending order
+smp_row          in   5      site row of the pair, with smp_valid
+smp_pair         in   4      column pair, with smp_valid
+smp_count0       in   16     count of column 2 smp_pair, with smp_valid
+smp_count1       in   16     count of column 2 smp_pair + 1, with smp_valid
+cmd_refit        in   1      one-cycle pulse. With cmd_clear in the same cycle, the clear
+                             runs first.
+cmd_clear        in   1      one-cycle pulse
+bus_req          in   1      one cycle for each access, one access at a time. An access is
+                             answered after a running clear.
+bus_addr         in   14     byte offset in the HISTOGRAMS window, stable until bus_ack
+bus_write        in   1      stable until bus_ack
+bus_wdata        in   32     stable until bus_ack
+bus_ack          out  1      one cycle for each access, with bus_rdata
+bus_rdata        out  32     read data, 0 on a write
+wb_valid         out  1      held until taken with wb_ready. A refit command withdraws a
+                             write-back that is offered.
+wb_site          out  10     site of the write-back, stable while wb_valid is high
+wb_threshold     out  16     threshold of the site, stable while wb_valid is high
+wb_fail          out  1      fit failure, stable while wb_valid is high
+wb_ready         in   1      the write-back is taken
+st_clearing      out  1      the clear is running
+st_hist_frames   out  8      frames sampled, which follows a sampled frame start within 4
+                             cycles
+===============  ===  =====  =============================================================
+
+The clock, reset, scan and configuration ports are listed below.
+
+=============  ===  =====  ================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ================================================================
+clk            in   1      partition clock, from the clock gate of u_iso
+rst_n          in   1      partition reset, cal_rst_n
+test_mode      in   1      held test_mode
+scan_en        in   1      held scan_en, also the test enable of the partition's clock gates
+scan_in        in   4      chains 12 to 15, through their holds
+scan_out       out  4      chains 12 to 15, through their clamps
+cfg_hist_en    in   1      HIST_EN, read at each frame start
+cfg_bin_base   in   16     BIN_BASE, read at each sample and at each site's solve
+cfg_bin_shift  in   4      BIN_SHIFT, read as BIN_BASE
+=============  ===  =====  ================================================================
 
 The rules below hold for all signals that cross the boundary.
 
@@ -688,13 +776,14 @@ level, no SRAM that acts and no output port takes a value that depends on a clam
 are two exceptions. The scan outputs reach the scan_out[15:12] ports, which the tester reads only
 in shift. Their values are not proved, because the partition's chains are stitched after
 synthesis. The clear status and HIST_FRAMES reach the read data of a STATUS or HIST_FRAMES read
-that completes in that cycle. In the hardware such a read returns the partition's reset state, and
-in a simulation from random start states it returns the start values. In function mode cal_rst_n
-is pass two cycles late. It is therefore low in the cycle before the partition's first clock edge
-and in the cycle before that whenever the clamps were closed for the three cycles before they
-open, as in the power-up order of the integration notes, section 2. Test mode is not covered by
-the second proof. Neither is a sequence that opens the clamps again less than three cycles after
-they closed, such as a pulse of one or two cycles on a power control.
+that completes in that cycle. There the clamped outputs carry the partition's reset values, but the
+register read gates HIST_CLEARING, HIST_FULL and HIST_FRAMES with cal_ready, so these fields read 0
+until the partition is ready. In function mode cal_rst_n is pass two cycles late. It is therefore
+low in the cycle before the partition's first clock edge and in the cycle before that whenever the
+clamps were closed for the three cycles before they open, as in the power-up order of the
+integration notes, section 2, and after every close that reset_owed holds. Test mode is not
+covered by the second proof. Neither is a close of one cycle that begins one cycle after the
+clamps open, which reset_owed does not hold because the partition reset is still low then.
 
 The partition is ready (cal_ready) while pass is high and its reset has been released. Requests to
 the partition are refused while it is not ready. When the partition becomes not ready during a
@@ -763,6 +852,29 @@ pmu_cal_rst_n opens the clamps and starts the partition clock one edge later tha
 while the partition is still in reset, and releases the reset at the same edge. A release by any of
 the three controls therefore reaches the partition's logic after the same delay as before.
 
+After a close of one or two cycles, reset_owed keeps the clamps closed until the partition reset
+has been low for a cycle. The steps are listed below for pmu_cal_iso high at edge 1 alone. A close
+of two cycles, and a close of one or two cycles by pmu_cal_ack or pmu_cal_rst_n, take the same
+edges apart from the pin's. The clamps reopen two cycles before the release, as after any release,
+and a close of three cycles or more takes the edges of the tables above.
+
+=========================================  ============
+Step                                       Edge
+=========================================  ============
+pmu_cal_iso high at the pin                after edge 0
+pmu_cal_iso low at the pin                 after edge 1
+Clamps closed, cal_ready low               after edge 1
+Last partition clock edge                  edge 1
+reset_owed set, input holds closed         after edge 2
+A running refit marked aborted             after edge 2
+Partition reset low                        after edge 3
+reset_owed clear, clamps open, partition   after edge 4
+clock enabled
+Input holds open                           after edge 5
+Partition reset released, cal_ready high   after edge 6
+First partition clock edge out of reset    edge 7
+=========================================  ============
+
 ``make iso-proof`` relates this base to the RTL of commit 303635d, the last before the power
 controls were registered. Every file of rtl/ other than orc_cal_iso.sv is its 303635d text, and
 orc_cal_iso is proved against its 303635d text in every cycle from a core reset, both copies on the
@@ -805,8 +917,8 @@ gates are orc_clock_gate with the test enable driven by scan_en (section 7.2 for
 Every register bank that loads less than every cycle is behind such a gate, whose enable is the
 bank's load condition. A gate in front of a bank with an asynchronous reset also opens while the
 reset is asserted. Each SRAM wrapper clocks its read register only in the cycle after a read,
-because the macro holds its output between reads. In
-test mode each synchronized reset is bypassed to its port. The SRAMs are black boxes for scan.
+because the macro holds its output between reads. In test mode each synchronized reset is bypassed
+to its port, and its paths are timed as section 3 gives. The SRAMs are black boxes for scan.
 The chains are listed below.
 
 ========  =========  ===========  ===============================  ===========================
@@ -2039,15 +2151,17 @@ The constraints of both levels hold each grade's core period once, in a table ch
 variable SPEED_GRADE (115 or 125). Sign-off's configuration of the fast grade sets it in every
 mode, and make passes it to synthesis and to every layout stage as ``make SPEED_GRADE=125``.
 Without it the standard grade applies, and the constraints as read are then identical to those of
-Release 1.3 in every mode of both levels. The figures that follow from the period are listed below.
+Release 1.3 in every mode of both levels, except that capture bounds the paths from rst_n and
+presetn by the core period, where Release 1.3 took the shift period (section 3). The figures that
+follow from the period are listed below.
 
 ===================================================  ==========  ==========
 Figure                                               115 MHz     125 MHz
 ===================================================  ==========  ==========
 Core period (ns)                                     8.695       8.000
 Register to register after setup uncertainty (ns)    8.435       7.740
-Bound on the clk and pclk crossing and the resets    8.695       8.000
-(ns, without clock latency)
+Bound on the clk and pclk crossing, and on the       8.695       8.000
+resets outside shift (ns, without clock latency)
 Partition inputs arrive after the edge, 30% (ns)     2.609       2.400
 Partition outputs stable before the edge, 35% (ns)   3.043       2.800
 Frame of 2,048 cycles (us)                           17.81       16.38
