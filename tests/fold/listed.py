@@ -20,7 +20,7 @@ RULE_FOLDER = "tests/cases"
 RULE_SUFFIXES = (".patch", ".sed", ".tcl", ".py")
 
 # Reasons of a hunk, and the further reasons of a rule
-HUNK_REASONS = ("power controls", "sweeps", "survivors")
+HUNK_REASONS = ("power controls", "sweeps", "survivors", "repairs")
 RULE_REASONS = HUNK_REASONS + ("proofs", "comparison")
 REASON = re.compile(r"reason: ([a-z ]+), \S")
 HEADER = re.compile(r"@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@")
