@@ -1848,6 +1848,190 @@ module orc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Partition boundary, cycle by cycle
+  // ---------------------------------------------------------------------------
+
+  // Script operations and register fields of these steps
+  localparam int          OP_RELEASE_READS = 8'h27;
+  localparam int          OP_CLOSE_READS   = 8'h28;
+  localparam logic [31:0] STATUS_FULL      = 32'h20;
+
+  // A register read started on the APB clock edge after pclk_align samples
+  // the core a set number of core cycles later, so moving a power control
+  // one core cycle at a time from that edge puts the sample in each cycle
+  // of the change.
+  localparam int READ_OFFSETS = 12;
+
+  // Moves the APB clock's next rising edge to the middle of a core cycle and
+  // waits for it. The phase is computed from the core clock's own edges,
+  // since they drift from the nominal period by the simulator's rounding.
+  task automatic pclk_align();
+    real edge_ns;
+    real middle_ns;
+
+    @(posedge clk);
+    edge_ns = $realtime;
+    @(posedge clk);
+    middle_ns  = $realtime + ($realtime - edge_ns) / 2.0;
+    pclk_phase = middle_ns / period_ns - $floor(middle_ns / period_ns);
+    wait (pclk_phase < 0.0);
+    @(posedge pclk);
+  endtask
+
+  // HIST_CLEARING and HIST_FULL read 0 whenever CAL_ON does (Millinery-ORC
+  // Interface Specification, section 7)
+  function automatic void partition_fields(input logic [31:0] status, input string when);
+    if (status[0] !== 1'b1 && (status & (STATUS_CLEARING | STATUS_FULL)) !== 32'h0) begin
+      fail($sformatf("STATUS read %s gave %08h: HIST_CLEARING or HIST_FULL set with CAL_ON 0",
+                     when, status));
+    end
+  endfunction
+
+  // Core cycle of a read's sample, counted from the core edge before the
+  // aligned APB clock edge. A release by pmu_cal_iso after edge 0 raises
+  // CAL_ON in cycle 3 (Millinery-ORC Specification, section 7.3).
+  int read_lag = -1;
+
+  function automatic string release_text(input int low);
+    if (low == 0) return "a release";
+    if (low == 1) return "pmu_cal_iso low for one cycle";
+    return $sformatf("pmu_cal_iso low for %0d cycles", low);
+  endfunction
+
+  // STATUS and then HIST_FRAMES read around a release by pmu_cal_iso, or
+  // around pmu_cal_iso low for `low` cycles only, with the other controls
+  // on. The clamps open two cycles before the partition reset is released.
+  // No frame is sampled after the partition reset, so HIST_FRAMES reads 0.
+  task automatic release_reads(input int low);
+    logic [31:0] rdata;
+    logic [15:0] address;
+    bit          error;
+    bit          completed;
+    int          offset;
+    int          off_seen;
+    int          on_seen;
+    string       when;
+
+    off_seen = 0;
+    on_seen  = 0;
+    for (int index = 0; index < 2 * READ_OFFSETS; index++) begin
+      address = index < READ_OFFSETS ? REG_STATUS : REG_HIST_FRAMES;
+      offset  = index % READ_OFFSETS;
+      pmu_pin(PIN_ISO, 1'b1);
+      repeat (6) @(posedge clk);
+      pclk_align();
+      fork
+        apb_transfer(1'b0, address, '0, rdata, error, completed);
+        begin
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          pmu_cal_iso = 1'b0;
+          if (low > 0) begin
+            repeat (low) @(posedge clk);
+            #(SKEW);
+            pmu_cal_iso = 1'b1;
+          end
+        end
+      join
+      when = $sformatf("with %s at offset %0d", release_text(low), offset);
+      if (!completed || error) begin
+        fail($sformatf("read at %04h %s failed (PSLVERR %0d)", address, when, error));
+      end else if (address == REG_STATUS) begin
+        partition_fields(rdata, when);
+        if (rdata[0]) begin
+          on_seen++;
+          if (low == 0) read_lag = offset + 3;
+        end else begin
+          off_seen++;
+        end
+      end else if (rdata !== 32'h0) begin
+        fail($sformatf("HIST_FRAMES read %s gave %0d, with no frame sampled", when, rdata));
+      end
+    end
+    if (low == 0 && (off_seen == 0 || on_seen == 0)) begin
+      fail($sformatf("release reads did not span the release (CAL_ON 0 in %0d, 1 in %0d)",
+                     off_seen, on_seen));
+    end
+    $display("release reads, %s: CAL_ON 0 in %0d and 1 in %0d STATUS reads", release_text(low),
+             off_seen, on_seen);
+    pmu_pin(PIN_ISO, 1'b0);
+  endtask
+
+  function automatic string close_text(input int pin, input int width);
+    string level;
+
+    if (pin == PIN_ISO) level = "high";
+    else level = "low";
+    if (width == 1) return $sformatf("%s %s for one cycle", release_names[pin], level);
+    return $sformatf("%s %s for %0d cycles", release_names[pin], level, width);
+  endfunction
+
+  task automatic set_control(input int pin, input logic on);
+    if (pin == PIN_ISO) pmu_cal_iso = ~on;
+    else if (pin == PIN_ACK) pmu_cal_ack = on;
+    else pmu_cal_rst_n = on;
+  endtask
+
+  // STATUS read in each of cycles 0 to 3 after a close of one or two cycles,
+  // pmu_cal_iso high or pmu_cal_ack low, that aborts a refit. The partition
+  // is reset before it is ready again, and its release starts a clear of 512
+  // cycles, so a read this soon that shows CAL_ON after the abort shows
+  // HIST_CLEARING too. Each close waits for the clear after the previous
+  // release to end, because that clear would hide a partition not reset.
+  localparam int CLOSE_CYCLES = 4;
+
+  task automatic close_reads(input int pin, input int width);
+    logic [31:0] rdata;
+    bit          error;
+    bit          completed;
+    int          offset;
+    int          early;
+    int          closed;
+    string       when;
+
+    if (read_lag < CLOSE_CYCLES) begin
+      fail("close reads: no read lag from the release reads");
+    end
+    early  = 0;
+    closed = 0;
+    for (int cycle_index = 0; cycle_index < CLOSE_CYCLES; cycle_index++) begin
+      apb_poll(REG_STATUS, STATUS_CAL_ON, STATUS_CAL_ON | STATUS_CLEARING, 100);
+      apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+      offset = read_lag - cycle_index;
+      pclk_align();
+      fork
+        apb_transfer(1'b0, REG_STATUS, '0, rdata, error, completed);
+        begin
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          set_control(pin, 1'b0);
+          repeat (width) @(posedge clk);
+          #(SKEW);
+          set_control(pin, 1'b1);
+        end
+      join
+      when = $sformatf("in cycle %0d after %s", cycle_index, close_text(pin, width));
+      if (!completed || error) begin
+        fail($sformatf("STATUS read %s failed (PSLVERR %0d)", when, error));
+      end else begin
+        partition_fields(rdata, when);
+        if (rdata[3] && rdata[0] && !rdata[4]) begin
+          fail($sformatf("STATUS read %s gave %08h: CAL_ON after the abort, %s", when, rdata,
+                         "with no clear from a partition reset"));
+        end
+        if (!rdata[3]) early++;
+        else if (!rdata[0]) closed++;
+      end
+    end
+    if (early == 0 || closed == 0) begin
+      fail($sformatf("close reads did not span the abort (%0d before it, %0d after)", early,
+                     closed));
+    end
+    $display("close reads, %s: %0d before the abort, %0d after it", close_text(pin, width),
+             early, closed);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Move stream back-pressure
   // ---------------------------------------------------------------------------
 
@@ -1996,6 +2180,8 @@ module orc_tb;
       OP_REFIT_CUT:      refit_cut(int'(a));
       OP_CAL_RELEASE:    cal_release(int'(a), int'(b));
       OP_RELEASE_CHECK:  release_check();
+      OP_RELEASE_READS:  release_reads(int'(a));
+      OP_CLOSE_READS:    close_reads(int'(a), int'(b));
       OP_STALL: begin
         stall_on = a[0];
         if (!a[0]) begin

@@ -59,6 +59,8 @@ OP_TEST_RESET     = 0x23
 OP_REFIT_CUT      = 0x24
 OP_CAL_RELEASE    = 0x25
 OP_RELEASE_CHECK  = 0x26
+OP_RELEASE_READS  = 0x27
+OP_CLOSE_READS    = 0x28
 OP_STALL          = 0x30
 OP_PIX_STALL_SEEN = 0x31
 OP_FIGURES        = 0x32
@@ -1673,7 +1675,34 @@ def run_power(per_pixel, lanes):
     case.read_status(om.STATUS_CAL_ON, 0)
     case.read(om.REG_HIST_FRAMES)
     case.read(probe)
+    boundary_cycles(case, lanes, bin_base, bin_shift)
     return case
+
+
+def boundary_cycles(case, lanes, bin_base, bin_shift):
+    model = case.model
+    case.before()
+    case.op(OP_PMU_UP)
+    case.poll(om.REG_STATUS, om.STATUS_CAL_ON, om.STATUS_CAL_ON | om.STATUS_HIST_CLEARING, 400)
+    model.set_cal_ready(True)
+    case.write(om.REG_CONTROL, control(0, 2, cal_req=True))
+    case.write(om.REG_HIST_CONFIG, hist_config(bin_base, bin_shift))
+
+    # Reads around releases and short pulses of pmu_cal_iso, then after
+    # closes of one cycle by pmu_cal_iso and pmu_cal_ack that abort a refit
+    for low in (0, 1, 2):
+        case.op(OP_RELEASE_READS, low)
+    for pin in (PIN_ISO, PIN_ACK):
+        case.op(OP_CLOSE_READS, pin, 1)
+    model.refit_aborted = True
+    model.refit_done = False
+
+    # The partition off
+    case.op(OP_PMU_DOWN)
+    model.set_cal_ready(False)
+    case.idle(40)
+    case.read_status(om.STATUS_CAL_ON | om.STATUS_REFIT_BUSY | om.STATUS_REFIT_ABORTED,
+                     om.STATUS_REFIT_ABORTED)
 
 
 # -----------------------------------------------------------------------------
