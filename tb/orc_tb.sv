@@ -1854,6 +1854,9 @@ module orc_tb;
   // Script operations and register fields of these steps
   localparam int          OP_RELEASE_READS = 8'h27;
   localparam int          OP_CLOSE_READS   = 8'h28;
+  localparam int          OP_SITE_BINS     = 8'h29;
+  localparam int          OP_ABORT_SEARCH  = 8'h2A;
+  localparam int          OP_ABORT_TRIALS  = 8'h2B;
   localparam logic [31:0] STATUS_FULL      = 32'h20;
 
   // A register read started on the APB clock edge after pclk_align samples
@@ -2031,6 +2034,185 @@ module orc_tb;
              early, closed);
   endtask
 
+  // Sites that receive bins over APB after the clear that follows a release,
+  // the threshold that the fit of those bins gives, and the table words that
+  // held the sites before
+  int          bins_first = 0;
+  int          bins_count = 0;
+  logic [31:0] bins_low   = '0;
+  logic [31:0] bins_high  = '0;
+  logic [15:0] bins_fit   = '0;
+  logic [31:0] bins_kept  [16];
+
+  function automatic logic [15:0] site_hist(input int site, input int word);
+    return hist_address((site % 4) * 512 + 2 * (8 * (site / 32) + (site % 32) / 4) + word, 0);
+  endfunction
+
+  task automatic site_bins(input int first, input int count, input logic [31:0] low,
+                           input logic [31:0] high, input logic [15:0] fit);
+    bins_first = first;
+    bins_count = count;
+    bins_low   = low;
+    bins_high  = high;
+    bins_fit   = fit;
+    for (int word = first / 2; word <= (first + count - 1) / 2; word++) begin
+      apb_read(BASE_THRESHOLDS + 16'(4 * word), bins_kept[word - first / 2]);
+    end
+  endtask
+
+  task automatic bins_restore();
+    for (int word = bins_first / 2; word <= (bins_first + bins_count - 1) / 2; word++) begin
+      apb_write(BASE_THRESHOLDS + 16'(4 * word), bins_kept[word - bins_first / 2], 1'b0);
+    end
+  endtask
+
+  task automatic bins_write();
+    for (int site = bins_first; site < bins_first + bins_count; site++) begin
+      apb_write(site_hist(site, 0), bins_low, 1'b0);
+      apb_write(site_hist(site, 1), bins_high, 1'b0);
+    end
+  endtask
+
+  // Each site holds its old threshold or the fit of all 16 of its bins
+  task automatic bins_outcome(input string trial, output int fitted);
+    logic [31:0] rdata;
+    logic [15:0] value;
+    logic [15:0] kept;
+
+    fitted = 0;
+    for (int site = bins_first; site < bins_first + bins_count; site++) begin
+      if (site == bins_first || site % 2 == 0) begin
+        apb_read(BASE_THRESHOLDS + 16'(4 * (site / 2)), rdata);
+      end
+      value = rdata[16 * (site % 2) +: 16];
+      kept  = bins_kept[site / 2 - bins_first / 2][16 * (site % 2) +: 16];
+      if (value === bins_fit) begin
+        fitted++;
+      end else if (value !== kept) begin
+        fail($sformatf("%s: threshold of site %0d is %0d, neither its old %0d nor the fit %0d %s",
+                       trial, site, value, kept, bins_fit, "of its bins"));
+      end
+    end
+  endtask
+
+  // Each trial isolates the partition and releases it, starts a refit that
+  // waits for the clear after the release, and writes the bins after that
+  // clear, before the refit reaches their sites. The refit's reads and
+  // write-backs then follow the release by a fixed number of core cycles,
+  // whatever the APB clock's phase.
+  localparam int ISOLATED_CYCLES = 6;
+
+  // A refit cut by a close of one or two cycles at `offset` core cycles
+  // after the release. Status word X waits in the output register with
+  // m_move_tready low, and A and B wait behind it. m_move_tready rises after
+  // edge 2 of the close, so A is taken in cycle 2, the first cycle with
+  // REFIT_BUSY 0 (Millinery-ORC Specification, section 7.3), and B in
+  // cycle 3. The refit's last store comes no later than A's take
+  // (Millinery-ORC Interface Specification, section 3.1), so B and a later
+  // word C read THRESHOLDS_CHANGED 0.
+  int abort_edge = 0;
+
+  task automatic abort_trial(input int pin, input int width, input int offset, output bit stored);
+    int    first;
+    int    fitted;
+    int    waited;
+    bit    ready;
+    string trial;
+
+    trial = $sformatf("abort by %s at offset %0d", close_text(pin, width), offset);
+    bins_restore();
+    first = burst_index;
+    burst_left += 4;
+    ready = 1'b0;
+    pmu_pin(PIN_ISO, 1'b1);
+    repeat (ISOLATED_CYCLES) @(posedge clk);
+    pmu_pin(PIN_ISO, 1'b0);
+    fork
+      begin
+        apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+        bins_write();
+        @(posedge clk);
+        #(SKEW);
+        m_move_tready = 1'b0;
+        for (int frame = 0; frame < 3; frame++) begin
+          put_beat({8{16'(frame)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+        end
+        idle_cycle();
+        repeat (TAKE_SETTLE) @(posedge clk);
+        ready = 1'b1;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        if (!ready) fail($sformatf("%s: the words were not in place before the close", trial));
+        #(SKEW);
+        set_control(pin, 1'b0);
+        for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+          @(posedge clk);
+          #(SKEW);
+          if (edge_index == width) set_control(pin, 1'b1);
+          if (edge_index == 2) m_move_tready = 1'b1;
+        end
+      end
+    join
+
+    // C, once the partition has been reset
+    repeat (TAKE_SETTLE) @(posedge clk);
+    put_beat({8{16'h3}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    idle_cycle();
+    waited = 0;
+    while (burst_left > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STREAM_WAIT_LIMIT) begin
+        fail($sformatf("%s: status words never came", trial));
+        $finish;
+      end
+    end
+    if (burst_changed[(first + 2) % 256] !== 1'b0) begin
+      fail($sformatf("%s: the status word taken in cycle 3 reads THRESHOLDS_CHANGED 1, %s", trial,
+                     "so the table was written after REFIT_BUSY fell"));
+    end
+    if (burst_changed[(first + 3) % 256] !== 1'b0) begin
+      fail($sformatf("%s: a status word taken after cycle 3 reads THRESHOLDS_CHANGED 1, %s", trial,
+                     "so the table was written after REFIT_BUSY fell"));
+    end
+    bins_outcome(trial, fitted);
+    stored = fitted > 0;
+  endtask
+
+  // Offsets from `first` on, halving a span of 2 to the power `steps`, until
+  // the first offset is found at which the first write-back of the bins is
+  // stored in spite of a close of pmu_cal_iso for one cycle
+  task automatic abort_search(input int first, input int steps);
+    int low;
+    int high;
+    int middle;
+    bit stored;
+
+    low  = first;
+    high = first + (1 << steps);
+    abort_trial(PIN_ISO, 1, low, stored);
+    if (stored) fail($sformatf("abort search: a write-back was stored before offset %0d", low));
+    abort_trial(PIN_ISO, 1, high, stored);
+    if (!stored) fail($sformatf("abort search: no write-back was stored by offset %0d", high));
+    for (int step = 0; step < steps; step++) begin
+      middle = (low + high) / 2;
+      abort_trial(PIN_ISO, 1, middle, stored);
+      if (stored) high = middle;
+      else low = middle;
+    end
+    abort_edge = high;
+    $display("abort search: the first write-back is stored from a close at offset %0d on", high);
+  endtask
+
+  task automatic abort_trials(input int pin, input int width, input int early, input int count);
+    bit stored;
+
+    for (int offset = abort_edge - early; offset < abort_edge - early + count; offset++) begin
+      abort_trial(pin, width, offset, stored);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Move stream back-pressure
   // ---------------------------------------------------------------------------
@@ -2182,6 +2364,17 @@ module orc_tb;
       OP_RELEASE_CHECK:  release_check();
       OP_RELEASE_READS:  release_reads(int'(a));
       OP_CLOSE_READS:    close_reads(int'(a), int'(b));
+      OP_SITE_BINS:      site_bins(int'(a[15:0]), int'(a[31:16]), b, c, argument[15:0]);
+      OP_ABORT_SEARCH: begin
+        burst_frame  = c[15:0];
+        burst_no_ref = c[16];
+        abort_search(int'(a), int'(b));
+      end
+      OP_ABORT_TRIALS: begin
+        burst_frame  = c[15:0];
+        burst_no_ref = c[16];
+        abort_trials(int'(a[7:0]), int'(a[15:8]), int'(b), int'(argument));
+      end
       OP_STALL: begin
         stall_on = a[0];
         if (!a[0]) begin

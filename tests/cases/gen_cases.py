@@ -61,6 +61,9 @@ OP_CAL_RELEASE    = 0x25
 OP_RELEASE_CHECK  = 0x26
 OP_RELEASE_READS  = 0x27
 OP_CLOSE_READS    = 0x28
+OP_SITE_BINS      = 0x29
+OP_ABORT_SEARCH   = 0x2A
+OP_ABORT_TRIALS   = 0x2B
 OP_STALL          = 0x30
 OP_PIX_STALL_SEEN = 0x31
 OP_FIGURES        = 0x32
@@ -1679,6 +1682,30 @@ def run_power(per_pixel, lanes):
     return case
 
 
+# Single cycles at the partition boundary. After a release the partition
+# clears for 512 cycles, and a refit started meanwhile then reads one site a
+# lane in rounds of about 40 cycles, and writes a site back about two rounds
+# after its reads. The testbench finds the exact cycles by halving.
+RELEASE_CLEAR   = 512
+ROUND_CYCLES    = 40
+ABORT_STEPS     = 6
+
+
+# Frames broken at their first beat that the testbench sends on its own,
+# four for each trial of a refit cut by a short close
+def own_frames(case, count):
+    model = case.model
+    if model.hist_en and model.cal_ready:
+        raise SystemExit(f'{case.name}: frames of the testbench would be sampled')
+    first = (model.frame_number + 1) & 0xFFFF if model.frame_started else 0
+    model.frame_started = True
+    model.frame_number = (first + count - 1) & 0xFFFF
+    model.framing_errors = min(model.framing_errors + count, 0xFFFF)
+    model.unfilled_last = 0
+    model.thresholds_changed = False
+    return first | int(not model.ref_valid) << 16
+
+
 def boundary_cycles(case, lanes, bin_base, bin_shift):
     model = case.model
     case.before()
@@ -1694,10 +1721,40 @@ def boundary_cycles(case, lanes, bin_base, bin_shift):
         case.op(OP_RELEASE_READS, low)
     for pin in (PIN_ISO, PIN_ACK):
         case.op(OP_CLOSE_READS, pin, 1)
+    model.set_cal_ready(False)
+    model.set_cal_ready(True)
     model.refit_aborted = True
     model.refit_done = False
 
-    # The partition off
+    # Two rounds of sites get bins after the rounds before them have read
+    # theirs. A fit of bins 0 to 7 alone splits bins 0 and 3, while the fit of
+    # all 16 splits them from bin 10.
+    first = (3 * lanes + 2) * lanes & ~1
+    count = 2 * lanes
+    rounds = first // lanes
+    bins = [0] * om.BINS
+    bins[0] = bins[3] = bins[10] = 10
+    fit = om.fit_site(bins, bin_base, bin_shift)
+    cut = om.fit_site(bins[:8] + [0] * 8, bin_base, bin_shift)
+    old = model.thresholds[first:first + count]
+    if fit is None or cut is None or fit in old or cut in old + [fit]:
+        raise SystemExit('power: the boundary sites would not tell a fit of one word')
+    case.op(OP_SITE_BINS, first | count << 16, byte_word(bins[0:4]), byte_word(bins[8:12]),
+            arg=fit)
+
+    # Refits cut by short closes around the first write-back of the bins. A
+    # round takes about 40 cycles, so the search starts well before that
+    # estimate. It ends with the two offsets that bracket the write-back, and
+    # the other closes take the same two.
+    write_back = RELEASE_CLEAR + ROUND_CYCLES * (rounds + 2)
+    case.op(OP_ABORT_SEARCH, write_back - (3 << (ABORT_STEPS - 2)), ABORT_STEPS,
+            own_frames(case, 4 * (ABORT_STEPS + 2)))
+    for pin, width in ((PIN_ACK, 1), (PIN_ISO, 2)):
+        case.op(OP_ABORT_TRIALS, pin | width << 8, 1, own_frames(case, 4 * 2), arg=2)
+
+    # The table as it was, and the partition off
+    for word in range(first // 2, (first + count + 1) // 2):
+        case.write(om.THRESHOLDS_BASE + 4 * word, case.threshold_words(model.thresholds)[word])
     case.op(OP_PMU_DOWN)
     model.set_cal_ready(False)
     case.idle(40)
