@@ -858,7 +858,7 @@ BENCH_CASES    := "$(BENCH_CASE)_bench_loosened.patch \
                       'FAIL changes: model/orc_model.py @@ -131,7 +131,7 @@ is not listed' \
                       'FAIL cases: the generator failed (1): latency: frame 0 row 0 occupancy'" \
                   "$(BENCH_CASE)_generator.patch \
-                      'FAIL changes: tests/cases/gen_cases.py @@ -1803,7 +1889,7 @@ is not listed' \
+                      'FAIL changes: tests/cases/gen_cases.py @@ -1803,7 +1897,7 @@ is not listed' \
                       'FAIL cases: the generator failed (1): apb: no base puts site'" \
                   "$(BENCH_CASE)_listed_missing.patch \
                       'FAIL changes: tb/orc_tb.sv @@ -1605,7 +1680,7 @@ is listed'" \

@@ -1857,7 +1857,9 @@ module orc_tb;
   localparam int          OP_SITE_BINS     = 8'h29;
   localparam int          OP_ABORT_SEARCH  = 8'h2A;
   localparam int          OP_ABORT_TRIALS  = 8'h2B;
+  localparam int          OP_CLEAR_SWEEP   = 8'h2C;
   localparam logic [31:0] STATUS_FULL      = 32'h20;
+  localparam logic [31:0] COMMAND_CLEAR    = 32'h02;
 
   // A register read started on the APB clock edge after pclk_align samples
   // the core a set number of core cycles later, so moving a power control
@@ -2213,6 +2215,62 @@ module orc_tb;
     end
   endtask
 
+  // HIST_CLEAR is sent on the APB clock edge `lead` core cycles after the
+  // aligned edge, while the release, and with it the refit's reads, moves
+  // one core cycle later with each step of `shift`. A site read on both
+  // sides of the clear would be written back after the clear has ended.
+  localparam int CLEAR_SETTLE = 680;
+
+  task automatic clear_trial(input int lead, input int shift, output int fitted);
+    real clear_ns;
+
+    bins_restore();
+    pclk_align();
+    clear_ns = $realtime + PCLK_PERIOD * $ceil(real'(lead) * period_ns / PCLK_PERIOD);
+    pmu_pin(PIN_ISO, 1'b1);
+    repeat (ISOLATED_CYCLES + shift) @(posedge clk);
+    pmu_pin(PIN_ISO, 1'b0);
+    apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+    bins_write();
+    if ($realtime > clear_ns - 1.5 * PCLK_PERIOD) begin
+      fail($sformatf("clear at shift %0d: the bins were written too late", shift));
+    end else begin
+      #(clear_ns - 1.5 * PCLK_PERIOD - $realtime);
+    end
+    apb_write(REG_COMMAND, COMMAND_CLEAR, 1'b0);
+    repeat (CLEAR_SETTLE) @(posedge clk);
+    bins_outcome($sformatf("clear during a refit at shift %0d", shift), fitted);
+  endtask
+
+  // Shifts 0 and span - 1 must leave more sites fitted and fewer, and the
+  // shifts between them are halved until a site's reads are met by the clear
+  task automatic clear_sweep(input int lead, input int span);
+    int low;
+    int high;
+    int middle;
+    int most;
+    int least;
+    int fitted;
+
+    clear_trial(lead, 0, most);
+    clear_trial(lead, span - 1, least);
+    if (most <= least) begin
+      fail($sformatf("clear sweep did not span a site's reads (%0d and %0d sites fitted)", most,
+                     least));
+    end else begin
+      low  = 0;
+      high = span - 1;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        clear_trial(lead, middle, fitted);
+        if (fitted == most) low = middle;
+        else high = middle;
+      end
+      $display("clear sweep: %0d sites fitted at shift %0d and fewer at shift %0d", most, low,
+               high);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Move stream back-pressure
   // ---------------------------------------------------------------------------
@@ -2375,6 +2433,7 @@ module orc_tb;
         burst_no_ref = c[16];
         abort_trials(int'(a[7:0]), int'(a[15:8]), int'(b), int'(argument));
       end
+      OP_CLEAR_SWEEP:    clear_sweep(int'(a), int'(b));
       OP_STALL: begin
         stall_on = a[0];
         if (!a[0]) begin

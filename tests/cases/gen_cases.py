@@ -64,6 +64,7 @@ OP_CLOSE_READS    = 0x28
 OP_SITE_BINS      = 0x29
 OP_ABORT_SEARCH   = 0x2A
 OP_ABORT_TRIALS   = 0x2B
+OP_CLEAR_SWEEP    = 0x2C
 OP_STALL          = 0x30
 OP_PIX_STALL_SEEN = 0x31
 OP_FIGURES        = 0x32
@@ -1688,7 +1689,9 @@ def run_power(per_pixel, lanes):
 # after its reads. The testbench finds the exact cycles by halving.
 RELEASE_CLEAR   = 512
 ROUND_CYCLES    = 40
+ISOLATED_CYCLES = 6
 ABORT_STEPS     = 6
+CLEAR_SHIFTS    = 48
 
 
 # Frames broken at their first beat that the testbench sends on its own,
@@ -1751,6 +1754,11 @@ def boundary_cycles(case, lanes, bin_base, bin_shift):
             own_frames(case, 4 * (ABORT_STEPS + 2)))
     for pin, width in ((PIN_ACK, 1), (PIN_ISO, 2)):
         case.op(OP_ABORT_TRIALS, pin | width << 8, 1, own_frames(case, 4 * 2), arg=2)
+
+    # A clear during refits whose reads move one cycle at a time against it
+    lead = (ISOLATED_CYCLES + CLEAR_SHIFTS // 2 + RELEASE_CLEAR + ROUND_CYCLES * rounds
+            + ROUND_CYCLES // 2)
+    case.op(OP_CLEAR_SWEEP, lead, CLEAR_SHIFTS)
 
     # The table as it was, and the partition off
     for word in range(first // 2, (first + count + 1) // 2):
