@@ -1848,6 +1848,430 @@ module orc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Partition boundary, cycle by cycle
+  // ---------------------------------------------------------------------------
+
+  // Script operations and register fields of these steps
+  localparam int          OP_RELEASE_READS = 8'h27;
+  localparam int          OP_CLOSE_READS   = 8'h28;
+  localparam int          OP_SITE_BINS     = 8'h29;
+  localparam int          OP_ABORT_SEARCH  = 8'h2A;
+  localparam int          OP_ABORT_TRIALS  = 8'h2B;
+  localparam int          OP_CLEAR_SWEEP   = 8'h2C;
+  localparam logic [31:0] STATUS_FULL      = 32'h20;
+  localparam logic [31:0] COMMAND_CLEAR    = 32'h02;
+
+  // A register read started on the APB clock edge after pclk_align samples
+  // the core a set number of core cycles later, so moving a power control
+  // one core cycle at a time from that edge puts the sample in each cycle
+  // of the change.
+  localparam int READ_OFFSETS = 12;
+
+  // Moves the APB clock's next rising edge to the middle of a core cycle and
+  // waits for it. The phase is computed from the core clock's own edges,
+  // since they drift from the nominal period by the simulator's rounding.
+  task automatic pclk_align();
+    real edge_ns;
+    real middle_ns;
+
+    @(posedge clk);
+    edge_ns = $realtime;
+    @(posedge clk);
+    middle_ns  = $realtime + ($realtime - edge_ns) / 2.0;
+    pclk_phase = middle_ns / period_ns - $floor(middle_ns / period_ns);
+    wait (pclk_phase < 0.0);
+    @(posedge pclk);
+  endtask
+
+  // HIST_CLEARING and HIST_FULL read 0 whenever CAL_ON does (Millinery-ORC
+  // Interface Specification, section 7)
+  function automatic void partition_fields(input logic [31:0] status, input string when);
+    if (status[0] !== 1'b1 && (status & (STATUS_CLEARING | STATUS_FULL)) !== 32'h0) begin
+      fail($sformatf("STATUS read %s gave %08h: HIST_CLEARING or HIST_FULL set with CAL_ON 0",
+                     when, status));
+    end
+  endfunction
+
+  // Core cycle of a read's sample, counted from the core edge before the
+  // aligned APB clock edge. A release by pmu_cal_iso after edge 0 raises
+  // CAL_ON in cycle 3 (Millinery-ORC Specification, section 7.3).
+  int read_lag = -1;
+
+  function automatic string release_text(input int low);
+    if (low == 0) return "a release";
+    if (low == 1) return "pmu_cal_iso low for one cycle";
+    return $sformatf("pmu_cal_iso low for %0d cycles", low);
+  endfunction
+
+  // STATUS and then HIST_FRAMES read around a release by pmu_cal_iso, or
+  // around pmu_cal_iso low for `low` cycles only, with the other controls
+  // on. The clamps open two cycles before the partition reset is released.
+  // No frame is sampled after the partition reset, so HIST_FRAMES reads 0.
+  task automatic release_reads(input int low);
+    logic [31:0] rdata;
+    logic [15:0] address;
+    bit          error;
+    bit          completed;
+    int          offset;
+    int          off_seen;
+    int          on_seen;
+    string       when;
+
+    off_seen = 0;
+    on_seen  = 0;
+    for (int index = 0; index < 2 * READ_OFFSETS; index++) begin
+      address = index < READ_OFFSETS ? REG_STATUS : REG_HIST_FRAMES;
+      offset  = index % READ_OFFSETS;
+      pmu_pin(PIN_ISO, 1'b1);
+      repeat (6) @(posedge clk);
+      pclk_align();
+      fork
+        apb_transfer(1'b0, address, '0, rdata, error, completed);
+        begin
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          pmu_cal_iso = 1'b0;
+          if (low > 0) begin
+            repeat (low) @(posedge clk);
+            #(SKEW);
+            pmu_cal_iso = 1'b1;
+          end
+        end
+      join
+      when = $sformatf("with %s at offset %0d", release_text(low), offset);
+      if (!completed || error) begin
+        fail($sformatf("read at %04h %s failed (PSLVERR %0d)", address, when, error));
+      end else if (address == REG_STATUS) begin
+        partition_fields(rdata, when);
+        if (rdata[0]) begin
+          on_seen++;
+          if (low == 0) read_lag = offset + 3;
+        end else begin
+          off_seen++;
+        end
+      end else if (rdata !== 32'h0) begin
+        fail($sformatf("HIST_FRAMES read %s gave %0d, with no frame sampled", when, rdata));
+      end
+    end
+    if (low == 0 && (off_seen == 0 || on_seen == 0)) begin
+      fail($sformatf("release reads did not span the release (CAL_ON 0 in %0d, 1 in %0d)",
+                     off_seen, on_seen));
+    end
+    $display("release reads, %s: CAL_ON 0 in %0d and 1 in %0d STATUS reads", release_text(low),
+             off_seen, on_seen);
+    pmu_pin(PIN_ISO, 1'b0);
+  endtask
+
+  function automatic string close_text(input int pin, input int width);
+    string level;
+
+    if (pin == PIN_ISO) level = "high";
+    else level = "low";
+    if (width == 1) return $sformatf("%s %s for one cycle", release_names[pin], level);
+    return $sformatf("%s %s for %0d cycles", release_names[pin], level, width);
+  endfunction
+
+  task automatic set_control(input int pin, input logic on);
+    if (pin == PIN_ISO) pmu_cal_iso = ~on;
+    else if (pin == PIN_ACK) pmu_cal_ack = on;
+    else pmu_cal_rst_n = on;
+  endtask
+
+  // STATUS read in each of cycles 0 to 3 after a close of one or two cycles,
+  // pmu_cal_iso high or pmu_cal_ack low, that aborts a refit. The partition
+  // is reset before it is ready again, and its release starts a clear of 512
+  // cycles, so a read this soon that shows CAL_ON after the abort shows
+  // HIST_CLEARING too. Each close waits for the clear after the previous
+  // release to end, because that clear would hide a partition not reset.
+  localparam int CLOSE_CYCLES = 4;
+
+  task automatic close_reads(input int pin, input int width);
+    logic [31:0] rdata;
+    bit          error;
+    bit          completed;
+    int          offset;
+    int          early;
+    int          closed;
+    string       when;
+
+    if (read_lag < CLOSE_CYCLES) begin
+      fail("close reads: no read lag from the release reads");
+    end
+    early  = 0;
+    closed = 0;
+    for (int cycle_index = 0; cycle_index < CLOSE_CYCLES; cycle_index++) begin
+      apb_poll(REG_STATUS, STATUS_CAL_ON, STATUS_CAL_ON | STATUS_CLEARING, 100);
+      apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+      offset = read_lag - cycle_index;
+      pclk_align();
+      fork
+        apb_transfer(1'b0, REG_STATUS, '0, rdata, error, completed);
+        begin
+          repeat (offset) @(posedge clk);
+          #(SKEW);
+          set_control(pin, 1'b0);
+          repeat (width) @(posedge clk);
+          #(SKEW);
+          set_control(pin, 1'b1);
+        end
+      join
+      when = $sformatf("in cycle %0d after %s", cycle_index, close_text(pin, width));
+      if (!completed || error) begin
+        fail($sformatf("STATUS read %s failed (PSLVERR %0d)", when, error));
+      end else begin
+        partition_fields(rdata, when);
+        if (rdata[3] && rdata[0] && !rdata[4]) begin
+          fail($sformatf("STATUS read %s gave %08h: CAL_ON after the abort, %s", when, rdata,
+                         "with no clear from a partition reset"));
+        end
+        if (!rdata[3]) early++;
+        else if (!rdata[0]) closed++;
+      end
+    end
+    if (early == 0 || closed == 0) begin
+      fail($sformatf("close reads did not span the abort (%0d before it, %0d after)", early,
+                     closed));
+    end
+    $display("close reads, %s: %0d before the abort, %0d after it", close_text(pin, width),
+             early, closed);
+  endtask
+
+  // Sites that receive bins over APB after the clear that follows a release,
+  // the threshold that the fit of those bins gives, and the table words that
+  // held the sites before
+  int          bins_first = 0;
+  int          bins_count = 0;
+  logic [31:0] bins_low   = '0;
+  logic [31:0] bins_high  = '0;
+  logic [15:0] bins_fit   = '0;
+  logic [31:0] bins_kept  [16];
+
+  function automatic logic [15:0] site_hist(input int site, input int word);
+    return hist_address((site % 4) * 512 + 2 * (8 * (site / 32) + (site % 32) / 4) + word, 0);
+  endfunction
+
+  task automatic site_bins(input int first, input int count, input logic [31:0] low,
+                           input logic [31:0] high, input logic [15:0] fit);
+    bins_first = first;
+    bins_count = count;
+    bins_low   = low;
+    bins_high  = high;
+    bins_fit   = fit;
+    for (int word = first / 2; word <= (first + count - 1) / 2; word++) begin
+      apb_read(BASE_THRESHOLDS + 16'(4 * word), bins_kept[word - first / 2]);
+    end
+  endtask
+
+  task automatic bins_restore();
+    for (int word = bins_first / 2; word <= (bins_first + bins_count - 1) / 2; word++) begin
+      apb_write(BASE_THRESHOLDS + 16'(4 * word), bins_kept[word - bins_first / 2], 1'b0);
+    end
+  endtask
+
+  task automatic bins_write();
+    for (int site = bins_first; site < bins_first + bins_count; site++) begin
+      apb_write(site_hist(site, 0), bins_low, 1'b0);
+      apb_write(site_hist(site, 1), bins_high, 1'b0);
+    end
+  endtask
+
+  // Each site holds its old threshold or the fit of all 16 of its bins
+  task automatic bins_outcome(input string trial, output int fitted);
+    logic [31:0] rdata;
+    logic [15:0] value;
+    logic [15:0] kept;
+
+    fitted = 0;
+    for (int site = bins_first; site < bins_first + bins_count; site++) begin
+      if (site == bins_first || site % 2 == 0) begin
+        apb_read(BASE_THRESHOLDS + 16'(4 * (site / 2)), rdata);
+      end
+      value = rdata[16 * (site % 2) +: 16];
+      kept  = bins_kept[site / 2 - bins_first / 2][16 * (site % 2) +: 16];
+      if (value === bins_fit) begin
+        fitted++;
+      end else if (value !== kept) begin
+        fail($sformatf("%s: threshold of site %0d is %0d, neither its old %0d nor the fit %0d %s",
+                       trial, site, value, kept, bins_fit, "of its bins"));
+      end
+    end
+  endtask
+
+  // Each trial isolates the partition and releases it, starts a refit that
+  // waits for the clear after the release, and writes the bins after that
+  // clear, before the refit reaches their sites. The refit's reads and
+  // write-backs then follow the release by a fixed number of core cycles,
+  // whatever the APB clock's phase.
+  localparam int ISOLATED_CYCLES = 6;
+
+  // A refit cut by a close of one or two cycles at `offset` core cycles
+  // after the release. Status word X waits in the output register with
+  // m_move_tready low, and A and B wait behind it. m_move_tready rises after
+  // edge 2 of the close, so A is taken in cycle 2, the first cycle with
+  // REFIT_BUSY 0 (Millinery-ORC Specification, section 7.3), and B in
+  // cycle 3. The refit's last store comes no later than A's take
+  // (Millinery-ORC Interface Specification, section 3.1), so B and a later
+  // word C read THRESHOLDS_CHANGED 0.
+  int abort_edge = 0;
+
+  task automatic abort_trial(input int pin, input int width, input int offset, output bit stored);
+    int    first;
+    int    fitted;
+    int    waited;
+    bit    ready;
+    string trial;
+
+    trial = $sformatf("abort by %s at offset %0d", close_text(pin, width), offset);
+    bins_restore();
+    first = burst_index;
+    burst_left += 4;
+    ready = 1'b0;
+    pmu_pin(PIN_ISO, 1'b1);
+    repeat (ISOLATED_CYCLES) @(posedge clk);
+    pmu_pin(PIN_ISO, 1'b0);
+    fork
+      begin
+        apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+        bins_write();
+        @(posedge clk);
+        #(SKEW);
+        m_move_tready = 1'b0;
+        for (int frame = 0; frame < 3; frame++) begin
+          put_beat({8{16'(frame)}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+        end
+        idle_cycle();
+        repeat (TAKE_SETTLE) @(posedge clk);
+        ready = 1'b1;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        if (!ready) fail($sformatf("%s: the words were not in place before the close", trial));
+        #(SKEW);
+        set_control(pin, 1'b0);
+        for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+          @(posedge clk);
+          #(SKEW);
+          if (edge_index == width) set_control(pin, 1'b1);
+          if (edge_index == 2) m_move_tready = 1'b1;
+        end
+      end
+    join
+
+    // C, once the partition has been reset
+    repeat (TAKE_SETTLE) @(posedge clk);
+    put_beat({8{16'h3}}, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    idle_cycle();
+    waited = 0;
+    while (burst_left > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STREAM_WAIT_LIMIT) begin
+        fail($sformatf("%s: status words never came", trial));
+        $finish;
+      end
+    end
+    if (burst_changed[(first + 2) % 256] !== 1'b0) begin
+      fail($sformatf("%s: the status word taken in cycle 3 reads THRESHOLDS_CHANGED 1, %s", trial,
+                     "so the table was written after REFIT_BUSY fell"));
+    end
+    if (burst_changed[(first + 3) % 256] !== 1'b0) begin
+      fail($sformatf("%s: a status word taken after cycle 3 reads THRESHOLDS_CHANGED 1, %s", trial,
+                     "so the table was written after REFIT_BUSY fell"));
+    end
+    bins_outcome(trial, fitted);
+    stored = fitted > 0;
+  endtask
+
+  // Offsets from `first` on, halving a span of 2 to the power `steps`, until
+  // the first offset is found at which the first write-back of the bins is
+  // stored in spite of a close of pmu_cal_iso for one cycle
+  task automatic abort_search(input int first, input int steps);
+    int low;
+    int high;
+    int middle;
+    bit stored;
+
+    low  = first;
+    high = first + (1 << steps);
+    abort_trial(PIN_ISO, 1, low, stored);
+    if (stored) fail($sformatf("abort search: a write-back was stored before offset %0d", low));
+    abort_trial(PIN_ISO, 1, high, stored);
+    if (!stored) fail($sformatf("abort search: no write-back was stored by offset %0d", high));
+    for (int step = 0; step < steps; step++) begin
+      middle = (low + high) / 2;
+      abort_trial(PIN_ISO, 1, middle, stored);
+      if (stored) high = middle;
+      else low = middle;
+    end
+    abort_edge = high;
+    $display("abort search: the first write-back is stored from a close at offset %0d on", high);
+  endtask
+
+  task automatic abort_trials(input int pin, input int width, input int early, input int count);
+    bit stored;
+
+    for (int offset = abort_edge - early; offset < abort_edge - early + count; offset++) begin
+      abort_trial(pin, width, offset, stored);
+    end
+  endtask
+
+  // HIST_CLEAR is sent on the APB clock edge `lead` core cycles after the
+  // aligned edge, while the release, and with it the refit's reads, moves
+  // one core cycle later with each step of `shift`. A site read on both
+  // sides of the clear would be written back after the clear has ended.
+  localparam int CLEAR_SETTLE = 680;
+
+  task automatic clear_trial(input int lead, input int shift, output int fitted);
+    real clear_ns;
+
+    bins_restore();
+    pclk_align();
+    clear_ns = $realtime + PCLK_PERIOD * $ceil(real'(lead) * period_ns / PCLK_PERIOD);
+    pmu_pin(PIN_ISO, 1'b1);
+    repeat (ISOLATED_CYCLES + shift) @(posedge clk);
+    pmu_pin(PIN_ISO, 1'b0);
+    apb_write(REG_COMMAND, COMMAND_REFIT, 1'b0);
+    bins_write();
+    if ($realtime > clear_ns - 1.5 * PCLK_PERIOD) begin
+      fail($sformatf("clear at shift %0d: the bins were written too late", shift));
+    end else begin
+      #(clear_ns - 1.5 * PCLK_PERIOD - $realtime);
+    end
+    apb_write(REG_COMMAND, COMMAND_CLEAR, 1'b0);
+    repeat (CLEAR_SETTLE) @(posedge clk);
+    bins_outcome($sformatf("clear during a refit at shift %0d", shift), fitted);
+  endtask
+
+  // Shifts 0 and span - 1 must leave more sites fitted and fewer, and the
+  // shifts between them are halved until a site's reads are met by the clear
+  task automatic clear_sweep(input int lead, input int span);
+    int low;
+    int high;
+    int middle;
+    int most;
+    int least;
+    int fitted;
+
+    clear_trial(lead, 0, most);
+    clear_trial(lead, span - 1, least);
+    if (most <= least) begin
+      fail($sformatf("clear sweep did not span a site's reads (%0d and %0d sites fitted)", most,
+                     least));
+    end else begin
+      low  = 0;
+      high = span - 1;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        clear_trial(lead, middle, fitted);
+        if (fitted == most) low = middle;
+        else high = middle;
+      end
+      $display("clear sweep: %0d sites fitted at shift %0d and fewer at shift %0d", most, low,
+               high);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Move stream back-pressure
   // ---------------------------------------------------------------------------
 
@@ -1996,6 +2420,20 @@ module orc_tb;
       OP_REFIT_CUT:      refit_cut(int'(a));
       OP_CAL_RELEASE:    cal_release(int'(a), int'(b));
       OP_RELEASE_CHECK:  release_check();
+      OP_RELEASE_READS:  release_reads(int'(a));
+      OP_CLOSE_READS:    close_reads(int'(a), int'(b));
+      OP_SITE_BINS:      site_bins(int'(a[15:0]), int'(a[31:16]), b, c, argument[15:0]);
+      OP_ABORT_SEARCH: begin
+        burst_frame  = c[15:0];
+        burst_no_ref = c[16];
+        abort_search(int'(a), int'(b));
+      end
+      OP_ABORT_TRIALS: begin
+        burst_frame  = c[15:0];
+        burst_no_ref = c[16];
+        abort_trials(int'(a[7:0]), int'(a[15:8]), int'(b), int'(argument));
+      end
+      OP_CLEAR_SWEEP:    clear_sweep(int'(a), int'(b));
       OP_STALL: begin
         stall_on = a[0];
         if (!a[0]) begin
