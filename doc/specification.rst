@@ -440,7 +440,11 @@ planner's pr_valid, and the APB core's bus registers and loss-log request. It is
 orc_reset_sync of the core reset, where a flop without reset takes the synchronizer's released stage
 at each clk edge, and the memory reset, low active, is that flop ORed with the released stage. It
 therefore asserts just after the first clk edge that samples the core reset low, never between
-edges, and it is released with the core reset.
+edges, and it is released with the core reset. The loss log's pins come from the cleared registers
+through the queue's logic, which settles after the next edge, so its enable is also cut by the
+memory enable, the same function of the same flop on a net of its own. The enable is low from just
+after the edge at which the memory reset asserts, and the SRAM's views condition the timing checks
+of its other pins on the enable.
 
 Each reset must stay low for at least 80 ns, which is four pclk periods and more than nine clk
 periods. Each side of the APB crossing sees the other side's reset through a two-flop synchronizer.
