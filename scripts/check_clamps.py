@@ -24,13 +24,16 @@ RESET_PIN = "rst_n"
 
 # Sources of the clamp enable and the partition reset. In function mode the
 # enable reads the power controls only through the three power registers,
-# which alone sample the ports.
+# which alone sample the ports. The flop of a partition reset still owed
+# after a close only ever closes the clamps, so it may stay on a chain: the
+# enable's truth table shows that a loaded value can't open them.
 ENABLE_PORTS = ("pmu_cal_iso", "test_mode")
 CONTROL_PORTS = ("pmu_cal_iso", "pmu_cal_rst_n", "pmu_cal_ack")
 ON_FLAG = "u_iso.on_flag"
 ISOLATION_FLOP = "u_iso.iso_open"
 REQUEST_FLOP = "u_iso.rst_request"
-ENABLE_FLOPS = (ON_FLAG, ISOLATION_FLOP, REQUEST_FLOP)
+OWED_FLOP = "u_iso.reset_owed"
+ENABLE_FLOPS = (ON_FLAG, ISOLATION_FLOP, REQUEST_FLOP, OWED_FLOP)
 HOLD_FLOP = "u_iso.pass_late"
 RESET_SYNC = "u_iso.u_rst_sync"
 CLOCK_GATE = "u_iso.u_clock_gate"
@@ -47,7 +50,7 @@ ANTENNA_CELLS = ("sg13g2_antennanp",)
 def enable_function(values):
     if values["test_mode"]:
         return not values["pmu_cal_iso"]
-    return values[ISOLATION_FLOP] and values[ON_FLAG] and values[REQUEST_FLOP]
+    return values[ISOLATION_FLOP] and values[ON_FLAG] and values[REQUEST_FLOP] and not values[OWED_FLOP]
 
 
 # Each power register's input, from the ports alone
@@ -983,9 +986,27 @@ def check_reset_sync(report, netlist):
 
 
 def check_clamp_cells(report, netlist):
+    """The kit cell of every clamp and hold wrapper is the AND gate. Synthesis
+    may name another cell inside a hold's wrapper where it pushed logic of
+    the always-on side into it, so such a cell may drive that hold's data pin
+    alone; any other cell in a wrapper is a miss."""
+    wrapper = re.compile(r"(u_iso\.g_clamp\[\d+\]\.u_clamp|u_iso\.g_hold\[\d+\]\.u_hold|u_iso\.u_rst_hold)\.")
     for name, (master, pins) in netlist.instances.items():
-        if re.match(r"u_iso\.(g_clamp|g_hold)\[\d+\]|u_iso\.u_rst_hold", name) and master != CLAMP_CELL:
-            report.miss(f"{name}: is {master}, not {CLAMP_CELL}")
+        scope = wrapper.match(name)
+        if scope is None:
+            continue
+        kit_cell = scope.group(1) + ".u_cell"
+        if name == kit_cell:
+            if master != CLAMP_CELL:
+                report.miss(f"{name}: is {master}, not {CLAMP_CELL}")
+            continue
+        cell = netlist.cell(name)
+        outputs = [pin for pin, direction in (cell.directions.items() if cell else []) if direction == "output"]
+        loads = [load for pin in outputs for load in netlist.loads.get(netlist.pin_net(name, pin), [])]
+        if "clamp" in scope.group(1) or not outputs or loads != [("cell", kit_cell, CLAMP_DATA_PIN)]:
+            shown = ", ".join(f"{load[1]}/{load[2]}" for load in loads) or "nothing"
+            report.miss(f"{name}: {master} in the wrapper of {kit_cell}, driving {shown}, not that hold's "
+                        f"data pin alone")
 
 
 # -----------------------------------------------------------------------------

@@ -59,6 +59,8 @@ case "$check" in
         "hold_flop_scan|enable flop u_iso.pass_late"
         "isolation_flop_scan|miss: u_iso.iso_open u_iso.iso_open"
         "pass_from_port|enable differs from the specified enable at pmu_cal_iso=0 test_mode=0"
+        "owed_ignored|u_iso.rst_request=1 u_iso.reset_owed=1"
+        "wrapper_cell|u_iso.g_clamp[40].u_clamp.case_extra: sg13g2_buf_1 in the wrapper"
         "extra_load|u_cal/wb_valid: reaches 2 loads") ;;
     iso) runs=(
         "reset_late|partition reset 1 half a cycle before the rail falls, 4 cycles after pmu_cal_iso rose"

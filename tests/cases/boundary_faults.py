@@ -15,12 +15,13 @@ sys.path.insert(0, str(ROOT / "tests" / "scan"))
 
 from spare_faults import CaseError, Netlist, plain, verilog_name  # noqa: E402
 
-CASES = ("hold_flop_scan", "isolation_flop_scan", "isolation_flop_chained", "pass_from_port", "extra_load",
-         "clamp_bypassed", "hold_enable_cut", "reset_late")
+CASES = ("hold_flop_scan", "isolation_flop_scan", "isolation_flop_chained", "pass_from_port", "owed_ignored",
+         "wrapper_cell", "extra_load", "clamp_bypassed", "hold_enable_cut", "reset_late")
 
 HOLD_FLOP = "u_iso.pass_late"
 ISOLATION_FLOP = "u_iso.iso_open"
 ON_FLAG = "u_iso.on_flag"
+OWED_FLOP = "u_iso.reset_owed"
 RESET_FLOP = "u_iso.u_rst_sync.q"
 RESET_MUX = "u_iso.u_rst_mux.u_cell"
 BYPASSED_CLAMP = "u_iso.g_clamp[40].u_clamp.u_cell"
@@ -147,6 +148,19 @@ def make(case, path, output, report=None, spares=None):
         netlist.set_pin(name, "Q", "case_isolation_unused")
         add_instance(netlist, "sg13g2_inv_1", "case_port_inverter", {"A": "pmu_cal_iso", "Y": output_net})
         note = f"the loads of {name} fed from pmu_cal_iso through an inverter"
+    elif case == "owed_ignored":
+        _, name = flop(netlist, OWED_FLOP)
+        output_net = netlist.pin(name, "Q").strip()
+        add_wires(netlist, ["case_owed_unused"])
+        netlist.set_pin(name, "Q", "case_owed_unused")
+        add_instance(netlist, "sg13g2_tielo", "case_owed_tie", {"L_LO": output_net})
+        note = f"the loads of {name} tied low, so a reset still owed no longer closes the clamps"
+    elif case == "wrapper_cell":
+        output_net = netlist.pin(BYPASSED_CLAMP, "X").strip()
+        add_wires(netlist, ["case_wrapper_load"])
+        extra = BYPASSED_CLAMP.rsplit(".", 1)[0] + ".case_extra"
+        add_instance(netlist, "sg13g2_buf_1", extra, {"A": output_net, "X": "case_wrapper_load"})
+        note = f"a buffer {extra} in the clamp's wrapper, on its output"
     elif case == "extra_load":
         net = partition_pin(netlist, LOADED_OUTPUT)
         add_wires(netlist, ["case_extra_load"])
