@@ -283,6 +283,9 @@ module orc_iddq_tb;
       pattern[t] = '0;
       for (int chain = 0; chain < chains; chain++) pattern[t][chain] = ones ? 1'b1 : 1'($urandom_range(1));
     end
+    if (ones && CLEARED_CHAIN >= 0 && CLEARED_CHAIN < chains && CLEARED_POSITION < load_length) begin
+      pattern[load_length - 1 - CLEARED_POSITION][CLEARED_CHAIN] = CLEARED_PHASE;
+    end
 
     @(posedge clk);
     #(SAMPLE_DELAY);
@@ -339,9 +342,11 @@ module orc_iddq_tb;
   // Fall of test_mode after a load, VDD_CAL down
   // ---------------------------------------------------------------------------
 
-  // A load of ones sets the partition-on flag and the reset request. With the
-  // clocks stopped and pmu_cal_iso high, test_mode then falls, and the
-  // clamps, holds, partition clock and partition reset must stay closed.
+  // A load of ones sets the partition-on flag and the reset request. The
+  // reset still owed gets a 0 instead, since it alone would keep the clamps
+  // closed. With the clocks stopped and pmu_cal_iso high, test_mode then
+  // falls, and the clamps, holds, partition clock and partition reset must
+  // stay closed.
   task automatic leave_test_mode();
     int clamps_open = 0;
     int holds_open  = 0;
@@ -351,9 +356,10 @@ module orc_iddq_tb;
     #(SETTLE);
     scan_en = 1'b0;
     #(SETTLE);
-    row("load of ones", verdict(nets.on_flag === 1'b1 && nets.rst_request === 1'b1),
-        $sformatf("on_flag %b, rst_request %b, iso_open %b", nets.on_flag, nets.rst_request, nets.iso_open));
-    if (nets.on_flag !== 1'b1 || nets.rst_request !== 1'b1) return;
+    row("load of ones", verdict(nets.on_flag === 1'b1 && nets.rst_request === 1'b1 && nets.reset_owed === 1'b0),
+        $sformatf("on_flag %b, rst_request %b, reset_owed %b, iso_open %b", nets.on_flag, nets.rst_request,
+                  nets.reset_owed, nets.iso_open));
+    if (nets.on_flag !== 1'b1 || nets.rst_request !== 1'b1 || nets.reset_owed !== 1'b0) return;
     test_mode = 1'b0;
     #(SETTLE);
 

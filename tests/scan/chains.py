@@ -28,6 +28,10 @@ HOLD_DATA_PIN = check_clamps.CLAMP_DATA_PIN
 # the clamps or release the partition reset
 PLAIN_FLOPS = {"orc_top": ("u_iso.pass_late*", "u_iso.iso_open*", "u_iso.u_rst_sync.*"), "orc_cal": ()}
 
+# The loads that precede a fall of test_mode set this flop to 0, because a
+# partition reset still owed keeps the clamps closed and would hide the others
+CLEARED_BY_LOAD = check_clamps.OWED_FLOP
+
 # Spare flops are on no chain: exactly those of the level's spare map
 SPARE_FLOP = re.compile(r"^spare_g\d\d_flop\d+$")
 SPARE_MAP_HEADER = ["instance", "cell", "group", "x_um", "y_um", "tied", "networks"]
@@ -140,6 +144,8 @@ class Level:
         self.flops = {instance for instance in self.netlist.instances if is_flop(self.netlist.cell(instance))}
         self.scan_flops = {instance for instance in self.flops if "SCD" in self.netlist.instances[instance][1]}
         self.on_chain = {}
+        self.position = {}
+        self.phase = {}
 
     def port_net(self, port):
         return self.netlist.find(port)
@@ -165,10 +171,19 @@ class Level:
             if name in self.on_chain:
                 raise ChainError(f"{name} is reached twice (also on chain {self.on_chain[name]})")
             self.on_chain[name] = chain
+            self.position[name] = len(order)
+            self.phase[name] = inverted
             order.append(name)
             net = netlist.pin_net(name, "Q")
             if net is None:
                 raise ChainError(f"{name} has no Q net")
+
+    def place(self, register):
+        """Chain, place from scan_in and inversion from scan_in of a register's one flop."""
+        found = [name for name in self.on_chain if name == register or name.startswith(register + "$")]
+        if len(found) != 1:
+            raise ChainError(f"{len(found)} flops of {register} on the chains, not one")
+        return self.on_chain[found[0]], self.position[found[0]], self.phase[found[0]]
 
     def gate_faults(self, gates, holds=0):
         """Clock gates whose test enable is not scan_en."""
@@ -360,7 +375,7 @@ def sv_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def write_package(path, chains, sources, off_chain, spares, spare_fault):
+def write_package(path, chains, sources, off_chain, spares, spare_fault, cleared):
     def table(kind, name, values):
         return f"  localparam {kind} {name} [{CHAINS}] = '{{{', '.join(values)}}};"
 
@@ -383,6 +398,10 @@ def write_package(path, chains, sources, off_chain, spares, spare_fault):
         f"  localparam int OFF_CHAIN_FLOPS = {len(off_chain)};",
         f"  localparam int SPARE_FLOPS     = {spares};",
         f"  localparam string SPARE_FAULT  = {sv_string(spare_fault)};",
+        "",
+        f"  localparam int CLEARED_CHAIN    = {cleared[0]};",
+        f"  localparam int CLEARED_POSITION = {cleared[1]};",
+        f"  localparam bit CLEARED_PHASE    = {int(cleared[2])};",
         "",
         "endpackage",
     ]
@@ -454,8 +473,16 @@ def main():
     for fault in spare_faults:
         print(f"  fault: {fault}")
 
+    try:
+        cleared = top.place(CLEARED_BY_LOAD)
+        print(f"{CLEARED_BY_LOAD} on chain {cleared[0]}, {cleared[1]} flops from scan_in"
+              f"{', inverted' if cleared[2] else ''}")
+    except ChainError as error:
+        print(f"  fault: {error}")
+        cleared = (-1, -1, False)
+
     write_package(arguments.output, chains, [Path(arguments.top).name, Path(arguments.partition).name],
-                  off_chain, spares, "; ".join(spare_faults))
+                  off_chain, spares, "; ".join(spare_faults), cleared)
     return 0
 
 
