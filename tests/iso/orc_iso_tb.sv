@@ -568,22 +568,31 @@ module orc_iso_tb;
   endtask
 
   // The chains are loaded with ones, which sets the partition-on flag and the
-  // reset request, with pmu_cal_iso high. The clocks stop low, scan_en and
-  // then test_mode fall, and the clock restarts in function mode.
+  // reset request, with pmu_cal_iso high. The reset still owed gets a 0
+  // instead, since it alone would keep the clamps closed. The clocks stop
+  // low, scan_en and then test_mode fall, and the clock restarts in function
+  // mode.
   task automatic leave_test_mode();
     int start = errors;
+    int shifts = longest_chain + SHIFT_MARGIN;
 
     scan_en = 1'b1;
-    scan_in[ALWAYS_ON_CHAINS-1:0] = '1;
-    repeat (longest_chain + SHIFT_MARGIN) @(negedge clk);
+    for (int shift = 0; shift < shifts; shift++) begin
+      scan_in[ALWAYS_ON_CHAINS-1:0] = '1;
+      if (probes.cleared_chain >= 0 && shift == shifts - 1 - probes.cleared_position) begin
+        scan_in[probes.cleared_chain] = probes.cleared_phase;
+      end
+      @(negedge clk);
+    end
     clocks_stopped = 1'b1;
     #(4 * SHIFT_HALF);
     scan_en = 1'b0;
     #(SETTLE);
-    $display("load of ones: on_flag %b, rst_request %b, iso_open %b, pass_late %b", probes.on_flag,
-             probes.rst_request, probes.iso_open, probes.pass_late);
-    if (probes.on_flag !== 1'b1 || probes.rst_request !== 1'b1) begin
-      fail("the load of ones left the partition-on flag or the reset request clear, so it shows nothing");
+    $display("load of ones: on_flag %b, rst_request %b, reset_owed %b, iso_open %b, pass_late %b", probes.on_flag,
+             probes.rst_request, probes.reset_owed, probes.iso_open, probes.pass_late);
+    if (probes.on_flag !== 1'b1 || probes.rst_request !== 1'b1 || probes.reset_owed !== 1'b0) begin
+      fail({"the load of ones left the partition-on flag or the reset request clear, or the reset still ",
+            "owed set, so it shows nothing"});
       leave_fails += errors - start;
       return;
     end

@@ -11,13 +11,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "tests" / "scan"))
 
+import chains  # noqa: E402
 import check_clamps  # noqa: E402
 
 ALWAYS_ON_CHAINS = 12
 HELD_BITS = 121
 DUT = "orc_iso_tb.dut"
-REGISTERS = (check_clamps.ON_FLAG, check_clamps.ISOLATION_FLOP, check_clamps.REQUEST_FLOP, check_clamps.HOLD_FLOP)
+REGISTERS = (check_clamps.ON_FLAG, check_clamps.ISOLATION_FLOP, check_clamps.REQUEST_FLOP, check_clamps.OWED_FLOP,
+             check_clamps.HOLD_FLOP)
 
 
 def reference(name):
@@ -130,6 +133,16 @@ def main():
         return 1
 
     stitched = [chain_stitched(netlist, chain) for chain in range(ALWAYS_ON_CHAINS)]
+
+    # Place of the flop that the load before the fall of test_mode clears
+    level = chains.Level("orc_top", arguments.netlist, cells, boxes, set())
+    traced = [chains.Chain(index) for index in range(chains.CHAINS)]
+    chains.trace_top(level, traced)
+    try:
+        cleared = level.place(chains.CLEARED_BY_LOAD)
+    except chains.ChainError as error:
+        print(f"probes: {error}")
+        cleared = (-1, -1, False)
     registers = sum(1 for name in netlist.instances if netlist.cell(name) is not None
                     and netlist.cell(name).sequential)
 
@@ -147,6 +160,9 @@ def main():
         f"  int    count         = {len(probes)};",
         f"  int    chains_linked = {sum(stitched)};",
         f"  int    shift_limit   = {registers};",
+        f"  int    cleared_chain    = {cleared[0]};",
+        f"  int    cleared_position = {cleared[1]};",
+        f"  bit    cleared_phase    = {int(cleared[2])};",
         f"  wire   [{len(probes) - 1}:0] probe_value;",
         f"  wire   [{len(probes) - 1}:0] probe_source;",
         f"  string probe_name [{len(probes)}];",
