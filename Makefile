@@ -388,7 +388,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision
 
-ci-proofs: fold-proofs powerup-proof iso-proof bench-compare survivor-proofs
+ci-proofs: fold-proofs powerup-proof iso-proof repair-proofs bench-compare survivor-proofs
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -749,7 +749,7 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # proofs about earlier releases and the fold's comparison with Release 1.3.
 # They run beside the sign-off runs, on two threads each.
 SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
-                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases \
+                  check-revision-cases fold-proofs-cases powerup-proof-cases iso-proof-cases repair-proofs-cases \
                   mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
@@ -900,6 +900,7 @@ bench-compare-cases:
 # partition reset, one that registers pmu_cal_iso in test mode too, and one
 # that registers pmu_cal_ack in orc_top.
 ISO_BASE       := 303635d
+REPAIR_BASE    := 9afdd2a
 ISO_PROOF      := $(BUILD)/isoproof
 
 ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
@@ -917,6 +918,39 @@ iso-proof-cases:
 	done; \
 	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
 	exit $$status
+
+# ---- Repairs: proofs against the RTL before them ----------------------------
+
+# The commits after $(REPAIR_BASE) repair faults of function. Each repaired
+# module is held to its text of that commit by properties proved in every
+# step, with the clocks and resets free: the register file reads HIST_CLEARING,
+# HIST_FULL and HIST_FRAMES as 0 while the partition is not ready and is
+# unchanged otherwise; the fit fetch is unchanged until a histogram clear
+# meets a site between the grants of its two words, and always reads both
+# words on one side of a clear; the core's memory reset is the core reset but
+# for its assertion, which waits for a rising clk edge. make iso-proof covers
+# the partition boundary, and make fold-proofs reads the memory reset as the
+# core reset. Each case is a bad copy that a search must refute at the
+# property named.
+REPAIRS        := $(BUILD)/repairs
+REPAIR_PROOF   := REPAIR_BASE=$(REPAIR_BASE) tests/repairs/run.sh
+
+REPAIR_RUNS    := "$(REPAIR_PROOF) registers none proved" \
+                  "$(REPAIR_PROOF) fetch none proved" \
+                  "$(REPAIR_PROOF) reset none proved"
+
+REPAIR_CASE_RUNS := "$(REPAIR_PROOF) registers tests/cases/repair_full_ungated.patch refuted read_not_ready" \
+                    "$(REPAIR_PROOF) registers tests/cases/repair_frames_zero.patch refuted read_ready" \
+                    "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_kept.patch refuted words_one_side" \
+                    "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_idle_held.patch refuted same_until_sent_back" \
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_cleared.patch refuted memory_at_edge" \
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_only.patch refuted memory_with_core"
+
+.PHONY: repair-proofs repair-proofs-cases
+repair-proofs:
+	$(call timed_runs,$(REPAIR_RUNS),$(REPAIRS),repair-proofs: the repaired modules against their text before the repairs)
+repair-proofs-cases:
+	$(call timed_runs,$(REPAIR_CASE_RUNS),$(REPAIRS),repair-proofs-cases: every bad copy must be refuted where named)
 
 # ---- Folded RTL: proofs of the change of function ---------------------------
 

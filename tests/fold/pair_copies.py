@@ -27,6 +27,8 @@ def parse_arguments():
     parser.add_argument("--leader", required=True, help="instance of the copy whose start state both take")
     parser.add_argument("--follower", required=True, help="instance of the other copy")
     parser.add_argument("--shared", default="RM_IHPSG13_", help="type prefix of the boxes the copies share")
+    parser.add_argument("--own", action="store_true",
+                        help="let registers of the top outside both copies keep their own start values")
     return parser.parse_args()
 
 
@@ -124,7 +126,7 @@ class Copies:
         return text.replace(self.marks[copy], "COPY.")
 
 
-def state_pairs(cells, copies):
+def state_pairs(cells, copies, own=False):
     """Registers and latches of the two copies, paired by name.
 
     A numeric suffix is the tool's and is not compared. A cell with a name of
@@ -143,7 +145,8 @@ def state_pairs(cells, copies):
                 key = (copy, copies.neutral(text, copy))
                 break
         if key is None:
-            problems.append(f"{name} belongs to neither copy")
+            if not own:
+                problems.append(f"{name} belongs to neither copy")
         elif key[1] in keyed[key[0]]:
             problems.append(f"{name} and {keyed[key[0]][key[1]]} have one name")
         else:
@@ -174,7 +177,7 @@ def main():
     arguments = parse_arguments()
     copies = Copies(arguments.leader, arguments.follower)
     _, _, before = read_design(arguments.state, arguments.top)
-    pairs = state_pairs(before, copies)
+    pairs = state_pairs(before, copies, arguments.own)
 
     lines, modules, cells = read_design(arguments.logic, arguments.top)
     start, end = modules["\\" + arguments.top]
