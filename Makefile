@@ -966,16 +966,22 @@ repair-proofs-cases:
 FOLD_PROOFS    := $(BUILD)/fold/proofs
 FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
-# The fold's equivalence relates Release 1.3 to the RTL of $(ISO_BASE), the
-# last commit before the power controls were registered. orc_cal_iso is read
-# at its text of that commit, because a register in the clamp enable moves
-# the clamps by a cycle and no cycle-exact equality with 1.3 holds after it.
-# make iso-proof relates that text, and every other file, to the current RTL.
-FOLD_ISO_TEXT  := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv
+# The fold's equivalence relates Release 1.3 to the current RTL with four
+# changes of function taken back, none of which keeps a cycle-exact equality
+# with 1.3. orc_cal_iso is read at its text of $(ISO_BASE), the last commit
+# before the power controls were registered. The register file, the
+# partition top and the fit fetch are read at their text of $(REPAIR_BASE),
+# before the repairs of the partition's fields read while it is not ready
+# and of a histogram clear met by a fetch. The core's memory reset is read as
+# the core reset, which leaves in every file the registers that were moved
+# onto it. make iso-proof and make repair-proofs relate those texts and the
+# memory reset to the current RTL.
+FOLD_REPAIRED  := $(REPAIR_BASE):rtl/orc_apb_regs.sv,$(REPAIR_BASE):rtl/orc_cal.sv,$(REPAIR_BASE):rtl/orc_fit_fetch.sv
+FOLD_EARLIER   := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv,$(FOLD_REPAIRED) PLAIN_MEMORY_RESET=1
 
 FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
                    "tests/fold/run.sh rule rtl none proved" \
-                   "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
+                   "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
 FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
@@ -984,9 +990,9 @@ FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.p
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
                   "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
                   "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
 define fold_runs

@@ -13,8 +13,11 @@
 #
 #   OUT      output folder, default build/fold/proofs
 #   LIMIT    seconds for each tool run, default 600
-#   EARLIER  COMMIT:rtl/FILE items, each file of rtl/ taken at its text of
-#            that commit before the patch is applied
+#   EARLIER  COMMIT:rtl/FILE items separated by commas, each file of rtl/
+#            taken at its text of that commit before the patch is applied
+#   PLAIN_MEMORY_RESET
+#            1 to read the core's memory reset as the core reset itself
+#            (MEMORY_RESET of u_core_rst_sync set to 0 before the patch)
 
 set -uo pipefail
 
@@ -57,15 +60,28 @@ mkdir -p "$out"
 # the prefix r13_. Every name that the copy declares is renamed wherever it
 # stands, and no other.
 cp -r rtl "$out/rtl"
-for item in ${EARLIER:-}; do
+earlier=${EARLIER:-}
+for item in ${earlier//,/ }; do
     commit=${item%%:*}
     file=${item#*:}
     [[ "$item" == *:rtl/* ]] && [ -f "$out/$file" ] || fail "EARLIER item $item is no COMMIT:rtl/FILE of rtl/"
     git show "$item" > "$out/$file" 2> "$out/git.log" || fail "$file could not be read at $commit (see $out/git.log)"
     echo "$name: $file taken at its text of $commit"
 done
+if [ "${PLAIN_MEMORY_RESET:-0}" = 1 ]; then
+    python3 - "$out/rtl/orc_top.sv" <<'PY' || fail "$name: MEMORY_RESET of u_core_rst_sync could not be set to 0"
+import re
+import sys
+
+text, count = re.subn(r"(\.MEMORY_RESET\s*\()1'b1(\))", r"\g<1>1'b0\2", open(sys.argv[1]).read())
+if count != 1:
+    sys.exit(1)
+open(sys.argv[1], "w").write(text)
+PY
+    echo "$name: the memory reset read as the core reset (MEMORY_RESET 0 in rtl/orc_top.sv)"
+fi
 if [ "$patch_file" != none ]; then
-    patch -p1 -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
+    patch -p1 --no-backup-if-mismatch -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
         || fail "$patch_file does not apply (see $out/patch.log)"
 fi
 cp -r "$copy" "$out/r13"

@@ -28,6 +28,7 @@ endmodule
 module flag_check (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             pr_valid,
   input  logic [1:0]       pr_kind,
   input  logic [4:0]       pr_row,
@@ -52,9 +53,9 @@ module flag_check (
   // Writer
   // ---------------------------------------------------------------------------
 
-  // Every input is free. The records need not keep to the queue's hold, so
-  // the queue's own room checks are dropped by the script: the flag does not
-  // read the queue's count.
+  // Every input is free, the memory reset too. The records need not keep to
+  // the queue's hold, so the queue's own room checks are dropped by the
+  // script: the flag does not read the queue's count.
   logic [63:0] m_move_tdata;
   logic        m_move_tvalid;
   logic        m_move_tlast;
@@ -62,6 +63,7 @@ module flag_check (
   orc_movelog u_mlw (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_mem_n     (rst_mem_n),
     .scan_en       (1'b0),
     .pr_valid      (pr_valid),
     .pr_kind       (pr_kind),
