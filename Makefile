@@ -893,28 +893,38 @@ bench-compare-cases:
 # ---- Registered power controls: proof against the earlier RTL --------------
 
 # In function mode the clamps take pmu_cal_iso and pmu_cal_rst_n through
-# registers since the commit after $(ISO_BASE). The proof holds every other
-# file of rtl/ to its text of that commit, and orc_cal_iso to its earlier
-# text by relations proved in every cycle (tests/isoproof/run.sh lists them).
-# Each case must fail at the checks named: a copy that also moves the
-# partition reset, one that registers pmu_cal_iso in test mode too, and one
-# that registers pmu_cal_ack in orc_top.
+# registers since the commit after $(ISO_BASE), and since the commit after
+# $(REPAIR_BASE) they stay closed after a close until the partition reset
+# has been low. The proof holds every other file of rtl/ to its text of
+# $(ISO_BASE), but for the files of the repairs up to $(REPAIRED), which it
+# holds to their text there. It relates orc_cal_iso to its earlier text, and
+# to itself with the reset still owed held at 0, by relations proved in
+# every cycle (tests/isoproof/run.sh lists them). Each case must fail at the
+# checks named: a copy that also moves the partition reset, one that
+# registers pmu_cal_iso in test mode too, one that registers pmu_cal_ack in
+# orc_top, and three that take the reset owed off the clamp enable or the
+# synchronizer's input, or set it after any close.
 ISO_BASE       := 303635d
 REPAIR_BASE    := 9afdd2a
+REPAIRED       := 22da873
 ISO_PROOF      := $(BUILD)/isoproof
+ISO_PROOF_RUN  := OUT=$(ISO_PROOF) BASE=$(ISO_BASE) REPAIR_BASE=$(REPAIR_BASE) REPAIRED=$(REPAIRED) tests/isoproof/run.sh
 
 ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
                    "tests/cases/iso_proof_test_registered.patch test_equal,test_clamps,registered_pass" \
-                   "tests/cases/iso_proof_ack_registered.patch text"
+                   "tests/cases/iso_proof_ack_registered.patch text" \
+                   "tests/cases/iso_proof_owed_pass_open.patch reopen_after_reset,owed_closed" \
+                   "tests/cases/iso_proof_owed_sync_open.patch reset_follows_pass,owed_closed" \
+                   "tests/cases/iso_proof_owed_any_close.patch owed_after_open"
 
 .PHONY: iso-proof iso-proof-cases
 iso-proof:
-	OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh none proved
+	$(ISO_PROOF_RUN) none proved
 
 iso-proof-cases:
 	@status=0; \
 	for run in $(ISO_PROOF_CASES); do \
-	    OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh $$run || status=1; \
+	    $(ISO_PROOF_RUN) $$run || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
 	exit $$status
