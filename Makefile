@@ -313,8 +313,9 @@ blind-proofs-cases:
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
-# The check shows that without the gate, and without the wire thr_write of
-# THRESHOLDS_CHANGED, orc_top is its Release 1.1 text. On the whole top,
+# The check shows that without the gate, the wire thr_write of
+# THRESHOLDS_CHANGED and the core's memory reset, orc_top is its Release 1.1
+# text. On the whole top,
 # with every asynchronous clear acting at its level, it proves that
 # cal_rst_n = 0 holds each clamped partition output at its reset value,
 # and that in function mode no register, SRAM write or port other than those
@@ -335,6 +336,7 @@ powerup-proof-cases:
 	tests/powerup/run.sh tests/cases/powerup_writeback_unqualified.patch wb_site,wb_threshold,wb_fail
 	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
 	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
+	tests/powerup/run.sh tests/cases/powerup_memory_reset_widened.patch text
 
 # ---- Bench sweeps -----------------------------------------------------------
 

@@ -18,9 +18,12 @@
 # orc_top gates the partition's clamped write-back valid with the partition
 # reset (wb_valid = wb_valid_clamped & cal_rst_n). The text check takes the
 # gate out of orc_top.sv (its wire, its comment and its assign, and the
-# clamp's output renamed back to wb_valid), and the wire thr_write of
-# THRESHOLDS_CHANGED with its two connections, which must give the released
-# text exactly.
+# clamp's output renamed back to wb_valid), the wire thr_write of
+# THRESHOLDS_CHANGED with its two connections, and the core's memory reset
+# (its wire, its five connections and the reset synchronizers' parameter and
+# output, their connections aligned again), which must give the released
+# text exactly. make repair-proofs and make fold-proofs cover the memory
+# reset.
 #
 # The proofs read the whole top's RTL, partition included. Kit cells are read
 # from their Liberty functions, and every asynchronous clear acts at its
@@ -45,13 +48,16 @@
 #         out of that comparison.
 #
 # In function mode the clamps' enable is the partition-on flag and the
-# registered reset request, because the isolation flop is open whenever the
-# flag is set, and cal_rst_n is that enable two cycles late (make iso-proof,
-# relations pass_is_request and reset_follows). The partition's first clock
-# edge ends the first cycle with the clamps open, so cal_rst_n is low in that
-# cycle and in the cycle before whenever the clamps were closed for the three
-# cycles before they open. That holds at the first opening after a core
-# reset, in any order of the three power controls. A simulation whose
+# registered reset request while no partition reset is owed, because the
+# isolation flop is open whenever the flag is set, and cal_rst_n is that
+# enable two cycles late (make iso-proof, relations pass_is_request,
+# owed_pass and reset_follows_pass). The partition's first clock edge ends
+# the first cycle with the clamps open, so cal_rst_n is low in that cycle and
+# in the cycle before whenever the clamps were closed for the three cycles
+# before they open. That holds at the first opening after a core reset, in
+# any order of the three power controls, and after every close that began
+# while cal_rst_n was high, since the clamps then stay closed until cal_rst_n
+# has been low (reopen_after_reset). A simulation whose
 # partition flops start at random, and never see their clear, shows its start
 # values on the clamped outputs only in that cycle.
 #
@@ -71,9 +77,10 @@
 #   partition reset falling during a transfer). The values proof covers the
 #   hardware in that cycle, and a simulator applies the clear on its falling
 #   edge, so simulation and hardware agree there.
-# - A reopening of the clamps less than three cycles after they closed, as
-#   when pmu_cal_iso or pmu_cal_rst_n is pulsed for one or two cycles, where
-#   cal_rst_n can still be high when the partition clock restarts.
+# - A reopening of the clamps less than three cycles after they closed, when
+#   the close began in the two cycles after an opening, before cal_rst_n was
+#   released, as when pmu_cal_iso or pmu_cal_rst_n is pulsed for one or two
+#   cycles there. cal_rst_n can then be high in the cycle of the reopening.
 
 set -uo pipefail
 
@@ -175,19 +182,47 @@ counts.append(("the wire thr_write", count, 1))
 text, count = re.subn(r"^[ \t]*\.thr_write[ \t]*\(thr_write\),[ \t]*\n", "", text, flags=re.M)
 counts.append(("the connections of thr_write", count, 2))
 
+# The memory reset: its wire, its five connections, the synchronizers'
+# parameter and output, and their connections aligned again
+text, count = re.subn(r"^[ \t]*logic[ \t]+core_mem_rst_n;[ \t]*\n", "", text, flags=re.M)
+counts.append(("the wire core_mem_rst_n", count, 1))
+text, count = re.subn(r"^[ \t]*\.rst_mem_n[ \t]*\(core_mem_rst_n\),[ \t]*\n", "", text, flags=re.M)
+counts.append(("the connections of core_mem_rst_n", count, 5))
+text, count = re.subn(r"orc_reset_sync[ \t]*#\(\s*\.MEMORY_RESET[ \t]*\(1'b1\)\s*\)[ \t]*u_core_rst_sync",
+                      "orc_reset_sync u_core_rst_sync", text)
+counts.append(("the memory reset of u_core_rst_sync", count, 1))
+text, count = re.subn(r",[ \t]*\n[ \t]*\.rst_n_mem_out[ \t]*\([^)]*\)", "", text)
+counts.append(("the connections of rst_n_mem_out", count, 2))
+
+
+def aligned(found):
+    lines = found.group(2).split("\n")
+    ports = [re.match(r"([ \t]*)\.(\w+)[ \t]*(\(.*)$", line) for line in lines]
+    width = max((len(port.group(2)) for port in ports if port), default=0)
+    lines = [f"{port.group(1)}.{port.group(2):<{width}} {port.group(3)}" if port else line
+             for line, port in zip(lines, ports)]
+    return found.group(1) + "\n".join(lines) + found.group(3)
+
+
+text, count = re.subn(r"(orc_reset_sync \w+ \(\n)(.*?)(\n[ \t]*\);)", aligned, text, flags=re.S)
+counts.append(("the reset synchronizers", count, 2))
+
 wrong = [f"{what} found {count} times, not {expected}" for what, count, expected in counts if count != expected]
 if "wb_valid_clamped" in text:
     wrong.append("wb_valid_clamped is still read after the gate was taken out")
 if "thr_write" in text:
     wrong.append("thr_write is still read after its wire was taken out")
+for name in ("core_mem_rst_n", "rst_mem_n", "rst_n_mem_out", "MEMORY_RESET"):
+    if name in text:
+        wrong.append(f"{name} is still read after the memory reset was taken out")
 open(written, "w").write(text)
 if wrong:
     print("text: " + "; ".join(wrong))
     sys.exit(1)
 if text != open(released).read():
-    print("text: orc_top differs from its released text beyond the gate and thr_write")
+    print("text: orc_top differs from its released text beyond the gate, thr_write and the memory reset")
     sys.exit(1)
-print("text: without the gate and thr_write, orc_top is its released text")
+print("text: without the gate, thr_write and the memory reset, orc_top is its released text")
 PY
 if [ $? -eq 0 ]; then verdict[text]=pass; else verdict[text]=fail; fi
 
