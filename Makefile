@@ -234,7 +234,8 @@ mutant-13-proof-cases:
 # inverted (top, mutant 20), the write-back ready stuck in the compare's
 # write (top, 92), the fit scan's pending flag never reset (top, 9) and the
 # solve's run flag kept up at its last step (partition, 107). Each proof
-# starts at power-up with rst_n low, shares the start state and the SRAMs of
+# starts at power-up with rst_n low and the clocks stopped, the core clock
+# until the core reset is in effect, shares the start state and the SRAMs of
 # both copies, and names its lemmas and the witnesses that show its
 # assumptions are not vacuous. At the top the units away from the mutant are
 # boxes shared by both copies, with their inputs compared. The solve's witnesses stand on the solve

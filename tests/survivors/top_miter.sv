@@ -32,9 +32,12 @@ module top_miter (
 
   // In the proof's first step both clocks are low and every register of
   // both tops shows one free value. rst_n is low in that step and the next,
-  // in which the registers take their reset, and is free after them. Every
-  // other input is free from the start, the test controls too unless the
-  // proof is of function mode alone.
+  // in which the registers take their reset, and is free after them. The
+  // core clock stays low in the second step too, so that its first edge
+  // finds the core reset in effect, as at a power-up with rst_n low before
+  // the clock starts: the core's memory reset asserts only at that edge.
+  // Every other input is free from the start, the test controls too unless
+  // the proof is of function mode alone.
   logic later;
   logic started;
   logic functional;
@@ -59,7 +62,7 @@ module top_miter (
     .functional (functional)
   );
 
-  assign core_clk     = clk & later;
+  assign core_clk     = clk & started;
   assign apb_clk      = pclk & later;
   assign core_reset_n = rst_n & started;
 
