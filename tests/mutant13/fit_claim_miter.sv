@@ -29,6 +29,7 @@ module fit_claim_miter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        refit,
+  input  logic        clear,
   input  logic        fit_grant,
   input  logic [63:0] fit_rdata,
   input  logic        sums_take
@@ -48,9 +49,9 @@ module fit_claim_miter (
   // of the site fetch and the lane give equal outputs of the partition. The
   // partition drives restart and flush from one register (refit_q) and holds
   // scan_en low in function, because with scan_en high the chains shift,
-  // which the RTL does not model. The histogram grant, the read data and
-  // the divider's take are left free, which covers every way the partition
-  // can drive them.
+  // which the RTL does not model. The histogram clear, the grant, the read
+  // data and the divider's take are left free, which covers every way the
+  // partition can drive them.
   logic        want          [2];
   logic        claim         [2];
   logic        load0         [2];
@@ -76,6 +77,7 @@ module fit_claim_miter (
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .restart    (refit),
+    .clear      (clear),
     .want       (want[0]),
     .claim      (claim[0]),
     .load0      (load0[0]),
@@ -121,6 +123,7 @@ module fit_claim_miter (
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .restart    (refit),
+    .clear      (clear),
     .want       (want[1]),
     .claim      (claim[1]),
     .load0      (load0[1]),

@@ -45,7 +45,7 @@ mkdir -p "$out/src"
 # Only the site fetch may change, because the miter takes nothing else from
 # the copy.
 cp -r rtl "$out/rtl"
-patch -p1 -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
+patch -p1 --no-backup-if-mismatch -d "$out" -i "$root/$patch_file" > "$out/patch.log" 2>&1 \
     || fail "$patch_file does not apply (see $out/patch.log)"
 changed=$(diff -rq rtl "$out/rtl" | sed -e "s|.* and $out/rtl/||" -e 's| differ$||')
 [ "$changed" = "orc_fit_fetch.sv" ] \
