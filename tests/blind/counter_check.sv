@@ -35,6 +35,7 @@ endmodule
 module loss_check (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,
   input  logic             pr_valid,
   input  logic [1:0]       pr_kind,
   input  logic [4:0]       pr_row,
@@ -62,6 +63,7 @@ module loss_check (
   orc_movelog u_mlw (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_mem_n     (rst_mem_n),
     .scan_en       (1'b0),
     .pr_valid      (pr_valid),
     .pr_kind       (pr_kind),

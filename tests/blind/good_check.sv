@@ -86,7 +86,9 @@ module good_check #(
     .scan_out      ()
   );
 
-  // The core reset is asserted in the first cycle and free after it
+  // The core reset is asserted in the first cycle and free after it. The
+  // memory reset asserts one clk edge into a core reset, so the first cycle
+  // stands for a cycle after that edge, with the memory reset asserted too.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -95,7 +97,8 @@ module good_check #(
 
   always_comb begin
     if (!started) begin
-      first_reset : assume (!rst_n);
+      first_reset        : assume (!rst_n);
+      first_memory_reset : assume (!u_top.core_mem_rst_n);
     end
   end
 
