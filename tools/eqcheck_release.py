@@ -109,8 +109,9 @@ def open_list(path):
     """Modules listed as changing on purpose, and ports added on purpose, each with its reason.
 
     A module's line holds its name and the reason. A port's line holds
-    MODULE.PORT, what the proof does with it (low: an input held at 0, unread:
-    an output left out) and the reason.
+    MODULE.PORT, what the proof does with it (low: an input held at 0, reset:
+    an input driven by the module's rst_n, unread: an output left out) and
+    the reason.
     """
     modules, ports = {}, {}
     if not path.exists():
@@ -127,8 +128,8 @@ def open_list(path):
             continue
         module, port = words[0].split(".", 1)
         treatment = words[1].split(None, 1)
-        if treatment[0] not in ("low", "unread") or len(treatment) < 2:
-            sys.exit(f"eqcheck_release: {path}:{number}: {words[0]} needs low or unread and a reason")
+        if treatment[0] not in ("low", "reset", "unread") or len(treatment) < 2:
+            sys.exit(f"eqcheck_release: {path}:{number}: {words[0]} needs low, reset or unread and a reason")
         ports.setdefault(module, {})[port] = (treatment[0], treatment[1])
     return modules, ports
 
@@ -143,17 +144,17 @@ def module_ports(synth, module, sources, folder):
     return {name: port["direction"] for name, port in ports.items()}
 
 
-def tied_low(text, module, port):
-    """The netlist with one input taken off the module's ports and driven low."""
+def tied_low(text, module, port, value="1'b0"):
+    """The netlist with one input taken off the module's ports and driven low, or by another input."""
     header = re.search(rf"module\s+{re.escape(module)}\s*\((.*?)\);", text, re.S)
     if not header:
         return None
     ports = [name.strip() for name in header.group(1).split(",")]
-    if port not in ports:
+    if port not in ports or value != "1'b0" and value not in ports:
         return None
     kept = ", ".join(name for name in ports if name != port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
-    text, count = re.subn(rf"^(\s*)input\s+{re.escape(port)}\s*;", rf"\1wire {port};\n\1assign {port} = 1'b0;",
+    text, count = re.subn(rf"^(\s*)input\s+{re.escape(port)}\s*;", rf"\1wire {port};\n\1assign {port} = {value};",
                           text, count=1, flags=re.M)
     return text if count == 1 else None
 
@@ -322,8 +323,8 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes, added,
             netlist.write_text(text)
             notes.append(f"{name} tied low in the candidate, no such port in the release")
 
-    # A port added on purpose is held low, or left out where it is an
-    # output, as the open list says
+    # A port added on purpose is held low, driven by rst_n, or left out where
+    # it is an output, as the open list says
     for name, (treatment, _) in sorted(added.items()):
         if case and name not in new_ports:
             continue
@@ -332,6 +333,8 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes, added,
         netlist = inputs / "candidate.v"
         if treatment == "low" and new_ports[name] == "input":
             text = tied_low(netlist.read_text(), module, name)
+        elif treatment == "reset" and new_ports[name] == "input" and new_ports.get("rst_n") == "input":
+            text = tied_low(netlist.read_text(), module, name, "rst_n")
         elif treatment == "unread" and new_ports[name] == "output":
             text = unread(netlist.read_text(), module, name)
         else:
@@ -339,8 +342,8 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes, added,
         if text is None:
             return None, "", f"{name} could not be taken off the candidate's ports"
         netlist.write_text(text)
-        notes.append(f"{name} {'tied low in' if treatment == 'low' else 'left out of'} the candidate, "
-                     f"added on purpose")
+        shown = {"low": "tied low in", "reset": "driven by rst_n in", "unread": "left out of"}[treatment]
+        notes.append(f"{name} {shown} the candidate, added on purpose")
     held_low = any(treatment == "low" and name in new_ports for name, (treatment, _) in added.items())
 
     # A changed box keeps the released ports. A test enable that it gained

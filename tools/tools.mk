@@ -138,10 +138,14 @@ equiv-release:
 # gated once as the release loads them and once without the stats clear,
 # which the check must find. The writer gains THRESHOLDS_CHANGED, with the
 # port thr_write that the open list adds, once as Release 1.3 made it and
-# once with the flag set by reset, which the check must find.
+# once with the flag set by reset, which the check must find. The planner
+# takes the memory reset on its output valid, with the port rst_mem_n that
+# the open list drives by rst_n, and a valid one stage early, which the
+# check must find.
 equiv-release-cases:
 	mkdir -p build/equiv_release_cases/loss_gate build/equiv_release_cases/dropped_clear \
-	    build/equiv_release_cases/flag build/equiv_release_cases/flag_reset_set
+	    build/equiv_release_cases/flag build/equiv_release_cases/flag_reset_set \
+	    build/equiv_release_cases/memory_stage
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_loss_gate.patch --expect pass \
 	    --folder build/equiv_release_cases/loss_gate
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_dropped_clear.patch --expect difference \
@@ -150,6 +154,8 @@ equiv-release-cases:
 	    --folder build/equiv_release_cases/flag
 	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_flag_reset_set.patch --expect difference \
 	    --folder build/equiv_release_cases/flag_reset_set
+	$(EQUIV_RELEASE) --patch tests/cases/equiv_release_memory_stage.patch --expect difference \
+	    --folder build/equiv_release_cases/memory_stage
 
 # Layout and simulation -------------------------------------------------------
 
