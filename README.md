@@ -150,8 +150,8 @@ Open:
 - The spares cover 1.87% of the top's standard-cell area, below the 2 to 3% expected. Nothing in
   the base guarantees a scan enable leaf with room near every group (specification, section 9.8).
 - The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge,
-  orc_cal_iso and the revision wrapper are open in the proofs against Release 1.0 with their
-  reasons (`tools/README.rst`).
+  orc_cal_iso, orc_apb_regs, orc_cal and the revision wrapper are open in the proofs against
+  Release 1.0 with their reasons (`tools/README.rst`).
 
 ## Project checks
 
@@ -162,27 +162,28 @@ seen to fail on the bad input in the last column.
 |---|---|---|---|
 | Floorplan | `check-floorplan` | utilization, pin sides, keep-outs, macro orientation, routing layers, no TopMetal2, taps, scan chain lengths | a placed top with one weight bank flipped to FS |
 | Spares | `check-floorplan`, `check-spares-final`, `spare-cases` | spare group count and mix, largest distance from a function cell to a group, no floating spare input, tie fanout, the spare map against the DEF, the spares' load on the reset, scan enable and clock nets, function cells less spares and revision ties; exactly the spare map's flops off the chains | a group removed, a spare input left open, a tie with 9 loads, a function flop taken off its chain |
-| Clamps | `check-clamps`, `check-clamps-cases` | one clamp per partition output, one hold per input, clamp and hold enables against the registered power controls, each power register's input and reset, iso_open, pass_late and the reset synchronizer plain flops, partition clock and reset, against the UPF | pass_late or iso_open made a scan flop; iso_open's loads fed from pmu_cal_iso; a buffer beside a clamp |
-| Isolation | `iso-sim`, `iso-sim-cases` | no unknown past a clamp with the rail down and during power-up; VDD_CAL dropped exactly four cycles after pmu_cal_iso with the partition reset, 122 hold enables, held inputs and clock gate off half a cycle before; a fall of test_mode after a load of ones with the clocks stopped; always-on chains shifted with the rail down | a partition reset one cycle later; iso_open on a chain; a clamp made a buffer; a buffer beside a clamp |
+| Clamps | `check-clamps`, `check-clamps-cases` | one clamp per partition output, one hold per input, clamp and hold enables against the registered power controls and the partition reset still owed, each power register's input and reset, iso_open, pass_late and the reset synchronizer plain flops, the kit cell of every clamp and hold, partition clock and reset, against the UPF | pass_late or iso_open made a scan flop; iso_open's loads fed from pmu_cal_iso; reset_owed's loads tied low; a buffer in a clamp's wrapper; a buffer beside a clamp |
+| Isolation | `iso-sim`, `iso-sim-cases` | no unknown past a clamp with the rail down and during power-up; VDD_CAL dropped exactly four cycles after pmu_cal_iso with the partition reset, 122 hold enables, held inputs and clock gate off half a cycle before; a fall of test_mode after a load of ones, with reset_owed loaded 0, with the clocks stopped; always-on chains shifted with the rail down | a partition reset one cycle later; iso_open on a chain; a clamp made a buffer; a buffer beside a clamp |
 | Scan shift | `scan-sim`, `scan-sim-cases` | all 16 chains traced and shifted at 40 ns, with exactly the spare map's flops and the listed plain flops of u_iso off them | iso_open on a chain; by hand in earlier runs, a chain broken, two flops swapped, a scan enable tied off, a function flop taken off its chain |
 | Reset | `reset-sim` | no control output unknown after reset, RTL and netlists | a clamp removed, swapped or inverted |
-| IDDQ states | `iddq-sim`, `iddq-sim-cases` | no unknown always-on net after a scan load with the clocks stopped, VDD_CAL up and down, no open input pin, partition inputs low with the rail down, the partition's nets with the rail up, every spare input of both levels; with the rail down, the fall of test_mode after a load of ones | iso_open on a chain; a hold enable cut; by hand in earlier runs, a tie cell removed, a cell input left open |
+| IDDQ states | `iddq-sim`, `iddq-sim-cases` | no unknown always-on net after a scan load with the clocks stopped, VDD_CAL up and down, no open input pin, partition inputs low with the rail down, the partition's nets with the rail up, every spare input of both levels; with the rail down, the fall of test_mode after a load of ones with reset_owed loaded 0 | iso_open on a chain; a hold enable cut; by hand in earlier runs, a tie cell removed, a cell input left open |
 | Flat timing | `flat-timing` | both netlists and SPEFs, every mode, slow and fast, and the insertion delay and skew of each clock tree with the partition's clock latency against its view | constraints with the core period 50 ps shorter (setup -0.012 ns), the partition's clock pin left open, a view without its latest clock tree path |
 | IR at 1.25 x power | `ir-scaled`, `ir-iso` | static drop on VDD, VDD_CAL and VSS of both levels with the partition on, and on VDD and VSS with it off, from the sign-off power runs | a power table with an unparsable row, one without a filler cell's row, a session with Liberty read before the powers are set |
 | Power breakdown | `power-report`, `power-report-case` | both levels at most 33.0 mW, power by unit and group, register banks' gate-open and change shares, inserted buffers by repair | a bound of 30 mW below the sum; a power table with an unparsable row, a missing activity file or layout log, a netlist and DEF that don't match the power table |
-| Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason, and the fold's new ports are named (thr_write left out or held low) | the writer with the flag as released, and with the flag set by reset; a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net |
+| Changed modules against 1.0 | `equiv-release`, `equiv-release-cases` | every RTL module changed since 8521123 against its released text, gates read as enables; a listed module stays open with its reason, and the new ports are named (thr_write left out or held low, the fetch's clear held low, the memory reset driven by rst_n) | the writer with the flag as released, and with the flag set by reset; a gate without its stats clear; a gate that loads on any write; an SRAM box whose test pin is driven by another net; the planner's valid on the memory reset a stage early |
 | Revision field | `check-revision`, `check-revision-cases` | the sixteen tie cells of `u_apb.u_bridge.u_revision`, exactly one cell of each pair feeding read logic, REVISION against the low byte of ID_VALUE | a netlist whose bit 0 read logic is fed by a tie cell outside its pair |
-| Power-up proof | `powerup-proof`, `powerup-proof-cases` | orc_top without the write-back gate and the flag's wire thr_write is its Release 1.1 text; with cal_rst_n low every clamped partition output carries its reset value, and no register, SRAM input or port depends on any group of them in the cycle before the partition's first clock edge; scan outputs left out, since the tester reads them only in shift | the partition's valid flag cleared to 1; a compare unit fed from the ungated valid; one bad input for each output group |
+| Power-up proof | `powerup-proof`, `powerup-proof-cases` | orc_top without the write-back gate, the flag's wire thr_write and the memory reset is its Release 1.1 text; with cal_rst_n low every clamped partition output carries its reset value, and no register, SRAM input or port depends on any group of them in the cycle before the partition's first clock edge; scan outputs left out, since the tester reads them only in shift | the partition's valid flag cleared to 1; a compare unit fed from the ungated valid; one bad input for each output group; a unit's core reset taken from the memory reset |
 | Mutant 13 of the Release 1.1 draw | `mutant-13-proof`, `mutant-13-proof-cases` | the released and mutated site fetch with its fit lane, at one lane, give the same outputs to the rest of the partition in every cycle (one-step induction with a stated invariant) | the claim's third term stuck at 1 instead, which differs in cycle 40 |
 | Correlation | `correlation` | the flow's slack on sign-off's 20 worst setup and hold ends of each level, against the repairs' margin | the route-2 top with the flow's own parasitics (0.346 ns apart) |
 | Hand-off folder | `handoff` | every view and report present, built from the final databases, setup and hold arcs from each power control to clk and no other arc from them, merged GDS holding the partition's, chains against the reports | an added combinational arc from pmu_cal_iso and a missing setup arc of pmu_cal_ack (run route-22's build); earlier, a missing SPEF, an isolation run on the placed netlist, a Liberty written in func_iso, a GDS with the partition emptied |
 | Hand-off views | `readback` | the top's LEF placed alone in an empty die, and each corner's Liberty timed in a wrapper against the routed top's port timing, within 10 ps | the fast Liberty given as slow, one arc's table scaled by 1.1, a LEF without one pin, a Liberty without one input's slew limit |
-| Fold against Release 1.3 | `fold-proofs`, `fold-proofs-cases` | the whole folded top, partition included, against the Release 1.3 copy made from commit 4de6f56 and its patch, every output and SRAM input in every cycle from a shared start, outside REVISION of an ID answer (with a witness that REVISION differs); THRESHOLDS_CHANGED against a count of table writes; at most 13 status words untaken at a threshold read | ID bit 8, status bit 19 or table reads changed too; five bad flags, a queue hold of 4 tags, a rule of 12 words |
+| Fold against Release 1.3 | `fold-proofs`, `fold-proofs-cases` | the whole folded top, partition included, against the Release 1.3 copy made from commit 4de6f56 and its patch, with orc_cal_iso at its 303635d text, the register file and the fit fetch and partition top at their 9afdd2a text, and the memory reset read as the core reset, every output and SRAM input in every cycle from a shared start, outside REVISION of an ID answer (with a witness that REVISION differs); THRESHOLDS_CHANGED against a count of table writes; at most 13 status words untaken at a threshold read | ID bit 8, status bit 19 or table reads changed too; five bad flags, a queue hold of 4 tags, a rule of 12 words |
 | Fold comparison | `fold-compare`, `fold-compare-cases` | the bench, model and cases against Release 1.3's, built from its commit: only the ID lines and the listed bench changes differ | an ID check's mask loosened, the new sweep's check off, a wrong ID_VALUE, a case word changed, an ID word left at 1.3's value, a renamed case file, the model's flag moved |
-| Registered power controls | `iso-proof`, `iso-proof-cases` | every file of rtl/ but orc_cal_iso.sv equal to 303635d's; orc_cal_iso's 17 relations to its 303635d text in every cycle from a core reset | cal_rst_n also moved; test-mode pass registered; pmu_cal_ack registered in orc_top |
+| Registered power controls | `iso-proof`, `iso-proof-cases` | every file of rtl/ but orc_cal_iso.sv equal to 303635d's, or to 22da873's for the 13 files of the repairs; orc_cal_iso's 17 relations to its 303635d text with the partition reset still owed held at 0, and 12 relations of the reset owed, in every cycle from a core reset | cal_rst_n also moved; test-mode pass registered; pmu_cal_ack registered in orc_top; the reset owed taken off the clamp enable or the synchronizer's input, or set after any close |
+| Repairs | `repair-proofs`, `repair-proofs-cases` | the register file, the fit fetch and the core's reset synchronizer against their 9afdd2a text, in every step from any shared state with free clocks: the partition's three fields read 0 while it is not ready and nothing else changes; the fetch unchanged until a clear meets a site between its two words, and both words on one side of a clear; the memory reset is the core reset but for its assertion, which waits for a clk edge | HIST_FULL from the ungated count; HIST_FRAMES read as 0; the fetch kept in its second word or held in IDLE by a clear; the memory reset's flop cleared by the reset, or the memory reset taken from it alone |
 | Bench against 303635d | `bench-compare`, `bench-compare-cases` | tb/, model/ and tests/cases/ against 303635d's: every hunk listed with its reason, every listed hunk made, the cases equal to the generator's output | eleven bad copies, among them a loosened comparison, an unlisted case word and a listed hunk missing (run compare-2) |
 | Bench sweeps | `sweep-cases` | the resets and power runs at 8.000 ns on bad copies of the bench | the reset sweeps over their old fixed spans, sweeps that stop at the first outcome, the isolation sweep over its old 24 offsets |
-| Mutation survivors | `survivor-proofs`, `survivor-proofs-cases` | mutants 20, 92 and 9 of the top's draw and 107 of the partition's against the RTL, from power-up with rst_n low and one start state shared by both copies, each with its lemmas and witnesses | for each, a bad copy beside it (a data clamp inverted, a failed write, a pending flag preset, a result preset) that the same run refutes |
+| Mutation survivors | `survivor-proofs`, `survivor-proofs-cases` | mutants 20, 92 and 9 of the top's draw and 107 of the partition's against the RTL, from power-up with rst_n low before the core clock's first edge and one start state shared by both copies, each with its lemmas and witnesses | for each, a bad copy beside it (a data clamp inverted, a failed write, a pending flag preset, a result preset) that the same run refutes |
 | Blind spots of the bench | `blind-proofs`, `blind-proofs-cases` | LOSS_COUNT and REFIT_CYCLES saturation on their units from any state, the partition's write-backs after a refit command, the sequencer's rule after good frames on the top; fails while a rule stays undecided (run proofs-2) | a wrapping loss count, a wrapping refit counter, REFIT_CYCLES latched as 0, a write-back valid set by reset |
 | Path classes and trials | `path-classes`, `trial-classes`, `route-trial-top`, `lead-trial-top` | the worst path of each class one mode and corner a session; the routed and SRAM clock lead trials of the top | not a check |
 | Base check | `metal-base-check DIGESTS=FILE`, `metal-base-check-cases` | both levels' final database, DEF and GDS (dates zeroed) against recorded digests | a cell moved in the top's DEF and in its GDS, a missing DEF, an empty table; a GDS with new dates alone passes |
@@ -196,8 +197,11 @@ seen to fail on the bad input in the last column.
   in the partition. Mutant 30 (the partition reset's test-mode select inverted) is killed by a
   step of the resets run that pulls pmu_cal_rst_n low in test mode. Mutants 9, 20, 92 and 107 are
   proved to change no output by `make survivor-proofs`, and mutant 14 by `make mutant-13-proof`.
-  Each proof starts at power-up with rst_n low and one start state shared by both copies. The
-  proofs of mutants 9 and 107 assume function mode throughout (test_mode low), and those of 9 and
+  Each proof starts at power-up with rst_n low and one start state shared by both copies. At
+  the top the core clock's first edge comes after the reset took effect, as at a power-up with
+  rst_n low before the clock starts, which the specification does not state; an earlier edge
+  loads the registers in front of the SRAMs from power-up values, and mutant 92 then writes other
+  power-up values into SRAM words that hold none yet. The proofs of mutants 9 and 107 assume function mode throughout (test_mode low), and those of 9 and
   92 hold the units that do not carry the mutant as shared black boxes, whose outputs are compared
   where they enter the rest. Mutant 14's proof covers one fit lane, and that the rest of the
   partition sees the lane only through its outputs is an argument, not a proof.
@@ -258,7 +262,13 @@ seen to fail on the bad input in the last column.
   frame's first beat to the decision to sample it. The fall of the partition reset is checked by
   the isolation simulation on the netlist and by `make iso-proof` on the RTL, not by the bench.
 - The isolation and IDDQ simulations judge the fall of test_mode after one scan load, of all
-  ones. They fail if that load does not set the partition-on flag and the reset request.
+  ones but for reset_owed, which is loaded 0 because it alone would keep the clamps closed. They
+  fail if that load does not set the partition-on flag and the reset request or leaves reset_owed
+  set.
+- The four-state reset simulation fails on the RTL: the move log queue's room assertions fire at
+  the first clk edge of a power-up reset, where the queue's counts, now on the memory reset, are
+  still unknown. The netlist passes. The fold and blind-spot proofs of the sequencer's rules start
+  one edge into the core reset, with the memory reset asserted, and leave that edge out.
 - The capture-mode path of the tester's reset into the partition is repaired only in the top's ECO
   stage, since the flow's own mode holds test_mode at 0. Earlier stages do not see it, and at
   125 MHz it was -0.009 ns on the global routes (run trial-125-2).
@@ -288,7 +298,8 @@ and scan targets, runs the early sign-off of both levels, proves the placed netl
 RTL and checks the revision field's tie cells. The second runs the proofs that guard the current
 RTL: the fold against Release 1.3, the flag and the sequencer's rule (`make fold-proofs`), the
 power-up proof (`make powerup-proof`), the registered power controls against 303635d
-(`make iso-proof`), the comparison of the bench, cases and model with 303635d
+(`make iso-proof`), the repaired modules against their text before the repairs (`make
+repair-proofs`), the comparison of the bench, cases and model with 303635d
 (`make bench-compare`) and the survivors' proofs (`make survivor-proofs`). The third runs the
 sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels.
 
