@@ -250,7 +250,8 @@ mutant-13-proof-cases:
 # inverted (top, mutant 20), the write-back ready stuck in the compare's
 # write (top, 92), the fit scan's pending flag never reset (top, 9) and the
 # solve's run flag kept up at its last step (partition, 107). Each proof
-# starts at power-up with rst_n low, shares the start state and the SRAMs of
+# starts at power-up with rst_n low and the clocks stopped, the core clock
+# until the core reset is in effect, shares the start state and the SRAMs of
 # both copies, and names its lemmas and the witnesses that show its
 # assumptions are not vacuous. At the top the units away from the mutant are
 # boxes shared by both copies, with their inputs compared. The solve's witnesses stand on the solve
@@ -329,8 +330,9 @@ blind-proofs-cases:
 # ---- Power-up proof ---------------------------------------------------------
 
 # The top gates the partition's write-back valid with the partition reset.
-# The check shows that without the gate, and without the wire thr_write of
-# THRESHOLDS_CHANGED, orc_top is its Release 1.1 text. On the whole top,
+# The check shows that without the gate, the wire thr_write of
+# THRESHOLDS_CHANGED and the core's memory reset, orc_top is its Release 1.1
+# text. On the whole top,
 # with every asynchronous clear acting at its level, it proves that
 # cal_rst_n = 0 holds each clamped partition output at its reset value,
 # and that in function mode no register, SRAM write or port other than those
@@ -351,6 +353,7 @@ powerup-proof-cases:
 	tests/powerup/run.sh tests/cases/powerup_writeback_unqualified.patch wb_site,wb_threshold,wb_fail
 	tests/powerup/run.sh tests/cases/powerup_config_clearing.patch st_clearing
 	tests/powerup/run.sh tests/cases/powerup_enable_saturated.patch st_hist_frames
+	tests/powerup/run.sh tests/cases/powerup_memory_reset_widened.patch text
 
 # ---- Bench sweeps -----------------------------------------------------------
 
@@ -404,7 +407,7 @@ ci:
 
 ci-flow: place-cal place-top check-floorplan early equiv-placed check-revision mem-reset-check
 
-ci-proofs: fold-proofs powerup-proof iso-proof bench-compare survivor-proofs
+ci-proofs: fold-proofs powerup-proof iso-proof repair-proofs bench-compare survivor-proofs
 
 ci-bench-orc_cal ci-bench-orc_top:
 	signoff run signoff/$(@:ci-bench-%=%).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -767,7 +770,8 @@ signoff: eco-cal route-cal eco-top route-top $(HANDOFF_VIEWS)
 # They run beside the sign-off runs, on two threads each.
 SIGNOFF_CASES  := spare-cases check-clamps-cases iso-sim-cases iddq-sim-cases scan-sim-cases \
                   check-revision-cases mem-reset-check-cases fold-proofs-cases powerup-proof-cases \
-                  iso-proof-cases mutant-13-proof mutant-13-proof-cases equiv-release equiv-release-cases \
+                  iso-proof-cases repair-proofs-cases mutant-13-proof mutant-13-proof-cases equiv-release \
+                  equiv-release-cases \
                   fold-compare fold-compare-cases bench-compare bench-compare-cases \
                   metal-base-check-cases metal-route-cases metal-compare-cases metal-masks-cases \
                   sweep-cases survivor-proofs-cases blind-proofs-cases
@@ -910,30 +914,74 @@ bench-compare-cases:
 # ---- Registered power controls: proof against the earlier RTL --------------
 
 # In function mode the clamps take pmu_cal_iso and pmu_cal_rst_n through
-# registers since the commit after $(ISO_BASE). The proof holds every other
-# file of rtl/ to its text of that commit, and orc_cal_iso to its earlier
-# text by relations proved in every cycle (tests/isoproof/run.sh lists them).
-# Each case must fail at the checks named: a copy that also moves the
-# partition reset, one that registers pmu_cal_iso in test mode too, and one
-# that registers pmu_cal_ack in orc_top.
+# registers since the commit after $(ISO_BASE), and since the commit after
+# $(REPAIR_BASE) they stay closed after a close until the partition reset
+# has been low. The proof holds every other file of rtl/ to its text of
+# $(ISO_BASE), but for the files of the repairs up to $(REPAIRED), which it
+# holds to their text there. It relates orc_cal_iso to its earlier text, and
+# to itself with the reset still owed held at 0, by relations proved in
+# every cycle (tests/isoproof/run.sh lists them). Each case must fail at the
+# checks named: a copy that also moves the partition reset, one that
+# registers pmu_cal_iso in test mode too, one that registers pmu_cal_ack in
+# orc_top, and three that take the reset owed off the clamp enable or the
+# synchronizer's input, or set it after any close.
 ISO_BASE       := 303635d
+REPAIR_BASE    := 9afdd2a
+REPAIRED       := 22da873
 ISO_PROOF      := $(BUILD)/isoproof
+ISO_PROOF_RUN  := OUT=$(ISO_PROOF) BASE=$(ISO_BASE) REPAIR_BASE=$(REPAIR_BASE) REPAIRED=$(REPAIRED) tests/isoproof/run.sh
 
 ISO_PROOF_CASES := "tests/cases/iso_proof_request_early.patch reset_function" \
                    "tests/cases/iso_proof_test_registered.patch test_equal,test_clamps,registered_pass" \
-                   "tests/cases/iso_proof_ack_registered.patch text"
+                   "tests/cases/iso_proof_ack_registered.patch text" \
+                   "tests/cases/iso_proof_owed_pass_open.patch reopen_after_reset,owed_closed" \
+                   "tests/cases/iso_proof_owed_sync_open.patch reset_follows_pass,owed_closed" \
+                   "tests/cases/iso_proof_owed_any_close.patch owed_after_open"
 
 .PHONY: iso-proof iso-proof-cases
 iso-proof:
-	OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh none proved
+	$(ISO_PROOF_RUN) none proved
 
 iso-proof-cases:
 	@status=0; \
 	for run in $(ISO_PROOF_CASES); do \
-	    OUT=$(ISO_PROOF) BASE=$(ISO_BASE) tests/isoproof/run.sh $$run || status=1; \
+	    $(ISO_PROOF_RUN) $$run || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "iso-proof-cases: every bad copy fails where named"; fi; \
 	exit $$status
+
+# ---- Repairs: proofs against the RTL before them ----------------------------
+
+# The commits after $(REPAIR_BASE) repair faults of function. Each repaired
+# module is held to its text of that commit by properties proved in every
+# step, with the clocks and resets free: the register file reads HIST_CLEARING,
+# HIST_FULL and HIST_FRAMES as 0 while the partition is not ready and is
+# unchanged otherwise; the fit fetch is unchanged until a histogram clear
+# meets a site between the grants of its two words, and always reads both
+# words on one side of a clear; the core's memory reset is the core reset but
+# for its assertion, which waits for a rising clk edge. make iso-proof covers
+# the partition boundary, and make fold-proofs reads the memory reset as the
+# core reset. Each case is a bad copy that a search must refute at the
+# property named.
+REPAIRS        := $(BUILD)/repairs
+REPAIR_PROOF   := REPAIR_BASE=$(REPAIR_BASE) tests/repairs/run.sh
+
+REPAIR_RUNS    := "$(REPAIR_PROOF) registers none proved" \
+                  "$(REPAIR_PROOF) fetch none proved" \
+                  "$(REPAIR_PROOF) reset none proved"
+
+REPAIR_CASE_RUNS := "$(REPAIR_PROOF) registers tests/cases/repair_full_ungated.patch refuted read_not_ready" \
+                    "$(REPAIR_PROOF) registers tests/cases/repair_frames_zero.patch refuted read_ready" \
+                    "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_kept.patch refuted words_one_side" \
+                    "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_idle_held.patch refuted same_until_sent_back" \
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_cleared.patch refuted memory_at_edge" \
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_only.patch refuted memory_with_core"
+
+.PHONY: repair-proofs repair-proofs-cases
+repair-proofs:
+	$(call timed_runs,$(REPAIR_RUNS),$(REPAIRS),repair-proofs: the repaired modules against their text before the repairs)
+repair-proofs-cases:
+	$(call timed_runs,$(REPAIR_CASE_RUNS),$(REPAIRS),repair-proofs-cases: every bad copy must be refuted where named)
 
 # ---- Folded RTL: proofs of the change of function ---------------------------
 
@@ -949,16 +997,22 @@ iso-proof-cases:
 FOLD_PROOFS    := $(BUILD)/fold/proofs
 FOLD_COPY_RTL  := $(R13_SRC)/rtl
 
-# The fold's equivalence relates Release 1.3 to the RTL of $(ISO_BASE), the
-# last commit before the power controls were registered. orc_cal_iso is read
-# at its text of that commit, because a register in the clamp enable moves
-# the clamps by a cycle and no cycle-exact equality with 1.3 holds after it.
-# make iso-proof relates that text, and every other file, to the current RTL.
-FOLD_ISO_TEXT  := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv
+# The fold's equivalence relates Release 1.3 to the current RTL with four
+# changes of function taken back, none of which keeps a cycle-exact equality
+# with 1.3. orc_cal_iso is read at its text of $(ISO_BASE), the last commit
+# before the power controls were registered. The register file, the
+# partition top and the fit fetch are read at their text of $(REPAIR_BASE),
+# before the repairs of the partition's fields read while it is not ready
+# and of a histogram clear met by a fetch. The core's memory reset is read as
+# the core reset, which leaves in every file the registers that were moved
+# onto it. make iso-proof and make repair-proofs relate those texts and the
+# memory reset to the current RTL.
+FOLD_REPAIRED  := $(REPAIR_BASE):rtl/orc_apb_regs.sv,$(REPAIR_BASE):rtl/orc_cal.sv,$(REPAIR_BASE):rtl/orc_fit_fetch.sv
+FOLD_EARLIER   := EARLIER=$(ISO_BASE):rtl/orc_cal_iso.sv,$(FOLD_REPAIRED) PLAIN_MEMORY_RESET=1
 
 FOLD_PROOF_RUNS := "tests/fold/run.sh flag rtl none proved" \
                    "tests/fold/run.sh rule rtl none proved" \
-                   "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
+                   "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) none equal"
 
 FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.patch refuted take_once" \
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_lost.patch refuted take_counted" \
@@ -967,9 +1021,9 @@ FOLD_CASE_RUNS := "tests/fold/run.sh flag rtl tests/cases/fold_flag_take_twice.p
                   "tests/fold/run.sh flag rtl tests/cases/fold_flag_reset_set.patch refuted reset_clear" \
                   "tests/fold/run.sh rule rtl tests/cases/fold_rule_hold4.patch refuted read_words_open" \
                   "WORDS_OPEN=12 tests/fold/run.sh rule rtl none refuted read_words_open" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
-                  "$(FOLD_ISO_TEXT) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_id_bit8.patch differs prdata[8]" \
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_bit19.patch differs m_move_tdata[19]" \
+                  "$(FOLD_EARLIER) tests/fold/equiv.sh $(FOLD_COPY_RTL) tests/cases/fold_equiv_compare_reads.patch differs m_move_tdata[18]"
 
 # Every run goes ahead after a failure, and the summary lists them all
 define fold_runs
