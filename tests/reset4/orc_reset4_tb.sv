@@ -211,6 +211,15 @@ module orc_reset4_tb;
     end
   endtask
 
+  // The SRAMs' input registers take the memory reset only at the first clk
+  // edge of the reset, so the design's own assertions on them are off until
+  // the reset has taken hold.
+  initial begin
+    $assertoff(0, dut);
+    #(START + RESET_LENGTH - SKEW);
+    $asserton(0, dut);
+  end
+
   initial begin
     // Idle inputs and both resets at the minimum length
     #(START);

@@ -73,5 +73,6 @@ echo "$view: ${verdict:-no verdict (simulator exit $status)}"
 if [ "$status" -eq 0 ] && [ "$verdict" = "RESET4 PASS" ]; then
     exit 0
 fi
+[ "$status" -eq 0 ] || { grep -m 5 -A1 '^ERROR' "$log"; echo "$view: RESET4 FAIL, simulator exit $status"; }
 [ -n "$verdict" ] || tail -20 "$log"
 exit 1
