@@ -927,7 +927,7 @@ bench-compare-cases:
 # synchronizer's input, or set it after any close.
 ISO_BASE       := 303635d
 REPAIR_BASE    := 9afdd2a
-REPAIRED       := 22da873
+REPAIRED       := fc77c0c
 ISO_PROOF      := $(BUILD)/isoproof
 ISO_PROOF_RUN  := OUT=$(ISO_PROOF) BASE=$(ISO_BASE) REPAIR_BASE=$(REPAIR_BASE) REPAIRED=$(REPAIRED) tests/isoproof/run.sh
 
@@ -975,7 +975,8 @@ REPAIR_CASE_RUNS := "$(REPAIR_PROOF) registers tests/cases/repair_full_ungated.p
                     "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_kept.patch refuted words_one_side" \
                     "$(REPAIR_PROOF) fetch tests/cases/repair_fetch_idle_held.patch refuted same_until_sent_back" \
                     "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_cleared.patch refuted memory_at_edge" \
-                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_only.patch refuted memory_with_core"
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_held_only.patch refuted memory_with_core" \
+                    "$(REPAIR_PROOF) reset tests/cases/repair_reset_enable_core.patch refuted enable_is_memory"
 
 .PHONY: repair-proofs repair-proofs-cases
 repair-proofs:

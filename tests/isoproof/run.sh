@@ -14,7 +14,7 @@
 #
 #   BASE         commit of the earlier RTL, default 303635d
 #   REPAIR_BASE  commit before the repairs, default 9afdd2a
-#   REPAIRED     last commit of the repairs, default 22da873
+#   REPAIRED     last commit of the repairs, default fc77c0c
 #   OUT          output folder, default build/isoproof
 #   LIMIT        seconds for each tool run, default 300
 #   DEPTH        cycles of the induction step, default 4
@@ -125,7 +125,7 @@ done
 
 base=${BASE:-303635d}
 repair_base=${REPAIR_BASE:-9afdd2a}
-repaired=${REPAIRED:-22da873}
+repaired=${REPAIRED:-fc77c0c}
 name=$( [ "$patch_file" = none ] && echo registered || basename "$patch_file" .patch )
 out=$(realpath -m "${OUT:-build/isoproof}")/$name
 limit=${LIMIT:-300}

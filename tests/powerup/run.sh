@@ -183,7 +183,8 @@ text, count = re.subn(r"^[ \t]*\.thr_write[ \t]*\(thr_write\),[ \t]*\n", "", tex
 counts.append(("the connections of thr_write", count, 2))
 
 # The memory reset: its wire, its five connections, the synchronizers'
-# parameter and output, and their connections aligned again
+# parameter and outputs, the loss log's memory enable, and their
+# connections aligned again
 text, count = re.subn(r"^[ \t]*logic[ \t]+core_mem_rst_n;[ \t]*\n", "", text, flags=re.M)
 counts.append(("the wire core_mem_rst_n", count, 1))
 text, count = re.subn(r"^[ \t]*\.rst_mem_n[ \t]*\(core_mem_rst_n\),[ \t]*\n", "", text, flags=re.M)
@@ -193,6 +194,12 @@ text, count = re.subn(r"orc_reset_sync[ \t]*#\(\s*\.MEMORY_RESET[ \t]*\(1'b1\)\s
 counts.append(("the memory reset of u_core_rst_sync", count, 1))
 text, count = re.subn(r",[ \t]*\n[ \t]*\.rst_n_mem_out[ \t]*\([^)]*\)", "", text)
 counts.append(("the connections of rst_n_mem_out", count, 2))
+text, count = re.subn(r"^[ \t]*logic[ \t]+core_mem_enable;[ \t]*\n", "", text, flags=re.M)
+counts.append(("the wire core_mem_enable", count, 1))
+text, count = re.subn(r"^[ \t]*\.mem_enable[ \t]*\(core_mem_enable\),[ \t]*\n", "", text, flags=re.M)
+counts.append(("the connection of core_mem_enable", count, 1))
+text, count = re.subn(r",[ \t]*\n[ \t]*\.mem_enable_out[ \t]*\([^)]*\)", "", text)
+counts.append(("the connections of mem_enable_out", count, 2))
 
 
 def aligned(found):
@@ -212,7 +219,7 @@ if "wb_valid_clamped" in text:
     wrong.append("wb_valid_clamped is still read after the gate was taken out")
 if "thr_write" in text:
     wrong.append("thr_write is still read after its wire was taken out")
-for name in ("core_mem_rst_n", "rst_mem_n", "rst_n_mem_out", "MEMORY_RESET"):
+for name in ("core_mem_rst_n", "rst_mem_n", "rst_n_mem_out", "MEMORY_RESET", "mem_enable"):
     if name in text:
         wrong.append(f"{name} is still read after the memory reset was taken out")
 open(written, "w").write(text)

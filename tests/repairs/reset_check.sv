@@ -21,6 +21,7 @@ module reset_check (
   logic reset_in;
   logic core;
   logic memory;
+  logic enable;
   logic core_before;
 
   assign reset_in = rst_n & started;
@@ -28,11 +29,12 @@ module reset_check (
   orc_reset_sync #(
     .MEMORY_RESET (1'b1)
   ) u_new (
-    .clk           (clk),
-    .rst_n_in      (reset_in),
-    .test_mode     (test_mode),
-    .rst_n_out     (core),
-    .rst_n_mem_out (memory)
+    .clk            (clk),
+    .rst_n_in       (reset_in),
+    .test_mode      (test_mode),
+    .rst_n_out      (core),
+    .rst_n_mem_out  (memory),
+    .mem_enable_out (enable)
   );
 
   orc_reset_sync_before u_old (
@@ -81,6 +83,9 @@ module reset_check (
   always_comb begin
     // The core reset is that of the earlier text
     core_unchanged : assert (core == core_before);
+
+    // The loss log's memory enable is the memory reset on a net of its own
+    enable_is_memory : assert (enable == memory);
 
     // The memory reset is asserted only with the core reset, and in test
     // mode it is the core reset

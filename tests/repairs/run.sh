@@ -49,7 +49,7 @@ property=${4:-}
 case "$check" in
     registers) module=orc_apb_regs; extra="orc_apb_pkg" ;;
     fetch)     module=orc_fit_fetch; extra="" ;;
-    reset)     module=orc_reset_sync; extra="" ;;
+    reset)     module=orc_reset_sync; extra="orc_test_mux" ;;
     *) fail "$usage" ;;
 esac
 case "$expect" in
