@@ -118,14 +118,14 @@ case "$check" in
             line=${line//[[:space:]]/}
             [ -n "$line" ] && sources="$sources $out/$line"
         done < "$out/rtl/files.f"
-        for module in orc_apb orc_cal orc_cal_iso; do
+        for module in orc_apb orc_cal orc_cal_iso orc_test_mux; do
             read_options="$read_options --blackboxed-module $module"
         done
         boxes=8
         file=good_check.sv
         queue=u_top.u_mlw.u_queue
         cut="select -assert-none t:sg13g2_*
-select -assert-count 3 t:orc_apb t:orc_cal t:orc_cal_iso"
+select -assert-count 4 t:orc_apb t:orc_cal t:orc_cal_iso t:orc_test_mux"
         for wire in u_top.pr_loss u_top.pr_src_col u_top.pr_move_kind u_top.pr_src u_top.pr_dst u_top.pr_unfilled \
                     u_top.pr_row u_top.pr_frame u_top.pr_error u_top.pr_no_ref u_top.u_mlw.moves_left \
                     u_top.u_mlw.losses_left; do

@@ -104,7 +104,8 @@ fi
 
 # The rule is checked on the whole top. The register file, the partition
 # and its boundary are black boxes, so that what they drive into the core is
-# free in every cycle, and so are the SRAM macros. The planner's plan data
+# free in every cycle, and so are the SRAM macros and the memory enable's
+# multiplexer, which drives only the loss log's enable. The planner's plan data
 # are free, and so are the head row's columns still to send, which only
 # decide when the row leaves the queue. Each cut widens what the core can
 # do, so a proof holds for the RTL as written. Scan is off.
@@ -117,7 +118,7 @@ if [ "$check" = rule ]; then
     done < "$out/rtl/files.f"
     [ ${#sources[@]} -gt 0 ] || fail "no sources in $out/rtl/files.f"
     read_design="read_slang -D \$DEFINE -G WORDS_OPEN=$words_open --top $top"
-    for module in orc_apb orc_cal orc_cal_iso; do
+    for module in orc_apb orc_cal orc_cal_iso orc_test_mux; do
         read_design="$read_design --blackboxed-module $module"
     done
     read_design="$read_design ${sources[*]} $root/tests/fold/rule_check.sv"
@@ -126,7 +127,7 @@ if [ "$check" = rule ]; then
     free="$free u_top.u_mlw.moves_left u_top.u_mlw.losses_left"
     cut_design="select -assert-none t:sg13g2_*
 select -assert-count 8 t:RM_IHPSG13_*
-select -assert-count 3 t:orc_apb t:orc_cal t:orc_cal_iso
+select -assert-count 4 t:orc_apb t:orc_cal t:orc_cal_iso t:orc_test_mux
 cutpoint -blackbox"
     for wire in $free; do
         cut_design="$cut_design
