@@ -193,7 +193,7 @@ def unhooked(text, box, pins, nets):
         kept = []
         for connection in connections:
             pin, net = re.fullmatch(r"\.(\w+)\s*\(\s*(.*?)\s*\)", connection, re.S).groups()
-            if pin in pins and net.lstrip("\\") in nets:
+            if pin in pins and (nets is None or net.lstrip("\\") in nets):
                 count += 1
                 continue
             left |= pin in pins
@@ -269,7 +269,7 @@ def verdict_of(log):
     return "; ".join([verdict] + details)
 
 
-def prove(arguments, module, base_sources, new_sources, root, open_boxes, added, case=False):
+def prove(arguments, module, base_sources, new_sources, root, open_boxes, added, case=False, box_ports_added=None):
     """Returns the exit code of the proof, its claim and a note; None where it could not run."""
     folder = root / module
     if folder.exists():
@@ -358,13 +358,22 @@ def prove(arguments, module, base_sources, new_sources, root, open_boxes, added,
         for match in re.finditer(rf"^\s*{re.escape(box)}\s+[\\\w.\[\]$]+\s*\((.*?)\);", text, re.S | re.M):
             pins |= set(re.findall(r"\.(\w+)\s*\(", match.group(1)))
         added = sorted(pins - released_boxes[box])
+        listed_pins = sorted(set(added) & set((box_ports_added or {}).get(box, {})))
+        added = sorted(set(added) - set(listed_pins))
         if set(added) - set(TEST_ENABLES):
             return None, "", f"box {box} has pins that the release lacks: {' '.join(added)}"
         text, count = unhooked(text, box, added, held)
         if count is None:
             return None, "", f"box {box}: {' '.join(added)} is driven by other than a held test enable"
+
+        # A port that the open list adds to a box's module is taken off its
+        # instances, since the box is compared at its released pins alone
+        taken = 0
+        if listed_pins:
+            text, taken = unhooked(text, box, listed_pins, None)
         netlist.write_text(text)
-        notes.append(f"{box} boxed" + (f", {' '.join(added)} taken off {count} pins" if added else ""))
+        notes.append(f"{box} boxed" + (f", {' '.join(added)} taken off {count} pins" if added else "")
+                     + (f", {' '.join(listed_pins)} added on purpose and taken off {taken} pins" if listed_pins else ""))
 
     kinds = finding_kinds(inputs / "golden.findings") & FREE_VALUE_KINDS
     golden_x = "dont_care" if kinds else "free"
@@ -481,7 +490,8 @@ def main():
                 note = "no released module and no changed module instantiates it"
         else:
             code, claim, note = prove(arguments, module, base_sources, new_sources, root,
-                                      set(listed) & set(changed), added.get(module, {}), bool(arguments.patch))
+                                      set(listed) & set(changed), added.get(module, {}), bool(arguments.patch),
+                                      added)
         seconds = time.monotonic() - start
 
         # Only exit 0 passes, and a listed module is never passed
