@@ -91,3 +91,5 @@ route-23,22da873,orc_cal,sign-off,0.527,0.000,0.133,,0,210460,12123,working buil
 route-23,22da873,orc_top,sign-off,0.116,0.000,0.108,,0,643236,35578,working build; no record; clocks failed (typ slew 190 ps at a spare-gate leaf); flat timing failed capture (-0.269 ns into the partition) and the memory reset at the loss log (-3.055 ns)
 route-24,3ddc4a6,orc_cal,sign-off,0.468,0.000,0.114,,0,209864,11948,working build of 219a2bb; --record; SIGNOFF PASS; capture reset budget of half the period
 route-24,3ddc4a6,orc_top,sign-off,0.229,0.000,0.106,,0,652458,36671,working build of 219a2bb; --record; SIGNOFF PASS; leaves up to buf_16; loss log enable cut by the memory enable; flat timing pass
+base-4,a25102f,orc_cal,sign-off,0.468,0.000,0.114,,0,209864,11948,clean-clone make signoff in 42 min; SIGNOFF PASS with the record of route-24; figures equal to route-24
+base-4,a25102f,orc_top,sign-off,0.229,0.000,0.106,,0,652458,36671,clean-clone make signoff; SIGNOFF PASS; project checks brought up to the repairs passed again on 48f69a5 (base-4b)
