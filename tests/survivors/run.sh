@@ -132,6 +132,8 @@ elif [ "$level" = cal ]; then
 fi
 partition=yes
 compare=yes
+movelog=yes
+frontend=yes
 for unit in $boxes_named; do
     [ "$level" = top ] || fail "$name: boxes are for the top alone"
     case "$unit" in
@@ -144,12 +146,16 @@ for unit in $boxes_named; do
     grep -q "^+++ b/rtl/$unit.sv" "$patch_file" && fail "$name: $unit holds the mutant and can't be boxed"
     [ "$unit" = orc_cal ] && partition=no
     [ "$unit" = orc_compare ] && compare=no
+    [ "$unit" = orc_movelog ] && movelog=no
+    [ "$unit" = orc_frontend ] && frontend=no
     options="$options --blackboxed-module $unit --blackboxed-module mut_$unit"
     boxes="$boxes --box $unit"
     srams=$((srams - 2 * held))
 done
 [ "$level" = top ] && [ $partition = yes ] && defines="$defines -D WITH_PARTITION"
 [ "$level" = top ] && [ $compare = yes ] && defines="$defines -D WITH_COMPARE"
+[ "$level" = top ] && [ $movelog = yes ] && defines="$defines -D WITH_MOVELOG"
+[ "$level" = top ] && [ $frontend = yes ] && defines="$defines -D WITH_FRONTEND"
 [ "$function_only" = 1 ] && defines="$defines -D FUNCTION_ONLY"
 
 # ---- Miter ------------------------------------------------------------------

@@ -13,10 +13,11 @@ STATE_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff",
 FIRST = "\\share_first_step"
 
 # The kit's SRAM model stores A_DIN under A_BM only in a write (A_MEN and
-# A_WEN high), and reads or writes nothing while A_MEN is low.
+# A_WEN high), and loads its output at an edge with A_MEN and A_REN high,
+# from the word or, in a write, from the word as written.
 SRAM_PREFIX = "RM_IHPSG13_"
-SRAM_ENABLED = {"\\A_WEN", "\\A_REN", "\\A_ADDR"}
-SRAM_WRITTEN = {"\\A_DIN", "\\A_BM"}
+SRAM_READ = {"\\A_MEN", "\\A_REN"}
+SRAM_WRITTEN = {"\\A_ADDR", "\\A_DIN", "\\A_BM"}
 
 
 def fail(message):
@@ -234,9 +235,57 @@ def main():
             lines[number] = template.format(own)
             cell("$mux", [("A", own), ("B", start), ("S", FIRST), ("Y", signal)], [("WIDTH", width)])
 
+    def gate(kind, left, right=None, width=1):
+        result = wire(kind.lstrip("$"))
+        widths = [("A_SIGNED", 0), ("A_WIDTH", width), ("Y_WIDTH", 1)]
+        pins = [("A", left)]
+        if right is not None:
+            widths += [("B_SIGNED", 0), ("B_WIDTH", width)]
+            pins.append(("B", right))
+        cell(kind, pins + [("Y", result)], widths)
+        return result
+
+    def register(data, stem):
+        state = wire(stem)
+        wires[-1:-1] = ["  attribute \\init 1'0"]
+        cell("$ff", [("D", data), ("Q", state)], [("WIDTH", 1)])
+        return state
+
+    # SRAM output
+    # The copies' SRAMs hold one content, since their writes are compared.
+    # The follower's output is the leader's until an edge at which only one
+    # of them loads its output, or both load from other words or writes,
+    # and it is free from then on, until both load alike. Each register
+    # below samples its input in the step before an edge, as clk2fflogic
+    # has the design's registers do.
+    def sram_reads(mine, theirs, ports, written):
+        loads = gate("$and", theirs["\\A_MEN"], theirs["\\A_REN"])
+        mine_loads = gate("$and", mine["\\A_MEN"], mine["\\A_REN"])
+        either = gate("$or", loads, mine_loads)
+        alike = gate("$and", loads, mine_loads)
+        mine_written = gate("$and", mine["\\A_MEN"], mine["\\A_WEN"])
+        alike = gate("$and", alike, gate("$eq", written, mine_written))
+        for port in ("\\A_ADDR", "\\A_DIN", "\\A_BM"):
+            equal = gate("$eq", theirs[port], mine[port], ports[port][1])
+            if port != "\\A_ADDR":
+                equal = gate("$or", equal, gate("$not", written))
+            alike = gate("$and", alike, equal)
+        clock = theirs["\\A_CLK"]
+        edge = gate("$and", clock, gate("$not", register(clock, "clock_before")))
+        loaded_before = register(either, "loaded_before")
+        alike_before = register(alike, "alike_before")
+        stale = wire("stale")
+        stale_before = register(stale, "stale_before")
+        at_edge = wire("at_edge")
+        cell("$mux", [("A", stale_before), ("B", gate("$not", alike_before)), ("S", loaded_before),
+                      ("Y", at_edge)], [("WIDTH", 1)])
+        cell("$mux", [("A", stale_before), ("B", at_edge), ("S", edge), ("Y", stale)], [("WIDTH", 1)])
+        return stale
+
     # Shared boxes
-    # The follower's box is taken out and its outputs are the leader's. Every
-    # input of the two must be equal in every step in which the box reads it.
+    # The follower's box is taken out and its outputs are the leader's, or
+    # for an SRAM as above. Every input of the two must be equal in every
+    # step in which the box reads it, and an SRAM's writes must match.
     shared = 0
     compared = 0
     for name, box in sorted(cells.items()):
@@ -254,23 +303,31 @@ def main():
             fail(f"{name} and {other} do not connect every port of {kind}")
         sram = kind.lstrip("\\").startswith(SRAM_PREFIX)
         if sram:
-            written = wire("written")
-            cell("$and", [("A", theirs["\\A_MEN"]), ("B", theirs["\\A_WEN"]), ("Y", written)],
-                 [("A_SIGNED", 0), ("B_SIGNED", 0), ("A_WIDTH", 1), ("B_WIDTH", 1), ("Y_WIDTH", 1)])
+            written = gate("$and", theirs["\\A_MEN"], theirs["\\A_WEN"])
+            stale = sram_reads(box["connections"], theirs, ports, written)
         for port, (direction, width) in sorted(ports.items()):
             mine = box["connections"][port]
+            if direction == "output" and sram:
+                free = wire("free", width)
+                cell("$anyseq", [("Y", free)], [("WIDTH", width)])
+                cell("$mux", [("A", theirs[port]), ("B", free), ("S", stale), ("Y", mine)], [("WIDTH", width)])
+                continue
             if direction == "output":
                 added.append(f"  connect {mine} {theirs[port]}")
                 continue
             if direction != "input":
                 fail(f"{name}: port {port} is {direction}")
+            if sram and port in SRAM_READ:
+                continue
             enable = "1'1"
-            if sram and port in SRAM_ENABLED:
-                enable = theirs["\\A_MEN"]
-            elif sram and port in SRAM_WRITTEN:
+            leading, following = theirs[port], mine
+            if sram and port in SRAM_WRITTEN:
                 enable = written
+            elif sram and port == "\\A_WEN":
+                leading = written
+                following = gate("$and", box["connections"]["\\A_MEN"], mine)
             same = wire("same")
-            cell("$eq", [("A", theirs[port]), ("B", mine), ("Y", same)],
+            cell("$eq", [("A", leading), ("B", following), ("Y", same)],
                  [("A_SIGNED", 0), ("B_SIGNED", 0), ("A_WIDTH", width), ("B_WIDTH", width), ("Y_WIDTH", 1)])
             label = "\\" + other.lstrip("\\").replace(copies.marks[copies.leader], "", 1) + "." + port.lstrip("\\")
             added.extend([f"  cell $assert {label}", f"    connect \\A {same}", f"    connect \\EN {enable}",
