@@ -248,18 +248,23 @@ mutant-13-proof-cases:
 # Each survivor of the sign-off draws that no port shows is proved unchanged
 # against the RTL: the clamp of partition scan output 3 with its enable
 # inverted (top, mutant 20), the write-back ready stuck in the compare's
-# write (top, 92), the fit scan's pending flag never reset (top, 9) and the
-# solve's run flag kept up at its last step (partition, 107). Each proof
+# write (top, 92), the fit scan's pending flag never reset (top, 9), the
+# loss log's read register enabled in writes too (top, 30) and the solve's
+# run flag kept up at its last step (partition, 107). Each proof
 # starts at power-up with rst_n low and the clocks stopped, the core clock
 # until the core reset is in effect, shares the start state and the SRAMs of
 # both copies, and names its lemmas and the witnesses that show its
 # assumptions are not vacuous. At the top the units away from the mutant are
-# boxes shared by both copies, with their inputs compared. The solve's witnesses stand on the solve
+# boxes shared by both copies, with their inputs compared. A shared SRAM
+# compares its writes alone, and the mutated copy's read data is free from an
+# edge at which the copies' reads differ until they read alike again. The
+# solve's witnesses stand on the solve
 # alone, since a site reaches it only after the partition's histogram clear.
 # Each case is a bad copy next to its survivor that the same run must refute.
 SURVIVORS      := $(BUILD)/survivors
 SURVIVOR_CAL_BOXES := orc_apb,orc_frontend,orc_compare,orc_planner,orc_movelog
 SURVIVOR_CMP_BOXES := orc_cal,orc_apb,orc_frontend,orc_planner,orc_movelog
+SURVIVOR_LOG_BOXES := orc_cal,orc_apb,orc_frontend,orc_compare,orc_planner
 
 SURVIVOR_RUNS  := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_scan_clamp.patch \
                        proved reach_scan_clamp_open reach_partition_ready" \
@@ -271,7 +276,9 @@ SURVIVOR_RUNS  := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/
                   "FUNCTION=1 tests/survivors/run.sh cal tests/cases/survivor_solve_running.patch proved \
                        lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after" \
                   "FRAMES=20 tests/survivors/run.sh solve tests/cases/survivor_solve_running.patch reached \
-                       reach_solve_cut reach_solve_differs"
+                       reach_solve_cut reach_solve_differs" \
+                  "BOXES=$(SURVIVOR_LOG_BOXES) tests/survivors/run.sh top tests/cases/survivor_log_read.patch proved \
+                       reach_log_read_written"
 
 SURVIVOR_CASE_RUNS := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_ack_clamp.patch refuted" \
                       "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_failed.patch \
@@ -279,7 +286,8 @@ SURVIVOR_CASE_RUNS := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top te
                       "FUNCTION=1 BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top \
                            tests/cases/survivor_pending_preset.patch refuted lemma_pending_in_reset lemma_on_open" \
                       "FUNCTION=1 tests/survivors/run.sh cal tests/cases/survivor_result_preset.patch refuted \
-                           lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after"
+                           lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after" \
+                      "BOXES=$(SURVIVOR_LOG_BOXES) tests/survivors/run.sh top tests/cases/survivor_log_unread.patch refuted"
 
 # Every run goes ahead after a failure, and the summary lists them all with
 # their times
