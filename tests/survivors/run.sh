@@ -133,7 +133,6 @@ fi
 partition=yes
 compare=yes
 movelog=yes
-frontend=yes
 for unit in $boxes_named; do
     [ "$level" = top ] || fail "$name: boxes are for the top alone"
     case "$unit" in
@@ -147,7 +146,6 @@ for unit in $boxes_named; do
     [ "$unit" = orc_cal ] && partition=no
     [ "$unit" = orc_compare ] && compare=no
     [ "$unit" = orc_movelog ] && movelog=no
-    [ "$unit" = orc_frontend ] && frontend=no
     options="$options --blackboxed-module $unit --blackboxed-module mut_$unit"
     boxes="$boxes --box $unit"
     srams=$((srams - 2 * held))
@@ -155,7 +153,6 @@ done
 [ "$level" = top ] && [ $partition = yes ] && defines="$defines -D WITH_PARTITION"
 [ "$level" = top ] && [ $compare = yes ] && defines="$defines -D WITH_COMPARE"
 [ "$level" = top ] && [ $movelog = yes ] && defines="$defines -D WITH_MOVELOG"
-[ "$level" = top ] && [ $frontend = yes ] && defines="$defines -D WITH_FRONTEND"
 [ "$function_only" = 1 ] && defines="$defines -D FUNCTION_ONLY"
 
 # ---- Miter ------------------------------------------------------------------

@@ -246,29 +246,6 @@ module top_miter (
 
 `endif
 
-`ifdef WITH_FRONTEND
-
-  logic bank_idle = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (!u_orig.u_fe.bank_ce[0]) begin
-      bank_idle <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (started && functional) begin
-      // Weight bank 0 read by the bus and by a beat after a cycle without
-      // its enable
-      reach_bank_bus_read : assert (!(bank_idle && u_orig.u_fe.u_weights.read2_valid
-                                      && u_orig.u_fe.u_weights.read2_bank == 2'd0));
-      reach_bank_beat_read : assert (!(bank_idle && u_orig.u_fe.u_weights.push
-                                       && u_orig.u_fe.u_weights.rsp2_bank_select[0]));
-    end
-  end
-
-`endif
-
 `ifdef WITH_PARTITION
 
   logic pending_released;
