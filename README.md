@@ -148,7 +148,8 @@ Open:
 - Mutant 104 of the top's base-4 draw (weight bank 0's enable stuck at 1) is neither killed nor
   proved. In function mode, with the units away from the front end as boxes, the proof left the
   bus read data and the weights of the beats undecided after 600 s. With scan_en high outside a
-  scan load the front end's products take other weights from the second core edge on.
+  scan load the mutant's products sample other weights, found in the proof's fourth step, and
+  whether a port then differs was not decided.
 - The synchronizer MTBF figures of specification section 13.4 are estimates from a schematic-level
   simulation of the first stage.
 - The spares cover 1.87% of the top's standard-cell area, below the 2 to 3% expected. Nothing in
