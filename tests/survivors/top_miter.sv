@@ -227,6 +227,25 @@ module top_miter (
 
 `endif
 
+`ifdef WITH_MOVELOG
+
+  logic log_written = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (u_orig.u_mlw.u_log.write_enable) begin
+      log_written <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (started && functional) begin
+      // A bus read of the loss log answered after a write to it
+      reach_log_read_written : assert (!(log_written && u_orig.u_mlw.answer_read[1]));
+    end
+  end
+
+`endif
+
 `ifdef WITH_PARTITION
 
   logic pending_released;
