@@ -9,36 +9,48 @@ per site and writes the equal-error thresholds back. The block is built in IHP S
 at the slow corner (1.08 V, 125 C), with 12 SRAMs and two levels: `orc_top` and the hardened
 partition `orc_cal`.
 
-![Routed top level with the partition as a block (left) and the routed partition (right), run base-3](doc/images/orc_routed.png)
+![Routed top level with the partition as a block (left) and the routed partition (right), run base-4](doc/images/orc_routed.png)
 
 **Release 1.3 (commit 4de6f56) is the released design.** It is a metal-only change on the
 Release 1.2 base (commit f6ff92b): status word bit 18, THRESHOLDS_CHANGED, and REVISION 0x02
 (runs/release-1.3.rst). The repository's HEAD holds the second step of Release 2.0, the next
-all-layer base of the block, which is not released:
+all-layer base of the block, with the repairs of its base, and is not released:
 
 - Release 1.3's change folded into the sources, with REVISION 0x10, so ID reads 0x4F524310
   (first step, run fold-1).
 - The power controls registered in function mode. pmu_cal_iso and pmu_cal_rst_n reach the clamps,
-  the partition clock gate's enable and cal_ready only through registers by the pins, and the
-  partition reset keeps Release 1.3's timing (specification, section 7.3). `make iso-proof`
-  relates this RTL to that of commit 303635d.
+  the partition clock gate's enable and cal_ready only through registers by the pins
+  (specification, section 7.3). `make iso-proof` relates this RTL to that of commit 303635d.
 - The bench's sweeps made to span a transfer at any core period (run sweep-1), the mutation
   survivors settled by proofs or bench runs but for one, and proofs of the bench's blind spots.
-- Its sign-off at the standard grade of 115 MHz. `make signoff` on a clean clone of 81434b6 gave
-  SIGNOFF PASS at both levels, and every project check and case passed (run base-3). The later
-  commits add one bench step for mutant 30 and proofs, whose checks ran in CI.
-- The 125 MHz trial repeated on this RTL through clock trees, global and detailed route (run
-  trial-125-2). Setup is met on the top's global routes (+0.204 ns) and +0.183 ns after the
-  routed trial's repair round. The third step closes both grades under the lock.
+- The repairs of the base: four RTL faults and one eased constraint, laid out once (runs route-23
+  and route-24). A histogram clear between a site's two fit reads no longer stores a threshold
+  from half-cleared bins, the registers in front of the always-on SRAMs take a reset whose
+  assertion follows a clk edge, HIST_CLEARING, HIST_FULL and HIST_FRAMES read 0 while the
+  partition is not ready, the clamps reopen after a short close only once the partition has been
+  reset, and the reset ports are bounded by one core period in capture again.
+- Its sign-off at the standard grade of 115 MHz. `make signoff` on a clean clone of a25102f gave
+  SIGNOFF PASS at both levels with the record of run route-24 (run base-4).
+- The 125 MHz trial of the second step, before the repairs, through clock trees, global and
+  detailed route (run trial-125-2). The third step closes both grades under the lock.
 
-The bench and its cases are ready to be locked from commit 6f2ab8f: its `tb/orc_tb.sv` and
-`tests/cases/` pass every run at core periods of 7.5, 8.0, 8.3, 8.695 and 9.0 ns and stay within
-sign-off's bench time at both grades, and the sweeps' bad copies fail. Later commits change only
-documents, run records, the picture and this README.
+The bench and its cases are ready to be locked from this step's last commit: `tb/orc_tb.sv` and
+`tests/cases/` pass every run at core periods of 7.5, 8.0, 8.3, 8.695 and 9.0 ns (the power run
+with the repairs' steps again at each, and with four fit lanes), and the sweeps' bad copies fail.
 
-CI passed in 14.9 minutes on a clean clone of 6f2ab8f (`.ci/run`), with sign-off runs and proofs
-beside it on the machine. The later commits change only documents, records, the picture and this
-README.
+## What changed in the repairs, and why
+
+The repairs since commit 9afdd2a are listed below. Each fault has a test that fails on the RTL of
+9afdd2a and passes now.
+
+| Change | Where | Why | Test |
+|---|---|---|---|
+| A histogram clear that arrives after a site's first word was granted and before its second sends the fit fetch back to the first word | `rtl/orc_fit_fetch.sv`, specification 2.7, interface 8.4 | the site was fitted from its old bins 0 to 7 and cleared bins 8 to 15, and that threshold was stored | power run, clear sweep (fails at shift 19 on 9afdd2a: site 5 stored 5120 for 12054 or 12431); `make repair-proofs` |
+| The 28 registers in front of the eight always-on SRAMs' pins take a memory reset, the OR of held and released, which asserts just after the first clk edge that samples the core reset low; the loss log's enable is also cut by the same function on a net of its own | `rtl/orc_reset_sync.sv` and the units that drive the SRAMs, specification 4.1 and 4.2 | an asynchronous core reset changed an SRAM's enable, address or data inside its setup and hold window, so the word being written could be left mixed, or another word written | `make mem-reset-check` (fails on the synthesized top of 9afdd2a), flat timing's memory reset section with clear arcs timed, `make repair-proofs` |
+| HIST_CLEARING, HIST_FULL and HIST_FRAMES are gated with cal_ready in the register read | `rtl/orc_apb_regs.sv`, interface 7, specification 7.2 | the clamps open two cycles before the partition reset is released, and STATUS read 0x00000010 with CAL_ON 0 | power run, release reads (fails on 9afdd2a with 00000098 at offset 6); `make repair-proofs` |
+| A flop reset_owed keeps the clamps closed after a close in function mode until the partition reset has been low, and holds the reset synchronizer's input low | `rtl/orc_cal_iso.sv`, specification 7.2 and 7.3 | after a one-cycle pulse on pmu_cal_iso or pmu_cal_ack the partition took an edge out of reset with its outputs passed, and an aborted refit stored a write-back after REFIT_BUSY fell | power run, close reads and abort trials (fail on 9afdd2a: THRESHOLDS_CHANGED in the status word of cycle 3); `make iso-proof` |
+| rst_n and presetn are bounded by one core period in capture, as in the function modes; the partition gives its reset tree half the period from its pin in capture, and lists rst_n as a test-mode crossing there | `constraints/orc_top_control.sdc`, `constraints/orc_cal.sdc`, `signoff/orc_cal.toml`, integration notes 7 and 8 | capture is timed at the functional periods for at-speed patterns, and the 40 ns bound rested only on a tester rule | sign-off `slack` in capture, flat timing (capture at slow missed by 0.269 ns into the partition on run route-23's layout) |
+| The top's ECO stage sizes each clock leaf from buf_2 up to buf_16 to keep its pins within 0.12 ns at slow | `flow/orc_top/eco.tcl` | on run route-23's layout a buf_4 leaf with six spare clock gates gave 190 ps of clock slew at typical, over the 150 ps limit | sign-off `clocks` |
 
 ## What changed in the second step, and why
 
@@ -65,46 +77,51 @@ stage are kept.
 
 ## Targets and results
 
-Every figure below comes from run base-3 (`runs/base-3.rst`), `make signoff` on a clean clone of
-81434b6, at 115 MHz, unless the row names another run. The bench, coverage and mutation figures
-are the sign-off command's. IR figures of the project's script are estimates at the typical corner,
-and power rests on the kit's abstract SRAM model, so it is an estimate too. The first step's figure
-is that of run base-2.
+Every figure below comes from run base-4 (`runs/base-4.rst`), `make signoff` on a clean clone of
+a25102f, at 115 MHz, unless the row names another run. Run base-4b repeated the project checks
+that the later commits changed, on the same layout. The bench, coverage and mutation figures are
+the sign-off command's. IR figures of the project's script are estimates at the typical corner,
+and power rests on the kit's abstract SRAM model, so it is an estimate too. The column before the
+repairs is that of run base-3.
 
-| Target | Bound | Measured | First step (base-2) | Source | State |
+| Target | Bound | Measured | Before the repairs (base-3) | Source | State |
 |---|---|---|---|---|---|
-| Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable on a clone) | SIGNOFF PASS | `signoff run signoff/orc_cal.toml` | met |
-| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals and record included | SIGNOFF PASS | `signoff run signoff/orc_top.toml` | met |
-| Power controls in function mode | reach pass only through registers by the pins | pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack end at iso_open, rst_request and on_flag; no path to the clock gate enable or the clamps (run trial-125-2, at 8.000 ns) | paths through the clamps in the cycle | flow reports, `write_sdc` | met |
-| RTL against 303635d | only orc_cal_iso differs, each output's relation proved | 37 files equal; 17 relations proved by reachability and k-induction; cases fail at cal_rst_n, test-mode pass and a registered pmu_cal_ack | none | `make iso-proof`, `iso-proof-cases` | met |
-| Folded RTL against the Release 1.3 copy | equal outside REVISION of an ID read | proved on every output and SRAM input in every cycle, with orc_cal_iso read at its 303635d text | same | `make fold-proofs`, `fold-proofs-cases` | met |
-| Bench, model and cases against 303635d | differ in the listed places alone | 11 listed hunks (10 for the sweeps, 1 for mutant 30) and 6 rules for 29 new bad copies; the cases equal the generator's output; eleven bad copies fail (run compare-2, base-3) | none | `make bench-compare`, `bench-compare-cases` | met |
-| Bench sweeps at any core period | both outcomes and the whole transfer seen, at most 48 offsets | all ten runs pass at 7.5, 8.0, 8.3, 8.695 and 9.0 ns (run sweep-1 on 57eacdd, again on the final bench and RTL); the fixed-span, first-outcome and old isolation-span copies fail at 8.000 ns | the resets run fails at 8.000 ns | `tests/run_bench.sh`, `make sweep-cases` | met |
-| Bench time, ten runs | within sign-off's 40 s | 28.7 s at 8.695 ns and 28.4 s at 8.000 ns (run sweep-1); 35.5 and 38.2 s on the final bench on a loaded machine | 26.3 s | sign-off `bench` | met |
-| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.87 mW (top 20.41, partition 12.46) | 32.74 mW | sign-off `power` and `goals`, `power_report.py --max-total-mw` | met |
-| orc_top function cells (placed, less spares and revision ties) | at most 37,000 | 34,402 | 35,774 | sign-off `goals`, floorplan check | met |
-| Setup, every mode and corner | at least +0.10 ns | +0.277 ns top, +0.611 ns partition | +0.202, +0.611 | sign-off `slack` | met |
-| Hold, every mode and corner | at least 0 | +0.117 ns top, +0.129 ns partition | +0.109, +0.129 | sign-off `slack` | met |
-| Flat timing of both levels | slack at least 0 | +0.277 ns setup, +0.111 ns hold | +0.232, +0.093 | `make flat-timing` | met |
-| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 9.5 ps | 0.9 and 9.5 ps | `make correlation` | met |
-| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | passed at both levels (sign-off `ir`) | VSS 0.414%; partition 0.033% | sign-off `ir` | met |
-| Static IR drop at 1.25 x sustained power | 1.5% top, 0.5% partition, 2% summed | VSS 0.524% top and 0.570% summed, VDD 0.462%, VDD_CAL 0.224% summed; partition 0.058%; off: VSS 0.472% | summed VSS 0.563% | `make ir-scaled`, `make ir-iso` | met, estimate |
+| Whole sign-off, orc_cal | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS | `signoff run signoff/orc_cal.toml` | met |
+| Whole sign-off, orc_top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, goals and record included | SIGNOFF PASS | `signoff run signoff/orc_top.toml` | met |
+| Repaired faults | a test of the project's own fails on 9afdd2a and passes | power run's clear sweep, release reads, close reads and abort trials; the memory reset check; flat timing's memory reset section; sign-off `slack` in capture | not tested | `tests/run_bench.sh`, `make mem-reset-check`, `make flat-timing` | met |
+| Repaired modules against 9afdd2a | each change proved to do what it should and nothing else | register file, fit fetch and reset synchronizer proved from any shared state with free clocks; seven bad copies refuted | none | `make repair-proofs`, `repair-proofs-cases` | met |
+| Power controls in function mode | reach pass only through registers by the pins | pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack end at iso_open, rst_request and on_flag; no path to the clock gate enable or the clamps (run trial-125-2, at 8.000 ns, before the repairs) | same | flow reports, `write_sdc` | met |
+| RTL against 303635d | only orc_cal_iso and the repairs' files differ, each relation proved | the other files equal; 17 relations proved with the reset owed held at 0, and 12 relations of the reset owed; cases fail as named | 17 relations | `make iso-proof`, `iso-proof-cases` | met |
+| Folded RTL against the Release 1.3 copy | equal outside REVISION of an ID read | proved on every output and SRAM input in every cycle, with orc_cal_iso at its 303635d text, the register file, fetch and partition top at their 9afdd2a text and the memory reset read as the core reset | proved | `make fold-proofs`, `fold-proofs-cases` | met |
+| Bench, model and cases against 303635d | differ in the listed places alone | 17 listed hunks and 10 rules for new bad copies; the cases equal the generator's output; the bad copies fail | 11 hunks, 6 rules | `make bench-compare`, `bench-compare-cases` | met |
+| Bench at any core period | every run passes | the power run with the repairs' steps at 7.5, 8.0, 8.3, 8.695 and 9.0 ns and with four fit lanes; the other runs are those of run sweep-1 | all ten runs at the five periods | `tests/run_bench.sh`, `make sweep-cases` | met |
+| Bench time, ten runs | within sign-off's 40 s | the bench check passed at both levels; 19.5 to 22.2 s by `tests/run_bench.sh` (four threads, loaded machine), 0.4 to 0.5 s over the bench before the repairs' steps | 28.7 s (sweep-1) | sign-off `bench` | met |
+| Power over the sustained frames, typical, both levels | at most 33.0 mW | 32.83 mW (top 20.32, partition 12.51) | 32.87 mW | sign-off `power` and `goals`, `power_report.py --max-total-mw` | met |
+| orc_top function cells (placed, less spares and revision ties) | at most 37,000 | 35,698 | 34,402 | sign-off `goals`, floorplan check | met |
+| Setup, every mode and corner | at least +0.10 ns | +0.229 ns top, +0.468 ns partition | +0.277, +0.611 | sign-off `slack` | met |
+| Hold, every mode and corner | at least 0 | +0.106 ns top, +0.114 ns partition | +0.117, +0.129 | sign-off `slack` | met |
+| Reset ports in capture | one core period | met in sign-off and flat; capture +0.243 ns flat, +0.834 ns into the partition | 40 ns bound | sign-off `slack`, `make flat-timing` | met |
+| Flat timing of both levels | slack at least 0 | +0.243 ns setup, +0.106 ns hold | +0.277, +0.111 | `make flat-timing` | met |
+| Memory reset's assertion at the SRAMs, preset and clear arcs timed | slack at least 0 | setup +0.854 ns (slow), hold +0.690 ns (fast) | not timed | `make flat-timing` | met |
+| Flow slack against sign-off's, 20 worst setup and hold ends | aim 20 ps | within 12.7 ps | 9.5 ps | `make correlation` | met |
+| Static IR drop at workload power, sign-off | 1.2% top, 0.4% partition | passed at both levels (sign-off `ir`) | passed | sign-off `ir` | met |
+| Static IR drop at 1.25 x sustained power | 1.5% top, 0.5% partition, 2% summed | VSS 0.541% top and 0.585% summed, VDD 0.467%, VDD_CAL 0.256% summed; partition 0.090% | summed VSS 0.570% | `make ir-scaled`, `make ir-iso` | met, estimate |
 | DRC, LVS | clean | 0 markers, LVS clean, at both levels (the partition read as a macro at the top) | clean | sign-off `drc`, `lvs` | met |
 | Frame period, move latency, fit cycles | 2,048, 12, 44 | 2,048, 10, 40.06 (refit_cycles 41,021) | same | sign-off `bench`, `goals` | met |
 | Testbench from random start states | every run passes | gate level: 20 of 20 | 20 of 20 | sign-off `gatesim` | met |
-| Coverage, top | 90% of lines and branches | 99.6% and 98.8% (CI on 097e152) | 99.6%, 98.8% | sign-off `coverage` | met |
-| Mutants, top | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) (CI on 097e152); 26 of 30 on base-3's bench, before the step for mutant 30 | 27 of 30, 19 of 20 | sign-off `mutants` | met |
+| Coverage, top | 90% of lines and branches | 99.5% and 98.7% | 99.6%, 98.8% | sign-off `coverage` | met |
+| Mutants, top | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 (90%), on a new draw | 27 of 30, 19 of 20 | sign-off `mutants` | met |
 | Mutants, partition | 85% of all, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` | met |
-| Mutation survivors | each killed by a run or proved unobservable | base-4 leaves 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition; 9, 20, 30, 92 and 107 proved to change no output, 14 by `make mutant-13-proof`; 104 not settled | 9, 20 and 92 by reasoning | `make survivor-proofs` | open |
-| Saturation and sequencer rules | proved | LOSS_COUNT and REFIT_CYCLES hold at their limits, at most 1,024 write-backs after a refit command and none after a reset before one, a good frame ends after its last row began; the rule after good frames undecided after 600 s, and the top's part of the settled rule not proved (run proofs-2) | 13-word rule only | `make blind-proofs` | open |
-| Scan, clamps, isolation, IDDQ states, reset | pass, each with its cases | pass: 16 chains shifted, clamps 74 of 74, VDD_CAL dropped four cycles after pmu_cal_iso with the reset and 122 hold enables low first, test_mode fall after a load of ones with the clocks stopped, IDDQ with VDD_CAL up and down | pass | `make signoff` | met |
-| Hand-off views read back | within 10 ps a port | pass at every corner, worst 5.5 ps | 3.7 ps | `make readback` | met |
-| CI time on a clean clone | aim 20 minutes | 14.9 minutes (6f2ab8f, on a loaded machine) | 8.9 minutes | `.ci/run` | met |
+| Mutation survivors | each killed by a run or proved unobservable | base-4 leaves 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition; 9, 20, 30, 92 and 107 proved to change no output, 14 by `make mutant-13-proof`; 104 not settled | all settled | `make survivor-proofs` | open |
+| Saturation and sequencer rules | proved | LOSS_COUNT and REFIT_CYCLES hold at their limits, at most 1,024 write-backs after a refit command and none after a reset before one, a good frame ends after its last row began; the rule after good frames undecided after 600 s, and the top's part of the settled rule not proved (run proofs-2) | same | `make blind-proofs` | open |
+| Scan, clamps, isolation, IDDQ states, reset | pass, each with its cases | pass: 16 chains shifted, clamps 74 of 74, VDD_CAL dropped four cycles after pmu_cal_iso with the reset and 122 hold enables low first, test_mode fall after a load of ones with the clocks stopped, IDDQ with VDD_CAL up and down, no unknown control output after reset (base-4 and base-4b) | pass | `make signoff` | met |
+| Hand-off views read back | within 10 ps a port | pass at every corner, worst 5.5 ps | 5.5 ps | `make readback` | met |
+| CI time on a clean clone | aim 20 minutes | 7.1 minutes (c5aaa91, with sign-off runs beside it) | 14.9 minutes | `.ci/run` | met |
 
 ### The 125 MHz trial
 
-Run trial-125-2 built both levels at 8.000 ns on this step's RTL with the current floorplan and
-settings. The partition repeats run trial-125-1 to the picosecond (+0.284 ns setup, +0.124 ns hold
+Run trial-125-2 built both levels at 8.000 ns on the second step's RTL, before the repairs, with
+the floorplan and settings of that step. The partition repeats run trial-125-1 to the picosecond (+0.284 ns setup, +0.124 ns hold
 after its ECO). The top met setup on its global routes (+0.204 ns), so its route stage routed it
 with no violation, and the routed trial's repair round gave +0.183 ns. The worst path from
 pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack ends at iso_open, rst_request and on_flag (+1.863,
@@ -124,25 +141,27 @@ The classes with the least slack are given below, from the routed trial at the s
 
 ## What is closed and what is open
 
-Closed: the power controls registered in function mode with the integration rules of Release 1.3
-kept, the partition reset held low across a scan load and a fall of test_mode, their proof against
-303635d and the fold proof against Release 1.3, the isolation, IDDQ, clamp, scan and reset checks on
-the changed design with their cases, the bench's sweeps at any core period with their failing
-copies, the comparison of the bench, cases and model with 303635d, every mutation survivor of run
-base-4 but the top's mutant 104 proved unobservable, the repeated 125 MHz trial and its scripts as
-make targets, the standard grade's sign-off of both levels from a clean clone with every project
-check, and the review table's rows for this step (design review, section 7).
+Closed: the four RTL faults of the base and the eased capture bound on the reset ports, each with a
+test that fails on 9afdd2a, laid out once and signed off at both levels from a clean clone (run
+base-4) with the record of run route-24; the checks and proofs brought up to the repaired RTL
+with their cases; the documents' corrections and gaps (specification, interface specification
+and integration notes). From the second step: the power controls registered in function mode, the
+partition reset held low across a scan load and a fall of test_mode, the bench's sweeps at any
+core period, the comparison of the bench, cases and model with 303635d, the 125 MHz trial and its
+scripts as make targets, and the review table's rows for that step (design review, section 7).
+Every mutation survivor of run base-4's draws but the top's mutant 104 is proved unobservable or
+killed by a bench run.
 
-The bench and cases are to be locked from commit 6f2ab8f, as said above.
+No ECO or metal-change script was written for the repairs, since the layout was built again. The
+metal-change tools of Release 1.3 stay as they are (eco/README.rst).
 
 Open:
 
-- The 125 MHz grade is not signed off. The routed trial leaves +0.183 ns at the top, and the
-  third step closes both grades under the lock with the layout changes that run trial-125-2 names
-  (read registers at the SRAMs' DOUT pins, the port fanout, a clock tree designed from the
-  floorplan).
-- The merged top has not been read flat by the sign-off command's drc on this step's layout. The
-  GDS merge's fix that made that reading pass (run drc-flat-1) is unchanged.
+- The 125 MHz grade is not signed off. The third step closes both grades under the lock with the
+  layout changes that run trial-125-2 names (read registers at the SRAMs' DOUT pins, the port
+  fanout, a clock tree designed from the floorplan), on the repaired RTL.
+- The merged top has not been read flat by the sign-off command's drc on this layout. The GDS
+  merge's fix that made that reading pass (run drc-flat-1) is unchanged.
 - No digest of the new base has been recorded for a future metal-only change. It is to be taken
   from the clean-clone build of the released 2.0 with `make metal-base-record`.
 - Mutant 104 of the top's base-4 draw (weight bank 0's enable stuck at 1) is neither killed nor
@@ -151,12 +170,13 @@ Open:
   scan load the mutant's products sample other weights, found in the proof's fourth step, and
   whether a port then differs was not decided.
 - The synchronizer MTBF figures of specification section 13.4 are estimates from a schematic-level
-  simulation of the first stage.
-- The spares cover 1.87% of the top's standard-cell area, below the 2 to 3% expected. Nothing in
-  the base guarantees a scan enable leaf with room near every group (specification, section 9.8).
+  simulation of the first stage, and the memory reset's held flop has none.
+- The spares cover 1.85% of the top's standard-cell area (run base-4), below the 2 to 3%
+  expected. Nothing in the base guarantees a scan enable leaf with room near every group
+  (specification, section 9.8).
 - The SRAM wrappers' proofs against 1.0 stay open by design, and orc_top, orc_apb_bridge,
-  orc_cal_iso, orc_apb_regs, orc_cal and the revision wrapper are open in the proofs against
-  Release 1.0 with their reasons (`tools/README.rst`).
+  orc_cal_iso, orc_apb_regs, orc_cal, orc_movelog and the revision wrapper are open in the proofs
+  against Release 1.0 with their reasons (`tools/README.rst`).
 
 ## Project checks
 
@@ -258,9 +278,6 @@ seen to fail on the bad input in the last column.
   across the clamps and the STATUS read's crossing to pclk) has no proof and rests on the
   interface specification's derivation. The counters' saturation is proved on their units from
   any state, not on the whole top (run proofs-2).
-- The interface specification bounds a refit's last store by the first cycle with REFIT_BUSY at
-  0. By reasoning, not by a run, an abort from a one-cycle isolation pulse can store one cycle
-  later.
 - In the fold proofs' flow with one clock, a clock gate's enable is a free value while the clk
   input is high. A passing proof stays sound there, but a refutation or a witness can be spurious.
   The survivors' proofs tie clk low in that phase to avoid it.
@@ -280,10 +297,39 @@ seen to fail on the bad input in the last column.
   ones but for reset_owed, which is loaded 0 because it alone would keep the clamps closed. They
   fail if that load does not set the partition-on flag and the reset request or leaves reset_owed
   set.
-- The four-state reset simulation fails on the RTL: the move log queue's room assertions fire at
-  the first clk edge of a power-up reset, where the queue's counts, now on the memory reset, are
-  still unknown. The netlist passes. The fold and blind-spot proofs of the sequencer's rules start
-  one edge into the core reset, with the memory reset asserted, and leave that edge out.
+- The four-state reset simulation turns the design's own assertions off until the reset's
+  minimum length has passed, because the registers on the memory reset are unknown at the first
+  clk edge of a power-up reset. The fold and blind-spot proofs
+  of the sequencer's rules start one edge into the core reset, with the memory reset asserted,
+  and leave that edge out.
+- The memory reset's held flop samples the released stage, which falls without a clock. Where
+  rst_n falls at a clk edge, held can go metastable, and it has nearly a cycle to settle before
+  the registers it clears reach the SRAMs' next edge. No MTBF figure is computed for it.
+- A register in front of an SRAM samples logic that the core reset clears without a clock. Where
+  that change meets its setup window at an edge, it can take a mix of values, and the memory reset
+  clears it just after the same edge only if held saw the fall at that edge. held reads released
+  over one wire, and any such register only through the reset tree, a clear arc and logic, so held
+  sees the fall first. This ordering rests on reasoning and is not timed.
+- Flat timing's memory reset setup holds the memory enable at 0, and relies on the timer applying
+  the SRAM views' conditions on A_MEN, which take the loss log's other pins out of setup there.
+  Hold is timed at every pin.
+- At power-up with the clock running while rst_n is low, the registers on the memory reset keep
+  their power-up values until the first clk edge, so an SRAM can take one access there. Its
+  contents are undefined at power-up in any case.
+- A one-cycle close of the clamps that begins one cycle after they open, while the partition
+  reset is still low, leaves reset_owed clear. The partition reset is then released for one cycle
+  and asserted again, and CAL_ON reads 1, 0 and 1. By reasoning, no write-back or store follows
+  from it, since the partition has only just left reset. The power-up proof does not cover it.
+- The bench's steps for the repaired faults hit their windows because the fetch reads the sites in
+  ascending order, though their checks allow any order. The HIST_FRAMES reads of the release
+  sweep cannot fail in RTL simulation, since the partition's reset clears that count, and state
+  the rule only.
+- The bench reaches the fit fetch's return to its first word only from the first read, where the
+  clear arrives with that read's grant. The return from the second read, where a clear meets a
+  read that waits for a bank, is not reached (rtl/orc_fit_fetch.sv, lines 107 and 108, uncovered
+  in run base-4) and rests on `make repair-proofs`.
+- The clamp check allows another cell inside a hold's wrapper where it drives that hold's data pin
+  alone, as synthesis places an inverter there in holds 53 and 54.
 - The capture-mode path of the tester's reset into the partition is repaired only in the top's ECO
   stage, since the flow's own mode holds test_mode at 0. Earlier stages do not see it, and at
   125 MHz it was -0.009 ns on the global routes (run trial-125-2).
@@ -310,7 +356,8 @@ The landing test is
 which `.ci/run` calls on a clean clone. It runs three parts side by side. The first synthesizes both
 levels, places the partition and then the top with the partition's views, checks the floorplan
 and scan targets, runs the early sign-off of both levels, proves the placed netlists equal to the
-RTL and checks the revision field's tie cells. The second runs the proofs that guard the current
+RTL, checks the revision field's tie cells and the reset of the registers in front of the SRAMs
+(`make mem-reset-check`). The second runs the proofs that guard the current
 RTL: the fold against Release 1.3, the flag and the sequencer's rule (`make fold-proofs`), the
 power-up proof (`make powerup-proof`), the registered power controls against 303635d
 (`make iso-proof`), the repaired modules against their text before the repairs (`make
@@ -335,7 +382,7 @@ IHP platform under `$FLOW_HOME`, OpenROAD, KLayout's Python module, Yosys with S
 Python 3. The synthesis, layout, simulation and equivalence tools, their versions and which one
 runs each step are listed in `tools/README.rst`; all their commands stand in `tools/`. A clone
 needs the repository's history, since the fold's checks read Release 1.3 from commit 4de6f56 and
-the step's checks read commit 303635d.
+the second step's checks read commit 303635d, and the repairs' checks commits 9afdd2a and fc77c0c.
 
 ## Repository
 
