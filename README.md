@@ -120,13 +120,13 @@ repairs is that of run base-3.
 
 ### The 125 MHz trial
 
-Run trial-125-2 built both levels at 8.000 ns on the second step's RTL, before the repairs, with
-the floorplan and settings of that step. The partition repeats run trial-125-1 to the picosecond (+0.284 ns setup, +0.124 ns hold
-after its ECO). The top met setup on its global routes (+0.204 ns), so its route stage routed it
-with no violation, and the routed trial's repair round gave +0.183 ns. The worst path from
-pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack ends at iso_open, rst_request and on_flag (+1.863,
-+2.083 and +2.021 ns on the global routes), and none reaches the clock gate enable or the clamps.
-The classes with the least slack are given below, from the routed trial at the slow corner.
+Run trial-125-2 built both levels at 8.000 ns on the second step's RTL, before the repairs, with the
+floorplan and settings of that step. The partition repeats run trial-125-1 to the picosecond (+0.284
+ns setup, +0.124 ns hold after its ECO). The top met setup on its global routes (+0.204 ns), so its
+route stage routed it with no violation, and the routed trial's repair round gave +0.183 ns. The
+worst path from pmu_cal_iso, pmu_cal_rst_n and pmu_cal_ack ends at iso_open, rst_request and on_flag
+(+1.863, +2.083 and +2.021 ns on the global routes), and none reaches the clock gate enable or the
+clamps. The classes with the least slack are given below, from the routed trial at the slow corner.
 
 | Class | trial-125-1 | trial-125-2 | Third step |
 |---|---|---|---|
@@ -223,23 +223,24 @@ seen to fail on the bad input in the last column.
   this step's) leave 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition. Mutants 9, 20,
   30, 92 and 107 are proved to change no output by `make survivor-proofs`, and mutant 14 by `make
   mutant-13-proof`. Mutant 30 keeps the loss log's read register enabled in writes, where the
-  macro's output follows the written word, and the bus answer masks that register until a read
-  has reloaded it. The register's other contents would show on a stitched always-on scan chain,
-  which the RTL's ports do not carry. Mutant 104 holds weight bank 0's enable at 1, so that the bank reads its held
-  address in every idle cycle. Every reader of the bank takes its data only in the cycle after
-  its own read, but the beats' bypass does so only by the prefetch's credit count, and the proof
-  of it did not finish, so mutant 104 is not settled. An earlier draw's mutant 30 (the partition
-  reset's test-mode select inverted) is no longer drawn, and the resets run keeps the step that
-  kills it. In the proofs a shared SRAM compares its writes alone, and the mutated copy's read data
-  is free from an edge at which the copies' reads differ until they read alike again.
-  Each proof starts at power-up with rst_n low and one start state shared by both copies. At
-  the top the core clock's first edge comes after the reset took effect, as at a power-up with
-  rst_n low before the clock starts, which the specification does not state; an earlier edge
-  loads the registers in front of the SRAMs from power-up values, and mutant 92 then writes other
-  power-up values into SRAM words that hold none yet. The proofs of mutants 9 and 107 assume function mode throughout (test_mode low), and those of 9, 30 and
-  92 hold the units that do not carry the mutant as shared black boxes, whose outputs are compared
-  where they enter the rest. Mutant 14's proof covers one fit lane, and that the rest of the
-  partition sees the lane only through its outputs is an argument, not a proof.
+  macro's output follows the written word, and the bus answer masks that register until a read has
+  reloaded it. The register's other contents would show on a stitched always-on scan chain, which
+  the RTL's ports do not carry. Mutant 104 holds weight bank 0's enable at 1, so that the bank reads
+  its held address in every idle cycle. Every reader of the bank takes its data only in the cycle
+  after its own read, but the beats' bypass does so only by the prefetch's credit count, and the
+  proof of it did not finish, so mutant 104 is not settled. An earlier draw's mutant 30 (the
+  partition reset's test-mode select inverted) is no longer drawn, and the resets run keeps the step
+  that kills it. In the proofs a shared SRAM compares its writes alone, and the mutated copy's read
+  data is free from an edge at which the copies' reads differ until they read alike again. Each
+  proof starts at power-up with rst_n low and one start state shared by both copies. At the top the
+  core clock's first edge comes after the reset took effect, as at a power-up with rst_n low before
+  the clock starts, which the specification does not state; an earlier edge loads the registers in
+  front of the SRAMs from power-up values, and mutant 92 then writes other power-up values into SRAM
+  words that hold none yet. The proofs of mutants 9 and 107 assume function mode throughout
+  (test_mode low), and those of 9, 30 and 92 hold the units that do not carry the mutant as shared
+  black boxes, whose outputs are compared where they enter the rest. Mutant 14's proof covers one
+  fit lane, and that the rest of the partition sees the lane only through its outputs is an
+  argument, not a proof.
 - Sign-off runs the gate-level bench from three random starts. Before the write-back gate, Releases
   1.0 and 1.1 passed them by the chance of their draws, and the RTL failed from random start seed 6.
   With the gate, the RTL passed 240 runs from random starts (seeds 1 to 24, every bench run), which
