@@ -249,13 +249,16 @@ mutant-13-proof-cases:
 # against the RTL: the clamp of partition scan output 3 with its enable
 # inverted (top, mutant 20), the write-back ready stuck in the compare's
 # write (top, 92), the fit scan's pending flag never reset (top, 9), the
-# loss log's read register enabled in writes too (top, 30) and the solve's
-# run flag kept up at its last step (partition, 107). Each proof
+# loss log's read register enabled in writes too (top, 30), weight bank 0's
+# enable stuck at 1 (top, 104) and the solve's run flag kept up at its last
+# step (partition, 107). Each proof
 # starts at power-up with rst_n low and the clocks stopped, the core clock
 # until the core reset is in effect, shares the start state and the SRAMs of
 # both copies, and names its lemmas and the witnesses that show its
 # assumptions are not vacuous. At the top the units away from the mutant are
-# boxes shared by both copies, with their inputs compared. A shared SRAM
+# boxes shared by both copies, with their inputs compared, and the front
+# end's sums can be one, whose pixels and weights are compared only while it
+# samples them. A shared SRAM
 # compares its writes alone, and the mutated copy's read data is free from an
 # edge at which the copies' reads differ until they read alike again. The
 # solve's witnesses stand on the solve
@@ -265,6 +268,11 @@ SURVIVORS      := $(BUILD)/survivors
 SURVIVOR_CAL_BOXES := orc_apb,orc_frontend,orc_compare,orc_planner,orc_movelog
 SURVIVOR_CMP_BOXES := orc_cal,orc_apb,orc_frontend,orc_planner,orc_movelog
 SURVIVOR_LOG_BOXES := orc_cal,orc_apb,orc_frontend,orc_compare,orc_planner
+SURVIVOR_WEIGHT_BOXES := orc_cal,orc_apb,orc_compare,orc_planner,orc_movelog,orc_frontend_sums
+SURVIVOR_WEIGHT_LEMMAS := lemma_credit_limit lemma_queue_ready lemma_beat_index lemma_taken_index \
+                          lemma_taken_held lemma_beat_held lemma_words_owed lemma_words_ahead \
+                          lemma_bank_read lemma_bank_issued lemma_bank_output lemma_bank_data \
+                          lemma_queue_head lemma_queue_middle lemma_queue_tail lemma_beat_weights
 
 SURVIVOR_RUNS  := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_scan_clamp.patch \
                        proved reach_scan_clamp_open reach_partition_ready" \
@@ -278,7 +286,10 @@ SURVIVOR_RUNS  := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/
                   "FRAMES=20 tests/survivors/run.sh solve tests/cases/survivor_solve_running.patch reached \
                        reach_solve_cut reach_solve_differs" \
                   "BOXES=$(SURVIVOR_LOG_BOXES) tests/survivors/run.sh top tests/cases/survivor_log_read.patch proved \
-                       reach_log_read_written"
+                       reach_log_read_written" \
+                  "FUNCTION=1 BOXES=$(SURVIVOR_WEIGHT_BOXES) tests/survivors/run.sh top \
+                       tests/cases/survivor_weight_enable.patch proved $(SURVIVOR_WEIGHT_LEMMAS) \
+                       reach_weight_bypass reach_weight_bus_read reach_weight_differs"
 
 SURVIVOR_CASE_RUNS := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top tests/cases/survivor_ack_clamp.patch refuted" \
                       "BOXES=$(SURVIVOR_CMP_BOXES) tests/survivors/run.sh top tests/cases/survivor_write_failed.patch \
@@ -287,7 +298,11 @@ SURVIVOR_CASE_RUNS := "BOXES=$(SURVIVOR_CAL_BOXES) tests/survivors/run.sh top te
                            tests/cases/survivor_pending_preset.patch refuted lemma_pending_in_reset lemma_on_open" \
                       "FUNCTION=1 tests/survivors/run.sh cal tests/cases/survivor_result_preset.patch refuted \
                            lemma_selects_idle lemma_sums_idle lemma_divide_idle lemma_result_after" \
-                      "BOXES=$(SURVIVOR_LOG_BOXES) tests/survivors/run.sh top tests/cases/survivor_log_unread.patch refuted"
+                      "BOXES=$(SURVIVOR_LOG_BOXES) tests/survivors/run.sh top tests/cases/survivor_log_unread.patch refuted" \
+                      "FUNCTION=1 BOXES=$(SURVIVOR_WEIGHT_BOXES) tests/survivors/run.sh top \
+                           tests/cases/survivor_weight_write.patch refuted $(SURVIVOR_WEIGHT_LEMMAS)" \
+                      "FUNCTION=1 BOXES=$(SURVIVOR_WEIGHT_BOXES) tests/survivors/run.sh top \
+                           tests/cases/survivor_weight_unread.patch refuted $(SURVIVOR_WEIGHT_LEMMAS)"
 
 # Every run goes ahead after a failure, and the summary lists them all with
 # their times

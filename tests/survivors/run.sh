@@ -18,7 +18,8 @@
 #   OUT       output folder, default build/survivors
 #   LIMIT     seconds for each tool run, default 600
 #   BOXES     units of the top taken out of both copies as shared boxes,
-#             separated by commas, for example orc_cal,orc_frontend
+#             separated by commas, for example orc_cal,orc_frontend, and the
+#             front end's weighted sums
 #   FUNCTION  1 to hold test_mode and scan_en low
 #   FRAMES    steps of the bounded search for witnesses, default 200
 
@@ -133,19 +134,21 @@ fi
 partition=yes
 compare=yes
 movelog=yes
+frontend=yes
 for unit in $boxes_named; do
     [ "$level" = top ] || fail "$name: boxes are for the top alone"
     case "$unit" in
         orc_frontend|orc_cal) held=4 ;;
         orc_compare) held=3 ;;
         orc_movelog) held=1 ;;
-        orc_apb|orc_planner) held=0 ;;
+        orc_apb|orc_planner|orc_frontend_sums) held=0 ;;
         *) fail "$name: $unit is not a unit of the top that can be boxed" ;;
     esac
     grep -q "^+++ b/rtl/$unit.sv" "$patch_file" && fail "$name: $unit holds the mutant and can't be boxed"
     [ "$unit" = orc_cal ] && partition=no
     [ "$unit" = orc_compare ] && compare=no
     [ "$unit" = orc_movelog ] && movelog=no
+    [ "$unit" = orc_frontend ] && frontend=no
     options="$options --blackboxed-module $unit --blackboxed-module mut_$unit"
     boxes="$boxes --box $unit"
     srams=$((srams - 2 * held))
@@ -153,6 +156,7 @@ done
 [ "$level" = top ] && [ $partition = yes ] && defines="$defines -D WITH_PARTITION"
 [ "$level" = top ] && [ $compare = yes ] && defines="$defines -D WITH_COMPARE"
 [ "$level" = top ] && [ $movelog = yes ] && defines="$defines -D WITH_MOVELOG"
+[ "$level" = top ] && [ $frontend = yes ] && defines="$defines -D WITH_FRONTEND"
 [ "$function_only" = 1 ] && defines="$defines -D FUNCTION_ONLY"
 
 # ---- Miter ------------------------------------------------------------------

@@ -18,6 +18,12 @@ FIRST = "\\share_first_step"
 SRAM_PREFIX = "RM_IHPSG13_"
 SRAM_READ = {"\\A_MEN", "\\A_REN"}
 SRAM_WRITTEN = {"\\A_ADDR", "\\A_DIN", "\\A_BM"}
+STALE_PROBE = "sram_stale_"
+
+# Data inputs that a box samples only through a clock gate, with the gate's
+# enables. The front end's sums take a beat's pixels and weights while its
+# valid or scan_en is high, and hold the products otherwise.
+SAMPLED = {"orc_frontend_sums": ({"\\pixels", "\\weights"}, ("\\beat_valid", "\\scan_en"))}
 
 
 def fail(message):
@@ -285,7 +291,19 @@ def main():
     # Shared boxes
     # The follower's box is taken out and its outputs are the leader's, or
     # for an SRAM as above. Every input of the two must be equal in every
-    # step in which the box reads it, and an SRAM's writes must match.
+    # step in which the box reads it, and an SRAM's writes must match. An
+    # input of the miter named for a shared SRAM, such as
+    # sram_stale_u_fe_u_wt0_u_mem, becomes a wire that carries the
+    # follower's stale flag, so that a lemma can state when it is clear.
+    probes = set()
+    for number in range(first, last):
+        words = lines[number].split()
+        if words[:1] == ["wire"] and words[-1].startswith("\\" + STALE_PROBE):
+            if "input" not in words:
+                fail(f"{words[-1]} must be an input of the miter")
+            index = words.index("input")
+            lines[number] = "  " + " ".join(words[:index] + words[index + 2:])
+            probes.add(words[-1].lstrip("\\"))
     shared = 0
     compared = 0
     for name, box in sorted(cells.items()):
@@ -305,6 +323,10 @@ def main():
         if sram:
             written = gate("$and", theirs["\\A_MEN"], theirs["\\A_WEN"])
             stale = sram_reads(box["connections"], theirs, ports, written)
+            probe = STALE_PROBE + name.lstrip("\\").replace(copies.marks[copies.follower], "", 1).replace(".", "_")
+            if probe in probes:
+                added.append(f"  connect \\{probe} {stale}")
+                probes.remove(probe)
         for port, (direction, width) in sorted(ports.items()):
             mine = box["connections"][port]
             if direction == "output" and sram:
@@ -321,7 +343,10 @@ def main():
                 continue
             enable = "1'1"
             leading, following = theirs[port], mine
-            if sram and port in SRAM_WRITTEN:
+            sampled, enables = SAMPLED.get(kind.lstrip("\\"), (set(), ()))
+            if port in sampled:
+                enable = gate("$or", theirs[enables[0]], theirs[enables[1]])
+            elif sram and port in SRAM_WRITTEN:
                 enable = written
             elif sram and port == "\\A_WEN":
                 leading = written
@@ -336,6 +361,8 @@ def main():
         low, high = box["span"]
         dropped.update(range(low, high + 1))
         shared += 1
+    if probes:
+        fail(f"no shared SRAM for {', '.join(sorted(probes))}")
     for name, box in cells.items():
         if is_box(box["type"], options.box, options.prefix) and copies.owner(name) == copies.leader:
             if name.replace(copies.marks[copies.leader], copies.marks[copies.follower], 1) not in cells:

@@ -24,6 +24,10 @@ module top_miter (
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic [15:0]  scan_in
+`ifdef WITH_FRONTEND
+  ,
+  input  logic         sram_stale_u_fe_u_wt0_u_mem
+`endif
 );
 
   // ---------------------------------------------------------------------------
@@ -287,6 +291,97 @@ module top_miter (
 
       // A refit command reaches the partition's boundary register
       reach_refit_command : assert (!u_orig.u_cal.refit_q);
+    end
+  end
+
+`endif
+
+`ifdef WITH_FRONTEND
+
+  // Lemmas
+  // Every reader of weight bank 0 takes its read register in the second
+  // cycle after its own read: the prefetch's answer, the start copy's
+  // refresh and the bus read. The beats' bypass takes the prefetch's answer
+  // in the cycle it arrives, which the prefetch's credits ensure: the words
+  // fetched and not yet taken are the frame's beats still to come, and two
+  // are on their way ahead of the next beat while the fetch runs. Queue
+  // entries past the count are free in the mutated copy. The input named for
+  // bank 0 carries its stale flag, which the script that shares the SRAMs
+  // drives.
+  logic [1:0]  queue_count;
+  logic        taken;
+  logic [2:0]  held_now;
+  logic [2:0]  held_next;
+  logic [2:0]  held_all;
+  logic        in_frame;
+  logic [11:0] beat_next;
+  logic [11:0] beat_owed;
+  logic [11:0] word_next;
+  logic        bank_read;
+  logic        bank_pending;
+  logic        bank_taken;
+
+  assign queue_count = u_orig.u_fe.u_weights.queue_count;
+  assign taken       = u_orig.u_fe.u_weights.take_next;
+  assign held_now    = 3'(queue_count) + 3'(u_orig.u_fe.u_weights.rsp2_valid);
+  assign held_next   = held_now + 3'(u_orig.u_fe.u_weights.rsp1_valid);
+  assign held_all    = held_next + 3'(u_orig.u_fe.u_weights.req_valid);
+  assign in_frame    = u_orig.u_fe.in_frame;
+  assign beat_next   = {1'b0, u_orig.u_fe.next_line, u_orig.u_fe.next_beat};
+  assign beat_owed   = (beat_next < 12'd2) ? 12'd2 : beat_next;
+  assign word_next   = u_orig.u_fe.u_weights.fetch_on
+                     ? {1'b0, u_orig.u_fe.u_weights.fetch_line, u_orig.u_fe.u_weights.fetch_beat}
+                     : 12'd2048;
+
+  assign bank_read    = u_orig.u_fe.u_weights.req_valid && u_orig.u_fe.u_weights.req_bank == 2'd0
+                     || u_orig.u_fe.u_weights.refresh_req
+                     || u_orig.u_fe.u_weights.access_valid && !u_orig.u_fe.u_weights.access_write
+                        && u_orig.u_fe.u_weights.access_bank == 2'd0;
+  assign bank_pending = u_orig.u_fe.u_weights.rsp1_valid && u_orig.u_fe.u_weights.rsp1_bank == 2'd0
+                     || u_orig.u_fe.u_weights.refresh_rsp1
+                     || u_orig.u_fe.u_weights.read1_valid && u_orig.u_fe.u_weights.read1_bank == 2'd0;
+  assign bank_taken   = u_orig.u_fe.u_weights.rsp2_valid && u_orig.u_fe.u_weights.rsp2_bank_select[0]
+                     || u_orig.u_fe.u_weights.refresh_rsp2
+                     || u_orig.u_fe.u_weights.read2_valid && u_orig.u_fe.u_weights.read2_bank == 2'd0;
+
+  always_comb begin
+    if (later) begin
+      lemma_credit_limit : assert (held_all <= 3'd3);
+      lemma_queue_ready  : assert (u_orig.u_fe.u_weights.queue_ready == (queue_count != 2'd0));
+      lemma_beat_index   : assert (!in_frame || beat_next != 12'd0);
+      lemma_taken_index  : assert (!(taken && in_frame) || beat_next >= 12'd3);
+      lemma_taken_held   : assert (!taken || held_now != 3'd0);
+      lemma_beat_held    : assert (!(in_frame && beat_next >= 12'd2) || held_next >= 3'(taken) + 3'd1);
+      lemma_words_owed   : assert (!in_frame || word_next - beat_owed == 12'(held_all - 3'(taken)));
+      lemma_words_ahead  : assert (!(in_frame && u_orig.u_fe.u_weights.fetch_on)
+                                   || held_all >= 3'(taken) + ((beat_next >= 12'd2) ? 3'd2 : 3'd1));
+      lemma_bank_read    : assert (!bank_read
+                                   || u_orig.u_fe.u_weights.bank_ce[0] && !u_orig.u_fe.u_weights.bank_we[0]);
+      lemma_bank_issued  : assert (!bank_pending
+                                   || u_orig.u_fe.u_wt0.read_issued && u_mut.u_fe.u_wt0.read_issued);
+      lemma_bank_output  : assert (!bank_pending || !sram_stale_u_fe_u_wt0_u_mem);
+      lemma_bank_data    : assert (!bank_taken || u_orig.u_fe.u_wt0.rdata == u_mut.u_fe.u_wt0.rdata);
+      lemma_queue_head   : assert (queue_count < 2'd1
+                                   || u_orig.u_fe.u_weights.g_queue[0].entry == u_mut.u_fe.u_weights.g_queue[0].entry);
+      lemma_queue_middle : assert (queue_count < 2'd2
+                                   || u_orig.u_fe.u_weights.g_queue[1].entry == u_mut.u_fe.u_weights.g_queue[1].entry);
+      lemma_queue_tail   : assert (queue_count < 2'd3
+                                   || u_orig.u_fe.u_weights.g_queue[2].entry == u_mut.u_fe.u_weights.g_queue[2].entry);
+      lemma_beat_weights : assert (!u_orig.u_fe.stage_valid[1] || u_orig.u_fe.weights == u_mut.u_fe.weights);
+    end
+  end
+
+  always_comb begin
+    if (started && functional) begin
+      // Bank 0's answer taken by a beat in the cycle it arrives, a bus read
+      // of bank 0 answered, and the copies' read registers apart once the
+      // start copy is loaded
+      reach_weight_bypass   : assert (!(taken && !u_orig.u_fe.u_weights.queue_ready
+                                        && u_orig.u_fe.u_weights.rsp2_bank_select[0]));
+      reach_weight_bus_read : assert (!(u_orig.u_fe.u_weights.read2_valid
+                                        && u_orig.u_fe.u_weights.read2_bank == 2'd0));
+      reach_weight_differs  : assert (!(u_orig.u_fe.u_weights.primed
+                                        && u_orig.u_fe.u_wt0.rdata != u_mut.u_fe.u_wt0.rdata));
     end
   end
 
