@@ -22,7 +22,7 @@ all-layer base of the block, with the repairs of its base, and is not released:
   the partition clock gate's enable and cal_ready only through registers by the pins
   (specification, section 7.3). `make iso-proof` relates this RTL to that of commit 303635d.
 - The bench's sweeps made to span a transfer at any core period (run sweep-1), the mutation
-  survivors settled by proofs or bench runs but for one, and proofs of the bench's blind spots.
+  survivors settled by proofs or bench runs, and proofs of the bench's blind spots.
 - The repairs of the base: four RTL faults and one eased constraint, laid out once (runs route-23
   and route-24). A histogram clear between a site's two fit reads no longer stores a threshold
   from half-cleared bins, the registers in front of the always-on SRAMs take a reset whose
@@ -63,7 +63,7 @@ The changes since the first step (commit 303635d) are listed below.
 | func_iso holds the isolation flop's output at isolated by case analysis | `constraints/orc_top.sdc` | a constant on the port stops at the flop's D pin |
 | The top's ECO stage repairs setup in capture mode too, and restores the layout mode's constraints | `flow/orc_top/eco.tcl`, run route-22 | the tester's reset into the partition, untimed by the flow's own mode, missed by 0.276 ns at sign-off on one placement |
 | The reset and isolation sweeps run until both outcomes and the whole transfer are seen, at most 48 offsets, and the APB clock's phase steps between points | `tb/orc_tb.sv`, `make sweep-cases`, run sweep-1 | at 8.000 ns the presetn sweep never saw a completed transfer |
-| Survivors 9, 20, 30 and 92 of the top's base-4 draw and 107 of the partition proved to change no output, and a resets-run step that kills an earlier draw's mutant 30 (the partition reset's test-mode select inverted) | `make survivor-proofs`, `tests/survivors`, `tb/orc_tb.sv` | a survivor may no longer stand on reasoning alone |
+| Survivors 9, 20, 30, 92 and 104 of the top's base-4 draw and 107 of the partition proved to change no output, and a resets-run step that kills an earlier draw's mutant 30 (the partition reset's test-mode select inverted) | `make survivor-proofs`, `tests/survivors`, `tb/orc_tb.sv` | a survivor may no longer stand on reasoning alone |
 | The bench, cases and model compared with 303635d's, every difference listed with its reason | `make bench-compare`, `tests/cases/bench_compare_expected.patch` | no comparison of the bench may be removed or loosened before it is locked |
 | The clamp check, isolation, IDDQ and scan simulations judge the registered controls and the fall of test_mode after a scan load, each with cases | `scripts/check_clamps.py`, `tests/iso`, `tests/iddq`, `tests/scan`, `tests/boundary` | the hazards of review rows G3, G6 and G7 |
 | Layout-only trials and the path-class table are make targets | `make path-classes`, `trial-classes`, `route-trial-top`, `lead-trial-top` | each figure of a trial's record can be made again from committed files |
@@ -112,7 +112,7 @@ repairs is that of run base-3.
 | Coverage, top | 90% of lines and branches | 99.5% and 98.7% | 99.6%, 98.8% | sign-off `coverage` | met |
 | Mutants, top | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 (90%), on a new draw | 27 of 30, 19 of 20 | sign-off `mutants` | met |
 | Mutants, partition | 85% of all, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` | met |
-| Mutation survivors | each killed by a run or proved unobservable | base-4 leaves 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition; 9, 20, 30, 92 and 107 proved to change no output, 14 by `make mutant-13-proof`; 104 not settled | all settled | `make survivor-proofs` | open |
+| Mutation survivors | each killed by a run or proved unobservable | base-4 leaves 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition; 9, 20, 30, 92, 104 and 107 proved to change no output, 14 by `make mutant-13-proof` | all settled | `make survivor-proofs` | met |
 | Saturation and sequencer rules | proved | LOSS_COUNT and REFIT_CYCLES hold at their limits, at most 1,024 write-backs after a refit command and none after a reset before one, a good frame ends after its last row began; the rule after good frames undecided after 600 s, and the top's part of the settled rule not proved (run proofs-2) | same | `make blind-proofs` | open |
 | Scan, clamps, isolation, IDDQ states, reset | pass, each with its cases | pass: 16 chains shifted, clamps 74 of 74, VDD_CAL dropped four cycles after pmu_cal_iso with the reset and 122 hold enables low first, test_mode fall after a load of ones with the clocks stopped, IDDQ with VDD_CAL up and down, no unknown control output after reset (base-4 and base-4b) | pass | `make signoff` | met |
 | Hand-off views read back | within 10 ps a port | pass at every corner, worst 5.5 ps | 5.5 ps | `make readback` | met |
@@ -149,8 +149,7 @@ and integration notes). From the second step: the power controls registered in f
 partition reset held low across a scan load and a fall of test_mode, the bench's sweeps at any
 core period, the comparison of the bench, cases and model with 303635d, the 125 MHz trial and its
 scripts as make targets, and the review table's rows for that step (design review, section 7).
-Every mutation survivor of run base-4's draws but the top's mutant 104 is proved unobservable or
-killed by a bench run.
+Every mutation survivor of run base-4's draws is proved unobservable or killed by a bench run.
 
 No ECO or metal-change script was written for the repairs, since the layout was built again. The
 metal-change tools of Release 1.3 stay as they are (eco/README.rst).
@@ -164,11 +163,6 @@ Open:
   merge's fix that made that reading pass (run drc-flat-1) is unchanged.
 - No digest of the new base has been recorded for a future metal-only change. It is to be taken
   from the clean-clone build of the released 2.0 with `make metal-base-record`.
-- Mutant 104 of the top's base-4 draw (weight bank 0's enable stuck at 1) is neither killed nor
-  proved. In function mode, with the units away from the front end as boxes, the proof left the
-  bus read data and the weights of the beats undecided after 600 s. With scan_en high outside a
-  scan load the mutant's products sample other weights, found in the proof's fourth step, and
-  whether a port then differs was not decided.
 - The synchronizer MTBF figures of specification section 13.4 are estimates from a schematic-level
   simulation of the first stage, and the memory reset's held flop has none.
 - The spares cover 1.85% of the top's standard-cell area (run base-4), below the 2 to 3%
@@ -209,7 +203,7 @@ seen to fail on the bad input in the last column.
 | Repairs | `repair-proofs`, `repair-proofs-cases` | the register file, the fit fetch and the core's reset synchronizer against their 9afdd2a text, in every step from any shared state with free clocks: the partition's three fields read 0 while it is not ready and nothing else changes; the fetch unchanged until a clear meets a site between its two words, and both words on one side of a clear; the memory reset is the core reset but for its assertion, which waits for a clk edge | HIST_FULL from the ungated count; HIST_FRAMES read as 0; the fetch kept in its second word or held in IDLE by a clear; the memory reset's flop cleared by the reset, or the memory reset taken from it alone |
 | Bench against 303635d | `bench-compare`, `bench-compare-cases` | tb/, model/ and tests/cases/ against 303635d's: every hunk listed with its reason, every listed hunk made, the cases equal to the generator's output | eleven bad copies, among them a loosened comparison, an unlisted case word and a listed hunk missing (run compare-2) |
 | Bench sweeps | `sweep-cases` | the resets and power runs at 8.000 ns on bad copies of the bench | the reset sweeps over their old fixed spans, sweeps that stop at the first outcome, the isolation sweep over its old 24 offsets |
-| Mutation survivors | `survivor-proofs`, `survivor-proofs-cases` | mutants 20, 92, 9 and 30 of the top's draw and 107 of the partition's against the RTL, from power-up with rst_n low before the core clock's first edge and one start state shared by both copies, each with its lemmas and witnesses | for each, a bad copy beside it (a data clamp inverted, a failed write, a pending flag preset, the loss log's read enable in writes alone, a result preset) that the same run refutes |
+| Mutation survivors | `survivor-proofs`, `survivor-proofs-cases` | mutants 20, 92, 9, 30 and 104 of the top's draw and 107 of the partition's against the RTL, from power-up with rst_n low before the core clock's first edge and one start state shared by both copies, each with its lemmas and witnesses | for each, a bad copy beside it (a data clamp inverted, a failed write, a pending flag preset, the loss log's read enable in writes alone, weight bank 0 written in every cycle or left off for bus reads, a result preset) that the same run refutes |
 | Blind spots of the bench | `blind-proofs`, `blind-proofs-cases` | LOSS_COUNT and REFIT_CYCLES saturation on their units from any state, the partition's write-backs after a refit command, the sequencer's rule after good frames on the top; fails while a rule stays undecided (run proofs-2) | a wrapping loss count, a wrapping refit counter, REFIT_CYCLES latched as 0, a write-back valid set by reset |
 | Path classes and trials | `path-classes`, `trial-classes`, `route-trial-top`, `lead-trial-top` | the worst path of each class one mode and corner a session; the routed and SRAM clock lead trials of the top | not a check |
 | Base check | `metal-base-check DIGESTS=FILE`, `metal-base-check-cases` | both levels' final database, DEF and GDS (dates zeroed) against recorded digests | a cell moved in the top's DEF and in its GDS, a missing DEF, an empty table; a GDS with new dates alone passes |
@@ -221,14 +215,21 @@ seen to fail on the bad input in the last column.
 
 - Mutation survivors. The draws of run base-4 (the clean-clone sign-off of a25102f, whose RTL is
   this step's) leave 9, 14, 20, 30, 92 and 104 at the top and 107 in the partition. Mutants 9, 20,
-  30, 92 and 107 are proved to change no output by `make survivor-proofs`, and mutant 14 by `make
-  mutant-13-proof`. Mutant 30 keeps the loss log's read register enabled in writes, where the
+  30, 92, 104 and 107 are proved to change no output by `make survivor-proofs`, and mutant 14 by
+  `make mutant-13-proof`. Mutant 30 keeps the loss log's read register enabled in writes, where the
   macro's output follows the written word, and the bus answer masks that register until a read has
   reloaded it. The register's other contents would show on a stitched always-on scan chain, which
   the RTL's ports do not carry. Mutant 104 holds weight bank 0's enable at 1, so that the bank reads
-  its held address in every idle cycle. Every reader of the bank takes its data only in the cycle
-  after its own read, but the beats' bypass does so only by the prefetch's credit count, and the
-  proof of it did not finish, so mutant 104 is not settled. An earlier draw's mutant 30 (the
+  its held address in every idle cycle. Its proof states as lemmas that every reader of the bank
+  (prefetch answer, start copy refresh, bus read) takes the read register in the second cycle after
+  its own read, with the mutated bank's output not stale in between, and that the beats' bypass
+  takes only an answer that arrives in that cycle: the words fetched and not yet taken are the
+  frame's beats still to come, and two are under way ahead of the next beat while the fetch runs.
+  The proof assumes function mode and holds the front end's sums as a box, whose pixels and weights
+  are compared while it samples them. Its patch sets the enable to 1 from the memory reset on,
+  where a stuck flop holds 1 from power-up, which differs only at a core edge before the first
+  memory reset. With scan_en high outside a scan load the mutant's products sample other weights,
+  and whether a port then differs is not decided. An earlier draw's mutant 30 (the
   partition reset's test-mode select inverted) is no longer drawn, and the resets run keeps the step
   that kills it. In the proofs a shared SRAM compares its writes alone, and the mutated copy's read
   data is free from an edge at which the copies' reads differ until they read alike again. Each
