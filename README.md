@@ -116,7 +116,7 @@ repairs is that of run base-3.
 | Saturation and sequencer rules | proved | LOSS_COUNT and REFIT_CYCLES hold at their limits, at most 1,024 write-backs after a refit command and none after a reset before one, a good frame ends after its last row began; the rule after good frames undecided after 600 s, and the top's part of the settled rule not proved (run proofs-2) | same | `make blind-proofs` | open |
 | Scan, clamps, isolation, IDDQ states, reset | pass, each with its cases | pass: 16 chains shifted, clamps 74 of 74, VDD_CAL dropped four cycles after pmu_cal_iso with the reset and 122 hold enables low first, test_mode fall after a load of ones with the clocks stopped, IDDQ with VDD_CAL up and down, no unknown control output after reset (base-4 and base-4b) | pass | `make signoff` | met |
 | Hand-off views read back | within 10 ps a port | pass at every corner, worst 5.5 ps | 5.5 ps | `make readback` | met |
-| CI time on a clean clone | aim 20 minutes | 6.4 minutes (5980cad) | 14.9 minutes | `.ci/run` | met |
+| CI time on a clean clone | aim 20 minutes | 6.1 minutes (1afa6a6) | 14.9 minutes | `.ci/run` | met |
 
 ### The 125 MHz trial
 
