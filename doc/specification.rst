@@ -880,18 +880,23 @@ First partition clock edge out of reset    edge 7
 =========================================  ============
 
 ``make iso-proof`` relates this base to the RTL of commit 303635d, the last before the power
-controls were registered. Every file of rtl/ other than orc_cal_iso.sv is its 303635d text, and
-orc_cal_iso is proved against its 303635d text in every cycle from a core reset, both copies on the
-same free inputs. In function mode pass is the 303635d expression ~pmu_cal_iso & on_flag &
-pmu_cal_rst_n on the previous cycle's pmu_cal_iso and pmu_cal_rst_n, which equals on_flag &
-rst_request, and in test mode it is ~pmu_cal_iso as before. The 74 clamped outputs, cal_ready and
-the partition clock gate's enable follow pass, and the 121 held inputs follow pass one cycle late.
-cal_on is unchanged in every cycle. cal_rst_n is unchanged in every function-mode cycle except the
-first two after test mode, where it is low because the synchronizer is fed 0 in test mode. Every
-output is unchanged in a test-mode cycle that follows a test-mode cycle. The effects at the ports
-are those of the tables above, and the bench's isolation sweep and isolation during a refit cover
-them. The fold proof of section 12.8 reads orc_cal_iso at its 303635d text, so the two proofs
-together relate this base to Release 1.3.
+controls were registered. Every file of rtl/ other than orc_cal_iso.sv and the files of the
+repairs is its 303635d text, and those files are their text of commit fc77c0c. orc_cal_iso is
+proved against its 303635d text in every cycle from a core reset, both copies on the same free
+inputs, with reset_owed held at 0. In function mode pass is then the 303635d expression
+~pmu_cal_iso & on_flag & pmu_cal_rst_n on the previous cycle's pmu_cal_iso and pmu_cal_rst_n,
+which equals on_flag & rst_request, and in test mode it is ~pmu_cal_iso as before. The 74 clamped
+outputs, cal_ready and the partition clock gate's enable follow pass, and the 121 held inputs
+follow pass one cycle late. cal_on is unchanged in every cycle. cal_rst_n is unchanged in every
+function-mode cycle except the first two after test mode, where it is low because the
+synchronizer is fed 0 in test mode. Every output is unchanged in a test-mode cycle that follows a
+test-mode cycle. On the current text alone, with no reset owed the clamp enable and the
+synchronizer's input equal those of the copy with reset_owed held at 0, a reset is owed only in
+the two cycles after a close that followed three open cycles, the clamps reopen only after
+cal_rst_n was low, and cal_rst_n is the clamp enable two cycles late. The effects at the ports are
+those of the tables above, and the bench's isolation sweep, its short closes and isolation during
+a refit cover them. The fold proof of section 12.8 reads orc_cal_iso at its 303635d text, so the
+two proofs together relate this base to Release 1.3.
 
 7.4 Power sequence
 ------------------
@@ -1604,7 +1609,8 @@ saturate, more than the time that the bench's runs are given.
 
 The project's own checks below cover what the bench cannot see. The rows of the fold hold the
 folded sources to Release 1.3, and those of a metal-only change serve any change of section 12.
-``make ci`` runs the fold's proofs and the power-up proof. ``make signoff`` runs the checks' cases,
+``make ci`` runs the fold's proofs, the power-up, isolation and repair proofs and the memory reset
+check. ``make signoff`` runs the checks' cases,
 the fold's comparison and the proofs about earlier releases beside its sign-off runs.
 
 ========================================  ==========================================================
@@ -1630,9 +1636,10 @@ reset simulation (``tests/reset4``)       A four-state run in which no control o
 ``scripts/check_floorplan.py``            Utilization, keep-outs, pin sides, macro orientations,
                                           scan chains, routing layers and the spare groups
                                           (section 9.7) of the placed levels.
-power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2
-                                          and the wire thr_write of THRESHOLDS_CHANGED is its
-                                          Release 1.1 text, and two proofs on the whole top's
+power-up proof (``tests/powerup``)        That orc_top without the write-back gate of section 7.2,
+                                          the wire thr_write of THRESHOLDS_CHANGED and the memory
+                                          reset and enable (section 4.1) is its Release 1.1 text,
+                                          and two proofs on the whole top's
                                           RTL with every asynchronous clear acting at its level.
                                           cal_rst_n = 0 holds each clamped output at the value that
                                           the partition's reset forces, and in function mode no
@@ -1655,7 +1662,10 @@ power-up proof (``tests/powerup``)        That orc_top without the write-back ga
                                           Release 1.3 copy (``make r13-copy``, section 12.8) on
                                           every output and SRAM input in every cycle from any start
                                           state that the two share, outside REVISION of an ID
-                                          answer.
+                                          answer, with orc_cal_iso at its 303635d text, the
+                                          register file, the fit fetch and the partition top at
+                                          their 9afdd2a text, and the memory reset read as the
+                                          core reset.
 ``make fold-proofs-cases``                Each proof run on a bad copy of the folded RTL, which it
                                           must refute at the property or output named, among them
                                           five of the flag, a queue that holds at 4 records, the
@@ -1670,6 +1680,23 @@ power-up proof (``tests/powerup``)        That orc_top without the write-back ga
                                           the nine words that carry the ID. Its cases
                                           (``make fold-compare-cases``) must fail on each of seven
                                           bad copies at the line named.
+``make repair-proofs``                    The register file, the fit fetch and the core's reset
+(``tests/repairs``)                       synchronizer against their text of commit 9afdd2a, from
+                                          any shared state with free clocks. The three partition
+                                          fields read 0 while the partition is not ready and
+                                          nothing else changes, the fetch is unchanged until a
+                                          clear meets a site between its two words and both words
+                                          come from one side of a clear, and the memory reset is
+                                          the core reset but for its assertion, which waits for a
+                                          clk edge, with the memory enable equal to it. Its cases
+                                          (``make repair-proofs-cases``) must be refuted at the
+                                          property named.
+memory reset check                        From a netlist and the kit's Liberty, that exactly eight
+(``scripts/check_mem_reset.py``)          always-on SRAMs stand outside u_cal and that every flop
+                                          with a reset whose output reaches one of their input
+                                          pins through logic takes the memory reset, judged by the
+                                          function of its RESET_B net, and the memory enable is
+                                          the memory reset's function on a cell of its own.
 ``make metal-base-check``                 The rebuilt final databases, DEFs and undated GDS of both
                                           levels against a base's recorded digests (section 12.6).
                                           Its cases fail on a cell moved in the top's DEF or GDS, on
